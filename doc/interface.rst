@@ -1,0 +1,162 @@
+Interface
+=========
+
+This is what you see at the ports and registers of one ``zblend`` instance.
+The behaviour behind them is in ``specification.rst``.
+
+Ports
+-----
+
+All inputs are sampled and all outputs are launched on the rising edge of the
+clock named. Every west and east bus enters or leaves at matching offsets and
+bit order, and every south pin has a north twin at the same x offset.
+
+=====  ======================  =====  ====  ======  ===================================
+edge   port                    dir    bits  clock   meaning
+=====  ======================  =====  ====  ======  ===================================
+west   ``clk``                 in     1     --      core clock
+west   ``rst_n``               in     1     async   core reset, active low
+west   ``pclk``                in     1     --      APB clock
+west   ``presetn``             in     1     async   APB reset, active low
+west   ``psel``                in     1     pclk    APB select of this instance
+west   ``pix_in_tvalid``       in     1     clk     current pixel valid
+west   ``pix_in_tready``       out    1     clk     current pixel accepted
+west   ``pix_in_tdata``        in     20    clk     luma 9:0, chroma 19:10
+west   ``pix_in_tuser``        in     1     clk     first pixel of a frame
+west   ``pix_in_tlast``        in     1     clk     last pixel of a tile
+west   ``ref_tvalid``          in     1     clk     reference fill valid
+west   ``ref_tready``          out    1     clk     reference fill accepted
+west   ``ref_tdata``           in     128   clk     half of a window word, low first
+west   ``ref_tuser``           in     1     clk     first beat of the window of tile 0
+west   ``ref_tlast``           in     1     clk     beat 479 of a window
+west   ``mv_tvalid``           in     1     clk     motion field valid
+west   ``mv_tready``           out    1     clk     motion field accepted
+west   ``mv_tdata``            in     32    clk     mvx 9:0, mvy 19:10, confidence 27:20
+west   ``mv_tuser``            in     1     clk     first vector of tile 0
+west   ``mv_tlast``            in     1     clk     vector 31 of a tile
+west   ``win_valid``           out    1     clk     window request valid
+west   ``win_ready``           in     1     clk     window request taken
+west   ``win_x``               out    14    clk     window left column, two's complement
+west   ``win_y``               out    14    clk     window top row, two's complement
+west   ``win_sof``             out    1     clk     request for tile 0
+east   ``pix_out_valid``       out    1     clk     output pixel valid
+east   ``pix_out_data``        out    20    clk     luma 9:0, chroma 19:10
+east   ``pix_out_user``        out    1     clk     first pixel of a frame
+east   ``pix_out_last``        out    1     clk     last pixel of a tile
+south  ``s_paddr``             in     12    pclk    APB address, fed through to ``n_paddr``
+south  ``s_pprot``             in     3     pclk    fed through to ``n_pprot``, not used
+south  ``s_penable``           in     1     pclk    fed through to ``n_penable``
+south  ``s_pwrite``            in     1     pclk    fed through to ``n_pwrite``
+south  ``s_pwdata``            in     32    pclk    fed through to ``n_pwdata``
+south  ``s_pstrb``             in     4     pclk    fed through to ``n_pstrb``
+south  ``s_prdata``            out    32    pclk    response chain
+south  ``s_pready``            out    1     pclk    response chain
+south  ``s_pslverr``           out    1     pclk    response chain
+south  ``s_fsync``             in     1     clk     frame sync, registered at the pin
+south  ``s_scan_en``           in     1     --      scan shift enable, fed through
+south  ``s_test_mode``         in     1     --      test mode, fed through
+south  ``s_scan_in``           in     8     clk     scan chain inputs
+north  ``n_paddr`` ...         out    --    pclk    the APB request, buffered
+north  ``n_prdata``            in     32    pclk    response of the instance above
+north  ``n_pready``            in     1     pclk    response of the instance above
+north  ``n_pslverr``           in     1     pclk    response of the instance above
+north  ``n_fsync``             out    1     clk     ``s_fsync`` registered
+north  ``n_scan_en``           out    1     --      ``s_scan_en`` buffered
+north  ``n_test_mode``         out    1     --      ``s_test_mode`` buffered
+north  ``n_scan_out``          out    8     clk     scan chain outputs
+=====  ======================  =====  ====  ======  ===================================
+
+``pix_out_valid`` has no ready: the downstream stripe merger always takes
+the output. ``pix_out_user`` marks the block's own pixel 0 of tile 0 and
+``pix_out_last`` its pixel 2,047 of each tile.
+
+A motion beat holds ``mvx`` in bits 9:0 and ``mvy`` in 19:10 (signed
+quarter-pel) and the confidence in 27:20. Bits 31:28 are ignored. The window
+request is a valid/ready handshake: ``win_x``, ``win_y`` and ``win_sof`` are
+stable while ``win_valid`` is high and ``win_ready`` low.
+
+Registers
+---------
+
+Addresses are byte addresses; ``paddr[1:0]`` is ignored and ``pprot`` is not
+used. Fields are little-endian within the word. The programmed set is every
+register marked "set".
+
+=======  ============  ====  ===============================================
+address  name          kind  fields
+=======  ============  ====  ===============================================
+0x000    CTRL          set   0: BYPASS
+0x004    FRAME         set   6:0 TILES_X, 23:16 TILES_Y
+0x008    T             set   8:0 transition factor (values above 256 act as 256)
+0x010    A_XX          set   27:0, signed Q14.14
+0x014    A_XY          set   27:0
+0x018    A_X0          set   27:0
+0x01C    A_YX          set   27:0
+0x020    A_YY          set   27:0
+0x024    A_Y0          set   27:0
+0x030    B_XX          set   27:0
+0x034    B_XY          set   27:0
+0x038    B_X0          set   27:0
+0x03C    B_YX          set   27:0
+0x040    B_YY          set   27:0
+0x044    B_Y0          set   27:0
+0x050    A_GAIN_Y      set   11:0, unsigned Q2.10
+0x054    A_GAIN_CB     set   11:0
+0x058    A_GAIN_CR     set   11:0
+0x060    B_GAIN_Y      set   11:0
+0x064    B_GAIN_CB     set   11:0
+0x068    B_GAIN_CR     set   11:0
+0x080    WEIGHT0       set   7:0 WEIGHT[0], 15:8 [1], 23:16 [2], 31:24 [3]
+0x084    WEIGHT1       set   WEIGHT[4] to [7]
+0x088    WEIGHT2       set   WEIGHT[8] to [11]
+0x08C    WEIGHT3       set   WEIGHT[12] to [15]
+0x100    COMMIT        WO    0: write 1 to request a load; reads 0
+0x104    STATUS        RO    0: PENDING
+0x108    ERROR         W1C   0 TILE_LEN, 1 WIN_LEN, 2 MV_LEN, 3 SOF, 4 FSYNC
+0x10C    INFO          RO    7:0 COEF_PHASES
+0x400    COEF[p]       set   at 0x400 + 4p for p < COEF_PHASES: 7:0 tap 0,
+                             15:8 tap 1, 23:16 tap 2, 31:24 tap 3, signed
+=======  ============  ====  ===============================================
+
+Responses:
+
+==============================================  ======  ====================
+access                                          PSLVERR effect
+==============================================  ======  ====================
+read of any listed register                     0       its value (COMMIT 0)
+write of a set register, no commit pending      0       written by ``pstrb``
+write of a set register or COMMIT, pending      1       ignored
+write of COMMIT, not pending                    0       request if bit 0 is 1
+write of ERROR                                  0       clears bits written 1
+write of STATUS or INFO                         1       ignored
+read or write of any other address              1       ignored, reads 0
+==============================================  ======  ====================
+
+Requests that meet
+------------------
+
+=========================================  ==========================================
+case                                       outcome
+=========================================  ==========================================
+write to the set or COMMIT while PENDING   ignored, PSLVERR; the pending load is
+                                           the set as it was at COMMIT
+COMMIT in the same ``pclk`` cycle as the   the reload and the COMMIT are one load
+APB side starts a reset reload             of the same, stable set
+``s_fsync`` inside a frame                 ERROR.FSYNC set; the next frame starts
+                                           when this one ends; further ones merge
+two error events in one cycle              both bits set
+error event and a W1C of the same bit      the bit stays set (the event wins)
+fill beat and pixel read on the            never on one macro: a tile's buffer is
+reference banks                            filled only after the previous tile of
+                                           that buffer has issued its last read;
+                                           ``ref_tready`` is low until then
+motion write and read on one macro         never: a field is written only after the
+                                           macro's previous tile read its last
+                                           vector, and read only once complete;
+                                           ``mv_tready`` is low until then
+APB access to an instance in reset         waits with ``pready`` low until the
+                                           reset has ended, then completes
+APB access in the first ``pclk`` cycle     completes normally
+after a reset ends
+stream beat while its logic is in reset    not accepted: ``tready`` is low
+=========================================  ==========================================

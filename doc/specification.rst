@@ -1,0 +1,497 @@
+Zoom-transition blender specification
+=====================================
+
+``zblend`` is the last video stage of the camera ISP. During a lens switch it
+moves the video stream from the outgoing camera's framing to the incoming
+camera's. Once per frame it interpolates two affine warps and two sets of
+per-channel gains by a transition factor. For each pixel it samples the
+previous output frame at the interpolated affine position plus a local motion
+vector, applies the gains to the incoming pixel and blends the two with a
+motion-adaptive recursive weight. A read DMA outside the block fetches the
+previous frame from DRAM, one window per tile.
+
+The block is hardened once in ASAP7 and placed twice, as ``zblend_pair``: the
+lower instance ``u_lo`` takes the left half of an 8K60 frame and the upper
+instance ``u_hi`` the right half, each 3,904 pixels wide with a 64-column
+overlap. This document is the specification that the RTL, the reference model
+and the testbench are written from. Ports, registers and the order of
+colliding requests are listed in ``interface.rst``.
+
+Clocks, resets and modes
+------------------------
+
+=========  ==========  ===============  =====================================
+clock      pin         ``func``         ``shift``
+=========  ==========  ===============  =====================================
+``clk``    west edge   909 ps           10 ns
+``pclk``   west edge   10 ns, async     10 ns
+=========  ==========  ===============  =====================================
+
+``rst_n`` resets the core (``clk``) and ``presetn`` the APB side (``pclk``).
+Both are active low, asserted asynchronously and released through a two-stage
+synchronizer in their own domain. In scan shift (``s_scan_en`` = 1) and
+whenever ``s_test_mode`` is 1, the synchronizers are bypassed, so the reset
+pins act directly, and every clock gate is open. In ``func`` both test pins
+are 0.
+
+The read DMA, the motion source and the upstream stage share ``rst_n``.
+
+Data formats
+------------
+
+All samples are 10-bit unsigned. Chroma is offset binary, with 512 as zero.
+
+``pix_in_tdata`` holds luma in bits 9:0 and chroma in bits 19:10. A tile is
+64 by 32 pixels, sent in raster order. Chroma is carried on the even rows of
+a tile only: pixel (c, k) with k even carries Cb of chroma site (c/2, k/2)
+when c is even and Cr of the same site when c is odd. Chroma bits of odd rows
+are ignored on input and are 0 on output. Tiles are sent in raster order over
+the frame, ``TILES_X`` tiles a tile row and ``TILES_Y`` tile rows. The
+frame's pixel (x, y) is tile pixel (c, k) of tile (tx, ty) with x = 64·tx + c
+and y = 32·ty + k. ``pix_in_tuser`` marks pixel 0 of tile 0 and
+``pix_in_tlast`` pixel 2,047 of every tile. The output ``pix_out_*`` has the
+same format.
+
+Fixed-point conventions:
+
+====================  ===========================================  ==========
+quantity              format                                       bits
+====================  ===========================================  ==========
+warp terms            signed Q14.14                                28
+sample positions      signed, 6-bit fraction (Q.6)                 21
+motion vector         signed quarter-pel                           10 each
+confidence            unsigned, 255 is full                        8
+filter taps           signed, a phase's four normally sum to 64    8
+gains                 unsigned Q2.10, 1,024 is unity               12
+blend weights         unsigned, 256 would be full                  8
+transition factor     unsigned, 0 to 256                           9
+====================  ===========================================  ==========
+
+In the formulas below ``>>>`` is an arithmetic shift right (rounding toward
+minus infinity), ``clamp(v, lo, hi)`` limits v to the range, and every
+product and sum is exact.
+
+Parameter interpolation
+-----------------------
+
+Software programs warp A (outgoing camera), warp B (incoming camera), gains A
+and B, the transition factor ``T`` and the tables, then writes COMMIT. When
+the core loads the set, it interpolates each of the six warp terms and three
+gains with one multiplier, one term after another::
+
+    t = min(T, 256)
+    v = a + (((b - a) * t + 128) >>> 8)
+
+``a`` is the term of set A and ``b`` that of set B. The result lies between
+a and b, so it keeps the width of the term. ``CTRL``, ``FRAME``, the weight
+table and the coefficient table are taken as programmed. The interpolator
+takes at most 40 ``clk`` cycles, and a frame starts only after it has
+finished.
+
+Sample position
+---------------
+
+With the interpolated terms XX, XY, X0, YX, YY and Y0, the affine position of
+frame pixel (x, y) is::
+
+    X = (XX * x + XY * y + X0) mod 2^28     (signed Q14.14)
+    Y = (YX * x + YY * y + Y0) mod 2^28
+
+The coordinate generator forms these with accumulators that step by XX and YX
+every pixel, restart at each tile row with XY and YY, and restart at each tile
+and tile row. The sums wrap at 28 bits exactly as the formula does.
+
+The motion field holds one vector for each 8x8 block of a tile, 32 a tile in
+8x4 raster order, so pixel (c, k) uses vector ``8 * (k >> 3) + (c >> 3)``.
+The luma sample position, in Q.6, is::
+
+    PX = (X >>> 8) + 16 * mvx
+    PY = (Y >>> 8) + 16 * mvy
+
+Reference window
+----------------
+
+Every tile reads the previous output frame through a window of 80 by 48 luma
+pixels, 20 by 12 blocks of 4x4, with 40 by 24 chroma samples of each plane.
+For tile (tx, ty) the mapped centre is::
+
+    cx = X(64*tx + 32, 32*ty + 16) >>> 14
+    cy = Y(64*tx + 32, 32*ty + 16) >>> 14
+    win_x = ((cx - 40) >>> 2) * 4      (14-bit two's complement)
+    win_y = ((cy - 24) >>> 2) * 4
+
+``win_x`` and ``win_y`` are sent on the window request, taken modulo 2^14 as
+two's complement, and every later use takes them sign-extended from those 14
+bits. The window's luma sample (u, v), for u from 0 to 79 and v from 0 to 47,
+is the previous output frame's sample (win_x + u, win_y + v), and its chroma
+sample (u, v), u from 0 to 39 and v from 0 to 23, is the chroma plane's
+sample (win_x/2 + u, win_y/2 + v). Where such a position lies outside the
+frame (64·TILES_X by 32·TILES_Y luma, half that in chroma), the read DMA
+returns the nearest sample of the frame's edge, clamping x and y separately.
+The DMA always returns the whole window, 480 beats.
+
+Window word layout (256 bits, one 4x4 block)::
+
+    bits  10*(4*r + c) + 9 : 10*(4*r + c)       luma row r, column c
+    bits  160 + 10*(2*r + c) + 9 : ...           Cb row r, column c
+    bits  200 + 10*(2*r + c) + 9 : ...           Cr row r, column c
+    bits  255:240                                zero
+
+Block i = 20·by + bx of the window is sent as beats 2i (word bits 127:0) and
+2i+1 (bits 255:128), so a window is 480 beats in block raster order with
+``ref_tlast`` on beat 479. Block (bx, by) is stored in bank
+``(bx mod 2) + 2·(by mod 2)`` at word ``10·(by div 2) + (bx div 2)``, so each
+bank holds 60 words of a window.
+
+Window-relative position and clamping::
+
+    RX = clamp(PX - 64 * win_x, 64, 4991)      luma columns 1 to 77
+    RY = clamp(PY - 64 * win_y, 64, 2943)      luma rows 1 to 45
+    xi = RX >> 6,  fx = RX & 63
+    yi = RY >> 6,  fy = RY & 63
+
+The 4-tap footprint, columns xi-1 to xi+2 and rows yi-1 to yi+2, then lies
+inside the window. It spans two block columns and two block rows, which are
+four different banks, so one read of the four banks of the tile's buffer
+serves the pixel. The chroma position is half the window-relative luma
+position::
+
+    RCX = RX >> 1,  xc = RCX >> 6,  fcx = RCX & 63
+    RCY = RY >> 1,  yc = RCY >> 6,  fcy = RCY & 63
+
+Columns xc and xc+1 and rows yc and yc+1 lie in the same four words as the
+luma footprint.
+
+Luma resampler
+--------------
+
+The coefficient table holds ``COEF_PHASES`` phases (16, 32 or 64; 32 in this
+release) of four signed 8-bit taps. The horizontal phase is
+``px = fx >> (6 - log2(COEF_PHASES))`` and the vertical phase ``py`` is
+formed from fy alike. With L(u, v) the window's luma samples and taps
+h[p][0..3]::
+
+    V[j] = sum over i = 0..3 of h[py][i] * L(xi - 1 + j, yi - 1 + i)    j = 0..3
+    v[j] = (V[j] + 32) >>> 6
+    H    = sum over j = 0..3 of h[px][j] * v[j]
+    Yref = clamp((H + 32) >>> 6, 0, 1023)
+
+The adders are sized for any 8-bit taps: |V| is at most 523,776 (20 bits
+signed), v fits 15 bits and |H| is at most 4,190,208 (23 bits signed). No
+sum wraps. A phase whose taps do not sum to 64 changes the brightness but has
+a defined output.
+
+Chroma resampler
+----------------
+
+Chroma is resampled bilinearly from the 6-bit chroma fraction, in the same
+way for Cb and Cr, from the window's chroma samples C(u, v)::
+
+    top = C(xc, yc)     * (64 - fcx) + C(xc + 1, yc)     * fcx
+    bot = C(xc, yc + 1) * (64 - fcx) + C(xc + 1, yc + 1) * fcx
+    Cref = (top * (64 - fcy) + bot * fcy + 2048) >> 12
+
+The result lies in 0 to 1023. Chroma site (s, r) of a tile is resampled at
+the position of its even luma pixel (2s, 2r): Cb and Cr are both taken from
+that pixel's read. Cb is blended on pixel (2s, 2r) and Cr, held, on pixel
+(2s + 1, 2r).
+
+Gain
+----
+
+The gains apply to the current (incoming) pixel only, as it waits in the
+delay line::
+
+    Yg = clamp((Y * GY + 512) >> 10, 0, 1023)
+    Cg = clamp((((C - 512) * GC + 512) >>> 10) + 512, 0, 1023)
+
+GC is the Cb gain on an even column and the Cr gain on an odd one.
+
+Recursive blend
+---------------
+
+The weight follows the luma difference through a 16-entry table and the
+confidence of the pixel's motion vector::
+
+    d    = |Yg - Yref|
+    wt   = WEIGHT[d >> 6]
+    w    = (wt * conf + 128) >> 8
+    Yout = clamp(Yg + (((Yref - Yg) * w + 128) >>> 8), 0, 1023)
+    Cout = clamp(Cg + (((Cref - Cg) * w + 128) >>> 8), 0, 1023)
+
+On an even row, Cout is formed from the pixel's own w, so the Cr of a site
+uses the weight of its odd pixel. In a frame run with ``CTRL.BYPASS`` set, w
+is 0 for every pixel, so the output is the gained current pixel. The output is
+the next frame's reference, which the DMA writes back to DRAM.
+
+Pipeline and latency
+--------------------
+
+The pixel pipeline never stalls, so its latency is a constant. A pixel
+accepted at clock edge n (``pix_in_tvalid`` and ``pix_in_tready`` both high)
+is loaded into the output register at edge n + 16 and is on ``pix_out_*``
+during the following cycle, so a register downstream captures it at edge
+n + 17. The latency is 16 cycles, within the limit of 24.
+
+=====  ===============================================================
+edge   register loaded (after acceptance at edge n)
+=====  ===============================================================
+n      current pixel, its affine position and its motion vector
+n+1    PX, PY
+n+2    RX, RY clamped: xi, fx, yi, fy, bank parities
+n+3    four bank word addresses beside the macros; taps of both phases
+n+4    SRAM read data (218 ps read, 240 ps with the 10% typical-only derate)
+n+5    A/B select and stage-1 (column) select, two 4x8 halves
+n+6    stage-2 (row) select: 4x4 luma, 2x2 Cb, 2x2 Cr
+n+7    vertical products
+n+8    v[0..3]
+n+9    horizontal products; chroma rows
+n+10   Yref, Cref
+n+11   d, weight table read
+n+12   w
+n+13   blend products
+n+14   Yout, Cout before clamp
+n+15   clamp
+n+16   output register at the east edge
+=====  ===============================================================
+
+The gain is applied to the current pixel while it waits in the delay line.
+The split inside the resampler and blend may move as timing closure needs,
+but the total stays 16. A pixel's buffer select travels down the pipeline
+with it, so the switch between buffers at a tile boundary costs no cycle.
+
+Frame operation
+---------------
+
+A frame starts on ``s_fsync``, which is registered beside its pin and
+forwarded as ``n_fsync``, so the upper instance starts one cycle after the
+lower one. On an ``s_fsync`` that finds the core between frames, the core:
+
+1. loads the programmed set into the active set, if a commit is pending, and
+   acknowledges it;
+2. runs the interpolator, if it loaded a set;
+3. starts the frame: it requests the windows of tiles 0 and 1 (none with
+   ``CTRL.BYPASS`` set) and opens the three input streams.
+
+Between frames means that no frame is active and the last pixel of the
+previous frame has left the output register. An ``s_fsync`` that comes inside
+a frame sets ``ERROR.FSYNC`` and is held, and the frame that it asks for
+starts when the current one ends. A second such ``s_fsync`` is merged with
+the first.
+
+The two reference buffers, A and B, alternate by tile: tile n uses buffer
+n mod 2. The window for tile n + 2 is requested once tile n's last read has
+been issued (the read at edge n + 3 of its last pixel), so the DMA has most of
+a tile time, 2,048 cycles less the 480 fill beats, to answer. Requests are
+sent in tile order and the DMA answers them in order. ``win_sof`` is set on
+the request for tile 0, and the DMA marks the first beat of that window with
+``ref_tuser``.
+
+The motion source sends a complete field of 32 beats for every tile of every
+frame, bypass frames included. The two motion macros alternate by tile the
+same way: the field of tile n + 2 is written once tile n's last vector has
+been read. A tile's first vector is read only after its whole field is in
+its macro, so a read never meets a write on the single port.
+
+``pix_in_tready`` is high for the first pixel of a tile only when that
+tile's window is resident (or the frame is a bypass frame), its motion field
+is resident and its first vector has been read. Within a tile it stays high.
+With windows and fields on time, the block takes one luma pixel every clock,
+2,048 cycles a tile. The frame ends when the last pixel of its last tile has
+been accepted.
+
+COMMIT handshake
+----------------
+
+The programmed set lives in the ``pclk`` domain and the active set in the
+``clk`` domain. A load request crosses as a level with a four-phase handshake:
+``req`` (``pclk``) rises, the core copies the whole set in one ``clk`` edge
+and raises ``ack``, ``req`` falls, and ``ack`` falls. ``STATUS.PENDING`` is
+set from the COMMIT write until ``ack`` has fallen again as seen in the
+``pclk`` domain. While it is set, a write to the programmed set or to COMMIT
+is ignored and answered with PSLVERR, so the set is stable while the core
+copies it. The request carries one more bit, ``imm``, which is stable while
+``req`` is high:
+
+- A request from COMMIT has ``imm`` = 0 and is served by the next ``s_fsync``
+  that finds the core between frames.
+- A request made because of a reset has ``imm`` = 1 and is served as soon as
+  the core is between frames, without waiting for ``s_fsync``.
+
+After ``rst_n`` alone, the core's ``need`` flag is 1. The APB side sees it
+through a synchronizer and, once no request is in flight, sends a request
+with ``imm`` = 1. A request that is already pending is served at once while
+``need`` is 1. ``need`` falls with the first load. A COMMIT cannot cancel
+this reload, because the reload is carried by its own level and only a load
+clears it.
+
+After ``presetn`` alone, ``req`` falls at once (an asynchronous reset), which
+withdraws a pending request. The programmed set is restored to its defaults
+at the second ``pclk`` edge after ``presetn`` falls, so a copy that the core
+had already begun, at most three ``clk`` cycles after ``req`` fell, reads
+stable data. The APB side then sends a request with ``imm`` = 1, after the
+core's ``ack`` from any earlier request has fallen, and the core loads the
+defaults without waiting for ``s_fsync``.
+
+Hence after either reset alone the core runs exactly the set that the
+registers read back, from the next ``s_fsync`` on, and after power-up software
+can program the block and COMMIT before the first frame: that COMMIT is loaded
+by the first ``s_fsync``.
+
+Resets
+------
+
+A core reset (``rst_n``) empties the pipeline and both buffers, ends any
+frame, restores the active set to its defaults and sets ``need``. While
+``rst_n`` is low, and until its synchronizer releases, ``pix_in_tready``,
+``ref_tready`` and ``mv_tready`` are low, ``win_valid`` and
+``pix_out_valid`` are low and no output beat is produced. After it, each
+input stream drops beats until its start-of-frame marker, and that marker
+beat is kept for the next frame.
+
+An APB reset (``presetn``) clears the sticky errors, withdraws a pending
+request and restores the programmed set as above. The block's own ``pready``
+is low while ``presetn`` is low and until its synchronizer releases, so an
+APB transfer to an instance in reset waits. ``sel_q``, the registered
+``psel`` of the response chain, is not reset, so a waiting transfer keeps the
+response of its own instance. A transfer whose setup phase is in the first
+``pclk`` cycle after the release completes normally.
+
+Neither reset affects the other domain's state except through the handshake
+above.
+
+Errors and recovery
+-------------------
+
+Each stream checks its length and start-of-frame marker against the block's
+own count:
+
+==============  ==================================================  =========
+error           condition                                           bit
+==============  ==================================================  =========
+tile length     ``pix_in_tlast`` on a pixel other than 2,047, or     TILE_LEN
+                missing on pixel 2,047
+window length   ``ref_tlast`` on a beat other than 479, or missing   WIN_LEN
+                on beat 479
+motion length   ``mv_tlast`` on a beat other than 31, or missing     MV_LEN
+                on beat 31
+start of frame  a marker on a beat that is not the first of its      SOF
+                stream's frame, or none on that first beat
+fsync in frame  ``s_fsync`` while a frame is active                 FSYNC
+==============  ==================================================  =========
+
+A length error is found on the faulty beat, which is taken as an ordinary
+beat at its position. A beat that shows a start-of-frame mismatch is not
+taken: a beat with an unexpected marker is the next frame's first beat and is
+held on its stream, and a first beat without its marker is dropped.
+
+Any error except FSYNC ends the frame. Pixels already accepted leave the
+pipeline as usual, and no more pixels of the frame are produced. No more
+windows are requested, both buffers and both motion macros are emptied, and
+each stream is brought back to a frame boundary:
+
+- A stream that had begun the ended frame (taken or dropped at least one beat
+  of it) drops beats up to its next marker, which it keeps.
+- A stream that had not begun it drops the ended frame's marker and every
+  beat after it, up to the following marker, which it keeps.
+- A stream whose error was an unexpected marker keeps that beat.
+
+So all three streams restart together at the next frame. While a stream drops
+beats its ``tready`` is high and it reports no error. The next frame starts
+on the next ``s_fsync`` and, being the first after an error, is bit-exact.
+
+The windows still in flight when a frame ends count as beats of the ended
+frame on the reference stream.
+
+Registers
+---------
+
+Software sees one register file per instance on the APB bus, 12-bit byte
+addresses, 32-bit data. The addresses and fields are in ``interface.rst``.
+Every register holds one field per documented bit range, reads back what was
+written (unused bits read 0) and honours ``pstrb``. Defaults:
+
+============  ======================================================
+field         default
+============  ======================================================
+BYPASS        1, so that the first frame after power-up reads no DRAM
+TILES_X       61 (3,904 pixels)
+TILES_Y       135 (4,320 lines)
+T             0
+warps A, B    identity: XX = YY = 16,384, XY = YX = X0 = Y0 = 0
+gains A, B    1,024
+WEIGHT[i]     255 − 17·i
+COEF[p]       0, 64 − f, f, 0 with f = 64·p / COEF_PHASES
+============  ======================================================
+
+A value of 0 in TILES_X or TILES_Y is taken as 1.
+
+Each instance's own ``pready``, ``prdata`` and ``pslverr`` come from
+registers: the transfer is decoded in its setup phase and completes in its
+first access cycle, with no wait state. A write takes effect at the end of the
+access phase.
+
+Pair and seam
+-------------
+
+The APB request, ``s_scan_en`` and ``s_test_mode`` pass through each instance
+as buffered wires from the south edge to the north. The response is a chain::
+
+    s_prdata  = sel_q ? own_prdata  : n_prdata
+    s_pready  = sel_q ? own_pready  : n_pready
+    s_pslverr = sel_q ? own_pslverr : n_pslverr
+
+where ``sel_q`` is ``psel`` registered on every ``pclk`` edge. The parent
+ties ``u_hi``'s ``n_pready`` to 1 and ``n_prdata`` and ``n_pslverr`` to 0.
+The scan chains of the two instances are concatenated through the seam.
+
+Sizing
+------
+
+``COEF_PHASES`` is the sizing parameter, a power of two from 16 to 64. Each
+phase holds four taps in both the programmed and the active copy, with two
+read ports. The first synthesis counts the cells, and ``COEF_PHASES`` is set
+to come nearest 48,000 placed cells. Throughput does not depend on it.
+
+Units
+-----
+
+=================  ==============================================================  =======
+module             contents                                                        clock
+=================  ==============================================================  =======
+``zblend``         top: pin registers, feedthroughs, unit wiring                   both
+``apb_regs``       APB slave, programmed set, STATUS, ERROR, response chain        pclk
+``shadow_regs``    active set, load handshake, ``s_fsync`` sequencing              clk
+``param_interp``   one multiplier, nine terms in turn                              clk
+``frame_ctrl``     frame and tile counters, stream control, errors, requests       clk
+``coord_gen``      affine accumulators, window centre, motion vector add, clamp    clk
+``prefix_add``     parallel-prefix adder (reduced-activity carries)                --
+``motion_buf``     two ``fakeram7_64x28`` ping-pong, vector read ahead             clk
+``ref_fill``       128-bit beats into 256-bit words, bank and word of each block   clk
+``ref_path``       reference buffer, crossbar and both resamplers, edge n+2 to n+10  clk
+``ref_buf``        eight ``fakeram7_64x256``, bank addresses, A/B select            clk
+``win_xbar``       stage 1 column select, stage 2 row select                       clk
+``luma_resamp``    vertical then horizontal 4-tap                                  clk
+``chroma_resamp``  bilinear Cb and Cr                                              clk
+``gain_blend``     gain, difference, weight, recursive blend, output register      clk
+``ram_64x256``     wrapper of ``fakeram7_64x256``                                  clk
+``ram_64x28``      wrapper of ``fakeram7_64x28``                                   clk
+``sync_2ff``       two-stage synchronizer                                          any
+``reset_sync``     reset synchronizer with test bypass                             any
+=================  ==============================================================  =======
+
+``ref_path`` has a fixed latency of eight edges. Its request inputs are
+registers loaded at edge n + 2: ``rd_valid``, ``rd_buf`` (0 for A),
+``rd_xi`` (7 bits), ``rd_fx``, ``rd_yi`` (6 bits) and ``rd_fy``. Its outputs
+``ref_y``, ``ref_cb`` and ``ref_cr`` are registers loaded at edge n + 10 with
+that pixel's Yref and both chroma samples. Its write port takes one word a
+cycle: ``wr_en``, ``wr_buf``, ``wr_bank`` (2 bits), ``wr_addr`` (6 bits) and
+``wr_data`` (256 bits). It reads the coefficient table as a packed bus,
+phase p in bits 32p+31 to 32p.
+
+``shadow_regs`` gives the active set to the core as registers that change only
+between frames: ``act_bypass``, ``act_tiles_x`` and ``act_tiles_y`` (already
+at least 1), the six interpolated warp terms (28 bits), the three
+interpolated gains (12 bits), ``act_weight`` (16 entries of 8 bits, entry i in
+bits 8i+7 to 8i) and ``act_coef``. It pulses ``frame_go`` when a frame may
+start, and takes ``core_idle`` from ``frame_ctrl``.

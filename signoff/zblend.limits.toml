@@ -1,0 +1,99 @@
+# Zoom-transition temporal blender, hardened block: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# planned about 48,000 cells placed; the ceiling is twice that
+cells = 96000
+
+[limits]
+# 3% per rail, shared with the pair's M7 layer (1%)
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram7_64x256 = 2.5
+fakeram7_64x28 = 0.4
+
+# clocks
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["func", "shift"]
+uncertainty_ns = [0.008, 0.027]
+
+# APB toward the parent's bridge
+[[timing.port]]
+name = ["psel", "s_p*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# APB toward the abutted instance
+[[timing.port]]
+name = ["n_p*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+
+# frame timing and test feedthroughs
+[[timing.port]]
+name = ["s_*", "n_*"]
+modes = ["func"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = ["s_*", "n_*"]
+modes = ["shift"]
+input_pct = [0.0, 35.0]
+output_pct = [0.0, 35.0]
+
+# west inputs and east outputs
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# drivers and loads
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# one luma pixel per clock: a 64x32 tile in 2,048 cycles
+[[goal]]
+figure = "bench_tile_cycles"
+max = 2048
+
+# fixed latency of at most 24 cycles with the reference resident
+[[goal]]
+figure = "bench_latency_cycles"
+max = 24
