@@ -176,8 +176,8 @@ h[p][0..3]::
     H    = sum over j = 0..3 of h[px][j] * v[j]
     Yref = clamp((H + 32) >>> 6, 0, 1023)
 
-The adders are sized for any 8-bit taps: |V| is at most 523,776 (20 bits
-signed), v fits 15 bits and |H| is at most 4,190,208 (23 bits signed). No
+The adders are sized for any 8-bit taps: ``|V|`` is at most 523,776 (20 bits
+signed), v fits 15 bits and ``|H|`` is at most 4,190,208 (23 bits signed). No
 sum wraps. A phase whose taps do not sum to 64 changes the brightness but has
 a defined output.
 
@@ -456,29 +456,29 @@ to come nearest 48,000 placed cells. Throughput does not depend on it.
 Units
 -----
 
-=================  ==============================================================  =======
-module             contents                                                        clock
-=================  ==============================================================  =======
-``zblend``         top: pin registers, feedthroughs, unit wiring                   both
-``apb_regs``       APB slave, programmed set, STATUS, ERROR, response chain        pclk
-``shadow_regs``    active set, load handshake, ``s_fsync`` sequencing              clk
-``param_interp``   one multiplier, nine terms in turn                              clk
-``frame_ctrl``     frame and tile counters, stream control, errors, requests       clk
-``coord_gen``      affine accumulators, window centre, motion vector add, clamp    clk
-``prefix_add``     parallel-prefix adder (reduced-activity carries)                --
-``motion_buf``     two ``fakeram7_64x28`` ping-pong, vector read ahead             clk
-``ref_fill``       128-bit beats into 256-bit words, bank and word of each block   clk
+=================  ================================================================  =======
+module             contents                                                          clock
+=================  ================================================================  =======
+``zblend``         top: pin registers, feedthroughs, unit wiring                     both
+``apb_regs``       APB slave, programmed set, STATUS, ERROR, response chain          pclk
+``shadow_regs``    active set, load handshake, ``s_fsync`` sequencing                clk
+``param_interp``   one multiplier, nine terms in turn                                clk
+``frame_ctrl``     frame and tile counters, stream control, errors, requests         clk
+``coord_gen``      affine accumulators, window centre, motion vector add, clamp      clk
+``prefix_add``     parallel-prefix adder (reduced-activity carries)                  --
+``motion_buf``     two ``fakeram7_64x28`` ping-pong, vector read ahead               clk
+``ref_fill``       128-bit beats into 256-bit words, bank and word of each block     clk
 ``ref_path``       reference buffer, crossbar and both resamplers, edge n+2 to n+10  clk
-``ref_buf``        eight ``fakeram7_64x256``, bank addresses, A/B select            clk
-``win_xbar``       stage 1 column select, stage 2 row select                       clk
-``luma_resamp``    vertical then horizontal 4-tap                                  clk
-``chroma_resamp``  bilinear Cb and Cr                                              clk
-``gain_blend``     gain, difference, weight, recursive blend, output register      clk
-``ram_64x256``     wrapper of ``fakeram7_64x256``                                  clk
-``ram_64x28``      wrapper of ``fakeram7_64x28``                                   clk
-``sync_2ff``       two-stage synchronizer                                          any
-``reset_sync``     reset synchronizer with test bypass                             any
-=================  ==============================================================  =======
+``ref_buf``        eight ``fakeram7_64x256``, bank addresses, A/B select             clk
+``win_xbar``       stage 1 column select, stage 2 row select                         clk
+``luma_resamp``    vertical then horizontal 4-tap                                    clk
+``chroma_resamp``  bilinear Cb and Cr                                                clk
+``gain_blend``     gain, difference, weight, recursive blend, output register        clk
+``ram_64x256``     wrapper of ``fakeram7_64x256``                                    clk
+``ram_64x28``      wrapper of ``fakeram7_64x28``                                     clk
+``sync_2ff``       two-stage synchronizer                                            any
+``reset_sync``     reset synchronizer with test bypass                               any
+=================  ================================================================  =======
 
 ``ref_path`` has a fixed latency of eight edges. Its request inputs are
 registers loaded at edge n + 2: ``rd_valid``, ``rd_buf`` (0 for A),
@@ -495,3 +495,298 @@ at least 1), the six interpolated warp terms (28 bits), the three
 interpolated gains (12 bits), ``act_weight`` (16 entries of 8 bits, entry i in
 bits 8i+7 to 8i) and ``act_coef``. It pulses ``frame_go`` when a frame may
 start, and takes ``core_idle`` from ``frame_ctrl``.
+
+Throughput and clock
+--------------------
+
+An 8K60 frame is 7,680 by 4,320 pixels. Each instance takes half of the
+width plus the 64-column overlap, 3,840 + 64 = 3,904 columns, so one
+instance carries::
+
+    3,904 x 4,320 x 60 Hz = 1,011,916,800 pixels/s    (1.01 Gpixel/s)
+
+The block takes one luma pixel a clock. Line blanking of 8% comes on top, so
+the clock must be at least 1.012 x 1.08 = 1.093 GHz. The core clock is
+1.1 GHz (909 ps).
+
+A half frame is 61 by 135 tiles (8,235), and a tile is 64 x 32 = 2,048
+cycles at one pixel a clock. What 1.1 GHz leaves over one frame:
+
+=====================================  ===========
+quantity                               cycles
+=====================================  ===========
+frame period, 1.1 GHz / 60 Hz          18,333,333
+pixels, 8,235 tiles x 2,048            16,865,280
+pixels with 8% blanking (x 1.08)       18,214,502
+left over a frame                      118,831
+=====================================  ===========
+
+The testbench workload reports ``tile_cycles``, the mean cycles a tile within
+a frame with windows and fields delivered on time (at most 2,048), and
+``frame_gap_cycles``, from a frame's last accepted pixel to the next frame's
+first (at most 118,831). The block's own share of that gap is the pipeline
+drain (16 cycles), the load and interpolation (at most 40 cycles) and tile 0's
+window, which is the DMA's latency plus 480 beats. With 500 cycles of DMA
+latency that is about 1,100 cycles.
+
+The fill port takes 480 beats a tile. A window is requested two tiles ahead,
+once the last read of the tile that held its buffer has issued, so the DMA
+has 2,048 - 480 = 1,568 cycles of latency before the tile needs it. The
+motion field is 32 beats a tile.
+
+Latency
+-------
+
+A pixel accepted at edge n is in the output register at edge n + 16 (see
+"Pipeline and latency"). The limit is 24 cycles. The plan held two of the 16
+stages in reserve, and they now carry the blend's final sum and its clamp
+(edges n + 14 and n + 15).
+
+The 8 cycles between 16 and 24 are kept for timing closure at SS. If the
+SRAM read and A/B select, the crossbar, the filters or the blend multiply do
+not close after routing, a register stage can be added there instead of
+moving more cells to SLVT, whose share is capped at 32%. Every added stage
+raises the figure by one for every pixel, and the specification, the model,
+the testbench and the stripe merger then take the new figure. Both instances
+run the same netlist, so their latencies stay equal.
+
+Port budgets
+------------
+
+External delays are counted from the mean clock arrival at the registers,
+with ``min`` at 0. These are the limits:
+
+===========================================  ==========  ============
+ports                                        ``func``    ``shift``
+===========================================  ==========  ============
+``psel``, ``s_p*`` (APB toward the bridge)   5 ns        5 ns
+``n_p*`` (APB toward the other instance)     320 ps      320 ps
+other ``s_*`` and ``n_*``                    320 ps      3.5 ns (35%)
+west and east ports                          360 ps      4 ns (40%)
+===========================================  ==========  ============
+
+Each instance is signed off alone, so its constraints tighten the limits at
+the seam until two abutted instances add up to exactly one period. In the
+figures below the 27 ps setup uncertainty is taken once per path.
+
+==============================================  ==========  ==========
+constraint at the seam                          ``func``    ``shift``
+==============================================  ==========  ==========
+``n_fsync``, ``n_scan_out`` output delay        562 ps      6.473 ns
+``s_fsync``, ``s_scan_in`` input delay          320 ps      3.5 ns
+``s_p*`` request input delay                    6 ns        6 ns
+``n_p*`` request output delay                   3 ns        3 ns
+``s_p*`` response output delay                  6 ns        6 ns
+``n_p*`` response input delay                   3 ns        3 ns
+``s_scan_en``, ``s_test_mode``                  constant    constant
+==============================================  ==========  ==========
+
+Frame sync and scan chains
+    ``n_fsync`` and ``n_scan_out`` must leave their registers within the
+    input delay that the neighbour is signed off with (320 ps in ``func``,
+    3.5 ns in ``shift``). Their output delay is the rest of the period less
+    the uncertainty, 909 - 320 - 27 = 562 ps and 10,000 - 3,500 - 27 =
+    6,473 ps. ``s_fsync`` and ``s_scan_in`` keep the limit as input delay,
+    which leaves that same rest to the first register. At the seam the lower
+    instance's 320 ps and the upper instance's 562 ps add up to
+    320 + 562 + 27 = 909 ps, and in ``shift`` to 3,500 + 6,473 + 27 =
+    10,000 ps.
+
+APB request
+    The bridge delivers the request to the lower instance by 5 ns. The
+    feedthrough from ``s_p*`` to ``n_p*`` is bounded to 1 ns by an input
+    delay of 6 ns and an output delay of 3 ns (10 - 6 - 3 = 1 ns, less the
+    uncertainty). The upper instance is signed off with the same 6 ns input
+    delay and captures the request in the 4 ns that are left, so
+    5 + 1 + 4 = 10 ns. The lower instance's own capture is held to the same
+    4 ns.
+
+APB response
+    Each instance launches its own ``prdata``, ``pready`` and ``pslverr``
+    from registers. The 6 ns output delay on the ``s_p*`` response leaves
+    them 4 ns, and with the 3 ns input delay on the ``n_p*`` response it
+    bounds the chain to 1 ns. The upper instance's response therefore reaches
+    the lower one by 4 ns and the bridge by 4 + 1 = 5 ns, and with the
+    bridge's own 5 ns the sum is 10 ns. The lower instance assumes the
+    response from above at 3 ns, 1 ns early, and that 1 ns is covered by its
+    6 ns output delay, which is 1 ns tighter than the bridge needs.
+
+Test pins
+    ``s_scan_en`` and ``s_test_mode`` are 0 in ``func`` and 1 in ``shift``
+    and are set as constants, so neither they nor their feedthroughs to
+    ``n_scan_en`` and ``n_test_mode`` are timed. They change only when the
+    tester changes mode.
+
+These sums assume that ``clk`` reaches both instances together. The flat
+timing of ``zblend_pair`` across the seam, at SS and FF in both modes, checks
+them with the pair's real clock wiring.
+
+Floorplan
+---------
+
+The figures here are planning estimates. The outline is fixed from the first
+synthesis's cell area and joins the limits at RTL freeze.
+
+=====================  ===================  ==========
+item                   arithmetic           um2
+=====================  ===================  ==========
+standard cells         48,000 x 0.11        5,280
+``fakeram7_64x256``    8 x 33.25 x 46.8     12,448.8
+``fakeram7_64x28``     2 x 14.63 x 6.0      175.6
+total                                       17,904
+core at 53%            17,904 / 0.53        33,781
+=====================  ===================  ==========
+
+Utilization counts cells and macros over the core. With a 2:1 outline,
+2h x h = 33,800 um2 gives h = 130 um, so the core is about 260 um wide and
+130 um tall. The cells then take about 25% of the 21,200 um2 left beside the
+macros, which leaves room for the crossbar's wiring.
+
+::
+
+  y=130 +------+-------+------+-------+--+-------+------+-------+----------+
+        |      | A0 MY |  ch1 | B0 R0 |  | A2 MY |  ch2 | B2 R0 |  east    |
+   83.2 | west +-------+      +-------+--+-------+      +-------+          |
+        |      | centre strip                                   |          |
+   46.8 |      +-------+      +-------+--+-------+      +-------+          |
+        |      | A1 R180      | B1 MX |  | A3 R180      | B3 MX |          |
+  y=0   +------+-------+------+-------+--+-------+------+-------+----------+
+        x=0    28      61     89    122  126     159    187     220       260
+
+The ``fakeram7_64x256`` pins are all on one vertical edge, on M4, with the
+read data at the low end, the write data and address above it and the clock
+at the high end. The macros therefore stand in facing pairs, A on the west
+of each channel and B on the east. The north row is flush with the north core
+edge and the south row with the south edge, which keeps short rows away from
+them.
+
+=====  ===========  ======  =========  ==================================
+macro  buffer/bank  row     orient     pins face
+=====  ===========  ======  =========  ==================================
+A0     A, bank 0    north   MY         east, into channel 1
+B0     B, bank 0    north   R0         west, into channel 1
+A1     A, bank 1    south   R180       east, into channel 1
+B1     B, bank 1    south   MX         west, into channel 1
+A2     A, bank 2    north   MY         east, into channel 2
+B2     B, bank 2    north   R0         west, into channel 2
+A3     A, bank 3    south   R180       east, into channel 2
+B3     B, bank 3    south   MX         west, into channel 2
+=====  ===========  ======  =========  ==================================
+
+The south row is mirrored in y, so in both rows the read pins lie next to the
+centre strip (y = 46.8 to 83.2) and the clock pins at the outer core edges.
+Each channel is 28 um wide and holds its four macros' address registers and
+the A/B select, which sits between the facing read pins. The two selected
+words of a bank pair meet in the centre strip for stage 1 of the crossbar,
+and stage 2 joins both pairs on the way east. The centre strip also carries
+the pixel delay line and the write-data bus from the fill. The 3 um gap
+between the backs of B0/B1 and A2/A3 holds no cells.
+
+The west region (x = 0 to 28 um) holds the reference fill, the motion buffer
+and the coordinate generator, next to the input pins at mid-height. The two
+``fakeram7_64x28`` macros of the motion buffer stand there too, clear of the
+west pins (about y = 38 to 85 um). The region is 28 um wide, so a row beside
+such a macro can be shorter than 14 um. Such rows get no well taps and are
+kept free of cells.
+
+The east region (x = 220 to 260 um) holds the resampler, the blend and the
+output register, next to the coefficient table that they read every cycle.
+The APB register file, the shadow registers and the column of north and
+south pins share it, so the feedthroughs run straight from south to north.
+
+Signals route on M1 to M6, and M7 belongs to the parent. In ASAP7 the odd
+layers are vertical and the even ones horizontal, so M6 runs west to east.
+Pins and feedthroughs follow from that:
+
+=============  =============  ================================================
+edge           pin layers     pins
+=============  =============  ================================================
+west           M4, M6         228 (clocks, resets, ``psel``, three streams,
+                              window request)
+east           M4, M6         23 (``pix_out_*``, at the offsets of
+                              ``pix_in_*``)
+south, north   M5             98 each, every south pin with its north twin at
+                              the same x
+=============  =============  ================================================
+
+The feedthroughs run on M5, the vertical layer, as buffered wires 130 um
+long. At a pitch of six M5 tracks (0.288 um) the 98 pins of an edge need
+28 um of the 40 um east column.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge near mid-height. The tree is built for the
+registers first, and the macros' clock pins, which sit at the outer ends of
+the macro rows, are hung on it afterwards from the branch that clocks the
+address registers of their channel. The tree builder then balances only
+registers, and the address and read-data paths of each macro see nearly the
+same clock at both ends.
+
+===============================  ==================
+target                           limit
+===============================  ==================
+insertion delay, every corner    at most 350 ps
+skew, every corner               at most 80 ps
+===============================  ==================
+
+The insertion delay has a floor of about 300 ps at SS. The farthest
+registers, at the east corners, are 260 + 65 = 325 um of Manhattan wire from
+a pin at mid-height, and every um that the pin sits off mid-height adds one
+to that. The path also passes the port driver, a clock gate and the leaf
+stage. That leaves about 50 ps of margin, which the first clock tree run
+measures.
+
+The SRAM read takes 218 ps in the macro's typical-only model and 240 ps with
+the 10% derate that sign-off applies to it. Of the 909 - 27 = 882 ps of that
+cycle, about 640 ps remain for the wire to the read-data registers, their
+setup and the skew between macro and register (estimate).
+
+Power grid and IR drop
+----------------------
+
+========  ===========================================================
+layer     use
+========  ===========================================================
+M1, M2    rails along the rows
+M5        vertical straps, which also cross the macros' M4 supply pins
+M6        horizontal straps, the block's supply pins
+========  ===========================================================
+
+The macros' supply pins are horizontal M4 stripes across their full width,
+so the M5 straps that pass over a macro connect to it directly. The parent's
+M7 straps land on the M6 straps. The IR analysis feeds the block only at the
+assumed M7 crossings, not along the whole M6 straps, which would
+underestimate the drop.
+
+The static drop limit of 3% per rail is split between the levels, because
+their drops add. The block takes 2% (14 mV at the typical 0.70 V) and the
+pair's M7 layer 1%.
+
+For the IR analysis each ``fakeram7_64x256`` is taken at 2.5 mW and each
+``fakeram7_64x28`` at 0.4 mW, 20.8 mW for the ten macros. These are
+estimates that stand in for a power model, which the macros do not have. The
+cells' power comes from the workload's activity on the final netlist.
+
+Modes and test
+--------------
+
+==========  ==========  ==========  ===============  =================
+mode        ``clk``     ``pclk``    ``s_scan_en``    ``s_test_mode``
+==========  ==========  ==========  ===============  =================
+``func``    909 ps      10 ns       0                0
+``shift``   10 ns       10 ns       1                1
+==========  ==========  ==========  ===============  =================
+
+The design has full scan. There are eight chains, from ``s_scan_in[7:0]`` to
+``n_scan_out[7:0]``, and every chain stays inside one clock. By plan chain 7
+holds the ``pclk`` registers and chains 0 to 6 the ``clk`` registers, and the
+first scan insertion sets the final split and the chain lengths. The reset
+synchronizers' own flops have an asynchronous reset and stay off the chains,
+because ASAP7's scan flops have none. The macros are not scanned.
+
+Whenever ``s_scan_en`` or ``s_test_mode`` is 1, every clock gate is open and
+both reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act
+directly. In ``zblend_pair`` the lower instance's ``n_scan_out[i]`` drives the
+upper instance's ``s_scan_in[i]``, so each of the pair's eight chains runs
+through both instances. Shift runs at 100 MHz, with the port budgets above.

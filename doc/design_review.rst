@@ -1,0 +1,196 @@
+Design review
+=============
+
+Before design work the plan was reviewed against the requirements alone, by
+working concrete cases through it: area and pins against the floorplan,
+budgets across the seam and the corners, the clock and power plans and the
+design's own hazards. Only faults that a case could show were kept. A second
+review of the plan later found five more cases, R2-1 to R2-5. The table gives
+each failing case, the fix as ``specification.rst`` now states it, and the
+test or run that must show that the fix holds.
+
+Severity is blocking where a requirement could not be met, serious where a
+case fails, and minor otherwise. Block bench runs are ``+test=NAME`` runs of
+``tb/zblend_tb.sv``. A status of planned means that the test or script does
+not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR1
+     - The response select was ``psel & !penable``, high in the first access
+       cycle only. A read of the lower instance during its APB reset, or any
+       wait state, fell through to the upper instance's ties, and the bridge
+       took ``prdata`` 0.
+     - blocking
+     - ``sel_q`` is ``psel`` registered on every ``pclk`` edge and is not
+       reset. The own ``pready`` is low while the APB side is in reset, so
+       the transfer waits.
+     - ``tb/zblend_pair_tb.sv``: an access to each instance during and in
+       the first cycle after its ``presetn``, and a wait-state access through
+       the chain
+     - planned
+   * - DR2
+     - COMMIT was a toggle. After two loaded commits a core reset left
+       request and acknowledge equal, so the core ran defaults while the
+       registers read back the committed set. A second COMMIT while pending
+       cancelled the first.
+     - serious
+     - The handshake compares levels, and COMMIT while pending is refused
+       with PSLVERR. Either reset alone leaves a reload pending.
+     - ``+test=dr2``: each reset alone after an even and an odd number of
+       commits, and COMMIT while pending
+     - planned
+   * - DR3
+     - ``presetn`` falling 100 ps before the ``clk`` edge that copies a
+       pending set left old, default and metastable bits in the active set.
+     - serious
+     - The request is withdrawn at once, and the programmed set is cleared
+       two ``pclk`` edges later, after any copy under way (three ``clk``
+       cycles at most).
+     - ``+test=dr3``: ``presetn`` within a few cycles of ``s_fsync`` with a
+       commit pending, where only the whole old or whole new set passes
+     - planned
+   * - DR4
+     - A core reset in the middle of tile 100 left every later frame about
+       100 tiles out of step across the streams. An early ``tlast`` left the
+       same slip.
+     - blocking
+     - Every stream carries a start-of-frame marker (``ref_tuser`` on the
+       window requested with ``win_sof``). After a reset or a mismatch each
+       stream drops beats up to its marker. The DMA, the motion source and
+       the upstream stage share ``rst_n``.
+     - ``+test=dr4``: core reset in mid-tile. ``+test=errors``: early and
+       late ``tlast`` on each stream. The next frame is bit-exact.
+     - planned
+   * - DR5
+     - Taps were not checked. Four taps of 127 over white give a vertical sum
+       of 519,684, which wrapped in 19 bits and gave black.
+     - serious
+     - The filters are sized for any 8-bit taps (20 and 23 bits) and clamp
+       their result, so every tap set has a bit-exact output.
+     - ``+test=dr5``: all 127, all -128 and alternating taps against the
+       model
+     - planned
+   * - DR6
+     - The first vector of the next tile was read at about cycle 2,040. A
+       field arriving at cycles 2,045 to 2,076 gave pixels 0 to 7 the old
+       tile's vector, and one at 2,030 to 2,061 met the read on the single
+       port.
+     - serious
+     - A tile's first vector is read only after its whole field is in the
+       macro, and ``pix_in_tready`` for its first pixel waits for that read.
+     - ``+test=dr6``: motion beats delayed across a tile boundary in both
+       windows. ``+test=stalls``
+     - planned
+   * - DR7
+     - The north and south budgets did not add up at the seam. Frame sync
+       needed 320 + 242 + 562 = 1,124 ps against 882 ps, the scan chains
+       13 ns in a 10 ns period, and the APB request and response 14.68 ns and
+       9.68 ns where the bridge allows 5 ns.
+     - serious
+     - ``s_fsync`` is registered at its pin and drives ``n_fsync``. The
+       constraints tighten the seam ports as derived in "Port budgets"
+       (562 ps and 6.473 ns, APB request at 6 ns and 3 ns, own response 4 ns,
+       chain 1 ns).
+     - ``scripts/flat_timing.tcl``: flat timing of ``zblend_pair`` across the
+       seam in both modes at SS and FF, and the pair's sign-off timing
+     - planned
+   * - DR8
+     - The Liberty views counted the clock port's driving cell (about 25 ps)
+       into every arc, and with several corners loaded every view took the
+       slow clock-to-output, so the 10 ps agreement failed.
+     - blocking
+     - Each view is written from a copy of its mode's constraints without
+       the driving cell on the clock ports, one corner per session.
+     - the Liberty agreement script at SS, TT and FF
+     - planned
+   * - DR9
+     - The throughput figure counted the frame-start gap. Two 16-tile frames
+       with 500 cycles of DMA latency read about 2,112 cycles a tile while
+       8K60 is met.
+     - minor
+     - ``tile_cycles`` is measured within a frame with windows and fields on
+       time, and ``frame_gap_cycles`` is held to 118,831 cycles.
+     - ``+test=dr9`` and ``+test=workload``
+     - planned
+   * - DR10
+     - The feedthroughs were planned on M5 and M6, but M6 is horizontal in
+       ASAP7.
+     - minor
+     - The feedthroughs and the north and south pins are on M5.
+     - the floorplan target check in CI (pin layers and sides)
+     - planned
+   * - ring
+     - A port of ``zblend_pair`` that meets a block pin directly has no
+       buffer, and sign-off requires one at every port that switches.
+     - blocking
+     - The pair has a ring of about 5 um around the two instances for the
+       parent's port buffers and ties.
+     - sign-off of ``zblend_pair`` (electrical)
+     - planned
+   * - R2-1
+     - Tile 0's motion field ends one beat early while the windows are in
+       flight. Motion has already passed frame N's marker and drops to N+1,
+       while pixels and reference stop at N. Frame N's pixels then meet
+       N+1's motion, and the markers keep that offset for good.
+     - blocking
+     - A stream that had begun the ended frame drops to its next marker. One
+       that had not drops that frame's marker and the rest of the frame. A
+       beat with an unexpected marker is kept. All three restart together.
+     - ``+test=errors``: short motion field in tile 0 with windows in
+       flight, and the next frame bit-exact
+     - planned
+   * - R2-2
+     - The plan did not say whether a bypass frame takes a motion field. A
+       source that sends none hangs the first pixel, and a block that skips
+       fields in bypass leaves motion one frame late.
+     - serious
+     - The motion source sends a full field for every tile of every frame,
+       bypass frames too, and the block takes it at the normal rate.
+     - ``+test=bypass``
+     - planned
+   * - R2-3
+     - After power-up the reset's reload waited for ``s_fsync``, and every
+       write to the set and to COMMIT was refused until then. The first
+       frame ran on defaults whatever software had meant to load.
+     - serious
+     - A reload caused by a reset has ``imm`` = 1 and is served as soon as
+       the core is between frames. Software can program and COMMIT before
+       the first frame, and the first ``s_fsync`` loads that COMMIT.
+     - ``+test=resets``: program and COMMIT after power-up, before the first
+       ``s_fsync``
+     - planned
+   * - R2-4
+     - With an identity warp, tile 0's window starts at (-8, -8). The plan
+       did not say that ``win_x`` is signed or what the DMA returns outside
+       the frame, so the DMA and the model could disagree at the borders, and
+       the error would be fed back.
+     - serious
+     - ``win_x`` and ``win_y`` are 14-bit two's complement. The DMA always
+       returns 480 beats, with the nearest frame-edge sample at every
+       position outside the frame.
+     - ``+test=workload``: windows past every frame edge against the model
+     - planned
+   * - R2-5
+     - A COMMIT completing within the synchronizer delay after a core reset
+       raised the acknowledge still saw both levels equal. It set the
+       request, nothing was left pending, and the core stayed on defaults
+       while STATUS showed the commit loaded.
+     - serious
+     - The core reset's reload is the level ``need``, which only a load
+       clears, so a COMMIT cannot cancel it.
+     - ``+test=dr2``: COMMIT at several ``pclk`` phases just after ``rst_n``
+       ends
+     - planned
+
+One point was noted without a failing case. The ``clk`` insertion delay has
+a floor of about 300 ps at SS against the limit of 350 ps ("Clock tree" in
+``specification.rst``), and the first clock tree run measures it.
