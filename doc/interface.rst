@@ -132,6 +132,13 @@ write of STATUS or INFO                         1       ignored
 read or write of any other address              1       ignored, reads 0
 ==============================================  ======  ====================
 
+``STATUS.PENDING`` is set while a load is requested or being acknowledged,
+whether it comes from COMMIT or from the reload after a reset. While it is
+set, writes to the set and to COMMIT are refused, so after an APB reset in the
+middle of a frame they are refused until that frame has ended and the reload
+has been served. Error events that are in flight while ``presetn`` is low are
+dropped, so ERROR reads 0 after an APB reset.
+
 Requests that meet
 ------------------
 

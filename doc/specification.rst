@@ -273,9 +273,11 @@ lower one. On an ``s_fsync`` that finds the core between frames, the core:
 3. starts the frame: it requests the windows of tiles 0 and 1 (none with
    ``CTRL.BYPASS`` set) and opens the three input streams.
 
-Between frames means that no frame is active and the last pixel of the
-previous frame has left the output register. An ``s_fsync`` that comes inside
-a frame sets ``ERROR.FSYNC`` and is held, and the frame that it asks for
+A frame sync is a rising edge of ``s_fsync`` as registered at the pin, so a
+level held high counts once. Between frames means that no frame is active and
+the last pixel of the previous frame has left the output register. An
+``s_fsync`` that comes at any other time, the drain of the last 16 pixels
+included, sets ``ERROR.FSYNC`` and is held, and the frame that it asks for
 starts when the current one ends. A second such ``s_fsync`` is merged with
 the first.
 
@@ -377,7 +379,7 @@ motion length   ``mv_tlast`` on a beat other than 31, or missing     MV_LEN
                 on beat 31
 start of frame  a marker on a beat that is not the first of its      SOF
                 stream's frame, or none on that first beat
-fsync in frame  ``s_fsync`` while a frame is active                 FSYNC
+fsync in frame  ``s_fsync`` not between frames                      FSYNC
 ==============  ==================================================  =========
 
 A length error is found on the faulty beat, which is taken as an ordinary

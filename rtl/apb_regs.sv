@@ -1,0 +1,407 @@
+// APB register file
+
+module apb_regs
+  import zblend_pkg::*;
+#(
+  parameter int COEF_PHASES = 32
+) (
+  input  logic                               pclk,
+  input  logic                               presetn,
+  input  logic                               psel,
+  // Every register is a word, so paddr[1:0] is ignored
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0]                        paddr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                               penable,
+  input  logic                               pwrite,
+  input  logic [31:0]                        pwdata,
+  input  logic [3:0]                         pstrb,
+  input  logic [31:0]                        n_prdata,
+  input  logic                               n_pready,
+  input  logic                               n_pslverr,
+  output logic [31:0]                        s_prdata,
+  output logic                               s_pready,
+  output logic                               s_pslverr,
+  output logic [SET_COEF+32*COEF_PHASES-1:0] prog_set,
+  output logic                               req,
+  output logic                               imm,
+  input  logic                               ack,
+  input  logic                               need,
+  input  logic [4:0]                         err_req,
+  output logic [4:0]                         err_ack
+);
+
+  localparam int PHASE_BITS = $clog2(COEF_PHASES);
+
+  // Word addresses (paddr[11:2])
+  localparam logic [9:0] ADDR_CTRL   = 10'h000;
+  localparam logic [9:0] ADDR_FRAME  = 10'h001;
+  localparam logic [9:0] ADDR_T      = 10'h002;
+  localparam logic [9:0] ADDR_A_WARP = 10'h004;
+  localparam logic [9:0] ADDR_B_WARP = 10'h00C;
+  localparam logic [9:0] ADDR_A_GAIN = 10'h014;
+  localparam logic [9:0] ADDR_B_GAIN = 10'h018;
+  localparam logic [9:0] ADDR_WEIGHT = 10'h020;
+  localparam logic [9:0] ADDR_COMMIT = 10'h040;
+  localparam logic [9:0] ADDR_STATUS = 10'h041;
+  localparam logic [9:0] ADDR_ERROR  = 10'h042;
+  localparam logic [9:0] ADDR_INFO   = 10'h043;
+  localparam logic [9:0] ADDR_COEF   = 10'h100;
+
+  typedef enum logic [2:0] {
+    KIND_NONE,
+    KIND_SET,
+    KIND_COMMIT,
+    KIND_STATUS,
+    KIND_ERROR,
+    KIND_INFO
+  } kind_t;
+
+  // Programmed set
+  logic                 bypass_q;
+  logic [6:0]           tiles_x_q;
+  logic [7:0]           tiles_y_q;
+  logic [8:0]           t_q;
+  logic [WARP_BITS-1:0] a_warp_q [WARP_TERMS];
+  logic [WARP_BITS-1:0] b_warp_q [WARP_TERMS];
+  logic [GAIN_BITS-1:0] a_gain_q [GAIN_TERMS];
+  logic [GAIN_BITS-1:0] b_gain_q [GAIN_TERMS];
+  logic [31:0]          weight_q [4];
+  logic [31:0]          coef_q   [COEF_PHASES];
+
+  logic        set_rst_n;
+  logic        sel_q;
+  logic        pready_q;
+  logic        pslverr_q;
+  logic [31:0] prdata_q;
+  logic        write_q;
+  logic        req_q;
+  logic        imm_q;
+  logic        commit_q;
+  logic        reload_q;
+  logic [4:0]  error_q;
+  logic [4:0]  err_ack_q;
+
+  logic        ack_sync;
+  logic        need_sync;
+  logic [4:0]  err_req_sync;
+
+  logic [9:0]  word;
+  kind_t       kind;
+  logic [31:0] read_value;
+  logic [31:0] merged;
+  logic        decode;
+  logic        refuse;
+  logic        pending;
+  logic        write_now;
+  logic        write_set;
+  logic        commit_go;
+  logic [4:0]  error_clear;
+  logic [4:0]  error_set;
+  logic        idle;
+  logic        start_block;
+  logic        start;
+
+  // Synchronize the core side
+  sync_2ff #(.WIDTH(1)) u_ack_sync (
+    .clk (pclk),
+    .d   (ack),
+    .q   (ack_sync)
+  );
+
+  sync_2ff #(.WIDTH(1)) u_need_sync (
+    .clk (pclk),
+    .d   (need),
+    .q   (need_sync)
+  );
+
+  sync_2ff #(.WIDTH(5)) u_err_sync (
+    .clk (pclk),
+    .d   (err_req),
+    .q   (err_req_sync)
+  );
+
+  // Clear the programmed set one edge after the reset, so that a copy that
+  // the core began before the reset still reads stable data.
+  always_ff @(posedge pclk) begin
+    set_rst_n <= presetn;
+  end
+
+  // Decode the word address
+  assign word = paddr[11:2];
+
+  always_comb begin
+    kind       = KIND_NONE;
+    read_value = '0;
+
+    if (word == ADDR_CTRL) begin
+      kind       = KIND_SET;
+      read_value = {31'd0, bypass_q};
+    end
+
+    if (word == ADDR_FRAME) begin
+      kind       = KIND_SET;
+      read_value = {8'd0, tiles_y_q, 9'd0, tiles_x_q};
+    end
+
+    if (word == ADDR_T) begin
+      kind       = KIND_SET;
+      read_value = {23'd0, t_q};
+    end
+
+    for (int k = 0; k < WARP_TERMS; k++) begin
+      if (word == ADDR_A_WARP + 10'(k)) begin
+        kind       = KIND_SET;
+        read_value = {4'd0, a_warp_q[k]};
+      end
+      if (word == ADDR_B_WARP + 10'(k)) begin
+        kind       = KIND_SET;
+        read_value = {4'd0, b_warp_q[k]};
+      end
+    end
+
+    for (int k = 0; k < GAIN_TERMS; k++) begin
+      if (word == ADDR_A_GAIN + 10'(k)) begin
+        kind       = KIND_SET;
+        read_value = {20'd0, a_gain_q[k]};
+      end
+      if (word == ADDR_B_GAIN + 10'(k)) begin
+        kind       = KIND_SET;
+        read_value = {20'd0, b_gain_q[k]};
+      end
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      if (word == ADDR_WEIGHT + 10'(k)) begin
+        kind       = KIND_SET;
+        read_value = weight_q[k];
+      end
+    end
+
+    if (word[9:PHASE_BITS] == ADDR_COEF[9:PHASE_BITS]) begin
+      kind       = KIND_SET;
+      read_value = coef_q[word[PHASE_BITS-1:0]];
+    end
+
+    if (word == ADDR_COMMIT) begin
+      kind = KIND_COMMIT;
+    end
+
+    if (word == ADDR_STATUS) begin
+      kind       = KIND_STATUS;
+      read_value = {31'd0, pending};
+    end
+
+    if (word == ADDR_ERROR) begin
+      kind       = KIND_ERROR;
+      read_value = {27'd0, error_q};
+    end
+
+    if (word == ADDR_INFO) begin
+      kind       = KIND_INFO;
+      read_value = 32'(COEF_PHASES);
+    end
+  end
+
+  // Refuse writes to the set and COMMIT while a load is pending
+  assign pending = req_q | ack_sync | commit_q;
+
+  always_comb begin
+    case (kind)
+      KIND_SET:    refuse = pwrite & pending;
+      KIND_COMMIT: refuse = pwrite & pending;
+      KIND_STATUS: refuse = pwrite;
+      KIND_INFO:   refuse = pwrite;
+      KIND_ERROR:  refuse = 1'b0;
+      default:     refuse = 1'b1;
+    endcase
+  end
+
+  // Answer in the first access cycle
+  assign decode = psel & ~pready_q & presetn;
+
+  always_ff @(posedge pclk) begin
+    if (!presetn) begin
+      pready_q  <= 1'b0;
+      pslverr_q <= 1'b0;
+      prdata_q  <= '0;
+      write_q   <= 1'b0;
+    end else begin
+      pready_q <= decode;
+      write_q  <= decode & pwrite & ~refuse;
+      if (decode) begin
+        pslverr_q <= refuse;
+        prdata_q  <= pwrite ? '0 : read_value;
+      end
+    end
+  end
+
+  // Write at the end of the access phase
+  assign write_now   = write_q & psel & penable & presetn;
+  assign write_set   = write_now & (kind == KIND_SET);
+  assign commit_go   = write_now & (kind == KIND_COMMIT) & pstrb[0] & pwdata[0];
+  assign error_clear = (write_now & (kind == KIND_ERROR) & pstrb[0]) ? pwdata[4:0] : 5'd0;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      merged[8*b +: 8] = pstrb[b] ? pwdata[8*b +: 8] : read_value[8*b +: 8];
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!set_rst_n) begin
+      bypass_q  <= 1'b1;
+      tiles_x_q <= TILES_X_DEFAULT;
+      tiles_y_q <= TILES_Y_DEFAULT;
+      t_q       <= '0;
+      for (int k = 0; k < WARP_TERMS; k++) begin
+        a_warp_q[k] <= warp_default(k);
+        b_warp_q[k] <= warp_default(k);
+      end
+      for (int k = 0; k < GAIN_TERMS; k++) begin
+        a_gain_q[k] <= GAIN_UNITY;
+        b_gain_q[k] <= GAIN_UNITY;
+      end
+      for (int k = 0; k < 4; k++) begin
+        weight_q[k] <= {weight_default(4 * k + 3), weight_default(4 * k + 2),
+                        weight_default(4 * k + 1), weight_default(4 * k)};
+      end
+      for (int p = 0; p < COEF_PHASES; p++) begin
+        coef_q[p] <= coef_default(p, COEF_PHASES);
+      end
+    end else if (write_set) begin
+      if (word == ADDR_CTRL) begin
+        bypass_q <= merged[0];
+      end
+      if (word == ADDR_FRAME) begin
+        tiles_x_q <= merged[6:0];
+        tiles_y_q <= merged[23:16];
+      end
+      if (word == ADDR_T) begin
+        t_q <= merged[8:0];
+      end
+      for (int k = 0; k < WARP_TERMS; k++) begin
+        if (word == ADDR_A_WARP + 10'(k)) begin
+          a_warp_q[k] <= merged[WARP_BITS-1:0];
+        end
+        if (word == ADDR_B_WARP + 10'(k)) begin
+          b_warp_q[k] <= merged[WARP_BITS-1:0];
+        end
+      end
+      for (int k = 0; k < GAIN_TERMS; k++) begin
+        if (word == ADDR_A_GAIN + 10'(k)) begin
+          a_gain_q[k] <= merged[GAIN_BITS-1:0];
+        end
+        if (word == ADDR_B_GAIN + 10'(k)) begin
+          b_gain_q[k] <= merged[GAIN_BITS-1:0];
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (word == ADDR_WEIGHT + 10'(k)) begin
+          weight_q[k] <= merged;
+        end
+      end
+      for (int p = 0; p < COEF_PHASES; p++) begin
+        if (word == ADDR_COEF + 10'(p)) begin
+          coef_q[p] <= merged;
+        end
+      end
+    end
+  end
+
+  // Request a load
+  // A write to the set or COMMIT that is being decoded holds back the start,
+  // because its data is written one edge later, after the core may have
+  // seen the request.
+  assign idle        = ~req_q & ~ack_sync;
+  assign start_block = decode & pwrite & ((kind == KIND_SET) | (kind == KIND_COMMIT));
+  assign start       = idle & ~start_block & (commit_q | commit_go | reload_q | need_sync);
+
+  always_ff @(posedge pclk) begin
+    if (!presetn) begin
+      req_q    <= 1'b0;
+      commit_q <= 1'b0;
+      reload_q <= 1'b1;
+    end else begin
+      if (start) begin
+        req_q <= 1'b1;
+      end else if (ack_sync) begin
+        req_q <= 1'b0;
+      end
+      commit_q <= (commit_q | commit_go) & ~start;
+      if (req_q & ack_sync) begin
+        reload_q <= 1'b0;
+      end else if (idle & need_sync) begin
+        reload_q <= 1'b1;
+      end
+    end
+  end
+
+  // Keep imm stable until a new request starts, so that the core never
+  // samples it while it changes.
+  always_ff @(posedge pclk) begin
+    if (!set_rst_n) begin
+      imm_q <= 1'b1;
+    end else if (start) begin
+      imm_q <= reload_q | need_sync;
+    end
+  end
+
+  // Withdraw the request as soon as the reset is asserted
+  assign req = req_q & presetn;
+  assign imm = imm_q;
+
+  // Set and clear the sticky errors
+  // The acknowledge follows the request also in reset, so that events in
+  // flight then are taken without setting a bit.
+  assign error_set = err_req_sync & ~err_ack_q;
+
+  always_ff @(posedge pclk) begin
+    err_ack_q <= err_req_sync;
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!presetn) begin
+      error_q <= '0;
+    end else begin
+      error_q <= (error_q & ~error_clear) | error_set;
+    end
+  end
+
+  assign err_ack = err_ack_q;
+
+  // Pack the programmed set
+  always_comb begin
+    prog_set = '0;
+    prog_set[SET_BYPASS]       = bypass_q;
+    prog_set[SET_TILES_X +: 7] = tiles_x_q;
+    prog_set[SET_TILES_Y +: 8] = tiles_y_q;
+    prog_set[SET_T +: 9]       = t_q;
+    for (int k = 0; k < WARP_TERMS; k++) begin
+      prog_set[SET_A_WARP + WARP_BITS * k +: WARP_BITS] = a_warp_q[k];
+      prog_set[SET_B_WARP + WARP_BITS * k +: WARP_BITS] = b_warp_q[k];
+    end
+    for (int k = 0; k < GAIN_TERMS; k++) begin
+      prog_set[SET_A_GAIN + GAIN_BITS * k +: GAIN_BITS] = a_gain_q[k];
+      prog_set[SET_B_GAIN + GAIN_BITS * k +: GAIN_BITS] = b_gain_q[k];
+    end
+    for (int k = 0; k < 4; k++) begin
+      prog_set[SET_WEIGHT + 32 * k +: 32] = weight_q[k];
+    end
+    for (int p = 0; p < COEF_PHASES; p++) begin
+      prog_set[SET_COEF + 32 * p +: 32] = coef_q[p];
+    end
+  end
+
+  // Chain the response
+  // sel_q has no reset, so a transfer that waits through a reset keeps the
+  // response of this instance.
+  always_ff @(posedge pclk) begin
+    sel_q <= psel;
+  end
+
+  assign s_prdata  = sel_q ? prdata_q : n_prdata;
+  assign s_pready  = sel_q ? (pready_q & presetn) : n_pready;
+  assign s_pslverr = sel_q ? pslverr_q : n_pslverr;
+
+endmodule
