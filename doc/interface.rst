@@ -70,6 +70,11 @@ north  ``n_scan_out``          out    8     clk     scan chain outputs
 the output. ``pix_out_user`` marks the block's own pixel 0 of tile 0 and
 ``pix_out_last`` its pixel 2,047 of each tile.
 
+Each stream's ``tready`` depends on its ``tuser`` within the cycle, so that
+a beat with an unexpected start-of-frame marker is held on the stream and not
+taken. The path from ``*_tuser`` to ``*_tready`` is timed inside the port
+budgets of both ports.
+
 A motion beat holds ``mvx`` in bits 9:0 and ``mvy`` in 19:10 (signed
 quarter-pel) and the confidence in 27:20. Bits 31:28 are ignored. The window
 request is a valid/ready handshake: ``win_x``, ``win_y`` and ``win_sof`` are
