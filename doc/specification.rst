@@ -177,7 +177,7 @@ h[p][0..3]::
     Yref = clamp((H + 32) >>> 6, 0, 1023)
 
 The adders are sized for any 8-bit taps: ``|V|`` is at most 523,776 (20 bits
-signed), v fits 15 bits and ``|H|`` is at most 4,190,208 (23 bits signed). No
+signed), v fits 14 bits and ``|H|`` is at most 4,190,208 (23 bits signed). No
 sum wraps. A phase whose taps do not sum to 64 changes the brightness but has
 a defined output.
 
