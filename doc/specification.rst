@@ -29,10 +29,10 @@ clock      pin         ``func``         ``shift``
 
 ``rst_n`` resets the core (``clk``) and ``presetn`` the APB side (``pclk``).
 Both are active low, asserted asynchronously and released through a two-stage
-synchronizer in their own domain. In scan shift (``s_scan_en`` = 1) and
-whenever ``s_test_mode`` is 1, the synchronizers are bypassed, so the reset
-pins act directly, and every clock gate is open. In ``func`` both test pins
-are 0.
+synchronizer in their own domain. Whenever ``s_test_mode`` is 1, as in
+scan shift, the synchronizers are bypassed, so the reset pins act directly.
+Whenever ``s_scan_en`` or ``s_test_mode`` is 1, every clock gate is open. In
+``func`` both test pins are 0.
 
 The read DMA, the motion source and the upstream stage share ``rst_n``.
 
@@ -781,14 +781,15 @@ mode        ``clk``     ``pclk``    ``s_scan_en``    ``s_test_mode``
 ==========  ==========  ==========  ===============  =================
 
 The design has full scan. There are eight chains, from ``s_scan_in[7:0]`` to
-``n_scan_out[7:0]``, and every chain stays inside one clock. By plan chain 7
-holds the ``pclk`` registers and chains 0 to 6 the ``clk`` registers, and the
-first scan insertion sets the final split and the chain lengths. The reset
+``n_scan_out[7:0]``, and every chain stays inside one clock. Chains 0 to 5
+hold the ``clk`` registers and chains 6 and 7 the ``pclk`` registers, about
+908 and 825 flops each (``runs/2026-12-22-scan-shift.rst`` gives the lengths
+of that build). The reset
 synchronizers' own flops have an asynchronous reset and stay off the chains,
 because ASAP7's scan flops have none. The macros are not scanned.
 
-Whenever ``s_scan_en`` or ``s_test_mode`` is 1, every clock gate is open and
-both reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act
-directly. In ``zblend_pair`` the lower instance's ``n_scan_out[i]`` drives the
+Whenever ``s_scan_en`` or ``s_test_mode`` is 1, every clock gate is open.
+Whenever ``s_test_mode`` is 1, which it is in shift, both reset synchronizers
+are bypassed, so ``rst_n`` and ``presetn`` act directly. In ``zblend_pair`` the lower instance's ``n_scan_out[i]`` drives the
 upper instance's ``s_scan_in[i]``, so each of the pair's eight chains runs
 through both instances. Shift runs at 100 MHz, with the port budgets above.
