@@ -1,0 +1,2 @@
+# Gate-level simulation: poppy through its wrapper
+export SIM_NETLIST := $(CURDIR)/tools/sim_netlist.sh
