@@ -1,0 +1,13 @@
+# Synthesis and layout tools
+
+# Synthesis: gatesyn with the project's script
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+SYNTH = gatesyn tools/synth.tcl
+
+# Layout: laypnr runs the OpenROAD scripts in flow/
+PNR_VERSION := $(shell laypnr -version 2>/dev/null)
+PNR = laypnr -exit -no_splash -threads 8
+PNR_LOG = -log
+
+# Pictures and DEF reads: OpenROAD itself, since laypnr draws none
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 8
