@@ -55,7 +55,7 @@ south  ``s_pslverr``           out    1     pclk    response chain
 south  ``s_fsync``             in     1     clk     frame sync, registered at the pin
 south  ``s_scan_en``           in     1     --      scan shift enable, fed through
 south  ``s_test_mode``         in     1     --      test mode, fed through
-south  ``s_scan_in``           in     8     clk     scan chain inputs
+south  ``s_scan_in``           in     8     both    scan chain inputs (6, 7 on pclk)
 north  ``n_paddr`` ...         out    --    pclk    the APB request, buffered
 north  ``n_prdata``            in     32    pclk    response of the instance above
 north  ``n_pready``            in     1     pclk    response of the instance above
@@ -63,7 +63,7 @@ north  ``n_pslverr``           in     1     pclk    response of the instance abo
 north  ``n_fsync``             out    1     clk     ``s_fsync`` registered
 north  ``n_scan_en``           out    1     --      ``s_scan_en`` buffered
 north  ``n_test_mode``         out    1     --      ``s_test_mode`` buffered
-north  ``n_scan_out``          out    8     clk     scan chain outputs
+north  ``n_scan_out``          out    8     both    scan chain outputs (6, 7 on pclk)
 =====  ======================  =====  ====  ======  ===================================
 
 ``pix_out_valid`` has no ready: the downstream stripe merger always takes

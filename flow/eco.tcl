@@ -1,0 +1,94 @@
+# zblend timing ECO on the routed design
+
+source flow/setup.tcl
+source flow/reports.tcl
+
+read_db $build/route.odb
+read_mode func
+source $env(SET_RC_TCL)
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_routing_layers -clock M4-$MAX_ROUTING_LAYER
+read_spef $build/route.spef
+report_stage eco_before
+
+# Open an incremental route around the edits
+remove_fillers
+global_route -start_incremental
+
+# Note each cell and its master before the repairs
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+}
+
+# Repair the last setup and hold misses on extracted wires
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+read_mode shift
+repair_timing -hold -hold_margin 10
+read_mode func
+
+# Mend the hold ends that the repair leaves
+# Each gets a buffer in front of its pin. The kit's delay cells are barred
+# with the other xp cells.
+set missed {}
+foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 100 -slack_max 0] {
+    lappend missed [get_full_name [get_property $path endpoint]]
+}
+set index 0
+foreach pin [lsort -unique $missed] {
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    incr index
+}
+puts "eco: $index buffers in front of hold ends"
+
+# Legalize with the unchanged cells locked
+# Only new and resized cells then move, and the wires around the rest hold.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [$inst getMaster]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [llength $locked]}] cells free to move"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental
+
+# Route the changed nets and fill again
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1 -droute_time_limit 3600
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+set drc_count 0
+if {[file exists $build/eco_drc.rpt]} {
+    set channel [open $build/eco_drc.rpt]
+    foreach line [split [read $channel] "\n"] {
+        if {[string match "violation type*" [string trim $line]]} {
+            incr drc_count
+        }
+    }
+    close $channel
+}
+puts "eco: $drc_count router violations"
+save_stage eco
+
+# Extract and time the patched design
+set rules [file join [file dirname $env(SET_RC_TCL)] rcx_patterns.rules]
+extract_parasitics -ext_model_file $rules
+write_spef $build/eco.spef
+read_spef $build/eco.spef
+report_stage eco
+set metrics [open $build/eco_metrics.txt a]
+puts $metrics "drc $drc_count"
+close $metrics

@@ -1,0 +1,64 @@
+# Stage reports after the clock tree
+
+if {[info exists env(THREADS)]} {
+    set_thread_count $env(THREADS)
+}
+
+# Load the constraints of one mode
+# Reading the other mode's SDC on top replaces its clocks, case analysis,
+# delays and bounds. The reset false paths of func stay in force in shift,
+# where they only cover paths that the 10 ns bound already holds.
+proc read_mode {mode} {
+    set ::clock_tree_built 1
+    read_sdc constraints/zblend_$mode.sdc
+    set_propagated_clock [all_clocks]
+}
+
+# Count placed standard cells, taps and fill left out
+proc count_cells {} {
+    set cells 0
+    set area 0.0
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} {
+            continue
+        }
+        incr cells
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return [list $cells $area]
+}
+
+# Write the timing reports and figures of a stage in both modes
+proc report_stage {name} {
+    global build
+    set metrics [open $build/${name}_metrics.txt w]
+    lassign [count_cells] cells area
+    puts $metrics "cells $cells"
+    puts $metrics [format "cell_area_um2 %.1f" $area]
+    foreach mode {shift func} {
+        read_mode $mode
+        report_checks -corner ss -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+            > $build/${name}_${mode}_paths_ss.rpt
+        report_checks -corner ss -path_delay max -group_path_count 5000 -slack_max 0 -format end \
+            > $build/${name}_${mode}_violators_ss.rpt
+        report_checks -corner ff -path_delay min -group_path_count 20 -digits 1 > $build/${name}_${mode}_hold_ff.rpt
+        puts $metrics "setup_wns_ss_${mode}_ps [format %.1f [worst_slack -max -corner ss]]"
+        puts $metrics "setup_tns_ss_${mode}_ps [format %.1f [total_negative_slack -max -corner ss]]"
+        puts $metrics "hold_wns_ff_${mode}_ps [format %.1f [worst_slack -min -corner ff]]"
+        puts $metrics "hold_tns_ff_${mode}_ps [format %.1f [total_negative_slack -min -corner ff]]"
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${name}_electrical.rpt
+    set clock_report [open $build/${name}_clock.rpt w]
+    foreach corner {ss ff} {
+        puts $clock_report "corner $corner"
+        sta::with_output_to_variable text {report_clock_latency -corner $corner -digits 1}
+        puts $clock_report $text
+        sta::with_output_to_variable text {report_clock_skew -corner $corner -digits 1}
+        puts $clock_report $text
+    }
+    close $clock_report
+    close $metrics
+    puts "$name: [string map {\n {, }} [string trim [read [open $build/${name}_metrics.txt]]]]"
+}

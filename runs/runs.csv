@@ -1,0 +1,23 @@
+run,stage,synth_cells,placed_cells,wns_ss_func_ps,tns_ss_func_ps,hold_ff_ps,overflow,drc,area_um2,commit,note
+2026-12-22-a,place,35761,39251,-60.2,-845.9,-9.3,,,18613,uncommitted on a5142f2,synthesis at medium effort
+2026-12-22-b,place,34263,39458,-34.6,-165.0,-10.6,,,18494,uncommitted on a5142f2,synthesis at high effort
+2026-12-22-c,place,34263,37460,-51.8,-1830.5,-9.7,,,18494,uncommitted on a5142f2,core rounded up to the M4 track: 51.5% utilization
+2026-12-22-d,place,34253,37503,-91.5,-838.5,-4.5,,,18492,uncommitted on a5142f2,core rows nearest 53%
+2026-12-22-e,place,34270,37869,-40.8,-331.2,-11.2,,,18521,uncommitted on a5142f2,10% late derate in synthesis
+2026-12-22-f,place,35946,39214,-35.3,-646.2,-10.7,,,18607,uncommitted on a5142f2,scan chains split 6 clk and 2 pclk
+2026-12-22-g,place,35946,39239,-64.1,-518.8,-0.6,,,18608,uncommitted on 870f952,chain ends near their pins; rst_n paths through the merged bypass
+2026-12-22-h,place,35981,39296,-25.5,-89.2,-0.9,,,18596,uncommitted on 870f952,false path from the reset pins to data pins in func
+2026-12-22-i,place,36030,39343,18.6,0.0,-5.6,,,18598,uncommitted on 870f952,placement may use the kit's xp cells
+2026-12-22-j,place,36030,39356,-1.1,-1.1,-5.7,,,18710,uncommitted on 870f952,placement bars the xp cells as synthesis does
+2026-12-22-k16,place,33458,36709,-63.9,-192.1,-0.7,,,18145,uncommitted on 870f952,COEF_PHASES 16
+2026-12-22-k32,place,37516,40757,-5.5,-5.5,-5.6,,,18815,uncommitted on 870f952,COEF_PHASES 32; resamplers in carry-save form
+2026-12-22-k64,place,45698,50064,-61.7,-1008.7,-1.3,,,20259,uncommitted on 870f952,COEF_PHASES 64
+2026-12-22-l50,place,38160,41766,-50.7,-886.7,-5.3,,,18925,uncommitted on 870f952,placement density 0.50
+2026-12-22-l55,place,38160,41590,16.6,0.0,-5.9,,,18888,uncommitted on 870f952,placement density 0.55
+2026-12-22-l58,place,38160,41567,-63.7,-1135.5,-5.7,,,18909,uncommitted on 870f952,placement density 0.58
+2026-12-22-l62,place,38160,41619,-55.1,-610.0,-4.9,,,18909,uncommitted on 870f952,placement density 0.62
+2026-12-22-l70,place,38160,41485,-37.5,-1160.5,-5.4,,,18906,uncommitted on 870f952,placement density 0.70
+2026-12-22-m,place,40515,43881,-25.6,-51.4,-5.4,,,19368,uncommitted on 870f952,FAx1 barred in synthesis and placement
+2026-12-22-n16,place,36459,39584,-0.6,-0.6,-3.5,,,18620,uncommitted on fc5228f,COEF_PHASES 16
+2026-12-22-n32,place,40027,43538,16.0,0.0,-5.6,,,19288,uncommitted on fc5228f,COEF_PHASES 32
+2026-12-22-n64,place,48626,52781,-10.7,-13.5,-5.7,,,20727,uncommitted on fc5228f,COEF_PHASES 64
