@@ -204,7 +204,9 @@ module apb_regs
   end
 
   // Refuse writes to the set and COMMIT while a load is pending
-  assign pending = req_q | ack_sync | commit_q;
+  // A reset reload counts from the moment it is owed, so that a PENDING of 0
+  // always means that the next write is taken.
+  assign pending = req_q | ack_sync | commit_q | reload_q | need_sync;
 
   always_comb begin
     case (kind)
