@@ -141,6 +141,11 @@ repair_timing -hold -hold_margin 12
 read_mode func
 repair_timing -setup -setup_margin 5
 
+# Repair slew and load again
+# Hold buffers load nets that were within their limits, and one such net
+# reached 336 ps of slew against the 320 ps limit at SS.
+repair_design
+
 detailed_placement
 check_placement -verbose
 save_stage cts

@@ -8,8 +8,7 @@ read_mode func
 source $env(SET_RC_TCL)
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_routing_layers -clock M4-$MAX_ROUTING_LAYER
-read_spef $build/route.spef
-report_stage eco_before
+report_stage eco_before $build/route.spef
 
 # Open an incremental route around the edits
 remove_fillers
@@ -28,6 +27,7 @@ repair_timing -hold -hold_margin 10
 read_mode shift
 repair_timing -hold -hold_margin 10
 read_mode func
+repair_design
 
 # Mend the hold ends that the repair leaves
 # Each gets a buffer in front of its pin. The kit's delay cells are barred
@@ -43,6 +43,33 @@ foreach pin [lsort -unique $missed] {
     incr index
 }
 puts "eco: $index buffers in front of hold ends"
+
+# Buffer the ports that meet logic
+# Timing repair can take out the port buffers of buffer_ports, and every
+# port that switches needs one. The clocks have their trees, and the test
+# pins are constant in both modes.
+proc is_buffer {iterm} {
+    regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]
+}
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk pclk s_scan_en s_test_mode}} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![is_buffer $iterm]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+            -buffer_name eco_port_$buffered -net_name eco_port_net_$buffered
+        puts "eco: buffer on port [$bterm getName]"
+        incr buffered
+    }
+}
 
 # Legalize with the unchanged cells locked
 # Only new and resized cells then move, and the wires around the rest hold.
@@ -64,7 +91,7 @@ check_placement -verbose
 global_route -end_incremental
 
 # Route the changed nets and fill again
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1 -droute_time_limit 3600
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
@@ -87,8 +114,7 @@ save_stage eco
 set rules [file join [file dirname $env(SET_RC_TCL)] rcx_patterns.rules]
 extract_parasitics -ext_model_file $rules
 write_spef $build/eco.spef
-read_spef $build/eco.spef
-report_stage eco
+report_stage eco $build/eco.spef
 set metrics [open $build/eco_metrics.txt a]
 puts $metrics "drc $drc_count"
 close $metrics

@@ -8,10 +8,15 @@ if {[info exists env(THREADS)]} {
 # Reading the other mode's SDC on top replaces its clocks, case analysis,
 # delays and bounds. The reset false paths of func stay in force in shift,
 # where they only cover paths that the 10 ns bound already holds.
-proc read_mode {mode} {
+# The SDC sets the output loads again, which the timer counts correctly on
+# extracted wires only once the SPEF is read after it.
+proc read_mode {mode {spef ""}} {
     set ::clock_tree_built 1
     read_sdc constraints/zblend_$mode.sdc
     set_propagated_clock [all_clocks]
+    if {$spef ne ""} {
+        read_spef $spef
+    }
 }
 
 # Count placed standard cells, taps and fill left out
@@ -31,14 +36,18 @@ proc count_cells {} {
 }
 
 # Write the timing reports and figures of a stage in both modes
-proc report_stage {name} {
+proc report_stage {name {spef ""}} {
     global build
     set metrics [open $build/${name}_metrics.txt w]
     lassign [count_cells] cells area
     puts $metrics "cells $cells"
     puts $metrics [format "cell_area_um2 %.1f" $area]
+    sta::with_output_to_variable text {report_design_area}
+    if {[regexp {area ([\d.]+) um} $text -> design_area]} {
+        puts $metrics "design_area_um2 $design_area"
+    }
     foreach mode {shift func} {
-        read_mode $mode
+        read_mode $mode $spef
         report_checks -corner ss -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
             > $build/${name}_${mode}_paths_ss.rpt
         report_checks -corner ss -path_delay max -group_path_count 5000 -slack_max 0 -format end \
@@ -50,6 +59,10 @@ proc report_stage {name} {
         puts $metrics "hold_tns_ff_${mode}_ps [format %.1f [total_negative_slack -min -corner ff]]"
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${name}_electrical.rpt
+    set channel [open $build/${name}_electrical.rpt]
+    set electrical [regexp -all {\(VIOLATED\)} [read $channel]]
+    close $channel
+    puts $metrics "electrical_violations $electrical"
     set clock_report [open $build/${name}_clock.rpt w]
     foreach corner {ss ff} {
         puts $clock_report "corner $corner"

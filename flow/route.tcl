@@ -49,6 +49,7 @@ repair_timing -hold -hold_margin 12
 read_mode shift
 repair_timing -hold -hold_margin 12
 read_mode func
+repair_design
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
@@ -61,11 +62,12 @@ puts $metrics "congested_edges [count_congestion $build/groute_congestion.rpt]"
 close $metrics
 
 # Stop before detailed routing on a far miss
-# Setup came out 20 to 45 ps better after detailed routing than on the
-# global routes, so up to 15 ps short is let through.
+# Setup has come out a few ps better on extracted wires than on the global
+# routes, and the ECO stage repairs small misses, so up to 10 ps of setup
+# and 5 ps of hold short are let through.
 set setup_wns [worst_slack -max -corner ss]
 set hold_wns [worst_slack -min -corner ff]
-if {$setup_wns < -15.0 || $hold_wns < -5.0} {
+if {$setup_wns < -10.0 || $hold_wns < -5.0} {
     error [format "route: setup %.1f ps at SS and hold %.1f ps at FF on the global routes, detailed routing not started" \
         $setup_wns $hold_wns]
 }
@@ -79,7 +81,7 @@ if {$antenna_faults} {
 }
 
 # Route in detail
-detailed_route -output_drc $build/route_drc.rpt -verbose 1 -droute_time_limit 3600
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
 
 # Fill every row
 # Each threshold voltage needs fillers of its own implant.
@@ -108,8 +110,7 @@ save_stage route
 set rules [file join [file dirname $env(SET_RC_TCL)] rcx_patterns.rules]
 extract_parasitics -ext_model_file $rules
 write_spef $build/route.spef
-read_spef $build/route.spef
-report_stage route
+report_stage route $build/route.spef
 set metrics [open $build/route_metrics.txt a]
 puts $metrics "drc $drc_count"
 puts $metrics "congested_edges [count_congestion $build/groute_congestion.rpt]"

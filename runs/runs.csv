@@ -21,3 +21,6 @@ run,stage,synth_cells,placed_cells,wns_ss_func_ps,tns_ss_func_ps,hold_ff_ps,over
 2026-12-22-n16,place,36459,39584,-0.6,-0.6,-3.5,,,18620,uncommitted on fc5228f,COEF_PHASES 16
 2026-12-22-n32,place,40027,43538,16.0,0.0,-5.6,,,19288,uncommitted on fc5228f,COEF_PHASES 32
 2026-12-22-n64,place,48626,52781,-10.7,-13.5,-5.7,,,20727,uncommitted on fc5228f,COEF_PHASES 64
+2026-12-22-backend-1,eco,,45361,15.1,0.0,13.8,0,0,19554,uncommitted on fc5228f,placement of 05:47; shift WNS 734.7 TNS 0.0; sign-off setup 41.4 hold 13.6; electrical failed on the win_ready port buffer
+2026-12-22-backend-2,eco,40027,45119,16.7,0.0,13.0,0,0,19488,uncommitted on 10f33da,placement of 05:58; shift WNS 728.7 TNS 0.0; sign-off setup 45.8 hold 12.7; electrical failed on hold buffer slew
+2026-12-22-backend-3,eco,40027,45106,16.8,0.0,12.9,0,0,19488,uncommitted on 10f33da,repair_design after hold repair; shift WNS 728.8 TNS 0.0; sign-off setup 37.0 hold 12.8; electrical passed; skew 31.5 ps and insertion 231.8 ps at SS
