@@ -1,0 +1,82 @@
+{
+  "top": "zblend_pair",
+  "files": [
+    "rtl/zblend_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/apb_regs.sv",
+    "rtl/carry_save_tree.sv",
+    "rtl/prefix_add.sv",
+    "rtl/chroma_resamp.sv",
+    "rtl/coord_gen.sv",
+    "rtl/frame_ctrl.sv",
+    "rtl/gain_blend.sv",
+    "rtl/luma_resamp.sv",
+    "rtl/ram_64x28.sv",
+    "rtl/motion_buf.sv",
+    "rtl/param_interp.sv",
+    "rtl/ram_64x256.sv",
+    "rtl/ref_buf.sv",
+    "rtl/ref_fill.sv",
+    "rtl/win_xbar.sv",
+    "rtl/ref_path.sv",
+    "rtl/reset_sync.sv",
+    "rtl/shadow_regs.sv",
+    "rtl/zblend.sv",
+    "rtl/zblend_pair.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "zblend_pair_tb",
+    "files": [
+      "tb/zblend_model.sv",
+      "tb/zblend_agent.sv",
+      "tb/zblend_pair_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 2,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=apb",
+      "+test=frames"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/zblend_model.sv",
+  "macros": [
+    "zblend",
+    "fakeram7_64x256",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": null,
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,1601 @@
+// Blender block testbench
+
+module zblend_tb;
+  import zblend_model_pkg::*;
+  import zblend_bench_pkg::*;
+
+  localparam int STYLE_RANDOM  = 0;
+  localparam int STYLE_WHITE   = 1;
+  localparam int STYLE_BLACK   = 2;
+  localparam int STYLE_CHECKER = 3;
+
+  // clocks and resets
+  real  clk_period_ns;
+  real  pclk_period_ns;
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+
+  // APB and frame timing
+  logic        psel;
+  logic [11:0] s_paddr;
+  logic [2:0]  s_pprot;
+  logic        s_penable;
+  logic        s_pwrite;
+  logic [31:0] s_pwdata;
+  logic [3:0]  s_pstrb;
+  wire  [31:0] s_prdata;
+  wire         s_pready;
+  wire         s_pslverr;
+  logic        s_fsync;
+  wire  [11:0] n_paddr;
+  wire  [2:0]  n_pprot;
+  wire         n_penable;
+  wire         n_pwrite;
+  wire  [31:0] n_pwdata;
+  wire  [3:0]  n_pstrb;
+  wire         n_fsync;
+  wire         n_scan_en;
+  wire         n_test_mode;
+  wire  [7:0]  n_scan_out;
+
+  // streams
+  wire         pix_in_tvalid;
+  wire         pix_in_tready;
+  wire [19:0]  pix_in_tdata;
+  wire         pix_in_tuser;
+  wire         pix_in_tlast;
+  wire         ref_tvalid;
+  wire         ref_tready;
+  wire [127:0] ref_tdata;
+  wire         ref_tuser;
+  wire         ref_tlast;
+  wire         mv_tvalid;
+  wire         mv_tready;
+  wire [31:0]  mv_tdata;
+  wire         mv_tuser;
+  wire         mv_tlast;
+  wire         win_valid;
+  wire         win_ready;
+  wire [13:0]  win_x;
+  wire [13:0]  win_y;
+  wire         win_sof;
+  wire         pix_out_valid;
+  wire [19:0]  pix_out_data;
+  wire         pix_out_user;
+  wire         pix_out_last;
+
+  // response of the instance above, which the bench plays
+  logic [31:0] above_prdata;
+  logic        above_pready;
+  logic        above_pslverr;
+
+  zblend dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .psel          (psel),
+    .pix_in_tvalid (pix_in_tvalid),
+    .pix_in_tready (pix_in_tready),
+    .pix_in_tdata  (pix_in_tdata),
+    .pix_in_tuser  (pix_in_tuser),
+    .pix_in_tlast  (pix_in_tlast),
+    .ref_tvalid    (ref_tvalid),
+    .ref_tready    (ref_tready),
+    .ref_tdata     (ref_tdata),
+    .ref_tuser     (ref_tuser),
+    .ref_tlast     (ref_tlast),
+    .mv_tvalid     (mv_tvalid),
+    .mv_tready     (mv_tready),
+    .mv_tdata      (mv_tdata),
+    .mv_tuser      (mv_tuser),
+    .mv_tlast      (mv_tlast),
+    .win_valid     (win_valid),
+    .win_ready     (win_ready),
+    .win_x         (win_x),
+    .win_y         (win_y),
+    .win_sof       (win_sof),
+    .pix_out_valid (pix_out_valid),
+    .pix_out_data  (pix_out_data),
+    .pix_out_user  (pix_out_user),
+    .pix_out_last  (pix_out_last),
+    .s_paddr       (s_paddr),
+    .s_pprot       (s_pprot),
+    .s_penable     (s_penable),
+    .s_pwrite      (s_pwrite),
+    .s_pwdata      (s_pwdata),
+    .s_pstrb       (s_pstrb),
+    .s_prdata      (s_prdata),
+    .s_pready      (s_pready),
+    .s_pslverr     (s_pslverr),
+    .s_fsync       (s_fsync),
+    .s_scan_en     (1'b0),
+    .s_test_mode   (1'b0),
+    .s_scan_in     (8'd0),
+    .n_paddr       (n_paddr),
+    .n_pprot       (n_pprot),
+    .n_penable     (n_penable),
+    .n_pwrite      (n_pwrite),
+    .n_pwdata      (n_pwdata),
+    .n_pstrb       (n_pstrb),
+    .n_prdata      (above_prdata),
+    .n_pready      (above_pready),
+    .n_pslverr     (above_pslverr),
+    .n_fsync       (n_fsync),
+    .n_scan_en     (n_scan_en),
+    .n_test_mode   (n_test_mode),
+    .n_scan_out    (n_scan_out)
+  );
+
+  zblend_agent #(.NAME("dut")) agent (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pix_in_tvalid (pix_in_tvalid),
+    .pix_in_tready (pix_in_tready),
+    .pix_in_tdata  (pix_in_tdata),
+    .pix_in_tuser  (pix_in_tuser),
+    .pix_in_tlast  (pix_in_tlast),
+    .ref_tvalid    (ref_tvalid),
+    .ref_tready    (ref_tready),
+    .ref_tdata     (ref_tdata),
+    .ref_tuser     (ref_tuser),
+    .ref_tlast     (ref_tlast),
+    .mv_tvalid     (mv_tvalid),
+    .mv_tready     (mv_tready),
+    .mv_tdata      (mv_tdata),
+    .mv_tuser      (mv_tuser),
+    .mv_tlast      (mv_tlast),
+    .win_valid     (win_valid),
+    .win_ready     (win_ready),
+    .win_x         (win_x),
+    .win_y         (win_y),
+    .win_sof       (win_sof),
+    .pix_out_valid (pix_out_valid),
+    .pix_out_data  (pix_out_data),
+    .pix_out_user  (pix_out_user),
+    .pix_out_last  (pix_out_last)
+  );
+
+  string    test_name;
+  int       errors;
+  zb_regs   regs;
+  int       commits;
+  bit [4:0] error_expected;
+  int       mv_range;
+  int       conf_fixed;
+  int       pixel_style;
+  longint   span_cycles;
+  int       span_tiles;
+  longint   gap_max;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR @%0t: %s", $time, text);
+  endfunction
+
+  // Clocks: clk from +period_ns, pclk at 10 ns with an offset
+  initial begin
+    clk_period_ns = 0.909;
+    pclk_period_ns = 10.0;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 0.909;
+    clk = 0;
+    pclk = 0;
+  end
+
+  always begin
+    real low_half;
+    low_half = $floor(clk_period_ns * 500.0) / 1000.0;
+    #(low_half) clk = 1;
+    #(clk_period_ns - low_half) clk = 0;
+  end
+
+  initial begin
+    #3.217;
+    forever begin
+      pclk = 1;
+      #(pclk_period_ns / 2);
+      pclk = 0;
+      #(pclk_period_ns / 2);
+    end
+  end
+
+  // Watchdog
+  initial begin
+    #2ms;
+    fail("watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Note when the APB reset ends, for the check in the APB master
+  realtime preset_release;
+  always @(posedge presetn)
+    preset_release = $realtime;
+
+  // Check the feedthroughs and the registered frame sync
+  logic fsync_seen;
+  always @(posedge clk) begin
+    if (n_fsync !== fsync_seen)
+      fail($sformatf("n_fsync=%0b, expected s_fsync of the previous cycle (%0b)", n_fsync,
+                     fsync_seen));
+    fsync_seen = s_fsync;
+    if (n_paddr !== s_paddr || n_pprot !== s_pprot || n_penable !== s_penable ||
+        n_pwrite !== s_pwrite || n_pwdata !== s_pwdata || n_pstrb !== s_pstrb)
+      fail("APB request feedthrough differs from its south pins");
+    if (n_scan_en !== 1'b0 || n_test_mode !== 1'b0)
+      fail("scan feedthrough differs from its south pins");
+  end
+
+  // APB master
+
+  task automatic apb(input bit write, input int addr, input bit [31:0] wdata, input bit [3:0] strb,
+                     output bit [31:0] rdata, output bit err);
+    int waits;
+    bit ready;
+    string kind;
+    kind = write ? "write" : "read";
+    @(posedge pclk);
+    psel <= 1;
+    s_penable <= 0;
+    s_pwrite <= write;
+    s_paddr <= 12'(addr);
+    s_pwdata <= write ? wdata : 32'h0;
+    s_pstrb <= write ? strb : 4'h0;
+    s_pprot <= 3'($urandom);
+    @(posedge pclk);
+    s_penable <= 1;
+    // Sample the response mid-cycle. A reset asserted before the edge holds the transfer.
+    waits = 0;
+    do begin
+      @(negedge pclk);
+      waits++;
+      ready = s_pready;
+      rdata = s_prdata;
+      err = s_pslverr;
+      if (ready && presetn !== 1'b1)
+        fail($sformatf("APB %s of 0x%03h: pready high while presetn is low", kind, addr));
+      @(posedge pclk);
+      if (presetn !== 1'b1)
+        ready = 0;
+    end while (!ready && waits < 1000);
+    if (!ready)
+      fail($sformatf("APB %s 0x%03h never completed", kind, addr));
+    // The synchronizer holds the APB side in reset for two edges after presetn rises.
+    if (presetn !== 1'b1 || $realtime - preset_release < 2 * pclk_period_ns)
+      fail($sformatf("APB %s of 0x%03h completed in APB reset", kind, addr));
+    psel <= 0;
+    s_penable <= 0;
+  endtask
+
+  // A transfer to the instance above passes its response, wait states included
+  task automatic apb_above(int waits, bit [31:0] data, bit err);
+    bit [31:0] rdata;
+    bit rerr;
+    int cycles;
+    @(posedge pclk);
+    psel <= 0;
+    s_penable <= 0;
+    s_pwrite <= 0;
+    s_paddr <= 12'($urandom);
+    s_pstrb <= 0;
+    above_pready <= 0;
+    above_prdata <= 32'($urandom);
+    above_pslverr <= 1'($urandom);
+    @(posedge pclk);
+    s_penable <= 1;
+    cycles = 0;
+    forever begin
+      if (cycles == waits) begin
+        above_pready <= 1;
+        above_prdata <= data;
+        above_pslverr <= err;
+      end
+      @(negedge pclk);
+      cycles++;
+      rdata = s_prdata;
+      rerr = s_pslverr;
+      if (s_pready || cycles >= 100) begin
+        @(posedge pclk);
+        break;
+      end
+      @(posedge pclk);
+    end
+    if (cycles != waits + 1 || rdata !== data || rerr !== err)
+      fail($sformatf("transfer above: %0d cycles, 0x%08h err %0d; expected %0d, 0x%08h err %0d",
+                     cycles, rdata, rerr, waits + 1, data, err));
+    s_penable <= 0;
+    above_pready <= 1;
+    above_pslverr <= 1;
+    above_prdata <= 32'hA5C3_0F69;
+  endtask
+
+  // expect_err: 0 or 1, or -1 for either
+  task automatic reg_write(int addr, bit [31:0] data, bit [3:0] strb = 4'hF, int expect_err = 0);
+    bit [31:0] rdata;
+    bit err;
+    apb(1, addr, data, strb, rdata, err);
+    if (expect_err >= 0 && err != expect_err[0])
+      fail($sformatf("write 0x%03h = 0x%08h: PSLVERR %0d, expected %0d", addr, data, err,
+                     expect_err));
+    if (!err)
+      regs.write(addr, data, strb);
+  endtask
+
+  task automatic reg_read(int addr, output bit [31:0] data, output bit err);
+    apb(0, addr, 0, 0, data, err);
+  endtask
+
+  task automatic check_read(int addr, bit [31:0] value, bit expect_err = 0);
+    bit [31:0] data;
+    bit err;
+    reg_read(addr, data, err);
+    if (data !== value || err !== expect_err)
+      fail($sformatf("read 0x%03h: 0x%08h err %0d, expected 0x%08h err %0d", addr, data, err, value,
+                     expect_err));
+  endtask
+
+  task automatic check_set_readback();
+    int list[$];
+    zb_regs::addresses(list);
+    foreach (list[i])
+      check_read(list[i], regs.read(list[i]));
+  endtask
+
+  task automatic check_errors(bit [4:0] value);
+    check_read(ADDR_ERROR, {27'd0, value});
+  endtask
+
+  task automatic clear_errors(bit [4:0] bits);
+    reg_write(ADDR_ERROR, {27'd0, bits});
+    error_expected &= ~bits;
+  endtask
+
+  // Poll ERROR until a bit is set, then clear it
+  task automatic await_error(int bit_index);
+    bit [31:0] data;
+    bit err;
+    for (int i = 0; i < 500; i++) begin
+      reg_read(ADDR_ERROR, data, err);
+      if (data[bit_index]) begin
+        clear_errors(5'(1 << bit_index));
+        return;
+      end
+    end
+    fail($sformatf("ERROR bit %0d never set", bit_index));
+  endtask
+
+  task automatic wait_not_pending(int limit_us = 20);
+    bit [31:0] data;
+    bit err;
+    for (int i = 0; i < limit_us * 20; i++) begin
+      reg_read(ADDR_STATUS, data, err);
+      if (!data[0])
+        return;
+    end
+    fail("STATUS.PENDING stayed set");
+  endtask
+
+  task automatic load_set(zb_regs target);
+    int list[$];
+    zb_regs::addresses(list);
+    foreach (list[i])
+      if (regs.read(list[i]) != target.read(list[i]))
+        reg_write(list[i], target.read(list[i]));
+  endtask
+
+  task automatic commit(int expect_err = 0);
+    bit [31:0] rdata;
+    bit err;
+    apb(1, ADDR_COMMIT, 1, 4'hF, rdata, err);
+    if (expect_err >= 0 && err != expect_err[0])
+      fail($sformatf("COMMIT: PSLVERR %0d, expected %0d", err, expect_err));
+    if (!err)
+      commits++;
+  endtask
+
+  // Resets and frame sync
+
+  task automatic fsync();
+    @(posedge clk);
+    s_fsync <= 1;
+    @(posedge clk);
+    s_fsync <= 0;
+  endtask
+
+  task automatic power_up();
+    rst_n = 0;
+    presetn = 0;
+    psel = 0;
+    s_penable = 0;
+    s_pwrite = 0;
+    s_paddr = 0;
+    s_pprot = 0;
+    s_pwdata = 0;
+    s_pstrb = 0;
+    s_fsync = 0;
+    above_prdata = 32'hA5C3_0F69;
+    above_pready = 1;
+    above_pslverr = 1;
+    regs = new();
+    #31.3;
+    presetn = 1;
+    #7.9;
+    rst_n = 1;
+    // Wait for the reset reload, which needs no s_fsync
+    wait_not_pending(5);
+  endtask
+
+  // Core reset alone, at an arbitrary phase; the sources share it
+  task automatic core_reset(int low_cycles, real phase = 0.37);
+    @(posedge clk);
+    #(clk_period_ns * phase);
+    rst_n = 0;
+    agent.flush();
+    $display("[%0t] core reset for %0d cycles", $time, low_cycles);
+    repeat (low_cycles) @(posedge clk);
+    #(clk_period_ns * 0.41);
+    rst_n = 1;
+  endtask
+
+  // APB reset alone: one access waits through it, one starts right after
+  task automatic apb_reset();
+    bit [31:0] data;
+    bit err;
+    @(posedge pclk);
+    #3.1;
+    presetn = 0;
+    regs.set_defaults();
+    error_expected = 0;
+    $display("[%0t] APB reset with an access waiting", $time);
+    fork
+      begin
+        reg_read(ADDR_FRAME, data, err);
+        if (data !== regs.read(ADDR_FRAME) || err)
+          fail($sformatf("read of FRAME through APB reset: 0x%08h err %0d", data, err));
+      end
+      begin
+        repeat (4) @(posedge pclk);
+        #4.3;
+        presetn = 1;
+      end
+    join
+
+    @(posedge pclk);
+    #6.2;
+    presetn = 0;
+    $display("[%0t] APB reset with an access in the first cycle after it", $time);
+    repeat (3) @(posedge pclk);
+    #1.9;
+    presetn = 1;
+    check_read(ADDR_T, regs.read(ADDR_T));
+    check_read(ADDR_WEIGHT + 4, regs.read(ADDR_WEIGHT + 4));
+
+    $display("[%0t] APB reset inside an access phase", $time);
+    fork
+      begin
+        reg_read(ADDR_A_GAIN + 4, data, err);
+        if (data !== regs.read(ADDR_A_GAIN + 4) || err)
+          fail($sformatf("read across the APB reset: 0x%08h err %0d", data, err));
+      end
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #1.3;
+        presetn = 0;
+        repeat (3) @(posedge pclk);
+        #5.1;
+        presetn = 1;
+      end
+    join
+  endtask
+
+  // Parameter sets and frames
+
+  function automatic int random_range(int low, int high);
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  function automatic zb_regs random_set(int tiles_x, int tiles_y, bit bypass);
+    zb_regs set;
+    set = new();
+    set.image[ADDR_CTRL] = {31'd0, bypass};
+    set.set_frame(tiles_x, tiles_y);
+    set.image[ADDR_T] = 32'(random_range(0, 300));
+    for (int b = 0; b < 2; b++) begin
+      set.set_warp(b, XX, 16384 + random_range(-2500, 2500));
+      set.set_warp(b, XY, random_range(-1500, 1500));
+      set.set_warp(b, X0, random_range(-20 * 16384, 20 * 16384));
+      set.set_warp(b, YX, random_range(-1500, 1500));
+      set.set_warp(b, YY, 16384 + random_range(-2500, 2500));
+      set.set_warp(b, Y0, random_range(-12 * 16384, 12 * 16384));
+      for (int c = 0; c < 3; c++)
+        set.set_gain(b, c, random_range(700, 1500));
+    end
+    for (int i = 0; i < 16; i++)
+      set.set_weight(i, random_range(0, 255));
+    for (int p = 0; p < COEF_PHASES; p++) begin
+      int a;
+      int d;
+      a = random_range(-12, 4);
+      d = random_range(-12, 4);
+      set.set_coef(p, a, 64 - a - d - p, p + d, 0);
+    end
+    return set;
+  endfunction
+
+  function automatic zb_expect make_frame(zb_active candidates[$]);
+    zb_expect frame;
+    int tiles;
+    frame = new();
+    frame.candidates = candidates;
+    tiles = frame.tiles();
+    frame.current = new[tiles * TILE_PIXELS];
+    frame.fields = new[tiles * FIELD_BEATS];
+    foreach (frame.current[i]) begin
+      int x;
+      int y;
+      zb_model::position(candidates[0].tiles_x, i, x, y);
+      case (pixel_style)
+        STYLE_WHITE:   frame.current[i] = {10'd1023, 10'd1023};
+        STYLE_BLACK:   frame.current[i] = {10'd0, 10'd0};
+        STYLE_CHECKER: frame.current[i] = ((x + y) % 2 == 0) ? {10'd1023, 10'd1023} : 20'd0;
+        default:       frame.current[i] = 20'($urandom);
+      endcase
+    end
+    foreach (frame.fields[i]) begin
+      bit [31:0] beat;
+      beat = $urandom;
+      beat[9:0] = 10'(random_range(-mv_range, mv_range));
+      beat[19:10] = 10'(random_range(-mv_range, mv_range));
+      if (conf_fixed >= 0)
+        beat[27:20] = 8'(conf_fixed);
+      frame.fields[i] = beat;
+    end
+    frame.pix = new($sformatf("pixels %0d", agent.frames.size()));
+    foreach (frame.current[i]) begin
+      bit [19:0] pixel;
+      pixel = frame.current[i];
+      frame.pix.add(i == 0, i % TILE_PIXELS == TILE_PIXELS - 1, {108'd0, pixel});
+    end
+    frame.mv = new($sformatf("fields %0d", agent.frames.size()));
+    frame.mv.link = frame.pix;
+    foreach (frame.fields[i])
+      frame.mv.add(i == 0, i % FIELD_BEATS == FIELD_BEATS - 1, {96'd0, frame.fields[i]});
+    return frame;
+  endfunction
+
+  function automatic zb_expect frame_for(zb_regs set);
+    zb_active candidates[$];
+    candidates.push_back(zb_active::load(set, "programmed"));
+    return make_frame(candidates);
+  endfunction
+
+  task automatic begin_frame(zb_expect frame, bit pulse = 1);
+    agent.push_pixels(frame.pix);
+    agent.push_fields(frame.mv);
+    agent.add_expect(frame);
+    $display("[%0t] frame %0d: %0dx%0d tiles, %s", $time, frame.id, frame.candidates[0].tiles_x,
+             frame.candidates[0].tiles_y, frame.candidates[0].bypass ? "bypass" : "blend");
+    if (pulse)
+      fsync();
+  endtask
+
+  bit skip_error_check;
+
+  task automatic await_frame(zb_expect frame);
+    longint limit;
+    limit = agent.cycle + 8 * longint'(frame.pixels()) + 30000;
+    while (!frame.complete() && agent.cycle < limit)
+      @(posedge clk);
+    if (!frame.complete())
+      fail($sformatf("frame %0d: %0d of %0d pixels came out", frame.id, frame.n_out,
+                     frame.pixels()));
+    if (frame.candidates[0].bypass && frame.n_win != 0)
+      fail($sformatf("bypass frame %0d requested %0d windows", frame.id, frame.n_win));
+    if (!frame.candidates[0].bypass && frame.n_win != frame.tiles())
+      fail($sformatf("frame %0d: %0d windows requested for %0d tiles", frame.id, frame.n_win,
+                     frame.tiles()));
+    frame.closed = 1;
+    $display("[%0t] frame %0d: %0d pixels checked (%s)", $time, frame.id, frame.n_out,
+             frame.results.size() > 0 ? frame.results[0].active.label : "");
+    if (!skip_error_check)
+      check_errors(error_expected);
+  endtask
+
+  // A frame that the block ends early: wait for its beats to drain
+  task automatic await_cut(zb_expect frame, int expect_out, bit flushed = 0, zb_stream pix = null,
+                           zb_stream mv = null);
+    longint limit;
+    longint quiet;
+    if (pix == null)
+      pix = frame.pix;
+    if (mv == null)
+      mv = frame.mv;
+    limit = agent.cycle + 8 * longint'(frame.pixels()) + 30000;
+    quiet = 0;
+    while (agent.cycle < limit && quiet < 300) begin
+      @(posedge clk);
+      if ((flushed || (pix.done() && mv.done() && agent.ref_jobs.size() == 0)) && !pix_out_valid)
+        quiet++;
+      else
+        quiet = 0;
+    end
+    if (quiet < 300)
+      fail($sformatf("frame %0d: streams did not drain (pixels %0d/%0d, fields %0d/%0d, %0s%0d)",
+                     frame.id, pix.sent, pix.beats.size(), mv.sent, mv.beats.size(),
+                     "windows queued ", agent.ref_jobs.size()));
+    if (expect_out >= 0 && frame.n_out != expect_out)
+      fail($sformatf("frame %0d: %0d pixels came out, expected %0d", frame.id, frame.n_out,
+                     expect_out));
+    frame.closed = 1;
+    $display("[%0t] frame %0d ended early after %0d pixels", $time, frame.id, frame.n_out);
+  endtask
+
+  function automatic void record_figures(zb_expect frame, zb_expect previous);
+    longint span;
+    span = frame.pix.accept_cycle[frame.pixels() - 1] - frame.pix.accept_cycle[0] + 1;
+    span_cycles += span;
+    span_tiles += frame.tiles();
+    if (previous != null) begin
+      longint gap;
+      gap = frame.pix.accept_cycle[0] - previous.pix.accept_cycle[previous.pixels() - 1];
+      if (gap > gap_max)
+        gap_max = gap;
+    end
+  endfunction
+
+  // Tests
+
+  // Sustained frames with windows and fields on time
+  task automatic test_workload();
+    zb_regs   next;
+    zb_expect frame;
+    zb_expect previous;
+    next = random_set(3, 2, 1);
+    load_set(next);
+    commit();
+    previous = null;
+    // Start each frame once the last one has left, and read ERROR while it runs
+    skip_error_check = 1;
+    for (int f = 0; f < 5; f++) begin
+      frame = frame_for(next);
+      begin_frame(frame);
+      check_errors(error_expected);
+      wait_not_pending();
+      if (f < 4) begin
+        next = random_set(3, 2, 0);
+        load_set(next);
+        commit();
+      end
+      await_frame(frame);
+      record_figures(frame, previous);
+      previous = frame;
+    end
+    check_errors(0);
+  endtask
+
+  // Random stalls on every stream and the window request
+  task automatic test_stalls();
+    zb_regs   next;
+    zb_expect frame;
+    int sizes[5][2] = '{'{2, 1}, '{3, 2}, '{4, 1}, '{2, 3}, '{3, 1}};
+    agent.pix_stall = 30;
+    agent.mv_stall = 40;
+    agent.ref_stall = 35;
+    agent.win_stall = 60;
+    for (int f = 0; f < 5; f++) begin
+      next = random_set(sizes[f][0], sizes[f][1], f == 0);
+      wait_not_pending();
+      load_set(next);
+      commit();
+      frame = frame_for(next);
+      begin_frame(frame);
+      await_frame(frame);
+      agent.pix_stall = random_range(0, 60);
+      agent.mv_stall = random_range(0, 60);
+      agent.ref_stall = random_range(0, 60);
+      agent.win_stall = random_range(0, 80);
+    end
+    check_errors(0);
+  endtask
+
+  // Register map, defaults and refused writes
+  task automatic register_checks();
+    bit [31:0] data;
+    bit err;
+    $display("[%0t] register defaults and responses", $time);
+    check_set_readback();
+    check_read(ADDR_COMMIT, 0);
+    check_read(ADDR_STATUS, 0);
+    check_read(ADDR_ERROR, 0);
+    check_read(ADDR_INFO, COEF_PHASES);
+    check_read('h00C, 0, 1);
+    check_read('h110, 0, 1);
+    check_read('h200, 0, 1);
+    check_read(ADDR_COEF + 4 * COEF_PHASES, 0, 1);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, 1);
+    reg_write(ADDR_INFO, 32'hFFFF_FFFF, 4'hF, 1);
+    reg_write('h00C, 32'hFFFF_FFFF, 4'hF, 1);
+    check_read(ADDR_INFO, COEF_PHASES);
+
+    // Check field widths, byte strobes and the ignored address bits
+    reg_write(ADDR_T, 32'hFFFF_FFFF);
+    check_read(ADDR_T, 32'h1FF);
+    reg_write(ADDR_A_WARP + 4 * X0, 32'h1234_5678, 4'b0101);
+    check_read(ADDR_A_WARP + 4 * X0, regs.read(ADDR_A_WARP + 4 * X0));
+    reg_write(ADDR_FRAME | 2, 32'hFFFF_FFFF, 4'b0110);
+    check_read(ADDR_FRAME, regs.read(ADDR_FRAME));
+    reg_write(ADDR_COEF + 4 * 31, 32'h80_7F_81_01);
+    check_read(ADDR_COEF + 4 * 31 + 1, regs.read(ADDR_COEF + 4 * 31));
+    reg_write(ADDR_B_GAIN + 8, 32'hFFFF_FFFF);
+    check_read(ADDR_B_GAIN + 8, 32'hFFF);
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    check_read(ADDR_CTRL, 0);
+    reg_write(ADDR_CTRL, 32'h0000_0001);
+    check_set_readback();
+
+    // Pass the responses of the instance above
+    for (int i = 0; i < 4; i++) begin
+      apb_above(i * 2, $urandom, i % 2);
+      check_read(ADDR_T, regs.read(ADDR_T));
+    end
+  endtask
+
+  // Each reset alone after an even and an odd number of commits
+  task automatic test_dr2();
+    zb_regs   set[7];
+    zb_expect frame;
+    zb_expect cut;
+    zb_expect next_frame;
+    zb_stream stale;
+    bit [31:0] data;
+    bit err;
+
+    register_checks();
+    for (int i = 0; i < 7; i++)
+      set[i] = random_set(2 + i % 2, 1, 0);
+
+    // Refuse a COMMIT while one is pending, and keep the pending set whole
+    load_set(set[1]);
+    commit();
+    reg_write(ADDR_T, 32'd77, 4'hF, 1);
+    reg_write(ADDR_A_GAIN, 32'd5, 4'hF, 1);
+    commit(1);
+    check_read(ADDR_STATUS, 1);
+    check_set_readback();
+    frame = frame_for(set[1]);
+    begin_frame(frame);
+    wait_not_pending();
+    load_set(set[2]);
+    commit();
+    await_frame(frame);
+
+    // Reset the core alone after two commits, in mid-tile
+    frame = frame_for(set[2]);
+    begin_frame(frame);
+    frame.may_cut = 1;
+    while (frame.n_out < 2500)
+      @(posedge clk);
+    next_frame = frame_for(set[2]);
+    stale = new("stale pixels");
+    for (int i = 0; i < 3; i++)
+      stale.add(0, 0, 128'($urandom));
+    fork
+      core_reset(12);
+      begin
+        // Keep beats on every stream through the reset and in the first cycle after it
+        #(clk_period_ns * 3);
+        agent.push_pixels(stale);
+        agent.push_pixels(next_frame.pix);
+        stale = new("stale fields");
+        for (int i = 0; i < 2; i++)
+          stale.add(0, 0, 128'($urandom));
+        agent.push_fields(stale);
+        stale = new("stale window beats");
+        for (int i = 0; i < 5; i++)
+          stale.add(0, i == 4, {$urandom, $urandom, $urandom, $urandom});
+        agent.push_window_beats(stale);
+        agent.push_fields(next_frame.mv);
+      end
+    join
+    check_read(ADDR_T, regs.read(ADDR_T));
+    await_cut(frame, -1, 1);
+    wait_not_pending();
+    agent.add_expect(next_frame);
+    fsync();
+    await_frame(next_frame);
+    check_errors(0);
+
+    // Reset the core alone after three commits, with the set edited since
+    load_set(set[3]);
+    commit();
+    frame = frame_for(set[3]);
+    begin_frame(frame);
+    frame.may_cut = 1;
+    wait_not_pending();
+    reg_write(ADDR_A_GAIN, 32'd1400);
+    reg_write(ADDR_B_GAIN + 4, 32'd600);
+    reg_write(ADDR_A_WARP + 4 * X0, 32'd5000);
+    while (frame.n_out < 1000)
+      @(posedge clk);
+    core_reset(5, 0.83);
+    reg_read(ADDR_STATUS, data, err);
+    await_cut(frame, -1, 1);
+    wait_not_pending();
+    frame = frame_for(regs);
+    begin_frame(frame);
+    await_frame(frame);
+
+    // Reset the APB side alone after four commits, while a frame runs
+    load_set(set[4]);
+    commit();
+    frame = frame_for(set[4]);
+    begin_frame(frame);
+    while (frame.n_out < 3000)
+      @(posedge clk);
+    apb_reset();
+    check_errors(0);
+    await_frame(frame);
+    wait_not_pending();
+    check_set_readback();
+
+    // The defaults are now active: bypass over a 61-tile row. Check two tiles, then the
+    // upstream starts the next frame early, which ends this one with SOF.
+    begin
+      zb_active candidates[$];
+      zb_active defaults;
+      defaults = zb_active::load(regs, "defaults");
+      if (!defaults.bypass || defaults.tiles_x != 61 || defaults.tiles_y != 135)
+        fail("the default set is not a bypass frame of 61 by 135 tiles");
+      // Model two tiles, since bypass output does not depend on the tile position
+      defaults.tiles_x = 2;
+      defaults.tiles_y = 1;
+      candidates.push_back(defaults);
+      frame = make_frame(candidates);
+      frame.may_cut = 1;
+      for (int i = 0; i < 3 * FIELD_BEATS; i++)
+        frame.mv.add(0, i % FIELD_BEATS == FIELD_BEATS - 1, 128'($urandom));
+      next_frame = frame_for(set[5]);
+      agent.push_pixels(frame.pix);
+      agent.push_fields(frame.mv);
+      agent.push_pixels(next_frame.pix);
+      agent.push_fields(next_frame.mv);
+      agent.add_expect(frame);
+      $display("[%0t] frame %0d: default set", $time, frame.id);
+      fsync();
+      await_cut(frame, 2 * TILE_PIXELS);
+    end
+    error_expected[ERR_SOF] = 1;
+    check_errors(error_expected);
+    load_set(set[5]);
+    commit();
+    agent.add_expect(next_frame);
+    fsync();
+    await_frame(next_frame);
+
+    // Reset the APB side alone after five commits, which also clears ERROR
+    frame = frame_for(set[5]);
+    begin_frame(frame);
+    while (frame.n_out < 1500)
+      @(posedge clk);
+    apb_reset();
+    check_errors(0);
+    await_frame(frame);
+    wait_not_pending();
+    check_set_readback();
+    load_set(set[6]);
+    commit();
+    frame = frame_for(set[6]);
+    begin_frame(frame);
+    await_frame(frame);
+    check_errors(0);
+
+    // Check that writes are taken once STATUS.PENDING reads 0 after a reset
+    for (int phase = 0; phase < 8; phase++) begin
+      @(posedge pclk);
+      #4.4;
+      presetn = 0;
+      if (phase >= 4)
+        rst_n = 0;
+      regs.set_defaults();
+      repeat (2) @(posedge pclk);
+      #(1.1 + 2.5 * (phase % 4));
+      presetn = 1;
+      #7.9;
+      rst_n = 1;
+      $display("[%0t] STATUS and a write right after %s", $time,
+               phase >= 4 ? "both resets" : "an APB reset");
+      for (int i = 0; i < 4; i++) begin
+        bit [31:0] status;
+        bit [31:0] rdata;
+        bit refused;
+        reg_read(ADDR_STATUS, status, err);
+        apb(1, ADDR_T, regs.read(ADDR_T), 4'hF, rdata, refused);
+        if (!status[0] && refused)
+          fail($sformatf("write %0d after the reset refused although STATUS.PENDING read 0", i));
+      end
+      wait_not_pending();
+    end
+    wait_not_pending();
+    check_set_readback();
+  endtask
+
+  // COMMIT right after a core reset never cancels the reset reload
+  task automatic test_commit_reset();
+    zb_regs   set;
+    zb_expect frame;
+    set = random_set(2, 1, 0);
+    load_set(set);
+    commit();
+    // Check that a COMMIT waits for s_fsync
+    repeat (200) @(posedge pclk);
+    check_read(ADDR_STATUS, 1);
+    frame = frame_for(set);
+    begin_frame(frame);
+    await_frame(frame);
+    // Serve a pending COMMIT at once after a core reset
+    for (int step = 0; step < 2; step++) begin
+      wait_not_pending();
+      set = random_set(2, 1, 0);
+      load_set(set);
+      commit();
+      repeat (step * 7) @(posedge pclk);
+      core_reset(4, 0.55);
+      $display("[%0t] STATUS.PENDING must clear without s_fsync", $time);
+      wait_not_pending(4);
+      frame = frame_for(regs);
+      begin_frame(frame);
+      await_frame(frame);
+    end
+
+    for (int step = 0; step < 8; step++) begin
+      wait_not_pending();
+      set = random_set(2, 1, step % 3 == 0);
+      load_set(set);
+      core_reset(3 + step % 4, 0.1 * step);
+      // Complete the COMMIT from 0 to about 40 ns after rst_n rises
+      #(5.3 * step);
+      commit(-1);
+      check_set_readback();
+      frame = frame_for(regs);
+      begin_frame(frame);
+      await_frame(frame);
+    end
+    check_errors(0);
+  endtask
+
+  // presetn within a few cycles of s_fsync with a commit pending
+  task automatic test_dr3();
+    zb_regs   old_set;
+    zb_regs   new_set;
+    zb_expect frame;
+    int offsets[8] = '{-4, -2, -1, 0, 1, 2, 3, 5};
+    foreach (offsets[k]) begin
+      zb_active candidates[$];
+      old_set = random_set(2, 1, 0);
+      new_set = old_set.copy();
+      new_set.set_warp(0, X0, sext(old_set.read(ADDR_A_WARP + 4 * X0), 28) + 9 * 16384);
+      new_set.set_warp(1, X0, sext(old_set.read(ADDR_B_WARP + 4 * X0), 28) + 9 * 16384);
+      new_set.set_gain(0, 0, 1900);
+      new_set.set_weight(3, 17);
+      wait_not_pending();
+      load_set(old_set);
+      commit();
+      frame = frame_for(old_set);
+      begin_frame(frame);
+      wait_not_pending();
+      load_set(new_set);
+      commit();
+      await_frame(frame);
+
+      candidates.push_back(zb_active::load(old_set, "old set"));
+      candidates.push_back(zb_active::load(new_set, "new set"));
+      frame = make_frame(candidates);
+      begin_frame(frame, 0);
+      $display("[%0t] presetn %0d cycles from s_fsync", $time, offsets[k]);
+      @(posedge clk);
+      fork
+        begin
+          repeat (offsets[k] < 0 ? -offsets[k] : 0) @(posedge clk);
+          s_fsync <= 1;
+          @(posedge clk);
+          s_fsync <= 0;
+        end
+        begin
+          repeat (offsets[k] > 0 ? offsets[k] : 0) @(posedge clk);
+          #(clk_period_ns * 0.4);
+          presetn = 0;
+          regs.set_defaults();
+          error_expected = 0;
+          repeat (2) @(posedge pclk);
+          #2.2;
+          presetn = 1;
+        end
+      join
+      await_frame(frame);
+    end
+    wait_not_pending();
+    check_set_readback();
+    check_errors(0);
+  endtask
+
+  // Core reset in mid-tile and wrong tile, window and field lengths
+  task automatic test_dr4();
+    zb_regs   set;
+    zb_expect frame;
+    set = random_set(3, 1, 0);
+    load_set(set);
+    commit();
+    frame = frame_for(set);
+    begin_frame(frame);
+    await_frame(frame);
+
+    for (int fault = 0; fault < 7; fault++) begin
+      zb_expect next_frame;
+      int expect_out;
+      int bit_index;
+      frame = frame_for(set);
+      frame.may_cut = 1;
+      expect_out = -1;
+      bit_index = -1;
+      case (fault)
+        0: ;
+        1: begin
+          // End tile 1 at pixel 1000 with an early pix_in_tlast
+          bit [129:0] kept[$];
+          for (int i = 0; i < 3 * TILE_PIXELS; i++)
+            if (i <= TILE_PIXELS + 1000 || i >= 2 * TILE_PIXELS)
+              kept.push_back(frame.pix.beats[i]);
+          kept[TILE_PIXELS + 1000][128] = 1;
+          frame.pix.beats = kept;
+          expect_out = TILE_PIXELS + 1001;
+          bit_index = ERR_TILE_LEN;
+        end
+        2: begin
+          // Run tile 0 five pixels long with a late pix_in_tlast
+          frame.pix.beats[TILE_PIXELS - 1][128] = 0;
+          for (int i = 0; i < 5; i++)
+            frame.pix.beats.insert(TILE_PIXELS, {2'b00, 128'($urandom)});
+          frame.pix.beats[TILE_PIXELS + 4][128] = 1;
+          expect_out = TILE_PIXELS;
+          bit_index = ERR_TILE_LEN;
+        end
+        3: begin
+          // End tile 1's field after 21 vectors with an early mv_tlast
+          frame.mv.beats[FIELD_BEATS + 20][128] = 1;
+          for (int i = 0; i < 11; i++) begin
+            frame.mv.beats.delete(FIELD_BEATS + 21);
+            frame.mv.gate.delete(FIELD_BEATS + 21);
+          end
+          bit_index = ERR_MV_LEN;
+        end
+        4: begin
+          // Give tile 2's field 33 vectors with a late mv_tlast
+          frame.mv.beats[3 * FIELD_BEATS - 1][128] = 0;
+          frame.mv.beats.insert(3 * FIELD_BEATS, {2'b01, 96'd0, 32'($urandom)});
+          frame.mv.gate.insert(3 * FIELD_BEATS, -1);
+          bit_index = ERR_MV_LEN;
+        end
+        5: begin
+          agent.dma_fault(1, DMA_EARLY_LAST, 300);
+          bit_index = ERR_WIN_LEN;
+        end
+        6: begin
+          agent.dma_fault(2, DMA_LATE_LAST, 2);
+          bit_index = ERR_WIN_LEN;
+        end
+        default: ;
+      endcase
+      begin_frame(frame);
+      if (fault == 0) begin
+        // Hold tile 2's window request so that the reset, before mid-cycle, finds it waiting
+        while (frame.n_win < 2)
+          @(posedge clk);
+        agent.win_stall = 100;
+        while (frame.n_out < TILE_PIXELS + 700)
+          @(posedge clk);
+        if (!win_valid)
+          fail("no window request waiting at the core reset");
+        next_frame = frame_for(set);
+        fork
+          core_reset(9, 0.3);
+          begin
+            #(clk_period_ns * 2);
+            agent.win_stall = 0;
+            agent.push_pixels(next_frame.pix);
+            agent.push_fields(next_frame.mv);
+          end
+        join
+        await_cut(frame, -1, 1);
+        wait_not_pending();
+        agent.add_expect(next_frame);
+        fsync();
+        await_frame(next_frame);
+      end else begin
+        await_cut(frame, expect_out);
+        error_expected[bit_index] = 1;
+        check_errors(error_expected);
+        clear_errors(error_expected);
+        check_errors(0);
+        next_frame = frame_for(set);
+        begin_frame(next_frame);
+        await_frame(next_frame);
+      end
+    end
+    check_errors(0);
+  endtask
+
+  // Extreme taps and gains
+  task automatic test_dr5();
+    zb_regs   set;
+    zb_expect frame;
+    int taps[6][4] = '{'{127, 127, 127, 127}, '{-128, -128, -128, -128}, '{127, -128, 127, -128},
+                       '{-128, 127, -128, 127}, '{0, 0, 0, 0}, '{-128, 127, 127, -128}};
+    conf_fixed = 255;
+    for (int f = 0; f < 8; f++) begin
+      set = random_set(2, 1, f == 0 || f == 3);
+      case (f)
+        0: pixel_style = STYLE_WHITE;
+        3: pixel_style = STYLE_CHECKER;
+        1: pixel_style = STYLE_BLACK;
+        2: pixel_style = STYLE_WHITE;
+        default: pixel_style = STYLE_RANDOM;
+      endcase
+      for (int i = 0; i < 16; i++)
+        set.set_weight(i, 255);
+      if (f >= 1 && f != 3) begin
+        int t;
+        t = (f == 1) ? 0 : (f == 2) ? 1 : (f - 2);
+        for (int p = 0; p < COEF_PHASES; p++)
+          set.set_coef(p, taps[t][0], taps[t][1], taps[t][2], taps[t][3]);
+      end
+      if (f == 6) begin
+        for (int c = 0; c < 3; c++) begin
+          set.set_gain(0, c, 0);
+          set.set_gain(1, c, 4095);
+        end
+        set.image[ADDR_T] = 511;
+      end
+      if (f == 7) begin
+        for (int c = 0; c < 3; c++) begin
+          set.set_gain(0, c, 4095);
+          set.set_gain(1, c, 0);
+        end
+        set.image[ADDR_T] = 128;
+        conf_fixed = -1;
+      end
+      wait_not_pending();
+      load_set(set);
+      commit();
+      frame = frame_for(set);
+      begin_frame(frame);
+      await_frame(frame);
+    end
+    check_errors(0);
+  endtask
+
+  // Motion fields that arrive across a tile boundary
+  task automatic test_dr6();
+    zb_regs   set;
+    zb_expect frame;
+    int delays[5] = '{2030, 2045, 2048, 2040, 1990};
+    foreach (delays[d]) begin
+      set = random_set(4, 1, 0);
+      wait_not_pending();
+      load_set(set);
+      commit();
+      frame = frame_for(set);
+      // Start tile t's field after pixel delays[d] of tile t - 1
+      for (int t = 1; t < frame.tiles(); t++)
+        frame.mv.gate[t * FIELD_BEATS] = (t - 1) * TILE_PIXELS + delays[d];
+      agent.mv_stall = (d % 2) ? 20 : 0;
+      $display("[%0t] fields held until pixel %0d of the previous tile", $time, delays[d]);
+      begin_frame(frame);
+      await_frame(frame);
+    end
+    check_errors(0);
+  endtask
+
+  // Start-of-frame mismatches on each stream, and s_fsync inside a frame
+  task automatic test_sof();
+    zb_regs   set;
+    zb_expect frame;
+    zb_expect next_frame;
+    set = random_set(3, 1, 0);
+    load_set(set);
+    commit();
+    frame = frame_for(set);
+    begin_frame(frame);
+    await_frame(frame);
+
+    for (int fault = 0; fault < 5; fault++) begin
+      int expect_out;
+      frame = frame_for(set);
+      frame.may_cut = 1;
+      next_frame = frame_for(set);
+      expect_out = -1;
+      case (fault)
+        0: begin
+          // Drop pix_in_tuser from the first pixel
+          frame.pix.beats[0][129] = 0;
+          expect_out = 0;
+        end
+        1: begin
+          // Start the next frame upstream at pixel 500 of tile 1
+          frame.pix.beats = frame.pix.beats[0 : TILE_PIXELS + 499];
+          expect_out = TILE_PIXELS + 500;
+        end
+        2: begin
+          // Drop mv_tuser from the first vector
+          frame.mv.beats[0][129] = 0;
+          expect_out = 0;
+        end
+        3: begin
+          // Start the next frame's fields at tile 2
+          frame.mv.beats = frame.mv.beats[0 : 2 * FIELD_BEATS - 1];
+          frame.mv.gate = frame.mv.gate[0 : 2 * FIELD_BEATS - 1];
+        end
+        4: begin
+          agent.dma_fault(0, DMA_NO_SOF);
+          expect_out = 0;
+        end
+        default: ;
+      endcase
+      begin_frame(frame);
+      if (fault == 1 || fault == 3) begin
+        // Queue the next frame's beats right behind
+        if (fault == 1)
+          agent.push_pixels(next_frame.pix);
+        else
+          agent.push_fields(next_frame.mv);
+      end
+      await_cut(frame, expect_out);
+      if (fault != 1)
+        agent.push_pixels(next_frame.pix);
+      if (fault != 3)
+        agent.push_fields(next_frame.mv);
+      error_expected[ERR_SOF] = 1;
+      check_errors(error_expected);
+      clear_errors(error_expected);
+      agent.add_expect(next_frame);
+      $display("[%0t] frame %0d after the mismatch", $time, next_frame.id);
+      fsync();
+      await_frame(next_frame);
+    end
+
+    // Raise a second error before the late upstream has sent the first frame's pixels
+    begin
+      zb_expect second;
+      zb_expect third;
+      frame = frame_for(set);
+      frame.may_cut = 1;
+      frame.mv.beats[0][129] = 0;
+      agent.push_fields(frame.mv);
+      agent.add_expect(frame);
+      $display("[%0t] frame %0d: its pixels come late", $time, frame.id);
+      fsync();
+      await_error(ERR_SOF);
+      second = frame_for(set);
+      second.may_cut = 1;
+      agent.dma_fault(0, DMA_NO_SOF);
+      agent.push_fields(second.mv);
+      agent.add_expect(second);
+      $display("[%0t] frame %0d: its first window has no marker", $time, second.id);
+      fsync();
+      await_error(ERR_SOF);
+      third = frame_for(set);
+      agent.push_pixels(frame.pix);
+      agent.push_pixels(second.pix);
+      agent.push_pixels(third.pix);
+      agent.push_fields(third.mv);
+      await_cut(frame, 0);
+      second.closed = 1;
+      if (second.n_out != 0)
+        fail($sformatf("frame %0d: %0d pixels came out, expected none", second.id, second.n_out));
+      agent.add_expect(third);
+      fsync();
+      await_frame(third);
+    end
+
+    // Raise an error before the late motion source has sent anything
+    frame = frame_for(set);
+    frame.may_cut = 1;
+    agent.dma_fault(0, DMA_NO_SOF);
+    agent.push_pixels(frame.pix);
+    agent.add_expect(frame);
+    $display("[%0t] frame %0d: its fields come late and its first window has no marker", $time,
+             frame.id);
+    fsync();
+    await_error(ERR_SOF);
+    next_frame = frame_for(set);
+    agent.push_fields(frame.mv);
+    agent.push_pixels(next_frame.pix);
+    agent.push_fields(next_frame.mv);
+    await_cut(frame, 0);
+    agent.add_expect(next_frame);
+    fsync();
+    await_frame(next_frame);
+
+    // Raise an error while the DMA has sent nothing of the requested windows
+    frame = frame_for(set);
+    frame.may_cut = 1;
+    frame.mv.beats[0][129] = 0;
+    agent.ref_stall = 100;
+    agent.push_pixels(frame.pix);
+    agent.add_expect(frame);
+    $display("[%0t] frame %0d: the DMA holds its windows", $time, frame.id);
+    fsync();
+    while (frame.n_win < 2)
+      @(posedge clk);
+    agent.push_fields(frame.mv);
+    await_error(ERR_SOF);
+    agent.ref_stall = 0;
+    next_frame = frame_for(set);
+    agent.push_pixels(next_frame.pix);
+    agent.push_fields(next_frame.mv);
+    await_cut(frame, 0);
+    agent.add_expect(next_frame);
+    fsync();
+    await_frame(next_frame);
+
+    // Mark window 2 as a first window. The stream holds that beat, so the core reset clears it
+    // with the DMA.
+    frame = frame_for(set);
+    frame.may_cut = 1;
+    agent.dma_fault(2, DMA_EXTRA_SOF);
+    begin_frame(frame);
+    for (int i = 0; i < 20000 && frame.n_win < 3; i++)
+      @(posedge clk);
+    repeat (3000) @(posedge clk);
+    error_expected[ERR_SOF] = 1;
+    check_errors(error_expected);
+    clear_errors(error_expected);
+    core_reset(4);
+    frame.closed = 1;
+    wait_not_pending();
+    frame = frame_for(set);
+    begin_frame(frame);
+    await_frame(frame);
+    check_errors(0);
+  endtask
+
+  // Recovery when one stream has passed the marker and the others have not, and s_fsync
+  // inside a frame
+  task automatic test_recovery();
+    zb_regs   set;
+    zb_expect frame;
+    zb_expect next_frame;
+    set = random_set(3, 1, 0);
+    load_set(set);
+    commit();
+    frame = frame_for(set);
+    begin_frame(frame);
+    await_frame(frame);
+
+    // End tile 0's field a vector early while the windows are still in flight
+    for (int round = 0; round < 2; round++) begin
+      frame = frame_for(set);
+      frame.may_cut = 1;
+      frame.mv.beats[FIELD_BEATS - 2][128] = 1;
+      frame.mv.beats.delete(FIELD_BEATS - 1);
+      frame.mv.gate.delete(FIELD_BEATS - 1);
+      agent.ref_stall = 90;
+      begin_frame(frame);
+      await_cut(frame, 0);
+      agent.ref_stall = 0;
+      error_expected[ERR_MV_LEN] = 1;
+      check_errors(error_expected);
+      // Check that a write of other bits leaves the bit set
+      clear_errors(5'b11011);
+      check_errors(error_expected);
+      next_frame = frame_for(set);
+      begin_frame(next_frame);
+      await_frame(next_frame);
+    end
+
+    // Pulse s_fsync twice inside a frame, which starts exactly one more frame
+    frame = frame_for(set);
+    begin_frame(frame);
+    while (frame.n_out < 500)
+      @(posedge clk);
+    fsync();
+    error_expected[ERR_FSYNC] = 1;
+    while (frame.n_out < 2500)
+      @(posedge clk);
+    fsync();
+    next_frame = frame_for(set);
+    while (!frame.pix.done() || !frame.mv.done())
+      @(posedge clk);
+    agent.push_pixels(next_frame.pix);
+    agent.push_fields(next_frame.mv);
+    agent.add_expect(next_frame);
+    await_frame(frame);
+    await_frame(next_frame);
+    repeat (4000) @(posedge clk);
+    error_expected[ERR_FSYNC] = 1;
+    check_errors(error_expected);
+    clear_errors(5'b10000);
+    check_errors(5'b00100);
+    clear_errors(5'b00100);
+    check_errors(0);
+
+    // Pulse s_fsync after the last pixel is taken but before it leaves
+    // The drain is not between frames, so FSYNC is set and the frame is held
+    // until the pipeline is empty.
+    frame = frame_for(set);
+    begin_frame(frame);
+    while (!frame.pix.done())
+      @(posedge clk);
+    repeat (3) @(posedge clk);
+    next_frame = frame_for(set);
+    $display("[%0t] s_fsync while the last pixel is in the pipeline", $time);
+    begin_frame(next_frame);
+    skip_error_check = 1;
+    await_frame(frame);
+    skip_error_check = 0;
+    error_expected |= 5'b10000;
+    await_frame(next_frame);
+    clear_errors(5'b10000);
+    check_errors(0);
+  endtask
+
+  // Reference bypass, with every motion field taken
+  task automatic test_bypass();
+    zb_regs   set;
+    zb_expect frame;
+    for (int f = 0; f < 5; f++) begin
+      set = random_set(f == 4 ? 2 : 3, 1, f < 2 || f == 3);
+      agent.mv_stall = (f == 1) ? 50 : 0;
+      wait_not_pending();
+      load_set(set);
+      commit();
+      frame = frame_for(set);
+      begin_frame(frame);
+      await_frame(frame);
+      if (!frame.mv.done())
+        fail($sformatf("frame %0d: motion field not consumed", frame.id));
+    end
+    check_errors(0);
+  endtask
+
+  // Windows past the frame edges
+  task automatic test_edges();
+    zb_regs   set;
+    zb_expect frame;
+    for (int f = 0; f < 9; f++) begin
+      set = random_set(f == 6 ? 4 : 2, f == 6 ? 2 : 1, f == 0);
+      mv_range = 64;
+      case (f)
+        1: begin
+          // Identity, so tile 0's window starts at (-8, -8)
+          for (int b = 0; b < 2; b++) begin
+            set.set_warp(b, XX, 16384);
+            set.set_warp(b, XY, 0);
+            set.set_warp(b, X0, 0);
+            set.set_warp(b, YX, 0);
+            set.set_warp(b, YY, 16384);
+            set.set_warp(b, Y0, 0);
+          end
+          mv_range = 0;
+        end
+        2: begin
+          // Point left of and above the frame
+          for (int b = 0; b < 2; b++) begin
+            set.set_warp(b, X0, -300 * 16384);
+            set.set_warp(b, Y0, -90 * 16384);
+          end
+          mv_range = 511;
+        end
+        3: begin
+          // Mirror and point below the right edge
+          for (int b = 0; b < 2; b++) begin
+            set.set_warp(b, XX, -16384);
+            set.set_warp(b, X0, 400 * 16384);
+            set.set_warp(b, Y0, 70 * 16384);
+          end
+          mv_range = 511;
+        end
+        5: begin
+          // Run one tile a row with TILES_X = 0
+          set.set_frame(0, 2);
+        end
+        7: begin
+          // Run a frame of one tile, which requests one window
+          set.set_frame(1, 0);
+        end
+        8: begin
+          // Run nine tile rows of one tile
+          set.set_frame(1, 9);
+        end
+        4: begin
+          // Wrap the positions at 28 bits
+          for (int b = 0; b < 2; b++) begin
+            set.set_warp(b, X0, 28'h7FF_C000);
+            set.set_warp(b, XX, 28'h7FF_0000);
+            set.set_warp(b, YX, 28'h0FF_0000);
+          end
+        end
+        default: ;
+      endcase
+      wait_not_pending();
+      load_set(set);
+      commit();
+      frame = frame_for(set);
+      begin_frame(frame);
+      if (f == 1) begin
+        while (frame.n_win == 0)
+          @(posedge clk);
+        if (frame.results[0].win_x[0] != 14'h3FF8 || frame.results[0].win_y[0] != 14'h3FF8)
+          fail("identity warp: tile 0's window does not start at (-8, -8)");
+      end
+      await_frame(frame);
+    end
+    check_errors(0);
+  endtask
+
+  initial begin
+    int seed;
+    errors = 0;
+    commits = 0;
+    error_expected = 0;
+    mv_range = 64;
+    conf_fixed = -1;
+    pixel_style = STYLE_RANDOM;
+    span_cycles = 0;
+    span_tiles = 0;
+    gap_max = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    $display("test %s, seed %0d, clk %0.3f ns, pclk %0.1f ns", test_name, seed, clk_period_ns,
+             pclk_period_ns);
+
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "stalls":   test_stalls();
+      "dr2":      test_dr2();
+      "commit_reset": test_commit_reset();
+      "dr3":      test_dr3();
+      "dr4":      test_dr4();
+      "dr5":      test_dr5();
+      "dr6":      test_dr6();
+      "sof":      test_sof();
+      "recovery": test_recovery();
+      "bypass":   test_bypass();
+      "edges":    test_edges();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (50) @(posedge clk);
+
+    if (test_name == "workload") begin
+      int tile_cycles;
+      tile_cycles = int'((span_cycles + span_tiles / 2) / span_tiles);
+      $display("FIGURE tile_cycles %0d", tile_cycles);
+      $display("FIGURE latency_cycles %0d", agent.latency);
+      $display("FIGURE frame_gap_cycles %0d", gap_max);
+      if (tile_cycles > 2048)
+        fail($sformatf("%0d cycles a tile, more than 2048", tile_cycles));
+      if (agent.latency != 16)
+        fail($sformatf("latency %0d cycles, not 16", agent.latency));
+      if (gap_max > 118831)
+        fail($sformatf("frame gap %0d cycles, more than 118831", gap_max));
+    end
+
+    errors += agent.errors;
+    $display("%0d frames checked, %0d windows served, %0d commits, %0d errors",
+             agent.frames_checked, agent.windows_served, commits, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
