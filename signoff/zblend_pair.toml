@@ -1,12 +1,20 @@
 include = "signoff/zblend_pair.limits.toml"
 design = "design.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/zblend_pair_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zblend_pair_shift.sdc"]
+
 # the hardened block, from its own run
 [[macro]]
 name = "zblend"
-lef = "build/zblend/zblend.lef"
-gds = "build/zblend/zblend.gds"
-lib = { slow = "build/zblend/zblend_ss.lib", typical = "build/zblend/zblend_tt.lib", fast = "build/zblend/zblend_ff.lib" }
+lef = "build/zblend/handoff/zblend.lef"
+gds = "build/zblend/handoff/zblend.gds"
+lib = { slow = "build/zblend/handoff/zblend_ss.lib", typical = "build/zblend/handoff/zblend_tt.lib", fast = "build/zblend/handoff/zblend_ff.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
