@@ -270,8 +270,9 @@ lower one. On an ``s_fsync`` that finds the core between frames, the core:
 1. loads the programmed set into the active set, if a commit is pending, and
    acknowledges it;
 2. runs the interpolator, if it loaded a set;
-3. starts the frame: it requests the windows of tiles 0 and 1 (none with
-   ``CTRL.BYPASS`` set) and opens the three input streams.
+3. starts the frame: it requests the windows of its first two tiles (one for
+   a frame of one tile, none with ``CTRL.BYPASS`` set) and opens the three
+   input streams.
 
 A frame sync is a rising edge of ``s_fsync`` as registered at the pin, so a
 level held high counts once. Between frames means that no frame is active and
@@ -403,7 +404,10 @@ beats its ``tready`` is high and it reports no error. The next frame starts
 on the next ``s_fsync`` and, being the first after an error, is bit-exact.
 
 The windows still in flight when a frame ends count as beats of the ended
-frame on the reference stream.
+frame on the reference stream. A read DMA sends a window only on request, so
+it never sends an unexpected marker. Should one come, the block holds that
+beat as described, and a core reset of the block and the DMA together clears
+it.
 
 Registers
 ---------
