@@ -37,6 +37,12 @@ set_design_rules -same_polarity
 # Keep module borders for the counts by unit, optimizing across them
 set_keep_hierarchy -all -across
 
+# Keep the synchronizers whole
+# Merged into the logic they feed, the reset bypass became gates in which
+# s_test_mode no longer visibly closes the path from the reset pins, so the
+# timer and the crossing search saw the raw reset at thousands of data pins.
+set_keep_hierarchy {reset_sync* sync_2ff*}
+
 # Clock gates
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
 
@@ -48,8 +54,9 @@ read_sdc -read_dir /opt/signoff $sdc
 # placement loses on wires
 set_timing_derate -late 1.10 -cell_delay
 
-# Build at the functional clock
-synthesize -effort high
+# Build at the functional clock, with the inner stages that guide the
+# equivalence check
+synthesize -effort high -stages $out_dir/synth_stages
 report_results > $out_dir/synth_results.rpt
 report_estimate -path_count 4 > $out_dir/synth_estimate.rpt
 report_checks -path_count 20 > $out_dir/synth_paths.rpt

@@ -1,8 +1,9 @@
 # Synthesis and layout tools
 
-# Synthesis: gatesyn with the project's script
+# Synthesis: gatesyn with the project's scripts
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 SYNTH = gatesyn tools/synth.tcl
+SYNTH_PAIR = gatesyn tools/synth_pair.tcl
 
 # Layout: laypnr runs the OpenROAD scripts in flow/
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
@@ -11,3 +12,6 @@ PNR_LOG = -log
 
 # Pictures and DEF reads: OpenROAD itself, since laypnr draws none
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 8
+
+include tools/sim.mk
+include tools/equiv.mk
