@@ -29,9 +29,10 @@ export BUILD
 
 RTL := $(filter-out rtl/$(DESIGN)_pair.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
+SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FUNC_SDC)
 
-.PHONY: synth floorplan place check_floorplan picture FORCE
+.PHONY: synth floorplan place check_floorplan check_placed equiv pair_synth scan_shift reset_xcheck picture ci FORCE
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
@@ -75,3 +76,65 @@ check_floorplan: $(BUILD)/place.odb
 picture: $(BUILD)/place.odb
 	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(CURDIR)/$(BUILD)/place.png PICTURE_WIDTH=1600 $(VIEWER) scripts/layout_picture.tcl
 	python3 scripts/halve_png.py $(BUILD)/place.png runs/$(DESIGN)_place.png
+
+# Fail on open timing, empty constraint queries, illegal macros and open
+# supply pins in the placed design
+check_placed: $(BUILD)/place.odb
+	CHECK_DEF=$(BUILD)/place.def CHECK_MODES="func $(FUNC_SDC) shift $(SHIFT_SDC)" $(PNR) scripts/check_placed.tcl
+
+# Write the placed netlist
+$(BUILD)/place.v: $(BUILD)/place.odb
+	NETLIST_DEF=$(BUILD)/place.def NETLIST_V=$@ $(VIEWER) scripts/def_to_verilog.tcl
+	@test -s $@
+
+# Prove the placed netlist equal to the RTL
+# The RTL ties the scan outputs that the layout stitches, so they are left
+# out of both sides, and the test pins are held at their functional values.
+equiv: $(BUILD)/place.v
+	EQUIV_CLOCKS="clk pclk" EQUIV_CONSTANTS="s_scan_en=0 s_test_mode=0" \
+	EQUIV_REMOVED_OUTPUTS=n_scan_out EQUIV_PARAMETERS=COEF_PHASES=$(COEF_PHASES) \
+	$(EQUIV) $(BUILD)/equiv $(BUILD)/place.v $(BUILD)/synth_stages $(DESIGN) $(RTL)
+
+# Synthesize the pair around two black boxes of the block
+PAIR := $(DESIGN)_pair
+PAIR_BUILD := build/$(PAIR)
+PAIR_SDC := constraints/$(PAIR)_func.sdc
+pair_synth: $(PAIR_BUILD)/synth.v
+
+$(PAIR_BUILD)/synth.v: $(RTL) rtl/$(PAIR).sv $(PAIR_SDC) tools/synth_pair.tcl
+	@mkdir -p $(@D)
+	$(SYNTH_PAIR) $(PAIR_BUILD) $(PAIR_SDC) $(RTL) rtl/$(PAIR).sv 2>&1 | tee $(PAIR_BUILD)/synth.log
+	@test -s $@
+
+# Simulate scan shift through every chain, and the outputs after reset
+scan_shift: $(BUILD)/place.odb
+	bash scripts/scan_shift.sh
+
+reset_xcheck: $(BUILD)/place.odb
+	bash scripts/reset_xcheck.sh
+
+# Continuous integration
+# The steps run in this order, and the first failure ends the run.
+CI_OUT := build/ci
+CI_STEP = CI_LAST_STEP=reset_xcheck bash scripts/ci_step.sh $(CI_OUT)/steps.txt
+SUBMAKE = $(MAKE) --no-print-directory
+SIGNOFF_JOBS ?= 8
+
+# Mutants join the block's checks once its bench passes
+BLOCK_FUNCTION_CHECKS ?= lock,design,bench
+
+ci:
+	@rm -f $(CI_OUT)/steps.txt
+	@$(CI_STEP) block_function signoff run signoff/$(DESIGN).toml --only $(BLOCK_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/block_function
+	@$(CI_STEP) pair_function signoff run signoff/$(PAIR).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/pair_function
+	@$(CI_STEP) place $(SUBMAKE) place
+	@$(CI_STEP) check_placed $(SUBMAKE) check_placed
+	@$(CI_STEP) check_floorplan $(SUBMAKE) check_floorplan
+	@$(CI_STEP) equiv $(SUBMAKE) equiv
+	@$(CI_STEP) block_early signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/block_early
+	@$(CI_STEP) pair_synth $(SUBMAKE) pair_synth
+	@$(CI_STEP) pair_early signoff run signoff/$(PAIR).toml --early $(PAIR_BUILD)/synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/pair_early
+	@$(CI_STEP) scan_shift $(SUBMAKE) scan_shift
+	@$(CI_STEP) reset_xcheck $(SUBMAKE) reset_xcheck
+
+-include flow/backend.mk

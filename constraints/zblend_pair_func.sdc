@@ -97,12 +97,10 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
-# A reset is held low for many cycles, so its assertion, which reaches data
-# pins and outputs through the synchronizers' clear arcs and the merged test
-# bypass, need not settle within one period. Its release leaves the
-# synchronizers' flops and is timed on the clock. The bound above stays on
-# the paths to the synchronizers' own reset pins.
-set_false_path -from [get_ports {rst_n presetn}] -to [all_registers -data_pins]
+# A reset is held low for at least two cycles, so its assertion, which
+# reaches the blocks' outputs through their synchronizers' clear arcs, need
+# not settle within one period. Its release is timed inside each block. The
+# pair has no registers of its own.
 set_false_path -from [get_ports {rst_n presetn}] -to [all_outputs]
 
 # Clock domain crossings

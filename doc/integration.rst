@@ -82,7 +82,10 @@ port          ``func``                    ``shift``     notes
 
 You can assert either reset at any time and on its own, asynchronously. Each
 is released inside the block through a synchronizer in its own clock, and in
-``shift`` or test mode it acts directly. Port budgets are counted from the
+``shift`` or test mode it acts directly. Hold each reset low for at least two
+cycles of its clock, with the clock running: the constraints leave a reset's
+assertion untimed to the data pins, since it need not settle within one
+period. Port budgets are counted from the
 mean clock arrival at the block's registers, so bring ``clk`` to both
 instances with matched arrival. The flat timing of ``zblend_pair`` checks
 the seam with the pair's own clock wiring.

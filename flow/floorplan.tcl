@@ -159,8 +159,11 @@ tapcell -distance $TAPCELL_DISTANCE \
 source flow/pdn.tcl
 
 # Scan flops
+# The swap makes new instances after the grid has connected the old ones, so
+# connect their supply pins again.
 source flow/scan.tcl
 replace_scan_flops
+global_connect
 
 report_design_area
 save_stage floorplan

@@ -23,6 +23,14 @@ module reset_sync (
   end
 
   // Bypass in test mode so that the pin controls the reset directly
-  assign rst_n = test_mode ? arst_n : stage2;
+  // Each leg is kept as its own AND, so that s_test_mode at 0 visibly cuts
+  // the pin from the output. A plain mux was built with a consensus term that
+  // left the raw reset on the output for the timer and the crossing search.
+  (* keep *) logic from_stages;
+  (* keep *) logic from_pin;
+
+  assign from_stages = stage2 & ~test_mode;
+  assign from_pin    = arst_n & test_mode;
+  assign rst_n       = from_stages | from_pin;
 
 endmodule

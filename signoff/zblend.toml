@@ -1,10 +1,13 @@
 include = "signoff/zblend.limits.toml"
 design = "designs/zblend.json"
 
+[vars]
+build = "build/zblend"
+
 [files]
-synth = "build/zblend/synth.v"
-def = "build/zblend/views/zblend.def"
-gds = "build/zblend/views/zblend.gds"
+synth = "$build/synth.v"
+def = "$build/views/zblend.def"
+gds = "$build/views/zblend.gds"
 
 [[mode]]
 name = "func"
@@ -29,23 +32,35 @@ ports = ["n_scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the clock gates' test enable are wired after synthesis"
 
+# output bits fixed by the format
+[[allow]]
+what = "constant_output"
+names = ["win_x[0]", "win_x[1]", "win_y[0]", "win_y[1]"]
+reason = "a window's corner is a multiple of 4, so the two low bits of win_x and win_y are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["mv_tdata[28]", "mv_tdata[29]", "mv_tdata[30]", "mv_tdata[31]"]
+reason = "bits 31:28 of a motion beat carry nothing and are ignored"
+
 # load handshake and error events
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.req_q", "u_shadow_regs.ack_q", "u_shadow_regs.need_q"]
-reason = "the load request and acknowledge are levels of a four-phase handshake"
+from = ["u_apb_regs.req_q", "u_shadow_regs.ack_q", "u_shadow_regs.need_q", "u_shadow_regs.err_req_q", "u_apb_regs.err_ack_q"]
+gated_by = ["u_apb_reset.stage2"]
+reason = "the load request and acknowledge and the error events are levels of four-phase handshakes; req is withdrawn at once by the APB reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.*"]
 reason = "the programmed set and imm are stable while req is high, and the core copies them only after its synchronizer sees req"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_shadow_regs.*", "u_apb_regs.*"]
-reason = "error events cross as four-phase request and acknowledge levels"
-
 # resets
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.stage2"]
+reason = "the synchronized APB reset withdraws the load request at once; the request then passes the core's two-stage synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
