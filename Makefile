@@ -138,3 +138,4 @@ ci:
 	@$(CI_STEP) reset_xcheck $(SUBMAKE) reset_xcheck
 
 -include flow/backend.mk
+-include flow/pair.mk

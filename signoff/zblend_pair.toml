@@ -1,6 +1,11 @@
 include = "signoff/zblend_pair.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/zblend_pair/synth.v"
+def = "build/pair/final/zblend_pair.def"
+gds = "build/pair/final/zblend_pair.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zblend_pair_func.sdc"]
