@@ -70,10 +70,12 @@ north  ``n_scan_out``          out    8     both    scan chain outputs (6, 7 on 
 the output. ``pix_out_user`` marks the block's own pixel 0 of tile 0 and
 ``pix_out_last`` its pixel 2,047 of each tile.
 
-Each stream's ``tready`` depends on its ``tuser`` within the cycle, so that
-a beat with an unexpected start-of-frame marker is held on the stream and not
-taken. The path from ``*_tuser`` to ``*_tready`` is timed inside the port
-budgets of both ports.
+Each stream's ``tready`` is driven by a register, gated only by the
+synchronized core reset, so no ``tready`` depends on any input in the same
+cycle. A beat with an unexpected start-of-frame marker is therefore taken.
+It is placed in the stream's one-beat holding register and becomes the next
+frame's first beat, and ``tready`` stays low until that frame has taken it.
+The details are in the specification under errors and recovery.
 
 A motion beat holds ``mvx`` in bits 9:0 and ``mvy`` in 19:10 (signed
 quarter-pel) and the confidence in 27:20. Bits 31:28 are ignored. The window

@@ -278,7 +278,9 @@ A frame sync is a rising edge of ``s_fsync`` as registered at the pin, so a
 level held high counts once. Between frames means that no frame is active and
 the last pixel of the previous frame has left the output register. An
 ``s_fsync`` that comes at any other time, the drain of the last 16 pixels
-included, sets ``ERROR.FSYNC`` and is held, and the frame that it asks for
+included, sets ``ERROR.FSYNC`` and is held. A frame counts as asked for from
+its own frame sync, so a second one during the load and interpolation that
+follow also sets ``ERROR.FSYNC`` and is held, and the frame that it asks for
 starts when the current one ends. A second such ``s_fsync`` is merged with
 the first.
 
@@ -384,9 +386,10 @@ fsync in frame  ``s_fsync`` not between frames                      FSYNC
 ==============  ==================================================  =========
 
 A length error is found on the faulty beat, which is taken as an ordinary
-beat at its position. A beat that shows a start-of-frame mismatch is not
-taken: a beat with an unexpected marker is the next frame's first beat and is
-held on its stream, and a first beat without its marker is dropped.
+beat at its position. A first beat without its marker is dropped. A beat with
+an unexpected marker is the next frame's first beat. Its handshake completes,
+it is placed in the stream's one-beat holding register with its data and
+``tlast``, and the stream's ``tready`` is low from the next cycle.
 
 Any error except FSYNC ends the frame. Pixels already accepted leave the
 pipeline as usual, and no more pixels of the frame are produced. No more
@@ -399,15 +402,31 @@ each stream is brought back to a frame boundary:
   beat after it, up to the following marker, which it keeps.
 - A stream whose error was an unexpected marker keeps that beat.
 
+A stream counts the ended frames that it still has to drop in this way up to
+seven. Seven frames ended in a row before a stream has begun any of them is
+the limit: an eighth such frame leaves that stream one frame behind the
+others until a core reset.
+
 So all three streams restart together at the next frame. While a stream drops
 beats its ``tready`` is high and it reports no error. The next frame starts
 on the next ``s_fsync`` and, being the first after an error, is bit-exact.
+
+Because ``tready`` cannot see ``tuser`` in the same cycle, a dropping stream
+also takes the marker that it keeps, and places it in the holding register.
+This happens after a core reset as well, whenever the marker comes before the
+frame has opened the stream. When the next frame opens the stream, the held
+beat enters as the frame's first beat, and the stream then takes beats from
+its port again. A held pixel counts as accepted at the edge where it leaves
+the holding register, and its latency of 16 cycles counts from that edge.
+Pixel 1 waits on the port with ``pix_in_tready`` low until then, and is taken
+on the next edge, so the pipeline has no gap. A held marker that turns out to
+belong to a frame that a stream must drop is dropped from the register.
 
 The windows still in flight when a frame ends count as beats of the ended
 frame on the reference stream. A read DMA sends a window only on request, so
 it never sends an unexpected marker. Should one come, the block holds that
 beat as described, and a core reset of the block and the DMA together clears
-it.
+the holding register.
 
 Registers
 ---------

@@ -16,6 +16,7 @@ module frame_ctrl (
   input  logic        pix_in_tuser,
   input  logic        pix_in_tlast,
   output logic        pix_in_tready,
+  output logic        pix_held,
   output logic        pix_take,
   output logic        pix_buf,
   output logic [5:0]  pix_col,
@@ -30,6 +31,7 @@ module frame_ctrl (
   input  logic        mv_tuser,
   input  logic        mv_tlast,
   output logic        mv_tready,
+  output logic        mv_held,
   output logic        mv_take,
   output logic        mv_buf,
   output logic [4:0]  mv_beat,
@@ -39,6 +41,7 @@ module frame_ctrl (
   input  logic        ref_tuser,
   input  logic        ref_tlast,
   output logic        ref_tready,
+  output logic        ref_held,
   output logic        ref_take,
   output logic        ref_buf,
   output logic        ref_high,
@@ -51,6 +54,7 @@ module frame_ctrl (
 );
 
   logic        frame_active;
+  logic        frame_active_next;
   logic        abort;
   logic [14:0] tile_count;
 
@@ -64,10 +68,18 @@ module frame_ctrl (
   logic [1:0] field_resident;
   logic [1:0] field_asked;
   logic [1:0] field_ready;
+  logic [1:0] window_resident_next;
+  logic [1:0] field_resident_next;
+  logic [1:0] field_ready_next;
 
   // Pixel stream
   logic       pix_run;
-  logic [1:0] pix_skip;
+  logic [2:0] pix_skip;
+  logic       pix_run_next;
+  logic [2:0] pix_skip_next;
+  logic       pix_held_next;
+  logic       pix_hold_last;
+  logic       pix_ready;
   logic       pix_begun;
   logic [6:0] pix_tile_x;
   logic [7:0] pix_tile_y;
@@ -77,6 +89,12 @@ module frame_ctrl (
   logic pix_first;
   logic pix_tile_ok;
   logic pix_open;
+  logic pix_valid;
+  logic pix_user;
+  logic pix_last;
+  logic pix_live;
+  logic pix_drop;
+  logic pix_wake;
   logic pix_beat;
   logic pix_last_tile;
   logic pix_frame_end;
@@ -101,22 +119,24 @@ module frame_ctrl (
   assign pix_tile_ok = (act_bypass || window_resident[pix_buf]) && field_ready[pix_buf];
   assign pix_open    = frame_active && (!pix_tile_first || pix_tile_ok);
 
-  // A marker is only taken on the first beat of a frame. While dropping, a
-  // marker that is to be kept holds tready low.
-  always_comb begin
-    if (!rst_n) begin
-      pix_in_tready = 1'b0;
-    end else if (pix_run) begin
-      pix_in_tready = pix_open && (pix_first || !pix_in_tuser);
-    end else begin
-      pix_in_tready = (pix_skip != 2'd0) || !pix_in_tuser;
-    end
-  end
+  // Present the held beat ahead of the port. Only a marker is ever held.
+  assign pix_valid = pix_held || (pix_in_tvalid && pix_in_tready);
+  assign pix_user  = pix_held || pix_in_tuser;
+  assign pix_last  = pix_held ? pix_hold_last : pix_in_tlast;
 
-  assign pix_beat         = pix_in_tvalid && pix_in_tready && pix_run;
-  assign pix_take         = pix_beat && (pix_in_tuser || !pix_first);
-  assign pix_marker_error = pix_run && pix_open && pix_in_tvalid && (pix_first ? !pix_in_tuser : pix_in_tuser);
-  assign pix_length_error = pix_take && (pix_in_tlast != pix_tile_last);
+  // A marker is only taken on the first beat of a frame. Any other marker
+  // stays in the holding register until its frame opens or it is dropped.
+  // The take is written apart for the port and the register, because a high
+  // tready already implies an open stream, so the port inputs pass through
+  // few gates before their wide fanout.
+  assign pix_wake         = (pix_skip == 3'd0) && pix_open && pix_first;
+  assign pix_live         = pix_run || (pix_valid && (pix_skip == 3'd0) && pix_user);
+  assign pix_beat         = pix_valid && pix_live && pix_open && (pix_first || !pix_user);
+  assign pix_drop         = pix_valid && !pix_run && ((pix_skip != 3'd0) || !pix_user);
+  assign pix_take         = (pix_in_tvalid && pix_in_tready && (pix_run ? (pix_first == pix_in_tuser) : (pix_wake && pix_in_tuser)))
+                         || (pix_held && pix_open && pix_first && (pix_run || (pix_skip == 3'd0)));
+  assign pix_marker_error = pix_run && pix_open && pix_valid && (pix_first ? !pix_user : pix_user);
+  assign pix_length_error = pix_take && (pix_last != pix_tile_last);
   assign pix_frame_end    = pix_take && pix_tile_last && pix_last_tile;
 
   always_ff @(posedge clk) begin
@@ -151,38 +171,85 @@ module frame_ctrl (
     end
   end
 
-  // Track the pixel stream's frame boundary
-  always_ff @(posedge clk) begin
+  // Track the pixel stream's frame boundary. A marker dropped in the cycle of
+  // an abort cancels that abort's extra marker to drop.
+  always_comb begin
+    pix_run_next  = pix_run;
+    pix_skip_next = pix_skip;
     if (!rst_n) begin
-      pix_run  <= 1'b0;
-      pix_skip <= 2'd0;
+      pix_run_next  = 1'b0;
+      pix_skip_next = 3'd0;
     end else if (abort) begin
-      if (pix_run && (pix_begun || pix_beat)) begin
-        pix_run  <= 1'b0;
-        pix_skip <= 2'd0;
-      end else if (pix_run) begin
-        pix_run  <= 1'b0;
-        pix_skip <= 2'd1;
-      end else if (pix_skip != 2'd3) begin
-        pix_skip <= pix_skip + 2'd1;
+      if (pix_live && (pix_begun || pix_beat)) begin
+        pix_run_next  = 1'b0;
+        pix_skip_next = 3'd0;
+      end else if (pix_live) begin
+        pix_run_next  = 1'b0;
+        pix_skip_next = 3'd1;
+      end else if (!(pix_valid && pix_user) && (pix_skip != 3'd7)) begin
+        pix_skip_next = pix_skip + 3'd1;
       end
-    end else if (!pix_run && pix_in_tvalid && pix_in_tuser) begin
-      if (pix_skip == 2'd0) begin
-        pix_run <= 1'b1;
+    end else if (!pix_run && pix_valid && pix_user) begin
+      if (pix_skip == 3'd0) begin
+        pix_run_next = 1'b1;
       end else begin
-        pix_skip <= pix_skip - 2'd1;
+        pix_skip_next = pix_skip - 3'd1;
       end
     end
   end
 
+  assign pix_held_next = rst_n && pix_valid && !pix_beat && !pix_drop;
+
+  always_ff @(posedge clk) begin
+    pix_run  <= pix_run_next;
+    pix_skip <= pix_skip_next;
+    pix_held <= pix_held_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pix_in_tready) begin
+      pix_hold_last <= pix_in_tlast;
+    end
+  end
+
+  // Register tready from the next cycle's state, so that no input reaches
+  // the port within a cycle. The active set only changes between frames.
+  logic pix_tile_first_next;
+  logic pix_buf_next;
+  logic pix_open_next;
+
+  assign pix_tile_first_next = !rst_n || frame_go || (pix_take ? pix_tile_last : pix_tile_first);
+  assign pix_buf_next        = rst_n && !frame_go && (pix_buf ^ (pix_take && pix_tile_last));
+  assign pix_open_next       = frame_active_next
+                            && (!pix_tile_first_next
+                             || ((act_bypass || window_resident_next[pix_buf_next]) && field_ready_next[pix_buf_next]));
+
+  always_ff @(posedge clk) begin
+    pix_ready <= !pix_held_next && (!pix_run_next || pix_open_next);
+  end
+
+  assign pix_in_tready = pix_ready && rst_n;
+
   // Motion stream
   logic        mv_run;
-  logic [1:0]  mv_skip;
+  logic [2:0]  mv_skip;
+  logic        mv_run_next;
+  logic [2:0]  mv_skip_next;
+  logic        mv_held_next;
+  logic        mv_hold_last;
+  logic        mv_ready;
   logic        mv_begun;
   logic [14:0] mv_field;
+  logic        mv_buf_next;
 
   logic mv_first;
   logic mv_open;
+  logic mv_valid;
+  logic mv_user;
+  logic mv_last;
+  logic mv_live;
+  logic mv_drop;
+  logic mv_wake;
   logic mv_stream_beat;
   logic mv_length_error;
   logic mv_marker_error;
@@ -191,30 +258,38 @@ module frame_ctrl (
   assign mv_buf   = mv_field[0];
   assign mv_open  = frame_active && (mv_field != tile_count) && !field_resident[mv_buf];
 
-  always_comb begin
-    if (!rst_n) begin
-      mv_tready = 1'b0;
-    end else if (mv_run) begin
-      mv_tready = mv_open && (mv_first || !mv_tuser);
-    end else begin
-      mv_tready = (mv_skip != 2'd0) || !mv_tuser;
-    end
-  end
+  assign mv_valid = mv_held || (mv_tvalid && mv_tready);
+  assign mv_user  = mv_held || mv_tuser;
+  assign mv_last  = mv_held ? mv_hold_last : mv_tlast;
 
-  assign mv_stream_beat  = mv_tvalid && mv_tready && mv_run;
-  assign mv_take         = mv_stream_beat && (mv_tuser || !mv_first);
-  assign mv_marker_error = mv_run && mv_open && mv_tvalid && (mv_first ? !mv_tuser : mv_tuser);
-  assign mv_length_error = mv_take && (mv_tlast != (mv_beat == 5'd31));
+  assign mv_wake         = (mv_skip == 3'd0) && mv_open && mv_first;
+  assign mv_live         = mv_run || (mv_valid && (mv_skip == 3'd0) && mv_user);
+  assign mv_stream_beat  = mv_valid && mv_live && mv_open && (mv_first || !mv_user);
+  assign mv_drop         = mv_valid && !mv_run && ((mv_skip != 3'd0) || !mv_user);
+  assign mv_take         = (mv_tvalid && mv_tready && (mv_run ? (mv_first == mv_tuser) : (mv_wake && mv_tuser)))
+                        || (mv_held && mv_open && mv_first && (mv_run || (mv_skip == 3'd0)));
+  assign mv_marker_error = mv_run && mv_open && mv_valid && (mv_first ? !mv_user : mv_user);
+  assign mv_length_error = mv_take && (mv_last != (mv_beat == 5'd31));
 
   always_ff @(posedge clk) begin
     if (!rst_n || frame_go) begin
-      mv_beat  <= '0;
-      mv_field <= '0;
+      mv_beat <= '0;
     end else if (mv_take) begin
       mv_beat <= mv_beat + 5'd1;
-      if (mv_beat == 5'd31) begin
-        mv_field <= mv_field + 15'd1;
-      end
+    end
+  end
+
+  logic mv_field_end;
+  logic mv_fields_left_next;
+
+  assign mv_field_end  = mv_take && (mv_beat == 5'd31);
+  assign mv_buf_next  = rst_n && !frame_go && (mv_buf ^ mv_field_end);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_go) begin
+      mv_field <= '0;
+    end else if (mv_field_end) begin
+      mv_field <= mv_field + 15'd1;
     end
   end
 
@@ -226,39 +301,90 @@ module frame_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    mv_run_next  = mv_run;
+    mv_skip_next = mv_skip;
     if (!rst_n) begin
-      mv_run  <= 1'b0;
-      mv_skip <= 2'd0;
+      mv_run_next  = 1'b0;
+      mv_skip_next = 3'd0;
     end else if (abort) begin
-      if (mv_run && (mv_begun || mv_stream_beat)) begin
-        mv_run  <= 1'b0;
-        mv_skip <= 2'd0;
-      end else if (mv_run) begin
-        mv_run  <= 1'b0;
-        mv_skip <= 2'd1;
-      end else if (mv_skip != 2'd3) begin
-        mv_skip <= mv_skip + 2'd1;
+      if (mv_live && (mv_begun || mv_stream_beat)) begin
+        mv_run_next  = 1'b0;
+        mv_skip_next = 3'd0;
+      end else if (mv_live) begin
+        mv_run_next  = 1'b0;
+        mv_skip_next = 3'd1;
+      end else if (!(mv_valid && mv_user) && (mv_skip != 3'd7)) begin
+        mv_skip_next = mv_skip + 3'd1;
       end
-    end else if (!mv_run && mv_tvalid && mv_tuser) begin
-      if (mv_skip == 2'd0) begin
-        mv_run <= 1'b1;
+    end else if (!mv_run && mv_valid && mv_user) begin
+      if (mv_skip == 3'd0) begin
+        mv_run_next = 1'b1;
       end else begin
-        mv_skip <= mv_skip - 2'd1;
+        mv_skip_next = mv_skip - 3'd1;
       end
     end
   end
 
+  assign mv_held_next = rst_n && mv_valid && !mv_stream_beat && !mv_drop;
+
+  always_ff @(posedge clk) begin
+    mv_run  <= mv_run_next;
+    mv_skip <= mv_skip_next;
+    mv_held <= mv_held_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (mv_tready) begin
+      mv_hold_last <= mv_tlast;
+    end
+  end
+
+  // Register tready from the next cycle's state. The tile count is steady
+  // from the set load until the frame ends.
+  logic mv_open_next;
+
+  // Compare both candidates of the field count before the take selects one
+  always_comb begin
+    if (frame_go) begin
+      mv_fields_left_next = (tile_count != 15'd0);
+    end else if (mv_field_end) begin
+      mv_fields_left_next = (mv_field + 15'd1 != tile_count);
+    end else begin
+      mv_fields_left_next = (mv_field != tile_count);
+    end
+  end
+
+  assign mv_open_next = frame_active_next && mv_fields_left_next && !field_resident_next[mv_buf_next];
+
+  always_ff @(posedge clk) begin
+    mv_ready <= !mv_held_next && (!mv_run_next || mv_open_next);
+  end
+
+  assign mv_tready = mv_ready && rst_n;
+
   // Reference stream
   logic       ref_run;
-  logic [1:0] ref_skip;
+  logic [2:0] ref_skip;
+  logic       ref_run_next;
+  logic [2:0] ref_skip_next;
+  logic       ref_held_next;
+  logic       ref_hold_last;
+  logic       ref_ready;
   logic       ref_begun;
   logic [8:0] ref_beat;
   logic [1:0] windows_pending;
+  logic [1:0] windows_pending_next;
   logic       window_requested;
 
   logic ref_first;
   logic ref_open;
+  logic ref_valid;
+  logic ref_user;
+  logic ref_last;
+  logic ref_live;
+  logic ref_drop;
+  logic ref_wake;
   logic ref_stream_beat;
   logic ref_window_end;
   logic ref_length_error;
@@ -267,20 +393,18 @@ module frame_ctrl (
   assign ref_first = !ref_begun;
   assign ref_open  = frame_active && (windows_pending != 2'd0);
 
-  always_comb begin
-    if (!rst_n) begin
-      ref_tready = 1'b0;
-    end else if (ref_run) begin
-      ref_tready = ref_open && (ref_first || !ref_tuser);
-    end else begin
-      ref_tready = (ref_skip != 2'd0) || !ref_tuser;
-    end
-  end
+  assign ref_valid = ref_held || (ref_tvalid && ref_tready);
+  assign ref_user  = ref_held || ref_tuser;
+  assign ref_last  = ref_held ? ref_hold_last : ref_tlast;
 
-  assign ref_stream_beat  = ref_tvalid && ref_tready && ref_run;
-  assign ref_take         = ref_stream_beat && (ref_tuser || !ref_first);
-  assign ref_marker_error = ref_run && ref_open && ref_tvalid && (ref_first ? !ref_tuser : ref_tuser);
-  assign ref_length_error = ref_take && (ref_tlast != (ref_beat == 9'd479));
+  assign ref_wake         = (ref_skip == 3'd0) && ref_open && ref_first;
+  assign ref_live         = ref_run || (ref_valid && (ref_skip == 3'd0) && ref_user);
+  assign ref_stream_beat  = ref_valid && ref_live && ref_open && (ref_first || !ref_user);
+  assign ref_drop         = ref_valid && !ref_run && ((ref_skip != 3'd0) || !ref_user);
+  assign ref_take         = (ref_tvalid && ref_tready && (ref_run ? (ref_first == ref_tuser) : (ref_wake && ref_tuser)))
+                         || (ref_held && ref_open && ref_first && (ref_run || (ref_skip == 3'd0)));
+  assign ref_marker_error = ref_run && ref_open && ref_valid && (ref_first ? !ref_user : ref_user);
+  assign ref_length_error = ref_take && (ref_last != (ref_beat == 9'd479));
   assign ref_window_end   = ref_take && (ref_beat == 9'd479);
   assign ref_high         = ref_beat[0];
 
@@ -308,28 +432,51 @@ module frame_ctrl (
 
   // A window that was requested but not yet begun brings the ended frame's
   // marker, which must be dropped. With no request out, nothing is in flight.
-  always_ff @(posedge clk) begin
+  always_comb begin
+    ref_run_next  = ref_run;
+    ref_skip_next = ref_skip;
     if (!rst_n) begin
-      ref_run  <= 1'b0;
-      ref_skip <= 2'd0;
+      ref_run_next  = 1'b0;
+      ref_skip_next = 3'd0;
     end else if (abort) begin
-      if (ref_run && (ref_begun || ref_stream_beat)) begin
-        ref_run  <= 1'b0;
-        ref_skip <= 2'd0;
-      end else if (ref_run && window_requested) begin
-        ref_run  <= 1'b0;
-        ref_skip <= 2'd1;
-      end else if (!ref_run && window_requested && (ref_skip != 2'd3)) begin
-        ref_skip <= ref_skip + 2'd1;
+      if (ref_live && (ref_begun || ref_stream_beat)) begin
+        ref_run_next  = 1'b0;
+        ref_skip_next = 3'd0;
+      end else if (ref_live && window_requested) begin
+        ref_run_next  = 1'b0;
+        ref_skip_next = 3'd1;
+      end else if (!ref_live && window_requested && !(ref_valid && ref_user) && (ref_skip != 3'd7)) begin
+        ref_skip_next = ref_skip + 3'd1;
       end
-    end else if (!ref_run && ref_tvalid && ref_tuser) begin
-      if (ref_skip == 2'd0) begin
-        ref_run <= 1'b1;
+    end else if (!ref_run && ref_valid && ref_user) begin
+      if (ref_skip == 3'd0) begin
+        ref_run_next = 1'b1;
       end else begin
-        ref_skip <= ref_skip - 2'd1;
+        ref_skip_next = ref_skip - 3'd1;
       end
     end
   end
+
+  assign ref_held_next = rst_n && ref_valid && !ref_stream_beat && !ref_drop;
+
+  always_ff @(posedge clk) begin
+    ref_run  <= ref_run_next;
+    ref_skip <= ref_skip_next;
+    ref_held <= ref_held_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ref_tready) begin
+      ref_hold_last <= ref_tlast;
+    end
+  end
+
+  // Register tready from the next cycle's state
+  always_ff @(posedge clk) begin
+    ref_ready <= !ref_held_next && (!ref_run_next || (frame_active_next && (windows_pending_next != 2'd0)));
+  end
+
+  assign ref_tready = ref_ready && rst_n;
 
   // Window requests
   logic [14:0] request_count;
@@ -390,13 +537,11 @@ module frame_ctrl (
     end
   end
 
+  assign windows_pending_next = (!rst_n || frame_go || abort) ? 2'd0
+                              : windows_pending + {1'b0, win_taken && frame_active} - {1'b0, ref_window_end};
+
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_go || abort) begin
-      windows_pending <= 2'd0;
-    end else begin
-      windows_pending <= windows_pending + {1'b0, win_taken && frame_active}
-                                         - {1'b0, ref_window_end};
-    end
+    windows_pending <= windows_pending_next;
   end
 
   // Residency
@@ -407,14 +552,32 @@ module frame_ctrl (
   assign field_release = pix_take && (pix_col == 6'd56) && (pix_row == 5'd31);
   assign mv_first_read = field_resident & ~field_asked;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
       if (!rst_n || frame_go || abort) begin
-        window_resident[parity] <= 1'b0;
+        window_resident_next[parity] = 1'b0;
       end else if (ref_window_end && (ref_buf == 1'(parity))) begin
-        window_resident[parity] <= 1'b1;
+        window_resident_next[parity] = 1'b1;
       end else if (pix_take && pix_tile_last && (pix_buf == 1'(parity))) begin
-        window_resident[parity] <= 1'b0;
+        window_resident_next[parity] = 1'b0;
+      end else begin
+        window_resident_next[parity] = window_resident[parity];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_resident <= window_resident_next;
+  end
+
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      if (!rst_n || frame_go || abort || (field_release && (pix_buf == 1'(parity)))) begin
+        field_resident_next[parity] = 1'b0;
+        field_ready_next[parity]    = 1'b0;
+      end else begin
+        field_resident_next[parity] = field_resident[parity] || (mv_take && (mv_beat == 5'd31) && (mv_buf == 1'(parity)));
+        field_ready_next[parity]    = field_ready[parity] || field_asked[parity];
       end
     end
   end
@@ -422,21 +585,16 @@ module frame_ctrl (
   always_ff @(posedge clk) begin
     for (int parity = 0; parity < 2; parity++) begin
       if (!rst_n || frame_go || abort || (field_release && (pix_buf == 1'(parity)))) begin
-        field_resident[parity] <= 1'b0;
-        field_asked[parity]    <= 1'b0;
-        field_ready[parity]    <= 1'b0;
-      end else begin
-        if (mv_take && (mv_beat == 5'd31) && (mv_buf == 1'(parity))) begin
-          field_resident[parity] <= 1'b1;
-        end
-        if (mv_first_read[parity]) begin
-          field_asked[parity] <= 1'b1;
-        end
-        if (field_asked[parity]) begin
-          field_ready[parity] <= 1'b1;
-        end
+        field_asked[parity] <= 1'b0;
+      end else if (mv_first_read[parity]) begin
+        field_asked[parity] <= 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    field_resident <= field_resident_next;
+    field_ready    <= field_ready_next;
   end
 
   // Frame state
@@ -447,14 +605,10 @@ module frame_ctrl (
                    || ref_length_error || ref_marker_error;
   assign fill_clear = frame_go || abort;
 
+  assign frame_active_next = rst_n && (frame_go || (frame_active && !abort && !pix_frame_end));
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      frame_active <= 1'b0;
-    end else if (frame_go) begin
-      frame_active <= 1'b1;
-    end else if (abort || pix_frame_end) begin
-      frame_active <= 1'b0;
-    end
+    frame_active <= frame_active_next;
   end
 
   // Count down until the last accepted pixel has left the output register
@@ -476,6 +630,19 @@ module frame_ctrl (
     end else begin
       err_event <= {pix_marker_error || mv_marker_error || ref_marker_error,
                     mv_length_error, ref_length_error, pix_length_error};
+    end
+  end
+
+  // Each registered tready matches the state it was predicted for, and each
+  // take matches the stream rules
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (pix_take == (pix_beat && (pix_user || !pix_first)));
+      assert (mv_take == (mv_stream_beat && (mv_user || !mv_first)));
+      assert (ref_take == (ref_stream_beat && (ref_user || !ref_first)));
+      assert (pix_ready == (!pix_held && (!pix_run || pix_open)));
+      assert (mv_ready == (!mv_held && (!mv_run || mv_open)));
+      assert (ref_ready == (!ref_held && (!ref_run || ref_open)));
     end
   end
 

@@ -109,7 +109,7 @@ module shadow_regs
   // A frame counts as busy from frame_go until the core has left idle
   assign frame_busy  = ~core_idle | go_wait_q;
   assign busy        = start_q | interp_busy;
-  assign fsync_error = fsync_rise & frame_busy;
+  assign fsync_error = fsync_rise & (frame_busy | frame_pend_q);
 
   // Load on a frame sync, at once for a reload, or at once after a core reset
   assign load = req_sync & ~ack_q & ~frame_busy & ~busy & (imm | need_q | frame_pend_q);
@@ -138,9 +138,11 @@ module shadow_regs
       frame_go_q <= go;
 
       // Hold a frame sync that comes inside a frame until the frame ends
-      if (fsync_rise & frame_busy) begin
+      // A frame counts as asked for from its own frame sync, so a second one
+      // during the load and interpolation is held too.
+      if (fsync_error) begin
         held_q <= 1'b1;
-      end else if (!frame_busy) begin
+      end else if (!frame_busy && !frame_pend_q) begin
         held_q <= 1'b0;
       end
       if (go) begin

@@ -217,6 +217,9 @@ module zblend
   logic       win_taken;
   logic       win_valid_q;
   logic       pix_out_valid_q;
+  logic       pix_held;
+  logic       mv_held;
+  logic       ref_held;
 
   frame_ctrl u_frame_ctrl (
     .clk               (clk),
@@ -232,6 +235,7 @@ module zblend
     .pix_in_tuser      (pix_in_tuser),
     .pix_in_tlast      (pix_in_tlast),
     .pix_in_tready     (pix_in_tready),
+    .pix_held          (pix_held),
     .pix_take          (pix_take),
     .pix_buf           (pix_buf),
     .pix_col           (pix_col),
@@ -245,6 +249,7 @@ module zblend
     .mv_tuser          (mv_tuser),
     .mv_tlast          (mv_tlast),
     .mv_tready         (mv_tready),
+    .mv_held           (mv_held),
     .mv_take           (mv_take),
     .mv_buf            (mv_buf),
     .mv_beat           (mv_beat),
@@ -253,6 +258,7 @@ module zblend
     .ref_tuser         (ref_tuser),
     .ref_tlast         (ref_tlast),
     .ref_tready        (ref_tready),
+    .ref_held          (ref_held),
     .ref_take          (ref_take),
     .ref_buf           (ref_buf),
     .ref_high          (ref_high),
@@ -267,6 +273,37 @@ module zblend
   assign win_valid     = win_valid_q && core_rst_n;
   assign pix_out_valid = pix_out_valid_q && core_rst_n;
 
+  // Hold the data of a beat kept back from its port. Loading whenever tready
+  // is high keeps tvalid off the wide enables.
+  logic [19:0]  pix_hold_data;
+  logic [27:0]  mv_hold_data;
+  logic [127:0] ref_hold_data;
+  logic [19:0]  pix_data;
+  logic [27:0]  mv_data;
+  logic [127:0] ref_data;
+
+  always_ff @(posedge clk) begin
+    if (pix_in_tready) begin
+      pix_hold_data <= pix_in_tdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mv_tready) begin
+      mv_hold_data <= mv_tdata[27:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ref_tready) begin
+      ref_hold_data <= ref_tdata;
+    end
+  end
+
+  assign pix_data = pix_held ? pix_hold_data : pix_in_tdata;
+  assign mv_data  = mv_held ? mv_hold_data : mv_tdata[27:0];
+  assign ref_data = ref_held ? ref_hold_data : ref_tdata;
+
   // Motion vectors
   logic [9:0] mv_x;
   logic [9:0] mv_y;
@@ -278,7 +315,7 @@ module zblend
     .wr_take    (mv_take),
     .wr_buf     (mv_buf),
     .wr_beat    (mv_beat),
-    .wr_data    (mv_tdata[27:0]),
+    .wr_data    (mv_data),
     .first_read (mv_first_read),
     .pix_take   (pix_take),
     .pix_buf    (pix_buf),
@@ -343,7 +380,7 @@ module zblend
     .take      (ref_take),
     .fill_buf  (ref_buf),
     .high_half (ref_high),
-    .beat      (ref_tdata),
+    .beat      (ref_data),
     .wr_en     (wr_en),
     .wr_buf    (wr_buf),
     .wr_bank   (wr_bank),
@@ -386,7 +423,7 @@ module zblend
     .act_gain_cr   (act_gain_cr),
     .act_weight    (act_weight),
     .pix_take      (pix_take),
-    .pix_data      (pix_in_tdata),
+    .pix_data      (pix_data),
     .pix_col_odd   (pix_col[0]),
     .pix_row_odd   (pix_row[0]),
     .pix_first     (pix_frame_first),

@@ -17,6 +17,7 @@ package zblend_bench_pkg;
     int         gate[$];
     zb_stream   link;
     int         sent;
+    bit         first_held;
 
     function new(string label = "");
       this.label = label;
@@ -29,6 +30,14 @@ package zblend_bench_pkg;
 
     function bit done();
       return sent >= beats.size();
+    endfunction
+
+    // The cycle in which beat i counts as accepted. Beat 0 that waited in the holding register
+    // counts from the edge where it left, one cycle before beat 1 was taken.
+    function longint taken(int i);
+      if (i == 0 && first_held && accept_cycle.size() > 1)
+        return accept_cycle[1] - 1;
+      return accept_cycle[i];
     endfunction
   endclass
 
@@ -343,6 +352,10 @@ module zblend_agent
     if (index < frame.pix.accept_cycle.size()) begin
       longint gap;
       gap = cycle - frame.pix.accept_cycle[index] - 1;
+      // A frame's pixel 0 may have waited in the holding register. It then counts as accepted
+      // at the edge where it left the register, one cycle before pixel 1 was taken.
+      if (index == 0 && gap != 16 && frame.pix.accept_cycle.size() > 1)
+        gap = cycle - (frame.pix.accept_cycle[1] - 1) - 1;
       if (latency < 0)
         latency = int'(gap);
       if (gap != 16)
@@ -460,9 +473,13 @@ module zblend_agent
     if (seen_pix_out_valid && !in_reset)
       take_output();
 
-    // Check that a tile's pixels are never held back
+    // Check that a tile's pixels are never held back. Pixel 1 of a frame may wait while pixel 0
+    // is in the holding register.
     if (!in_reset && !flush_pending && pix_busy && pix_in_tvalid && !seen_pix_in_tready &&
-        pix_jobs[0].sent % TILE_PIXELS != 0)
+        pix_jobs[0].sent == 1)
+      pix_jobs[0].first_held = 1;
+    if (!in_reset && !flush_pending && pix_busy && pix_in_tvalid && !seen_pix_in_tready &&
+        pix_jobs[0].sent % TILE_PIXELS != 0 && pix_jobs[0].sent != 1)
       fail($sformatf("%s: pix_in_tready low at pixel %0d, inside a tile", pix_jobs[0].label,
                      pix_jobs[0].sent));
 

@@ -282,7 +282,7 @@ module zblend_pair_tb;
 
   // Check that frame sync passes both instances, one register each
   logic [1:0] fsync_history;
-  int         clk_edges;
+  int         clk_edges = 0;
   always @(posedge clk) begin
     clk_edges++;
     if (clk_edges > 4 && n_fsync !== fsync_history[1])

@@ -216,10 +216,38 @@ module zblend_tb;
   always @(posedge presetn)
     preset_release = $realtime;
 
-  // Check the feedthroughs and the registered frame sync
-  logic fsync_seen;
+  // Check that every reset pulse lasts two cycles of its clock
+  // The constraints leave a reset's assertion untimed to the data pins, which
+  // holds only while each reset stays low for several cycles.
+  int rst_low_cycles = 0;
+  int preset_low_cycles = 0;
   always @(posedge clk) begin
-    if (n_fsync !== fsync_seen)
+    if (!rst_n)
+      rst_low_cycles++;
+    else if (rst_low_cycles != 0) begin
+      if (rst_low_cycles < 2)
+        fail($sformatf("rst_n was low for %0d clk cycles only", rst_low_cycles));
+      rst_low_cycles = 0;
+    end
+  end
+  always @(posedge pclk) begin
+    if (!presetn)
+      preset_low_cycles++;
+    else if (preset_low_cycles != 0) begin
+      if (preset_low_cycles < 2)
+        fail($sformatf("presetn was low for %0d pclk cycles only", preset_low_cycles));
+      preset_low_cycles = 0;
+    end
+  end
+
+  // Check the feedthroughs and the registered frame sync
+  // The pin register has no reset, so judge it from its second edge on
+  logic fsync_seen;
+  int   fsync_edges = 0;
+  always @(posedge clk) begin
+    if (fsync_edges < 2)
+      fsync_edges++;
+    if (fsync_edges == 2 && n_fsync !== fsync_seen)
       fail($sformatf("n_fsync=%0b, expected s_fsync of the previous cycle (%0b)", n_fsync,
                      fsync_seen));
     fsync_seen = s_fsync;
@@ -635,14 +663,28 @@ module zblend_tb;
     $display("[%0t] frame %0d ended early after %0d pixels", $time, frame.id, frame.n_out);
   endtask
 
+  // Wait for the frame that a held s_fsync starts when the current one ends
+  task automatic await_held_frame(zb_expect frame);
+    longint limit;
+    limit = agent.cycle + 4000;
+    while (frame.n_out == 0 && frame.n_win == 0 && agent.cycle < limit)
+      @(posedge clk);
+    if (frame.n_out == 0 && frame.n_win == 0) begin
+      fail($sformatf("frame %0d: no frame started for the held s_fsync", frame.id));
+      // Start it with a fresh s_fsync so that the later cases stay in step
+      fsync();
+    end
+    await_frame(frame);
+  endtask
+
   function automatic void record_figures(zb_expect frame, zb_expect previous);
     longint span;
-    span = frame.pix.accept_cycle[frame.pixels() - 1] - frame.pix.accept_cycle[0] + 1;
+    span = frame.pix.accept_cycle[frame.pixels() - 1] - frame.pix.taken(0) + 1;
     span_cycles += span;
     span_tiles += frame.tiles();
     if (previous != null) begin
       longint gap;
-      gap = frame.pix.accept_cycle[0] - previous.pix.accept_cycle[previous.pixels() - 1];
+      gap = frame.pix.taken(0) - previous.pix.accept_cycle[previous.pixels() - 1];
       if (gap > gap_max)
         gap_max = gap;
     end
@@ -1361,6 +1403,71 @@ module zblend_tb;
     begin_frame(frame);
     await_frame(frame);
     check_errors(0);
+
+    motion_owes_markers(3);
+    motion_owes_markers(4);
+    motion_owes_markers(7);
+  endtask
+
+  // End several frames in a row with a short window while the motion source has sent nothing.
+  // The motion stream then drops the marker of every ended frame, and all streams restart
+  // together at the next one.
+  task automatic motion_owes_markers(int count);
+    zb_regs   one_tile;
+    zb_expect ended[$];
+    zb_expect frame;
+    zb_expect next_frame;
+    one_tile = random_set(1, 1, 0);
+    wait_not_pending();
+    load_set(one_tile);
+    commit();
+    for (int f = 0; f < count; f++) begin
+      frame = frame_for(one_tile);
+      frame.may_cut = 1;
+      agent.dma_fault(0, DMA_EARLY_LAST, 20);
+      agent.push_pixels(frame.pix);
+      agent.add_expect(frame);
+      $display("[%0t] frame %0d: short window, no motion field yet (%0d of %0d)", $time,
+               frame.id, f + 1, count);
+      fsync();
+      await_error(ERR_WIN_LEN);
+      for (int i = 0; i < 3 * TILE_PIXELS && !frame.pix.done(); i++)
+        @(posedge clk);
+      if (!frame.pix.done())
+        fail($sformatf("frame %0d: the pixel stream kept its beats after the error", frame.id));
+      repeat (100) @(posedge clk);
+      frame.closed = 1;
+      if (frame.n_out != 0)
+        fail($sformatf("frame %0d: %0d pixels came out, expected none", frame.id, frame.n_out));
+      ended.push_back(frame);
+    end
+
+    // Send the ended frames' fields, then a whole frame
+    next_frame = frame_for(one_tile);
+    foreach (ended[i])
+      agent.push_fields(ended[i].mv);
+    agent.push_fields(next_frame.mv);
+    agent.push_pixels(next_frame.pix);
+    for (int i = 0; i < 1000 && !ended[count - 1].mv.done(); i++)
+      @(posedge clk);
+    if (!ended[count - 1].mv.done())
+      fail($sformatf("the motion stream holds a field of ended frame %0d", ended[count - 1].id));
+    agent.add_expect(next_frame);
+    $display("[%0t] frame %0d after %0d ended frames", $time, next_frame.id, count);
+    fsync();
+    await_frame(next_frame);
+    check_errors(0);
+
+    // Bring the sources and the block back in step, should the motion stream have slipped
+    if (!agent.sources_idle()) begin
+      fail("beats left on the streams after the frame");
+      core_reset(4);
+      next_frame.closed = 1;
+      wait_not_pending();
+    end
+    frame = frame_for(one_tile);
+    begin_frame(frame);
+    await_frame(frame);
   endtask
 
   // Recovery when one stream has passed the marker and the others have not, and s_fsync
@@ -1441,6 +1548,205 @@ module zblend_tb;
     await_frame(next_frame);
     clear_errors(5'b10000);
     check_errors(0);
+
+    second_fsync_cases();
+    w1c_meets_event();
+    two_events_one_cycle();
+  endtask
+
+  // A second s_fsync 1 to 6 cycles after the one that starts a frame has ended, first with the
+  // active set and then with a COMMIT pending, so that it falls into the load and interpolation,
+  // and once 21 cycles after. The frame has begun, so it is not between frames: FSYNC is set and
+  // one more frame follows. A gap of one cycle lands in the cycle in which the frame has been
+  // started but the core has not yet left idle.
+  task automatic second_fsync_cases();
+    zb_regs   set;
+    zb_expect frame;
+    zb_expect extra;
+    int gaps[13] = '{1, 2, 3, 4, 5, 6, 1, 2, 3, 4, 5, 6, 21};
+    set = random_set(1, 1, 0);
+    wait_not_pending();
+    load_set(set);
+    commit();
+    frame = frame_for(set);
+    begin_frame(frame);
+    await_frame(frame);
+
+    foreach (gaps[g]) begin
+      bit    with_commit;
+      string how;
+      with_commit = (g >= 6);
+      how = "no COMMIT";
+      if (with_commit) begin
+        how = "with a COMMIT pending";
+        set = random_set(1, 1, 0);
+        wait_not_pending();
+        load_set(set);
+        commit();
+        repeat (2) @(posedge pclk);
+      end
+      frame = frame_for(set);
+      extra = frame_for(set);
+      $display("[%0t] second s_fsync %0d cycles after the first ends, %s", $time, gaps[g], how);
+      begin_frame(frame);
+      repeat (gaps[g] - 1) @(posedge clk);
+      fsync();
+      agent.push_pixels(extra.pix);
+      agent.push_fields(extra.mv);
+      agent.add_expect(extra);
+      error_expected[ERR_FSYNC] = 1;
+      await_frame(frame);
+      await_held_frame(extra);
+      clear_errors(5'b10000);
+      check_errors(0);
+    end
+  endtask
+
+  // An FSYNC event and a W1C of FSYNC on the same pclk edge leave the bit set
+  task automatic w1c_meets_event();
+    zb_regs   set;
+    zb_expect frame;
+    zb_expect extra;
+    bit [31:0] data;
+    bit        err;
+    int        seen_at;
+    set = random_set(4, 1, 0);
+    wait_not_pending();
+    load_set(set);
+    commit();
+    frame = frame_for(set);
+    extra = frame_for(set);
+    begin_frame(frame);
+    while (frame.n_out < 100)
+      @(posedge clk);
+    error_expected[ERR_FSYNC] = 1;
+
+    // Find the pclk edge that sets the bit. A read started k edges after the fork sees a bit
+    // set by edge k + 1, and a W1C started there clears at edge k + 3.
+    seen_at = -1;
+    for (int k = 0; k < 12 && seen_at < 0; k++) begin
+      repeat (12) @(posedge pclk);
+      reg_write(ADDR_ERROR, 32'h10);
+      repeat (4) @(posedge pclk);
+      fork
+        begin
+          repeat (3) @(posedge pclk);
+          fsync();
+        end
+        begin
+          repeat (k) @(posedge pclk);
+          reg_read(ADDR_ERROR, data, err);
+        end
+      join
+      if (data[ERR_FSYNC])
+        seen_at = k;
+    end
+    $display("[%0t] an FSYNC event is first seen by a read %0d pclk edges after it", $time,
+             seen_at);
+    if (seen_at < 4)
+      fail($sformatf("FSYNC event seen at edge %0d, too early to place a W1C before it", seen_at));
+
+    // Clear from two edges before the set edge to two after it
+    for (int offset = -2; offset <= 2; offset++) begin
+      bit expect_set;
+      repeat (15) @(posedge pclk);
+      reg_write(ADDR_ERROR, 32'h10);
+      repeat (4) @(posedge pclk);
+      fork
+        begin
+          repeat (3) @(posedge pclk);
+          fsync();
+        end
+        begin
+          repeat (seen_at - 2 + offset) @(posedge pclk);
+          reg_write(ADDR_ERROR, 32'h10);
+        end
+      join
+      repeat (3) @(posedge pclk);
+      reg_read(ADDR_ERROR, data, err);
+      expect_set = (offset <= 0);
+      $display("[%0t] W1C %0d edges from the FSYNC set edge: ERROR 0x%02h", $time, offset,
+               data);
+      if (data[ERR_FSYNC] != expect_set)
+        fail($sformatf("W1C %0d edges from the FSYNC event: bit %0d, expected %0d", offset,
+                       data[ERR_FSYNC], expect_set));
+    end
+    if (frame.complete())
+      fail("the frame ended before the W1C cases, so their s_fsync pulses were not in a frame");
+
+    // The pulses were merged into one held frame
+    agent.push_pixels(extra.pix);
+    agent.push_fields(extra.mv);
+    agent.add_expect(extra);
+    skip_error_check = 1;
+    await_frame(frame);
+    await_held_frame(extra);
+    skip_error_check = 0;
+    clear_errors(5'b10000);
+    check_errors(0);
+  endtask
+
+  // TILE_LEN and FSYNC raised in the same clk cycle: both bits are set
+  task automatic two_events_one_cycle();
+    zb_regs   set;
+    zb_expect frame;
+    zb_expect next_frame;
+    int       bad;
+    set = random_set(1, 1, 0);
+    wait_not_pending();
+    load_set(set);
+    commit();
+    frame = frame_for(set);
+    begin_frame(frame);
+    await_frame(frame);
+    bad = 300;
+
+    for (int offset = -1; offset <= 1; offset++) begin
+      longint due;
+      frame = frame_for(set);
+      frame.may_cut = 1;
+      frame.pix.beats[bad][128] = 1;
+      next_frame = frame_for(set);
+      agent.push_pixels(frame.pix);
+      agent.push_fields(frame.mv);
+      agent.push_pixels(next_frame.pix);
+      agent.push_fields(next_frame.mv);
+      agent.add_expect(frame);
+      agent.add_expect(next_frame);
+      $display("[%0t] early pix_in_tlast at pixel %0d, s_fsync sampled %0d cycles from it",
+               $time, bad, offset);
+      fsync();
+
+      // Pixels flow one a clock inside the tile, so the faulty one is taken at a known cycle
+      while (frame.pix.sent < bad - 100)
+        @(posedge clk);
+      due = frame.pix.accept_cycle[bad - 101] + 101 + offset;
+      @(negedge clk);
+      while (agent.cycle < due - 1)
+        @(negedge clk);
+      s_fsync = 1;
+      @(negedge clk);
+      s_fsync = 0;
+      while (frame.pix.sent <= bad)
+        @(posedge clk);
+      if (frame.pix.accept_cycle[bad] + offset != due)
+        fail($sformatf("pixel %0d taken at cycle %0d, not at %0d", bad,
+                       frame.pix.accept_cycle[bad], due - offset));
+
+      // The held s_fsync starts the next frame once the cut one has drained
+      skip_error_check = 1;
+      await_frame(next_frame);
+      skip_error_check = 0;
+      frame.closed = 1;
+      if (frame.n_out != bad + 1)
+        fail($sformatf("frame %0d: %0d pixels came out, expected %0d", frame.id, frame.n_out,
+                       bad + 1));
+      error_expected[ERR_TILE_LEN] = 1;
+      error_expected[ERR_FSYNC] = 1;
+      check_errors(error_expected);
+      clear_errors(error_expected);
+      check_errors(0);
+    end
   endtask
 
   // Reference bypass, with every motion field taken
