@@ -108,12 +108,11 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # A reset is held low for at least two cycles, so its assertion, which reaches data
-# pins and outputs through the synchronizers' clear arcs, need not settle
-# within one period. Its release leaves the
-# synchronizers' flops and is timed on the clock. The bound above stays on
-# the paths to the synchronizers' own reset pins.
+# pins through the synchronizers, need not settle within one period. Its
+# release leaves the synchronizers' flops and is timed on the clock. The bound
+# above stays on the paths to the synchronizers' own reset pins. No output
+# depends on a reset pin in this mode: every tready is registered.
 set_false_path -from [get_ports {rst_n presetn}] -to [all_registers -data_pins]
-set_false_path -from [get_ports {rst_n presetn}] -to [all_outputs]
 
 # Clock domain crossings
 # clk and pclk are asynchronous. The load handshake and the status pulses

@@ -97,11 +97,9 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
-# A reset is held low for at least two cycles, so its assertion, which
-# reaches the blocks' outputs through their synchronizers' clear arcs, need
-# not settle within one period. Its release is timed inside each block. The
-# pair has no registers of its own.
-set_false_path -from [get_ports {rst_n presetn}] -to [all_outputs]
+# The reset pins reach no output of the pair in this mode, since every
+# tready of the blocks is registered. Their release is timed inside each
+# block. The pair has no registers of its own.
 
 # Clock domain crossings
 # clk and pclk are asynchronous. The load handshake and the status pulses
