@@ -120,13 +120,13 @@ CI_STEP = CI_LAST_STEP=reset_xcheck bash scripts/ci_step.sh $(CI_OUT)/steps.txt
 SUBMAKE = $(MAKE) --no-print-directory
 SIGNOFF_JOBS ?= 8
 
-# Mutants join the block's checks once its bench passes
-BLOCK_FUNCTION_CHECKS ?= lock,design,bench
+# Coverage and mutants run at both levels from RTL freeze on
+BLOCK_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	@rm -f $(CI_OUT)/steps.txt
 	@$(CI_STEP) block_function signoff run signoff/$(DESIGN).toml --only $(BLOCK_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/block_function
-	@$(CI_STEP) pair_function signoff run signoff/$(PAIR).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/pair_function
+	@$(CI_STEP) pair_function signoff run signoff/$(PAIR).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/pair_function
 	@$(CI_STEP) place $(SUBMAKE) place
 	@$(CI_STEP) check_placed $(SUBMAKE) check_placed
 	@$(CI_STEP) check_floorplan $(SUBMAKE) check_floorplan
@@ -139,3 +139,15 @@ ci:
 
 -include flow/backend.mk
 -include flow/pair.mk
+
+# Sign-off of both levels from a clean checkout
+# Each level is built to GDS, judged by the signoff command, and measured by
+# the project's own scripts. The first failure ends the run.
+SIGNOFF_OUT := build/signoff
+.PHONY: signoff
+signoff:
+	$(SUBMAKE) final
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN)
+	$(SUBMAKE) clock_report liberty_agree slvt_share utilization scan_shift reset_xcheck
+	$(SUBMAKE) pair_synth pair_final flat_timing seam_drc
+	signoff run signoff/$(PAIR).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(PAIR)

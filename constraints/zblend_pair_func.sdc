@@ -102,11 +102,7 @@ set_false_path -hold -from [get_ports presetn]
 # block. The pair has no registers of its own.
 
 # Clock domain crossings
-# clk and pclk are asynchronous. The load handshake and the status pulses
-# pass through synchronizers, and the programmed set is held stable while the
-# core copies it. Each crossing is bounded to one clk period so that the bits
-# of a word arrive together, and carries no hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# The pair has no register of its own, so no path crosses between clk and
+# pclk at this level: the crossings lie inside the blocks, whose models time
+# them. Flat timing of both netlists adds the blocks' crossing bounds from
+# constraints/zblend_pair_func_flat.sdc.

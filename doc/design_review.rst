@@ -11,8 +11,8 @@ test or run that must show that the fix holds.
 
 Severity is blocking where a requirement could not be met, serious where a
 case fails, and minor otherwise. Block bench runs are ``+test=NAME`` runs of
-``tb/zblend_tb.sv``. A status of planned means that the test or script does
-not exist yet.
+``tb/zblend_tb.sv``. The status gives the outcome in the runs of commit
+``b0a8b12`` (bench, sign-off and the project's scripts).
 
 .. list-table::
    :header-rows: 1
@@ -33,10 +33,10 @@ not exist yet.
      - ``sel_q`` is ``psel`` registered on every ``pclk`` edge and is not
        reset. The own ``pready`` is low while the APB side is in reset, so
        the transfer waits.
-     - ``tb/zblend_pair_tb.sv``: an access to each instance during and in
+     - ``tb/zblend_pair_tb.sv`` run ``apb``: an access to each instance during and in
        the first cycle after its ``presetn``, and a wait-state access through
        the chain
-     - planned
+     - passes
    * - DR2
      - COMMIT was a toggle. After two loaded commits a core reset left
        request and acknowledge equal, so the core ran defaults while the
@@ -47,7 +47,7 @@ not exist yet.
        with PSLVERR. Either reset alone leaves a reload pending.
      - ``+test=dr2``: each reset alone after an even and an odd number of
        commits, and COMMIT while pending
-     - planned
+     - passes
    * - DR3
      - ``presetn`` falling 100 ps before the ``clk`` edge that copies a
        pending set left old, default and metastable bits in the active set.
@@ -57,7 +57,7 @@ not exist yet.
        cycles at most).
      - ``+test=dr3``: ``presetn`` within a few cycles of ``s_fsync`` with a
        commit pending, where only the whole old or whole new set passes
-     - planned
+     - passes
    * - DR4
      - A core reset in the middle of tile 100 left every later frame about
        100 tiles out of step across the streams. An early ``tlast`` left the
@@ -67,9 +67,9 @@ not exist yet.
        window requested with ``win_sof``). After a reset or a mismatch each
        stream drops beats up to its marker. The DMA, the motion source and
        the upstream stage share ``rst_n``.
-     - ``+test=dr4``: core reset in mid-tile. ``+test=errors``: early and
-       late ``tlast`` on each stream. The next frame is bit-exact.
-     - planned
+     - ``+test=dr4``: core reset in mid-tile, and early and late ``tlast``
+       on each stream. The next frame is bit-exact.
+     - passes
    * - DR5
      - Taps were not checked. Four taps of 127 over white give a vertical sum
        of 519,684, which wrapped in 19 bits and gave black.
@@ -78,7 +78,7 @@ not exist yet.
        their result, so every tap set has a bit-exact output.
      - ``+test=dr5``: all 127, all -128 and alternating taps against the
        model
-     - planned
+     - passes
    * - DR6
      - The first vector of the next tile was read at about cycle 2,040. A
        field arriving at cycles 2,045 to 2,076 gave pixels 0 to 7 the old
@@ -89,7 +89,7 @@ not exist yet.
        macro, and ``pix_in_tready`` for its first pixel waits for that read.
      - ``+test=dr6``: motion beats delayed across a tile boundary in both
        windows. ``+test=stalls``
-     - planned
+     - passes
    * - DR7
      - The north and south budgets did not add up at the seam. Frame sync
        needed 320 + 242 + 562 = 1,124 ps against 882 ps, the scan chains
@@ -102,7 +102,8 @@ not exist yet.
        chain 1 ns).
      - ``scripts/flat_timing.tcl``: flat timing of ``zblend_pair`` across the
        seam in both modes at SS and FF, and the pair's sign-off timing
-     - planned
+     - flat timing passes (func setup +29.0 ps at SS, hold +12.6 ps at FF).
+       The pair's sign-off timing is open (``signoff/pending``)
    * - DR8
      - The Liberty views counted the clock port's driving cell (about 25 ps)
        into every arc, and with several corners loaded every view took the
@@ -111,7 +112,7 @@ not exist yet.
      - Each view is written from a copy of its mode's constraints without
        the driving cell on the clock ports, one corner per session.
      - the Liberty agreement script at SS, TT and FF
-     - planned
+     - passes (0 of 862 figures over 10 ps)
    * - DR9
      - The throughput figure counted the frame-start gap. Two 16-tile frames
        with 500 cycles of DMA latency read about 2,112 cycles a tile while
@@ -119,15 +120,15 @@ not exist yet.
      - minor
      - ``tile_cycles`` is measured within a frame with windows and fields on
        time, and ``frame_gap_cycles`` is held to 118,831 cycles.
-     - ``+test=dr9`` and ``+test=workload``
-     - planned
+     - ``+test=workload``: ``tile_cycles`` 2,048, ``frame_gap_cycles`` 523
+     - passes
    * - DR10
      - The feedthroughs were planned on M5 and M6, but M6 is horizontal in
        ASAP7.
      - minor
      - The feedthroughs and the north and south pins are on M5.
      - the floorplan target check in CI (pin layers and sides)
-     - planned
+     - passes
    * - ring
      - A port of ``zblend_pair`` that meets a block pin directly has no
        buffer, and sign-off requires one at every port that switches.
@@ -135,7 +136,7 @@ not exist yet.
      - The pair has a ring of about 5 um around the two instances for the
        parent's port buffers and ties.
      - sign-off of ``zblend_pair`` (electrical)
-     - planned
+     - passes
    * - R2-1
      - Tile 0's motion field ends one beat early while the windows are in
        flight. Motion has already passed frame N's marker and drops to N+1,
@@ -145,9 +146,10 @@ not exist yet.
      - A stream that had begun the ended frame drops to its next marker. One
        that had not drops that frame's marker and the rest of the frame. A
        beat with an unexpected marker is kept. All three restart together.
-     - ``+test=errors``: short motion field in tile 0 with windows in
-       flight, and the next frame bit-exact
-     - planned
+     - ``+test=recovery`` and ``+test=sof``: short fields and windows with
+       one stream past the marker, and 3, 4 and 7 frames ended in a row
+       before motion begins, each followed by a bit-exact frame
+     - passes
    * - R2-2
      - The plan did not say whether a bypass frame takes a motion field. A
        source that sends none hangs the first pixel, and a block that skips
@@ -156,7 +158,7 @@ not exist yet.
      - The motion source sends a full field for every tile of every frame,
        bypass frames too, and the block takes it at the normal rate.
      - ``+test=bypass``
-     - planned
+     - passes
    * - R2-3
      - After power-up the reset's reload waited for ``s_fsync``, and every
        write to the set and to COMMIT was refused until then. The first
@@ -165,9 +167,9 @@ not exist yet.
      - A reload caused by a reset has ``imm`` = 1 and is served as soon as
        the core is between frames. Software can program and COMMIT before
        the first frame, and the first ``s_fsync`` loads that COMMIT.
-     - ``+test=resets``: program and COMMIT after power-up, before the first
-       ``s_fsync``
-     - planned
+     - every run: program and COMMIT after power-up, before the first
+       ``s_fsync``, and the first frame checked against that set
+     - passes
    * - R2-4
      - With an identity warp, tile 0's window starts at (-8, -8). The plan
        did not say that ``win_x`` is signed or what the DMA returns outside
@@ -177,8 +179,8 @@ not exist yet.
      - ``win_x`` and ``win_y`` are 14-bit two's complement. The DMA always
        returns 480 beats, with the nearest frame-edge sample at every
        position outside the frame.
-     - ``+test=workload``: windows past every frame edge against the model
-     - planned
+     - ``+test=edges``: windows past every frame edge against the model
+     - passes
    * - R2-5
      - A COMMIT completing within the synchronizer delay after a core reset
        raised the acknowledge still saw both levels equal. It set the
@@ -187,10 +189,10 @@ not exist yet.
      - serious
      - The core reset's reload is the level ``need``, which only a load
        clears, so a COMMIT cannot cancel it.
-     - ``+test=dr2``: COMMIT at several ``pclk`` phases just after ``rst_n``
-       ends
-     - planned
+     - ``+test=commit_reset``: COMMIT at several ``pclk`` phases just after
+       ``rst_n`` ends
+     - passes
 
-One point was noted without a failing case. The ``clk`` insertion delay has
-a floor of about 300 ps at SS against the limit of 350 ps ("Clock tree" in
-``specification.rst``), and the first clock tree run measures it.
+One point was noted without a failing case. The ``clk`` insertion delay was
+expected near 300 ps at SS against the limit of 350 ps. The clock tree
+measures 231.2 ps at SS (``make clock_report``).

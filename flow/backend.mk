@@ -94,3 +94,9 @@ slvt_share: $(VIEWS)/$(DESIGN).gds
 
 utilization: $(VIEWS)/$(DESIGN).gds
 	FLOORPLAN_DEF=$(BUILD)/floorplan.def CHECK_DEF=$(VIEWS)/$(DESIGN).def $(PNR) scripts/utilization.tcl
+
+# Draw the final layout, and a copy at half size for runs/
+.PHONY: route_picture
+route_picture: $(VIEWS)/$(DESIGN).gds
+	PICTURE_DEF=$(VIEWS)/$(DESIGN).def PICTURE_PNG=$(CURDIR)/$(BUILD)/route.png PICTURE_WIDTH=1600 $(VIEWER) scripts/layout_picture.tcl
+	python3 scripts/halve_png.py $(BUILD)/route.png runs/$(DESIGN)_route.png

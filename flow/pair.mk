@@ -65,7 +65,7 @@ $(PAIR_FINAL)/zblend_pair.gds: $(PAIR_LAYOUT)/final.stamp
 # Flat timing across the seam, each mode at SS and FF in a session of its own
 # FLAT_CLK_PERIOD=ps on the command line times clk at another period.
 FLAT_INPUTS := $(PAIR_FINAL)/zblend_pair.v $(PAIR_FINAL)/zblend_pair.spef \
-	$(BLOCK_VIEWS)/zblend.v $(BLOCK_VIEWS)/zblend.spef $(PAIR_SDCS) scripts/flat_timing.tcl
+	$(BLOCK_VIEWS)/zblend.v $(BLOCK_VIEWS)/zblend.spef $(PAIR_SDCS) $(PAIR_SDCS:.sdc=_flat.sdc) scripts/flat_timing.tcl
 $(PAIR_LAYOUT)/flat_timing.stamp: FORCE | $(PAIR_FINAL)/zblend_pair.gds
 	$(call pair_stamp,$(FLAT_INPUTS),$(PNR_VERSION) $(FLAT_CLK_PERIOD))
 

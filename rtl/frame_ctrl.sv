@@ -633,10 +633,19 @@ module frame_ctrl (
     end
   end
 
+`ifndef SYNTHESIS
+  // Simulation checks start at the first reset, since a netlist or a random
+  // start state holds any value before it.
+  bit checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // Each registered tready matches the state it was predicted for, and each
   // take matches the stream rules
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (pix_take == (pix_beat && (pix_user || !pix_first)));
       assert (mv_take == (mv_stream_beat && (mv_user || !mv_first)));
       assert (ref_take == (ref_stream_beat && (ref_user || !ref_first)));
@@ -645,5 +654,6 @@ module frame_ctrl (
       assert (ref_ready == (!ref_held && (!ref_run || ref_open)));
     end
   end
+`endif
 
 endmodule

@@ -111,11 +111,21 @@ module motion_buf (
     end
   end
 
+`ifndef SYNTHESIS
+  // Simulation checks start at the first reset, since a netlist or a random
+  // start state holds any value before it.
+  bit checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // A write and a read never meet on one macro
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(write_q && read_q[write_buf_q]));
     end
   end
+`endif
 
 endmodule

@@ -110,16 +110,26 @@ module ref_buf (
     end
   end
 
+`ifndef SYNTHESIS
+  // Simulation checks start at the first reset, since a netlist or a random
+  // start state holds any value before it.
+  bit checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // Check the caller's promises
   // A write into the buffer being read would take its macro's port.
   write_apart_from_read: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_on)
     !(wr_en && rd_valid && (wr_buf == rd_buf))
   );
 
   read_inside_window: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_on)
     rd_valid |-> (rd_xi >= 7'd1 && rd_xi <= 7'd77 && rd_yi >= 6'd1 && rd_yi <= 6'd45)
   );
+`endif
 
 endmodule

@@ -42,6 +42,8 @@ if {[info exists env(FLAT_CLK_PERIOD)] && $env(FLAT_CLK_PERIOD) ne ""} {
 }
 set ::clock_tree_built 1
 read_sdc $sdc
+# The blocks' own clock crossings, which only the flat netlists hold
+read_sdc constraints/zblend_pair_${mode}_flat.sdc
 set_propagated_clock [all_clocks]
 
 # Read the parasitics after the constraints, which set the output loads

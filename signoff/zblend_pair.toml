@@ -28,3 +28,35 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
+
+# output bits fixed by the format
+[[allow]]
+what = "constant_output"
+names = ["lo_win_x[0]", "lo_win_x[1]", "lo_win_y[0]", "lo_win_y[1]", "hi_win_x[0]", "hi_win_x[1]", "hi_win_y[0]", "hi_win_y[1]"]
+reason = "a window's corner is a multiple of 4, so the two low bits of each instance's win_x and win_y are always 0"
+
+# Crossings at this level end on the blocks' pins. Those inside the blocks
+# are judged in the block's own sign-off (signoff/zblend.toml).
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+to = ["u_hi.rst_n", "u_lo.rst_n", "u_hi.presetn", "u_lo.presetn"]
+reason = "asserted asynchronously; each block releases its reset through its own two-stage synchronizer in each domain, which the block's sign-off judges"
+
+[[crossing]]
+scheme = "static"
+from = ["u_hi.n_test_mode"]
+to = ["n_test_mode"]
+reason = "test mode fed through both blocks to the parent's next instance; held constant in each mode"
+
+[[crossing]]
+scheme = "other"
+from = ["u_hi.n_scan_en"]
+to = ["n_scan_en"]
+reason = "scan enable fed through both blocks to the parent's next instance; 0 in func, and in shift it changes only between shift and capture"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lo.win_x", "u_lo.win_y", "u_hi.win_x", "u_hi.win_y"]
+to = ["lo_win_x", "lo_win_y", "hi_win_x", "hi_win_y"]
+reason = "only the two low bits cross, and they are constant 0: a window's corner is a multiple of 4"

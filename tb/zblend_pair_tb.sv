@@ -563,7 +563,16 @@ module zblend_pair_tb;
              hi_frame.n_out);
   endtask
 
-  task automatic run_frames(zb_regs lo_set, zb_regs hi_set, bit same);
+  // Throughput of the frames run without stalls
+  longint span_cycles = 0;
+  int     span_tiles = 0;
+
+  function automatic void record_span(zb_expect frame);
+    span_cycles += frame.pix.accept_cycle[frame.pixels() - 1] - frame.pix.taken(0) + 1;
+    span_tiles += frame.tiles();
+  endfunction
+
+  task automatic run_frames(zb_regs lo_set, zb_regs hi_set, bit same, bit measure = 0);
     zb_expect lo_frame;
     zb_expect hi_frame;
     wait_not_pending(LO);
@@ -583,6 +592,10 @@ module zblend_pair_tb;
              hi_frame.candidates[0].bypass ? "bypass" : "blend");
     fsync();
     await_frames(lo_frame, hi_frame);
+    if (measure && lo_frame.complete() && hi_frame.complete()) begin
+      record_span(lo_frame);
+      record_span(hi_frame);
+    end
     if (same) begin
       longint lag;
       lag = hi_frame.pix.accept_cycle[0] - lo_frame.pix.accept_cycle[0];
@@ -657,9 +670,9 @@ module zblend_pair_tb;
   task automatic test_frames();
     zb_regs lo_set;
     zb_regs hi_set;
-    run_frames(random_set(2, 1), random_set(3, 1), 0);
+    run_frames(random_set(2, 1), random_set(3, 1), 0, 1);
     lo_set = random_set(2, 0);
-    run_frames(lo_set, lo_set, 1);
+    run_frames(lo_set, lo_set, 1, 1);
     agent_lo.pix_stall = 20;
     agent_hi.ref_stall = 30;
     agent_hi.win_stall = 40;
@@ -669,6 +682,19 @@ module zblend_pair_tb;
     run_frames(lo_set, hi_set, 0);
     check_read(LO, ADDR_ERROR, 0);
     check_read(HI, ADDR_ERROR, 0);
+
+    // Report the figures of the frames without stalls
+    if (span_tiles > 0) begin
+      int tile_cycles;
+      int latency;
+      tile_cycles = int'((span_cycles + span_tiles / 2) / span_tiles);
+      latency = agent_lo.latency > agent_hi.latency ? agent_lo.latency : agent_hi.latency;
+      $display("FIGURE tile_cycles %0d", tile_cycles);
+      $display("FIGURE latency_cycles %0d", latency);
+      if (tile_cycles > 2048)
+        fail($sformatf("%0d cycles a tile, more than 2048", tile_cycles));
+    end else
+      fail("no frame measured for the figures");
   endtask
 
   initial begin
