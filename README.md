@@ -52,7 +52,7 @@ change needs a reason from a report, a review or a failing test.
 | latency | at most 24 cycles | 16 | bench `workload` |
 | frame gap | at most 118,831 cycles | 523 | bench `workload` |
 | coverage | 90% lines and branches | 99.0% lines, 98.2% branches | sign-off |
-| mutants | | 90% killed, four survivors listed in `tb/pending` | sign-off |
+| mutants | | 90% killed, four survivors, listed below | sign-off |
 | DRC, LVS | | pass (DRC on 76 of 378 windows; LVS traces metal to cell pins) | sign-off |
 
 ### zblend_pair
@@ -83,7 +83,7 @@ change needs a reason from a report, a review or a failing test.
   latency (flat timing stands in and passes); nets joined by abutment at the
   seam have no wire to extract; the pair's static IR drop exceeds the 1%
   share.
-- `tb/pending` lists the mutants that survive.
+- Four mutants survive at the block level (90% caught, bar met). Three show that no bench case lets a reference beat with an unexpected marker wait in the holding register and enter the next frame, and one that no case runs with `s_test_mode` at 1.
 - The SRAM views are typical only, so paths through them, power and IR drop
   are estimates.
 
