@@ -26,3 +26,4 @@ run,stage,synth_cells,placed_cells,wns_ss_func_ps,tns_ss_func_ps,hold_ff_ps,over
 2026-12-22-backend-3,eco,40027,45106,16.8,0.0,12.9,0,0,19488,uncommitted on 10f33da,repair_design after hold repair; shift WNS 728.8 TNS 0.0; sign-off setup 37.0 hold 12.8; electrical passed; skew 31.5 ps and insertion 231.8 ps at SS
 2026-12-22-pair-1,pair_route,2,662,-75.1,-399.9,12.9,0,0,78001,uncommitted on 0301d8f,zblend_pair flat on back-end run 4 views; tuser to tready in both instances fails by 75 ps at SS; shift WNS 1452.7; seam DRC passed; sign-off slack failed on port hold at the Liberty level (-172.5 ps)
 2026-12-22-backend-4,final,41433,46312,35.7,0.0,12.3,0,0,19607,freeze commit,whole sign-off passed; shift setup +719.8 ps; flow setup +29.0 ps func SS
+2026-12-22-pair-2,pair_final,2,662,29.0,0.0,12.6,0,0,78001,freeze commit,flat timing passed in both modes; pair sign-off open on slack parasitics constrained ir mutants

@@ -15,11 +15,13 @@ zblend,setup_slack_ns,0.035694
 zblend,synth_cells,41433
 zblend,timed_endpoints,33546
 zblend,wire_length_um,468582
+zblend_pair,bench_latency_cycles,16
+zblend_pair,bench_tile_cycles,2048
 zblend_pair,cell_area_um2,67.4471
 zblend_pair,core_area_um2,77699.5
 zblend_pair,die_area_um2,78000.6
 zblend_pair,excepted_endpoints,16
-zblend_pair,exceptions,20
+zblend_pair,exceptions,12
 zblend_pair,hold_slack_ns,-0.177257
 zblend_pair,max_delays_ns,10.909
 zblend_pair,period_ns,0.909

@@ -29,12 +29,6 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 
-# output bits fixed by the format
-[[allow]]
-what = "constant_output"
-names = ["lo_win_x[0]", "lo_win_x[1]", "lo_win_y[0]", "lo_win_y[1]", "hi_win_x[0]", "hi_win_x[1]", "hi_win_y[0]", "hi_win_y[1]"]
-reason = "a window's corner is a multiple of 4, so the two low bits of each instance's win_x and win_y are always 0"
-
 # Crossings at this level end on the blocks' pins. Those inside the blocks
 # are judged in the block's own sign-off (signoff/zblend.toml).
 [[crossing]]

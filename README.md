@@ -61,7 +61,7 @@ change needs a reason from a report, a review or a failing test.
 |---|---|---|
 | flat timing across the seam (both netlists and SPEFs) | pass: func setup +29.0 ps SS, hold +12.6 ps FF; shift setup +1,385.9 ps SS, hold +12.6 ps FF | `make flat_timing`, `runs/2026-12-22-signoff-pair-2.rst` |
 | seam DRC | pass: no new marker within 1 um of the seam | `make seam_drc` |
-| sign-off | open items: see below | `runs/2026-12-22-signoff-pair-2.rst` |
+| sign-off | open (5 checks, each in `signoff/pending`) | `runs/2026-12-22-signoff-pair-2.rst` |
 
 ![zblend_pair after routing](runs/zblend_pair_route.png)
 
@@ -82,7 +82,10 @@ change needs a reason from a report, a review or a failing test.
   blocks' Liberty views against budgets that leave out the blocks' clock
   latency (flat timing stands in and passes); nets joined by abutment at the
   seam have no wire to extract; the pair's static IR drop exceeds the 1%
-  share.
+  share; ten pair outputs have no timed path, since the blocks' timing views
+  are written from the func constraints and drop the test feedthrough arcs
+  (`n_scan_en`, `n_test_mode`) and the tied window bits; and the pair bench
+  catches 73% of mutants against 85%.
 - Four mutants survive at the block level (90% caught, bar met). Three show that no bench case lets a reference beat with an unexpected marker wait in the holding register and enter the next frame, and one that no case runs with `s_test_mode` at 1.
 - The SRAM views are typical only, so paths through them, power and IR drop
   are estimates.
@@ -97,8 +100,8 @@ It runs, in order: the function checks of both levels (lock, design,
 bench, coverage, mutants), the block through placement with the floorplan
 and placement checks, equivalence of the placed netlist with the RTL, the
 early sign-off of both levels, the pair's synthesis, the scan shift
-simulation and the four-state reset simulation. It takes about 10 minutes
-with 8 jobs.
+simulation and the four-state reset simulation. From a clean clone with an
+empty HOME and `SIGNOFF_JOBS=4` it took 13.4 minutes (all 11 steps passed).
 
 Other targets:
 
