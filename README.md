@@ -17,19 +17,17 @@ pairs around two channels, the motion macros at the west, logic between.
 
 ## Status
 
-The figures below come from the whole sign-off runs of commit `b0a8b12`
-(RTL of `9182db4`) recorded in `runs/signoff.csv`, and from the project's
-scripts on the same layout. The block's sign-off run repeated on the
-commit that adds this README gives the same layout, since the only RTL
-change after `b0a8b12` is inside simulation checks that synthesis skips.
+The figures below come from the whole sign-off runs of commit `a93773c`
+(the RTL freeze) recorded in `runs/signoff.csv` and `runs/`, and from the
+project's scripts on the same layout.
 
 | level | stage reached | sign-off |
 |---|---|---|
 | `zblend` | GDS, hand-off views | SIGNOFF PASS (28 checks passed, 6 not applicable) |
 | `zblend_pair` | GDS (two blocks abutted in a 5 um ring) | not signed off: open items in `signoff/pending` |
 
-**RTL freeze** is declared at the commit that adds this README. The RTL of
-`9182db4` is the frozen design, with one later change: simulation checks in
+**RTL freeze** is declared at commit `a93773c`. It holds the RTL of
+`9182db4` with one later change: simulation checks in
 `frame_ctrl`, `motion_buf` and `ref_buf` start at the first reset (the pair's
 netlist simulation from random states failed on them). From here on an RTL
 change needs a reason from a report, a review or a failing test.
