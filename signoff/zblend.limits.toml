@@ -97,3 +97,8 @@ max = 2048
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# outline at the 53% starting utilization, 2:1, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 36160
