@@ -55,15 +55,19 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(PNR) $(PNR_LOG) $(BUILD)/eco.log flow/eco.tcl
 	@test -s $@
 
-# Views: GDS, netlist, SPEF, abstract, then one timing model a corner, each
-# in a session of its own
+# Views: GDS, netlist, SPEF, abstract, then the timing models of each corner,
+# one session a corner and mode, merged into one view a corner
 $(BUILD)/final.stamp: FORCE | $(BUILD)/eco.odb
-	$(call backend_stamp,$(BUILD)/eco.def $(BACKEND_COMMON) flow/final.tcl flow/gds_merge.py flow/timing_model.tcl,$(PNR_VERSION))
+	$(call backend_stamp,$(BUILD)/eco.def $(BACKEND_COMMON) flow/final.tcl flow/gds_merge.py flow/timing_model.tcl flow/merge_models.py,$(PNR_VERSION))
 
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/final.stamp
 	$(PNR) $(PNR_LOG) $(BUILD)/final.log flow/final.tcl
 	for corner in $(CORNER_NAMES); do \
-		CORNER=$$corner $(PNR) $(PNR_LOG) $(BUILD)/model_$$corner.log flow/timing_model.tcl || exit 1; \
+		for set in func shift free; do \
+			CORNER=$$corner MODEL_SET=$$set $(PNR) $(PNR_LOG) $(BUILD)/model_$${corner}_$$set.log flow/timing_model.tcl || exit 1; \
+		done; \
+		python3 flow/merge_models.py $(foreach set,func shift free,$(VIEWS)/models/$(DESIGN)_$${corner}_$(set).lib) \
+			$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_$$corner.lib || exit 1; \
 	done
 	@test -s $@
 
@@ -75,19 +79,19 @@ $(HANDOFF)/$(DESIGN).gds: $(VIEWS)/$(DESIGN).gds
 	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc flow/$(DESIGN).pins $(HANDOFF)/
 	@echo "hand-off in $(HANDOFF)"
 
-# Insertion delay and skew at every corner, from the final layout
+# Insertion delay and skew at every corner in both modes, from the final layout
 clock_report: $(VIEWS)/$(DESIGN).gds
-	@status=0; for corner in $(CORNER_NAMES); do \
-		CORNER=$$corner CLOCK_DEF=$(VIEWS)/$(DESIGN).def CLOCK_SPEF=$(VIEWS)/$(DESIGN).spef \
+	@status=0; for mode in func shift; do for corner in $(CORNER_NAMES); do \
+		CORNER=$$corner CLOCK_MODE=$$mode CLOCK_DEF=$(VIEWS)/$(DESIGN).def CLOCK_SPEF=$(VIEWS)/$(DESIGN).spef \
 			$(PNR) scripts/clock_report.tcl || status=1; \
-	done; exit $$status
+	done; done; exit $$status
 
-# Each model against the block's own timing at its corner
+# Each model against the block's own timing at its corner, in both modes
 liberty_agree: $(VIEWS)/$(DESIGN).gds
-	@status=0; for corner in $(CORNER_NAMES); do \
-		CORNER=$$corner VIEWS=$(VIEWS) AGREE_SIDE=block $(PNR) scripts/liberty_agree.tcl || exit 1; \
-		CORNER=$$corner VIEWS=$(VIEWS) AGREE_SIDE=model $(PNR) scripts/liberty_agree.tcl || status=1; \
-	done; exit $$status
+	@status=0; for corner in $(CORNER_NAMES); do for mode in func shift; do \
+		CORNER=$$corner AGREE_MODE=$$mode VIEWS=$(VIEWS) AGREE_SIDE=block $(PNR) scripts/liberty_agree.tcl || exit 1; \
+		CORNER=$$corner AGREE_MODE=$$mode VIEWS=$(VIEWS) AGREE_SIDE=model $(PNR) scripts/liberty_agree.tcl || status=1; \
+	done; done; exit $$status
 
 slvt_share: $(VIEWS)/$(DESIGN).gds
 	CHECK_DEF=$(VIEWS)/$(DESIGN).def $(PNR) scripts/slvt_share.tcl

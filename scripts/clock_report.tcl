@@ -8,6 +8,7 @@ if {[info exists env(THREADS)]} {
 set max_latency [expr {[info exists env(MAX_LATENCY_PS)] ? $env(MAX_LATENCY_PS) : 350.0}]
 set max_skew [expr {[info exists env(MAX_SKEW_PS)] ? $env(MAX_SKEW_PS) : 80.0}]
 set corner $env(CORNER)
+set mode [expr {[info exists env(CLOCK_MODE)] ? $env(CLOCK_MODE) : "func"}]
 set libraries [dict get {ss SS_LIBS tt TT_LIBS ff FF_LIBS} $corner]
 foreach path [list $env(CLOCK_DEF) $env(CLOCK_SPEF)] {
     if {![file exists $path]} {
@@ -26,10 +27,10 @@ foreach lib [concat $env($libraries) $env(MACRO_LIBS)] {
 }
 read_def $env(CLOCK_DEF)
 set ::clock_tree_built 1
-read_sdc constraints/zblend_func.sdc
+read_sdc constraints/zblend_$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $env(CLOCK_SPEF)
-puts "clock: corner $corner, $env(CLOCK_DEF), $env(CLOCK_SPEF)"
+puts "clock: corner $corner, mode $mode, $env(CLOCK_DEF), $env(CLOCK_SPEF)"
 
 # Collect the late rising arrival at every register and macro clock pin
 set arrivals {}
@@ -58,8 +59,8 @@ dict for {clock pins} $arrivals {
         set verdict FAIL
         incr failures
     }
-    puts [format "%s clock %s at %s: %d pins, insertion delay %.1f ps (limit %.0f), skew %.1f ps (limit %.0f)" \
-        $verdict $clock $corner [llength $pins] $latest $max_latency $skew $max_skew]
+    puts [format "%s clock %s at %s in %s: %d pins, insertion delay %.1f ps (limit %.0f), skew %.1f ps (limit %.0f)" \
+        $verdict $clock $corner $mode [llength $pins] $latest $max_latency $skew $max_skew]
     puts "    earliest $first_pin, latest $last_pin"
 }
 if {$failures} {

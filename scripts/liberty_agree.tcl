@@ -8,6 +8,7 @@ if {[info exists env(THREADS)]} {
 # The block side times the routed netlist and writes its figures, the model
 # side times the Liberty model in a wrapper and compares the two.
 set corner $env(CORNER)
+set mode $env(AGREE_MODE)
 set side $env(AGREE_SIDE)
 set views $env(VIEWS)
 set model_lib [expr {[info exists env(AGREE_LIB)] ? $env(AGREE_LIB) : "$views/zblend_$corner.lib"}]
@@ -15,7 +16,8 @@ set limit [expr {[info exists env(AGREE_LIMIT_PS)] ? $env(AGREE_LIMIT_PS) : 10.0
 set work $views/agree
 file mkdir $work
 set libraries [dict get {ss SS_LIBS tt TT_LIBS ff FF_LIBS} $corner]
-foreach path [list $views/zblend.def $views/zblend.spef $views/zblend_func_model.sdc $model_lib] {
+set mode_sdc $views/zblend_${mode}_model.sdc
+foreach path [list $views/zblend.def $views/zblend.spef $mode_sdc $model_lib] {
     if {![file exists $path]} {
         puts "agree: $path is missing"
         exit 1
@@ -42,12 +44,12 @@ if {$side eq "block"} {
 # Port delays then count from the clock edge at the pin on both sides,
 # instead of from the registers' mean arrival, which the model has not got.
 set ::clock_tree_built 0
-read_sdc $views/zblend_func_model.sdc
+read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 if {$side eq "block"} {
     read_spef $views/zblend.spef
 }
-puts "agree: corner $corner, $side side"
+puts "agree: corner $corner, $mode mode, $side side"
 
 # Time each port: setup and hold of inputs, late and early arrival of outputs
 proc worst_slack_of {args} {
@@ -82,7 +84,7 @@ foreach port [get_ports *] {
 
 # Write the block's figures and a wrapper with its ports
 if {$side eq "block"} {
-    set channel [open $work/block_$corner.txt w]
+    set channel [open $work/block_${mode}_$corner.txt w]
     dict for {key slack} $figures {
         puts $channel [list $key $slack]
     }
@@ -116,12 +118,12 @@ if {$side eq "block"} {
     puts $channel "  zblend u_model (\n[join $connections ",\n"]\n  );"
     puts $channel "endmodule"
     close $channel
-    puts "agree: [dict size $figures] figures of the block at $corner in $work/block_$corner.txt"
+    puts "agree: [dict size $figures] figures of the block at $corner in $mode in $work/block_${mode}_$corner.txt"
     exit 0
 }
 
 # Compare the model with the block
-set channel [open $work/block_$corner.txt]
+set channel [open $work/block_${mode}_$corner.txt]
 set block_figures {}
 foreach line [split [read $channel] "\n"] {
     if {[llength $line] == 2} {
@@ -130,7 +132,7 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 if {![dict size $block_figures]} {
-    puts "agree: no block figures at $corner"
+    puts "agree: no block figures at $corner in $mode"
     exit 1
 }
 set differences {}
@@ -149,8 +151,8 @@ dict for {key block_slack} $block_figures {
 set differences [lsort -real -decreasing -index 0 $differences]
 set over [llength [lmap item $differences {expr {[lindex $item 0] > $limit ? 1 : [continue]}}]]
 puts "agree: not compared: $skipped"
-puts [format "agree: %s, %d figures compared, %d over %.0f ps, %d timed on one side only" \
-    $corner [llength $differences] $over $limit [llength $unmatched]]
+puts [format "agree: %s %s, %d figures compared, %d over %.0f ps, %d timed on one side only" \
+    $corner $mode [llength $differences] $over $limit [llength $unmatched]]
 foreach item [lrange $differences 0 9] {
     lassign $item difference key block_slack model_slack
     puts [format "    %-40s block %9.1f  model %9.1f  difference %6.1f ps" $key $block_slack $model_slack $difference]
@@ -159,7 +161,7 @@ foreach item [lrange $unmatched 0 9] {
     puts "    one side only: $item"
 }
 if {$over || [llength $unmatched]} {
-    puts "FAIL liberty agreement at $corner"
+    puts "FAIL liberty agreement at $corner in $mode"
     exit 1
 }
-puts "PASS liberty agreement at $corner"
+puts "PASS liberty agreement at $corner in $mode"
