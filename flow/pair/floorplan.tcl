@@ -126,8 +126,11 @@ proc bare_ports {} {
 }
 
 # Buffer any port that the resizer left out
+# A bus bit's brackets are kept out of the buffer's name, since the SPEF
+# writer escapes them and the netlist does not, and the two would not match.
 foreach port [bare_ports] {
-    insert_buffer -net $port -buffer_cell $PORT_BUFFER -buffer_name ${port}_port_buf -net_name ${port}_buffered
+    set base [string map {[ _ ] _} $port]
+    insert_buffer -net $port -buffer_cell $PORT_BUFFER -buffer_name ${base}_port_buf -net_name ${base}_buffered
 }
 set bare [bare_ports]
 if {[llength $bare]} {
