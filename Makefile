@@ -151,3 +151,9 @@ signoff:
 	$(SUBMAKE) clock_report liberty_agree slvt_share utilization scan_shift reset_xcheck
 	$(SUBMAKE) pair_synth pair_final flat_timing seam_drc
 	signoff run signoff/$(PAIR).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(PAIR)
+	$(SUBMAKE) ir_sum
+
+# Static drop of both levels added per rail, against 3% of the supply
+.PHONY: ir_sum
+ir_sum:
+	python3 scripts/ir_sum.py $(SIGNOFF_OUT)/$(DESIGN)/report.json $(SIGNOFF_OUT)/$(PAIR)/report.json
