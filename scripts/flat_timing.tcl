@@ -75,11 +75,15 @@ puts "flat: $unannotated nets without parasitics"
 # Each group must find paths, so that a renamed pin cannot pass unseen.
 set seam_groups {
     func {
+        inputs "pair inputs to their first registers" {-from @inputs}
+        outputs "last registers to pair outputs" {-to @outputs}
         fsync "n_fsync into u_hi's frame sync register" {-through u_lo/n_fsync}
         apb_request "APB request through the seam" {-through {u_lo/n_paddr[*] u_lo/n_pprot[*] u_lo/n_penable u_lo/n_pwrite u_lo/n_pwdata[*] u_lo/n_pstrb[*]}}
         apb_response "u_hi's response chain to the bridge" {-through {u_hi/s_prdata[*] u_hi/s_pready u_hi/s_pslverr} -to {s_prdata[*] s_pready s_pslverr}}
     }
     shift {
+        inputs "pair inputs to their first registers" {-from @inputs}
+        outputs "last registers to pair outputs" {-to @outputs}
         fsync "n_fsync into u_hi's frame sync register" {-through u_lo/n_fsync}
         scan "scan chains through the seam" {-through u_lo/n_scan_out[*]}
         apb_request "APB request through the seam" {-through {u_lo/n_paddr[*] u_lo/n_pprot[*] u_lo/n_penable u_lo/n_pwrite u_lo/n_pwdata[*] u_lo/n_pstrb[*]}}
@@ -91,7 +95,13 @@ set seam_groups {
 proc path_options {arguments} {
     set options {}
     foreach {flag pattern} $arguments {
-        lappend options $flag [expr {$flag eq "-to" ? [get_ports $pattern] : [get_pins $pattern]}]
+        if {$pattern eq "@inputs"} {
+            lappend options $flag [all_inputs -no_clocks]
+        } elseif {$pattern eq "@outputs"} {
+            lappend options $flag [all_outputs]
+        } else {
+            lappend options $flag [expr {$flag eq "-to" ? [get_ports $pattern] : [get_pins $pattern]}]
+        }
     }
     return $options
 }
