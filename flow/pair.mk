@@ -5,7 +5,7 @@ include tools/pair.mk
 # The pair's netlist comes from the pair synthesis (make pair_synth)
 PAIR_BUILD ?= build/zblend_pair
 PAIR_LAYOUT ?= build/pair
-BLOCK_VIEWS ?= build/zblend/handoff
+BLOCK_VIEWS ?= $(HANDOFF)
 export PAIR_LAYOUT BLOCK_VIEWS
 export PAIR_SYNTH_NETLIST := $(PAIR_BUILD)/synth.v
 
@@ -30,8 +30,11 @@ define pair_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
+# The pair integrates the block's hand-off folder as it is, with no view
+# edited or taken from elsewhere: every block view below comes from
+# $(BLOCK_VIEWS), the folder that make handoff fills.
 # Die, abutted blocks, pins, port buffers, taps and grid
-$(PAIR_LAYOUT)/floorplan.stamp: FORCE | $(PAIR_SYNTH_NETLIST)
+$(PAIR_LAYOUT)/floorplan.stamp: FORCE | $(PAIR_SYNTH_NETLIST) $(BLOCK_VIEWS)/MANIFEST
 	$(call pair_stamp,$(PAIR_SYNTH_NETLIST) $(PAIR_COMMON) flow/pair/floorplan.tcl flow/pair/pdn.tcl,$(PNR_VERSION))
 
 $(PAIR_LAYOUT)/floorplan.odb: $(PAIR_LAYOUT)/floorplan.stamp
@@ -65,7 +68,7 @@ $(PAIR_FINAL)/zblend_pair.gds: $(PAIR_LAYOUT)/final.stamp
 # Flat timing across the seam, each mode at SS and FF in a session of its own
 # FLAT_CLK_PERIOD=ps on the command line times clk at another period.
 FLAT_INPUTS := $(PAIR_FINAL)/zblend_pair.v $(PAIR_FINAL)/zblend_pair.spef \
-	$(BLOCK_VIEWS)/zblend.v $(BLOCK_VIEWS)/zblend.spef $(PAIR_SDCS) $(PAIR_SDCS:.sdc=_flat.sdc) scripts/flat_timing.tcl
+	$(BLOCK_VIEWS)/zblend.v $(BLOCK_VIEWS)/zblend_ss.spef $(BLOCK_VIEWS)/zblend_ff.spef $(PAIR_SDCS) $(PAIR_SDCS:.sdc=_flat.sdc) scripts/flat_timing.tcl
 $(PAIR_LAYOUT)/flat_timing.stamp: FORCE | $(PAIR_FINAL)/zblend_pair.gds
 	$(call pair_stamp,$(FLAT_INPUTS),$(PNR_VERSION) $(FLAT_CLK_PERIOD))
 
@@ -75,7 +78,7 @@ $(PAIR_LAYOUT)/flat_timing.pass: $(PAIR_LAYOUT)/flat_timing.stamp
 		$(PAIR_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(PAIR_LAYOUT)/flat/$${mode}_$$corner \
 			FLAT_CLK_PERIOD=$(FLAT_CLK_PERIOD) \
 			PAIR_NETLIST=$(PAIR_FINAL)/zblend_pair.v PAIR_SPEF=$(PAIR_FINAL)/zblend_pair.spef \
-			BLOCK_NETLIST=$(BLOCK_VIEWS)/zblend.v BLOCK_SPEF=$(BLOCK_VIEWS)/zblend.spef \
+			BLOCK_NETLIST=$(BLOCK_VIEWS)/zblend.v BLOCK_SPEF=$(BLOCK_VIEWS)/zblend_$$corner.spef \
 			$(PAIR_PNR) $(PNR_LOG) $(PAIR_LAYOUT)/flat_$${mode}_$$corner.log scripts/flat_timing.tcl || status=1; \
 	done; done; \
 	cat $(foreach run,func_ss func_ff shift_ss shift_ff,$(PAIR_LAYOUT)/flat/$(run)/summary.txt); \
