@@ -58,11 +58,21 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 2,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=apb",
-      "+test=frames"
+      "+test=frames",
+      "+test=stalls",
+      "+test=resets",
+      "+test=commit_reset",
+      "+test=dr3",
+      "+test=errors",
+      "+test=sof",
+      "+test=recovery",
+      "+test=datapath",
+      "+test=bypass",
+      "+test=edges"
     ]
   },
   "spec": "doc/specification.rst",
