@@ -143,15 +143,17 @@ ci:
 # Sign-off of both levels from a clean checkout
 # Each level is built to GDS, judged by the signoff command, and measured by
 # the project's own scripts. The first failure ends the run.
+# SIGNOFF_FLAGS=--record on the command line records both runs.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(SUBMAKE) final
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 	$(SUBMAKE) clock_report liberty_agree slvt_share utilization scan_shift reset_xcheck
 	$(SUBMAKE) pair_synth pair_final flat_timing seam_drc
-	signoff run signoff/$(PAIR).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(PAIR)
-	$(SUBMAKE) ir_sum
+	signoff run signoff/$(PAIR).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PAIR)
+	$(SUBMAKE) ir_sum route_picture pair_picture
 
 # Static drop of both levels added per rail, against 3% of the supply
 .PHONY: ir_sum

@@ -1,53 +1,215 @@
 Integration
 ===========
 
-``zblend`` is delivered as an ASAP7 hard macro of about 260 by 130 um (the
-final outline follows the first synthesis). You place it twice, one instance
-above the other, and each takes one half of the frame. ``zblend_pair`` is
-that placement as the project builds and signs it off, so you can copy its
-arrangement directly. Ports and registers are listed in ``interface.rst`` and
-the behaviour behind them in ``specification.rst``.
+``zblend`` is delivered as an ASAP7 hard macro of 267.84 by 135.00 um
+(36,158 um2). You place it twice, one instance above the other, and each
+takes one half of the frame. ``zblend_pair`` is that placement as the
+project builds and signs it off, and it is built from the hand-off folder
+alone, so you can copy its arrangement directly. Ports and registers are
+listed in ``interface.rst`` and the behaviour behind them in
+``specification.rst``.
+
+Figures below come from the sign-off of both levels recorded in
+``runs/2026-12-22-t-release.rst`` unless another run is named.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+``make handoff`` builds every view from a clean checkout into
+``build/zblend/handoff`` and writes a manifest of their sizes and SHA-256
+sums. Nothing of it is committed.
 
-==================  ==========================================================
-view                contents
-==================  ==========================================================
-GDS                 the routed block, signals on M1 to M6
-LEF abstract        outline, pins, obstructions and the M6 supply pins
-Liberty             timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
-                    and FF (0.77 V, 0 C), each within 10 ps of the block's
-                    own timing at every port
-pin order           ``flow/zblend.pins``, the side, layer and offset of every
-                    pin
-netlist             the final Verilog netlist, scan chains stitched
-SPEF                parasitics of the routed block
-SDC                 one file for each mode, ``func`` and ``shift``
-==================  ==========================================================
+====================  ========================================================
+file                  contents
+====================  ========================================================
+``zblend.gds``        the routed block, signals on M1 to M6, supplies on M6
+``zblend.lef``        outline, pins, obstructions on M1 to M6, M6 supply pins
+``zblend_ss.lib``     timing model at SS (0.63 V, 100 C)
+``zblend_tt.lib``     timing model at TT (0.70 V, 25 C)
+``zblend_ff.lib``     timing model at FF (0.77 V, 0 C)
+``zblend.v``          final netlist, scan chains stitched
+``zblend_ss.spef``    parasitics of the routed block, one file a corner
+``zblend_tt.spef``
+``zblend_ff.spef``
+``zblend_func.sdc``   the block's own constraints in ``func``
+``zblend_shift.sdc``  the block's own constraints in ``shift``
+``zblend.pins``       side, layer, offset and order of every pin
+====================  ========================================================
+
+The kit's extraction rules have one RC corner, so the three SPEF files hold
+the same extraction. Each Liberty model was written in a session with its
+corner alone, in three parts (``func`` and ``shift`` with their case analysis,
+and one with the test pins free) that are merged into one cell:
+
+- An arc that differs between the modes carries ``when : "!s_test_mode"`` or
+  ``when : "s_test_mode"``, so your case analysis on ``s_test_mode`` selects
+  the mode's figure. Without it, both apply.
+- ``n_scan_en`` and ``n_test_mode`` carry the functions ``s_scan_en`` and
+  ``s_test_mode``, and ``win_x[1:0]`` and ``win_y[1:0]`` the function ``0``,
+  so that constants reach through the block.
+- The cell's area is the outline's.
+
+``make liberty_agree`` compares each model with the routed block at its
+corner in both modes: 862 figures a corner and mode (setup and hold of every
+input, early and late clock-to-output of every output), none more than 10 ps
+apart. The resets are left out, since they are bounded by ``set_max_delay``,
+which a model cannot carry.
 
 Placement and abutment
 ----------------------
 
-Place the lower instance (``u_lo``) and the upper instance (``u_hi``) both at
-R0, at the same x, with ``u_hi``'s south edge on ``u_lo``'s north edge.
-Every south pin has its north twin at the same x offset and on M5, so the
-lower instance's north pins land on the upper instance's south pins and the
-seam needs no wiring. Data enters on the west edge and leaves on the east at
-matching offsets and bit order, so the buses from the upstream stage and to
-the stripe merger run straight.
+Place the lower instance (``u_lo``) and the upper instance (``u_hi``) both
+at R0, at the same x, with ``u_hi``'s south edge on ``u_lo``'s north edge.
+The pair's placement grid puts ``u_lo`` at (5.184, 5.184) um and ``u_hi`` at
+(5.184, 140.184) um. Every south pin has its north twin at the same x offset
+and on M5, so the lower instance's north pins land on the upper instance's
+south pins. The pair draws each of these 98 connections as an M5 wire on the
+two pin shapes, so that extraction sees them. It adds no metal outside the
+pins.
 
-Keep a ring of about 5 um around the two instances. It holds a buffer for
-every port of the pair that switches, which sign-off requires between a port
-and the logic, and the ties below. The pair's ports keep the block's names,
-with ``lo_`` or ``hi_`` in front of each instance's west and east ports and
-``psel``, and ``s_*`` and ``n_*`` for the south edge of ``u_lo`` and the
-north edge of ``u_hi``. Both instances take the same ``clk``, ``pclk``,
-``rst_n`` and ``presetn``.
+Pins, from ``zblend.pins`` (offsets from the middle of the west and east
+edges, or from the east end of the south and north edges):
 
-Tie the upper instance's response inputs, which end the response chain:
+============  ======  ==========  ======  =====================================
+edge          layers  first pin   pitch   ports
+============  ======  ==========  ======  =====================================
+west          M4, M6  -27.0 um    0.192   ``clk rst_n pclk presetn psel``
+west          M4, M6  -25.0 um    0.192   window request
+west          M4, M6  -18.5 um    0.192   motion stream
+west          M4, M6  -11.0 um    0.192   reference stream
+west          M4, M6  +15.5 um    0.192   pixel input
+east          M4, M6  +15.5 um    0.192   pixel output, twins of the input
+south, north  M5      -38.0 um    0.288   APB request
+south, north  M5      -22.0 um    0.288   APB response
+south, north  M5      -11.0 um    0.288   frame sync, test pins, scan
+============  ======  ==========  ======  =====================================
+
+Data enters on the west edge and leaves on the east at matching offsets and
+bit order, so the buses from the upstream stage and to the stripe merger run
+straight. Keep a ring of 5.184 um around the two instances for a buffer on
+every port that switches and for the ties below.
+
+Power
+-----
+
+The block's supply pins are its 16 VDD and 16 VSS straps on M6, 0.288 um
+wide, running the width of the block at a pitch of 8.64 um (VDD from
+y = 3.48 um, VSS from y = 3.096 um). The block has no metal above M6.
+
+Feed them from M7 as the pair does:
+
+- M7 straps of 0.544 um in VDD and VSS pairs, the two straps of a pair
+  0.544 um apart, and the pairs at a pitch of 10.8 um.
+- One pair straddles the block's middle column (x = 133.92 um in the
+  block), with the VSS strap centred 0.544 um west of it and the VDD strap
+  0.544 um east of it. The sign-off's drop analysis draws each block's
+  current at that column of every M6 strap, and with the nearest VSS strap
+  4.2 um away the pair read 3.29% (``runs/2026-12-22-r-pair-ir.rst``).
+- Vias from M7 to M6 at every crossing, with a cut pitch of 0.078 um, since
+  the default array breaks the V6 spacing rule.
+- The feed points are the M7 straps themselves, along their whole length.
+  Your M8 must reach every M7 strap of the pair.
+
+Each block draws 72.8 mW in the signed-off workload, 104 mA a rail at
+0.7 V, and the pair 145.6 mW (208 mA a rail). The specification allows 3%
+of the supply a rail over both levels:
+
+=====  ==========  ==========  ======
+rail   block       pair        sum
+=====  ==========  ==========  ======
+VDD    1.62%       0.87%       2.49%
+VSS    1.63%       0.87%       2.50%
+=====  ==========  ==========  ======
+
+``make ir_sum`` adds the two levels' figures from their sign-off reports and
+fails above 3%. The SRAMs have no power model, so their share of the 72.8 mW,
+and with it both drops, are estimates.
+
+Clocks
+------
+
+============  ==========================  ============  ===========================
+port          ``func``                    ``shift``     notes
+============  ==========================  ============  ===========================
+``clk``       1.1 GHz (909 ps)            100 MHz       west edge, core
+``pclk``      100 MHz, asynchronous       100 MHz       west edge, APB
+============  ==========================  ============  ===========================
+
+Insertion delay and skew of the block's own trees, from ``make clock_report``
+(the same in both modes):
+
+=======  =================  ==========  =================  ==========
+corner   ``clk`` insertion  skew        ``pclk`` insertion  skew
+=======  =================  ==========  =================  ==========
+SS       231.2 ps           29.5 ps     190.6 ps           7.7 ps
+TT       183.1 ps           27.1 ps     150.9 ps           8.0 ps
+FF       159.3 ps           27.3 ps     130.9 ps           8.5 ps
+=======  =================  ==========  =================  ==========
+
+The Liberty models carry this latency inside their arcs, so your tree
+should bring ``clk`` and ``pclk`` to both instances' pins with matched
+arrival and no added latency. The block's port budgets count from the mean
+clock arrival at its registers, so your registers on a path into or out of
+the block should see their clock about the block's insertion delay after
+the block's clock pin, or the path must carry the difference. The pair's
+flat timing checks the seam with the pair's own clock wiring.
+
+Port budgets
+------------
+
+Each figure is the external delay that the block's constraints set on the
+port, counted from the mean clock arrival at its registers. Minimum delays
+are 0. The pair's constraints use the same figures.
+
+=======================================  =========  =======  ========  ==========
+ports                                    clock      ``func``  ``shift``  direction
+=======================================  =========  =======  ========  ==========
+west streams and window request          ``clk``    360 ps   4 ns      in and out
+east pixel output                        ``clk``    360 ps   4 ns      out
+``s_fsync``, ``s_scan_in[5:0]``          ``clk``    320 ps   3.5 ns    in
+``n_fsync``, ``n_scan_out[5:0]``         ``clk``    562 ps   6.473 ns  out
+test pins and their feedthroughs         ``clk``    320 ps   3.5 ns    in and out
+``psel``                                 ``pclk``   5 ns     5 ns      in
+APB request (``s_p*`` in)                ``pclk``   6 ns     6 ns      in
+APB request (``n_p*`` out)               ``pclk``   3 ns     3 ns      out
+APB response (``s_prdata``, ... out)     ``pclk``   6 ns     6 ns      out
+APB response (``n_prdata``, ... in)      ``pclk``   3 ns     3 ns      in
+``s_scan_in[7:6]``                       ``pclk``   320 ps   3.5 ns    in
+``n_scan_out[7:6]``                      ``pclk``   9.653 ns 6.473 ns  out
+=======================================  =========  =======  ========  ==========
+
+The request reaches the lower instance at 5 ns and the upper one at 6 ns,
+and the response leaves the lower instance for the bridge within 5 ns of
+the ``pclk`` edge.
+
+Resets
+------
+
+You can assert ``rst_n`` and ``presetn`` at any time and on their own,
+asynchronously. Each is released inside the block through a two-stage
+synchronizer in its own clock, and in test mode (``s_test_mode`` at 1) it
+bypasses the synchronizer and acts directly. Hold each reset low for at
+least two cycles of its clock, with the clock running. The first APB access
+may start in the first ``pclk`` cycle after ``presetn`` rises; the block
+inserts wait states until its APB logic is out of reset, at least two
+``pclk`` cycles in ``func``. The five outputs that are gated by the core
+reset (the three ``tready`` outputs, ``win_valid`` and ``pix_out_valid``) are
+low from the assertion of ``rst_n``.
+
+The read DMA, the motion source and the upstream stage must share the core
+reset ``rst_n`` with the block. After a core reset the block drops the beats
+of each stream up to that stream's start-of-frame marker, and all sources
+must start again at a frame boundary with it.
+
+APB
+---
+
+The bridge drives ``psel`` of each instance on its own and the request once,
+on ``u_lo``'s south edge. The request passes north through each instance,
+and the response returns south through a chain that selects the instance
+whose ``psel`` was registered. Each instance decodes a 12-bit byte address
+and answers in the first access cycle. Tie the upper instance's response
+inputs, which end the chain:
 
 =================  ======
 port of ``u_hi``   tie
@@ -56,44 +218,6 @@ port of ``u_hi``   tie
 ``n_prdata``       0
 ``n_pslverr``      0
 =================  ======
-
-Power
------
-
-Feed power from your M7 onto the block's M6 straps, which are its supply
-pins. The block's IR analysis feeds it only where the pair's M7 straps cross
-the M6 straps, so your M7 must cross them at least as often. The static drop
-limit of 3% per rail is split into 2% inside the block and 1% in your M7
-layer, because the drops of the two levels add. For IR analysis each
-``fakeram7_64x256`` is taken at 2.5 mW and each ``fakeram7_64x28`` at 0.4 mW,
-estimates that stand in for the power model that the macros lack.
-
-Clocks and resets
------------------
-
-============  ==========================  ============  ===========================
-port          ``func``                    ``shift``     notes
-============  ==========================  ============  ===========================
-``clk``       1.1 GHz (909 ps)            100 MHz       west edge, core
-``pclk``      100 MHz, asynchronous       100 MHz       west edge, APB
-``rst_n``     active low                  direct        core reset
-``presetn``   active low                  direct        APB reset
-============  ==========================  ============  ===========================
-
-You can assert either reset at any time and on its own, asynchronously. Each
-is released inside the block through a synchronizer in its own clock, and in
-``shift`` or test mode it acts directly. Hold each reset low for at least two
-cycles of its clock, with the clock running: the constraints leave a reset's
-assertion untimed to the data pins, since it need not settle within one
-period. Port budgets are counted from the
-mean clock arrival at the block's registers, so bring ``clk`` to both
-instances with matched arrival. The flat timing of ``zblend_pair`` checks
-the seam with the pair's own clock wiring.
-
-The read DMA, the motion source and the upstream stage must share the core
-reset ``rst_n`` with the block. After a core reset the block drops the beats
-of each stream up to that stream's start-of-frame marker, and all sources
-must start again at a frame boundary with it.
 
 Read DMA
 --------
@@ -105,13 +229,16 @@ window of 80 by 48 luma pixels per tile. Its obligations are these:
   480 beats of 128 bits in block raster order, low half first, and
   ``ref_tlast`` on beat 479.
 - It takes ``win_x`` and ``win_y`` as 14-bit two's complement. Tile 0 of an
-  identity warp asks for (-8, -8).
+  identity warp asks for (-8, -8). ``win_x[1:0]`` and ``win_y[1:0]`` are
+  always 0, since a corner is a multiple of 4.
 - For every window position outside the half frame (64·TILES_X by
   32·TILES_Y luma, half that in chroma) it returns the nearest edge sample,
   with x and y clamped separately. This holds at the inner edge of the half
   frame too.
 - It sets ``ref_tuser`` on the first beat of the window that was requested
   with ``win_sof``, and on no other beat.
+- It sends no beat of a window before that window's request. The answer to
+  a window whose beats were sent early is given in ``specification.rst``.
 
 To sustain one pixel a clock, a window must be complete about 2,048 cycles
 after its request, so the DMA may take up to 1,568 cycles before its first
@@ -139,22 +266,35 @@ from acceptance to output is a constant 16 cycles. The upper instance sees
 each frame sync one ``clk`` cycle after the lower one, because ``s_fsync`` is
 registered at its pin before it is passed north.
 
-APB
----
-
-The bridge drives ``psel`` of each instance on its own and the request once,
-on ``u_lo``'s south edge. The request passes north through each instance, and
-the response returns south through a chain that selects the instance whose
-``psel`` was registered. Each instance decodes a 12-bit byte address and
-answers in the first access cycle, with a wait state only while its APB logic
-is in reset. The response reaches the bridge within 5 ns of the ``pclk`` edge.
-
 Test
 ----
 
 ``s_scan_en`` and ``s_test_mode`` are 1 in ``shift`` and 0 in ``func``, and
-both pass north through each instance. The eight scan chains of the two
-instances are concatenated through the seam: ``u_lo``'s ``n_scan_out[i]``
-drives ``u_hi``'s ``s_scan_in[i]``, so the pair's ``s_scan_in[7:0]`` and
-``n_scan_out[7:0]`` reach eight chains, each through both instances and each
-inside one clock.
+both pass north through each instance. Each instance has eight scan chains,
+six on ``clk`` and two on ``pclk``. The chains of the two instances are
+concatenated through the seam, ``u_lo``'s ``n_scan_out[i]`` driving
+``u_hi``'s ``s_scan_in[i]``, so each of the pair's eight chains runs through
+both instances and stays inside one clock:
+
+========  =======  ===============  ==================
+chains    clock    flops a block    flops in the pair
+========  =======  ===============  ==================
+0         ``clk``  938              1,876
+1 to 5    ``clk``  939              1,878
+6, 7      ``pclk`` 825              1,650
+========  =======  ===============  ==================
+
+``make scan_shift`` shifts a pattern through all eight chains of the pair's
+netlists and sees it return after each chain's length.
+
+Known limits
+------------
+
+- The SRAM views are typical only. Their timing is derated by 10% instead of
+  5% at every corner, and their power, and so both drops above, are
+  estimates.
+- The pair's own ``slack`` check reads its port budgets from a clock arrival
+  of 0, since the mean arrival leaves hardened blocks out, and fails on port
+  paths. Flat timing of both levels stands in and passes
+  (``runs/2026-12-22-s-pair-slack-stand-in.rst``). A parent that counts
+  budgets the same way will see the same misses.
