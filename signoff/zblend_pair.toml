@@ -39,18 +39,6 @@ reason = "asserted asynchronously; each block releases its reset through its own
 
 [[crossing]]
 scheme = "static"
-from = ["u_hi.n_test_mode"]
-to = ["n_test_mode"]
-reason = "test mode fed through both blocks to the parent's next instance; held constant in each mode"
-
-[[crossing]]
-scheme = "other"
-from = ["u_hi.n_scan_en"]
-to = ["n_scan_en"]
-reason = "scan enable fed through both blocks to the parent's next instance; 0 in func, and in shift it changes only between shift and capture"
-
-[[crossing]]
-scheme = "static"
 from = ["u_lo.win_x", "u_lo.win_y", "u_hi.win_x", "u_hi.win_y"]
 to = ["lo_win_x", "lo_win_y", "hi_win_x", "hi_win_y"]
 reason = "only the two low bits cross, and they are constant 0: a window's corner is a multiple of 4"
