@@ -148,7 +148,8 @@ case fails, and minor otherwise. Block bench runs are ``+test=NAME`` runs of
        beat with an unexpected marker is kept. All three restart together.
      - ``+test=recovery`` and ``+test=sof``: short fields and windows with
        one stream past the marker, and 3, 4 and 7 frames ended in a row
-       before motion begins, each followed by a bit-exact frame
+       before motion begins, each followed by a bit-exact frame. A window's
+       first beat held from an ended frame enters the next frame bit-exact.
      - passes
    * - R2-2
      - The plan did not say whether a bypass frame takes a motion field. A

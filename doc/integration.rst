@@ -189,10 +189,15 @@ You can assert ``rst_n`` and ``presetn`` at any time and on their own,
 asynchronously. Each is released inside the block through a two-stage
 synchronizer in its own clock, and in test mode (``s_test_mode`` at 1) it
 bypasses the synchronizer and acts directly. Hold each reset low for at
-least two cycles of its clock, with the clock running. The first APB access
-may start in the first ``pclk`` cycle after ``presetn`` rises; the block
-inserts wait states until its APB logic is out of reset, at least two
-``pclk`` cycles in ``func``. The five outputs that are gated by the core
+least two cycles of its clock, with the clock running. Change
+``s_test_mode`` only while both resets are asserted.
+
+The logic behind a synchronizer is out of reset from the third edge of its
+clock that sees the pin high, and in test mode from the first. An APB
+transfer may start at any time: one whose setup phase ends at the first
+``pclk`` edge that sees ``presetn`` high ends at the fourth edge with one
+wait state, and at the third edge with none in test mode. The specification
+("Resets") gives every case. The five outputs that are gated by the core
 reset (the three ``tready`` outputs, ``win_valid`` and ``pix_out_valid``) are
 low from the assertion of ``rst_n``.
 
@@ -237,8 +242,14 @@ window of 80 by 48 luma pixels per tile. Its obligations are these:
   frame too.
 - It sets ``ref_tuser`` on the first beat of the window that was requested
   with ``win_sof``, and on no other beat.
-- It sends no beat of a window before that window's request. The answer to
-  a window whose beats were sent early is given in ``specification.rst``.
+- It may present a window's first beat before the request, and the beat
+  waits on the port. If it sends the next frame's first window while the
+  block still expects beats of a requested window (a skipped request), the
+  block ends the frame and keeps that first beat as beat 0 of the next
+  frame's first window. The DMA must then send nothing more for the ended
+  frame and answer the next request with ``win_sof`` with beats 1 to 479
+  alone. Anything else leaves the stream out of step until a core reset of
+  the block and the DMA together.
 
 To sustain one pixel a clock, a window must be complete about 2,048 cycles
 after its request, so the DMA may take up to 1,568 cycles before its first

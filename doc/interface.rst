@@ -127,17 +127,17 @@ address  name          kind  fields
 
 Responses:
 
-==============================================  ======  ====================
-access                                          PSLVERR effect
-==============================================  ======  ====================
-read of any listed register                     0       its value (COMMIT 0)
-write of a set register, no commit pending      0       written by ``pstrb``
-write of a set register or COMMIT, pending      1       ignored
-write of COMMIT, not pending                    0       request if bit 0 is 1
-write of ERROR                                  0       clears bits written 1
-write of STATUS or INFO                         1       ignored
-read or write of any other address              1       ignored, reads 0
-==============================================  ======  ====================
+==============================================  =======  ====================
+access                                          PSLVERR  effect
+==============================================  =======  ====================
+read of any listed register                     0        its value (COMMIT 0)
+write of a set register, no commit pending      0        written by ``pstrb``
+write of a set register or COMMIT, pending      1        ignored
+write of COMMIT, not pending                    0        request if bit 0 is 1
+write of ERROR                                  0        clears bits written 1
+write of STATUS or INFO                         1        ignored
+read or write of any other address              1        ignored, reads 0
+==============================================  =======  ====================
 
 ``STATUS.PENDING`` is set while a load is requested or being acknowledged,
 whether it comes from COMMIT or from the reload after a reset. While it is
@@ -173,4 +173,12 @@ APB access to an instance in reset         waits with ``pready`` low until the
 APB access in the first ``pclk`` cycle     completes normally
 after a reset ends
 stream beat while its logic is in reset    not accepted: ``tready`` is low
+window beat offered before its request     waits: ``ref_tready`` is low until the
+                                           window is requested, unless the stream
+                                           is dropping beats after a reset or error
+first window beat with ``ref_tuser``       taken while a requested window is still
+                                           due: the frame ends with SOF, and the
+                                           beat is beat 0 of the next frame's first
+                                           window, which the DMA then answers with
+                                           beats 1 to 479
 =========================================  ==========================================

@@ -34,6 +34,13 @@ scan shift, the synchronizers are bypassed, so the reset pins act directly.
 Whenever ``s_scan_en`` or ``s_test_mode`` is 1, every clock gate is open. In
 ``func`` both test pins are 0.
 
+``s_test_mode`` may change only while both ``rst_n`` and ``presetn`` are
+asserted. The constraints hold it constant, so its paths are not timed, and it
+selects the reset of every register in both domains. A change while either
+reset is released can therefore reset some registers of a domain in one cycle
+and leave the others, and the state of the block is undefined until both
+resets have been asserted again.
+
 The read DMA, the motion source and the upstream stage share ``rst_n``.
 
 Data formats
@@ -365,6 +372,41 @@ response of its own instance. A transfer whose setup phase is in the first
 Neither reset affects the other domain's state except through the handshake
 above.
 
+The synchronizer loads its second stage at the second edge of its clock that
+sees the reset pin high, so the logic behind it is out of reset from the third
+such edge. In test mode the pin acts directly, and the logic is out of reset
+from the first edge that sees it high. No synchronizer then stands between the
+pin and the registers, so the tester changes a reset pin just after a rising
+edge of its clock, as the ``shift`` constraints assume (input delay 0, one
+period to the registers).
+
+=========================  ===================================  ===================================
+domain                     ``s_test_mode`` = 0                  ``s_test_mode`` = 1
+=========================  ===================================  ===================================
+core (``rst_n``)           the three ``tready`` rise after the  the three ``tready`` rise with
+                           second ``clk`` edge that sees        ``rst_n``, and a beat is taken at
+                           ``rst_n`` high, and a beat is taken  the first edge that sees it high
+                           at the third
+APB side (``presetn``)     ``pready`` can be registered from    ``pready`` can be registered from
+                           the third ``pclk`` edge that sees    the first ``pclk`` edge that sees
+                           ``presetn`` high                     ``presetn`` high
+=========================  ===================================  ===================================
+
+The APB side registers ``pready`` at the first ``pclk`` edge that ends the
+setup phase and finds the APB side out of reset, and the access phase ends at
+the next edge. A transfer takes these ``pclk`` edges, counted from the first
+edge that sees ``presetn`` high where a reset is involved:
+
+====================================================  ========================  ========================
+transfer                                              ``s_test_mode`` = 0       ``s_test_mode`` = 1
+====================================================  ========================  ========================
+APB side out of reset when the setup phase ends       setup and one access      setup and one access
+                                                      cycle, no wait state      cycle, no wait state
+waiting in the access phase for ``presetn``           ends at the fourth edge   ends at the second edge
+setup at the first edge that sees ``presetn`` high    ends at the fourth edge,  ends at the third edge,
+                                                      one wait state            no wait state
+====================================================  ========================  ========================
+
 Errors and recovery
 -------------------
 
@@ -423,10 +465,31 @@ on the next edge, so the pipeline has no gap. A held marker that turns out to
 belong to a frame that a stream must drop is dropped from the register.
 
 The windows still in flight when a frame ends count as beats of the ended
-frame on the reference stream. A read DMA sends a window only on request, so
-it never sends an unexpected marker. Should one come, the block holds that
-beat as described, and a core reset of the block and the DMA together clears
-the holding register.
+frame on the reference stream, so the DMA sends them as usual. The one
+exception is an unexpected marker on the reference stream itself, below.
+
+The read DMA may present a window's first beat before the request for it.
+That beat waits on the port, because between windows and between frames
+``ref_tready`` is low until the block requests a window. Only a stream that
+is dropping beats after a reset or an error takes beats without a request.
+
+A beat with ``ref_tuser`` that comes while the frame still expects beats of a
+requested window is an unexpected marker, as when the DMA skips a request and
+sends the next frame's first window. The block takes it, ends the frame with
+SOF and keeps the beat in the holding register. When the next frame's first
+window is requested, the held beat enters as beat 0 of that window, with the
+data that it carried, whatever position that request names. The DMA must
+then:
+
+- send nothing more for any request of the ended frame;
+- answer the next request with ``win_sof`` with beats 1 to 479 alone,
+  ``ref_tlast`` on beat 479, since beat 0 has already been sent.
+
+A DMA that sends that window whole again, or still answers an ended frame's
+request, leaves the reference stream out of step with the requests. Later
+frames then take beats meant for earlier requests and end with SOF wherever
+a marker falls inside a window, until a core reset of the block and the DMA
+together clears the holding register.
 
 Registers
 ---------
@@ -813,6 +876,10 @@ because ASAP7's scan flops have none. The macros are not scanned.
 
 Whenever ``s_scan_en`` or ``s_test_mode`` is 1, every clock gate is open.
 Whenever ``s_test_mode`` is 1, which it is in shift, both reset synchronizers
-are bypassed, so ``rst_n`` and ``presetn`` act directly. In ``zblend_pair`` the lower instance's ``n_scan_out[i]`` drives the
-upper instance's ``s_scan_in[i]``, so each of the pair's eight chains runs
-through both instances. Shift runs at 100 MHz, with the port budgets above.
+are bypassed, so ``rst_n`` and ``presetn`` act directly (see "Resets" for the
+cycle counts). The synthesized block has no clock gates, so apart from the
+resets, frames and APB transfers behave in test mode as in ``func``.
+
+In ``zblend_pair`` the lower instance's ``n_scan_out[i]`` drives the upper
+instance's ``s_scan_in[i]``, so each of the pair's eight chains runs through
+both instances. Shift runs at 100 MHz, with the port budgets above.

@@ -8,6 +8,11 @@ package zblend_bench_pkg;
   localparam int DMA_LATE_LAST  = 2;
   localparam int DMA_NO_SOF     = 3;
   localparam int DMA_EXTRA_SOF  = 4;
+  // In place of the window, the first beat of the next frame's first window, with random data
+  // (arg 0) or the complement of the last such beat (arg 1)
+  localparam int DMA_NEXT_FIRST = 5;
+  // The first window of a frame whose first beat went out early: beats 1 to 479
+  localparam int DMA_SENT_EARLY = 6;
 
   // One frame's beats on one stream: {user, last, data}
   class zb_stream;
@@ -56,6 +61,8 @@ package zblend_bench_pkg;
     bit        may_cut;
     bit        closed;
     bit        failed;
+    bit        first_beat_held;
+    bit [127:0] first_beat;
 
     function int tiles();
       return candidates[0].tiles_x * candidates[0].tiles_y;
@@ -126,6 +133,10 @@ module zblend_agent
   zb_dram   out_frame;
   int       windows_served;
   longint   last_output_cycle;
+  bit       early_sent;
+  bit [127:0] early_beat;
+  // Set while the block's s_test_mode is 1, where rst_n acts without its synchronizer
+  bit       direct_reset;
 
   bit       pix_busy;
   bit       mv_busy;
@@ -141,6 +152,9 @@ module zblend_agent
     out_ptr = -1;
     win_ptr = -1;
     latency = -1;
+    early_sent = 0;
+    early_beat = 0;
+    direct_reset = 0;
     ref_frame = new();
     out_frame = new();
     out_frame.randomize_all();
@@ -173,6 +187,7 @@ module zblend_agent
     ref_jobs.delete();
     dma_fault_kind.delete();
     dma_fault_arg.delete();
+    early_sent = 0;
     flush_pending = 1;
   endfunction
 
@@ -210,7 +225,8 @@ module zblend_agent
     ref_frame = out_frame.copy();
     foreach (frame.candidates[i])
       frame.results.push_back(zb_model::run_frame(frame.candidates[i], frame.current,
-                                                  frame.fields, ref_frame));
+                                                  frame.fields, ref_frame, frame.first_beat_held,
+                                                  frame.first_beat));
     frame.computed = 1;
   endfunction
 
@@ -281,7 +297,21 @@ module zblend_agent
       count = arg + 1;
     if (kind == DMA_LATE_LAST)
       count = WINDOW_BEATS + arg;
-    for (int n = 0; n < count; n++) begin
+    if (kind == DMA_NEXT_FIRST) begin
+      // Send a first beat with its marker, and nothing of this window
+      early_beat = (arg == 1) ? ~early_beat : {$urandom, $urandom, $urandom, $urandom};
+      early_sent = 1;
+      job.label = $sformatf("next frame's first beat, in place of window %0d", ordinal);
+      job.add(1, 0, early_beat);
+      count = 0;
+    end
+    if (kind == DMA_SENT_EARLY) begin
+      if (!early_sent)
+        fail($sformatf("window %0d: answered as sent early, but no beat went out early", ordinal));
+      early_sent = 0;
+      job.label = $sformatf("window %0d, first beat sent early", ordinal);
+    end
+    for (int n = (kind == DMA_SENT_EARLY) ? 1 : 0; n < count; n++) begin
       bit user;
       bit last;
       user = (n == 0) && ((sof && kind != DMA_NO_SOF) || kind == DMA_EXTRA_SOF);
@@ -303,6 +333,11 @@ module zblend_agent
         fail("window request with win_sof but no frame started");
         return;
       end
+      // The block holds an early first beat as beat 0 of this window, with its data
+      if (early_sent && dma_fault_kind.exists(0) && dma_fault_kind[0] == DMA_SENT_EARLY) begin
+        frames[win_ptr].first_beat_held = 1;
+        frames[win_ptr].first_beat = early_beat;
+      end
       compute(frames[win_ptr]);
       frames[win_ptr].n_win = 0;
     end else if (win_ptr < 0 || frames[win_ptr].closed) begin
@@ -317,6 +352,12 @@ module zblend_agent
     else if (!frame.failed)
       narrow(frame, {4'd0, seen_win_y, seen_win_x}, ordinal, 1, "window request");
     frame.n_win++;
+    // After sending a first beat early the DMA answers no earlier request
+    if (early_sent && !seen_win_sof) begin
+      $display("[%0t] %s: window %0d of frame %0d not sent, the next frame has begun", $time,
+               NAME, ordinal, frame.id);
+      return;
+    end
     ref_jobs.push_back(window_job(seen_win_x, seen_win_y, seen_win_sof, ordinal, frame));
     windows_served++;
   endfunction
@@ -391,8 +432,10 @@ module zblend_agent
   logic [19:0] seen_pix_out_data;
   logic        seen_pix_out_user;
   logic        seen_pix_out_last;
+  logic        seen_rst_n;
 
   always @(negedge clk) begin
+    seen_rst_n = rst_n;
     seen_pix_in_tready = pix_in_tready;
     seen_ref_tready = ref_tready;
     seen_mv_tready = mv_tready;
@@ -407,6 +450,7 @@ module zblend_agent
   end
 
   always @(negedge rst_n) begin
+    seen_rst_n = 0;
     seen_pix_in_tready = 0;
     seen_ref_tready = 0;
     seen_mv_tready = 0;
@@ -421,6 +465,8 @@ module zblend_agent
     // Check the outputs in reset
     reset_history = {reset_history[1:0], rst_n};
     in_reset = (reset_history != 3'b111);
+    if (direct_reset)
+      in_reset = !rst_n || !seen_rst_n;
     if (in_reset && cycle > 3) begin
       if (seen_pix_in_tready || seen_ref_tready || seen_mv_tready)
         fail($sformatf("tready high in reset (pix %0d ref %0d mv %0d)", seen_pix_in_tready, seen_ref_tready,

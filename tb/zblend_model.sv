@@ -370,6 +370,28 @@ package zblend_model_pkg;
       w = word(n / 2);
       return (n % 2 == 0) ? w[127:0] : w[255:128];
     endfunction
+
+    // Replace one beat, as the block stores whatever data a beat carries
+    function void put_beat(int n, bit [127:0] data);
+      bit [255:0] w;
+      int bx;
+      int by;
+      w = word(n / 2);
+      if (n % 2 == 0)
+        w[127:0] = data;
+      else
+        w[255:128] = data;
+      bx = (n / 2) % 20;
+      by = (n / 2) / 20;
+      for (int r = 0; r < 4; r++)
+        for (int c = 0; c < 4; c++)
+          luma[4 * by + r][4 * bx + c] = w[10 * (4 * r + c) +: 10];
+      for (int r = 0; r < 2; r++)
+        for (int c = 0; c < 2; c++) begin
+          cb[2 * by + r][2 * bx + c] = w[160 + 10 * (2 * r + c) +: 10];
+          cr[2 * by + r][2 * bx + c] = w[200 + 10 * (2 * r + c) +: 10];
+        end
+    endfunction
   endclass
 
   // Expected results of one frame
@@ -454,9 +476,12 @@ package zblend_model_pkg;
       return clamp(current + (((other - current) * w + 128) >>> 8), 0, 1023);
     endfunction
 
-    // Pixels come in stream order, and the fields hold 32 vectors a tile
+    // Pixels come in stream order, and the fields hold 32 vectors a tile. A first window
+    // beat that the block held from an ended frame replaces beat 0 of tile 0's window.
     static function zb_result run_frame(zb_active active, ref bit [19:0] current[],
-                                        ref bit [31:0] fields[], input zb_dram previous);
+                                        ref bit [31:0] fields[], input zb_dram previous,
+                                        input bit first_beat_held = 0,
+                                        input bit [127:0] first_beat = '0);
       zb_result result;
       zb_window win;
       int tiles;
@@ -479,9 +504,12 @@ package zblend_model_pkg;
           result.win_y[tile] = active.window_y(tx, ty);
           left = sext(result.win_x[tile], 14);
           top = sext(result.win_y[tile], 14);
-          if (!active.bypass)
+          if (!active.bypass) begin
             win = zb_window::fetch(previous, active.width(), active.height(),
                                    result.win_x[tile], result.win_y[tile]);
+            if (tile == 0 && first_beat_held)
+              win.put_beat(0, first_beat);
+          end
           cb_held = 0;
           cr_held = 0;
 

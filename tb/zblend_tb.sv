@@ -16,6 +16,7 @@ module zblend_tb;
   logic pclk;
   logic rst_n;
   logic presetn;
+  logic test_mode;
 
   // APB and frame timing
   logic        psel;
@@ -112,7 +113,7 @@ module zblend_tb;
     .s_pslverr     (s_pslverr),
     .s_fsync       (s_fsync),
     .s_scan_en     (1'b0),
-    .s_test_mode   (1'b0),
+    .s_test_mode   (test_mode),
     .s_scan_in     (8'd0),
     .n_paddr       (n_paddr),
     .n_pprot       (n_pprot),
@@ -186,6 +187,9 @@ module zblend_tb;
     pclk = 0;
   end
 
+  // Count pclk edges ahead of the edge, so that a process woken by an edge reads its number
+  longint pclk_edges = 0;
+
   always begin
     real low_half;
     low_half = $floor(clk_period_ns * 500.0) / 1000.0;
@@ -196,6 +200,7 @@ module zblend_tb;
   initial begin
     #3.217;
     forever begin
+      pclk_edges++;
       pclk = 1;
       #(pclk_period_ns / 2);
       pclk = 0;
@@ -211,10 +216,50 @@ module zblend_tb;
     $finish;
   end
 
-  // Note when the APB reset ends, for the check in the APB master
+  // Note when the APB reset ends, for the checks in the APB master
   realtime preset_release;
-  always @(posedge presetn)
+  longint  preset_release_edge = 0;
+  bit      preset_release_direct = 0;
+  always @(posedge presetn) begin
     preset_release = $realtime;
+    preset_release_edge = pclk_edges;
+    preset_release_direct = test_mode;
+  end
+
+  // Check that s_test_mode changes only while both resets are asserted
+  always @(test_mode) begin
+    if ($time > 0 && (rst_n !== 1'b0 || presetn !== 1'b0))
+      fail($sformatf("s_test_mode changed to %0b with rst_n=%0b presetn=%0b", test_mode, rst_n,
+                     presetn));
+  end
+
+  // Check when the streams open after a core reset: at the second clk edge that sees rst_n
+  // high, through the synchronizer, or as rst_n rises in test mode
+  int core_releases = 0;
+  always @(posedge rst_n) begin
+    int release_number;
+    core_releases++;
+    release_number = core_releases;
+    if (test_mode) begin
+      @(negedge clk);
+      if (rst_n && release_number == core_releases &&
+          !(pix_in_tready && ref_tready && mv_tready))
+        fail($sformatf("test mode: tready pix %0b ref %0b mv %0b in the cycle rst_n rose",
+                       pix_in_tready, ref_tready, mv_tready));
+    end else begin
+      @(posedge clk);
+      @(negedge clk);
+      if (rst_n && release_number == core_releases && (pix_in_tready || ref_tready || mv_tready))
+        fail($sformatf("tready pix %0b ref %0b mv %0b one clk edge after rst_n rose",
+                       pix_in_tready, ref_tready, mv_tready));
+      @(posedge clk);
+      @(negedge clk);
+      if (rst_n && release_number == core_releases &&
+          !(pix_in_tready && ref_tready && mv_tready))
+        fail($sformatf("tready pix %0b ref %0b mv %0b two clk edges after rst_n rose",
+                       pix_in_tready, ref_tready, mv_tready));
+    end
+  end
 
   // Check that every reset pulse lasts two cycles of its clock
   // The constraints leave a reset's assertion untimed to the data pins, which
@@ -254,7 +299,7 @@ module zblend_tb;
     if (n_paddr !== s_paddr || n_pprot !== s_pprot || n_penable !== s_penable ||
         n_pwrite !== s_pwrite || n_pwdata !== s_pwdata || n_pstrb !== s_pstrb)
       fail("APB request feedthrough differs from its south pins");
-    if (n_scan_en !== 1'b0 || n_test_mode !== 1'b0)
+    if (n_scan_en !== 1'b0 || n_test_mode !== test_mode)
       fail("scan feedthrough differs from its south pins");
   end
 
@@ -265,8 +310,12 @@ module zblend_tb;
     int waits;
     bit ready;
     string kind;
+    longint setup_end;
+    longint release_end;
+    longint expected_end;
     kind = write ? "write" : "read";
     @(posedge pclk);
+    setup_end = pclk_edges + 1;
     psel <= 1;
     s_penable <= 0;
     s_pwrite <= write;
@@ -292,9 +341,19 @@ module zblend_tb;
     end while (!ready && waits < 1000);
     if (!ready)
       fail($sformatf("APB %s 0x%03h never completed", kind, addr));
-    // The synchronizer holds the APB side in reset for two edges after presetn rises.
-    if (presetn !== 1'b1 || $realtime - preset_release < 2 * pclk_period_ns)
+    // The synchronizer holds the APB side in reset for two edges after presetn rises. In test
+    // mode it is bypassed.
+    if (presetn !== 1'b1 || (!preset_release_direct && $realtime - preset_release < 2 * pclk_period_ns))
       fail($sformatf("APB %s of 0x%03h completed in APB reset", kind, addr));
+    // Check the access cycles. pready is registered at the first edge that finds the setup
+    // phase over and the APB side out of reset, which is the third edge that sees presetn high,
+    // or the first in test mode.
+    release_end = preset_release_edge + (preset_release_direct ? 1 : 3);
+    expected_end = ((setup_end > release_end) ? setup_end : release_end) + 1;
+    if (pclk_edges != expected_end)
+      fail($sformatf("APB %s of 0x%03h ended at pclk edge %0d, expected %0d (setup ended at %0d, presetn rose before %0d%s)",
+                     kind, addr, pclk_edges, expected_end, setup_end, preset_release_edge + 1,
+                     preset_release_direct ? ", test mode" : ""));
     psel <= 0;
     s_penable <= 0;
   endtask
@@ -437,6 +496,7 @@ module zblend_tb;
   task automatic power_up();
     rst_n = 0;
     presetn = 0;
+    test_mode = 0;
     psel = 0;
     s_penable = 0;
     s_pwrite = 0;
@@ -964,6 +1024,109 @@ module zblend_tb;
     end
     wait_not_pending();
     check_set_readback();
+
+    test_mode_resets();
+  endtask
+
+  // Assert both resets, set s_test_mode while they are low, and release them: presetn with a
+  // read waiting through it, then rst_n
+  task automatic both_resets(bit mode);
+    bit [31:0] data;
+    bit err;
+    @(posedge pclk);
+    #2.3;
+    presetn = 0;
+    rst_n = 0;
+    agent.flush();
+    regs.set_defaults();
+    error_expected = 0;
+    repeat (2) @(posedge pclk);
+    test_mode = mode;
+    agent.direct_reset = mode;
+    $display("[%0t] s_test_mode %0b under both resets", $time, mode);
+    fork
+      begin
+        reg_read(ADDR_T, data, err);
+        if (data !== regs.read(ADDR_T) || err)
+          fail($sformatf("read of T through both resets: 0x%08h err %0d", data, err));
+      end
+      begin
+        repeat (3) @(posedge pclk);
+        #3.7;
+        presetn = 1;
+        @(posedge clk);
+        #(clk_period_ns * 0.41);
+        rst_n = 1;
+      end
+    join
+  endtask
+
+  // Each reset alone with s_test_mode at 1, where the reset pins act without their
+  // synchronizers. Release rst_n before the falling clk edge, since it opens the streams at once.
+  task automatic test_mode_resets();
+    zb_regs   set;
+    zb_expect frame;
+    zb_expect next_frame;
+    zb_stream stale;
+
+    wait_not_pending();
+    both_resets(1);
+    wait_not_pending(4);
+    check_set_readback();
+    check_read(ADDR_INFO, COEF_PHASES);
+    check_errors(0);
+
+    // Run an APB reset alone with accesses through it and right after it
+    set = random_set(2, 1, 0);
+    load_set(set);
+    apb_reset();
+    wait_not_pending(4);
+    check_set_readback();
+
+    // Reset the core alone in mid-tile, with beats offered on every stream at the release
+    load_set(set);
+    commit();
+    frame = frame_for(set);
+    begin_frame(frame);
+    frame.may_cut = 1;
+    while (frame.n_out < 1200)
+      @(posedge clk);
+    next_frame = frame_for(set);
+    fork
+      core_reset(6, 0.62);
+      begin
+        #(clk_period_ns * 2);
+        stale = new("stale pixels");
+        for (int i = 0; i < 2; i++)
+          stale.add(0, 0, 128'($urandom));
+        agent.push_pixels(stale);
+        agent.push_pixels(next_frame.pix);
+        stale = new("stale fields");
+        stale.add(0, 0, 128'($urandom));
+        agent.push_fields(stale);
+        agent.push_fields(next_frame.mv);
+        stale = new("stale window beats");
+        for (int i = 0; i < 3; i++)
+          stale.add(0, i == 2, {$urandom, $urandom, $urandom, $urandom});
+        agent.push_window_beats(stale);
+      end
+    join
+    check_read(ADDR_T, regs.read(ADDR_T));
+    await_cut(frame, -1, 1);
+    wait_not_pending(4);
+    agent.add_expect(next_frame);
+    fsync();
+    await_frame(next_frame);
+
+    // Leave test mode under both resets and run a frame
+    both_resets(0);
+    wait_not_pending(4);
+    check_set_readback();
+    load_set(set);
+    commit();
+    frame = frame_for(set);
+    begin_frame(frame);
+    await_frame(frame);
   endtask
 
   // COMMIT right after a core reset never cancels the reset reload
@@ -1404,10 +1567,75 @@ module zblend_tb;
     await_frame(frame);
     check_errors(0);
 
+    held_window_marker();
+
     motion_owes_markers(3);
     motion_owes_markers(4);
     motion_owes_markers(7);
   endtask
+
+  // The DMA sends the first beat of the next frame's first window in place of window 2. The
+  // block ends the frame with SOF and holds that beat, which enters the next frame as beat 0 of
+  // its first window, with its own data. The DMA then answers that window with beats 1 to 479.
+  // Full weights and vectors aimed at the window's corner block carry the held beat to the
+  // output, and the second round sends its complement, so that every bit is seen at 0 and 1.
+  task automatic held_window_marker();
+    zb_regs   set;
+    zb_expect frame;
+    zb_expect next_frame;
+    set = random_set(3, 1, 0);
+    for (int i = 0; i < 16; i++)
+      set.set_weight(i, 255);
+    conf_fixed = 255;
+    wait_not_pending();
+    load_set(set);
+    commit();
+    for (int round = 0; round < 2; round++) begin
+      frame = frame_for(set);
+      frame.may_cut = 1;
+      agent.dma_fault(2, DMA_NEXT_FIRST, round);
+      begin_frame(frame);
+      $display("[%0t] frame %0d: the next frame's first window beat comes in place of window 2",
+               $time, frame.id);
+      await_cut(frame, -1);
+      error_expected[ERR_SOF] = 1;
+      check_errors(error_expected);
+      clear_errors(error_expected);
+      next_frame = frame_for(set);
+      aim_at_corner(next_frame);
+      agent.dma_fault(0, DMA_SENT_EARLY);
+      begin_frame(next_frame);
+      $display("[%0t] frame %0d: its first window is the held beat and beats 1 to 479", $time,
+               next_frame.id);
+      await_frame(next_frame);
+    end
+    conf_fixed = -1;
+  endtask
+
+  // Aim tile 0's vectors at the top-left block of its window. Each 8x8 block's first pixel lands
+  // on one of columns 1 to 4 and rows 1 to 4, at one of four phases, so that the output reads
+  // every sample of the window's first beat.
+  function automatic void aim_at_corner(zb_expect frame);
+    zb_active active;
+    longint   left;
+    longint   top;
+    active = frame.candidates[0];
+    left = 64 * sext(active.window_x(0, 0), 14);
+    top = 64 * sext(active.window_y(0, 0), 14);
+    for (int b = 0; b < FIELD_BEATS; b++) begin
+      int     bx;
+      int     by;
+      longint mvx;
+      longint mvy;
+      bx = b % 8;
+      by = b / 8;
+      mvx = (64 * (1 + bx % 4) + 16 * by - ((active.pos_x(8 * bx, 8 * by) >>> 8) - left)) >>> 4;
+      mvy = (64 * (1 + by % 4) + 16 * (bx / 2) - ((active.pos_y(8 * bx, 8 * by) >>> 8) - top)) >>> 4;
+      frame.fields[b][9:0] = 10'(clamp(mvx, -512, 511));
+      frame.fields[b][19:10] = 10'(clamp(mvy, -512, 511));
+      frame.mv.beats[b][31:0] = frame.fields[b];
+    end
+  endfunction
 
   // End several frames in a row with a short window while the motion source has sent nothing.
   // The motion stream then drops the marker of every ended frame, and all streams restart
