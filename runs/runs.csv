@@ -27,3 +27,7 @@ run,stage,synth_cells,placed_cells,wns_ss_func_ps,tns_ss_func_ps,hold_ff_ps,over
 2026-12-22-pair-1,pair_route,2,662,-75.1,-399.9,12.9,0,0,78001,uncommitted on 0301d8f,zblend_pair flat on back-end run 4 views; tuser to tready in both instances fails by 75 ps at SS; shift WNS 1452.7; seam DRC passed; sign-off slack failed on port hold at the Liberty level (-172.5 ps)
 2026-12-22-backend-4,final,41433,46312,35.7,0.0,12.3,0,0,19607,freeze commit,whole sign-off passed; shift setup +719.8 ps; flow setup +29.0 ps func SS
 2026-12-22-pair-2,pair_final,2,662,29.0,0.0,12.6,0,0,78001,freeze commit,flat timing passed in both modes; pair sign-off open on slack parasitics constrained ir mutants
+2026-12-22-views-0,final,41433,46312,35.7,0.0,12.3,0,0,19607,uncommitted on ae22e4b,one timing model without case analysis; liberty agreement failed at every corner (up to 55 ps in shift at FF)
+2026-12-22-views-1,final,41433,46312,35.7,0.0,12.3,0,0,19607,4afb189,views merged from func shift and free models with when conditions; agreement 0 of 862 over in both modes at SS TT FF; pair constrained passed
+2026-12-22-pair-3,pair_final,2,662,28.6,0.0,12.6,0,0,78001,e58aa8a,seam wires and port buffer names without brackets; pair parasitics passed
+2026-12-22-pair-4,pair_final,2,662,28.6,0.0,12.6,0,0,78001,c4db388,M7 strap pair straddling the blocks' middle; pair IR 0.87% on both rails (was VSS 3.29% VDD 1.51%)
