@@ -11,8 +11,8 @@ test or run that must show that the fix holds.
 
 Severity is blocking where a requirement could not be met, serious where a
 case fails, and minor otherwise. Block bench runs are ``+test=NAME`` runs of
-``tb/zblend_tb.sv``. The status gives the outcome in the runs of commit
-``b0a8b12`` (bench, sign-off and the project's scripts).
+``tb/zblend_tb.sv``. The status gives the outcome in the runs of release 1.0
+(bench, sign-off and the project's scripts).
 
 .. list-table::
    :header-rows: 1

@@ -20,13 +20,13 @@ zblend_pair,bench_tile_cycles,2048
 zblend_pair,cell_area_um2,67.4471
 zblend_pair,core_area_um2,77699.5
 zblend_pair,die_area_um2,78000.6
-zblend_pair,excepted_endpoints,16
+zblend_pair,excepted_endpoints,38
 zblend_pair,exceptions,12
-zblend_pair,hold_slack_ns,-0.177257
+zblend_pair,hold_slack_ns,-0.184305
 zblend_pair,max_delays_ns,10.909
 zblend_pair,period_ns,0.909
-zblend_pair,power_mw,145.622
-zblend_pair,setup_slack_ns,-0.241211
+zblend_pair,power_mw,145.624
+zblend_pair,setup_slack_ns,-0.248367
 zblend_pair,synth_cells,2
 zblend_pair,timed_endpoints,1384
-zblend_pair,wire_length_um,3938.83
+zblend_pair,wire_length_um,3961.38

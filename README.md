@@ -13,12 +13,13 @@ twice, north over south, as `zblend_pair`.
 ## Targets against results
 
 Every figure comes from `make signoff SIGNOFF_FLAGS=--record` run from a clean
-checkout of release 1.0, the commit tagged `v1.0`, and from the project's
-scripts that it runs. Both sign-off runs are recorded in `runs/signoff.csv`.
+checkout of commit `2feccbe`, and from the project's scripts that it runs
+(`runs/2026-12-22-t-release.rst`, `runs/signoff.csv`). Release 1.0, tagged
+`v1.0`, adds only that run's records and documents to `2feccbe`.
 
 | target | limit | zblend | from |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, 5 not applicable), also with `--release` | `signoff run signoff/zblend.toml` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed; `record` not applicable in a recording run), and 29 passed with `--release` | `signoff run signoff/zblend.toml` |
 | clock | 909 ps | setup +35.7 ps at SS, hold +12.3 ps at FF | sign-off `slack` |
 | placed cells | about 48,000 | 46,312 (41,433 synthesized) | sign-off `size` |
 | die area at 53% starting utilization | at most 36,160 um2 | 36,158 um2 (267.84 x 135.00 um) | sign-off `goals` |
@@ -28,7 +29,7 @@ scripts that it runs. Both sign-off runs are recorded in `runs/signoff.csv`.
 | Liberty agreement, both modes | 10 ps | 0 of 862 figures over, at SS, TT and FF | `make liberty_agree` |
 | SLVT share | at most 32% | 4.9% | `make slvt_share` |
 | static IR drop, VDD and VSS | 3% over both levels | block 1.62% and 1.63%, pair 0.87% and 0.87%, sum 2.49% and 2.50% | `make ir_sum` |
-| power | | 72.8 mW a block (SRAMs estimated) | sign-off `power` |
+| power | | 72.8 mW a block, 51.8 mW of it the SRAMs (estimated) | sign-off `power` |
 | throughput | 2,048 cycles a tile | 2,048 | bench |
 | latency | at most 24 cycles | 16 | bench |
 | coverage | 90% lines and branches | 99.1% lines, 98.2% branches | sign-off `coverage` |
@@ -52,8 +53,10 @@ scripts that it runs. Both sign-off runs are recorded in `runs/signoff.csv`.
 
 ## Closed and open
 
-Release 1.0 is the commit tagged `v1.0`. `zblend` is signed off. `zblend_pair`
-is not: its sign-off is open on one row, listed below with its best figure.
+Release 1.0 is the commit tagged `v1.0`. `zblend` is signed off (SIGNOFF PASS).
+`zblend_pair` is not: its sign-off is SIGNOFF OPEN on one row, listed below
+with its best figure, and fails `--release` on it. CI (`.ci/run`) passed all
+11 steps from a clean clone of `2feccbe` with an empty HOME in 14.5 minutes.
 
 Closed: full RTL (frozen at `a93773c`), reference model and both benches,
 scan, clock trees, routing, ECO, GDS and every hand-off view from a clean
