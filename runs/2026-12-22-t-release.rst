@@ -73,6 +73,14 @@ since ``runs/signoff.csv`` still held the figures of the freeze
 (``excepted_endpoints`` 38 against 16 recorded); this run's record replaces
 them.
 
+With the record committed (678915f), ``signoff run signoff/zblend_pair.toml
+--release`` ran again on the same layout (``build/release2``)::
+
+    SIGNOFF FAIL zblend_pair (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       17 of 17 items passed
+
+The pair's release now fails on its ``slack`` row alone.
+
 CI
 --
 
