@@ -830,6 +830,108 @@ the 10% derate that sign-off applies to it. Of the 909 - 27 = 882 ps of that
 cycle, about 640 ps remain for the wire to the read-data registers, their
 setup and the skew between macro and register (estimate).
 
+Clock gating
+------------
+
+Most registers of the block hold their value for long stretches: the
+programmed and active sets between writes and loads, the accumulators and
+counters during line blanking, frame gaps and bypass, and the pixel pipeline
+whenever no pixel moves through it. Each such group is clocked through a
+clock gate (``clock_gate``, a wrapper of the kit's integrated gate
+``ICGx1_ASAP7_75t_R``), which passes a rising edge only when the group loads.
+
+Every gate is an instance in the RTL, next to the registers that it clocks.
+Synthesis infers no further gates. The gate's enable is the group's own load
+condition, its reset included, and the register's enable in the RTL is kept
+as it was. A gate that is held open therefore changes nothing but power, and
+the block behaves the same with every gate open. Pipeline stages without a
+load condition are enabled by the valid bit of the stage that feeds them,
+because their contents are only read under that valid bit.
+
+Test pins
+    Every gate's test input is ``gates_open = s_scan_en | s_test_mode``,
+    formed once in ``zblend`` and wired by the RTL, so every gate is open in
+    ``shift`` and whenever ``s_test_mode`` is 1. With the enables kept in the
+    registers, capture and the test-mode runs behave as in ``func``. The
+    registers behind a gate are scan flops on the chains of their clock like
+    any other.
+
+Gated groups
+    In the table, ``rst`` is the synchronized reset of the group's domain
+    (``set_rst_n``, the programmed set's delayed reset, for the programmed
+    set). Every enable is formed from registers of the same clock, except
+    where the table names a port.
+
+================  =====================================  =====  ==========================================================
+module            group                                  bits   enable
+================  =====================================  =====  ==========================================================
+``apb_regs``      CTRL, FRAME and T                      25     ``~set_rst_n``, or a set write to one of these words
+``apb_regs``      warps A and B                          336    ``~set_rst_n``, or a set write to a warp word
+``apb_regs``      gains A and B, WEIGHT0 to 3            200    ``~set_rst_n``, or a set write to a gain or weight word
+``apb_regs``      coefficient table                      1,024  ``~set_rst_n``, or a set write to the table
+``apb_regs``      read data and PSLVERR                  33     ``~presetn``, or an access being decoded
+``apb_regs``      STATUS: ``req``, COMMIT, reload, imm   4      ``~presetn``, ``~set_rst_n``, a COMMIT write, a started
+                                                                load, or the synchronized ``ack`` or ``need``
+``apb_regs``      ERROR and the error acknowledges       10     ``~presetn``, an ERROR write, or a synchronized error
+                                                                request that differs from its acknowledge
+``shadow_regs``   active copy: bypass, tiles, weights,   1,168  ``~rst``, or ``load``
+                  coefficient table
+``shadow_regs``   active warps and gains                 204    ``~rst``, ``load``, or an interpolator write
+``shadow_regs``   set B and T for the interpolator       213    ``load``
+``shadow_regs``   error requests and owed events         10     ``~rst``, an error event, or a handshake step
+``param_interp``   issue state and T                     23     ``~rst``, ``start``, or ``issue_q``
+``param_interp``   valid bits                            4      ``~rst``, ``issue_q``, or any valid bit
+``param_interp``   stages 1 to 4                         about  the valid bit of the stage before
+                                                         200
+``frame_ctrl``    pixel counters (column, row, tile,     27     ``~rst``, ``frame_go`` or ``pix_take`` (from the
+                  buffer)                                       ``pix_in`` port)
+``frame_ctrl``    motion, reference and request          45     ``~rst``, ``frame_go``, an abort, or the stream's take
+                  counters                                      or request (from its port)
+``frame_ctrl``    tile count of the frame                15     ``~rst``, or ``set_loaded`` (the edge after a load)
+``coord_gen``     pixel, row, tile and tile-row          224    ``pix_take``, and for the row, tile and tile-row
+                  accumulators                                  copies its first pixel as well
+``coord_gen``     window centres, corner and slots       170    the centre state and ``win_taken``
+``coord_gen``     pixel stages at edges n+1 to n+2       about  ``pix_take``, then the valid bit of the stage before
+                                                         100
+``motion_buf``    field write, read addresses, vector    72     the write take, the run start, ``pix_take``
+``ref_fill``      block position, low half, write word   402    ``take`` with the half that it fills
+``ref_path``      address, write data and pixel stages   about  each macro's access, ``wr_en``, and the valid bit of
+                  n+3 to n+10 (crossbar, both filters)   3,000  the stage before, carried beside the pipeline
+``gain_blend``    valid bits                             16     ``~rst``, ``pix_take``, or any valid bit
+``gain_blend``    stages n to n+15, delay line, Cr hold  about  ``pix_take``, then the valid bit of the stage before
+                                                         900
+``gain_blend``    output data                            20     the valid bit of edge n+15
+================  =====================================  =====  ==========================================================
+
+Because the output stage holds its data, ``pix_out_data`` keeps the last
+pixel's value while ``pix_out_valid`` is low. ``pix_out_user`` and
+``pix_out_last`` stay qualified by the valid bit and are 0 then.
+
+Ungated
+    These stay on the free-running clock:
+
+    - the synchronizers and both reset synchronizers, which must see every
+      edge;
+    - ``sel_q``, which follows ``psel`` on every ``pclk`` edge, and the
+      programmed set's delayed reset;
+    - single-bit control state that may change in any cycle: the streams'
+      run, skip, hold and ``tready`` registers, the shadow registers' load and
+      frame flags, the frame sync pin register, ``pready`` and the write
+      strobe, and the valid bits that are not listed above;
+    - every group under four bits;
+    - the SRAM macros' clock pins, since each macro's chip enable already
+      keeps its array idle and the pins hang on the branch of their address
+      registers (see "Clock tree").
+
+Place in the tree
+    Each gate is a leaf of the root tree of its clock and the root of a
+    subtree of its own. The tree builder places the gate among its group's
+    registers and buffers the gated net below it, so a gate is at most two
+    buffer levels from its registers, and its clock pin arrives earlier than
+    theirs by that subtree's delay. The gating check at the enable then has
+    that delay less than the registers' own setup window. The insertion delay
+    and skew limits above hold for every register, gated or not.
+
 Power grid and IR drop
 ----------------------
 
@@ -877,9 +979,10 @@ because ASAP7's scan flops have none. The macros are not scanned.
 Whenever ``s_scan_en`` or ``s_test_mode`` is 1, every clock gate is open.
 Whenever ``s_test_mode`` is 1, which it is in shift, both reset synchronizers
 are bypassed, so ``rst_n`` and ``presetn`` act directly (see "Resets" for the
-cycle counts). The synthesized block has no clock gates, so apart from the
+cycle counts). Every clock gate keeps the register enables behind it, so apart from the
 resets, frames and APB transfers behave in test mode as in ``func``.
 
 In ``zblend_pair`` the lower instance's ``n_scan_out[i]`` drives the upper
 instance's ``s_scan_in[i]``, so each of the pair's eight chains runs through
 both instances. Shift runs at 100 MHz, with the port budgets above.
+
