@@ -2,6 +2,7 @@
   "top": "zblend_pair",
   "files": [
     "rtl/zblend_pkg.sv",
+    "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/apb_regs.sv",
     "rtl/carry_save_tree.sv",

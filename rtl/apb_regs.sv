@@ -6,6 +6,7 @@ module apb_regs
   parameter int COEF_PHASES = 32
 ) (
   input  logic                               pclk,
+  input  logic                               gates_open,
   input  logic                               presetn,
   input  logic                               psel,
   // Every register is a word, so paddr[1:0] is ignored

@@ -1,6 +1,7 @@
 // Coordinate generator
 module coord_gen (
   input  logic        clk,
+  input  logic        gates_open,
   input  logic        rst_n,
 
   input  logic        act_bypass,

@@ -1,6 +1,7 @@
 // Frame and stream control
 module frame_ctrl (
   input  logic        clk,
+  input  logic        gates_open,
   input  logic        rst_n,
 
   input  logic        act_bypass,
@@ -8,6 +9,7 @@ module frame_ctrl (
   input  logic [7:0]  act_tiles_y,
 
   input  logic        frame_go,
+  input  logic        set_loaded,
   output logic        core_idle,
   output logic        fill_clear,
   output logic [3:0]  err_event,

@@ -1,6 +1,7 @@
 // Gain and recursive blend
 module gain_blend (
   input  logic         clk,
+  input  logic         gates_open,
   input  logic         rst_n,
 
   input  logic         act_bypass,

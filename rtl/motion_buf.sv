@@ -1,6 +1,7 @@
 // Motion field buffer
 module motion_buf (
   input  logic        clk,
+  input  logic        gates_open,
   input  logic        rst_n,
 
   input  logic        wr_take,

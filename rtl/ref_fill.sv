@@ -1,6 +1,7 @@
 // Reference window fill
 module ref_fill (
   input  logic         clk,
+  input  logic         gates_open,
   input  logic         rst_n,
 
   input  logic         clear,

@@ -3,6 +3,7 @@ module ref_path #(
   parameter int COEF_PHASES = 32
 ) (
   input  logic                      clk,
+  input  logic                      gates_open,
   input  logic                      rst_n,
   input  logic                      wr_en,
   input  logic                      wr_buf,

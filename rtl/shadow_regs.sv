@@ -6,6 +6,7 @@ module shadow_regs
   parameter int COEF_PHASES = 32
 ) (
   input  logic                               clk,
+  input  logic                               gates_open,
   input  logic                               rst_n,
   input  logic                               fsync,
   input  logic [SET_COEF+32*COEF_PHASES-1:0] prog_set,
@@ -17,6 +18,7 @@ module shadow_regs
   output logic                               ack,
   output logic                               need,
   output logic                               frame_go,
+  output logic                               set_loaded,
   output logic [4:0]                         err_req,
   output logic                               act_bypass,
   output logic [6:0]                         act_tiles_x,
@@ -162,6 +164,9 @@ module shadow_regs
   assign ack      = ack_q;
   assign need     = need_q;
   assign frame_go = frame_go_q;
+
+  // The active set has changed at the edge before
+  assign set_loaded = start_q;
 
   // Copy the programmed set in one edge
   assign prog_tiles_x = prog_set[SET_TILES_X +: 7];

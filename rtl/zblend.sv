@@ -84,6 +84,11 @@ module zblend
   assign n_scan_en   = s_scan_en;
   assign n_test_mode = s_test_mode;
 
+  // Open every clock gate in test
+  logic gates_open;
+
+  assign gates_open = s_scan_en | s_test_mode;
+
   // Scan chains are stitched after synthesis
   assign n_scan_out = '0;
 
@@ -125,6 +130,7 @@ module zblend
   logic [3:0]               err_event;
   logic                     core_idle;
   logic                     frame_go;
+  logic                     set_loaded;
 
   logic                     act_bypass;
   logic [6:0]               act_tiles_x;
@@ -143,6 +149,7 @@ module zblend
 
   apb_regs #(.COEF_PHASES(COEF_PHASES)) u_apb_regs (
     .pclk      (pclk),
+    .gates_open (gates_open),
     .presetn   (apb_rst_n),
     .psel      (psel),
     .paddr     (s_paddr),
@@ -167,6 +174,7 @@ module zblend
 
   shadow_regs #(.COEF_PHASES(COEF_PHASES)) u_shadow_regs (
     .clk         (clk),
+    .gates_open  (gates_open),
     .rst_n       (core_rst_n),
     .fsync       (fsync_q),
     .prog_set    (prog_set),
@@ -178,6 +186,7 @@ module zblend
     .ack         (load_ack),
     .need        (load_need),
     .frame_go    (frame_go),
+    .set_loaded  (set_loaded),
     .err_req     (err_req),
     .act_bypass  (act_bypass),
     .act_tiles_x (act_tiles_x),
@@ -223,11 +232,13 @@ module zblend
 
   frame_ctrl u_frame_ctrl (
     .clk               (clk),
+    .gates_open        (gates_open),
     .rst_n             (core_rst_n),
     .act_bypass        (act_bypass),
     .act_tiles_x       (act_tiles_x),
     .act_tiles_y       (act_tiles_y),
     .frame_go          (frame_go),
+    .set_loaded        (set_loaded),
     .core_idle         (core_idle),
     .fill_clear        (fill_clear),
     .err_event         (err_event),
@@ -311,6 +322,7 @@ module zblend
 
   motion_buf u_motion_buf (
     .clk        (clk),
+    .gates_open (gates_open),
     .rst_n      (core_rst_n),
     .wr_take    (mv_take),
     .wr_buf     (mv_buf),
@@ -336,6 +348,7 @@ module zblend
 
   coord_gen u_coord_gen (
     .clk               (clk),
+    .gates_open        (gates_open),
     .rst_n             (core_rst_n),
     .act_bypass        (act_bypass),
     .act_tiles_x       (act_tiles_x),
@@ -375,6 +388,7 @@ module zblend
 
   ref_fill u_ref_fill (
     .clk       (clk),
+    .gates_open (gates_open),
     .rst_n     (core_rst_n),
     .clear     (fill_clear),
     .take      (ref_take),
@@ -395,6 +409,7 @@ module zblend
 
   ref_path #(.COEF_PHASES(COEF_PHASES)) u_ref_path (
     .clk      (clk),
+    .gates_open (gates_open),
     .rst_n    (core_rst_n),
     .wr_en    (wr_en),
     .wr_buf   (wr_buf),
@@ -416,6 +431,7 @@ module zblend
   // Gain, blend and output register
   gain_blend u_gain_blend (
     .clk           (clk),
+    .gates_open    (gates_open),
     .rst_n         (core_rst_n),
     .act_bypass    (act_bypass),
     .act_gain_y    (act_gain_y),
