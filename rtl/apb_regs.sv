@@ -102,6 +102,19 @@ module apb_regs
   logic        idle;
   logic        start_block;
   logic        start;
+  logic        write_control;
+  logic        write_warp;
+  logic        write_gain;
+  logic        write_coef;
+
+  // Gated clocks
+  logic        control_clk;
+  logic        warp_clk;
+  logic        gain_clk;
+  logic        coef_clk;
+  logic        response_clk;
+  logic        status_clk;
+  logic        error_clk;
 
   // Synchronize the core side
   sync_2ff #(.WIDTH(1)) u_ack_sync (
@@ -225,17 +238,29 @@ module apb_regs
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin
-      pready_q  <= 1'b0;
-      pslverr_q <= 1'b0;
-      prdata_q  <= '0;
-      write_q   <= 1'b0;
+      pready_q <= 1'b0;
+      write_q  <= 1'b0;
     end else begin
       pready_q <= decode;
       write_q  <= decode & pwrite & ~refuse;
-      if (decode) begin
-        pslverr_q <= refuse;
-        prdata_q  <= pwrite ? '0 : read_value;
-      end
+    end
+  end
+
+  // Capture the response of a decoded access
+  clock_gate u_response_gate (
+    .clk         (pclk),
+    .enable      (~presetn | decode),
+    .test_enable (gates_open),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!presetn) begin
+      pslverr_q <= 1'b0;
+      prdata_q  <= '0;
+    end else if (decode) begin
+      pslverr_q <= refuse;
+      prdata_q  <= pwrite ? '0 : read_value;
     end
   end
 
@@ -251,27 +276,28 @@ module apb_regs
     end
   end
 
-  always_ff @(posedge pclk) begin
+  // Sort set writes by register group
+  // Every set word lies in the range of its own group, and write_set already
+  // excludes the other words of each range.
+  assign write_control = write_set & (word < ADDR_A_WARP);
+  assign write_warp    = write_set & (word >= ADDR_A_WARP) & (word < ADDR_A_GAIN);
+  assign write_gain    = write_set & (word >= ADDR_A_GAIN) & (word < ADDR_COMMIT);
+  assign write_coef    = write_set & (word >= ADDR_COEF);
+
+  // Write CTRL, FRAME and T
+  clock_gate u_control_gate (
+    .clk         (pclk),
+    .enable      (~set_rst_n | write_control),
+    .test_enable (gates_open),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (!set_rst_n) begin
       bypass_q  <= 1'b1;
       tiles_x_q <= TILES_X_DEFAULT;
       tiles_y_q <= TILES_Y_DEFAULT;
       t_q       <= '0;
-      for (int k = 0; k < WARP_TERMS; k++) begin
-        a_warp_q[k] <= warp_default(k);
-        b_warp_q[k] <= warp_default(k);
-      end
-      for (int k = 0; k < GAIN_TERMS; k++) begin
-        a_gain_q[k] <= GAIN_UNITY;
-        b_gain_q[k] <= GAIN_UNITY;
-      end
-      for (int k = 0; k < 4; k++) begin
-        weight_q[k] <= {weight_default(4 * k + 3), weight_default(4 * k + 2),
-                        weight_default(4 * k + 1), weight_default(4 * k)};
-      end
-      for (int p = 0; p < COEF_PHASES; p++) begin
-        coef_q[p] <= coef_default(p, COEF_PHASES);
-      end
     end else if (write_set) begin
       if (word == ADDR_CTRL) begin
         bypass_q <= merged[0];
@@ -283,6 +309,24 @@ module apb_regs
       if (word == ADDR_T) begin
         t_q <= merged[8:0];
       end
+    end
+  end
+
+  // Write the warps
+  clock_gate u_warp_gate (
+    .clk         (pclk),
+    .enable      (~set_rst_n | write_warp),
+    .test_enable (gates_open),
+    .gated_clk   (warp_clk)
+  );
+
+  always_ff @(posedge warp_clk) begin
+    if (!set_rst_n) begin
+      for (int k = 0; k < WARP_TERMS; k++) begin
+        a_warp_q[k] <= warp_default(k);
+        b_warp_q[k] <= warp_default(k);
+      end
+    end else if (write_set) begin
       for (int k = 0; k < WARP_TERMS; k++) begin
         if (word == ADDR_A_WARP + 10'(k)) begin
           a_warp_q[k] <= merged[WARP_BITS-1:0];
@@ -291,6 +335,28 @@ module apb_regs
           b_warp_q[k] <= merged[WARP_BITS-1:0];
         end
       end
+    end
+  end
+
+  // Write the gains and weights
+  clock_gate u_gain_gate (
+    .clk         (pclk),
+    .enable      (~set_rst_n | write_gain),
+    .test_enable (gates_open),
+    .gated_clk   (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
+    if (!set_rst_n) begin
+      for (int k = 0; k < GAIN_TERMS; k++) begin
+        a_gain_q[k] <= GAIN_UNITY;
+        b_gain_q[k] <= GAIN_UNITY;
+      end
+      for (int k = 0; k < 4; k++) begin
+        weight_q[k] <= {weight_default(4 * k + 3), weight_default(4 * k + 2),
+                        weight_default(4 * k + 1), weight_default(4 * k)};
+      end
+    end else if (write_set) begin
       for (int k = 0; k < GAIN_TERMS; k++) begin
         if (word == ADDR_A_GAIN + 10'(k)) begin
           a_gain_q[k] <= merged[GAIN_BITS-1:0];
@@ -304,6 +370,23 @@ module apb_regs
           weight_q[k] <= merged;
         end
       end
+    end
+  end
+
+  // Write the coefficient table
+  clock_gate u_coef_gate (
+    .clk         (pclk),
+    .enable      (~set_rst_n | write_coef),
+    .test_enable (gates_open),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
+    if (!set_rst_n) begin
+      for (int p = 0; p < COEF_PHASES; p++) begin
+        coef_q[p] <= coef_default(p, COEF_PHASES);
+      end
+    end else if (write_set) begin
       for (int p = 0; p < COEF_PHASES; p++) begin
         if (word == ADDR_COEF + 10'(p)) begin
           coef_q[p] <= merged;
@@ -320,7 +403,15 @@ module apb_regs
   assign start_block = decode & pwrite & ((kind == KIND_SET) | (kind == KIND_COMMIT));
   assign start       = idle & ~start_block & (commit_q | commit_go | reload_q | need_sync);
 
-  always_ff @(posedge pclk) begin
+  // Gate the handshake state on its events
+  clock_gate u_status_gate (
+    .clk         (pclk),
+    .enable      (~presetn | ~set_rst_n | commit_go | start | ack_sync | need_sync),
+    .test_enable (gates_open),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (!presetn) begin
       req_q    <= 1'b0;
       commit_q <= 1'b0;
@@ -342,7 +433,7 @@ module apb_regs
 
   // Keep imm stable until a new request starts, so that the core never
   // samples it while it changes.
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge status_clk) begin
     if (!set_rst_n) begin
       imm_q <= 1'b1;
     end else if (start) begin
@@ -359,11 +450,19 @@ module apb_regs
   // flight then are taken without setting a bit.
   assign error_set = err_req_sync & ~err_ack_q;
 
-  always_ff @(posedge pclk) begin
+  // Gate on a clear or on a request that the acknowledge has not followed
+  clock_gate u_error_gate (
+    .clk         (pclk),
+    .enable      (~presetn | (error_clear != 5'd0) | (err_req_sync != err_ack_q)),
+    .test_enable (gates_open),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
     err_ack_q <= err_req_sync;
   end
 
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge error_clk) begin
     if (!presetn) begin
       error_q <= '0;
     end else begin

@@ -4,6 +4,7 @@ module param_interp
   import zblend_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         gates_open,
   input  logic                         rst_n,
   input  logic                         start,
   input  logic [8:0]                   t_in,
@@ -45,8 +46,24 @@ module param_interp
   logic signed [WARP_BITS-1:0] a_pick;
   logic signed [WARP_BITS-1:0] b_pick;
 
+  // Gated clocks
+  logic                        issue_clk;
+  logic                        valid_clk;
+  logic                        stage1_clk;
+  logic                        stage2_clk;
+  logic                        stage3_clk;
+  logic                        stage4_clk;
+
+  // Gate the issue state from the start until the last term
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (~rst_n | start | issue_q),
+    .test_enable (gates_open),
+    .gated_clk   (issue_clk)
+  );
+
   // Step a one-hot select beside the index, to keep the term mux shallow
-  always_ff @(posedge clk) begin
+  always_ff @(posedge issue_clk) begin
     if (!rst_n) begin
       issue_q  <= 1'b0;
       index_q  <= '0;
@@ -66,14 +83,21 @@ module param_interp
   end
 
   // Limit T to 256
-  always_ff @(posedge clk) begin
+  always_ff @(posedge issue_clk) begin
     if (start) begin
       t_q <= t_in[8] ? 9'd256 : t_in;
     end
   end
 
   // Track the terms in flight
-  always_ff @(posedge clk) begin
+  clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (~rst_n | busy),
+    .test_enable (gates_open),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (!rst_n) begin
       valid1_q <= 1'b0;
       valid2_q <= 1'b0;
@@ -97,7 +121,15 @@ module param_interp
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock each stage only for a term from the stage before
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (issue_q),
+    .test_enable (gates_open),
+    .gated_clk   (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
     index1_q <= index_q;
     a1_q     <= a_pick;
     diff1_q  <= (WARP_BITS+1)'(b_pick) - (WARP_BITS+1)'(a_pick);
@@ -105,7 +137,14 @@ module param_interp
 
   // Multiply by t in two four-bit halves
   // t[8] is set only for t = 256, where the high half is 16.
-  always_ff @(posedge clk) begin
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (valid1_q),
+    .test_enable (gates_open),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
     index2_q <= index1_q;
     a2_q     <= a1_q;
     low2_q   <= (WARP_BITS+5)'(diff1_q) * $signed({1'b0, t_q[3:0]});
@@ -117,7 +156,14 @@ module param_interp
   end
 
   // Add the halves and the rounding constant
-  always_ff @(posedge clk) begin
+  clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (valid2_q),
+    .test_enable (gates_open),
+    .gated_clk   (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
     index3_q <= index2_q;
     a3_q     <= a2_q;
     sum3_q   <= ((WARP_BITS+8)'(high2_q) <<< 4) + (WARP_BITS+8)'(low2_q) + (WARP_BITS+8)'(128);
@@ -125,7 +171,14 @@ module param_interp
 
   // Shift and add to the set A term
   // The result lies between a and b, so 28 bits of the sum are enough.
-  always_ff @(posedge clk) begin
+  clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (valid3_q),
+    .test_enable (gates_open),
+    .gated_clk   (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
     index4_q <= index3_q;
     value4_q <= a3_q + sum3_q[WARP_BITS+7:8];
   end

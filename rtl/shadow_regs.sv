@@ -84,6 +84,12 @@ module shadow_regs
   logic [6:0]               prog_tiles_x;
   logic [7:0]               prog_tiles_y;
 
+  // Gated clocks
+  logic                     active_clk;
+  logic                     term_clk;
+  logic                     target_clk;
+  logic                     error_clk;
+
   // Synchronize the APB side
   sync_2ff #(.WIDTH(1)) u_req_sync (
     .clk (clk),
@@ -172,17 +178,18 @@ module shadow_regs
   assign prog_tiles_x = prog_set[SET_TILES_X +: 7];
   assign prog_tiles_y = prog_set[SET_TILES_Y +: 8];
 
-  always_ff @(posedge clk) begin
+  clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (~rst_n | load),
+    .test_enable (gates_open),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
     if (!rst_n) begin
       bypass_q  <= 1'b1;
       tiles_x_q <= TILES_X_DEFAULT;
       tiles_y_q <= TILES_Y_DEFAULT;
-      for (int k = 0; k < WARP_TERMS; k++) begin
-        warp_q[k] <= warp_default(k);
-      end
-      for (int k = 0; k < GAIN_TERMS; k++) begin
-        gain_q[k] <= GAIN_UNITY;
-      end
       for (int k = 0; k < 16; k++) begin
         weight_q[8 * k +: 8] <= weight_default(k);
       end
@@ -193,14 +200,34 @@ module shadow_regs
       bypass_q  <= prog_set[SET_BYPASS];
       tiles_x_q <= (prog_tiles_x == 7'd0) ? 7'd1 : prog_tiles_x;
       tiles_y_q <= (prog_tiles_y == 8'd0) ? 8'd1 : prog_tiles_y;
+      weight_q  <= prog_set[SET_WEIGHT +: 128];
+      coef_q    <= prog_set[SET_COEF +: 32 * COEF_PHASES];
+    end
+  end
+
+  // Copy the warps and gains, then take the interpolated terms
+  clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (~rst_n | load | interp_wr),
+    .test_enable (gates_open),
+    .gated_clk   (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < WARP_TERMS; k++) begin
+        warp_q[k] <= warp_default(k);
+      end
+      for (int k = 0; k < GAIN_TERMS; k++) begin
+        gain_q[k] <= GAIN_UNITY;
+      end
+    end else if (load) begin
       for (int k = 0; k < WARP_TERMS; k++) begin
         warp_q[k] <= prog_set[SET_A_WARP + WARP_BITS * k +: WARP_BITS];
       end
       for (int k = 0; k < GAIN_TERMS; k++) begin
         gain_q[k] <= prog_set[SET_A_GAIN + GAIN_BITS * k +: GAIN_BITS];
       end
-      weight_q <= prog_set[SET_WEIGHT +: 128];
-      coef_q   <= prog_set[SET_COEF +: 32 * COEF_PHASES];
     end else if (interp_wr) begin
       // Write each interpolated term over its set A term
       for (int k = 0; k < WARP_TERMS; k++) begin
@@ -216,7 +243,15 @@ module shadow_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Keep set B and T for the interpolator
+  clock_gate u_target_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (gates_open),
+    .gated_clk   (target_clk)
+  );
+
+  always_ff @(posedge target_clk) begin
     if (load) begin
       t_q <= prog_set[SET_T +: 9];
       for (int k = 0; k < WARP_TERMS; k++) begin
@@ -241,16 +276,17 @@ module shadow_regs
   end
 
   param_interp u_interp (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .start    (start_q),
-    .t_in     (t_q),
-    .a_terms  (a_terms),
-    .b_terms  (b_terms),
-    .busy     (interp_busy),
-    .wr_en    (interp_wr),
-    .wr_index (interp_index),
-    .wr_value (interp_value)
+    .clk        (clk),
+    .gates_open (gates_open),
+    .rst_n      (rst_n),
+    .start      (start_q),
+    .t_in       (t_q),
+    .a_terms    (a_terms),
+    .b_terms    (b_terms),
+    .busy       (interp_busy),
+    .wr_en      (interp_wr),
+    .wr_index   (interp_index),
+    .wr_value   (interp_value)
   );
 
   // Drive the active set
@@ -275,7 +311,15 @@ module shadow_regs
   assign events    = err_event | (5'(fsync_error) << ERR_FSYNC);
   assign err_start = ~err_req_q & ~err_ack_sync & (err_owed_q | events);
 
-  always_ff @(posedge clk) begin
+  // Gate on an event, a started request or a returned acknowledge
+  clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (events != 5'd0) | (err_start != 5'd0) | ((err_req_q & err_ack_sync) != 5'd0)),
+    .test_enable (gates_open),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
     if (!rst_n) begin
       err_req_q  <= '0;
       err_owed_q <= '0;
