@@ -104,23 +104,66 @@ module coord_gen (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // Gate each accumulator on its own loads
+  logic position_clk;
+  logic row_clk;
+  logic tile_clk;
+  logic tile_row_clk;
+
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (pix_take),
+    .test_enable (gates_open),
+    .gated_clk   (position_clk)
+  );
+
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (pix_take && pix_row_first),
+    .test_enable (gates_open),
+    .gated_clk   (row_clk)
+  );
+
+  clock_gate u_tile_gate (
+    .clk         (clk),
+    .enable      (pix_take && pix_tile_first),
+    .test_enable (gates_open),
+    .gated_clk   (tile_clk)
+  );
+
+  clock_gate u_tile_row_gate (
+    .clk         (clk),
+    .enable      (pix_take && pix_tile_first && pix_tile_col_zero),
+    .test_enable (gates_open),
+    .gated_clk   (tile_row_clk)
+  );
+
   // Load the accepted pixel's position
-  always_ff @(posedge clk) begin
+  always_ff @(posedge position_clk) begin
     if (pix_take) begin
       pos_x <= next_x;
       pos_y <= next_y;
-      if (pix_row_first) begin
-        row_x <= next_x;
-        row_y <= next_y;
-      end
-      if (pix_tile_first) begin
-        tile_x <= next_x;
-        tile_y <= next_y;
-      end
-      if (pix_tile_first && pix_tile_col_zero) begin
-        tile_row_x <= next_x;
-        tile_row_y <= next_y;
-      end
+    end
+  end
+
+  always_ff @(posedge row_clk) begin
+    if (pix_take && pix_row_first) begin
+      row_x <= next_x;
+      row_y <= next_y;
+    end
+  end
+
+  always_ff @(posedge tile_clk) begin
+    if (pix_take && pix_tile_first) begin
+      tile_x <= next_x;
+      tile_y <= next_y;
+    end
+  end
+
+  always_ff @(posedge tile_row_clk) begin
+    if (pix_take && pix_tile_first && pix_tile_col_zero) begin
+      tile_row_x <= next_x;
+      tile_row_y <= next_y;
     end
   end
 
@@ -200,6 +243,19 @@ module coord_gen (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // Gate the window registers on the walker's steps and on a taken request
+  // A request can still be taken after a frame start has reset the walker,
+  // so win_taken opens the gate in any state.
+  logic window_clk;
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      ((centre_state == CENTRE_BASE) || (centre_state == CENTRE_FIRST)
+               || (centre_state == CENTRE_WINDOW) || win_taken),
+    .test_enable (gates_open),
+    .gated_clk   (window_clk)
+  );
+
   // Step the centre
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -233,7 +289,7 @@ module coord_gen (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     if (centre_state == CENTRE_BASE) begin
       centre_x <= centre_next_x;
       centre_y <= centre_next_y;
@@ -267,7 +323,7 @@ module coord_gen (
   logic [11:0] corner_x;
   logic [11:0] corner_y;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     if (centre_state == CENTRE_WINDOW) begin
       corner_x <= centre_x[27:16] - 12'd10;
       corner_y <= centre_y[27:16] - 12'd6;
@@ -290,7 +346,7 @@ module coord_gen (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     if (win_taken) begin
       slot_x[slot_select] <= corner_x;
       slot_y[slot_select] <= corner_y;
@@ -309,7 +365,7 @@ module coord_gen (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge position_clk) begin
     if (pix_take) begin
       buf_0 <= pix_buf;
     end
@@ -339,7 +395,17 @@ module coord_gen (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the stage only for a pixel from stage n
+  logic relative_clk;
+
+  clock_gate u_relative_gate (
+    .clk         (clk),
+    .enable      (valid_0),
+    .test_enable (gates_open),
+    .gated_clk   (relative_clk)
+  );
+
+  always_ff @(posedge relative_clk) begin
     buf_1 <= buf_0;
     rel_x <= rel_sum_x;
     rel_y <= rel_sum_y;
@@ -375,7 +441,17 @@ module coord_gen (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the sample position only for a pixel from stage n+1
+  logic sample_clk;
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (valid_1),
+    .test_enable (gates_open),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     rd_buf <= buf_1;
     rd_xi  <= clamp_x[12:6];
     rd_fx  <= clamp_x[5:0];

@@ -59,9 +59,20 @@ module frame_ctrl (
   logic        frame_active_next;
   logic        abort;
   logic [14:0] tile_count;
+  logic        tile_count_clk;
 
   // Tiles in the frame
-  always_ff @(posedge clk) begin
+  // The product changes only at a reset or a set load, so the count takes it
+  // at the edge after either. Outside test mode the core reset lasts at least
+  // two edges, the first of which sets the default tiles.
+  clock_gate u_tile_count_gate (
+    .clk         (clk),
+    .enable      (!rst_n || set_loaded),
+    .test_enable (gates_open),
+    .gated_clk   (tile_count_clk)
+  );
+
+  always_ff @(posedge tile_count_clk) begin
     tile_count <= act_tiles_x * act_tiles_y;
   end
 
@@ -141,7 +152,17 @@ module frame_ctrl (
   assign pix_length_error = pix_take && (pix_last != pix_tile_last);
   assign pix_frame_end    = pix_take && pix_tile_last && pix_last_tile;
 
-  always_ff @(posedge clk) begin
+  // Count the pixels
+  logic pixel_clk;
+
+  clock_gate u_pixel_gate (
+    .clk         (clk),
+    .enable      (!rst_n || frame_go || pix_take),
+    .test_enable (gates_open),
+    .gated_clk   (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
     if (!rst_n || frame_go) begin
       pix_col    <= '0;
       pix_row    <= '0;
@@ -273,7 +294,17 @@ module frame_ctrl (
   assign mv_marker_error = mv_run && mv_open && mv_valid && (mv_first ? !mv_user : mv_user);
   assign mv_length_error = mv_take && (mv_last != (mv_beat == 5'd31));
 
-  always_ff @(posedge clk) begin
+  // Count the beats and fields
+  logic motion_clk;
+
+  clock_gate u_motion_gate (
+    .clk         (clk),
+    .enable      (!rst_n || frame_go || mv_take),
+    .test_enable (gates_open),
+    .gated_clk   (motion_clk)
+  );
+
+  always_ff @(posedge motion_clk) begin
     if (!rst_n || frame_go) begin
       mv_beat <= '0;
     end else if (mv_take) begin
@@ -287,7 +318,7 @@ module frame_ctrl (
   assign mv_field_end  = mv_take && (mv_beat == 5'd31);
   assign mv_buf_next  = rst_n && !frame_go && (mv_buf ^ mv_field_end);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge motion_clk) begin
     if (!rst_n || frame_go) begin
       mv_field <= '0;
     end else if (mv_field_end) begin
@@ -410,7 +441,17 @@ module frame_ctrl (
   assign ref_window_end   = ref_take && (ref_beat == 9'd479);
   assign ref_high         = ref_beat[0];
 
-  always_ff @(posedge clk) begin
+  // Count the beats of a window
+  logic reference_clk;
+
+  clock_gate u_reference_gate (
+    .clk         (clk),
+    .enable      (!rst_n || frame_go || abort || ref_take),
+    .test_enable (gates_open),
+    .gated_clk   (reference_clk)
+  );
+
+  always_ff @(posedge reference_clk) begin
     if (!rst_n || frame_go || abort) begin
       ref_beat <= '0;
       ref_buf  <= 1'b0;
@@ -531,7 +572,17 @@ module frame_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Count the requests of the frame
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (!rst_n || frame_go || request_issue),
+    .test_enable (gates_open),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (!rst_n || frame_go) begin
       request_count <= '0;
     end else if (request_issue) begin

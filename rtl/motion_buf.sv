@@ -35,7 +35,16 @@ module motion_buf (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wr_take),
+    .test_enable (gates_open),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (wr_take) begin
       write_buf_q  <= wr_buf;
       write_addr_q <= wr_beat;
@@ -61,6 +70,15 @@ module motion_buf (
 
   logic [1:0] read_q;
   logic [4:0] read_addr_q [2];
+  logic       read_clk;
+
+  // Gate the read addresses and the vector on a first read or a run start
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      ((first_read != 2'b00) || (pix_take && run_start)),
+    .test_enable (gates_open),
+    .gated_clk   (read_clk)
+  );
 
   always_ff @(posedge clk) begin
     for (int macro = 0; macro < 2; macro++) begin
@@ -73,7 +91,7 @@ module motion_buf (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     for (int macro = 0; macro < 2; macro++) begin
       if (first_read[macro]) begin
         read_addr_q[macro] <= '0;
@@ -104,7 +122,7 @@ module motion_buf (
   end
 
   // Load the vector at the first pixel of each run
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (pix_take && run_start) begin
       mv_x    <= read_data[pix_buf][9:0];
       mv_y    <= read_data[pix_buf][19:10];

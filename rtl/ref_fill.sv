@@ -17,11 +17,29 @@ module ref_fill (
   output logic [255:0] wr_data
 );
 
+  // Gate the low half on its beat, and the position and write word on the high beat
+  logic low_clk;
+  logic write_clk;
+
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (take && !high_half),
+    .test_enable (gates_open),
+    .gated_clk   (low_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clear || (take && high_half)),
+    .test_enable (gates_open),
+    .gated_clk   (write_clk)
+  );
+
   // Block raster position of the next word
   logic [4:0] block_x;
   logic [3:0] block_y;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (!rst_n || clear) begin
       block_x <= '0;
       block_y <= '0;
@@ -40,7 +58,7 @@ module ref_fill (
   // Hold the low half until its partner arrives
   logic [127:0] low_half;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge low_clk) begin
     if (take && !high_half) begin
       low_half <= beat;
     end
@@ -60,7 +78,7 @@ module ref_fill (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (take && high_half) begin
       wr_buf  <= fill_buf;
       wr_bank <= {block_y[0], block_x[0]};
