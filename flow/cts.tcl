@@ -41,7 +41,9 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL \
 
 # Find the leaf nets of the clk tree
 # A leaf net drives register clock pins. Its driver's place stands for the
-# net, since leaf nets span a few microns only.
+# net, since leaf nets span a few microns only. Nets that only feed clock
+# gates are not leaves, and the search stops at the gates, so the macros
+# hang on the free-running tree beside registers.
 proc clock_leaf_nets {root} {
     set leaves {}
     set queue [list $root]
@@ -59,7 +61,7 @@ proc clock_leaf_nets {root} {
                 if {[$output getNet] ne "NULL"} {
                     lappend queue [$output getNet]
                 }
-            } else {
+            } elseif {![string match ICG* [[$inst getMaster] getName]]} {
                 set is_leaf 1
             }
         }

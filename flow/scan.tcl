@@ -30,14 +30,23 @@ proc replace_scan_flops {} {
     }
     puts "scan: $swapped flops swapped for scan flops"
 
-    # Synthesis ties the test pin of its clock gates low. The specification
-    # opens every gate in shift and whenever s_test_mode is 1.
+    # Open in test every clock gate whose test pin synthesis tied low
+    # The RTL's own gates take gates_open (s_scan_en | s_test_mode) already
+    # and are left as they are.
     set gates {}
+    set wired 0
     foreach inst [$block getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            lappend gates $inst
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
         }
+        set driver [[[$inst findITerm SE] getNet] getFirstOutput]
+        if {$driver ne "NULL" && $driver ne "" && ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            incr wired
+            continue
+        }
+        lappend gates $inst
     }
+    puts "scan: $wired clock gates have their test pin wired by the RTL"
     if {[llength $gates]} {
         set open_net [odb::dbNet_create $block test_clock_gates_open]
         set or_gate [odb::dbInst_create $block [$db findMaster OR2x2_ASAP7_75t_R] test_clock_gates_open_or]
@@ -52,7 +61,7 @@ proc replace_scan_flops {} {
             remove_if_unused $old_net
         }
     }
-    puts "scan: [llength $gates] clock gates open in test"
+    puts "scan: [llength $gates] clock gates opened in test by this step"
 }
 
 # Remove a net that drives nothing, with a tie or buffer cell that drove it
