@@ -44,7 +44,9 @@ set_keep_hierarchy -all -across
 set_keep_hierarchy {reset_sync* sync_2ff*}
 
 # Clock gates
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+# Every gate is an instance in the RTL, whose registers keep their enables
+# behind it, so synthesis infers none of its own.
+set_clock_gating -off
 
 # Read the design
 read_rtl -top zblend -parameter COEF_PHASES=$env(COEF_PHASES) $rtl_files
