@@ -1,6 +1,8 @@
 // Chroma resampler
 module chroma_resamp (
   input  logic        clk,
+  input  logic        gates_open,
+  input  logic [9:2]  valid,
   input  logic [5:0]  rd_fcx,
   input  logic [5:0]  rd_fcy,
   input  logic [39:0] win_cb,
@@ -12,8 +14,17 @@ module chroma_resamp (
   // Delay the fractions to their stages
   logic [5:0] fraction_x_q [4];
   logic [5:0] fraction_y_q [6];
+  logic       fraction_clk;
 
-  always_ff @(posedge clk) begin
+  // Shift the fractions while a pixel is in the line
+  clock_gate u_fraction_gate (
+    .clk         (clk),
+    .enable      (|valid[7:2]),
+    .test_enable (gates_open),
+    .gated_clk   (fraction_clk)
+  );
+
+  always_ff @(posedge fraction_clk) begin
     fraction_x_q[0] <= rd_fcx;
     fraction_y_q[0] <= rd_fcy;
     for (int stage = 1; stage < 4; stage++) begin
@@ -58,6 +69,7 @@ module chroma_resamp (
   logic [9:0]  row_carry_q [2][2];
   logic [5:0]  row_low_q [2][2];
   logic        row_low_carry_q [2][2];
+  logic        row_clk;
 
   for (genvar plane = 0; plane < 2; plane++) begin : g_plane
     for (genvar row = 0; row < 2; row++) begin : g_row
@@ -77,7 +89,14 @@ module chroma_resamp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (valid[6]),
+    .test_enable (gates_open),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     for (int plane = 0; plane < 2; plane++) begin
       for (int row = 0; row < 2; row++) begin
         row_sum_q[plane][row] <= row_sum[plane][row][15:6];
@@ -92,6 +111,7 @@ module chroma_resamp (
   // The sums cannot overflow, so the adders' carry out is left open.
   logic [9:0]  row_high [2][2];
   logic [15:0] row_q [2][2];
+  logic        row_add_clk;
 
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar plane = 0; plane < 2; plane++) begin : g_row_plane
@@ -107,7 +127,14 @@ module chroma_resamp (
   end
   /* verilator lint_on PINCONNECTEMPTY */
 
-  always_ff @(posedge clk) begin
+  clock_gate u_row_add_gate (
+    .clk         (clk),
+    .enable      (valid[7]),
+    .test_enable (gates_open),
+    .gated_clk   (row_add_clk)
+  );
+
+  always_ff @(posedge row_add_clk) begin
     for (int plane = 0; plane < 2; plane++) begin
       for (int row = 0; row < 2; row++) begin
         row_q[plane][row] <= {row_high[plane][row], row_low_q[plane][row]};
@@ -142,6 +169,7 @@ module chroma_resamp (
   logic [9:0]  column_sum_q [2];
   logic [9:0]  column_carry_q [2];
   logic [1:0]  column_low_carry_q;
+  logic        column_clk;
 
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar plane = 0; plane < 2; plane++) begin : g_column_tree
@@ -161,7 +189,14 @@ module chroma_resamp (
   end
   /* verilator lint_on PINCONNECTEMPTY */
 
-  always_ff @(posedge clk) begin
+  clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (valid[8]),
+    .test_enable (gates_open),
+    .gated_clk   (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
     for (int plane = 0; plane < 2; plane++) begin
       column_sum_q[plane] <= column_sum[plane][21:12];
       column_carry_q[plane] <= column_carry[plane][21:12];
@@ -172,6 +207,7 @@ module chroma_resamp (
   // Add the upper bits
   // The result is below 1024, so the adders' carry out is left open.
   logic [9:0] chroma_value [2];
+  logic       output_clk;
 
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar plane = 0; plane < 2; plane++) begin : g_chroma_add
@@ -185,7 +221,14 @@ module chroma_resamp (
   end
   /* verilator lint_on PINCONNECTEMPTY */
 
-  always_ff @(posedge clk) begin
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (valid[9]),
+    .test_enable (gates_open),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     ref_cb <= chroma_value[0];
     ref_cr <= chroma_value[1];
   end

@@ -3,6 +3,8 @@ module luma_resamp #(
   parameter int COEF_PHASES = 32
 ) (
   input  logic                      clk,
+  input  logic                      gates_open,
+  input  logic [9:2]                valid,
   // Fewer than 64 phases leave the low fraction bits unused.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0]                rd_fx,
@@ -24,7 +26,17 @@ module luma_resamp #(
   assign phase_x = rd_fx[5 -: PHASE_BITS];
   assign phase_y = rd_fy[5 -: PHASE_BITS];
 
-  always_ff @(posedge clk) begin
+  // Shift the taps while a pixel is in the line
+  logic taps_clk;
+
+  clock_gate u_taps_gate (
+    .clk         (clk),
+    .enable      (|valid[7:2]),
+    .test_enable (gates_open),
+    .gated_clk   (taps_clk)
+  );
+
+  always_ff @(posedge taps_clk) begin
     taps_x_q[0] <= coef[32 * phase_x +: 32];
     taps_y_q[0] <= coef[32 * phase_y +: 32];
     for (int stage = 1; stage < 6; stage++) begin
@@ -69,6 +81,7 @@ module luma_resamp #(
   logic [13:0] vertical_sum_q [4];
   logic [13:0] vertical_carry_q [4];
   logic [3:0]  vertical_low_carry_q;
+  logic        vertical_clk;
 
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar column = 0; column < 4; column++) begin : g_vertical_tree
@@ -88,7 +101,14 @@ module luma_resamp #(
   end
   /* verilator lint_on PINCONNECTEMPTY */
 
-  always_ff @(posedge clk) begin
+  clock_gate u_vertical_gate (
+    .clk         (clk),
+    .enable      (valid[6]),
+    .test_enable (gates_open),
+    .gated_clk   (vertical_clk)
+  );
+
+  always_ff @(posedge vertical_clk) begin
     for (int column = 0; column < 4; column++) begin
       vertical_sum_q[column] <= vertical_sum[column][19:6];
       vertical_carry_q[column] <= vertical_carry[column][19:6];
@@ -101,6 +121,7 @@ module luma_resamp #(
   // sums cannot overflow, so the adders' carry out is left open.
   logic [13:0] column_value [4];
   logic [13:0] column_value_q [4];
+  logic        column_clk;
 
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar column = 0; column < 4; column++) begin : g_vertical_add
@@ -114,7 +135,14 @@ module luma_resamp #(
   end
   /* verilator lint_on PINCONNECTEMPTY */
 
-  always_ff @(posedge clk) begin
+  clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (valid[7]),
+    .test_enable (gates_open),
+    .gated_clk   (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
     column_value_q <= column_value;
   end
 
@@ -144,6 +172,7 @@ module luma_resamp #(
   logic [16:0] horizontal_sum_q;
   logic [16:0] horizontal_carry_q;
   logic        horizontal_low_carry_q;
+  logic        horizontal_clk;
 
   carry_save_tree #(.WIDTH(23), .ROWS(32)) u_horizontal_tree (
     .rows  (horizontal_rows),
@@ -161,7 +190,14 @@ module luma_resamp #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  always_ff @(posedge clk) begin
+  clock_gate u_horizontal_gate (
+    .clk         (clk),
+    .enable      (valid[8]),
+    .test_enable (gates_open),
+    .gated_clk   (horizontal_clk)
+  );
+
+  always_ff @(posedge horizontal_clk) begin
     horizontal_sum_q <= horizontal_sum[22:6];
     horizontal_carry_q <= horizontal_carry[22:6];
     horizontal_low_carry_q <= horizontal_low_carry;
@@ -169,6 +205,7 @@ module luma_resamp #(
 
   // Add the upper bits and clamp to the sample range
   logic [16:0] horizontal_value;
+  logic        output_clk;
 
   /* verilator lint_off PINCONNECTEMPTY */
   prefix_add #(.WIDTH(17)) u_horizontal_add (
@@ -180,7 +217,14 @@ module luma_resamp #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  always_ff @(posedge clk) begin
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (valid[9]),
+    .test_enable (gates_open),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (horizontal_value[16])
       ref_y <= 10'd0;
     else if (|horizontal_value[15:10])

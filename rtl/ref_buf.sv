@@ -1,6 +1,7 @@
 // Reference buffer
 module ref_buf (
   input  logic              clk,
+  input  logic              gates_open,
   input  logic              rst_n,
   input  logic              wr_en,
   input  logic              wr_buf,
@@ -62,7 +63,20 @@ module ref_buf (
   logic         buffer_q;
   logic         buffer_q2;
 
-  always_ff @(posedge clk) begin
+  // Clock the address and write data only for an access
+  // The write data is loaded on reads as well. A fill beat taken during a
+  // clear changes wr_data without a write, and a later read must still see the
+  // data pins that a free clock would give.
+  logic access_clk;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (wr_en || rd_valid),
+    .test_enable (gates_open),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     for (int macro = 0; macro < 8; macro++) begin
       if (write_hit[macro])
         address_q[macro] <= wr_addr;
@@ -70,6 +84,9 @@ module ref_buf (
         address_q[macro] <= read_word[macro % 4][5:0];
     end
     write_data_q <= wr_data[239:0];
+  end
+
+  always_ff @(posedge clk) begin
     buffer_q <= rd_buf;
     buffer_q2 <= buffer_q;
   end

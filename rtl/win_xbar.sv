@@ -1,6 +1,8 @@
 // Window-select crossbar
 module win_xbar (
   input  logic              clk,
+  input  logic              gates_open,
+  input  logic [5:2]        valid,
   input  logic [2:0]        rd_xi_low,
   input  logic [2:0]        rd_yi_low,
   input  logic [3:0][239:0] bank_word,
@@ -25,7 +27,17 @@ module win_xbar (
   logic [1:0] chroma_row_q2;
   logic [1:0] chroma_row_q3;
 
-  always_ff @(posedge clk) begin
+  // Shift the line while a pixel is in it
+  logic rotation_clk;
+
+  clock_gate u_rotation_gate (
+    .clk         (clk),
+    .enable      (|valid[4:2]),
+    .test_enable (gates_open),
+    .gated_clk   (rotation_clk)
+  );
+
+  always_ff @(posedge rotation_clk) begin
     luma_column_q <= rd_xi_low - 3'd1;
     luma_column_q2 <= luma_column_q;
     chroma_column_q <= rd_xi_low[2:1];
@@ -64,8 +76,16 @@ module win_xbar (
   logic [9:0] column_luma_q [2][4][4];
   logic [9:0] column_cb_q [2][2][2];
   logic [9:0] column_cr_q [2][2][2];
+  logic       column_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (valid[4]),
+    .test_enable (gates_open),
+    .gated_clk   (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
     for (int pair = 0; pair < 2; pair++) begin
       for (int row = 0; row < 4; row++) begin
         for (int column = 0; column < 4; column++) begin
@@ -101,7 +121,16 @@ module win_xbar (
   end
 
   // Select rows
-  always_ff @(posedge clk) begin
+  logic row_clk;
+
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (valid[5]),
+    .test_enable (gates_open),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     for (int row = 0; row < 4; row++) begin
       for (int column = 0; column < 4; column++) begin
         win_luma[10 * (4 * row + column) +: 10] <= stacked_luma[luma_row_q3 + 3'(row)][column];
