@@ -44,8 +44,16 @@ module gain_blend (
 
   // Valid bit of each stage, edges n to n+15
   logic [15:0] valid;
+  logic        valid_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (!rst_n || pix_take || |valid),
+    .test_enable (gates_open),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
@@ -57,8 +65,16 @@ module gain_blend (
   logic [9:0]   luma_0;
   logic [9:0]   chroma_0;
   pixel_flags_t flags_0;
+  logic         stage_0_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stage_0_gate (
+    .clk         (clk),
+    .enable      (pix_take),
+    .test_enable (gates_open),
+    .gated_clk   (stage_0_clk)
+  );
+
+  always_ff @(posedge stage_0_clk) begin
     if (pix_take) begin
       luma_0   <= pix_data[9:0];
       chroma_0 <= pix_data[19:10];
@@ -72,10 +88,18 @@ module gain_blend (
   logic [7:0]         conf_1;
   pixel_flags_t       flags_1;
   logic [11:0]        chroma_gain;
+  logic               stage_1_clk;
 
   assign chroma_gain = flags_0.col_odd ? act_gain_cr : act_gain_cb;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stage_1_gate (
+    .clk         (clk),
+    .enable      (valid[0]),
+    .test_enable (gates_open),
+    .gated_clk   (stage_1_clk)
+  );
+
+  always_ff @(posedge stage_1_clk) begin
     luma_product_1   <= luma_0 * act_gain_y;
     chroma_product_1 <= $signed({1'b0, chroma_0} - 11'd512) * $signed({1'b0, chroma_gain});
     conf_1           <= mv_conf;
@@ -119,7 +143,17 @@ module gain_blend (
   end
 
   // Edges n+2 to n+10: wait for the reference sample
-  always_ff @(posedge clk) begin
+  // The line is one group, so it shifts while any pixel is in it.
+  logic delay_clk;
+
+  clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (|valid[9:1]),
+    .test_enable (gates_open),
+    .gated_clk   (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
     delay[2] <= '{luma: luma_2, chroma: chroma_2, conf: conf_1, flags: flags_1};
     for (int stage = 3; stage <= 10; stage++) begin
       delay[stage] <= delay[stage-1];
@@ -127,9 +161,18 @@ module gain_blend (
   end
 
   // Hold Cr of the even pixel for its odd partner
+  // The hold loads at edge n+11, so it shares the gate of that stage.
   logic [9:0] cr_hold;
+  logic       stage_11_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stage_11_gate (
+    .clk         (clk),
+    .enable      (valid[10]),
+    .test_enable (gates_open),
+    .gated_clk   (stage_11_clk)
+  );
+
+  always_ff @(posedge stage_11_clk) begin
     if (valid[10] && !delay[10].flags.col_odd && !delay[10].flags.row_odd) begin
       cr_hold <= ref_cr;
     end
@@ -149,7 +192,7 @@ module gain_blend (
   assign difference = {1'b0, delay[10].luma} - {1'b0, ref_y};
   assign weight_index = difference[10] ? 4'((11'd0 - difference) >> 6) : difference[9:6];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_11_clk) begin
     weight_11     <= act_weight[8*weight_index +: 8];
     luma_11       <= delay[10].luma;
     chroma_11     <= delay[10].chroma;
@@ -168,10 +211,18 @@ module gain_blend (
   logic signed [10:0] luma_offset_12;
   logic signed [10:0] chroma_offset_12;
   late_flags_t        flags_12;
+  logic               stage_12_clk;
 
   assign weight_product = weight_11 * conf_11;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stage_12_gate (
+    .clk         (clk),
+    .enable      (valid[11]),
+    .test_enable (gates_open),
+    .gated_clk   (stage_12_clk)
+  );
+
+  always_ff @(posedge stage_12_clk) begin
     blend_12         <= act_bypass ? 8'd0 : 8'((17'(weight_product) + 17'd128) >> 8);
     luma_12          <= luma_11;
     chroma_12        <= chroma_11;
@@ -186,8 +237,16 @@ module gain_blend (
   logic [9:0]         luma_13;
   logic [9:0]         chroma_13;
   late_flags_t        flags_13;
+  logic               stage_13_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stage_13_gate (
+    .clk         (clk),
+    .enable      (valid[12]),
+    .test_enable (gates_open),
+    .gated_clk   (stage_13_clk)
+  );
+
+  always_ff @(posedge stage_13_clk) begin
     luma_blend_13   <= luma_offset_12 * $signed({1'b0, blend_12});
     chroma_blend_13 <= chroma_offset_12 * $signed({1'b0, blend_12});
     luma_13         <= luma_12;
@@ -199,8 +258,16 @@ module gain_blend (
   logic signed [11:0] luma_14;
   logic signed [11:0] chroma_14;
   late_flags_t        flags_14;
+  logic               stage_14_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stage_14_gate (
+    .clk         (clk),
+    .enable      (valid[13]),
+    .test_enable (gates_open),
+    .gated_clk   (stage_14_clk)
+  );
+
+  always_ff @(posedge stage_14_clk) begin
     luma_14   <= $signed({2'b00, luma_13}) + 12'((luma_blend_13 + 19'sd128) >>> 8);
     chroma_14 <= $signed({2'b00, chroma_13}) + 12'((chroma_blend_13 + 19'sd128) >>> 8);
     flags_14  <= flags_13;
@@ -210,8 +277,16 @@ module gain_blend (
   logic [9:0]   luma_15;
   logic [9:0]   chroma_15;
   late_flags_t  flags_15;
+  logic         stage_15_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stage_15_gate (
+    .clk         (clk),
+    .enable      (valid[14]),
+    .test_enable (gates_open),
+    .gated_clk   (stage_15_clk)
+  );
+
+  always_ff @(posedge stage_15_clk) begin
     if (luma_14 < 12'sd0) begin
       luma_15 <= 10'd0;
     end else if (luma_14 > 12'sd1023) begin
@@ -240,8 +315,21 @@ module gain_blend (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Hold the data of the last pixel while no pixel is out
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (valid[15]),
+    .test_enable (gates_open),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     pix_out_data <= {flags_15.row_odd ? 10'd0 : chroma_15, luma_15};
+  end
+
+  always_ff @(posedge clk) begin
     pix_out_user <= valid[15] && flags_15.first;
     pix_out_last <= valid[15] && flags_15.last;
   end
