@@ -806,8 +806,9 @@ Clock tree
 
 ``clk`` enters on the west edge near mid-height. The tree is built for the
 registers first, and the macros' clock pins, which sit at the outer ends of
-the macro rows, are hung on it afterwards from the branch that clocks the
-address registers of their channel. The tree builder then balances only
+the macro rows, are hung on it afterwards, each from the free-running leaf
+nearest to its pin. The address registers beside the macros are behind a
+clock gate, and the macros are not. The tree builder then balances only
 registers, and the address and read-data paths of each macro see nearly the
 same clock at both ends.
 
@@ -838,74 +839,94 @@ programmed and active sets between writes and loads, the accumulators and
 counters during line blanking, frame gaps and bypass, and the pixel pipeline
 whenever no pixel moves through it. Each such group is clocked through a
 clock gate (``clock_gate``, a wrapper of the kit's integrated gate
-``ICGx1_ASAP7_75t_R``), which passes a rising edge only when the group loads.
+``ICGx1_ASAP7_75t_R``), which passes a rising edge only when the group may
+load.
 
-Every gate is an instance in the RTL, next to the registers that it clocks.
-Synthesis infers no further gates. The gate's enable is the group's own load
-condition, its reset included, and the register's enable in the RTL is kept
-as it was. A gate that is held open therefore changes nothing but power, and
-the block behaves the same with every gate open. Pipeline stages without a
-load condition are enabled by the valid bit of the stage that feeds them,
-because their contents are only read under that valid bit.
+Every gate is an instance in the RTL, next to the registers that it clocks,
+and synthesis infers no further gates. A group with a load condition keeps
+that condition in its registers, and the gate's enable is the same condition
+with its reset term, so the gate never drops a load and an open gate changes
+nothing but power. A pipeline stage without a load condition is enabled by
+the valid bit of the stage that feeds it, because its contents are only read
+under its own valid bit. A delay line written as one array (the filters' tap
+and fraction lines, the crossbar's rotations, the pixel delay line) has one
+gate, open while any of its stages holds a pixel. With its gate open, such a
+stage loads every cycle, so in test mode it carries whatever its input holds
+between pixels.
 
 Test pins
     Every gate's test input is ``gates_open = s_scan_en | s_test_mode``,
     formed once in ``zblend`` and wired by the RTL, so every gate is open in
-    ``shift`` and whenever ``s_test_mode`` is 1. With the enables kept in the
-    registers, capture and the test-mode runs behave as in ``func``. The
-    registers behind a gate are scan flops on the chains of their clock like
-    any other.
+    ``shift`` and whenever ``s_test_mode`` is 1. The registers behind a gate
+    are scan flops on the chains of their clock like any other. Because the
+    gates are open in capture too, a stuck-at fault on a gate's enable logic
+    cannot be seen by scan patterns. The specification keeps the gates open
+    whenever ``s_test_mode`` is 1, so this is accepted.
 
-Gated groups
-    In the table, ``rst`` is the synchronized reset of the group's domain
-    (``set_rst_n``, the programmed set's delayed reset, for the programmed
-    set). Every enable is formed from registers of the same clock, except
-    where the table names a port.
+Enables
+    Every name in the table is a signal of the RTL. ``rst_n`` is the
+    synchronized core reset, and in ``apb_regs`` ``presetn`` is the
+    synchronized APB reset and ``set_rst_n`` the programmed set's reset, one
+    ``pclk`` edge later. No enable reads a raw reset pin. The stream takes
+    (``pix_take``, ``mv_take``, ``ref_take``) are the accepts of a beat, from
+    the port handshake or from the stream's holding register, and carry a
+    port's input delay. So do ``decode`` and ``write_set`` (``psel``,
+    ``s_penable``, ``s_paddr``, ``s_pwrite``), ``win_taken`` (``win_ready``)
+    and ``abort`` (every stream's ports). All other enables come from
+    registers through a few gates. The gating checks (setup and hold at each
+    gate's enable) are part of the sign-off slack in both modes.
 
-================  =====================================  =====  ==========================================================
-module            group                                  bits   enable
-================  =====================================  =====  ==========================================================
-``apb_regs``      CTRL, FRAME and T                      25     ``~set_rst_n``, or a set write to one of these words
-``apb_regs``      warps A and B                          336    ``~set_rst_n``, or a set write to a warp word
-``apb_regs``      gains A and B, WEIGHT0 to 3            200    ``~set_rst_n``, or a set write to a gain or weight word
-``apb_regs``      coefficient table                      1,024  ``~set_rst_n``, or a set write to the table
-``apb_regs``      read data and PSLVERR                  33     ``~presetn``, or an access being decoded
-``apb_regs``      STATUS: ``req``, COMMIT, reload, imm   4      ``~presetn``, ``~set_rst_n``, a COMMIT write, a started
-                                                                load, or the synchronized ``ack`` or ``need``
-``apb_regs``      ERROR and the error acknowledges       10     ``~presetn``, an ERROR write, or a synchronized error
-                                                                request that differs from its acknowledge
-``shadow_regs``   active copy: bypass, tiles, weights,   1,168  ``~rst``, or ``load``
-                  coefficient table
-``shadow_regs``   active warps and gains                 204    ``~rst``, ``load``, or an interpolator write
-``shadow_regs``   set B and T for the interpolator       213    ``load``
-``shadow_regs``   error requests and owed events         10     ``~rst``, an error event, or a handshake step
-``param_interp``   issue state and T                     23     ``~rst``, ``start``, or ``issue_q``
-``param_interp``   valid bits                            4      ``~rst``, ``issue_q``, or any valid bit
-``param_interp``   stages 1 to 4                         about  the valid bit of the stage before
-                                                         200
-``frame_ctrl``    pixel counters (column, row, tile,     27     ``~rst``, ``frame_go`` or ``pix_take`` (from the
-                  buffer)                                       ``pix_in`` port)
-``frame_ctrl``    motion, reference and request          45     ``~rst``, ``frame_go``, an abort, or the stream's take
-                  counters                                      or request (from its port)
-``frame_ctrl``    tile count of the frame                15     ``~rst``, or ``set_loaded`` (the edge after a load)
-``coord_gen``     pixel, row, tile and tile-row          224    ``pix_take``, and for the row, tile and tile-row
-                  accumulators                                  copies its first pixel as well
-``coord_gen``     window centres, corner and slots       170    the centre state and ``win_taken``
-``coord_gen``     pixel stages at edges n+1 to n+2       about  ``pix_take``, then the valid bit of the stage before
-                                                         100
-``motion_buf``    field write, read addresses, vector    72     the write take, the run start, ``pix_take``
-``ref_fill``      block position, low half, write word   402    ``take`` with the half that it fills
-``ref_path``      address, write data and pixel stages   about  each macro's access, ``wr_en``, and the valid bit of
-                  n+3 to n+10 (crossbar, both filters)   3,000  the stage before, carried beside the pipeline
-``gain_blend``    valid bits                             16     ``~rst``, ``pix_take``, or any valid bit
-``gain_blend``    stages n to n+15, delay line, Cr hold  about  ``pix_take``, then the valid bit of the stage before
-                                                         900
-``gain_blend``    output data                            20     the valid bit of edge n+15
-================  =====================================  =====  ==========================================================
+==================  =====  ========================================  =====  ================================================
+module              gates  group                                     bits   enable
+==================  =====  ========================================  =====  ================================================
+``apb_regs``        1      CTRL, FRAME and T                         25     ``~set_rst_n``, or a set write to these words
+``apb_regs``        1      warps A and B                             336    ``~set_rst_n``, or a set write to a warp word
+``apb_regs``        1      gains A and B, WEIGHT0 to 3               200    ``~set_rst_n``, or a set write to those words
+``apb_regs``        1      coefficient table                         1,024  ``~set_rst_n``, or a set write to the table
+``apb_regs``        1      read data and PSLVERR                     33     ``~presetn``, or ``decode``
+``apb_regs``        1      STATUS: ``req``, COMMIT, reload, imm      4      ``~presetn``, ``~set_rst_n``, a COMMIT write,
+                                                                            a started load, synchronized ``ack`` or ``need``
+``apb_regs``        1      ERROR and the error acknowledges          10     ``~presetn``, an ERROR write, or a synchronized
+                                                                            error request that differs from its acknowledge
+``shadow_regs``     1      active copy: bypass, tiles, weights,      1,168  ``~rst_n``, or ``load``
+                           coefficient table
+``shadow_regs``     1      active warps and gains                    204    ``~rst_n``, ``load``, or an interpolator write
+``shadow_regs``     1      set B and T for the interpolator          213    ``load``
+``shadow_regs``     1      error requests and owed events            10     ``~rst_n``, an error event, or a handshake step
+``param_interp``    2      issue state and T, valid bits             27     ``~rst_n``, ``start``, ``issue_q`` or a valid bit
+``param_interp``    4      stages 1 to 4                             260    the valid bit of the stage before
+``frame_ctrl``      1      tile count of the frame                   15     ``~rst_n``, or ``set_loaded`` (the edge after a
+                                                                            load)
+``frame_ctrl``      1      pixel counters                            27     ``~rst_n``, ``frame_go`` or ``pix_take``
+``frame_ctrl``      3      motion, reference and request counters    45     ``~rst_n``, ``frame_go``, and ``mv_take``,
+                                                                            ``abort`` or ``ref_take``, or a request
+``coord_gen``       4      position, row, tile and tile-row          225    ``pix_take``, with the first pixel of a row,
+                           accumulators, buffer select                      tile or tile row for the three copies
+``coord_gen``       1      window centres, corners and slots         175    the centre state, or ``win_taken``
+``coord_gen``       2      pixel stages at edges n+1 and n+2         71     ``valid_0``, then ``valid_1``
+``motion_buf``      2      field write, read addresses and vector    72     ``mv_take``, or a first read or a run start
+``ref_fill``        2      low half, block position and write word   402    ``ref_take`` with the half that it fills, or
+                                                                            ``~rst_n`` or a clear
+``ref_path``        1      valid bits of edges n+3 to n+9            7      ``~rst_n``, ``rd_valid`` or a valid bit
+``ref_path``        1      macro addresses and write data            288    ``wr_en`` or ``rd_valid``
+``ref_path``        13     crossbar and filter stages, n+3 to n+10   1,576  the valid bit of the stage before, or for a
+                                                                            delay line any valid bit along it
+``gain_blend``      1      valid bits of edges n to n+15             16     ``~rst_n``, ``pix_take`` or a valid bit
+``gain_blend``      8      stages n to n+15, delay line, Cr hold     601    ``pix_take`` for stage n, then the valid bit of
+                                                                            the stage before
+``gain_blend``      1      output data                               20     the valid bit of edge n+15
+==================  =====  ========================================  =====  ================================================
 
-Because the output stage holds its data, ``pix_out_data`` keeps the last
-pixel's value while ``pix_out_valid`` is low. ``pix_out_user`` and
-``pix_out_last`` stay qualified by the valid bit and are 0 then.
+The table counts 58 gates over 7,054 register bits of the RTL, 1,632 of
+them on ``pclk``. Synthesis drops a few unread or constant bits among them.
+The macro addresses and write data share one gate, because a macro must see
+the same pins whenever its chip enable is 1, and the fill can load a word
+without writing it.
+
+Because its stage holds its data, ``pix_out_data`` keeps the last pixel's
+value while ``pix_out_valid`` is low in ``func``. ``pix_out_user`` and
+``pix_out_last`` stay qualified by the valid bit and are 0 then. In test mode
+the open gates let ``pix_out_data`` change between pixels.
 
 Ungated
     These stay on the free-running clock:
@@ -914,23 +935,24 @@ Ungated
       edge;
     - ``sel_q``, which follows ``psel`` on every ``pclk`` edge, and the
       programmed set's delayed reset;
-    - single-bit control state that may change in any cycle: the streams'
-      run, skip, hold and ``tready`` registers, the shadow registers' load and
-      frame flags, the frame sync pin register, ``pready`` and the write
-      strobe, and the valid bits that are not listed above;
+    - control state that may change in any cycle: the streams' run, skip,
+      hold and ``tready`` registers, the shadow registers' load and frame
+      flags, the frame sync pin register, ``pready`` and the write strobe,
+      the macros' chip and write enables, the drain count and the error
+      events, and the single valid bits of ``coord_gen``;
     - every group under four bits;
     - the SRAM macros' clock pins, since each macro's chip enable already
-      keeps its array idle and the pins hang on the branch of their address
-      registers (see "Clock tree").
+      keeps its array idle (see "Clock tree").
 
 Place in the tree
-    Each gate is a leaf of the root tree of its clock and the root of a
+    Each gate is a sink of the root tree of its clock and the root of a
     subtree of its own. The tree builder places the gate among its group's
-    registers and buffers the gated net below it, so a gate is at most two
-    buffer levels from its registers, and its clock pin arrives earlier than
-    theirs by that subtree's delay. The gating check at the enable then has
-    that delay less than the registers' own setup window. The insertion delay
-    and skew limits above hold for every register, gated or not.
+    registers and buffers the gated net below it, so the gate drives a few
+    tree buffers rather than the registers themselves, and its clock pin
+    arrives earlier than theirs by that subtree's delay. The insertion delay
+    and skew limits above hold for every register, gated or not, and
+    ``make clock_report`` counts every register and reports how many of each
+    clock sit behind gates.
 
 Power grid and IR drop
 ----------------------
