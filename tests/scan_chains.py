@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-OUTPUT_PINS = {"Y", "QN", "Q", "H", "L", "CON", "SN", "rd_out"}
+OUTPUT_PINS = {"Y", "QN", "Q", "H", "L", "CON", "SN", "GCLK", "rd_out"}
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\((.*?)\)(?=\s*,\s*\.|\s*$)", re.S)
 
@@ -74,6 +74,22 @@ def clock_root(instances, drivers, name):
         else:
             return ""
     return ""
+
+
+def behind_gate(instances, drivers, name):
+    """Whether a clock gate lies between a flop and its clock port"""
+    net = instances[name][1].get("CLK", "")
+    for _ in range(32):
+        if net not in drivers:
+            return False
+        source, _pin = drivers[net]
+        cell, pins = instances[source]
+        if cell.startswith("ICG"):
+            return True
+        if through(cell) is None:
+            return False
+        net = pins["A"]
+    return False
 
 
 def data_source(instances, drivers, name):
@@ -189,6 +205,15 @@ def main():
     if orphans:
         faults.append(f"{len(orphans)} scan flops on no chain, first {orphans[0]}")
     print(f"scan_chains: {sum(lengths)} flops on chains, {len(scan_flops)} in the netlist")
+
+    # Every flop behind a clock gate must be a scan flop on a chain
+    gated = [name for name, (cell, _) in instances.items()
+             if re.match(r"(SDF|DFF)", cell) and behind_gate(instances, drivers, name)]
+    unscanned = sorted(name for name in gated if name not in seen)
+    if unscanned:
+        faults.append(f"{len(unscanned)} flops behind clock gates on no chain, first {unscanned[0]}")
+    gates = sum(1 for cell, _ in instances.values() if cell.startswith("ICG"))
+    print(f"scan_chains: {len(gated)} flops behind {gates} clock gates, {len(gated) - len(unscanned)} of them on chains")
 
     # Write the lengths for the testbench
     with open(arguments.header, "w") as header:
