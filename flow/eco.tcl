@@ -28,6 +28,7 @@ read_mode shift
 repair_timing -hold -hold_margin 10
 read_mode func
 repair_design
+repair_test_nets
 
 # Mend the hold ends that the repair leaves
 # Each gets a buffer in front of its pin. The kit's delay cells are barred

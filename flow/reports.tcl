@@ -19,6 +19,15 @@ proc read_mode {mode {spef ""}} {
     }
 }
 
+# Repair the nets behind the test pins with the pins free
+# gates_open reaches every clock gate across the core, and it is constant
+# under either mode's case analysis, so repair_design passes it over.
+proc repair_test_nets {} {
+    unset_case_analysis [get_ports {s_scan_en s_test_mode}]
+    repair_design
+    read_mode func
+}
+
 # Count placed standard cells, taps and fill left out
 proc count_cells {} {
     set cells 0

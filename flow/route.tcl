@@ -50,6 +50,7 @@ read_mode shift
 repair_timing -hold -hold_margin 12
 read_mode func
 repair_design
+repair_test_nets
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
