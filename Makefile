@@ -150,10 +150,15 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(SUBMAKE) final
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
-	$(SUBMAKE) clock_report liberty_agree slvt_share utilization scan_shift reset_xcheck
+	$(SUBMAKE) clock_report liberty_agree slvt_share utilization scan_shift reset_xcheck gate_activity
 	$(SUBMAKE) pair_synth pair_final flat_timing seam_drc
 	signoff run signoff/$(PAIR).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PAIR)
 	$(SUBMAKE) ir_sum route_picture pair_picture
+
+# Share of edges that each clock gate passes on the sign-off workload
+.PHONY: gate_activity
+gate_activity:
+	python3 scripts/gate_activity.py $(BUILD)/views/$(DESIGN).v $(SIGNOFF_OUT)/$(DESIGN)/activity/activity.tcl
 
 # Static drop of both levels added per rail, against 3% of the supply
 .PHONY: ir_sum

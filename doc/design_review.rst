@@ -194,6 +194,117 @@ case fails, and minor otherwise. Block bench runs are ``+test=NAME`` runs of
        ``rst_n`` ends
      - passes
 
+Clock gating review
+-------------------
+
+Release 1.1 adds clock gates, which change the clock structure, so the
+gating plan (the specification's "Clock gating") got the same review against
+the requirements alone. Its nine cases are below. The status gives the
+outcome on release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - G1
+     - The plan named the stream takes as coming from the ports. A pixel
+       that waits in the holding register after a core reset enters with
+       ``pix_in_tready`` low, so a gate opened by the port handshake alone
+       stays closed, and pixel 0 of the frame is lost. Held motion and fill
+       beats would be lost the same way.
+     - blocking
+     - Every take is the stream's accept, from the port or from its holding
+       register, as ``pix_take``, ``mv_take`` and ``ref_take`` already are
+       in the RTL. The table says so.
+     - ``+test=sof``: a window's first beat held through a core reset and
+       an ended frame enters the next frame bit-exact. ``+test=recovery``:
+       frames ended with one stream past its marker. A pixel marker held
+       over a core reset is not a case of its own in the locked bench.
+     - passes
+   * - G2
+     - The macros' clock pins hung on the branch of their address
+       registers, which is now gated by their accesses. A fill word would
+       reach a macro on an edge that its gate does not pass.
+     - serious
+     - The macros hang on the free-running tree. The tree script stops its
+       leaf search at the gates, and the clock report fails on a macro pin
+       behind a gate.
+     - ``make clock_report``; every bench run fills and reads the buffers
+     - passes
+   * - G3
+     - Read as written, stage n+1 of the coordinate generator was enabled by
+       ``pix_take``, which at edge n+1 belongs to the next pixel, so a stall
+       after a pixel would keep the previous pixel's position.
+     - serious
+     - Stage n loads on ``pix_take`` and every later stage on the valid bit
+       of the stage before (``valid_0``, ``valid_1``).
+     - ``+test=stalls``: gaps on every stream at every phase
+     - passes
+   * - G4
+     - The read data gate opened on ``~presetn`` or a decode. If ``presetn``
+       were the raw pin while the register reset from the synchronized one,
+       a read waiting through the reset would take 0.
+     - serious
+     - No enable reads a raw reset pin. ``apb_regs`` gets the synchronized
+       reset as ``presetn``, and each enable uses the same reset as its
+       registers.
+     - ``+test=dr2``: accesses during and just after ``presetn``; the
+       enables are written from the registers' own conditions
+     - passes
+   * - G5
+     - A ``presetn`` pulse shorter than a ``pclk`` period, with the ERROR
+       gate on the raw pin, would leave ERROR set after the reset, and a
+       release near a clock edge could clip the gated clock.
+     - serious
+     - As G4: the ERROR, STATUS and read data gates use the synchronized
+       APB reset.
+     - ``+test=dr3``, and the sign-off crossing check in both modes
+     - passes
+   * - G6
+     - The gates are open in capture (``s_test_mode`` 1, ``s_scan_en`` 0),
+       so a stuck-at fault on an enable cannot be seen by scan patterns.
+     - serious
+     - None. The specification opens every gate whenever ``s_test_mode`` is
+       1, and the bench's test-mode runs rely on it. The limit is stated in
+       the specification.
+     - not covered; stated as a limit of scan
+     - open
+   * - G7
+     - One ``ICGx1`` driving a 1,024-flop group directly would exceed the
+       slew limit, and a second buffer level would bring the insertion delay
+       near 350 ps.
+     - minor
+     - Each gate drives the root of its own subtree, and the tree builder
+       buffers below it. The insertion delay is measured at every corner.
+     - ``make clock_report`` at SS, TT and FF in both modes
+     - passes
+   * - G8
+     - "An open gate changes nothing but power" was not true of stages that
+       have no load condition. With the gates open in test mode,
+       ``pix_out_data`` changes between pixels, and the interface did not
+       say what it shows then.
+     - minor
+     - The specification qualifies the statement, and the interface says
+       that ``pix_out_data`` is meaningful only with ``pix_out_valid`` and
+       holds between pixels in ``func``.
+     - document change; no bench run checks the data between pixels
+     - passes
+   * - G9
+     - Four enables came from ports that the table did not name (``decode``,
+       ``win_taken``, the fill and motion takes), so their gating checks had
+       no stated budget.
+     - minor
+     - The table names every port behind an enable, and the gating checks
+       are part of the sign-off slack in both modes.
+     - sign-off ``slack`` (gating) in ``func`` and ``shift`` at SS and FF
+     - passes
+
 One point was noted without a failing case. The ``clk`` insertion delay was
 expected near 300 ps at SS against the limit of 350 ps. The clock tree
 measures 231.2 ps at SS (``make clock_report``).

@@ -154,6 +154,14 @@ the block should see their clock about the block's insertion delay after
 the block's clock pin, or the path must carry the difference. The pair's
 flat timing checks the seam with the pair's own clock wiring.
 
+The block gates its own clocks with 58 integrated clock gates inside its
+trees (the specification's "Clock gating"). The insertion delay above runs
+through them, and the Liberty arcs of the ports that meet gated registers
+include them, so you time the block as before and add no clock gating check
+of your own. Hold ``s_scan_en`` and ``s_test_mode`` at 0 in functional
+mode: either one at 1 opens every gate. ``pix_out_data`` keeps the last
+pixel's value while ``pix_out_valid`` is low.
+
 Port budgets
 ------------
 
