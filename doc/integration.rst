@@ -10,7 +10,7 @@ listed in ``interface.rst`` and the behaviour behind them in
 ``specification.rst``.
 
 Figures below come from the sign-off of both levels recorded in
-``runs/2026-12-22-t-release.rst`` unless another run is named.
+``runs/2026-12-23-c-release.rst`` (release 1.1) unless another run is named.
 
 Hand-off views
 --------------
@@ -110,19 +110,19 @@ Feed them from M7 as the pair does:
 - The feed points are the M7 straps themselves, along their whole length.
   Your M8 must reach every M7 strap of the pair.
 
-Each block draws 72.8 mW in the signed-off workload, 104 mA a rail at
-0.7 V, and the pair 145.6 mW (208 mA a rail). The specification allows 3%
+Each block draws 67.1 mW in the signed-off workload, 96 mA a rail at
+0.7 V, and the pair 134.3 mW (192 mA a rail). The specification allows 3%
 of the supply a rail over both levels:
 
 =====  ==========  ==========  ======
 rail   block       pair        sum
 =====  ==========  ==========  ======
-VDD    1.62%       0.87%       2.49%
-VSS    1.63%       0.87%       2.50%
+VDD    1.62%       0.80%       2.43%
+VSS    1.63%       0.80%       2.43%
 =====  ==========  ==========  ======
 
 ``make ir_sum`` adds the two levels' figures from their sign-off reports and
-fails above 3%. The SRAMs have no power model, so their share of the 72.8 mW,
+fails above 3%. The SRAMs have no power model, so their share of the 67.1 mW,
 and with it both drops, are estimates.
 
 Clocks
@@ -135,16 +135,17 @@ port          ``func``                    ``shift``     notes
 ``pclk``      100 MHz, asynchronous       100 MHz       west edge, APB
 ============  ==========================  ============  ===========================
 
-Insertion delay and skew of the block's own trees, from ``make clock_report``
-(the same in both modes):
+Insertion delay and skew of the block's own trees, over every register,
+gated or not, from ``make clock_report`` in the release 1.1 run (the same in
+both modes):
 
-=======  =================  ==========  =================  ==========
-corner   ``clk`` insertion  skew        ``pclk`` insertion  skew
-=======  =================  ==========  =================  ==========
-SS       231.2 ps           29.5 ps     190.6 ps           7.7 ps
-TT       183.1 ps           27.1 ps     150.9 ps           8.0 ps
-FF       159.3 ps           27.3 ps     130.9 ps           8.5 ps
-=======  =================  ==========  =================  ==========
+=======  ==================  ==========  ===================  ==========
+corner   ``clk`` insertion   skew        ``pclk`` insertion   skew
+=======  ==================  ==========  ===================  ==========
+SS       267.4 ps            48.0 ps     219.0 ps             15.6 ps
+TT       215.6 ps            46.6 ps     170.7 ps             9.5 ps
+FF       189.5 ps            48.1 ps     145.9 ps             7.7 ps
+=======  ==================  ==========  ===================  ==========
 
 The Liberty models carry this latency inside their arcs, so your tree
 should bring ``clk`` and ``pclk`` to both instances' pins with matched
@@ -169,22 +170,22 @@ Each figure is the external delay that the block's constraints set on the
 port, counted from the mean clock arrival at its registers. Minimum delays
 are 0. The pair's constraints use the same figures.
 
-=======================================  =========  =======  ========  ==========
+=======================================  =========  ========  =========  ==========
 ports                                    clock      ``func``  ``shift``  direction
-=======================================  =========  =======  ========  ==========
-west streams and window request          ``clk``    360 ps   4 ns      in and out
-east pixel output                        ``clk``    360 ps   4 ns      out
-``s_fsync``, ``s_scan_in[5:0]``          ``clk``    320 ps   3.5 ns    in
-``n_fsync``, ``n_scan_out[5:0]``         ``clk``    562 ps   6.473 ns  out
-test pins and their feedthroughs         ``clk``    320 ps   3.5 ns    in and out
-``psel``                                 ``pclk``   5 ns     5 ns      in
-APB request (``s_p*`` in)                ``pclk``   6 ns     6 ns      in
-APB request (``n_p*`` out)               ``pclk``   3 ns     3 ns      out
-APB response (``s_prdata``, ... out)     ``pclk``   6 ns     6 ns      out
-APB response (``n_prdata``, ... in)      ``pclk``   3 ns     3 ns      in
-``s_scan_in[7:6]``                       ``pclk``   320 ps   3.5 ns    in
-``n_scan_out[7:6]``                      ``pclk``   9.653 ns 6.473 ns  out
-=======================================  =========  =======  ========  ==========
+=======================================  =========  ========  =========  ==========
+west streams and window request          ``clk``    360 ps    4 ns       in and out
+east pixel output                        ``clk``    360 ps    4 ns       out
+``s_fsync``, ``s_scan_in[5:0]``          ``clk``    320 ps    3.5 ns     in
+``n_fsync``, ``n_scan_out[5:0]``         ``clk``    562 ps    6.473 ns   out
+test pins and their feedthroughs         ``clk``    320 ps    3.5 ns     in and out
+``psel``                                 ``pclk``   5 ns      5 ns       in
+APB request (``s_p*`` in)                ``pclk``   6 ns      6 ns       in
+APB request (``n_p*`` out)               ``pclk``   3 ns      3 ns       out
+APB response (``s_prdata``, ... out)     ``pclk``   6 ns      6 ns       out
+APB response (``n_prdata``, ... in)      ``pclk``   3 ns      3 ns       in
+``s_scan_in[7:6]``                       ``pclk``   320 ps    3.5 ns     in
+``n_scan_out[7:6]``                      ``pclk``   9.653 ns  6.473 ns   out
+=======================================  =========  ========  =========  ==========
 
 The request reaches the lower instance at 5 ns and the upper one at 6 ns,
 and the response leaves the lower instance for the bridge within 5 ns of
@@ -295,13 +296,12 @@ concatenated through the seam, ``u_lo``'s ``n_scan_out[i]`` driving
 ``u_hi``'s ``s_scan_in[i]``, so each of the pair's eight chains runs through
 both instances and stays inside one clock:
 
-========  =======  ===============  ==================
-chains    clock    flops a block    flops in the pair
-========  =======  ===============  ==================
-0         ``clk``  938              1,876
-1 to 5    ``clk``  939              1,878
-6, 7      ``pclk`` 825              1,650
-========  =======  ===============  ==================
+========  ========  ===============  ==================
+chains    clock     flops a block    flops in the pair
+========  ========  ===============  ==================
+0 to 5    ``clk``   940              1,880
+6, 7      ``pclk``  825              1,650
+========  ========  ===============  ==================
 
 ``make scan_shift`` shifts a pattern through all eight chains of the pair's
 netlists and sees it return after each chain's length.
@@ -317,3 +317,5 @@ Known limits
   paths. Flat timing of both levels stands in and passes
   (``runs/2026-12-22-s-pair-slack-stand-in.rst``). A parent that counts
   budgets the same way will see the same misses.
+- Every clock gate is open whenever ``s_test_mode`` is 1, in capture too, so
+  scan patterns do not test the gates' enable logic.
