@@ -74,9 +74,9 @@ of `clk` see 43.3% of the clock edges of an ungated block, those of `pclk`
 
 Each release is named by its commit.
 
-- Release 1.1 is the commit that adds the records of the run on `6b6ee11`
-  to it (its name is in the next section once it has landed). Its design
-  files equal those of `6b6ee11`.
+- Release 1.1 is commit `f92b931`, which adds the records and documents of
+  the run on `6b6ee11` to it. Its design files equal those of `6b6ee11`,
+  where the figures above come from.
 - Release 1.0 is commit `6a9bbeb`, whose design files equal those of
   `2feccbe`: setup +35.7 ps, hold +12.3 ps, 46,312 placed cells, 72.8 mW,
   no clock gate. It still builds from its own checkout with `make signoff`.
