@@ -7,7 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "tests"))
-from scan_chains import read_netlist, through  # noqa: E402
+from scan_chains import clock_path, read_netlist  # noqa: E402
 
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}')
 
@@ -19,25 +19,6 @@ def read_activity(path):
         if match:
             rates[match.group(1).replace("\\", "")] = float(match.group(2))
     return rates
-
-
-def clock_path(instances, drivers, name):
-    """The clock port and the clock gate, if any, that clock a register"""
-    net = instances[name][1].get("CLK", instances[name][1].get("clk", ""))
-    gate = ""
-    for _ in range(32):
-        if net not in drivers:
-            return net, gate
-        source, _pin = drivers[net]
-        cell, pins = instances[source]
-        if cell.startswith("ICG"):
-            gate = gate or source
-            net = pins["CLK"]
-        elif through(cell) is not None:
-            net = pins["A"]
-        else:
-            return "", gate
-    return "", gate
 
 
 def main():

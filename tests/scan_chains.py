@@ -60,36 +60,28 @@ def through(cell):
     return None
 
 
-def clock_root(instances, drivers, name):
-    net = instances[name][1].get("CLK", "")
+def clock_path(instances, drivers, name):
+    """The clock port of a register, and the first clock gate on its way"""
+    pins = instances[name][1]
+    net = pins.get("CLK", pins.get("clk", ""))
+    gate = ""
     for _ in range(32):
         if net not in drivers:
-            return net
+            return net, gate
         source, _pin = drivers[net]
         cell, pins = instances[source]
         if cell.startswith("ICG"):
+            gate = gate or source
             net = pins["CLK"]
         elif through(cell) is not None:
             net = pins["A"]
         else:
-            return ""
-    return ""
+            return "", gate
+    return "", gate
 
 
-def behind_gate(instances, drivers, name):
-    """Whether a clock gate lies between a flop and its clock port"""
-    net = instances[name][1].get("CLK", "")
-    for _ in range(32):
-        if net not in drivers:
-            return False
-        source, _pin = drivers[net]
-        cell, pins = instances[source]
-        if cell.startswith("ICG"):
-            return True
-        if through(cell) is None:
-            return False
-        net = pins["A"]
-    return False
+def clock_root(instances, drivers, name):
+    return clock_path(instances, drivers, name)[0]
 
 
 def data_source(instances, drivers, name):
@@ -208,7 +200,7 @@ def main():
 
     # Every flop behind a clock gate must be a scan flop on a chain
     gated = [name for name, (cell, _) in instances.items()
-             if re.match(r"(SDF|DFF)", cell) and behind_gate(instances, drivers, name)]
+             if re.match(r"(SDF|DFF)", cell) and clock_path(instances, drivers, name)[1]]
     unscanned = sorted(name for name in gated if name not in seen)
     if unscanned:
         faults.append(f"{len(unscanned)} flops behind clock gates on no chain, first {unscanned[0]}")
