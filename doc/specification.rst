@@ -843,7 +843,11 @@ clock gate (``clock_gate``, a wrapper of the kit's integrated gate
 load.
 
 Every gate is an instance in the RTL, next to the registers that it clocks,
-and synthesis infers no further gates. A group with a load condition keeps
+and synthesis infers no further gates. In simulation the cell is a latch
+that is open while ``clk`` is low, followed by an AND with ``clk``: the
+sign-off benches build that model from the cell's Liberty function, and the
+project's netlist simulations take the kit's Verilog model, which is the
+same latch. A group with a load condition keeps
 that condition in its registers, and the gate's enable is the same condition
 with its reset term, so the gate never drops a load and an open gate changes
 nothing but power. A pipeline stage without a load condition is enabled by
