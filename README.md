@@ -22,7 +22,7 @@ The 1.0 column comes from the same run on commit `2feccbe`
 
 | target | limit | zblend 1.1 | zblend 1.0 | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed; `record` not applicable in a recording run) | SIGNOFF PASS | `signoff run signoff/zblend.toml` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed; `record` not applicable in a recording run), and 29 passed with `--release` on `f92b931` | SIGNOFF PASS | `signoff run signoff/zblend.toml` |
 | clock | 909 ps | setup +48.6 ps at SS, hold +12.1 ps at FF | +35.7 ps, +12.3 ps | sign-off `slack` (gating checks included) |
 | placed cells | about 48,000 | 48,720 (41,326 synthesized), `COEF_PHASES` 32 | 46,312 (41,433) | sign-off `size` |
 | die area at 53% starting utilization | at most 36,160 um2 | 36,158 um2 (267.84 x 135.00 um) | the same | sign-off `goals` |
@@ -76,7 +76,11 @@ Each release is named by its commit.
 
 - Release 1.1 is commit `f92b931`, which adds the records and documents of
   the run on `6b6ee11` to it. Its design files equal those of `6b6ee11`,
-  where the figures above come from.
+  where the figures above come from. On a checkout of `f92b931` with that
+  run's layout, `signoff run signoff/zblend.toml --release` gave SIGNOFF
+  PASS (29 passed, `record` included). The commits after it change only the
+  project's scripts in `tests/` and `scripts/`, documents and reasons, with
+  the same results.
 - Release 1.0 is commit `6a9bbeb`, whose design files equal those of
   `2feccbe`: setup +35.7 ps, hold +12.3 ps, 46,312 placed cells, 72.8 mW,
   no clock gate. It still builds from its own checkout with `make signoff`.
@@ -86,7 +90,7 @@ Each release is named by its commit.
 `zblend` is signed off (SIGNOFF PASS). `zblend_pair` is not: its sign-off
 is SIGNOFF OPEN on one row, listed below with its best figure, and a
 `--release` run fails on it. CI (`.ci/run`) passed all 11 steps from a clean
-clone of `6b6ee11` with an empty HOME in 11.4 minutes, while the sign-off run
+clone of `36f9ee3` with an empty HOME in 11.5 minutes, while a sign-off run
 shared the machine.
 
 Closed: the clock gating that the requirements ask for, planned in the
