@@ -307,4 +307,5 @@ outcome on release 1.1.
 
 One point was noted without a failing case. The ``clk`` insertion delay was
 expected near 300 ps at SS against the limit of 350 ps. The clock tree
-measures 231.2 ps at SS (``make clock_report``).
+measures 231.2 ps at SS in release 1.0 and 267.4 ps in release 1.1, whose
+clock gates add a stage (``make clock_report``).
