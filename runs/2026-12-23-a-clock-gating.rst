@@ -29,7 +29,7 @@ uncovered.
 First layout and its failure
 ----------------------------
 
-The first layout of the gated RTL (commit ``77d6e87``, ``make final``, then
+The first layout of the gated RTL (commit ``590046e``, ``make final``, then
 the block's whole sign-off) met timing and every clock limit, and failed one
 check::
 
@@ -45,7 +45,7 @@ placement with the test pins free did nothing, because the net grew past the
 limit only when later stages sized the gates up (``ICGx1`` to ``ICGx8DC`` on
 the largest groups). The global-route and ECO stages now call
 ``repair_test_nets``, which frees the test pins, repairs, and reads the
-constraints again. On a trial layout of the same commit the electrical check
+constraints again. On a trial layout with that change the electrical check
 then passed, with setup +48.6 ps and hold +12.1 ps at sign-off.
 
 Mutants

@@ -31,5 +31,5 @@ run,stage,synth_cells,placed_cells,wns_ss_func_ps,tns_ss_func_ps,hold_ff_ps,over
 2026-12-22-views-1,final,41433,46312,35.7,0.0,12.3,0,0,19607,4afb189,views merged from func shift and free models with when conditions; agreement 0 of 862 over in both modes at SS TT FF; pair constrained passed
 2026-12-22-pair-3,pair_final,2,662,28.6,0.0,12.6,0,0,78001,e58aa8a,seam wires and port buffer names without brackets; pair parasitics passed
 2026-12-22-pair-4,pair_final,2,662,28.6,0.0,12.6,0,0,78001,c4db388,M7 strap pair straddling the blocks' middle; pair IR 0.87% on both rails (was VSS 3.29% VDD 1.51%)
-2026-12-23-gated-1,final,41326,48689,48.4,0.0,12.0,0,0,19815,77d6e87,58 clock gates from the RTL; sign-off failed electrical on 23 gate test pins at 370 ps slew (limit 320); power 67.12 mW
+2026-12-23-gated-1,final,41326,48689,48.4,0.0,12.0,0,0,19815,590046e,58 clock gates from the RTL; sign-off failed electrical on 23 gate test pins at 370 ps slew (limit 320); power 67.12 mW
 2026-12-23-release,final,41326,48720,48.6,0.0,12.1,0,0,19818,6b6ee11,gates' test net repaired with the test pins free; block SIGNOFF PASS; 17 gcell edges over the adjusted capacity and none over the real one
