@@ -84,10 +84,12 @@ module zblend
   assign n_scan_en   = s_scan_en;
   assign n_test_mode = s_test_mode;
 
-  // Open every clock gate in test
+  // Open every clock gate in shift
+  // In capture the gates follow their enables, so that scan patterns reach
+  // the enable logic.
   logic gates_open;
 
-  assign gates_open = s_scan_en | s_test_mode;
+  assign gates_open = s_scan_en;
 
   // Scan chains are stitched after synthesis
   assign n_scan_out = '0;
