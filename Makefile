@@ -62,7 +62,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	@test -s $@
 
 $(BUILD)/place.stamp: FORCE | $(BUILD)/floorplan.odb
-	$(call stamp,$(BUILD)/floorplan.def $(FLOW_COMMON) flow/place.tcl flow/scan.tcl,$(PNR_VERSION))
+	$(call stamp,$(BUILD)/floorplan.def $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl,$(PNR_VERSION))
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(PNR) $(PNR_LOG) $(BUILD)/place.log flow/place.tcl
@@ -150,7 +150,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(SUBMAKE) final
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
-	$(SUBMAKE) clock_report liberty_agree slvt_share utilization scan_shift reset_xcheck gate_activity
+	$(SUBMAKE) clock_report liberty_agree slvt_share utilization scan_shift reset_xcheck gate_activity power_corners
 	$(SUBMAKE) pair_synth pair_final flat_timing seam_drc
 	signoff run signoff/$(PAIR).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PAIR)
 	$(SUBMAKE) ir_sum route_picture pair_picture

@@ -29,10 +29,11 @@ clock      pin         ``func``         ``shift``
 
 ``rst_n`` resets the core (``clk``) and ``presetn`` the APB side (``pclk``).
 Both are active low, asserted asynchronously and released through a two-stage
-synchronizer in their own domain. Whenever ``s_test_mode`` is 1, as in
-scan shift, the synchronizers are bypassed, so the reset pins act directly.
-Whenever ``s_scan_en`` or ``s_test_mode`` is 1, every clock gate is open. In
-``func`` both test pins are 0.
+synchronizer in their own domain. Whenever ``s_test_mode`` is 1, in scan
+shift and capture, the synchronizers are bypassed, so the reset pins act
+directly. Every clock gate is open while ``s_scan_en`` is 1, in shift. In
+capture (``s_test_mode`` 1, ``s_scan_en`` 0) the gates follow their enables
+as in ``func``. In ``func`` both test pins are 0.
 
 ``s_test_mode`` may change only while both ``rst_n`` and ``presetn`` are
 asserted. The constraints hold it constant, so its paths are not timed, and it
@@ -801,6 +802,76 @@ The feedthroughs run on M5, the vertical layer, as buffered wires 130 um
 long. At a pitch of six M5 tracks (0.288 um) the 98 pins of an edge need
 28 um of the 40 um east column.
 
+Spare cells
+~~~~~~~~~~~
+
+Once the base layers are final, a fix must be a metal change, so the block
+carries groups of unused cells that a patch can connect. Every group holds
+the same mix:
+
+==========  ==================  =====  ======  ==========================
+kind        cell                count  inputs  use
+==========  ==================  =====  ======  ==========================
+``inv``     ``INVx2``           3      1       inversion, a mux's select
+``buf``     ``BUFx2``           2      1       buffering, delay
+``bufx4``   ``BUFx4``           1      1       a long or loaded net
+``nand``    ``NAND2x1``         2      2
+``nor``     ``NOR2x1``          2      2
+``aoi``     ``AOI21x1``         2      3
+``oai``     ``OAI21x1``         2      3
+``aoiw``    ``AOI22x1``         1      4
+``oaiw``    ``OAI22x1``         1      4
+``mux``     ``AO22x1``          1      4       2:1 mux with an ``inv``
+``xor``     ``XOR2x1``          1      2
+``xnor``    ``XNOR2x1``         1      2
+``flop``    ``SDFHx1``          2      3       a register, as the scan flops
+==========  ==================  =====  ======  ==========================
+
+The kit has no 2:1 mux cell, so a spare mux is an ``AO22x1`` fed by a spare
+inverter on its select. Every third group also holds an ``ICGx1`` clock gate.
+All spares are RVT, the flavour of most of the block's cells, because a
+patch cannot change a cell's threshold voltage in metal.
+
+A group is 21 cells, 48 inputs and three tie cells, so about 24 cells with
+its clock gate share. The groups are placed until every point of the rows
+lies within 25 um of a group's centre. The rows cover about 21,000 um2 in
+bands 28 to 36 um wide, so that takes about 34 groups, or about 820 cells
+and 1.7% of 48,000. A patch of a few dozen gates and about a dozen flops
+then finds them within about 50 um of any point, in four or more groups.
+After legalization every point of the rows must lie within 30 um of a
+group (the mean of its cells' places), and the placement stage stops if
+one does not.
+
+Every input is tied low through a ``TIELOx1`` of at most 16 loads, and every
+output is left open. The cells are named ``spare_NN_KINDi`` (group ``NN``,
+the kind above, index ``i``), and the gates, clock gates, tie cells and tie
+nets are dont_touch, so that no repair step removes or resizes them.
+
+The spare flops are the exception to dont_touch, because the tree builder
+stops on a dont_touch sink. Their clock pin is on the tree of the clock that
+most registers within 15 um of the group use (``clk`` or ``pclk``), so the
+tree is built and balanced with them and a patch needs no clock wiring.
+``D``, ``SI`` and ``SE`` are tied low, so a spare flop holds 0 and only its
+clock pin switches, and no timing path passes through it. The spare flops
+stay off the scan chains, so the chains and their checks are those of the
+logic. A patch that uses a spare flop leaves it unscanned unless it also
+rewires a chain. A spare clock gate has its clock pin tied low with its
+enables, since it drives no tree until a patch connects it.
+
+The spares are made after the timing-driven global placement, at their
+groups' centres, and detailed placement legalizes them with the other cells.
+
+Fill and decap
+~~~~~~~~~~~~~~
+
+After routing, free row space is filled with the kit's decap cells
+(``DECAPx10`` to ``DECAPx1``) of each threshold voltage first, and plain
+fillers close the gaps that are narrower than the smallest decap cell. The
+placer takes the flavour that matches each gap's neighbours. The kit's decap
+cells have no timing or power view and the flow has no dynamic drop analysis,
+so their effect on supply noise is not measured. The route and ECO stages
+report their count and area.
+
 Clock tree
 ----------
 
@@ -854,18 +925,20 @@ nothing but power. A pipeline stage without a load condition is enabled by
 the valid bit of the stage that feeds it, because its contents are only read
 under its own valid bit. A delay line written as one array (the filters' tap
 and fraction lines, the crossbar's rotations, the pixel delay line) has one
-gate, open while any of its stages holds a pixel. With its gate open, such a
-stage loads every cycle, so in test mode it carries whatever its input holds
-between pixels.
+gate, open while any of its stages holds a pixel. While that gate is open,
+every stage of the line loads each cycle, so a stage can take a value between
+pixels that no valid bit marks.
 
 Test pins
-    Every gate's test input is ``gates_open = s_scan_en | s_test_mode``,
-    formed once in ``zblend`` and wired by the RTL, so every gate is open in
-    ``shift`` and whenever ``s_test_mode`` is 1. The registers behind a gate
-    are scan flops on the chains of their clock like any other. Because the
-    gates are open in capture too, a stuck-at fault on a gate's enable logic
-    cannot be seen by scan patterns. The specification keeps the gates open
-    whenever ``s_test_mode`` is 1, so this is accepted.
+    Every gate's test input is ``s_scan_en``, wired by the RTL as
+    ``gates_open`` in ``zblend``, so every gate is open in ``shift``. In
+    capture (``s_test_mode`` 1, ``s_scan_en`` 0) each gate follows its
+    enable as in ``func``, and a scan pattern tests the enable logic: a
+    stuck-at fault on an enable changes what the registers behind its gate
+    capture. The registers behind a gate are scan flops on the chains of
+    their clock like any other. Up to release 1.1 the test input was
+    ``s_scan_en | s_test_mode``, which kept the gates open in capture and hid
+    every enable from scan (review case G6).
 
 Enables
     Every name in the table is a signal of the RTL. ``rst_n`` is the
@@ -928,9 +1001,10 @@ the same pins whenever its chip enable is 1, and the fill can load a word
 without writing it.
 
 Because its stage holds its data, ``pix_out_data`` keeps the last pixel's
-value while ``pix_out_valid`` is low in ``func``. ``pix_out_user`` and
-``pix_out_last`` stay qualified by the valid bit and are 0 then. In test mode
-the open gates let ``pix_out_data`` change between pixels.
+value while ``pix_out_valid`` is low, in ``func`` and in capture.
+``pix_out_user`` and ``pix_out_last`` stay qualified by the valid bit and are
+0 then. In shift the output registers pass scan data, so ``pix_out_data``
+changes from cycle to cycle.
 
 Ungated
     These stay on the free-running clock:
@@ -1002,11 +1076,21 @@ of that build). The reset
 synchronizers' own flops have an asynchronous reset and stay off the chains,
 because ASAP7's scan flops have none. The macros are not scanned.
 
-Whenever ``s_scan_en`` or ``s_test_mode`` is 1, every clock gate is open.
-Whenever ``s_test_mode`` is 1, which it is in shift, both reset synchronizers
-are bypassed, so ``rst_n`` and ``presetn`` act directly (see "Resets" for the
-cycle counts). Every clock gate keeps the register enables behind it, so apart from the
+Every clock gate is open while ``s_scan_en`` is 1, so every flop shifts in
+``shift``. In capture the tester holds ``s_test_mode`` at 1, ``s_scan_en``
+at 0 and both resets high, and gives one edge of each clock. Each gate then
+follows its enable, so a flop behind a closed gate keeps its loaded bit and
+every other flop takes its next state. ``make scan_capture`` checks this in
+a netlist simulation, and sees a gate's enable stuck at 1 as a difference at
+the scan outputs. Capture is not a sign-off mode of its own: its paths are
+those of ``func``, and the tester clocks it at the shift period.
+
+Whenever ``s_test_mode`` is 1 both reset synchronizers are bypassed, so
+``rst_n`` and ``presetn`` act directly (see "Resets" for the cycle counts).
+Every clock gate keeps the register enables behind it, so apart from the
 resets, frames and APB transfers behave in test mode as in ``func``.
+
+The spare flops (see "Spare cells") are not on the chains.
 
 In ``zblend_pair`` the lower instance's ``n_scan_out[i]`` drives the upper
 instance's ``s_scan_in[i]``, so each of the pair's eight chains runs through

@@ -18,7 +18,7 @@ CORNER_NAMES := ss tt ff
 BACKEND_COMMON := flow/settings.tcl flow/setup.tcl flow/reports.tcl \
 	constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 
-.PHONY: cts route eco final clock_report liberty_agree slvt_share utilization FORCE
+.PHONY: cts route eco final clock_report liberty_agree slvt_share power_corners utilization FORCE
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
@@ -110,6 +110,18 @@ liberty_agree: $(HANDOFF)/MANIFEST
 
 slvt_share: $(VIEWS)/$(DESIGN).gds
 	CHECK_DEF=$(VIEWS)/$(DESIGN).def $(PNR) scripts/slvt_share.tcl
+
+# Power and leakage at every corner on the sign-off workload, one session a
+# corner, then the table of the three
+# It reads the sign-off run's activity with the final views' extraction.
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/$(DESIGN)/activity/activity.tcl
+power_corners:
+	@rm -rf $(BUILD)/power_corners $(BUILD)/power_corners.txt
+	for corner in $(CORNER_NAMES); do \
+		POWER_CORNER=$$corner POWER_DEF=$(VIEWS)/$(DESIGN).def POWER_SPEF=$(VIEWS)/$(DESIGN).spef \
+			POWER_ACTIVITY=$(POWER_ACTIVITY) $(PNR) scripts/power_corners.tcl || exit 1; \
+	done
+	$(PNR) scripts/power_corners.tcl
 
 utilization: $(VIEWS)/$(DESIGN).gds
 	FLOORPLAN_DEF=$(BUILD)/floorplan.def CHECK_DEF=$(VIEWS)/$(DESIGN).def $(PNR) scripts/utilization.tcl

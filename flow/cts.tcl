@@ -37,7 +37,7 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off clk"
 # hundred cells against a share limit of 32%.
 set tree_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL \
-    -sink_clustering_size 24 -max_skew 40
+    -sink_clustering_size 24 -max_skew 30
 
 # Find the leaf nets of the clk tree
 # A leaf net drives register clock pins. Its driver's place stands for the
@@ -130,10 +130,12 @@ estimate_parasitics -placement
 report_stage cts_tree
 
 # Repair setup and hold in func
-# Hold aims 12 ps past zero, since flat timing of the pair reads hold inside
-# the block up to 6 ps worse than the block alone.
+# Setup aims 40 ps past zero, so that the threshold-voltage swap after
+# routing can keep 30 ps at SS. Hold aims 12 ps past zero, since flat timing
+# of the pair reads hold inside the block up to 6 ps worse than the block
+# alone.
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 12
 
 # Repair hold in shift
@@ -141,7 +143,7 @@ repair_timing -hold -hold_margin 12
 read_mode shift
 repair_timing -hold -hold_margin 12
 read_mode func
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 40
 
 # Repair slew and load again
 # Hold buffers load nets that were within their limits, and one such net

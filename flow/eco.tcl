@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 }
 
 # Repair the last setup and hold misses on extracted wires
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 10
 read_mode shift
 repair_timing -hold -hold_margin 10
@@ -93,8 +93,7 @@ global_route -end_incremental
 
 # Route the changed nets and fill again
 detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement $FILL_CELLS
 global_connect
 check_placement -verbose
 

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 read_db $build/floorplan.odb
 read_sdc $func_sdc
@@ -20,11 +21,23 @@ buffer_ports
 
 # Timing-driven placement at both corners
 global_placement -timing_driven -density $PLACE_DENSITY
+
+# Add the spare groups, which detailed placement then legalizes
+insert_spares
+
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 check_placement -verbose
 save_stage place
+
+# Stop if a point of the rows is far from every spare group
+lassign [spare_reach] spare_reach_um spare_groups_near
+puts [format "place: every row point within %.1f um of a spare group, and %d groups within 50 um" \
+    $spare_reach_um $spare_groups_near]
+if {$spare_reach_um > 30.0} {
+    error [format "place: a row point lies %.1f um from the nearest spare group" $spare_reach_um]
+}
 
 # Report timing at the slow corner
 estimate_parasitics -placement
@@ -70,13 +83,20 @@ foreach net {VDD VSS} {
 
 # Write the figures of the stage
 set cells 0
+set spares 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
         incr cells
     }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+    }
 }
 set metrics [open $build/place_metrics.txt w]
 puts $metrics "cells $cells"
+puts $metrics "spare_cells $spares"
+puts $metrics [format "spare_reach_um %.1f" $spare_reach_um]
+puts $metrics "spare_groups_within_50um $spare_groups_near"
 puts $metrics "setup_wns_ss_ps [format %.1f [worst_slack -max -corner ss]]"
 puts $metrics "setup_tns_ss_ps [format %.1f [total_negative_slack -max -corner ss]]"
 puts $metrics "hold_wns_ff_ps [format %.1f [worst_slack -min -corner ff]]"

@@ -29,28 +29,47 @@ proc repair_test_nets {} {
 }
 
 # Count placed standard cells, taps and fill left out
+# Spare cells are counted in the total and on their own, and decap cells
+# apart from the rest of the fill.
 proc count_cells {} {
     set cells 0
     set area 0.0
+    set spares 0
+    set spare_area 0.0
+    set decaps 0
+    set decap_area 0.0
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
+        set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[string match DECAP* [$master getName]]} {
+            incr decaps
+            set decap_area [expr {$decap_area + $cell_area}]
+        }
         if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} {
             continue
         }
         incr cells
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set area [expr {$area + $cell_area}]
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            set spare_area [expr {$spare_area + $cell_area}]
+        }
     }
-    return [list $cells $area]
+    return [list $cells $area $spares $spare_area $decaps $decap_area]
 }
 
 # Write the timing reports and figures of a stage in both modes
 proc report_stage {name {spef ""}} {
     global build
     set metrics [open $build/${name}_metrics.txt w]
-    lassign [count_cells] cells area
+    lassign [count_cells] cells area spares spare_area decaps decap_area
     puts $metrics "cells $cells"
     puts $metrics [format "cell_area_um2 %.1f" $area]
+    puts $metrics "spare_cells $spares"
+    puts $metrics [format "spare_area_um2 %.1f" $spare_area]
+    puts $metrics "decap_cells $decaps"
+    puts $metrics [format "decap_area_um2 %.1f" $decap_area]
     sta::with_output_to_variable text {report_design_area}
     if {[regexp {area ([\d.]+) um} $text -> design_area]} {
         puts $metrics "design_area_um2 $design_area"

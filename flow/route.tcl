@@ -44,7 +44,7 @@ puts "route: $congested_edges gcell edges over the adjusted capacity"
 # Repair on the global routes in both modes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 12
 read_mode shift
 repair_timing -hold -hold_margin 12
@@ -84,10 +84,8 @@ if {$antenna_faults} {
 # Route in detail
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
 
-# Fill every row
-# Each threshold voltage needs fillers of its own implant.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Fill every row with decap cells and fillers
+filler_placement $FILL_CELLS
 global_connect
 check_placement -verbose
 

@@ -44,7 +44,11 @@ def main():
             faults.append(f"no toggle rate for the clock {clock}")
 
     # Share of edges that each gate passes, and of flop edges per clock
-    gates = sorted(name for name, (cell, _pins) in instances.items() if cell.startswith("ICG"))
+    gates = sorted(name for name, (cell, _pins) in instances.items()
+                   if cell.startswith("ICG") and not name.startswith("spare_"))
+    spare_gates = sum(1 for name, (cell, _pins) in instances.items()
+                      if cell.startswith("ICG") and name.startswith("spare_"))
+    print(f"gate_activity: {len(gates)} clock gates, and {spare_gates} spare gates left out")
     edges = {}
     print(f"{'gate':60} {'clock':5} {'flops':>5} {'open':>7}")
     for gate in gates:

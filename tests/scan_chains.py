@@ -153,7 +153,10 @@ def main():
 
     instances, drivers, loads, outputs = read_netlist(arguments.netlist)
     scan_flops = {name for name, (cell, _) in instances.items() if is_scan_flop(cell)}
-    print(f"scan_chains: {arguments.netlist}: {len(instances)} cells, {len(scan_flops)} scan flops")
+    spares = {name for name in scan_flops if name.startswith("spare_")}
+    scan_flops -= spares
+    print(f"scan_chains: {arguments.netlist}: {len(instances)} cells, {len(scan_flops)} scan flops "
+          f"and {len(spares)} spare flops, which stay off the chains")
 
     # Trace each chain and check its clock and its end
     faults = []
@@ -173,6 +176,8 @@ def main():
         if len(roots) > 1:
             faults.append(f"chain {index} crosses clocks {', '.join(roots)}")
         for flop in flops:
+            if flop in spares:
+                faults.append(f"spare flop {flop} is on chain {index}")
             if flop in seen:
                 faults.append(f"{flop} is on chains {seen[flop]} and {index}")
             seen[flop] = index
