@@ -150,7 +150,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(SUBMAKE) final
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
-	$(SUBMAKE) clock_report liberty_agree slvt_share utilization scan_shift reset_xcheck gate_activity power_corners
+	$(SUBMAKE) clock_report liberty_agree slvt_share utilization scan_shift reset_xcheck gate_activity power_corners worst_paths
 	$(SUBMAKE) pair_synth pair_final flat_timing seam_drc
 	signoff run signoff/$(PAIR).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PAIR)
 	$(SUBMAKE) ir_sum route_picture pair_picture

@@ -8,7 +8,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test pins
 # The tester holds s_scan_en and s_test_mode at 0 in this mode, which closes
-# the scan muxes and keeps the reset synchronizers and clock gates in use.
+# the scan muxes, leaves every clock gate to its enable and keeps the reset
+# synchronizers in use.
 set_case_analysis 0 [get_ports s_scan_en]
 set_case_analysis 0 [get_ports s_test_mode]
 

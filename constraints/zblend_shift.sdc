@@ -7,8 +7,9 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test pins
-# The tester holds s_scan_en and s_test_mode at 1 in this mode, which opens
-# the scan muxes and every clock gate and bypasses the reset synchronizers.
+# The tester holds s_scan_en and s_test_mode at 1 in this mode. s_scan_en
+# opens the scan muxes and every clock gate, and s_test_mode bypasses the
+# reset synchronizers.
 set_case_analysis 1 [get_ports s_scan_en]
 set_case_analysis 1 [get_ports s_test_mode]
 

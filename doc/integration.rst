@@ -160,8 +160,9 @@ trees (the specification's "Clock gating"). The insertion delay above runs
 through them, and the Liberty arcs of the ports that meet gated registers
 include them, so you time the block as before and add no clock gating check
 of your own. Hold ``s_scan_en`` and ``s_test_mode`` at 0 in functional
-mode: either one at 1 opens every gate. ``pix_out_data`` keeps the last
-pixel's value while ``pix_out_valid`` is low.
+mode. ``s_scan_en`` at 1 opens every gate, and ``s_test_mode`` at 1
+bypasses the reset synchronizers. ``pix_out_data`` keeps the last pixel's
+value while ``pix_out_valid`` is low.
 
 Port budgets
 ------------
@@ -306,6 +307,18 @@ chains    clock     flops a block    flops in the pair
 ``make scan_shift`` shifts a pattern through all eight chains of the pair's
 netlists and sees it return after each chain's length.
 
+In capture, with ``s_test_mode`` at 1 and ``s_scan_en`` at 0, every clock
+gate follows its enable, so your patterns test the enable logic as any other
+logic. Give capture the shift clock's period: the block times capture paths
+only as ``func`` paths. ``make scan_capture`` loads the chains, gives one
+capture edge and checks what each gated flop unloads.
+
+The block carries spare cells for metal-only fixes (names ``spare_*``, the
+specification's "Spare cells"). They are dont_touch in the layout, except
+the spare flops, which are sinks of the block's clock trees with their
+inputs tied low. They stay off the scan chains, so your pattern generator
+sees them as unscanned flops that hold 0.
+
 Known limits
 ------------
 
@@ -317,5 +330,5 @@ Known limits
   paths. Flat timing of both levels stands in and passes
   (``runs/2026-12-22-s-pair-slack-stand-in.rst``). A parent that counts
   budgets the same way will see the same misses.
-- Every clock gate is open whenever ``s_test_mode`` is 1, in capture too, so
-  scan patterns do not test the gates' enable logic.
+- The decap cells in the fill have no timing or power view, so their leakage
+  is in no power figure and their effect on supply noise is not analysed.

@@ -18,7 +18,7 @@ CORNER_NAMES := ss tt ff
 BACKEND_COMMON := flow/settings.tcl flow/setup.tcl flow/reports.tcl \
 	constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 
-.PHONY: cts route eco final clock_report liberty_agree slvt_share power_corners utilization FORCE
+.PHONY: cts route eco final clock_report liberty_agree slvt_share power_corners worst_paths utilization FORCE
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
@@ -122,6 +122,18 @@ power_corners:
 			POWER_ACTIVITY=$(POWER_ACTIVITY) $(PNR) scripts/power_corners.tcl || exit 1; \
 	done
 	$(PNR) scripts/power_corners.tcl
+
+# Worst path of each sign-off check and of the clock gating checks
+# The sign-off reports hold no gating path, so the gating report times the
+# gates' enables on the sign-off layout and extraction.
+worst_paths:
+	for mode in func shift; do for corner in SS FF; do \
+		CORNER=$$(echo $$corner | tr A-Z a-z) GATING_MODE=$$mode GATING_OUT=$(BUILD)/gating/$$mode/$$corner \
+			GATING_DEF=$(SIGNOFF_OUT)/$(DESIGN)/layout/final.def \
+			GATING_SPEF=$(SIGNOFF_OUT)/$(DESIGN)/parasitics/$$corner.spef \
+			$(PNR) scripts/gating_report.tcl > $(BUILD)/gating_$${mode}_$$corner.log || exit 1; \
+	done; done
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/$(DESIGN) --gating $(BUILD)/gating | tee $(BUILD)/worst_paths.txt
 
 utilization: $(VIEWS)/$(DESIGN).gds
 	FLOORPLAN_DEF=$(BUILD)/floorplan.def CHECK_DEF=$(VIEWS)/$(DESIGN).def $(PNR) scripts/utilization.tcl
