@@ -32,7 +32,7 @@ FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FUNC_SDC)
 
-.PHONY: synth floorplan place check_floorplan check_placed equiv pair_synth scan_shift reset_xcheck picture ci FORCE
+.PHONY: synth floorplan place check_floorplan check_placed equiv pair_synth scan_shift scan_capture reset_xcheck picture ci FORCE
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
@@ -106,9 +106,13 @@ $(PAIR_BUILD)/synth.v: $(RTL) rtl/$(PAIR).sv $(PAIR_SDC) tools/synth_pair.tcl
 	$(SYNTH_PAIR) $(PAIR_BUILD) $(PAIR_SDC) $(RTL) rtl/$(PAIR).sv 2>&1 | tee $(PAIR_BUILD)/synth.log
 	@test -s $@
 
-# Simulate scan shift through every chain, and the outputs after reset
+# Simulate scan shift through every chain, capture through the clock gates,
+# and the outputs after reset
 scan_shift: $(BUILD)/place.odb
 	bash scripts/scan_shift.sh
+
+scan_capture: $(BUILD)/place.odb
+	bash scripts/scan_capture.sh
 
 reset_xcheck: $(BUILD)/place.odb
 	bash scripts/reset_xcheck.sh
@@ -135,6 +139,7 @@ ci:
 	@$(CI_STEP) pair_synth $(SUBMAKE) pair_synth
 	@$(CI_STEP) pair_early signoff run signoff/$(PAIR).toml --early $(PAIR_BUILD)/synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/pair_early
 	@$(CI_STEP) scan_shift $(SUBMAKE) scan_shift
+	@$(CI_STEP) scan_capture $(SUBMAKE) scan_capture
 	@$(CI_STEP) reset_xcheck $(SUBMAKE) reset_xcheck
 
 -include flow/backend.mk
@@ -150,7 +155,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(SUBMAKE) final
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
-	$(SUBMAKE) clock_report liberty_agree slvt_share utilization scan_shift reset_xcheck gate_activity power_corners worst_paths
+	$(SUBMAKE) clock_report liberty_agree slvt_share utilization scan_shift scan_capture reset_xcheck gate_activity power_corners worst_paths
 	$(SUBMAKE) pair_synth pair_final flat_timing seam_drc
 	signoff run signoff/$(PAIR).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PAIR)
 	$(SUBMAKE) ir_sum route_picture pair_picture

@@ -1,13 +1,12 @@
 # Scan insertion
 
-# Swap every flop for its scan twin and open the clock gates in test
+# Swap every flop for its scan twin and open the clock gates in shift
 # ASAP7's DFFHQN and SDFH both store D inverted on QN, so the swap keeps the
 # function. Flops with an asynchronous reset have no scan twin and stay.
 proc replace_scan_flops {} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set scan_enable [[$block findBTerm s_scan_en] getNet]
-    set test_mode [[$block findBTerm s_test_mode] getNet]
 
     set swapped 0
     foreach inst [$block getInsts] {
@@ -30,38 +29,34 @@ proc replace_scan_flops {} {
     }
     puts "scan: $swapped flops swapped for scan flops"
 
-    # Open in test every clock gate whose test pin synthesis tied low
-    # The RTL's own gates take gates_open (s_scan_en | s_test_mode) already
-    # and are left as they are.
+    # Open in shift every clock gate whose test pin synthesis tied low
+    # The RTL's own gates take gates_open (s_scan_en) already and are left
+    # as they are. Synthesis puts their pins on the s_scan_en port's net,
+    # which has no driving cell, so a net with a port counts as wired.
     set gates {}
     set wired 0
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} {
             continue
         }
-        set driver [[[$inst findITerm SE] getNet] getFirstOutput]
-        if {$driver ne "NULL" && $driver ne "" && ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        set test_net [[$inst findITerm SE] getNet]
+        set driver [$test_net getFirstOutput]
+        if {[llength [$test_net getBTerms]]
+                || ($driver ne "NULL" && $driver ne "" && ![string match TIE* [[[$driver getInst] getMaster] getName]])} {
             incr wired
             continue
         }
         lappend gates $inst
     }
     puts "scan: $wired clock gates have their test pin wired by the RTL"
-    if {[llength $gates]} {
-        set open_net [odb::dbNet_create $block test_clock_gates_open]
-        set or_gate [odb::dbInst_create $block [$db findMaster OR2x2_ASAP7_75t_R] test_clock_gates_open_or]
-        [$or_gate findITerm A] connect $scan_enable
-        [$or_gate findITerm B] connect $test_mode
-        [$or_gate findITerm Y] connect $open_net
-        foreach gate $gates {
-            set test_pin [$gate findITerm SE]
-            set old_net [$test_pin getNet]
-            $test_pin disconnect
-            $test_pin connect $open_net
-            remove_if_unused $old_net
-        }
+    foreach gate $gates {
+        set test_pin [$gate findITerm SE]
+        set old_net [$test_pin getNet]
+        $test_pin disconnect
+        $test_pin connect $scan_enable
+        remove_if_unused $old_net
     }
-    puts "scan: [llength $gates] clock gates opened in test by this step"
+    puts "scan: [llength $gates] clock gates opened in shift by this step"
 }
 
 # Remove a net that drives nothing, with a tie or buffer cell that drove it

@@ -93,10 +93,42 @@ The gates add a stage to the clock of 94.9% of the ``clk`` flops and 98.8%
 of the ``pclk`` flops, so insertion delay and skew rose and stay within their
 limits. Synthesis no longer needs an enable multiplexer of its own for the
 groups that it had built with one, so it made slightly fewer cells, and the
-layout added the gates, their trees and the test net's buffers. The flat
-timing of the pair's input paths at SS lost 20.8 ps, because the gated
-registers at the ports see their clock later against the pair's own clock
-wiring. It still passes, and the block's own port budgets pass at sign-off.
+layout added the gates, their trees and the test net's buffers.
+
+The flat timing of the pair's input paths at SS lost 20.8 ps, and most of
+it went into the data path. The worst path now runs from ``lo_pix_in_tlast``
+to ``u_lo/u_frame_ctrl.pix_skip[0]``, a register that is not behind a clock
+gate. The block's hold repair in the clock tree stage placed two buffers
+(``hold6071`` and ``hold6072``) on the ``pix_in_tlast`` port net ahead of all
+its loads, to mend the hold end ``pix_hold_last``. They add 72.3 ps to this
+path, which had +104.8 ps in 1.0. The clocks cost 5.8 ps net: the input
+budget counts from a register near the mean clock arrival, which now
+arrives 12.3 ps later, and the endpoint's own clock arrives 6.5 ps later,
+which gives back that much. The block's own sign-off shows the same 20.8 ps
+loss at its worst input endpoint (+86.4 ps in 1.0 and +65.6 ps in 1.1), so
+the pair's clock wiring adds nothing. It still passes, and the block's own
+port budgets pass at sign-off.
+
+An earlier version of this record gave the cause as the gated registers at
+the ports seeing their clock later. That was wrong: a later capture clock
+gives a setup path more time. The paragraph above comes from a rerun of the
+pair's flat timing at SS in ``func`` on both releases' routed netlists and
+extractions, which reproduced +28.6 ps and +7.8 ps:
+
+::
+
+  1.0  307.6 ^ u_hi/u_frame_ctrl.frame_active$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+       360.0  667.6 v input external delay
+             1080.3   data arrival time
+        0.5 1173.2 ^ u_lo/u_frame_ctrl.mv_skip[2]$_SDFFE_PP0P_/CLK
+               28.6   slack (MET)
+  1.1  319.9 ^ u_hi/u_ref_path.u_chroma_resamp.row_q[1][0][0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+       360.0  679.9 v input external delay
+        33.2  762.6 v u_lo/hold6071/Y (BUFx2_ASAP7_75t_R)
+        39.1  801.8 v u_lo/hold6072/Y (BUFx4_ASAP7_75t_R)
+             1107.8   data arrival time
+        0.8 1179.7 ^ u_lo/u_frame_ctrl.pix_skip[0]$_SDFFE_PP0P_/CLK
+                7.8   slack (MET)
 
 The pair's mutant score moved from 29 of 30 to 28 of 30 with the new draw
 (bar 26), and 19 of 20 in control logic. Its survivors:

@@ -1,0 +1,278 @@
+// Scan capture through the clock gates of a netlist
+
+`timescale 1ns / 1ps
+
+module scan_capture_tb #(
+  parameter int          PATTERNS = 8,
+  parameter logic [31:0] SEED = 32'h2f6b_91c3
+);
+
+  `include "scan_chains.svh"
+  `include "scan_capture.svh"
+
+  function automatic int longest();
+    int length = 0;
+    foreach (SCAN_LENGTH[i])
+      if (SCAN_LENGTH[i] > length)
+        length = SCAN_LENGTH[i];
+    return length;
+  endfunction
+
+  localparam int LONGEST = longest();
+
+  typedef enum int {FREE, OPEN, CLOSED, UNKNOWN} kind_t;
+
+  logic       clk = 0;
+  logic       pclk = 0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+  logic       scan_en = 1;
+  logic       test_mode = 1;
+
+  // Hold every functional input at a fixed value, resets released
+  zblend dut (
+    .clk(clk), .rst_n(1'b1), .pclk(pclk), .presetn(1'b1), .psel(1'b0),
+    .pix_in_tvalid(1'b0), .pix_in_tready(), .pix_in_tdata('0), .pix_in_tuser(1'b0),
+    .pix_in_tlast(1'b0), .ref_tvalid(1'b0), .ref_tready(), .ref_tdata('0),
+    .ref_tuser(1'b0), .ref_tlast(1'b0), .mv_tvalid(1'b0), .mv_tready(), .mv_tdata('0),
+    .mv_tuser(1'b0), .mv_tlast(1'b0), .win_valid(), .win_ready(1'b0), .win_x(),
+    .win_y(), .win_sof(), .pix_out_valid(), .pix_out_data(), .pix_out_user(),
+    .pix_out_last(), .s_paddr('0), .s_pprot('0), .s_penable(1'b0), .s_pwrite(1'b0),
+    .s_pwdata('0), .s_pstrb('0), .s_prdata(), .s_pready(), .s_pslverr(),
+    .s_fsync(1'b0), .s_scan_en(scan_en), .s_test_mode(test_mode), .s_scan_in(scan_in),
+    .n_paddr(), .n_pprot(), .n_penable(), .n_pwrite(), .n_pwdata(), .n_pstrb(),
+    .n_prdata('0), .n_pready(1'b1), .n_pslverr(1'b0), .n_fsync(), .n_scan_en(),
+    .n_test_mode(), .n_scan_out(scan_out)
+  );
+
+  bit    load_bits [SCAN_CHAINS][LONGEST];
+  logic  seen [SCAN_CHAINS][LONGEST];
+  logic  expected [FLOPS];
+  kind_t kind [FLOPS];
+  int    changing [GATES];
+  int    wrong [GATES];
+  int    closings [GATES];
+  int    checked [4];
+  int    failed [4];
+  int    gates_closed;
+  int    gates_open;
+  int    gates_unknown;
+  int    changing_closed;
+  int    load_errors;
+  int    shown;
+
+  function automatic logic [31:0] next_random(logic [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  // Shift one cycle at 100 MHz, both clocks in phase
+  // The output is read and the next input set in the low phase, well away
+  // from either edge.
+  task automatic shift_cycle(input int cycle, input bit unload, input bit load);
+    #2;
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      if (unload)
+        seen[chain][cycle] = scan_out[chain];
+      scan_in[chain] = load ? load_bits[chain][cycle] : 1'b0;
+    end
+    #3 clk = 1;
+    pclk = 1;
+    #5 clk = 0;
+    pclk = 0;
+  endtask
+
+  // Predict one clock's flops from the nets just before its capture edge
+  task automatic predict(input int pattern, input bit clock);
+    int open_here = 0;
+    int closed_here = 0;
+    int unknown_here = 0;
+
+    sample_nets(clock);
+    foreach (gate_enable[gate]) begin
+      if (GATE_CLOCK[gate] != clock)
+        continue;
+      if (gate_enable[gate] === 1'b1) begin
+        open_here++;
+      end else if (gate_enable[gate] === 1'b0) begin
+        closed_here++;
+        closings[gate]++;
+      end else begin
+        unknown_here++;
+      end
+    end
+    gates_open += open_here;
+    gates_closed += closed_here;
+    gates_unknown += unknown_here;
+
+    for (int flop = 0; flop < FLOPS; flop++) begin
+      int   gate;
+      int   chain;
+      bit   loaded;
+      logic enable;
+
+      if (FLOP_CLOCK[flop] != clock)
+        continue;
+      chain = FLOP_CHAIN[flop];
+      loaded = load_bits[chain][LONGEST - 1 - FLOP_POSITION[flop]] ^ FLOP_LOAD_INVERTS[flop];
+      if (flop_state[flop] !== loaded) begin
+        if (load_errors < 10)
+          $display("scan_capture: pattern %0d: %s loaded %b, shifted in %b", pattern,
+                   FLOP_NAME[flop], flop_state[flop], loaded);
+        load_errors++;
+      end
+
+      gate = FLOP_GATE[flop];
+      enable = gate < 0 ? 1'b1 : gate_enable[gate];
+      if (enable === 1'b1) begin
+        kind[flop] = gate < 0 ? FREE : OPEN;
+        expected[flop] = flop_data[flop];
+      end else if (enable === 1'b0) begin
+        kind[flop] = CLOSED;
+        expected[flop] = loaded;
+        if (!$isunknown(flop_data[flop]) && flop_data[flop] !== loaded) begin
+          changing[gate]++;
+          changing_closed++;
+        end
+      end else begin
+        kind[flop] = UNKNOWN;
+      end
+    end
+    $display("scan_capture: pattern %0d: %s gates closed %0d, open %0d, unknown %0d", pattern,
+             clock ? "pclk" : "clk", closed_here, open_here, unknown_here);
+  endtask
+
+  // Compare every unloaded flop with its prediction
+  task automatic compare(input int pattern);
+    int counts [4] = '{0, 0, 0, 0};
+    int misses [4] = '{0, 0, 0, 0};
+
+    for (int flop = 0; flop < FLOPS; flop++) begin
+      int   chain;
+      logic unloaded;
+      int   gate;
+
+      chain = FLOP_CHAIN[flop];
+      unloaded = seen[chain][SCAN_LENGTH[chain] - 1 - FLOP_POSITION[flop]] ^ FLOP_UNLOAD_INVERTS[flop];
+      counts[kind[flop]]++;
+      if (kind[flop] == UNKNOWN || unloaded === expected[flop])
+        continue;
+      misses[kind[flop]]++;
+      gate = FLOP_GATE[flop];
+      if (gate >= 0)
+        wrong[gate]++;
+      if (shown < 20)
+        $display("scan_capture: pattern %0d: %s behind %s (%s) unloaded %b, expected %b", pattern,
+                 FLOP_NAME[flop], gate < 0 ? "no gate" : GATE_NAME[gate],
+                 kind[flop] == CLOSED ? "closed" : kind[flop] == OPEN ? "open" : "free",
+                 unloaded, expected[flop]);
+      shown++;
+    end
+    foreach (counts[i]) begin
+      checked[i] += counts[i];
+      failed[i] += misses[i];
+    end
+    $display("scan_capture: pattern %0d: flops free %0d, open %0d, closed %0d, unknown %0d; wrong %0d, %0d, %0d",
+             pattern, counts[FREE], counts[OPEN], counts[CLOSED], counts[UNKNOWN],
+             misses[FREE], misses[OPEN], misses[CLOSED]);
+  endtask
+
+  initial begin
+    logic [31:0] random;
+    int          witness;
+    int          leaking;
+    int          holding;
+    int          never_closed;
+    bit          passed;
+
+    $display("scan_capture: %0d chains, longest %0d, %0d flops, %0d clock gates, %0d patterns",
+             SCAN_CHAINS, LONGEST, FLOPS, GATES, PATTERNS);
+    random = SEED;
+
+    // Load each pattern while the one before unloads
+    for (int pattern = 0; pattern <= PATTERNS; pattern++) begin
+      if (pattern < PATTERNS) begin
+        foreach (load_bits[chain, cycle]) begin
+          random = next_random(random);
+          load_bits[chain][cycle] = random[31];
+        end
+      end
+      for (int cycle = 0; cycle < LONGEST; cycle++)
+        shift_cycle(cycle, pattern > 0, pattern < PATTERNS);
+      if (pattern > 0)
+        compare(pattern - 1);
+      if (pattern == PATTERNS)
+        break;
+
+      // Capture with each clock alone, clk first, then pclk
+      // Each clock's D pins and enables are read 3 ns before its edge, and the
+      // pclk edge comes after clk has settled, so that no flop of one clock
+      // samples a value that the other clock's edge is changing. Within one
+      // clock the tree's levels differ by at most one cell, which the chain
+      // tracer prints, so no flop sees a neighbour's new value in zero delay.
+      #2 scan_en = 0;
+      #3 predict(pattern, 0);
+      clk = 1;
+      #5 clk = 0;
+      #3 predict(pattern, 1);
+      pclk = 1;
+      #5 pclk = 0;
+      #2 scan_en = 1;
+    end
+
+    // Name the gates that a closed enable kept from loading a new value
+    witness = 0;
+    holding = 0;
+    never_closed = 0;
+    foreach (changing[gate]) begin
+      if (closings[gate] == 0)
+        never_closed++;
+      if (changing[gate] > 0) begin
+        $display("scan_capture: closed gate %s held %0d flops whose D differed from Q",
+                 GATE_NAME[gate], changing[gate]);
+        holding++;
+        if (witness == 0 || changing[gate] > changing[witness - 1])
+          witness = gate + 1;
+      end
+    end
+    if (witness > 0)
+      $display("scan_capture: witness %s", GATE_NAME[witness - 1]);
+    leaking = 0;
+    foreach (wrong[gate]) begin
+      if (wrong[gate] > 0) begin
+        $display("scan_capture: gate %s: %0d flops wrong", GATE_NAME[gate], wrong[gate]);
+        leaking++;
+      end
+    end
+
+    $display("scan_capture: gates over %0d patterns: closed %0d, open %0d, unknown enable %0d",
+             PATTERNS, gates_closed, gates_open, gates_unknown);
+    $display("scan_capture: flops checked: free-running %0d, open gate %0d, closed gate %0d (D differs from Q in %0d), unknown enable %0d",
+             checked[FREE], checked[OPEN], checked[CLOSED], changing_closed, checked[UNKNOWN]);
+    $display("scan_capture: wrong after capture: free-running %0d, open gate %0d, closed gate %0d; wrong after load %0d",
+             failed[FREE], failed[OPEN], failed[CLOSED], load_errors);
+    $display("scan_capture: gates closed in some pattern with a flop whose D differed from Q: %0d of %0d",
+             holding, GATES);
+    $display("scan_capture: gates closed only with D equal to Q: %0d, never closed: %0d",
+             GATES - holding - never_closed, never_closed);
+    $display("scan_capture: gates with flops wrong after capture: %0d of %0d", leaking, GATES);
+
+    passed = 1;
+    if (load_errors > 0 || failed[FREE] + failed[OPEN] + failed[CLOSED] > 0)
+      passed = 0;
+    if (changing_closed == 0) begin
+      $display("scan_capture: no closed gate held a flop whose D differed from Q, so no pattern tests an enable");
+      passed = 0;
+    end
+    if (passed) begin
+      $display("scan_capture: PASS, %0d patterns", PATTERNS);
+    end else begin
+      $display("scan_capture: FAIL");
+      $error("scan_capture: capture check failed");
+    end
+    $finish;
+  end
+
+endmodule
