@@ -55,6 +55,23 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(PNR) $(PNR_LOG) $(BUILD)/eco.log flow/eco.tcl
 	@test -s $@
 
+# Spare-cell patch on the ECO stage's routed design
+# The patch is for a frozen base, so this stage never rebuilds the design
+# that it starts from, and it writes its own files beside the ECO stage's.
+ECO_PATCH ?=
+ECO_SPARE_FROM ?= $(BUILD)/eco.odb
+.PHONY: eco_spare
+eco_spare: $(BUILD)/eco_spare.odb
+
+$(BUILD)/eco_spare.stamp: FORCE
+	@test -n "$(ECO_PATCH)" || { echo "eco_spare: give the patch file in ECO_PATCH"; exit 1; }
+	@test -s $(ECO_SPARE_FROM) || { echo "eco_spare: no routed design in $(ECO_SPARE_FROM)"; exit 1; }
+	$(call backend_stamp,$(basename $(ECO_SPARE_FROM)).def $(ECO_PATCH) $(BACKEND_COMMON) flow/eco_spare.tcl,$(PNR_VERSION))
+
+$(BUILD)/eco_spare.odb: $(BUILD)/eco_spare.stamp
+	ECO_PATCH=$(ECO_PATCH) ECO_SPARE_FROM=$(ECO_SPARE_FROM) $(PNR) $(PNR_LOG) $(BUILD)/eco_spare.log flow/eco_spare.tcl
+	@test -s $@ && test -s $(BUILD)/eco_spare.spef
+
 # Views: GDS, netlist, SPEF, abstract, then the timing models of each corner,
 # one session a corner and mode, merged into one view a corner
 $(BUILD)/final.stamp: FORCE | $(BUILD)/eco.odb
@@ -143,3 +160,22 @@ utilization: $(VIEWS)/$(DESIGN).gds
 route_picture: $(VIEWS)/$(DESIGN).gds
 	PICTURE_DEF=$(VIEWS)/$(DESIGN).def PICTURE_PNG=$(CURDIR)/$(BUILD)/route.png PICTURE_WIDTH=1600 $(VIEWER) scripts/layout_picture.tcl
 	python3 scripts/halve_png.py $(BUILD)/route.png runs/$(DESIGN)_route.png
+
+# Spare drill on a copy of the routed block
+# An inverter pair goes into one net, the copy is routed and streamed, and
+# the frozen check compares it with the block's final layout. The drill is
+# not part of the release.
+DRILL_BUILD := build/$(DESIGN)_drill
+DRILL_PATCH := eco/drill_patch.tcl
+PLATFORM_GDS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+.PHONY: eco_drill
+eco_drill:
+	@test -s $(BUILD)/eco.odb && test -s $(VIEWS)/$(DESIGN).def || { echo "eco_drill: no routed block in $(BUILD)"; exit 1; }
+	rm -rf $(DRILL_BUILD) && mkdir -p $(DRILL_BUILD)
+	cp $(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.spef $(DRILL_BUILD)/
+	time $(MAKE) --no-print-directory eco_spare BUILD=$(DRILL_BUILD) ECO_PATCH=$(DRILL_PATCH)
+	klayout -zz -rd def_file=$(DRILL_BUILD)/eco_spare.def -rd gds_file=$(DRILL_BUILD)/eco_spare.gds \
+		-rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd gds_files="$(PLATFORM_GDS)" \
+		-r flow/gds_merge.py
+	signoff run signoff/$(DESIGN)_drill.toml --only frozen -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN)_drill

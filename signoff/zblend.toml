@@ -30,7 +30,7 @@ model = ["tb/models/fakeram7_64x28.sv"]
 hold = { s_scan_en = 0, s_test_mode = 0 }
 ports = ["n_scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are wired after the floorplan; the clock gates' test pin takes s_scan_en | s_test_mode in the RTL, and both pins are held at their functional 0"
+reason = "scan flops and chains are wired after the floorplan; the clock gates' test pin takes s_scan_en in the RTL, and both pins are held at their functional 0"
 
 # output bits fixed by the format
 [[allow]]
