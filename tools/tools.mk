@@ -7,7 +7,8 @@ SYNTH_PAIR = gatesyn tools/synth_pair.tcl
 
 # Layout: laypnr runs the OpenROAD scripts in flow/
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
-PNR = laypnr -exit -no_splash -threads 8
+PNR_THREADS ?= 8
+PNR = laypnr -exit -no_splash -threads $(PNR_THREADS)
 PNR_LOG = -log
 
 # Pictures and DEF reads: OpenROAD itself, since laypnr draws none
