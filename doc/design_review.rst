@@ -200,7 +200,7 @@ Clock gating review
 Release 1.1 adds clock gates, which change the clock structure, so the
 gating plan (the specification's "Clock gating") got the same review against
 the requirements alone. Its nine cases are below. The status gives the
-outcome on release 1.1.
+outcome on release 1.1, and on 1.2 where it changed.
 
 .. list-table::
    :header-rows: 1
@@ -270,11 +270,13 @@ outcome on release 1.1.
      - The gates are open in capture (``s_test_mode`` 1, ``s_scan_en`` 0),
        so a stuck-at fault on an enable cannot be seen by scan patterns.
      - serious
-     - None. The specification opens every gate whenever ``s_test_mode`` is
-       1, and the bench's test-mode runs rely on it. The limit is stated in
-       the specification.
-     - not covered; stated as a limit of scan
-     - open
+     - Release 1.2: every gate's test pin is ``s_scan_en`` alone, so the
+       gates are open in shift and follow their enables in capture. The
+       scan step of the layout flow keeps that wiring.
+     - ``make scan_capture``: the chains are loaded, one capture edge is
+       given, and a copy of the netlist with one gate's enable tied to 1
+       must fail
+     - closed in 1.2
    * - G7
      - One ``ICGx1`` driving a 1,024-flop group directly would exceed the
        slew limit, and a second buffer level would bring the insertion delay
@@ -287,12 +289,13 @@ outcome on release 1.1.
    * - G8
      - "An open gate changes nothing but power" was not true of stages that
        have no load condition. With the gates open in test mode,
-       ``pix_out_data`` changes between pixels, and the interface did not
+       ``pix_out_data`` changed between pixels, and the interface did not
        say what it shows then.
      - minor
      - The specification qualifies the statement, and the interface says
-       that ``pix_out_data`` is meaningful only with ``pix_out_valid`` and
-       holds between pixels in ``func``.
+       that ``pix_out_data`` is meaningful only with ``pix_out_valid``. It
+       holds between pixels in ``func`` and, from release 1.2, in capture.
+       In shift it passes scan data.
      - document change; no bench run checks the data between pixels
      - passes
    * - G9
@@ -309,3 +312,162 @@ One point was noted without a failing case. The ``clk`` insertion delay was
 expected near 300 ps at SS against the limit of 350 ps. The clock tree
 measures 231.2 ps at SS in release 1.0 and 267.4 ps in release 1.1, whose
 clock gates add a stage (``make clock_report``).
+
+Capture and spare-cell review
+-----------------------------
+
+Release 1.2 changes the clock gates' test pin to ``s_scan_en`` alone and
+adds spare cells and decap fill, so the changed plan (the specification's
+"Clock gating", "Modes and test", "Spare cells" and "Fill and decap") got
+the same review against the requirements alone. Its fifteen cases are
+below, with their outcome on release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - The plan said that a stuck-at fault on an enable changes what the
+       registers behind its gate capture. Behind the tile-count gate, with
+       ``set_loaded`` 0 and the enable stuck at 1, the register's own hold
+       captures its value again, so the scan outputs are the same. This
+       holds for every group that keeps its load condition.
+     - serious
+     - The plan says that an enable stuck at 0 is seen wherever a pattern
+       loads the group, and one stuck at 1 only behind the stage gates
+       without a load condition of their own. The others change power
+       only.
+     - ``make scan_capture_faults``: each enable stuck at 0 and at 1, with
+       the faults that the patterns see and miss
+     - passes
+   * - S2
+     - With one edge of each clock given together, a ``clk`` register fed
+       from ``pclk`` registers (the shadow copy after a warp write) takes
+       a value that depends on the two trees, and no mode times it.
+     - serious
+     - The tester gives the ``clk`` edge and then the ``pclk`` edge, a
+       shift period apart. The plan and the integration notes say so.
+     - ``make scan_capture`` pulses ``clk``, then ``pclk`` 8 ns later
+     - passes
+   * - S3
+     - The macros are not scanned, and their read data at the capture edge
+       is set by no load, so the registers that take it capture an unknown
+       word, and the select and filter logic behind the macros is not
+       tested by scan.
+     - serious
+     - None in 1.2: a test-mode bypass changes the SRAM wrappers and
+       their paths, which this release leaves as they are. The plan
+       states it as a limit of scan.
+     - not covered; stated as a limit
+     - open
+   * - S4
+     - The plan called ``s_scan_en`` a constant that changes only with the
+       mode, but it falls before each capture edge and rises after it, and
+       its path to 58 test pins and 7,288 scan flops is not timed.
+     - minor
+     - The plan says that the tester changes it with the clocks stopped,
+       a shift period before the next edge, and the gating report times
+       it in ``shift`` with its case taken off.
+     - ``make worst_paths`` (the gating report at SS and FF)
+     - passes
+   * - S5
+     - "No enable reads a raw reset pin" does not hold in test mode, where
+       the synchronizers are bypassed, and with both resets held high in
+       capture the reset terms are not tested.
+     - minor
+     - The plan says so, and lists it as a limit of scan.
+     - document change
+     - passes
+   * - S6
+     - At the north-west corner of the west band only two groups lie
+       within 50 um, so a patch there finds four flops, and the east
+       groups' flops were on ``pclk`` only.
+     - serious
+     - Every group has three ``clk`` flops, and groups among ``pclk``
+       registers two more on ``pclk``. The placement stage reports how far
+       the second and fourth groups and the twelfth ``clk`` spare flop lie
+       from the worst-placed row point.
+     - placement stage report
+     - passes
+   * - S7
+     - A patch on a gated register needs a clock gate and clock wiring,
+       which the plan said a patch never needs.
+     - serious
+     - The plan says how a patch register holds (in logic, on the
+       free-running tree) and that a spare clock gate is a clock-net
+       change that needs ``make clock_report`` and the whole sign-off.
+     - the drill patches a combinational net only; no run patches a
+       register
+     - passes
+   * - S8
+     - If the 3 um gap between the bank pairs had rows, a point there would
+       lie more than 30 um from every group and stop the placement stage,
+       and the fill would put decap cells in rows without taps.
+     - serious
+     - None needed: the tap step cuts the rows around the macros and
+       their halos, so the gap has none. The 9 um rows beside the motion
+       macros have a tap at both ends, and the plan's statement that they
+       had none and held no cells was wrong (they hold cells since 1.0).
+       The floorplan stage now stops on a row without a tap.
+     - placement stage reach check; floorplan stage tap check; sign-off
+       ``placement``
+     - passes
+   * - S9
+     - The group count of about 34 assumed bands 28 um wide with a
+       Manhattan reach. The metric was not named.
+     - minor
+     - The reach is Euclidean, and the stage reports the count and share.
+     - placement stage report
+     - passes
+   * - S10
+     - A group with a clock gate has 51 tied inputs, more than three tie
+       cells of 16 loads take.
+     - minor
+     - The stage uses as many tie cells as the inputs need (four).
+     - placement stage
+     - passes
+   * - S11
+     - ``SDFHx1`` has only ``QN``, so a spare flop with ``D`` tied low
+       shows 1, not 0.
+     - minor
+     - The plan says that it stores 0 and shows 1, and a patch register
+       takes its data through an inverter.
+     - document change
+     - passes
+   * - S12
+     - The spare flops' clock rule gave no answer for a group with no
+       register within 15 um, and did not name the net.
+     - minor
+     - Such a group takes ``clk``. The flops sit on the clock port's net
+       when the tree is built.
+     - ``make clock_report`` counts the spare flops among the sinks
+     - passes
+   * - S13
+     - The spares count as placed cells against "about 48,000" and the
+       SLVT share.
+     - minor
+     - The stage reports give the placed cells with and without spares,
+       and fill and decap are counted apart.
+     - stage reports
+     - passes
+   * - S14
+     - The chain lengths did not match the gate table, and the streams'
+       holding registers (176 bits) were in neither list.
+     - minor
+     - The holding registers are listed as ungated, and the chain figures
+       are those of release 1.2.
+     - ``make scan_shift``
+     - passes
+   * - S15
+     - A gap between cells of two flavours has no single matching filler.
+     - minor
+     - The placer takes the flavours beside each gap, and sign-off DRC
+       judges the implant edges.
+     - sign-off ``drc``
+     - passes

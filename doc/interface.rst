@@ -70,8 +70,10 @@ north  ``n_scan_out``          out    8     both    scan chain outputs (6, 7 on 
 the output. ``pix_out_user`` marks the block's own pixel 0 of tile 0 and
 ``pix_out_last`` its pixel 2,047 of each tile.
 ``pix_out_data`` is meaningful only while ``pix_out_valid`` is high. In
-``func`` it keeps the last pixel's value between pixels, because its register
-is behind a clock gate, and ``pix_out_user`` and ``pix_out_last`` are 0.
+``func`` and in scan capture it keeps the last pixel's value between pixels,
+because its register is behind a clock gate, and ``pix_out_user`` and
+``pix_out_last`` are 0. In scan shift (``s_scan_en`` 1) the clock gates are
+open and the output registers pass scan data.
 
 Each stream's ``tready`` is driven by a register, gated only by the
 synchronized core reset, so no ``tready`` depends on any input in the same

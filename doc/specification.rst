@@ -702,9 +702,13 @@ APB response
 
 Test pins
     ``s_scan_en`` and ``s_test_mode`` are 0 in ``func`` and 1 in ``shift``
-    and are set as constants, so neither they nor their feedthroughs to
-    ``n_scan_en`` and ``n_test_mode`` are timed. They change only when the
-    tester changes mode.
+    and are set as constants in both modes, so their feedthroughs to
+    ``n_scan_en`` and ``n_test_mode`` are timed only in the views' free set.
+    ``s_test_mode`` changes only when the tester changes mode.
+    ``s_scan_en`` falls before each capture edge and rises after it, with
+    the clocks stopped, at least one shift period before the next edge.
+    ``make worst_paths`` times it into every scan and test pin in
+    ``shift`` with its case taken off.
 
 These sums assume that ``clk`` reaches both instances together. The flat
 timing of ``zblend_pair`` across the seam, at SS and FF in both modes, checks
@@ -775,8 +779,8 @@ The west region (x = 0 to 28 um) holds the reference fill, the motion buffer
 and the coordinate generator, next to the input pins at mid-height. The two
 ``fakeram7_64x28`` macros of the motion buffer stand there too, clear of the
 west pins (about y = 38 to 85 um). The region is 28 um wide, so a row beside
-such a macro can be shorter than 14 um. Such rows get no well taps and are
-kept free of cells.
+such a macro is about 9 um long. The tap step still puts a tap at both ends
+of it, and the floorplan stage stops on any row without a tap.
 
 The east region (x = 220 to 260 um) holds the resampler, the blend and the
 output register, next to the coefficient table that they read every cycle.
@@ -824,23 +828,26 @@ kind        cell                count  inputs  use
 ``mux``     ``AO22x1``          1      4       2:1 mux with an ``inv``
 ``xor``     ``XOR2x1``          1      2
 ``xnor``    ``XNOR2x1``         1      2
-``flop``    ``SDFHx1``          2      3       a register, as the scan flops
+``flop``    ``SDFHx1``          3      3       a ``clk`` register
 ==========  ==================  =====  ======  ==========================
 
 The kit has no 2:1 mux cell, so a spare mux is an ``AO22x1`` fed by a spare
-inverter on its select. Every third group also holds an ``ICGx1`` clock gate.
+inverter on its select. Every third group also holds an ``ICGx1`` clock gate,
+and a group among mostly ``pclk`` registers two more ``SDFHx1`` on ``pclk``
+(kind ``pflop``).
 All spares are RVT, the flavour of most of the block's cells, because a
 patch cannot change a cell's threshold voltage in metal.
 
-A group is 21 cells, 48 inputs and three tie cells, so about 24 cells with
-its clock gate share. The groups are placed until every point of the rows
-lies within 25 um of a group's centre. The rows cover about 21,000 um2 in
-bands 28 to 36 um wide, so that takes about 34 groups, or about 820 cells
-and 1.7% of 48,000. A patch of a few dozen gates and about a dozen flops
-then finds them within about 50 um of any point, in four or more groups.
-After legalization every point of the rows must lie within 30 um of a
-group (the mean of its cells' places), and the placement stage stops if
-one does not.
+A group is 22 cells with 51 inputs, tied through four tie cells. The
+groups are placed until every point of the rows lies within 25 um
+(Euclidean) of a group's centre. The rows cover 20,300 um2 in bands 28 to
+40 um wide, so that takes about 34 groups, or about 900 cells and 1.9% of
+48,000. After legalization every point of the rows must lie within 30 um of
+a group (the mean of its cells' places), and the placement stage stops if
+one does not. It also reports, for the worst-placed point, how far the
+second and fourth nearest groups and the twelfth nearest ``clk`` spare flop
+lie, which bounds the wire of a patch of a few dozen gates and a dozen
+flops (see "Spare cells in a patch").
 
 Every input is tied low through a ``TIELOx1`` of at most 16 loads, and every
 output is left open. The cells are named ``spare_NN_KINDi`` (group ``NN``,
@@ -848,18 +855,35 @@ the kind above, index ``i``), and the gates, clock gates, tie cells and tie
 nets are dont_touch, so that no repair step removes or resizes them.
 
 The spare flops are the exception to dont_touch, because the tree builder
-stops on a dont_touch sink. Their clock pin is on the tree of the clock that
-most registers within 15 um of the group use (``clk`` or ``pclk``), so the
-tree is built and balanced with them and a patch needs no clock wiring.
-``D``, ``SI`` and ``SE`` are tied low, so a spare flop holds 0 and only its
-clock pin switches, and no timing path passes through it. The spare flops
-stay off the scan chains, so the chains and their checks are those of the
-logic. A patch that uses a spare flop leaves it unscanned unless it also
-rewires a chain. A spare clock gate has its clock pin tied low with its
-enables, since it drives no tree until a patch connects it.
+stops on a dont_touch sink. Their clock pin is on the port net of their
+clock (``clk``, or ``pclk`` for kind ``pflop``) when the tree is built, so
+each is a sink of the free-running tree, balanced with the registers.
+``D``, ``SI`` and ``SE`` are tied low, so a spare flop stores 0 (its only
+output, ``QN``, is 1), only its clock pin switches, and no timing path
+passes through it. The spare flops stay off the scan chains, so the chains
+and their checks are those of the logic. A spare clock gate has its clock
+pin tied low with its enables, since it drives no tree until a patch
+connects it.
 
 The spares are made after the timing-driven global placement, at their
 groups' centres, and detailed placement legalizes them with the other cells.
+They are counted in the placed cells, and the stage reports give
+the count with and without them.
+
+Spare cells in a patch
+    A patch is a list of connections in ``eco/``, applied to the routed
+    block by the ECO stage's spare mode (``flow/eco_spare.tcl``), which
+    reroutes only the nets it touches and fails if a cell is placed, moved
+    or resized. The sign-off ``frozen`` check with ``base_layers``, ``pins``
+    and ``outline`` kept then judges the result. A spare flop sits on the
+    free-running tree and has only ``QN``: a patch register takes its data
+    through an inverter, and one that must hold takes its hold condition in
+    logic (an ``AO22`` with the flop's output fed back). A patch that needs
+    a gated register connects a spare clock gate, which is a change of a
+    clock net: it must be followed by ``make clock_report`` and the whole
+    sign-off, since the gate's subtree is not balanced with the rest. A
+    patch that uses a spare flop leaves it unscanned unless it also rewires
+    a chain.
 
 Fill and decap
 ~~~~~~~~~~~~~~
@@ -867,7 +891,8 @@ Fill and decap
 After routing, free row space is filled with the kit's decap cells
 (``DECAPx10`` to ``DECAPx1``) of each threshold voltage first, and plain
 fillers close the gaps that are narrower than the smallest decap cell. The
-placer takes the flavour that matches each gap's neighbours. The kit's decap
+placer takes, for each gap, the flavour of the cells beside it, and
+sign-off DRC judges the implant edges that result. The kit's decap
 cells have no timing or power view and the flow has no dynamic drop analysis,
 so their effect on supply noise is not measured. The route and ECO stages
 report their count and area.
@@ -933,10 +958,16 @@ Test pins
     Every gate's test input is ``s_scan_en``, wired by the RTL as
     ``gates_open`` in ``zblend``, so every gate is open in ``shift``. In
     capture (``s_test_mode`` 1, ``s_scan_en`` 0) each gate follows its
-    enable as in ``func``, and a scan pattern tests the enable logic: a
-    stuck-at fault on an enable changes what the registers behind its gate
-    capture. The registers behind a gate are scan flops on the chains of
-    their clock like any other. Up to release 1.1 the test input was
+    enable as in ``func``, and a scan pattern tests the enable logic. An
+    enable stuck at 0 stops its registers loading, which a pattern that
+    loads them sees. An enable stuck at 1 is seen only behind the gates of
+    stages that have no load condition of their own (the stages of
+    ``param_interp``, ``ref_path`` and ``gain_blend`` and the pixel stages
+    of ``coord_gen``). A group that keeps its load condition in its
+    registers captures its own value again behind an open gate, so for such
+    a group that fault changes power only and no pattern can see it. The
+    registers behind a gate are scan flops on the chains of their clock
+    like any other. Up to release 1.1 the test input was
     ``s_scan_en | s_test_mode``, which kept the gates open in capture and hid
     every enable from scan (review case G6).
 
@@ -944,7 +975,9 @@ Enables
     Every name in the table is a signal of the RTL. ``rst_n`` is the
     synchronized core reset, and in ``apb_regs`` ``presetn`` is the
     synchronized APB reset and ``set_rst_n`` the programmed set's reset, one
-    ``pclk`` edge later. No enable reads a raw reset pin. The stream takes
+    ``pclk`` edge later. No enable reads a raw reset pin in ``func``. In
+    test mode the synchronizers are bypassed, so the reset terms of the
+    enables follow the pins. The stream takes
     (``pix_take``, ``mv_take``, ``ref_take``) are the accepts of a beat, from
     the port handshake or from the stream's holding register, and carry a
     port's input delay. So do ``decode`` and ``write_set`` (``psel``,
@@ -1019,6 +1052,9 @@ Ungated
       the macros' chip and write enables, the drain count and the error
       events, and the single valid bits of ``coord_gen``;
     - every group under four bits;
+    - the streams' holding registers (``pix_hold_data``, ``mv_hold_data``
+      and ``ref_hold_data``, 176 bits), which load whenever their
+      ``tready`` is high, in nearly every cycle;
     - the SRAM macros' clock pins, since each macro's chip enable already
       keeps its array idle (see "Clock tree").
 
@@ -1070,20 +1106,36 @@ mode        ``clk``     ``pclk``    ``s_scan_en``    ``s_test_mode``
 
 The design has full scan. There are eight chains, from ``s_scan_in[7:0]`` to
 ``n_scan_out[7:0]``, and every chain stays inside one clock. Chains 0 to 5
-hold the ``clk`` registers and chains 6 and 7 the ``pclk`` registers, about
-908 and 825 flops each (``runs/2026-12-22-scan-shift.rst`` gives the lengths
-of that build). The reset
+hold the ``clk`` registers and chains 6 and 7 the ``pclk`` registers, 940
+and 825 flops each in release 1.2 (``make scan_shift`` prints the lengths).
+The reset
 synchronizers' own flops have an asynchronous reset and stay off the chains,
 because ASAP7's scan flops have none. The macros are not scanned.
 
 Every clock gate is open while ``s_scan_en`` is 1, so every flop shifts in
 ``shift``. In capture the tester holds ``s_test_mode`` at 1, ``s_scan_en``
-at 0 and both resets high, and gives one edge of each clock. Each gate then
-follows its enable, so a flop behind a closed gate keeps its loaded bit and
-every other flop takes its next state. ``make scan_capture`` checks this in
-a netlist simulation, and sees a gate's enable stuck at 1 as a difference at
-the scan outputs. Capture is not a sign-off mode of its own: its paths are
-those of ``func``, and the tester clocks it at the shift period.
+at 0 and both resets high, and gives one edge of ``clk`` and then one of
+``pclk``, a shift period apart and never together, because the paths
+between the two clocks are crossings that no mode times. Each gate follows
+its enable, so a flop behind a closed gate keeps its loaded bit and every
+other flop takes its next state. ``make scan_capture`` checks this in a
+netlist simulation and sees a gate's enable stuck at 1 as a difference at
+the scan outputs, and ``make scan_capture_faults`` puts each enable stuck at
+0 and at 1 in turn and lists which faults the patterns see. Capture is not a
+sign-off mode of its own: its paths within a clock are those of ``func``,
+and the tester clocks it at the shift period.
+
+Scan has these limits in capture:
+
+- The macros are not scanned and their read data is not set by any load,
+  so the registers that take it capture an unknown word, and the logic
+  between the macros' outputs and those registers is not tested by scan. A
+  test-mode bypass in the SRAM wrappers would remove that. Release 1.2 does
+  not change the wrappers.
+- The resets are held high, so the reset terms of the enables and the
+  registers' reset legs are not tested.
+- An enable stuck at 1 behind a group with its own load condition is
+  redundant, as "Clock gating" says.
 
 Whenever ``s_test_mode`` is 1 both reset synchronizers are bypassed, so
 ``rst_n`` and ``presetn`` act directly (see "Resets" for the cycle counts).

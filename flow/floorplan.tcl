@@ -155,6 +155,37 @@ tapcell -distance $TAPCELL_DISTANCE \
     -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME \
     -halo_width_x [lindex $MACRO_PLACE_HALO 0] -halo_width_y [lindex $MACRO_PLACE_HALO 1]
 
+# Stop on a row without a tap
+# The tap step puts one at both ends of every row, the short rows beside
+# the motion macros too.
+set taps_at {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $TAP_CELL_NAME} {
+        lassign [$inst getLocation] x y
+        dict lappend taps_at $y $x
+    }
+}
+set untapped 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set tapped 0
+    if {[dict exists $taps_at [$box yMin]]} {
+        foreach x [dict get $taps_at [$box yMin]] {
+            if {$x >= [$box xMin] && $x < [$box xMax]} {
+                set tapped 1
+                break
+            }
+        }
+    }
+    if {!$tapped} {
+        incr untapped
+    }
+}
+if {$untapped} {
+    error "floorplan: $untapped rows without a tap"
+}
+puts "floorplan: every row has a tap"
+
 # Power grid
 source flow/pdn.tcl
 

@@ -32,9 +32,10 @@ check_placement -verbose
 save_stage place
 
 # Stop if a point of the rows is far from every spare group
-lassign [spare_reach] spare_reach_um spare_groups_near
-puts [format "place: every row point within %.1f um of a spare group, and %d groups within 50 um" \
-    $spare_reach_um $spare_groups_near]
+lassign [spare_reach] spare_reach_um spare_reach_2_um spare_reach_4_um spare_flop_reach_um
+puts [format "place: from every row point, the nearest spare group within %.1f um, two within %.1f, four within %.1f" \
+    $spare_reach_um $spare_reach_2_um $spare_reach_4_um]
+puts [format "place: twelve clk spare flops within %.1f um of every row point" $spare_flop_reach_um]
 if {$spare_reach_um > 30.0} {
     error [format "place: a row point lies %.1f um from the nearest spare group" $spare_reach_um]
 }
@@ -96,7 +97,9 @@ set metrics [open $build/place_metrics.txt w]
 puts $metrics "cells $cells"
 puts $metrics "spare_cells $spares"
 puts $metrics [format "spare_reach_um %.1f" $spare_reach_um]
-puts $metrics "spare_groups_within_50um $spare_groups_near"
+puts $metrics [format "spare_reach_2_groups_um %.1f" $spare_reach_2_um]
+puts $metrics [format "spare_reach_4_groups_um %.1f" $spare_reach_4_um]
+puts $metrics [format "spare_reach_12_flops_um %.1f" $spare_flop_reach_um]
 puts $metrics "setup_wns_ss_ps [format %.1f [worst_slack -max -corner ss]]"
 puts $metrics "setup_tns_ss_ps [format %.1f [total_negative_slack -max -corner ss]]"
 puts $metrics "hold_wns_ff_ps [format %.1f [worst_slack -min -corner ff]]"

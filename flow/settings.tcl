@@ -33,7 +33,8 @@ set CORNERS {ss ff}
 # One group of this mix, in kind, master and count, is placed wherever the
 # row area is more than SPARE_REACH um from a group. The kit has no 2:1 mux
 # cell, so a mux is an AO22 with an inverter on its select. Every third
-# group also holds a clock gate.
+# group also holds a clock gate, and a group among pclk registers two more
+# flops on pclk.
 set SPARE_GROUP {
     inv   INVx2_ASAP7_75t_R   3
     buf   BUFx2_ASAP7_75t_R   2
@@ -47,9 +48,10 @@ set SPARE_GROUP {
     mux   AO22x1_ASAP7_75t_R  1
     xor   XOR2x1_ASAP7_75t_R  1
     xnor  XNOR2x1_ASAP7_75t_R 1
-    flop  SDFHx1_ASAP7_75t_R  2
+    flop  SDFHx1_ASAP7_75t_R  3
 }
 set SPARE_GATE_EVERY 3
+set SPARE_PCLK_FLOPS 2
 set SPARE_REACH 25.0
 set SPARE_TIE_FANOUT 16
 

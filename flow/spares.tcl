@@ -93,6 +93,7 @@ proc spare_clock_root {iterm} {
 }
 
 # Pick the clock of most registers within 15 um of a centre
+# A group with no register nearby takes clk.
 proc spare_group_clock {centre registers} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign $centre cx cy
@@ -107,12 +108,13 @@ proc spare_group_clock {centre registers} {
 
 # Place spare groups over the standard-cell area
 # Every input is tied low through tie cells of SPARE_TIE_FANOUT loads and
-# every output is left open. The flops are clocked from the tree of the
-# registers around them and stay off the scan chains. The spare clock gates
-# have their clock tied low too. Gates and ties are dont_touch, and the
-# flops are left free, because the tree builder stops on a dont_touch sink.
+# every output is left open. The flops of the mix are clocked from clk, and
+# a group among mostly pclk registers gets SPARE_PCLK_FLOPS more on pclk.
+# The flops stay off the scan chains. The spare clock gates have their
+# clock tied low too. Gates and ties are dont_touch, and the flops are left
+# free, because the tree builder stops on a dont_touch sink.
 proc insert_spares {} {
-    global SPARE_GROUP SPARE_GATE_EVERY SPARE_REACH SPARE_TIE_FANOUT
+    global SPARE_GROUP SPARE_GATE_EVERY SPARE_REACH SPARE_TIE_FANOUT SPARE_PCLK_FLOPS
     set db [ord::get_db]
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -137,10 +139,12 @@ proc insert_spares {} {
         lassign $centre cx cy
         set cx [expr {$cx / $site * $site}]
         set prefix [format spare_%02d $group]
-        set clock [$block findNet [spare_group_clock $centre $registers]]
         set mix $SPARE_GROUP
         if {$group % $SPARE_GATE_EVERY == 0} {
             lappend mix gate ICGx1_ASAP7_75t_R 1
+        }
+        if {[spare_group_clock $centre $registers] eq "pclk"} {
+            lappend mix pflop SDFHx1_ASAP7_75t_R $SPARE_PCLK_FLOPS
         }
 
         # Make the cells and collect their inputs
@@ -160,13 +164,13 @@ proc insert_spares {} {
                     if {![$iterm isInputSignal]} {
                         continue
                     }
-                    if {$kind eq "flop" && [[$iterm getMTerm] getName] eq "CLK"} {
-                        $iterm connect $clock
+                    if {$kind in {flop pflop} && [[$iterm getMTerm] getName] eq "CLK"} {
+                        $iterm connect [$block findNet [expr {$kind eq "flop" ? "clk" : "pclk"}]]
                     } else {
                         lappend inputs $iterm
                     }
                 }
-                if {$kind ne "flop"} {
+                if {$kind ni {flop pflop}} {
                     lappend fixed $inst
                 }
             }
@@ -224,19 +228,36 @@ proc spare_reach {} {
     if {![llength $centres]} {
         error "spares: no spare cells in the design"
     }
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_*_flop* [$inst getName]]} {
+            lappend flops [$inst getLocation]
+        }
+    }
+    if {[llength $flops] < 12} {
+        error "spares: [llength $flops] clk spare flops, fewer than 12"
+    }
+
+    # Find the farthest row point from its nearest, second and fourth group
+    # and from its twelfth clk spare flop
     set points [spare_row_points]
-    set distances [spare_distances $points $centres]
-    set fewest [llength $centres]
+    set reach {0 0 0 0}
     foreach point $points {
         lassign $point x y
-        set near 0
+        set to_groups {}
         foreach centre $centres {
             lassign $centre cx cy
-            if {hypot($x - $cx, $y - $cy) <= 50 * $dbu} {
-                incr near
-            }
+            lappend to_groups [expr {hypot($x - $cx, $y - $cy)}]
         }
-        set fewest [expr {min($fewest, $near)}]
+        set to_groups [lsort -real $to_groups]
+        set to_flops {}
+        foreach flop $flops {
+            lassign $flop fx fy
+            lappend to_flops [expr {hypot($x - $fx, $y - $fy)}]
+        }
+        set to_flops [lsort -real $to_flops]
+        set distances [list [lindex $to_groups 0] [lindex $to_groups 1] [lindex $to_groups 3] [lindex $to_flops 11]]
+        set reach [lmap old $reach new $distances {expr {max($old, $new)}}]
     }
-    list [expr {[tcl::mathfunc::max {*}$distances] / double($dbu)}] $fewest
+    lmap distance $reach {expr {$distance / double($dbu)}}
 }

@@ -65,3 +65,29 @@ foreach {delay name} {max setup min hold} {
         -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 4 > $out_dir/$name.rpt
     puts "gating: wrote $out_dir/$name.rpt"
 }
+
+# Time s_scan_en into the scan and test pins
+# s_scan_en falls before each capture edge and rises after it, but both
+# modes hold it by case analysis. In shift, with that case taken off, the
+# pin is timed as an input with the mode's budget.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports s_scan_en]
+    set test_pins [get_pins -hierarchical -filter "lib_pin_name == SE"]
+    foreach {delay name} {max setup min hold} {
+        set ends [find_timing_paths -from [get_ports s_scan_en] -to $test_pins -path_delay $delay \
+            -group_path_count 1 -sort_by_slack]
+        if {![llength $ends]} {
+            puts "FAIL gating: no $name path from s_scan_en to a test pin"
+            exit 1
+        }
+        set slack [get_property [lindex $ends 0] slack]
+        puts [format "gating: s_scan_en worst %s %.4f ns at %s, over %d SE pins" $name $slack \
+            [get_full_name [get_property [lindex $ends 0] endpoint]] [llength $test_pins]]
+        report_checks -from [get_ports s_scan_en] -to $test_pins -path_delay $delay \
+            -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 4 > $out_dir/scan_enable_$name.rpt
+        if {$slack < 0} {
+            puts "FAIL gating: s_scan_en misses $name at its test pins"
+            exit 1
+        }
+    }
+}
