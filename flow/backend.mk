@@ -18,10 +18,11 @@ CORNER_NAMES := ss tt ff
 BACKEND_COMMON := flow/settings.tcl flow/setup.tcl flow/reports.tcl \
 	constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 
-.PHONY: cts route eco final clock_report liberty_agree slvt_share power_corners worst_paths utilization FORCE
+.PHONY: cts route eco vt final clock_report liberty_agree slvt_share power_corners worst_paths utilization FORCE
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+vt: $(BUILD)/vt.odb
 final: $(HANDOFF)/MANIFEST
 
 # Rerun a stage only when the content of its inputs changes
@@ -55,11 +56,19 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(PNR) $(PNR_LOG) $(BUILD)/eco.log flow/eco.tcl
 	@test -s $@
 
-# Spare-cell patch on the ECO stage's routed design
+# Threshold-voltage recovery on the repaired design
+$(BUILD)/vt.stamp: FORCE | $(BUILD)/eco.odb
+	$(call backend_stamp,$(BUILD)/eco.def $(BUILD)/eco.spef $(BACKEND_COMMON) flow/vt.tcl flow/vt_swap.tcl,$(PNR_VERSION))
+
+$(BUILD)/vt.odb: $(BUILD)/vt.stamp
+	$(PNR) $(PNR_LOG) $(BUILD)/vt.log flow/vt.tcl
+	@test -s $@ && test -s $(BUILD)/vt.spef
+
+# Spare-cell patch on the routed block
 # The patch is for a frozen base, so this stage never rebuilds the design
 # that it starts from, and it writes its own files beside the ECO stage's.
 ECO_PATCH ?=
-ECO_SPARE_FROM ?= $(BUILD)/eco.odb
+ECO_SPARE_FROM ?= $(BUILD)/vt.odb
 .PHONY: eco_spare
 eco_spare: $(BUILD)/eco_spare.odb
 
@@ -74,8 +83,8 @@ $(BUILD)/eco_spare.odb: $(BUILD)/eco_spare.stamp
 
 # Views: GDS, netlist, SPEF, abstract, then the timing models of each corner,
 # one session a corner and mode, merged into one view a corner
-$(BUILD)/final.stamp: FORCE | $(BUILD)/eco.odb
-	$(call backend_stamp,$(BUILD)/eco.def $(BACKEND_COMMON) flow/final.tcl flow/gds_merge.py flow/timing_model.tcl flow/merge_models.py,$(PNR_VERSION))
+$(BUILD)/final.stamp: FORCE | $(BUILD)/vt.odb
+	$(call backend_stamp,$(BUILD)/vt.def $(BACKEND_COMMON) flow/final.tcl flow/gds_merge.py flow/timing_model.tcl flow/merge_models.py,$(PNR_VERSION))
 
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/final.stamp
 	$(PNR) $(PNR_LOG) $(BUILD)/final.log flow/final.tcl
@@ -170,10 +179,10 @@ DRILL_PATCH := eco/drill_patch.tcl
 PLATFORM_GDS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 .PHONY: eco_drill
 eco_drill:
-	@test -s $(BUILD)/eco.odb && test -s $(VIEWS)/$(DESIGN).def || { echo "eco_drill: no routed block in $(BUILD)"; exit 1; }
+	@test -s $(BUILD)/vt.odb && test -s $(VIEWS)/$(DESIGN).def || { echo "eco_drill: no routed block in $(BUILD)"; exit 1; }
 	rm -rf $(DRILL_BUILD) && mkdir -p $(DRILL_BUILD)
-	cp $(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.spef $(DRILL_BUILD)/
-	time $(MAKE) --no-print-directory eco_spare BUILD=$(DRILL_BUILD) ECO_PATCH=$(DRILL_PATCH)
+	cp $(BUILD)/vt.odb $(BUILD)/vt.def $(BUILD)/vt.spef $(DRILL_BUILD)/
+	time $(MAKE) --no-print-directory eco_spare BUILD=$(DRILL_BUILD) ECO_PATCH=$(DRILL_PATCH) ECO_SPARE_FROM=$(DRILL_BUILD)/vt.odb
 	klayout -zz -rd def_file=$(DRILL_BUILD)/eco_spare.def -rd gds_file=$(DRILL_BUILD)/eco_spare.gds \
 		-rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lef_files="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd gds_files="$(PLATFORM_GDS)" \

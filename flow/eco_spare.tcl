@@ -8,7 +8,7 @@ if {![info exists env(ECO_PATCH)] || $env(ECO_PATCH) eq ""} {
     error "eco_spare: give the patch file in ECO_PATCH"
 }
 set patch_file $env(ECO_PATCH)
-set start_db $build/eco.odb
+set start_db $build/vt.odb
 if {[info exists env(ECO_SPARE_FROM)] && $env(ECO_SPARE_FROM) ne ""} {
     set start_db $env(ECO_SPARE_FROM)
 }

@@ -5,14 +5,14 @@ if {[info exists env(THREADS)]} {
     set_thread_count $env(THREADS)
 }
 
-read_db $build/eco.odb
+read_db $build/vt.odb
 set views $build/views
 file mkdir $views
 
 # Write the layout and the netlist
-# Fill and taps carry no signal, so the netlist leaves them out.
+# Fill, decap and taps carry no signal, so the netlist leaves them out.
 write_def $views/zblend.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $views/zblend.v
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $views/zblend.v
 
 # Extract once for every corner
 # The kit has one set of extraction rules, so SS, TT and FF share one SPEF.
