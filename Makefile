@@ -32,7 +32,7 @@ FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FUNC_SDC)
 
-.PHONY: synth floorplan place check_floorplan check_placed equiv pair_synth scan_shift scan_capture reset_xcheck picture ci FORCE
+.PHONY: synth floorplan place check_floorplan check_placed equiv pair_synth scan_shift scan_capture scan_capture_faults reset_xcheck picture ci FORCE
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
@@ -114,6 +114,10 @@ scan_shift: $(BUILD)/place.odb
 scan_capture: $(BUILD)/place.odb
 	bash scripts/scan_capture.sh
 
+# Stuck-at 0 and 1 on every gate enable, outside CI
+scan_capture_faults: $(BUILD)/place.odb
+	bash scripts/scan_capture_faults.sh
+
 reset_xcheck: $(BUILD)/place.odb
 	bash scripts/reset_xcheck.sh
 
@@ -155,7 +159,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(SUBMAKE) final
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
-	$(SUBMAKE) clock_report liberty_agree slvt_share utilization scan_shift scan_capture reset_xcheck gate_activity power_corners worst_paths
+	$(SUBMAKE) clock_report liberty_agree slvt_share utilization scan_shift scan_capture scan_capture_faults reset_xcheck gate_activity power_corners worst_paths
 	$(SUBMAKE) pair_synth pair_final flat_timing seam_drc
 	signoff run signoff/$(PAIR).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PAIR)
 	$(SUBMAKE) ir_sum route_picture pair_picture

@@ -43,6 +43,24 @@ if [[ $status -ne 0 || ! -s $out/scan_capture.svh ]]; then
 fi
 scripts/cell_models.sh build/tests/cells > /dev/null
 
+# Refuse a netlist in which a functional gate's enable is a constant
+# The bench takes each enable from the netlist under test, so a tied enable
+# would pass its own check.
+tied=$(python3 - "$out/scan_capture.svh" <<'PY'
+import re
+import sys
+header = open(sys.argv[1]).read()
+names = re.search(r"GATE_NAME \[GATES\] = '\{(.*?)\};", header, re.S).group(1).replace('"', "").split(",")
+for index, value in re.findall(r"gate_enable\[(\d+)\] = (1'b[01x]);", header):
+    print(f"{names[int(index)].strip()} ENA {value}")
+PY
+)
+if [[ -n $tied ]]; then
+    echo "$tied" | sed 's/^/scan_capture: enable tied in the netlist: /'
+    echo "scan_capture: FAIL (enables tied in the netlist: $(echo "$tied" | wc -l))"
+    exit 1
+fi
+
 # Simulate one netlist and keep its log
 run() {
     local name=$1 design=$2

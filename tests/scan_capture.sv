@@ -52,6 +52,10 @@ module scan_capture_tb #(
   int    changing [GATES];
   int    wrong [GATES];
   int    closings [GATES];
+  int    openings [GATES];
+  int    closed_moving [GATES];
+  int    open_moving [GATES];
+  int    open_changing [GATES];
   int    checked [4];
   int    failed [4];
   int    gates_closed;
@@ -60,6 +64,7 @@ module scan_capture_tb #(
   int    changing_closed;
   int    load_errors;
   int    shown;
+  int    unload_file;
 
   function automatic logic [31:0] next_random(logic [31:0] state);
     state ^= state << 13;
@@ -89,6 +94,8 @@ module scan_capture_tb #(
     int open_here = 0;
     int closed_here = 0;
     int unknown_here = 0;
+    bit moved_closed [GATES];
+    bit moved_open [GATES];
 
     sample_nets(clock);
     foreach (gate_enable[gate]) begin
@@ -96,6 +103,7 @@ module scan_capture_tb #(
         continue;
       if (gate_enable[gate] === 1'b1) begin
         open_here++;
+        openings[gate]++;
       end else if (gate_enable[gate] === 1'b0) begin
         closed_here++;
         closings[gate]++;
@@ -129,16 +137,25 @@ module scan_capture_tb #(
       if (enable === 1'b1) begin
         kind[flop] = gate < 0 ? FREE : OPEN;
         expected[flop] = flop_data[flop];
+        if (gate >= 0 && !$isunknown(flop_data[flop]) && flop_data[flop] !== loaded) begin
+          open_changing[gate]++;
+          moved_open[gate] = 1;
+        end
       end else if (enable === 1'b0) begin
         kind[flop] = CLOSED;
         expected[flop] = loaded;
         if (!$isunknown(flop_data[flop]) && flop_data[flop] !== loaded) begin
           changing[gate]++;
           changing_closed++;
+          moved_closed[gate] = 1;
         end
       end else begin
         kind[flop] = UNKNOWN;
       end
+    end
+    foreach (moved_open[gate]) begin
+      open_moving[gate] += moved_open[gate];
+      closed_moving[gate] += moved_closed[gate];
     end
     $display("scan_capture: pattern %0d: %s gates closed %0d, open %0d, unknown %0d", pattern,
              clock ? "pclk" : "clk", closed_here, open_here, unknown_here);
@@ -157,6 +174,8 @@ module scan_capture_tb #(
       chain = FLOP_CHAIN[flop];
       unloaded = seen[chain][SCAN_LENGTH[chain] - 1 - FLOP_POSITION[flop]] ^ FLOP_UNLOAD_INVERTS[flop];
       counts[kind[flop]]++;
+      if (unload_file != 0)
+        $fwrite(unload_file, "%b", unloaded);
       if (kind[flop] == UNKNOWN || unloaded === expected[flop])
         continue;
       misses[kind[flop]]++;
@@ -170,6 +189,8 @@ module scan_capture_tb #(
                  unloaded, expected[flop]);
       shown++;
     end
+    if (unload_file != 0)
+      $fwrite(unload_file, "\n");
     foreach (counts[i]) begin
       checked[i] += counts[i];
       failed[i] += misses[i];
@@ -186,10 +207,18 @@ module scan_capture_tb #(
     int          holding;
     int          never_closed;
     bit          passed;
+    string       unload_path;
 
     $display("scan_capture: %0d chains, longest %0d, %0d flops, %0d clock gates, %0d patterns",
              SCAN_CHAINS, LONGEST, FLOPS, GATES, PATTERNS);
     random = SEED;
+
+    // Write every unloaded bit when asked, a line per pattern in flop order
+    if ($value$plusargs("unload=%s", unload_path)) begin
+      unload_file = $fopen(unload_path, "w");
+      if (unload_file == 0)
+        $error("scan_capture: cannot write %s", unload_path);
+    end
 
     // Load each pattern while the one before unloads
     for (int pattern = 0; pattern <= PATTERNS; pattern++) begin
@@ -239,6 +268,19 @@ module scan_capture_tb #(
     end
     if (witness > 0)
       $display("scan_capture: witness %s", GATE_NAME[witness - 1]);
+
+    // Give each gate's activity over the patterns
+    // A pattern counts as moving where some flop of the group has D different
+    // from Q at the edge, and the flop counts add over the patterns.
+    foreach (openings[gate]) begin
+      int members;
+      members = 0;
+      foreach (FLOP_GATE[flop])
+        members += FLOP_GATE[flop] == gate;
+      $display("scan_capture: enable of %s: %0d flops, open %0d, open and moving %0d (%0d flops), closed %0d, closed and moving %0d (%0d flops)",
+               GATE_NAME[gate], members, openings[gate], open_moving[gate], open_changing[gate],
+               closings[gate], closed_moving[gate], changing[gate]);
+    end
     leaking = 0;
     foreach (wrong[gate]) begin
       if (wrong[gate] > 0) begin
@@ -266,6 +308,8 @@ module scan_capture_tb #(
       $display("scan_capture: no closed gate held a flop whose D differed from Q, so no pattern tests an enable");
       passed = 0;
     end
+    if (unload_file != 0)
+      $fclose(unload_file);
     if (passed) begin
       $display("scan_capture: PASS, %0d patterns", PATTERNS);
     end else begin

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Netlist copy with one clock gate's enable tied high"""
+"""Netlist copy with one clock gate's enable tied to a constant"""
 
 import argparse
 import re
@@ -13,8 +13,10 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("gate")
     parser.add_argument("output")
+    parser.add_argument("--value", choices=("0", "1"), default="1")
     arguments = parser.parse_args()
 
+    tie = f"1'b{arguments.value}"
     text = open(arguments.netlist).read()
     body = text.index(");") + 2
 
@@ -26,14 +28,14 @@ def main():
         if not cell.startswith("ICG"):
             print(f"tie_enable: FAIL {arguments.gate} is a {cell}, not a clock gate")
             return 1
-        tied, count = re.subn(r"\.ENA\((.*?)\)(?=\s*,\s*\.|\s*$)", ".ENA(1'b1)", pins, flags=re.S)
+        tied, count = re.subn(r"\.ENA\((.*?)\)(?=\s*,\s*\.|\s*$)", f".ENA({tie})", pins, flags=re.S)
         if count != 1:
             print(f"tie_enable: FAIL {arguments.gate} has {count} ENA connections")
             return 1
         start, end = match.span(3)
         with open(arguments.output, "w") as output:
             output.write(text[:start] + tied + text[end:])
-        print(f"tie_enable: {arguments.gate} ENA tied to 1'b1 in {arguments.output}")
+        print(f"tie_enable: {arguments.gate} ENA tied to {tie} in {arguments.output}")
         return 0
 
     print(f"tie_enable: FAIL no instance {arguments.gate} in {arguments.netlist}")

@@ -1,0 +1,332 @@
+#!/usr/bin/env bash
+# Stuck-at faults on the clock gate enables in scan capture
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+start=$(date +%s)
+build=${BUILD:-build/zblend}
+out=${FAULTS_OUT:-build/tests/scan_capture_faults}
+def=${CAPTURE_DEF:-$build/place.def}
+netlist=${CAPTURE_NETLIST:-}
+simulator=${SIM_NETLIST:-tools/sim_netlist.sh}
+jobs=${FAULT_JOBS:-4}
+platform=${FLOW_HOME:?}/platforms/asap7
+export TECH_LEF=${TECH_LEF:-$platform/lef/asap7_tech_1x_201209.lef}
+export SC_LEFS=${SC_LEFS:-$(echo $platform/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef)}
+export MACRO_LEFS=${MACRO_LEFS:-$(echo $platform/lef/fakeram7_{64x256,64x28}.lef)}
+
+# Run each simulation on one thread, since several run side by side
+export SIM_THREADS=${SIM_THREADS:-1}
+rm -rf "$out/faults"
+mkdir -p "$out/faults"
+
+# Write the netlist from the DEF unless one is given
+if [[ -z $netlist ]]; then
+    netlist=$out/netlist.v
+    echo "scan_capture_faults: writing $netlist from $def"
+    echo "scan_capture_faults: $(sha256sum "$def")"
+    if ! NETLIST_DEF=$def NETLIST_V=$netlist openroad -exit -no_splash -threads 4 \
+        scripts/def_to_verilog.tcl > "$out/netlist.log" 2>&1; then
+        echo "scan_capture_faults: FAIL (netlist, see $out/netlist.log)"
+        exit 1
+    fi
+fi
+if [[ ! -s $netlist ]]; then
+    echo "scan_capture_faults: FAIL (no netlist at $netlist)"
+    exit 1
+fi
+
+# Trace the chains and the clock gates, and write the capture tables
+echo "scan_capture_faults: tracing the chains and clock gates of $netlist"
+python3 tests/scan_chains.py "$netlist" --header "$out/scan_chains.svh" \
+    --capture "$out/scan_capture.svh" > "$out/chains.log"
+status=$?
+grep -E "clock gates|capture tables|FAIL" "$out/chains.log"
+if [[ $status -ne 0 || ! -s $out/scan_capture.svh ]]; then
+    echo "scan_capture_faults: FAIL (chain trace, see $out/chains.log)"
+    exit 1
+fi
+scripts/cell_models.sh build/tests/cells > /dev/null
+
+# Refuse a netlist in which a functional gate's enable is a constant
+# The bench takes each enable from the netlist under test, so a tied enable
+# would pass its own check and hide that gate from every fault.
+tied=$(python3 - "$out/scan_capture.svh" <<'PY'
+import re
+import sys
+header = open(sys.argv[1]).read()
+names = re.search(r"GATE_NAME \[GATES\] = '\{(.*?)\};", header, re.S).group(1).replace('"', "").split(",")
+for index, value in re.findall(r"gate_enable\[(\d+)\] = (1'b[01x]);", header):
+    print(f"{names[int(index)].strip()} ENA {value}")
+PY
+)
+if [[ -n $tied ]]; then
+    echo "$tied" | sed 's/^/scan_capture_faults: enable tied in the netlist: /'
+    echo "scan_capture_faults: FAIL (enables tied in the good netlist: $(echo "$tied" | wc -l))"
+    exit 1
+fi
+
+# Simulate one netlist, writing its unloaded bits beside its log
+# A run counts as complete when the bench reached its verdict and wrote a
+# line for each of the 8 patterns, whatever the verdict.
+simulate() {
+    local name=$1 design=$2
+    cat > "$name.f" <<LIST
+build/tests/cells/cells_R.v
+build/tests/cells/cells_L.v
+build/tests/cells/cells_SL.v
+tb/models/fakeram7_64x256.sv
+tb/models/fakeram7_64x28.sv
+$design
++incdir+$out
+tests/scan_capture.sv
+LIST
+    "$simulator" scan_capture_tb "$name.f" "+unload=$name.unload" > "$name.log" 2>&1
+    local status=$?
+    if ! grep -qE "^scan_capture: (PASS|FAIL)" "$name.log" || [[ ! -s $name.unload ]] ||
+        [[ $(wc -l < "$name.unload") -ne 8 ]]; then
+        echo ERROR > "$name.status"
+    elif [[ $status -eq 0 ]] && grep -q "^scan_capture: PASS" "$name.log"; then
+        echo PASS > "$name.status"
+    else
+        echo FAIL > "$name.status"
+    fi
+}
+
+# Simulate the netlist as built
+echo "scan_capture_faults: simulating the good netlist"
+simulate "$out/good" "$netlist"
+grep -E "^scan_capture: (flops checked|wrong after|PASS|FAIL)" "$out/good.log"
+good=$(cat "$out/good.status")
+echo "scan_capture_faults: good netlist: $good"
+if [[ $good != PASS ]]; then
+    echo "scan_capture_faults: FAIL (good netlist $good, see $out/good.log)"
+    exit 1
+fi
+
+# Tie one enable, simulate the copy and drop it
+inject() {
+    local index=$1 gate=$2 value=$3
+    local name=$out/faults/$index.sa$value
+    if ! python3 tests/tie_enable.py "$netlist" "$gate" "$name.v" --value "$value" > "$name.tie.log"; then
+        echo ERROR > "$name.status"
+    else
+        simulate "$name" "$name.v"
+        rm -f "$name.v"
+    fi
+    case $(cat "$name.status") in
+        ERROR) echo "scan_capture_faults: $gate stuck-at $value: did not run (see $name.log)" ;;
+        *) echo "scan_capture_faults: $gate stuck-at $value: simulated, bench check $(cat "$name.status")" ;;
+    esac
+}
+
+# Simulate both faults of every functional gate, a few at a time
+sed -n 's/^scan_capture: enable of \([^:]*\):.*/\1/p' "$out/good.log" > "$out/gates.txt"
+count=$(wc -l < "$out/gates.txt")
+echo "scan_capture_faults: $count clock gates, $((2 * count)) faults, $jobs simulations at a time"
+running=0
+index=0
+while read -r gate; do
+    for value in 0 1; do
+        inject "$index" "$gate" "$value" &
+        running=$((running + 1))
+        if [[ $running -ge $jobs ]]; then
+            wait -n
+            running=$((running - 1))
+        fi
+    done
+    index=$((index + 1))
+done < "$out/gates.txt"
+wait
+
+# Compare each fault's unload with the good one and write the table
+python3 - "$out" "$netlist" <<'PY'
+import re
+import sys
+
+sys.path.insert(0, "tests")
+from scan_chains import OUTPUT_PINS, clock_path, read_netlist, through
+
+out, netlist = sys.argv[1:3]
+ACTIVITY = re.compile(r"^scan_capture: enable of ([^:]+): (\d+) flops, open (\d+), open and moving (\d+) "
+                      r"\((\d+) flops\), closed (\d+), closed and moving (\d+) \((\d+) flops\)")
+
+
+def unload(path):
+    return [line.rstrip("\n") for line in open(path)]
+
+
+def table(header, name):
+    match = re.search(rf"localparam \w+ {name} \[\w+\] = '\{{(.*?)\}};", header, re.S)
+    return [item.strip().strip('"') for item in match.group(1).split(",")]
+
+
+def differing(good, faulty):
+    flops = set()
+    unknown = 0
+    for good_line, faulty_line in zip(good, faulty):
+        for flop, (expected, seen) in enumerate(zip(good_line, faulty_line)):
+            if expected not in "01":
+                continue
+            if seen not in "01":
+                unknown += 1
+            elif seen != expected:
+                flops.add(flop)
+    return flops, unknown
+
+
+def holds_own_state(instances, drivers, flop, levels=4):
+    """Whether the flop's D depends on its own output within a few logic cells
+
+    Buffers and inverters count as no level, since the router's hold and
+    repair buffers would otherwise hide a hold mux.
+    """
+    own = {instances[flop][1].get("QN"), instances[flop][1].get("Q")} - {None}
+    pending = [(instances[flop][1].get("D", ""), 0)]
+    reached = {}
+    while pending:
+        net, level = pending.pop()
+        if net in own:
+            return True
+        if net not in drivers or reached.get(net, levels + 1) <= level:
+            continue
+        reached[net] = level
+        cell, pins = instances[drivers[net][0]]
+        if re.match(r"(SDF|DFF|ASYNC|ICG)", cell):
+            continue
+        step = 0 if through(cell) is not None else 1
+        if level + step > levels:
+            continue
+        pending += [(value, level + step) for pin, value in pins.items() if pin not in OUTPUT_PINS]
+    return False
+
+
+# Read the good run's activity and unload
+activity = {}
+for line in open(f"{out}/good.log"):
+    match = ACTIVITY.match(line)
+    if match:
+        name, *numbers = match.groups()
+        keys = ("flops", "open", "open_moving", "open_flops", "closed", "closed_moving", "closed_flops")
+        activity[name] = dict(zip(keys, map(int, numbers)))
+gates = [line.strip() for line in open(f"{out}/gates.txt") if line.strip()]
+good = unload(f"{out}/good.unload")
+
+# Map each unloaded bit to the gate of its flop
+header = open(f"{out}/scan_capture.svh").read()
+gate_names = table(header, "GATE_NAME")
+flop_gates = [gate_names[int(index)] if int(index) >= 0 else "" for index in table(header, "FLOP_GATE")]
+
+# Find the groups whose D feeds back from their own Q
+instances, drivers, _loads, _outputs = read_netlist(netlist)
+holding = {gate: 0 for gate in gates}
+for name, (cell, _pins) in instances.items():
+    if cell.startswith("SDF"):
+        gate = clock_path(instances, drivers, name)[1]
+        if gate in holding and holds_own_state(instances, drivers, name):
+            holding[gate] += 1
+
+# Judge each fault
+rows = []
+errors = []
+undetected = []
+test_faults = []
+outside = []
+detected = {0: 0, 1: 0}
+for index, gate in enumerate(gates):
+    good_run = activity[gate]
+    row = {"gate": gate, **good_run, "hold": holding[gate]}
+    for value in (0, 1):
+        name = f"{out}/faults/{index}.sa{value}"
+        try:
+            status = open(f"{name}.status").read().strip()
+            faulty = unload(f"{name}.unload")
+        except OSError:
+            status = "ERROR"
+        if status != "ERROR" and [len(line) for line in faulty] != [len(line) for line in good]:
+            status = "ERROR"
+        if status == "ERROR":
+            errors.append(f"{gate} stuck-at {value} (see {name}.log)")
+            row[value] = "error"
+            continue
+        flops, unknown = differing(good, faulty)
+        members = sum(1 for flop in flops if flop_gates[flop] == gate)
+        row[value] = f"yes ({len(flops)}, group {members})" if flops else "no"
+        if unknown:
+            row[value] += f", {unknown} x"
+        if flops:
+            detected[value] += 1
+            if members == 0:
+                outside.append(f"{gate} stuck-at {value}")
+            continue
+
+        # Give the reason that the good run's activity suggests
+        if value == 0:
+            if good_run["open"] == 0:
+                reason = "never open in the patterns"
+            elif good_run["open_moving"] == 0:
+                reason = "open only with D equal to Q, so the load changes nothing"
+            else:
+                reason = f"open with D different from Q in {good_run['open_moving']} patterns, yet not seen"
+                test_faults.append(f"{gate} stuck-at 0: {reason}")
+        else:
+            if good_run["closed"] == 0:
+                reason = "never closed in the patterns"
+            elif good_run["closed_moving"] > 0:
+                reason = f"closed with D different from Q in {good_run['closed_moving']} patterns, yet not seen"
+            elif holding[gate] == good_run["flops"]:
+                reason = ("closed only with D equal to Q, since every flop holds by its own "
+                          "load condition, so stuck-at-1 is redundant")
+            else:
+                reason = (f"closed only with D equal to Q, but {good_run['flops'] - holding[gate]} "
+                          f"of {good_run['flops']} flops have no path from Q to D")
+        undetected.append(f"{gate} stuck-at {value}: {reason}")
+    rows.append(row)
+
+# Write the table and the summary
+columns = ("gate", "flops", "hold", "open", "moving", "closed", "moving", "stuck-at 0", "stuck-at 1")
+lines = [(row["gate"], row["flops"], row["hold"], row["open"], row["open_moving"], row["closed"],
+          row["closed_moving"], row[0], row[1]) for row in rows]
+widths = [max(len(str(item)) for item in column) for column in zip(columns, *lines)]
+text = []
+text.append("Stuck-at faults on the clock gate enables, 8 capture patterns")
+text.append(f"netlist {netlist}")
+text.append("")
+text.append("hold: flops whose D depends on their own Q through at most 4 logic cells")
+text.append("open, closed: patterns with the gate open or closed in the good run")
+text.append("moving: of those, patterns with a flop of the group whose D differs from Q")
+text.append("stuck-at 0 and 1: detected, with the flops whose unloaded bit differs from the good run,")
+text.append("  all of them and those behind the gate itself, and the bits known in the good run alone")
+text.append("")
+for line in [columns, *lines]:
+    text.append("  ".join(str(item).ljust(width) for item, width in zip(line, widths)).rstrip())
+text.append("")
+text.append(f"bits unknown in the good run's unload, left out of every comparison: "
+            f"{sum(len(line) - line.count('0') - line.count('1') for line in good)}")
+text.append(f"stuck-at 0 detected: {detected[0]} of {len(gates)}")
+text.append(f"stuck-at 1 detected: {detected[1]} of {len(gates)}")
+text.append(f"detected in all: {detected[0] + detected[1]} of {2 * len(gates)}")
+text.append(f"detected only by flops behind other gates: {len(outside)}")
+text += [f"  {fault}" for fault in outside]
+text.append(f"undetected: {len(undetected)}")
+text += [f"  {fault}" for fault in undetected]
+if errors:
+    text.append(f"simulations that did not run: {len(errors)}")
+    text += [f"  {fault}" for fault in errors]
+if test_faults:
+    text.append(f"stuck-at 0 faults missed on a gate that opened with D different from Q: {len(test_faults)}")
+    text += [f"  {fault}" for fault in test_faults]
+with open(f"{out}/summary.txt", "w") as summary:
+    summary.write("\n".join(text) + "\n")
+print("\n".join(text))
+sys.exit(1 if errors or test_faults else 0)
+PY
+status=$?
+echo "scan_capture_faults: $(($(date +%s) - start)) s, table in $out/summary.txt"
+
+# Fail when a fault could not be judged or the test missed a stuck-at 0 that it exercised
+if [[ $status -ne 0 ]]; then
+    echo "scan_capture_faults: FAIL"
+    exit 1
+fi
+echo "scan_capture_faults: PASS"
