@@ -1068,6 +1068,27 @@ Place in the tree
     ``make clock_report`` counts every register and reports how many of each
     clock sit behind gates.
 
+Threshold voltages
+------------------
+
+Synthesis maps to RVT cells first, and timing repair takes LVT and SLVT
+cells where a path needs them, within the limit of 32% SLVT. Repair after
+the clock tree and at global routing aims 40 ps past zero setup at SS, so
+that the routed block has room to give back. After routing, the ``vt``
+stage swaps cells to the next higher threshold voltage (SLVT to LVT, LVT to
+RVT) in batches by setup slack. A swap changes only the master, since the
+three flavours of an ASAP7 cell share footprint and pins, so no wire moves.
+After each batch the stage times both modes and undoes the swaps around any
+path below +32 ps of setup at SS or +10 ps of hold at FF. The 2 ps above the
+30 ps that this flow keeps for crosstalk cover the difference between its
+extraction and sign-off's.
+
+The clock tree's cells, the clock gates, the tie cells and the spares keep
+their flavour. So do the cells on the paths between the ports and their
+first or last registers, because the pair's flat timing reads those paths
+about 58 ps tighter than the block's own budgets. The fill is placed again
+after the swap, so that each filler's flavour matches its new neighbours.
+
 Power grid and IR drop
 ----------------------
 

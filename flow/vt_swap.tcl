@@ -52,6 +52,54 @@ proc load_mode {mode} {
 report_leakage before
 report_slacks before
 
+# Collect the cells on the paths between the ports and the registers
+# The pair's flat timing reads those paths about 58 ps tighter than the
+# block's own budgets do, so they keep their flavour. The walk stops at
+# registers, clock gates and macros, which it takes in, and leaves out the
+# clocks and the constant test pins, whose nets reach every flop.
+proc port_path_cells {} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}
+                || [$bterm getName] in {clk pclk s_scan_en s_test_mode}} {
+            continue
+        }
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set queue [list $net]
+        set seen {}
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] == $forward} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                dict set cells [$inst getName] 1
+                if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+                    continue
+                }
+                foreach next [$inst getITerms] {
+                    set next_net [$next getNet]
+                    if {$next_net ne "NULL" && [$next getSigType] ni {POWER GROUND}
+                            && [$next isOutputSignal] == $forward} {
+                        lappend queue $next_net
+                    }
+                }
+            }
+        }
+    }
+    return $cells
+}
+set port_cells [port_path_cells]
+puts "vt_swap: [dict size $port_cells] cells on port paths keep their flavour"
+
 # Gather the cells that may change flavour
 # Cells that drive a clock net are the tree's buffers and inverters and the
 # clock gates.
@@ -64,7 +112,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller] || [$inst isDoNotTouch]
             || [regexp {^(TAPCELL|TIEHI|TIELO|ICG)} [$master getName]]
-            || [regexp {(^|[./])spare_} [$inst getName]]} {
+            || [regexp {(^|[./])spare_} [$inst getName]]
+            || [dict exists $port_cells [$inst getName]]} {
         continue
     }
     set clock 0
