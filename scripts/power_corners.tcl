@@ -80,7 +80,7 @@ if {![info exists env(POWER_CORNER)]} {
     lappend table ""
     lappend table "The SRAM figures are those of the typical Liberty view at every corner, so they are estimates."
     lappend table "The SRAM allowance is the specification's power per SRAM instance (power.macro_mw), added as the sign-off power check adds it."
-    lappend table "Leakage by threshold voltage is summed over the standard cells of each flavour, fill and taps left out."
+    lappend table "Leakage by threshold voltage is summed over the standard cells of each flavour, fill, decap and taps left out."
     set output [open $build/power_corners.txt w]
     foreach line $table {
         puts $line
@@ -276,7 +276,7 @@ foreach cell [get_cells *] {
         dict incr sram_instances $master
         continue
     }
-    if {[regexp {^(FILLER|TAPCELL)} $master]} {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
         set other_leakage [expr {$other_leakage + $leakage}]
         continue
     }
