@@ -33,3 +33,8 @@ run,stage,synth_cells,placed_cells,wns_ss_func_ps,tns_ss_func_ps,hold_ff_ps,over
 2026-12-22-pair-4,pair_final,2,662,28.6,0.0,12.6,0,0,78001,c4db388,M7 strap pair straddling the blocks' middle; pair IR 0.87% on both rails (was VSS 3.29% VDD 1.51%)
 2026-12-23-gated-1,final,41326,48689,48.4,0.0,12.0,0,0,19815,590046e,58 clock gates from the RTL; sign-off failed electrical on 23 gate test pins at 370 ps slew (limit 320); power 67.12 mW
 2026-12-23-release,final,41326,48720,48.6,0.0,12.1,0,0,19818,6b6ee11,gates' test net repaired with the test pins free; block SIGNOFF PASS; 17 gcell edges over the adjusted capacity and none over the real one
+2026-12-23-spares-1,final,41331,48957,29.8,0.0,12.9,0,0,19864,uncommitted on aa1331c,840 spare cells and decap fill; worst path 43 ps of launch-late skew on the luma tap line
+2026-12-23-spares-2,final,41331,48955,63.2,0.0,13.0,0,0,,48958ad,tree skew bound 30 ps and setup repair margin 40 ps
+2026-12-23-capture-1,final,41331,49349,59.3,0.0,12.9,0,0,,fe79846,scan step no longer puts the gates' test pins behind s_test_mode; scan_capture passes
+2026-12-23-vt-1,vt,41331,49256,32.0,0.0,14.1,0,0,19910,c24c879,every cell free to swap: SLVT 5.8% to 1.6%; pair flat func SS setup -14.8 ps
+2026-12-23-vt-2,vt,41331,49256,32.7,0.0,14.0,0,0,19910,432ec15,port-path cells keep their flavour: SLVT 2.7%; pair flat +26.1 ps; sign-off all passed but record
