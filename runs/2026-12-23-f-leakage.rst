@@ -76,7 +76,7 @@ activity, one corner a session. Its TT total is within 0.3% of the sign-off
 ``power`` figure, since it reads the flow's extraction where sign-off
 extracts its own. The SRAM figures are the typical view's at every corner
 plus the specification's allowance, as in sign-off, so they are estimates.
-Release 1.1 is its release build; 1.2 is the layout of commit ``432ec15``.
+Release 1.1 is its release build; 1.2 is the layout of commit ``432ec15``, which the release run on ``8c23b54`` built again to the same DEF.
 
 ======================================  =======  =======  =======
 mW                                      SS       TT       FF

@@ -38,3 +38,4 @@ run,stage,synth_cells,placed_cells,wns_ss_func_ps,tns_ss_func_ps,hold_ff_ps,over
 2026-12-23-capture-1,final,41331,49349,59.3,0.0,12.9,0,0,,fe79846,scan step no longer puts the gates' test pins behind s_test_mode; scan_capture passes
 2026-12-23-vt-1,vt,41331,49256,32.0,0.0,14.1,0,0,19910,c24c879,every cell free to swap: SLVT 5.8% to 1.6%; pair flat func SS setup -14.8 ps
 2026-12-23-vt-2,vt,41331,49256,32.7,0.0,14.0,0,0,19910,432ec15,port-path cells keep their flavour: SLVT 2.7%; pair flat +26.1 ps; sign-off all passed but record
+2026-12-23-release-1.2,final,41331,49256,32.7,0.0,14.0,0,0,19910,8c23b54,clean make signoff --record in 48 min; block SIGNOFF PASS; pair OPEN on its tool: slack row only; flat func SS +26.1 ps
