@@ -364,7 +364,9 @@ below, with their outcome on release 1.2.
      - None in 1.2: a test-mode bypass changes the SRAM wrappers and
        their paths, which this release leaves as they are. The plan
        states it as a limit of scan.
-     - not covered; stated as a limit
+     - ``make scan_capture_faults`` shows the case: 400 bits of the good
+       run's unload, in the crossbar's column flops, are unknown and left
+       out of every comparison
      - open
    * - S4
      - The plan called ``s_scan_en`` a constant that changes only with the
@@ -402,8 +404,9 @@ below, with their outcome on release 1.2.
      - The plan says how a patch register holds (in logic, on the
        free-running tree) and that a spare clock gate is a clock-net
        change that needs ``make clock_report`` and the whole sign-off.
-     - the drill patches a combinational net only; no run patches a
-       register
+     - the register drill (``eco/drill_register_patch.tcl``): a spare
+       flop and inverter on one net, frozen check passes; no run patches a
+       spare clock gate
      - passes
    * - S8
      - If the 3 um gap between the bank pairs had rows, a point there would

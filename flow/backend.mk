@@ -173,9 +173,9 @@ route_picture: $(VIEWS)/$(DESIGN).gds
 # Spare drill on a copy of the routed block
 # An inverter pair goes into one net, the copy is routed and streamed, and
 # the frozen check compares it with the block's final layout. The drill is
-# not part of the release.
-DRILL_BUILD := build/$(DESIGN)_drill
-DRILL_PATCH := eco/drill_patch.tcl
+# not part of the release. DRILL_PATCH and DRILL_BUILD select another drill.
+DRILL_BUILD ?= build/$(DESIGN)_drill
+DRILL_PATCH ?= eco/drill_patch.tcl
 PLATFORM_GDS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 .PHONY: eco_drill
 eco_drill:
@@ -187,4 +187,5 @@ eco_drill:
 		-rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lef_files="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd gds_files="$(PLATFORM_GDS)" \
 		-r flow/gds_merge.py
-	signoff run signoff/$(DESIGN)_drill.toml --only frozen -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN)_drill
+	signoff run signoff/$(DESIGN)_drill.toml -D drill=$(DRILL_BUILD) --only frozen -j $(SIGNOFF_JOBS) \
+		--out $(SIGNOFF_OUT)/$(notdir $(DRILL_BUILD))

@@ -96,7 +96,24 @@ The touched path went from +241.2 to +199.7 ps of setup at SS and from
 check 86 s. The stage was seen to fail on a patch that moves a cell that is
 not a spare, and on one that leaves a load without a net.
 
-Not checked: the drill's copy got only the ``frozen`` check, not DRC, LVS
-or the rest of sign-off, and its patch is a short net, so it says little
-about the wire of a larger patch. No run patches a register or a spare
-clock gate (review case S7).
+A second drill, for review case S7, builds a register from spares on the
+same net: ``eco/drill_register_patch.tcl`` feeds ``spare_13_flop0`` through
+``spare_13_inv2`` (the flop has only ``QN``) and loads its output with
+``spare_13_buf0``. The flop is already a sink of the ``clk`` tree, so the
+patch wires no clock. On commit ``3b40499`` (``make eco_drill
+DRILL_PATCH=eco/drill_register_patch.tcl
+DRILL_BUILD=build/zblend_drill_register``)::
+
+    eco_spare: 5 nets to route: eco_register_d eco_register_q spare_13_tie_net0 spare_13_tie_net2 u_coord_gen._1493_
+    eco_spare: 0 router violations
+    PASS  frozen       3 of 3 items passed, 102 s
+    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 5
+
+The driver's worst paths went from +241.2 to +226.7 ps of setup and from
++97.9 to +86.4 ps of hold, and the block's worst slacks stayed at +32.0 ps
+and +14.1 ps with the new register timed.
+
+Not checked: the drills' copies got only the ``frozen`` check, not DRC,
+LVS or the rest of sign-off, and both patches sit on a short net, so they
+say little about the wire of a larger patch. No run patches a spare clock
+gate (review case S7).

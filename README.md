@@ -125,7 +125,8 @@ Closed in 1.2:
   `flow/spares.tcl`, and drilled once: an inverter pair from spares put
   into one net by the ECO stage's spare mode passed the sign-off `frozen`
   check with base layers, pins and outline kept, 0 cells added, removed,
-  resized or moved (`runs/2026-12-23-e-spares-decap.rst`).
+  resized or moved, and so did a spare register on the same net
+  (`runs/2026-12-23-e-spares-decap.rst`).
 - Decap cells of each threshold voltage ahead of the fillers.
 - Leakage recovery after routing: SLVT 5.8% to 2.7%, with setup kept at
   +32.7 ps at SS and the port paths left alone so that the pair's flat
@@ -150,8 +151,9 @@ Open:
   eight patterns of `make scan_capture_faults` never open 9 gates or close
   8 stage gates. An enable stuck at 1 behind a group with its own load
   condition (25 gates) is redundant and cannot be seen.
-- No run patches a register or a spare clock gate; the drill patched one
-  short net.
+- No run patches a spare clock gate. The drills put an inverter pair into
+  one short net and a spare register on it, and got only the `frozen`
+  check.
 - The kit's decap cells have no timing or power view and the machine has
   no dynamic drop analysis, so the decap fill's effect is not measured.
 - The clock tree's SLVT buffers keep their flavour, and hold 0.196 mW of
