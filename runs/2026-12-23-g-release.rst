@@ -145,6 +145,8 @@ held open (power only), the ``cr_hold`` load enable, and a held window
 Not run
 -------
 
-The ``--release`` bars were not run on the pair, where the ``slack`` row
-fails them as in 1.0 and 1.1. The spare drill (``make eco_drill``) is not
+On a checkout of ``3b40499`` (this record's commit) with the run's
+layout, ``signoff run signoff/zblend.toml --release`` gave SIGNOFF PASS
+(29 passed, ``record`` included). The ``--release`` bars were not run on
+the pair, where the ``slack`` row fails them as in 1.0 and 1.1. The spare drill (``make eco_drill``) is not
 part of the release; its record is ``runs/2026-12-23-e-spares-decap.rst``.

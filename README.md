@@ -24,7 +24,7 @@ The 1.1 column comes from the same run on commit `6b6ee11`
 
 | target | limit | zblend 1.2 | zblend 1.1 | zblend 1.0 | from |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed; `record` not applicable in a recording run) | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/zblend.toml` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed; `record` not applicable in a recording run), and 29 passed with `--release` on `3b40499` | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/zblend.toml` |
 | clock | 909 ps | setup +32.7 ps at SS, hold +14.0 ps at FF | +48.6 ps, +12.1 ps | +35.7 ps, +12.3 ps | sign-off `slack` (gating checks included) |
 | placed cells | about 48,000 | 49,256 with 906 spares, 48,350 without (41,331 synthesized), `COEF_PHASES` 32 | 48,720 (41,326) | 46,312 (41,433) | sign-off `size`, placement stage |
 | die area at 53% starting utilization | at most 36,160 um2 | 36,158 um2 (267.84 x 135.00 um) | the same | the same | sign-off `goals` |
@@ -91,12 +91,15 @@ The worst path of each check in release 1.2 (`make worst_paths`):
 
 Each release is named by its commit.
 
-- Release 1.2 is commit `RELEASE_COMMIT`, which adds the records and
-  documents of the run on `8c23b54` to it. Its design files (RTL,
-  constraints, flow and sign-off configuration) equal those of `8c23b54`,
-  where the figures above come from. The commits between them change only
+- Release 1.2 is commit `3b40499`, which adds the records and documents
+  of the run on `8c23b54` to it. Its design files (RTL, constraints, flow
+  and sign-off configuration) equal those of `8c23b54`, where the figures
+  above come from. The commits between them change only
   `scripts/power_corners.tcl` (the decap cells counted with the fill),
-  documents and records.
+  documents and records, and the commits after it only the drill target,
+  a second drill patch, documents and records. On a checkout of `3b40499` with that run's
+  layout, `signoff run signoff/zblend.toml --release` gave SIGNOFF PASS
+  (29 passed, `record` included).
 - Release 1.1 is commit `f92b931`, whose design files equal those of
   `6b6ee11`: setup +48.6 ps, hold +12.1 ps, 48,720 placed cells, SLVT
   13.5%, 67.1 mW, 58 clock gates open in capture.
