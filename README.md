@@ -112,8 +112,7 @@ Each release is named by its commit.
 `zblend` is signed off (SIGNOFF PASS). `zblend_pair` is not: its sign-off
 is SIGNOFF OPEN on one row, listed below with its best figure, and a
 `--release` run fails on it. CI (`.ci/run`) passed all 12 steps from a
-clean clone of `09eb776` with an empty HOME in 12.3 minutes, while the
-release run shared the machine.
+clean clone of `4b90793` with an empty HOME in 10.9 minutes.
 
 Closed in 1.2:
 
