@@ -30,7 +30,7 @@ Two copies of ``place.v`` were made, each with one gate swapped, and
 ``tools/equiv.sh`` was run on each. Both failed:
 
 =======================================  ===================  ===============================
-copy                                     eqcheck              time
+copy                                     equivalence check    time
 =======================================  ===================  ===============================
 ``_4905_`` ``INVx1`` made ``BUFx2``,     exit 1, difference   43 s
 on the select of the APB response        at ``s_prdata[3]``
