@@ -121,6 +121,12 @@ scan_capture_faults: $(BUILD)/place.odb
 reset_xcheck: $(BUILD)/place.odb
 	bash scripts/reset_xcheck.sh
 
+# Testbench frames at full size: three in CI, a whole frame, and a tile row
+# on the routed netlist
+.PHONY: frames frame_full gate_row
+frames frame_full gate_row:
+	bash scripts/bench_frames.sh $@
+
 # Continuous integration
 # The steps run in this order, and the first failure ends the run.
 CI_OUT := build/ci
@@ -134,6 +140,7 @@ BLOCK_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	@rm -f $(CI_OUT)/steps.txt
 	@$(CI_STEP) block_function signoff run signoff/$(DESIGN).toml --only $(BLOCK_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/block_function
+	@$(CI_STEP) frames $(SUBMAKE) frames
 	@$(CI_STEP) pair_function signoff run signoff/$(PAIR).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/pair_function
 	@$(CI_STEP) place $(SUBMAKE) place
 	@$(CI_STEP) check_placed $(SUBMAKE) check_placed

@@ -610,13 +610,23 @@ pixels with 8% blanking (x 1.08)       18,214,502
 left over a frame                      118,831
 =====================================  ===========
 
-The testbench workload reports ``tile_cycles``, the mean cycles a tile within
-a frame with windows and fields delivered on time (at most 2,048), and
+The testbench workload runs rows of 61 tiles with 8% line blanking on the
+pixel input (the source idles after each 64-pixel line of a tile, 5.12 cycles
+on average) and 500 cycles of DMA latency before the first beat of each
+window. It reports ``tile_cycles``, the mean of the block's own cycles a tile
+within a frame with windows and fields delivered on time (at most 2,048).
+These are the cycles from a frame's first accepted pixel to its last, less the
+cycles in which the source chose not to offer a pixel. It also reports
 ``frame_gap_cycles``, from a frame's last accepted pixel to the next frame's
 first (at most 118,831). The block's own share of that gap is the pipeline
 drain (16 cycles), the load and interpolation (at most 40 cycles) and tile 0's
 window, which is the DMA's latency plus 480 beats. With 500 cycles of DMA
 latency that is about 1,100 cycles.
+
+``make frames`` checks blend frames of 61 by 2, 127 by 2 and 1 by 255 tiles.
+``make frame_full`` checks a whole frame of 61 by 135 tiles with the
+workload's stalls, and its period, from its first accepted pixel to the next
+frame's, must stay within the frame period in the table above.
 
 The fill port takes 480 beats a tile. A window is requested two tiles ahead,
 once the last read of the tile that held its buffer has issued, so the DMA

@@ -23,9 +23,15 @@ package zblend_bench_pkg;
     zb_stream   link;
     int         sent;
     bit         first_held;
+    // No beat is offered before this cycle
+    longint     not_before;
+    // Idle cycles of line blanking between the job's first and last accepted beats
+    longint     blanked;
 
     function new(string label = "");
       this.label = label;
+      not_before = 0;
+      blanked = 0;
     endfunction
 
     function void add(bit user, bit last, bit [127:0] data, int gate_count = -1);
@@ -118,6 +124,12 @@ module zblend_agent
   int       mv_stall;
   int       ref_stall;
   int       win_stall;
+  // Line blanking of the pixel source, in thousandths of the pixel cycles, and the cycles from a
+  // window request to the first beat that the DMA may offer
+  int       blank_permille;
+  int       fill_latency;
+  int       blank_carry;
+  int       blank_left;
   int       latency;
   int       frames_checked;
 
@@ -155,6 +167,10 @@ module zblend_agent
     early_sent = 0;
     early_beat = 0;
     direct_reset = 0;
+    blank_permille = 0;
+    fill_latency = 0;
+    blank_carry = 0;
+    blank_left = 0;
     ref_frame = new();
     out_frame = new();
     out_frame.randomize_all();
@@ -188,6 +204,8 @@ module zblend_agent
     dma_fault_kind.delete();
     dma_fault_arg.delete();
     early_sent = 0;
+    blank_carry = 0;
+    blank_left = 0;
     flush_pending = 1;
   endfunction
 
@@ -359,6 +377,7 @@ module zblend_agent
       return;
     end
     ref_jobs.push_back(window_job(seen_win_x, seen_win_y, seen_win_sof, ordinal, frame));
+    ref_jobs[$].not_before = cycle + fill_latency;
     windows_served++;
   endfunction
 
@@ -414,6 +433,8 @@ module zblend_agent
 
   // Decide whether a stream offers its next beat
   function automatic bit can_offer(zb_stream job, int stall);
+    if (cycle < job.not_before)
+      return 0;
     if (job.link != null && job.gate[job.sent] >= 0 && job.link.sent < job.gate[job.sent])
       return 0;
     return $urandom_range(99) >= stall;
@@ -486,6 +507,12 @@ module zblend_agent
       if (pix_busy && pix_in_tvalid && seen_pix_in_tready) begin
         pix_jobs[0].accept_cycle.push_back(cycle);
         pix_jobs[0].sent++;
+        // Idle after each line of a tile, carrying the fraction of a cycle to the next line
+        if (blank_permille > 0 && pix_jobs[0].sent % TILE_W == 0) begin
+          blank_carry += TILE_W * blank_permille;
+          blank_left += blank_carry / 1000;
+          blank_carry = blank_carry % 1000;
+        end
         if (pix_jobs[0].done())
           void'(pix_jobs.pop_front());
         pix_busy = 0;
@@ -530,7 +557,11 @@ module zblend_agent
                      pix_jobs[0].sent));
 
     // Offer the next beats
-    if (!pix_busy && pix_jobs.size() > 0 && can_offer(pix_jobs[0], pix_stall)) begin
+    if (!pix_busy && blank_left > 0) begin
+      blank_left--;
+      if (pix_jobs.size() > 0 && pix_jobs[0].sent > 0)
+        pix_jobs[0].blanked++;
+    end else if (!pix_busy && pix_jobs.size() > 0 && can_offer(pix_jobs[0], pix_stall)) begin
       bit [129:0] beat;
       beat = pix_jobs[0].beats[pix_jobs[0].sent];
       pix_in_tdata <= beat[19:0];

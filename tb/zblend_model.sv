@@ -284,35 +284,79 @@ package zblend_model_pkg;
   endclass
 
   // Frame store in DRAM: 20-bit pixels with chroma on even rows
+  // Only the tiles that were written hold storage. A pixel never written reads a pseudo-random
+  // value of its position and the store's seed, so a frame of any size costs nothing until the
+  // block's output fills it.
   class zb_dram;
-    localparam int MAX_W = 512;
-    localparam int MAX_H = 128;
-    bit [19:0] pix[];
+    localparam int GRID_X = 128;
+    localparam int GRID_Y = 256;
+    bit [31:0] seed;
+    int        slot[GRID_X * GRID_Y];
+    bit [19:0] store[$][TILE_PIXELS];
 
     function new();
-      pix = new[MAX_W * MAX_H];
+      clear();
     endfunction
 
+    function void clear();
+      foreach (slot[i])
+        slot[i] = -1;
+      store.delete();
+    endfunction
+
+    // Start from a new random picture
     function void randomize_all();
-      foreach (pix[i])
-        pix[i] = 20'($urandom);
+      seed = $urandom;
+      clear();
+    endfunction
+
+    function bit [19:0] unwritten(int x, int y);
+      bit [31:0] h;
+      h = seed ^ (32'(x) * 32'h9E37_79B1) ^ (32'(y) * 32'h85EB_CA77);
+      h = (h ^ (h >> 15)) * 32'h2C1B_3C6D;
+      h = (h ^ (h >> 12)) * 32'h297A_2D39;
+      h = h ^ (h >> 15);
+      return h[19:0];
+    endfunction
+
+    static function bit inside_grid(int x, int y);
+      return x >= 0 && x < TILE_W * GRID_X && y >= 0 && y < TILE_H * GRID_Y;
     endfunction
 
     function void put(int x, int y, bit [19:0] value);
-      if (x >= 0 && x < MAX_W && y >= 0 && y < MAX_H)
-        pix[y * MAX_W + x] = value;
+      int tile;
+      if (!inside_grid(x, y))
+        return;
+      tile = (y / TILE_H) * GRID_X + x / TILE_W;
+
+      // Give the tile its storage at the first write
+      if (slot[tile] < 0) begin
+        bit [19:0] block[TILE_PIXELS];
+        for (int k = 0; k < TILE_H; k++)
+          for (int c = 0; c < TILE_W; c++)
+            block[k * TILE_W + c] = unwritten(x - x % TILE_W + c, y - y % TILE_H + k);
+        slot[tile] = store.size();
+        store.push_back(block);
+      end
+      store[slot[tile]][(y % TILE_H) * TILE_W + x % TILE_W] = value;
     endfunction
 
     function bit [19:0] get(int x, int y);
-      if (x >= 0 && x < MAX_W && y >= 0 && y < MAX_H)
-        return pix[y * MAX_W + x];
-      return 0;
+      int tile;
+      if (!inside_grid(x, y))
+        return unwritten(x, y);
+      tile = (y / TILE_H) * GRID_X + x / TILE_W;
+      if (slot[tile] < 0)
+        return unwritten(x, y);
+      return store[slot[tile]][(y % TILE_H) * TILE_W + x % TILE_W];
     endfunction
 
     function zb_dram copy();
       zb_dram other;
       other = new();
-      other.pix = pix;
+      other.seed = seed;
+      other.slot = slot;
+      other.store = store;
       return other;
     endfunction
   endclass

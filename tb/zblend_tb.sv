@@ -9,6 +9,9 @@ module zblend_tb;
   localparam int STYLE_BLACK   = 2;
   localparam int STYLE_CHECKER = 3;
 
+  // 1.1 GHz over 60 Hz
+  localparam longint FRAME_PERIOD = 18333333;
+
   // clocks and resets
   real  clk_period_ns;
   real  pclk_period_ns;
@@ -208,9 +211,12 @@ module zblend_tb;
     end
   end
 
-  // Watchdog
+  // Watchdog, which a test of a large frame moves out
+  realtime watchdog_ns = 2.0e6;
   initial begin
     #2ms;
+    while ($realtime < watchdog_ns)
+      #(watchdog_ns - $realtime);
     fail("watchdog expired");
     $display("BENCH FAIL");
     $finish;
@@ -739,8 +745,9 @@ module zblend_tb;
 
   function automatic void record_figures(zb_expect frame, zb_expect previous);
     longint span;
+    // Count the block's own cycles, without the idle cycles of the source's line blanking
     span = frame.pix.accept_cycle[frame.pixels() - 1] - frame.pix.taken(0) + 1;
-    span_cycles += span;
+    span_cycles += span - frame.pix.blanked;
     span_tiles += frame.tiles();
     if (previous != null) begin
       longint gap;
@@ -752,24 +759,27 @@ module zblend_tb;
 
   // Tests
 
-  // Sustained frames with windows and fields on time
+  // Sustained frames of full-width tile rows with 8% line blanking on the pixel input and 500
+  // cycles of fill latency, which still deliver windows and fields on time
   task automatic test_workload();
     zb_regs   next;
     zb_expect frame;
     zb_expect previous;
-    next = random_set(3, 2, 1);
+    agent.blank_permille = 80;
+    agent.fill_latency = 500;
+    next = random_set(61, 1, 0);
     load_set(next);
     commit();
     previous = null;
     // Start each frame once the last one has left, and read ERROR while it runs
     skip_error_check = 1;
-    for (int f = 0; f < 5; f++) begin
+    for (int f = 0; f < 2; f++) begin
       frame = frame_for(next);
       begin_frame(frame);
       check_errors(error_expected);
       wait_not_pending();
-      if (f < 4) begin
-        next = random_set(3, 2, 0);
+      if (f < 1) begin
+        next = random_set(61, 1, 0);
         load_set(next);
         commit();
       end
@@ -2068,6 +2078,134 @@ module zblend_tb;
       end
       await_frame(frame);
     end
+    wide_frame();
+    check_errors(0);
+  endtask
+
+  // A blend frame 65 tiles wide and two tall, whose tile column passes 64 and which requests
+  // 130 windows
+  task automatic wide_frame();
+    zb_regs   set;
+    zb_expect frame;
+    set = random_set(65, 2, 0);
+    wait_not_pending();
+    load_set(set);
+    commit();
+    frame = frame_for(set);
+    begin_frame(frame);
+    await_large_frame(frame);
+    report_frame(frame);
+  endtask
+
+  // Stop waiting for a large frame at the first error, which would otherwise hold the run until
+  // the watchdog
+  task automatic await_large_frame(zb_expect frame);
+    longint limit;
+    limit = agent.cycle + 2 * longint'(frame.pixels()) + 30000;
+    while (!frame.complete() && agent.errors == 0 && agent.cycle < limit)
+      @(posedge clk);
+    if (!frame.complete()) begin
+      fail($sformatf("frame %0d stopped after %0d of %0d pixels", frame.id, frame.n_out,
+                     frame.pixels()));
+      return;
+    end
+    await_frame(frame);
+  endtask
+
+  function automatic void report_frame(zb_expect frame);
+    longint span;
+    if (!frame.complete())
+      return;
+    span = frame.pix.accept_cycle[frame.pixels() - 1] - frame.pix.taken(0) + 1;
+    $display("[%0t] frame %0d: %0dx%0d tiles, %0d windows, %0d cycles from its first pixel to its last, %0d of them line blanking",
+             $time, frame.id, frame.candidates[0].tiles_x, frame.candidates[0].tiles_y,
+             frame.n_win, span, frame.pix.blanked);
+  endfunction
+
+  // Frames at full size
+
+  // One blend frame of +tiles_x by +tiles_y tiles, checked whole, with the stalls of
+  // +blank_permille and +fill_latency
+  task automatic test_frame();
+    zb_regs   set;
+    zb_expect frame;
+    int       tiles_x;
+    int       tiles_y;
+    int       blanking;
+    int       latency;
+    if (!$value$plusargs("tiles_x=%d", tiles_x))
+      tiles_x = 61;
+    if (!$value$plusargs("tiles_y=%d", tiles_y))
+      tiles_y = 2;
+    if (!$value$plusargs("blank_permille=%d", blanking))
+      blanking = 0;
+    if (!$value$plusargs("fill_latency=%d", latency))
+      latency = 0;
+    agent.blank_permille = blanking;
+    agent.fill_latency = latency;
+    watchdog_ns = $realtime + 3.0 * clk_period_ns * tiles_x * tiles_y * TILE_PIXELS + 1.0e6;
+
+    set = random_set(tiles_x, tiles_y, 0);
+    load_set(set);
+    commit();
+    frame = frame_for(set);
+    begin_frame(frame);
+    await_large_frame(frame);
+    report_frame(frame);
+    check_errors(0);
+  endtask
+
+  // One frame of the default size, 61 by 135 tiles, in blend mode with 8% line blanking and
+  // 500 cycles of fill latency. The frame period runs from its first pixel taken to the next
+  // frame's. The next frame is one tile row with a new set, as each frame of a transition
+  // loads one, and it is checked whole.
+  task automatic test_frame_full();
+    zb_regs   set;
+    zb_regs   next;
+    zb_expect frame;
+    zb_expect second;
+    longint   period;
+    longint   gap;
+    agent.blank_permille = 80;
+    agent.fill_latency = 500;
+    watchdog_ns = $realtime + 2.0 * clk_period_ns * FRAME_PERIOD;
+
+    set = random_set(61, 135, 0);
+    if (set.read(ADDR_FRAME) != regs.read(ADDR_FRAME))
+      fail("61 by 135 tiles is not the default frame size");
+    load_set(set);
+    commit();
+    frame = frame_for(set);
+    skip_error_check = 1;
+    begin_frame(frame);
+    wait_not_pending();
+    next = random_set(61, 1, 0);
+    load_set(next);
+    commit();
+    await_large_frame(frame);
+    report_frame(frame);
+    if (!frame.complete())
+      return;
+
+    // Start the next frame as soon as the block is between frames
+    second = frame_for(next);
+    begin_frame(second);
+    for (int i = 0; i < 100000 && second.pix.accept_cycle.size() == 0; i++)
+      @(posedge clk);
+    if (second.pix.accept_cycle.size() == 0) begin
+      fail($sformatf("frame %0d: no pixel taken", second.id));
+      return;
+    end
+    period = second.pix.taken(0) - frame.pix.taken(0);
+    gap = second.pix.taken(0) - frame.pix.accept_cycle[frame.pixels() - 1];
+    $display("[%0t] frame %0d: first pixel taken %0d cycles after frame %0d's, %0d after its last",
+             $time, second.id, period, frame.id, gap);
+    $display("FIGURE frame_cycles %0d", period);
+    if (period > FRAME_PERIOD)
+      fail($sformatf("frame period %0d cycles, more than %0d (60 Hz at 1.1 GHz)", period,
+                     FRAME_PERIOD));
+    await_large_frame(second);
+    skip_error_check = 0;
     check_errors(0);
   endtask
 
@@ -2104,6 +2242,8 @@ module zblend_tb;
       "recovery": test_recovery();
       "bypass":   test_bypass();
       "edges":    test_edges();
+      "frame":    test_frame();
+      "frame_full": test_frame_full();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (50) @(posedge clk);
