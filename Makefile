@@ -121,10 +121,16 @@ scan_capture_faults: $(BUILD)/place.odb
 reset_xcheck: $(BUILD)/place.odb
 	bash scripts/reset_xcheck.sh
 
-# Testbench frames at full size: three in CI, a whole frame, and a tile row
-# on the routed netlist
-.PHONY: frames frame_full gate_row
-frames frame_full gate_row:
+# Testbench frames at full size: three in CI, a whole frame, the largest
+# frame, and a tile row on the routed netlist
+.PHONY: bench_rtl frames frame_full frame_max gate_row
+bench_rtl:
+	bash scripts/bench_frames.sh build
+
+frames frame_full frame_max: bench_rtl
+	bash scripts/bench_frames.sh $@
+
+gate_row:
 	bash scripts/bench_frames.sh $@
 
 # Continuous integration
@@ -157,26 +163,34 @@ ci:
 -include flow/pair.mk
 
 # Sign-off of both levels from a clean checkout
-# Each level is built to GDS, judged by the signoff command, and measured by
-# the project's own scripts. The first failure ends the run.
-# SIGNOFF_FLAGS=--record on the command line records both runs.
+# The base is built to GDS and judged as it was released, then the metal-only
+# ECO on it, whose hand-off folder the pair integrates. Each level is judged
+# by the signoff command and measured by the project's own scripts, and the
+# first failure ends the run. SIGNOFF_FLAGS=--record records the runs.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_BLOCK ?= $(SIGNOFF_OUT)/$(DESIGN)
 SIGNOFF_FLAGS ?=
+-include flow/metal_eco.mk
+RELEASE_VIEWS = $(ECO_BUILD)/handoff
 .PHONY: signoff
 signoff:
 	$(SUBMAKE) final
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
-	$(SUBMAKE) clock_report liberty_agree slvt_share utilization scan_shift scan_capture scan_capture_faults reset_xcheck gate_activity power_corners worst_paths
-	$(SUBMAKE) pair_synth pair_final flat_timing seam_drc
-	signoff run signoff/$(PAIR).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PAIR)
-	$(SUBMAKE) ir_sum route_picture pair_picture
+	$(SUBMAKE) scan_shift scan_capture scan_capture_faults reset_xcheck gate_row
+	$(SUBMAKE) -j 3 metal_eco frame_full frame_max
+	$(SUBMAKE) eco_fault
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
+	$(SUBMAKE) eco_checks
+	$(SUBMAKE) pair_synth pair_final flat_timing seam_drc BLOCK_VIEWS=$(RELEASE_VIEWS)
+	signoff run signoff/$(PAIR).toml -D block=$(RELEASE_VIEWS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PAIR)
+	$(SUBMAKE) ir_sum pair_picture SIGNOFF_BLOCK=$(ECO_SIGNOFF) BLOCK_VIEWS=$(RELEASE_VIEWS)
 
 # Share of edges that each clock gate passes on the sign-off workload
 .PHONY: gate_activity
 gate_activity:
-	python3 scripts/gate_activity.py $(BUILD)/views/$(DESIGN).v $(SIGNOFF_OUT)/$(DESIGN)/activity/activity.tcl
+	python3 scripts/gate_activity.py $(BUILD)/views/$(DESIGN).v $(SIGNOFF_BLOCK)/activity/activity.tcl
 
 # Static drop of both levels added per rail, against 3% of the supply
 .PHONY: ir_sum
 ir_sum:
-	python3 scripts/ir_sum.py $(SIGNOFF_OUT)/$(DESIGN)/report.json $(SIGNOFF_OUT)/$(PAIR)/report.json
+	python3 scripts/ir_sum.py $(SIGNOFF_BLOCK)/report.json $(SIGNOFF_OUT)/$(PAIR)/report.json

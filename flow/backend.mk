@@ -140,7 +140,7 @@ slvt_share: $(VIEWS)/$(DESIGN).gds
 # Power and leakage at every corner on the sign-off workload, one session a
 # corner, then the table of the three
 # It reads the sign-off run's activity with the final views' extraction.
-POWER_ACTIVITY ?= $(SIGNOFF_OUT)/$(DESIGN)/activity/activity.tcl
+POWER_ACTIVITY ?= $(SIGNOFF_BLOCK)/activity/activity.tcl
 power_corners:
 	@rm -rf $(BUILD)/power_corners $(BUILD)/power_corners.txt
 	for corner in $(CORNER_NAMES); do \
@@ -155,11 +155,11 @@ power_corners:
 worst_paths:
 	for mode in func shift; do for corner in SS FF; do \
 		CORNER=$$(echo $$corner | tr A-Z a-z) GATING_MODE=$$mode GATING_OUT=$(BUILD)/gating/$$mode/$$corner \
-			GATING_DEF=$(SIGNOFF_OUT)/$(DESIGN)/layout/final.def \
-			GATING_SPEF=$(SIGNOFF_OUT)/$(DESIGN)/parasitics/$$corner.spef \
+			GATING_DEF=$(SIGNOFF_BLOCK)/layout/final.def \
+			GATING_SPEF=$(SIGNOFF_BLOCK)/parasitics/$$corner.spef \
 			$(PNR) scripts/gating_report.tcl > $(BUILD)/gating_$${mode}_$$corner.log || exit 1; \
 	done; done
-	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/$(DESIGN) --gating $(BUILD)/gating | tee $(BUILD)/worst_paths.txt
+	python3 scripts/worst_paths.py $(SIGNOFF_BLOCK) --gating $(BUILD)/gating | tee $(BUILD)/worst_paths.txt
 
 utilization: $(VIEWS)/$(DESIGN).gds
 	FLOORPLAN_DEF=$(BUILD)/floorplan.def CHECK_DEF=$(VIEWS)/$(DESIGN).def $(PNR) scripts/utilization.tcl

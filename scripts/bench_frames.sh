@@ -5,7 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 start=$(date +%s)
 set_name=${1:-frames}
-out=build/tests/$set_name
+out=${FRAMES_OUT:-build/tests/$set_name}
 period_ns=0.909
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.status
@@ -22,12 +22,20 @@ case $set_name in
         runs=("61x135:+test=frame_full")
         figure="FIGURE frame_cycles"
         ;;
+    build)
+        runs=()
+        figure=
+        ;;
+    frame_max)
+        runs=("127x255:+test=frame +tiles_x=127 +tiles_y=255")
+        figure="cycles from its first pixel to its last"
+        ;;
     gate_row)
         runs=("61x1:+test=frame +tiles_x=61 +tiles_y=1")
         figure="cycles from its first pixel to its last"
         ;;
     *)
-        echo "bench_frames: unknown set $set_name (frames, frame_full or gate_row)"
+        echo "bench_frames: unknown set $set_name (build, frames, frame_full, frame_max or gate_row)"
         exit 1
         ;;
 esac
@@ -123,6 +131,9 @@ PY
         echo "bench_frames: built in $(($(date +%s) - start)) s"
     fi
     command=("$work/obj/bench" +verilator+seed+1)
+fi
+if [[ $set_name == build ]]; then
+    exit 0
 fi
 
 # Start every run at once, each with its own log

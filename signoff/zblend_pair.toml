@@ -1,6 +1,10 @@
 include = "signoff/zblend_pair.limits.toml"
 design = "design.json"
 
+# the block's hand-off folder; make signoff gives the released block's
+[vars]
+block = "build/zblend/handoff"
+
 [files]
 synth = "build/zblend_pair/synth.v"
 def = "build/pair/final/zblend_pair.def"
@@ -17,9 +21,9 @@ sdc = ["constraints/zblend_pair_shift.sdc"]
 # the hardened block, from its own run
 [[macro]]
 name = "zblend"
-lef = "build/zblend/handoff/zblend.lef"
-gds = "build/zblend/handoff/zblend.gds"
-lib = { slow = "build/zblend/handoff/zblend_ss.lib", typical = "build/zblend/handoff/zblend_tt.lib", fast = "build/zblend/handoff/zblend_ff.lib" }
+lef = "$block/zblend.lef"
+gds = "$block/zblend.gds"
+lib = { slow = "$block/zblend_ss.lib", typical = "$block/zblend_tt.lib", fast = "$block/zblend_ff.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
