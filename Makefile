@@ -32,7 +32,7 @@ FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FUNC_SDC)
 
-.PHONY: synth floorplan place check_floorplan check_placed equiv pair_synth scan_shift scan_capture scan_capture_faults reset_xcheck picture ci FORCE
+.PHONY: synth floorplan place check_floorplan check_placed equiv pair_synth scan_shift scan_capture scan_capture_faults reset_xcheck gate_open picture ci FORCE
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
@@ -120,6 +120,11 @@ scan_capture_faults: $(BUILD)/place.odb
 
 reset_xcheck: $(BUILD)/place.odb
 	bash scripts/reset_xcheck.sh
+
+# Hold every clock gate to its open condition on the block bench, and catch
+# two gates held open: valid[6] of the reference path and the tap line's test pin
+gate_open:
+	bash scripts/gate_open.sh
 
 # Continuous integration
 # The steps run in this order, and the first failure ends the run.

@@ -224,8 +224,10 @@ outcome on release 1.1, and on 1.2 where it changed.
        in the RTL. The table says so.
      - ``+test=sof``: a window's first beat held through a core reset and
        an ended frame enters the next frame bit-exact. ``+test=recovery``:
-       frames ended with one stream past its marker. A pixel marker held
-       over a core reset is not a case of its own in the locked bench.
+       frames ended with one stream past its marker. ``+test=dr4``, case
+       ``g1_held_pixel_marker``: a pixel marker held when the core reset
+       comes, then the marker of the frame sent after the reset, held until
+       that frame opens and checked bit-exact as its pixel 0
      - passes
    * - G2
      - The macros' clock pins hung on the branch of their address
@@ -296,7 +298,9 @@ outcome on release 1.1, and on 1.2 where it changed.
        that ``pix_out_data`` is meaningful only with ``pix_out_valid``. It
        holds between pixels in ``func`` and, from release 1.2, in capture.
        In shift it passes scan data.
-     - document change; no bench run checks the data between pixels
+     - every run of the block and pair benches: the agent checks each cycle
+       outside reset with ``pix_out_valid`` low. Until the first pixel after
+       a reset only ``pix_out_user`` and ``pix_out_last`` are checked.
      - passes
    * - G9
      - Four enables came from ports that the table did not name (``decode``,

@@ -145,6 +145,10 @@ module zblend_agent
   bit       win_held;
   bit [28:0] win_held_value;
   bit [2:0] reset_history;
+  bit       out_hold_known;
+  bit [19:0] out_hold_data;
+  longint   between_cycles;
+  int       between_errors;
 
   initial begin
     cycle = 0;
@@ -434,6 +438,20 @@ module zblend_agent
   logic        seen_pix_out_last;
   logic        seen_rst_n;
 
+  realtime     reset_fall_time = -1.0;
+
+  function automatic void clear_in_reset();
+    seen_rst_n = 0;
+    seen_pix_in_tready = 0;
+    seen_ref_tready = 0;
+    seen_mv_tready = 0;
+    seen_win_valid = 0;
+    seen_pix_out_valid = 0;
+  endfunction
+
+  // A core reset that falls at the sampling edge itself counts as falling just after the sample.
+  // Either process may run first in that time step, and the block's outputs may not have settled
+  // yet, so both clear what the reset clears.
   always @(negedge clk) begin
     seen_rst_n = rst_n;
     seen_pix_in_tready = pix_in_tready;
@@ -447,26 +465,28 @@ module zblend_agent
     seen_pix_out_data = pix_out_data;
     seen_pix_out_user = pix_out_user;
     seen_pix_out_last = pix_out_last;
+    if (!rst_n && $realtime == reset_fall_time)
+      clear_in_reset();
   end
 
   always @(negedge rst_n) begin
-    seen_rst_n = 0;
-    seen_pix_in_tready = 0;
-    seen_ref_tready = 0;
-    seen_mv_tready = 0;
-    seen_win_valid = 0;
-    seen_pix_out_valid = 0;
+    reset_fall_time = $realtime;
+    clear_in_reset();
   end
 
   always @(posedge clk) begin
     bit in_reset;
+    bit edge_rst_n;
     cycle++;
 
     // Check the outputs in reset
-    reset_history = {reset_history[1:0], rst_n};
+    // A core reset that falls at this rising edge counts as falling just after it. If its own
+    // process has not run yet, the falling-edge sample of rst_n still reads 1.
+    edge_rst_n = rst_n || seen_rst_n;
+    reset_history = {reset_history[1:0], edge_rst_n};
     in_reset = (reset_history != 3'b111);
     if (direct_reset)
-      in_reset = !rst_n || !seen_rst_n;
+      in_reset = !edge_rst_n || !seen_rst_n;
     if (in_reset && cycle > 3) begin
       if (seen_pix_in_tready || seen_ref_tready || seen_mv_tready)
         fail($sformatf("tready high in reset (pix %0d ref %0d mv %0d)", seen_pix_in_tready, seen_ref_tready,
@@ -515,6 +535,24 @@ module zblend_agent
       win_held_value = {seen_win_sof, seen_win_y, seen_win_x};
     end
     win_ready <= ($urandom_range(99) >= win_stall);
+
+    // Check the output between pixels: the data keeps the last pixel's value, and user and last
+    // are 0. Before the first pixel after a reset only user and last are checked.
+    if (in_reset)
+      out_hold_known = 0;
+    else if (!seen_pix_out_valid) begin
+      between_cycles++;
+      if (seen_pix_out_user || seen_pix_out_last ||
+          (out_hold_known && seen_pix_out_data != out_hold_data)) begin
+        between_errors++;
+        fail($sformatf("between pixels: pix_out_data=0x%05h user=%0d last=%0d, expected %s user 0 last 0",
+                       seen_pix_out_data, seen_pix_out_user, seen_pix_out_last,
+                       out_hold_known ? $sformatf("data 0x%05h,", out_hold_data) : "any data,"));
+      end
+    end else begin
+      out_hold_known = 1;
+      out_hold_data = seen_pix_out_data;
+    end
 
     if (seen_pix_out_valid && !in_reset)
       take_output();

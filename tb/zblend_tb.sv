@@ -177,6 +177,23 @@ module zblend_tb;
       $display("ERROR @%0t: %s", $time, text);
   endfunction
 
+  // Verdict of one case within a run
+  string case_name;
+  int    case_start_errors;
+
+  function automatic void case_begin(string name);
+    case_name = name;
+    case_start_errors = errors + agent.errors;
+    $display("[%0t] CASE %s", $time, name);
+  endfunction
+
+  function automatic void case_end();
+    int count;
+    count = errors + agent.errors - case_start_errors;
+    $display("[%0t] CASE %s %s, %0d errors", $time, case_name, (count == 0) ? "PASS" : "FAIL",
+             count);
+  endfunction
+
   // Clocks: clk from +period_ns, pclk at 10 ns with an offset
   initial begin
     clk_period_ns = 0.909;
@@ -1171,6 +1188,74 @@ module zblend_tb;
       await_frame(frame);
     end
     check_errors(0);
+
+    -> reset_at_clock_edges_start;
+    @(reset_at_clock_edges_end);
+  endtask
+
+  // Core resets in mid-tile with rst_n falling exactly on a falling clk edge, where the agent
+  // samples the outputs, 1 ps either side of it and 1 ps either side of a rising edge, in func
+  // and in test mode. A reset exactly on a rising edge is left out: in the netlist that the
+  // mutant check simulates, the synchronizer's reset passes a gate, and the simulator then lets
+  // that edge clock the synchronizer after the reset, so tready stays high for a cycle.
+  task automatic reset_at_clock_edges();
+    zb_regs   set;
+    zb_expect frame;
+    zb_expect next_frame;
+    real      fall;
+    real      step;
+    real      phases[5];
+    string    mode_name[2] = '{"func", "test mode"};
+    case_begin("reset_at_clock_edges");
+    fall = (clk_period_ns - $floor(clk_period_ns * 500.0) / 1000.0) / clk_period_ns;
+    step = 0.001 / clk_period_ns;
+    phases = '{fall - step, fall, fall + step, 1.0 - step, step};
+    set = random_set(2, 1, 0);
+    for (int mode = 0; mode < 2; mode++) begin
+      if (mode == 1) begin
+        both_resets(1);
+        wait_not_pending(4);
+      end
+      wait_not_pending();
+      load_set(set);
+      commit();
+      foreach (phases[k]) begin
+        longint offset_ps;
+        frame = frame_for(set);
+        frame.may_cut = 1;
+        begin_frame(frame);
+        while (frame.n_out < 600 + 300 * k)
+          @(posedge clk);
+        @(negedge clk);
+        if (!(pix_in_tready && pix_out_valid))
+          fail($sformatf("no traffic at the reset: pix_in_tready %0b pix_out_valid %0b",
+                         pix_in_tready, pix_out_valid));
+        next_frame = frame_for(set);
+        fork
+          core_reset(4, phases[k]);
+          begin
+            #(clk_period_ns * 2);
+            agent.push_pixels(next_frame.pix);
+            agent.push_fields(next_frame.mv);
+          end
+        join
+        // Falling edges lie on whole periods from time 0
+        offset_ps = longint'(agent.reset_fall_time * 1000.0) % longint'(clk_period_ns * 1000.0);
+        $display("[%0t] %s: rst_n fell %0d ps after a falling clk edge, %0d ps after a rising edge",
+                 $time, mode_name[mode], offset_ps,
+                 (offset_ps + longint'(clk_period_ns * 1000.0 * fall)) %
+                 longint'(clk_period_ns * 1000.0));
+        await_cut(frame, -1, 1);
+        wait_not_pending();
+        agent.add_expect(next_frame);
+        fsync();
+        await_frame(next_frame);
+      end
+    end
+    both_resets(0);
+    wait_not_pending(4);
+    check_errors(0);
+    case_end();
   endtask
 
   // presetn within a few cycles of s_fsync with a commit pending
@@ -1332,6 +1417,118 @@ module zblend_tb;
       end
     end
     check_errors(0);
+
+    -> held_pixel_marker_start;
+    @(held_pixel_marker_end);
+  endtask
+
+  // Give pixel 0 of a frame the complement of another frame's pixel 0
+  function automatic void differ_at_first_pixel(zb_expect frame, zb_expect other);
+    frame.current[0] = ~other.current[0];
+    frame.pix.beats[0][19:0] = frame.current[0];
+  endfunction
+
+  // Wait until a frame's pixel marker has been taken into the holding register, with pixel 1
+  // waiting on the port
+  task automatic await_marker_held(zb_expect frame, string when);
+    for (int i = 0; i < 3000; i++) begin
+      @(posedge clk);
+      if (frame.pix.sent == 1 && pix_in_tvalid && !agent.seen_pix_in_tready) begin
+        $display("[%0t] %s: pixel marker held %s", $time, frame.pix.label, when);
+        return;
+      end
+    end
+    fail($sformatf("%s: pixel marker not held %s (%0d pixels taken, pix_in_tready %0b)",
+                   frame.pix.label, when, frame.pix.sent, pix_in_tready));
+  endtask
+
+  // Review case G1: a pixel marker in the input's holding register when the core reset comes,
+  // first one taken as an unexpected marker, then one taken after an earlier reset. The reset
+  // clears the register and the upstream restarts with it, so the marker of the frame sent
+  // after the reset waits in the register until that frame opens. Unity gains and zero weights
+  // bring every bit of pixel 0 to the output in the first two rounds.
+  task automatic held_pixel_marker();
+    zb_regs   set;
+    zb_expect frame;
+    zb_expect lost;
+    zb_expect next_frame;
+    case_begin("g1_held_pixel_marker");
+    set = random_set(2, 1, 0);
+    for (int b = 0; b < 2; b++)
+      for (int c = 0; c < 3; c++)
+        set.set_gain(b, c, 1024);
+    for (int i = 0; i < 16; i++)
+      set.set_weight(i, 0);
+    wait_not_pending();
+    load_set(set);
+    commit();
+
+    for (int round = 0; round < 3; round++) begin
+      if (round == 2) begin
+        set = random_set(2, 1, 0);
+        wait_not_pending();
+        load_set(set);
+        commit();
+      end
+      frame = frame_for(set);
+      begin_frame(frame);
+      await_frame(frame);
+
+      if (round == 0) begin
+        // Start the next frame upstream at pixel 500 of tile 1, which ends this one with SOF
+        frame = frame_for(set);
+        frame.may_cut = 1;
+        frame.pix.beats = frame.pix.beats[0 : TILE_PIXELS + 499];
+        lost = frame_for(set);
+        begin_frame(frame);
+        agent.push_pixels(lost.pix);
+        await_cut(frame, TILE_PIXELS + 500);
+        await_marker_held(lost, "after the SOF");
+        error_expected[ERR_SOF] = 1;
+        check_errors(error_expected);
+        clear_errors(error_expected);
+      end else begin
+        // Offer the next frame through a core reset, so that its marker is held after it
+        lost = frame_for(set);
+        fork
+          core_reset(5, 0.44);
+          begin
+            #(clk_period_ns * 2);
+            agent.push_pixels(lost.pix);
+            agent.push_fields(lost.mv);
+          end
+        join
+        await_marker_held(lost, "after a core reset");
+        repeat (4) @(posedge pclk);
+        wait_not_pending();
+      end
+
+      // Reset the core with the marker held, and send a frame whose pixel 0 differs
+      next_frame = frame_for(set);
+      differ_at_first_pixel(next_frame, lost);
+      fork
+        core_reset(4 + round, 0.29);
+        begin
+          #(clk_period_ns * 2);
+          agent.push_pixels(next_frame.pix);
+          agent.push_fields(next_frame.mv);
+        end
+      join
+      await_marker_held(next_frame, "after the core reset");
+      repeat (4) @(posedge pclk);
+      wait_not_pending();
+      repeat (200) @(posedge clk);
+      if (next_frame.pix.sent != 1 || agent.seen_pix_in_tready)
+        fail($sformatf("frame %0d: pixel 0 left the holding register before its frame opened",
+                       next_frame.id));
+      agent.add_expect(next_frame);
+      fsync();
+      await_frame(next_frame);
+      if (!next_frame.pix.first_held)
+        fail($sformatf("frame %0d: pixel 0 did not enter from the holding register", next_frame.id));
+    end
+    check_errors(0);
+    case_end();
   endtask
 
   // Extreme taps and gains
@@ -2071,6 +2268,26 @@ module zblend_tb;
     check_errors(0);
   endtask
 
+  // Run these cases in processes of their own, started by their tests. Called from the test's
+  // own process, every task that they call is inlined again into the one function of that
+  // process, and the compiler then takes several minutes over it.
+  event held_pixel_marker_start;
+  event held_pixel_marker_end;
+  event reset_at_clock_edges_start;
+  event reset_at_clock_edges_end;
+
+  initial forever begin
+    @(held_pixel_marker_start);
+    held_pixel_marker();
+    -> held_pixel_marker_end;
+  end
+
+  initial forever begin
+    @(reset_at_clock_edges_start);
+    reset_at_clock_edges();
+    -> reset_at_clock_edges_end;
+  end
+
   initial begin
     int seed;
     errors = 0;
@@ -2121,6 +2338,13 @@ module zblend_tb;
       if (gap_max > 118831)
         fail($sformatf("frame gap %0d cycles, more than 118831", gap_max));
     end
+
+    // Review case G8, checked by the agent in every cycle of the run
+    if (agent.between_cycles == 0)
+      fail("no cycle between pixels was checked");
+    $display("CASE g8_output_between_pixels %s, %0d cycles between pixels checked, %0d errors",
+             (agent.between_cycles > 0 && agent.between_errors == 0) ? "PASS" : "FAIL",
+             agent.between_cycles, agent.between_errors);
 
     errors += agent.errors;
     $display("%0d frames checked, %0d windows served, %0d commits, %0d errors",
