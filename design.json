@@ -65,11 +65,11 @@
       "+test=apb",
       "+test=frames",
       "+test=stalls",
-      "+test=resets",
+      "+test=resets,test_mode,open_gates",
       "+test=commit_reset",
       "+test=dr3",
       "+test=errors",
-      "+test=sof",
+      "+test=sof,held_marker",
       "+test=recovery",
       "+test=datapath",
       "+test=bypass",

@@ -28,6 +28,8 @@ module zblend_pair_tb;
   wire         s_pready;
   wire         s_pslverr;
   logic        s_fsync;
+  logic        scan_en;
+  logic        test_mode;
   wire  [11:0] n_paddr;
   wire  [2:0]  n_pprot;
   wire         n_penable;
@@ -156,8 +158,8 @@ module zblend_pair_tb;
     .s_pready            (s_pready),
     .s_pslverr           (s_pslverr),
     .s_fsync             (s_fsync),
-    .s_scan_en           (1'b0),
-    .s_test_mode         (1'b0),
+    .s_scan_en           (scan_en),
+    .s_test_mode         (test_mode),
     .s_scan_in           (8'd0),
     .n_paddr             (n_paddr),
     .n_pprot             (n_pprot),
@@ -262,16 +264,23 @@ module zblend_pair_tb;
     pclk = 0;
   end
 
+  realtime clk_rise;
+
   always begin
     real low_half;
     low_half = $floor(clk_period_ns * 500.0) / 1000.0;
-    #(low_half) clk = 1;
+    #(low_half);
+    clk_rise = $realtime;
+    clk = 1;
     #(clk_period_ns - low_half) clk = 0;
   end
+
+  longint pclk_edges = 0;
 
   initial begin
     #4.43;
     forever begin
+      pclk_edges++;
       pclk = 1;
       #(pclk_period_ns / 2);
       pclk = 0;
@@ -287,10 +296,61 @@ module zblend_pair_tb;
     $finish;
   end
 
-  // Note when the APB reset ends, for the check in the APB master
+  // Note when the APB reset ends, for the checks in the APB master
   realtime preset_release;
-  always @(posedge presetn)
+  longint  preset_release_edge = 0;
+  bit      preset_release_direct = 0;
+  always @(posedge presetn) begin
     preset_release = $realtime;
+    preset_release_edge = pclk_edges;
+    preset_release_direct = test_mode;
+  end
+
+  // Check that s_test_mode changes only while both resets are asserted
+  always @(test_mode) begin
+    if ($time > 0 && (rst_n !== 1'b0 || presetn !== 1'b0))
+      fail($sformatf("s_test_mode changed to %0b with rst_n=%0b presetn=%0b", test_mode, rst_n,
+                     presetn));
+  end
+
+  // Check when the streams of both instances open after a core reset: at the second clk edge
+  // that sees rst_n high, through the synchronizers, or as rst_n rises in test mode. A release
+  // that meets a clk edge exactly may be seen on either side of it, so it is not judged.
+  int core_releases = 0;
+
+  function automatic bit [5:0] stream_readies();
+    return {lo_pix_in_tready, lo_ref_tready, lo_mv_tready,
+            hi_pix_in_tready, hi_ref_tready, hi_mv_tready};
+  endfunction
+
+  always @(posedge rst_n) begin
+    int      release_number;
+    realtime rise;
+    bit      on_edge;
+    core_releases++;
+    release_number = core_releases;
+    rise = $realtime;
+    on_edge = (clk_rise == rise);
+    if (test_mode) begin
+      @(negedge clk);
+      if (clk_rise != rise && rst_n && release_number == core_releases &&
+          stream_readies() != 6'b111111)
+        fail($sformatf("test mode: tready (pix, ref, mv of u_lo, then u_hi) %06b in the cycle rst_n rose",
+                       stream_readies()));
+    end else begin
+      @(posedge clk);
+      on_edge |= ($realtime == rise);
+      @(negedge clk);
+      if (!on_edge && rst_n && release_number == core_releases && stream_readies() != 6'b000000)
+        fail($sformatf("tready (pix, ref, mv of u_lo, then u_hi) %06b one clk edge after rst_n rose",
+                       stream_readies()));
+      @(posedge clk);
+      @(negedge clk);
+      if (!on_edge && rst_n && release_number == core_releases && stream_readies() != 6'b111111)
+        fail($sformatf("tready (pix, ref, mv of u_lo, then u_hi) %06b two clk edges after rst_n rose",
+                       stream_readies()));
+    end
+  end
 
   // Check that every reset pulse lasts two cycles of its clock
   int rst_low_cycles = 0;
@@ -327,8 +387,41 @@ module zblend_pair_tb;
     if (n_paddr !== s_paddr || n_pprot !== s_pprot || n_penable !== s_penable ||
         n_pwrite !== s_pwrite || n_pwdata !== s_pwdata || n_pstrb !== s_pstrb)
       fail("APB request at the north edge differs from the south edge");
-    if (n_scan_en !== 1'b0 || n_test_mode !== 1'b0)
+    if (n_scan_en !== scan_en || n_test_mode !== test_mode)
       fail("scan feedthrough at the north edge differs from the south edge");
+  end
+
+  // Check that each output holds its data between pixels while the clock gates follow their
+  // enables, and that the markers are 0 then. A core reset masks pix_out_valid at once, while
+  // the pixels in flight may still load the output register, so the hold is judged only from
+  // the second clk edge after a reset or after the gates close. The outputs are sampled at the
+  // rising edge, before it updates them, because a check on the falling edge slowed every run
+  // by a fifth.
+  logic [19:0] lo_out_before;
+  logic [19:0] hi_out_before;
+  int          hold_edges = 0;
+  bit          reset_fell = 0;
+  always @(negedge rst_n)
+    reset_fell = 1;
+  always @(posedge clk) begin
+    if (scan_en || !rst_n || reset_fell)
+      hold_edges = 0;
+    else if (hold_edges < 2)
+      hold_edges++;
+    reset_fell = 0;
+    if (hold_edges >= 2) begin
+      if (!lo_pix_out_valid && lo_pix_out_data !== lo_out_before)
+        fail($sformatf("u_lo pix_out_data changed from 0x%05h to 0x%05h between pixels",
+                       lo_out_before, lo_pix_out_data));
+      if (!hi_pix_out_valid && hi_pix_out_data !== hi_out_before)
+        fail($sformatf("u_hi pix_out_data changed from 0x%05h to 0x%05h between pixels",
+                       hi_out_before, hi_pix_out_data));
+    end
+    if (clk_edges > 4 && (!lo_pix_out_valid && (lo_pix_out_user || lo_pix_out_last) ||
+                          !hi_pix_out_valid && (hi_pix_out_user || hi_pix_out_last)))
+      fail("pix_out_user or pix_out_last high between pixels");
+    lo_out_before = lo_pix_out_data;
+    hi_out_before = hi_pix_out_data;
   end
 
   // Agents, one for each instance
@@ -445,9 +538,13 @@ module zblend_pair_tb;
     int waits;
     bit ready;
     string kind;
+    longint setup_end;
+    longint release_end;
+    longint expected_end;
     wait (apb_busy);
     kind = apb_write ? "write" : "read";
     @(posedge pclk);
+    setup_end = pclk_edges + 1;
     lo_psel <= (apb_unit == LO);
     hi_psel <= (apb_unit == HI);
     s_penable <= 0;
@@ -475,10 +572,21 @@ module zblend_pair_tb;
     end while (!ready && waits < 1000);
     if (!ready)
       fail($sformatf("APB %s of %s 0x%03h never completed", kind, names[apb_unit], apb_addr));
-    // The synchronizer holds the APB side in reset for two edges after presetn rises.
-    if (presetn !== 1'b1 || $realtime - preset_release < 2 * pclk_period_ns)
+    // The synchronizer holds the APB side in reset for two edges after presetn rises. In test
+    // mode it is bypassed.
+    if (presetn !== 1'b1 ||
+        (!preset_release_direct && $realtime - preset_release < 2 * pclk_period_ns))
       fail($sformatf("APB %s of %s 0x%03h completed in APB reset", kind, names[apb_unit],
                      apb_addr));
+    // Check the access cycles. pready is registered at the first edge that finds the setup
+    // phase over and the APB side out of reset, which is the third edge that sees presetn high,
+    // or the first in test mode.
+    release_end = preset_release_edge + (preset_release_direct ? 1 : 3);
+    expected_end = ((setup_end > release_end) ? setup_end : release_end) + 1;
+    if (pclk_edges != expected_end)
+      fail($sformatf("APB %s of %s 0x%03h ended at pclk edge %0d, expected %0d (setup ended at %0d, presetn rose before %0d%s)",
+                     kind, names[apb_unit], apb_addr, pclk_edges, expected_end, setup_end,
+                     preset_release_edge + 1, preset_release_direct ? ", test mode" : ""));
     lo_psel <= 0;
     hi_psel <= 0;
     s_penable <= 0;
@@ -660,6 +768,8 @@ module zblend_pair_tb;
     s_pwdata = 0;
     s_pstrb = 0;
     s_fsync = 0;
+    scan_en = 0;
+    test_mode = 0;
     regs[LO] = new();
     regs[HI] = new();
     #27.7;
@@ -2411,13 +2521,252 @@ module zblend_pair_tb;
     check_both_errors();
   endtask
 
-  // Start the named test once both instances are out of reset. Each test runs in its own
-  // process, so that the simulator builds it as a function of its own.
-  bit started = 0;
-  bit finished = 0;
+  // Assert both resets, set the test pins while they are low, and release them: presetn with a
+  // read of one instance waiting through it, then rst_n before the falling clk edge
+  task automatic both_resets(bit mode, bit gates_open, int unit);
+    bit [31:0] data;
+    bit err;
+    @(posedge pclk);
+    #2.3;
+    presetn = 0;
+    rst_n = 0;
+    agent_lo.flush();
+    agent_hi.flush();
+    apb_defaults();
+    repeat (2) @(posedge pclk);
+    test_mode = mode;
+    scan_en = gates_open;
+    agent_lo.direct_reset = mode;
+    agent_hi.direct_reset = mode;
+    $display("[%0t] s_test_mode %0b, s_scan_en %0b under both resets, %s read waits", $time,
+             mode, gates_open, names[unit]);
+    fork
+      begin
+        reg_read(unit, ADDR_T, data, err);
+        if (data !== regs[unit].read(ADDR_T) || err)
+          fail($sformatf("%s read of T through both resets: 0x%08h err %0d", names[unit], data,
+                         err));
+      end
+      begin
+        repeat (3) @(posedge pclk);
+        #3.7;
+        presetn = 1;
+        @(posedge clk);
+        #(clk_period_ns * 0.41);
+        rst_n = 1;
+      end
+    join
+    wait_both_not_pending(4);
+    check_set_readback(LO);
+    check_set_readback(HI);
+  endtask
+
+  // Program both instances and run one frame each, checked against the model
+  task automatic checked_frames(zb_regs lo_set, zb_regs hi_set);
+    zb_expect frame[2];
+    program_sets(lo_set, hi_set);
+    frame[LO] = frame_for(LO, lo_set);
+    frame[HI] = frame_for(HI, hi_set);
+    begin_frames(frame[LO], frame[HI]);
+    await_frames(frame[LO], frame[HI]);
+  endtask
+
+  // Test mode set at the south pins reaches u_hi through u_lo. Each reset alone then acts on
+  // both instances without its synchronizer, and frames and APB transfers behave as in func.
+  task automatic test_mode_resets();
+    zb_regs   set[2];
+    zb_expect frame[2];
+    zb_expect next_frame[2];
+
+    both_resets(1, 0, LO);
+    check_read(LO, ADDR_INFO, COEF_PHASES);
+    check_read(HI, ADDR_INFO, COEF_PHASES);
+    check_both_errors();
+
+    // Run an APB reset alone with accesses through it and right after it
+    for (int unit = 0; unit < 2; unit++) begin
+      set[unit] = random_set(2, 1, 0);
+      load_set(unit, set[unit]);
+    end
+    apb_reset(HI);
+    wait_both_not_pending(4);
+    check_set_readback(LO);
+    check_set_readback(HI);
+
+    // Reset the core alone in mid-tile, with beats offered on every stream at the release
+    for (int unit = 0; unit < 2; unit++) begin
+      load_set(unit, set[unit]);
+      commit(unit);
+      frame[unit] = frame_for(unit, set[unit]);
+      frame[unit].may_cut = 1;
+    end
+    begin_frames(frame[LO], frame[HI]);
+    while (frame[HI].n_out < 1200)
+      @(posedge clk);
+    next_frame[LO] = frame_for(LO, set[LO]);
+    next_frame[HI] = frame_for(HI, set[HI]);
+    fork
+      core_reset(6, 0.62);
+      begin
+        #(clk_period_ns * 2);
+        stale_beats(next_frame[LO], next_frame[HI]);
+      end
+    join
+    check_read(LO, ADDR_T, regs[LO].read(ADDR_T));
+    check_read(HI, ADDR_T, regs[HI].read(ADDR_T));
+    await_cuts(frame[LO], frame[HI], -1, 1);
+    wait_both_not_pending(4);
+    add_expect(LO, next_frame[LO]);
+    add_expect(HI, next_frame[HI]);
+    fsync();
+    await_frames(next_frame[LO], next_frame[HI]);
+
+    // Stall every stream in capture, where each clock gate follows its enable
+    set_stalls(LO, 25, 30, 20, 30);
+    set_stalls(HI, 30, 20, 25, 30);
+    checked_frames(random_set(2, 1, 0), random_set(1, 2, 0));
+    set_stalls(LO, 0, 0, 0, 0);
+    set_stalls(HI, 0, 0, 0, 0);
+
+    // Leave test mode under both resets and run a frame
+    both_resets(0, 0, HI);
+    set[LO] = random_set(2, 1, 0);
+    set[HI] = random_set(2, 1, 0);
+    checked_frames(set[LO], set[HI]);
+  endtask
+
+  // Open every clock gate with s_scan_en and let the upstream pause between pixels. The RTL has
+  // no scan path, so each group with a load condition of its own must hold behind its open
+  // gate, and the frames must match the model as in func.
+  task automatic test_open_gates();
+    zb_regs set[2];
+    both_resets(1, 1, HI);
+    conf_fixed = 255;
+    set_stalls(LO, 30, 0, 0, 0);
+    set_stalls(HI, 30, 0, 0, 0);
+    for (int unit = 0; unit < 2; unit++) begin
+      set[unit] = random_set(2 - unit, 1 + unit, 0);
+      for (int i = 0; i < 16; i++)
+        set[unit].set_weight(i, 224);
+    end
+    checked_frames(set[LO], set[HI]);
+    conf_fixed = -1;
+    set_stalls(LO, 0, 0, 0, 0);
+    set_stalls(HI, 0, 0, 0, 0);
+
+    // Close the gates and leave test mode
+    both_resets(0, 0, LO);
+  endtask
+
+  // The DMA sends the first beat of the next frame's first window, with tlast 0, in place of
+  // window 2. Each instance ends the frame with SOF and holds that beat, which enters the next
+  // frame as beat 0 of its first window. The DMA then answers that window with beats 1 to 479.
+  // Full weights and vectors aimed at the window's corner block carry the held beat to the
+  // output, and the second round sends its complement, so that every bit is seen at 0 and 1.
+  task automatic test_held_marker();
+    zb_regs   set;
+    zb_expect frame[2];
+    zb_expect next_frame[2];
+    set = random_set(3, 1, 0);
+    for (int i = 0; i < 16; i++)
+      set.set_weight(i, 255);
+    conf_fixed = 255;
+    program_sets(set, set);
+    for (int round = 0; round < 2; round++) begin
+      for (int unit = 0; unit < 2; unit++) begin
+        frame[unit] = frame_for(unit, set);
+        frame[unit].may_cut = 1;
+        dma_fault(unit, 2, DMA_NEXT_FIRST, round);
+      end
+      $display("[%0t] the next frame's first window beat comes in place of window 2", $time);
+      begin_frames(frame[LO], frame[HI]);
+      await_cuts(frame[LO], frame[HI], -1);
+      for (int unit = 0; unit < 2; unit++) begin
+        error_expected[unit][ERR_SOF] = 1;
+        check_errors(unit, error_expected[unit]);
+        clear_errors(unit, error_expected[unit]);
+        next_frame[unit] = frame_for(unit, set);
+        aim_at_corner(next_frame[unit]);
+        dma_fault(unit, 0, DMA_SENT_EARLY);
+      end
+      $display("[%0t] the first window of the next frames is the held beat and beats 1 to 479",
+               $time);
+      begin_frames(next_frame[LO], next_frame[HI]);
+      await_frames(next_frame[LO], next_frame[HI]);
+    end
+    conf_fixed = -1;
+  endtask
+
+  // Aim tile 0's vectors at the top-left block of its window. Each 8x8 block's first pixel lands
+  // on one of columns 1 to 4 and rows 1 to 4, at one of four phases, so that the output reads
+  // every sample of the window's first beat.
+  function automatic void aim_at_corner(zb_expect frame);
+    zb_active active;
+    longint   left;
+    longint   top;
+    active = frame.candidates[0];
+    left = 64 * sext(active.window_x(0, 0), 14);
+    top = 64 * sext(active.window_y(0, 0), 14);
+    for (int b = 0; b < FIELD_BEATS; b++) begin
+      int     bx;
+      int     by;
+      longint mvx;
+      longint mvy;
+      bx = b % 8;
+      by = b / 8;
+      mvx = (64 * (1 + bx % 4) + 16 * by - ((active.pos_x(8 * bx, 8 * by) >>> 8) - left)) >>> 4;
+      mvy = (64 * (1 + by % 4) + 16 * (bx / 2) - ((active.pos_y(8 * bx, 8 * by) >>> 8) - top)) >>> 4;
+      frame.fields[b][9:0] = 10'(clamp(mvx, -512, 511));
+      frame.fields[b][19:10] = 10'(clamp(mvy, -512, 511));
+      frame.mv.beats[b][31:0] = frame.fields[b];
+    end
+  endfunction
+
+  // Run the tests named in +test, separated by commas, in order once both instances are out of
+  // reset. Each test runs in a process of its own, so that the simulator builds it as a
+  // function of its own, and prints its own result. Each process waits for an event, since a
+  // wait on an expression is evaluated at every time step, and keeps its body inside a loop,
+  // because the simulator may otherwise split it between a fork and its join.
+  typedef enum int {
+    RUN_NONE, RUN_APB, RUN_FRAMES, RUN_STALLS, RUN_RESETS, RUN_COMMIT_RESET, RUN_DR3,
+    RUN_ERRORS, RUN_SOF, RUN_RECOVERY, RUN_DATAPATH, RUN_BYPASS, RUN_EDGES, RUN_TEST_MODE,
+    RUN_OPEN_GATES, RUN_HELD_MARKER
+  } run_t;
+
+  string test_list[$];
+  run_t  current_test = RUN_NONE;
+  bit    test_done = 0;
+  bit    finished = 0;
+  event  test_start;
+
+  function automatic run_t run_of(string name);
+    case (name)
+      "apb": return RUN_APB;
+      "frames": return RUN_FRAMES;
+      "stalls": return RUN_STALLS;
+      "resets": return RUN_RESETS;
+      "commit_reset": return RUN_COMMIT_RESET;
+      "dr3": return RUN_DR3;
+      "errors": return RUN_ERRORS;
+      "sof": return RUN_SOF;
+      "recovery": return RUN_RECOVERY;
+      "datapath": return RUN_DATAPATH;
+      "bypass": return RUN_BYPASS;
+      "edges": return RUN_EDGES;
+      "test_mode": return RUN_TEST_MODE;
+      "open_gates": return RUN_OPEN_GATES;
+      "held_marker": return RUN_HELD_MARKER;
+      default: return RUN_NONE;
+    endcase
+  endfunction
+
+  function automatic int total_errors();
+    return errors + agent_lo.errors + agent_hi.errors;
+  endfunction
 
   initial begin
     int seed;
+    int from;
     errors = 0;
     commits[LO] = 0;
     commits[HI] = 0;
@@ -2434,111 +2783,153 @@ module zblend_pair_tb;
     void'($urandom(seed));
     $display("test %s, seed %0d, clk %0.3f ns, pclk %0.1f ns", test_name, seed, clk_period_ns,
              pclk_period_ns);
-    power_up();
-    started = 1;
-    case (test_name)
-      "apb", "frames", "stalls", "resets", "commit_reset", "dr3", "errors", "sof", "recovery",
-      "datapath", "bypass", "edges": ;
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        finished = 1;
+
+    // Split the list
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_list.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
       end
-    endcase
+
+    power_up();
+    foreach (test_list[i]) begin
+      int errors_before;
+      if (run_of(test_list[i]) == RUN_NONE) begin
+        fail($sformatf("unknown test %s", test_list[i]));
+        continue;
+      end
+      errors_before = total_errors();
+      $display("[%0t] test %s begins", $time, test_list[i]);
+      test_done = 0;
+      current_test = run_of(test_list[i]);
+      -> test_start;
+      wait (test_done);
+      current_test = RUN_NONE;
+      $display("[%0t] test %s: %s, %0d errors", $time, test_list[i],
+               total_errors() == errors_before ? "passed" : "FAILED",
+               total_errors() - errors_before);
+    end
+    finished = 1;
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "apb") begin
+  initial forever begin
+    @(test_start);
+    if (current_test == RUN_APB) begin
       test_apb();
-      finished = 1;
+      test_done = 1;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "frames") begin
+  initial forever begin
+    @(test_start);
+    if (current_test == RUN_FRAMES) begin
       test_frames();
-      finished = 1;
+      test_done = 1;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "stalls") begin
+  initial forever begin
+    @(test_start);
+    if (current_test == RUN_STALLS) begin
       test_stalls();
-      finished = 1;
+      test_done = 1;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "resets") begin
+  initial forever begin
+    @(test_start);
+    if (current_test == RUN_RESETS) begin
       test_resets();
-      finished = 1;
+      test_done = 1;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "commit_reset") begin
+  initial forever begin
+    @(test_start);
+    if (current_test == RUN_COMMIT_RESET) begin
       test_commit_reset();
-      finished = 1;
+      test_done = 1;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "dr3") begin
+  initial forever begin
+    @(test_start);
+    if (current_test == RUN_DR3) begin
       test_dr3();
-      finished = 1;
+      test_done = 1;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "errors") begin
+  initial forever begin
+    @(test_start);
+    if (current_test == RUN_ERRORS) begin
       test_errors();
-      finished = 1;
+      test_done = 1;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "sof") begin
+  initial forever begin
+    @(test_start);
+    if (current_test == RUN_SOF) begin
       test_sof();
-      finished = 1;
+      test_done = 1;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "recovery") begin
+  initial forever begin
+    @(test_start);
+    if (current_test == RUN_RECOVERY) begin
       test_recovery();
-      finished = 1;
+      test_done = 1;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "datapath") begin
+  initial forever begin
+    @(test_start);
+    if (current_test == RUN_DATAPATH) begin
       test_datapath();
-      finished = 1;
+      test_done = 1;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "bypass") begin
+  initial forever begin
+    @(test_start);
+    if (current_test == RUN_BYPASS) begin
       test_bypass();
-      finished = 1;
+      test_done = 1;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "edges") begin
+  initial forever begin
+    @(test_start);
+    if (current_test == RUN_EDGES) begin
       test_edges();
-      finished = 1;
+      test_done = 1;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == RUN_TEST_MODE) begin
+      test_mode_resets();
+      test_done = 1;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == RUN_OPEN_GATES) begin
+      test_open_gates();
+      test_done = 1;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == RUN_HELD_MARKER) begin
+      test_held_marker();
+      test_done = 1;
     end
   end
 
