@@ -181,7 +181,7 @@ RELEASE_VIEWS = $(ECO_BUILD)/handoff
 signoff:
 	$(SUBMAKE) final
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
-	$(SUBMAKE) scan_shift scan_capture scan_capture_faults reset_xcheck gate_row
+	$(SUBMAKE) scan_shift scan_capture scan_capture_faults reset_xcheck gate_row gate_open
 	$(SUBMAKE) -j 3 metal_eco frame_full frame_max
 	$(SUBMAKE) eco_fault
 	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)

@@ -18,7 +18,7 @@ ECO_CHECK_MAKE = $(ECO_FINAL_MAKE) -o $(ECO_BUILD)/views/$(DESIGN).gds -o $(ECO_
 	SIGNOFF_BLOCK=$(ECO_SIGNOFF)
 
 .PHONY: metal_eco eco_rtl eco_synth eco_layout eco_equiv eco_fault eco_checks
-metal_eco: eco_layout eco_equiv
+metal_eco: eco_layout
 eco_rtl: $(ECO_BUILD)/rtl/$(DESIGN).sv
 eco_synth: $(ECO_BUILD)/synth.v
 

@@ -65,8 +65,11 @@ LIST
 else
     # Build the RTL testbench, unless its sources are those of the last build
     rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/zblend.json"))["files"]))')
+    if [[ -n ${BENCH_RTL_DIR:-} ]]; then
+        rtl=$(for file in $rtl; do echo "$BENCH_RTL_DIR/$(basename "$file")"; done)
+    fi
     sources="tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_64x28.sv $rtl $bench_files"
-    work=build/tests/bench_rtl
+    work=${BENCH_WORK:-build/tests/bench_rtl}
     stamp=$(cat $sources scripts/bench_frames.sh | sha256sum)
     if [[ -x $work/obj/bench && $(cat "$work/stamp" 2>/dev/null) == "$stamp" ]]; then
         echo "bench_frames: the testbench in $work is up to date"

@@ -158,9 +158,17 @@ module zblend_agent
   bit [28:0] win_held_value;
   bit [2:0] reset_history;
   bit       out_hold_known;
+  bit       hold_in_reset;
+  bit       reset_hold_known;
+  bit [19:0] reset_hold_data;
+  int       reset_hold_errors;
   bit [19:0] out_hold_data;
   longint   between_cycles;
   int       between_errors;
+
+  // +hold_in_reset also holds the output to the interface through a core reset
+  initial
+    hold_in_reset = $test$plusargs("hold_in_reset");
 
   initial begin
     cycle = 0;
@@ -562,6 +570,21 @@ module zblend_agent
       win_held_value = {seen_win_sof, seen_win_y, seen_win_x};
     end
     win_ready <= ($urandom_range(99) >= win_stall);
+
+    // Check the output through a core reset
+    // The sample in which the reset falls may still show the pixel that it cut off. From the
+    // next sample on, the data keeps that value and user and last are 0.
+    if (hold_in_reset && in_reset && cycle > 3) begin
+      if (!reset_hold_known) begin
+        reset_hold_known = 1;
+        reset_hold_data = seen_pix_out_data;
+      end else if (seen_pix_out_user || seen_pix_out_last || seen_pix_out_data != reset_hold_data) begin
+        reset_hold_errors++;
+        fail($sformatf("in reset: pix_out_data=0x%05h user=%0d last=%0d, expected data 0x%05h, user 0 last 0",
+                       seen_pix_out_data, seen_pix_out_user, seen_pix_out_last, reset_hold_data));
+      end
+    end else
+      reset_hold_known = 0;
 
     // Check the output between pixels: the data keeps the last pixel's value, and user and last
     // are 0. Before the first pixel after a reset only user and last are checked.
