@@ -478,3 +478,39 @@ below, with their outcome on release 1.2.
        judges the implant edges.
      - sign-off ``drc``
      - passes
+
+Bench cases at the operating point
+----------------------------------
+
+Release 1.3 runs the bench at full frame size and adds the cases that the
+locked bench left open. Faults that the new cases show are fixed on the
+release 1.2 base by a metal-only ECO from spare cells (``make metal_eco``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - B1
+     - A core reset drops ``pix_out_valid`` at once, but the output
+       register still takes the pixel in stage 15 at the first edge of the
+       reset, and ``pix_out_user`` and ``pix_out_last`` take its marks. The
+       interface states that between pixels the data keeps the last
+       pixel's value and both marks are 0. With the bench holding the
+       output to that through the reset, ``commit_reset``, ``dr2`` and
+       ``dr4`` fail on the base, for example ``in reset:
+       pix_out_data=0x00303 user=0 last=0, expected data 0x00122``.
+     - minor
+     - The output gate's enable and both marks' data take the
+       synchronized reset as well (``eco/output_reset.patch``). On the
+       routed base the gate's enable moves onto the existing AND of
+       ``valid[15]`` and the reset, and two spare AO22 cells AND the marks
+       with the reset (``eco/output_reset.tcl``).
+     - ``make eco_fault``, and the ECO's sign-off with ``+hold_in_reset``
+       in every run
+     - fixed by ECO

@@ -72,8 +72,12 @@ the output. ``pix_out_user`` marks the block's own pixel 0 of tile 0 and
 ``pix_out_data`` is meaningful only while ``pix_out_valid`` is high. In
 ``func`` and in scan capture it keeps the last pixel's value between pixels,
 because its register is behind a clock gate, and ``pix_out_user`` and
-``pix_out_last`` are 0. In scan shift (``s_scan_en`` 1) the clock gates are
-open and the output registers pass scan data.
+``pix_out_last`` are 0. A core reset drops ``pix_out_valid`` at once. The
+pixel on the port when the reset falls is cut off, and from the next edge the
+outputs keep its data, with both marks 0, until the next pixel. Release 1.2
+loaded one more pixel's data and marks at the first edge of the reset (review
+case B1), and release 1.3 holds them. In scan shift (``s_scan_en`` 1) the
+clock gates are open and the output registers pass scan data.
 
 Each stream's ``tready`` is driven by a register, gated only by the
 synchronized core reset, so no ``tready`` depends on any input in the same

@@ -626,7 +626,9 @@ latency that is about 1,100 cycles.
 ``make frames`` checks blend frames of 61 by 2, 127 by 2 and 1 by 255 tiles.
 ``make frame_full`` checks a whole frame of 61 by 135 tiles with the
 workload's stalls, and its period, from its first accepted pixel to the next
-frame's, must stay within the frame period in the table above.
+frame's, must stay within the frame period in the table above. ``make
+frame_max`` checks the largest frame, 127 by 255 tiles, whose 32,385 tiles
+take every count of the frame controller to its end.
 
 The fill port takes 480 beats a tile. A window is requested two tiles ahead,
 once the last read of the tile that held its buffer has issued, so the DMA
@@ -1034,7 +1036,7 @@ module              gates  group                                     bits   enab
 ``gain_blend``      1      valid bits of edges n to n+15             16     ``~rst_n``, ``pix_take`` or a valid bit
 ``gain_blend``      8      stages n to n+15, delay line, Cr hold     601    ``pix_take`` for stage n, then the valid bit of
                                                                             the stage before
-``gain_blend``      1      output data                               20     the valid bit of edge n+15
+``gain_blend``      1      output data                               20     the valid bit of edge n+15 and ``rst_n``
 ==================  =====  ========================================  =====  ================================================
 
 The table counts 58 gates over 7,054 register bits of the RTL, 1,632 of
@@ -1045,8 +1047,13 @@ without writing it.
 
 Because its stage holds its data, ``pix_out_data`` keeps the last pixel's
 value while ``pix_out_valid`` is low, in ``func`` and in capture.
-``pix_out_user`` and ``pix_out_last`` stay qualified by the valid bit and are
-0 then. In shift the output registers pass scan data, so ``pix_out_data``
+``pix_out_user`` and ``pix_out_last`` stay qualified by the valid bit and the
+synchronized reset, and are 0 then. A core reset drops ``pix_out_valid`` at
+once, so the pixel on the port when the reset falls is cut off, and the
+output then keeps that pixel's data through the reset. The reset terms of
+the output gate and of both marks come with release 1.3, as a metal-only ECO
+on the 1.2 base (review case B1). The RTL in ``rtl/`` is the base's, and
+``eco/output_reset.patch`` holds the change. In shift the output registers pass scan data, so ``pix_out_data``
 changes from cycle to cycle.
 
 Ungated
