@@ -10,47 +10,57 @@ twice, north over south, as `zblend_pair`. Release 1.1 added 58 clock gates
 in the RTL. Release 1.2 is the production base: the gates follow their
 enables in scan capture, 906 spare cells stand ready for metal-only fixes,
 the free rows hold decap cells, and cells were swapped to higher threshold
-voltages after routing to recover leakage.
+voltages after routing to recover leakage. Release 1.3 runs the testbench
+at the operating point (whole frames of 61 by 135 tiles and the largest
+frame, 127 by 255) and fixes the one fault that its new cases found, the
+output stage in a core reset, by a metal-only ECO from spare cells on the
+1.2 base.
 
 ![zblend after routing](runs/zblend_route.png)
 
 ## Targets against results
 
-Every figure of release 1.2 comes from `make signoff SIGNOFF_FLAGS=--record`
-run from a clean checkout of commit `8c23b54`, and from the project's
-scripts that it runs (`runs/2026-12-23-g-release.rst`, `runs/signoff.csv`).
-The 1.1 column comes from the same run on commit `6b6ee11`
-(`runs/2026-12-23-c-release.rst`), and the 1.0 column from commit `2feccbe`.
+Every figure of release 1.3 comes from `make signoff SIGNOFF_FLAGS=--record`
+run from a clean checkout of commit `938ef69` (`runs/2026-12-23-k-release.rst`,
+`runs/signoff.csv`). The 1.3 block is the 1.2 base with one metal-only ECO
+(review case B1), judged by `signoff/zblend_eco.toml`. The 1.2 column comes
+from the same run on commit `8c23b54` (`runs/2026-12-23-g-release.rst`).
 
-| target | limit | zblend 1.2 | zblend 1.1 | zblend 1.0 | from |
-|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed; `record` not applicable in a recording run), and 29 passed with `--release` on `3b40499` | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/zblend.toml` |
-| clock | 909 ps | setup +32.7 ps at SS, hold +14.0 ps at FF | +48.6 ps, +12.1 ps | +35.7 ps, +12.3 ps | sign-off `slack` (gating checks included) |
-| placed cells | about 48,000 | 49,256 with 906 spares, 48,350 without (41,331 synthesized), `COEF_PHASES` 32 | 48,720 (41,326) | 46,312 (41,433) | sign-off `size`, placement stage |
-| die area at 53% starting utilization | at most 36,160 um2 | 36,158 um2 (267.84 x 135.00 um) | the same | the same | sign-off `goals` |
-| utilization | at most 60% | 53.8% floorplan, 56.1% final | 53.8%, 55.8% | 53.8%, 55.2% | `make utilization` |
-| clock insertion delay, SS TT FF | at most 350 ps | `clk` 245.0, 192.6, 168.5 ps; `pclk` 219.4, 171.9, 147.8 ps | `clk` 267.4, 215.6, 189.5 ps | `clk` 231.2 ps at SS | `make clock_report` |
-| clock skew, SS TT FF | at most 80 ps | `clk` 35.6, 28.4, 27.2 ps; `pclk` 13.0, 8.6, 8.9 ps | `clk` 48.0, 46.6, 48.1 ps | `clk` 29.5 ps at SS | `make clock_report` |
-| flops behind a clock gate | | `clk` 5,354 of 5,640 (94.9%), `pclk` 1,632 of 1,652 (98.8%), spare flops aside | the same share | none | `make gate_activity` |
-| Liberty agreement, both modes | 10 ps | 0 of 862 figures over, at SS, TT and FF | the same | the same | `make liberty_agree` |
-| SLVT share | at most 32% | 2.7% (5.8% before the swap) | 13.5% | 4.9% | `make slvt_share`, `vt` stage |
-| static IR drop, VDD and VSS | 3% over both levels | block 1.62% and 1.63%, pair 0.80% and 0.80%, sum 2.43% and 2.43% | sum 2.43%, 2.43% | sum 2.49%, 2.50% | `make ir_sum` |
-| power at TT | | 67.2 mW a block, 51.8 mW of it the SRAMs (estimated) | 67.1 mW | 72.8 mW | sign-off `power` |
-| standard-cell leakage, SS TT FF | | 0.404, 0.053, 0.033 mW | 0.810, 0.122, 0.078 mW | | `make power_corners` |
-| throughput | 2,048 cycles a tile | 2,048 | 2,048 | 2,048 | bench |
-| latency | at most 24 cycles | 16 | 16 | 16 | bench |
-| coverage | 90% lines and branches | 99.1% lines, 92.7% branches | 99.1%, 98.3% | 99.1%, 98.2% | sign-off `coverage` |
-| mutants | 85%, control 70% | 93.3% (28 of 30), control 95% | 90%, 95% | 100%, 100% | sign-off `mutants` |
-| scan capture | | good netlist passes, a gate's enable tied to 1 fails; 49 of 58 enables stuck at 0 and 25 of 58 stuck at 1 seen | gates open in capture | | `make scan_capture`, `make scan_capture_faults` |
-| spare cells | 1 to 2% of cells, 30 um | 906 cells (1.8%) in 34 groups; every row point within 24.6 um of a group, four groups within 69.2 um, twelve `clk` spare flops within 69.5 um | none | none | placement stage |
-| decap | | 53,543 cells, 12,437.8 um2 | none | none | `vt` stage |
+| target | limit | zblend 1.3 (ECO) | zblend 1.2 | from |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed with `frozen` (0 changes to base layers, pins and outline); the base's own sign-off in the same run: SIGNOFF PASS, 28 passed | SIGNOFF PASS | `signoff run signoff/zblend_eco.toml`, `signoff/zblend.toml` |
+| clock | 909 ps | setup +32.7 ps at SS, hold +14.0 ps at FF | the same | sign-off `slack` |
+| placed cells | about 48,000 | 49,256 with 906 spares, of which 2 now in use | 49,256 | sign-off `size` |
+| die area | at most 36,160 um2 | 36,158 um2 (267.84 x 135.00 um) | the same | sign-off `goals` |
+| utilization | at most 60% | 53.8% floorplan, 56.1% final | the same | `make utilization` |
+| clock insertion delay, SS TT FF | at most 350 ps | `clk` 245.0, 192.6, 168.5 ps; `pclk` 219.4, 171.9, 147.8 ps | the same | `make clock_report` |
+| clock skew, SS TT FF | at most 80 ps | `clk` 35.6, 28.4, 27.2 ps; `pclk` 13.0, 8.6, 8.9 ps | the same | `make clock_report` |
+| Liberty agreement, both modes | 10 ps | 0 of 862 figures over, at SS, TT and FF | the same | `make liberty_agree` |
+| SLVT share | at most 32% | 2.7% | 2.7% | `make slvt_share` |
+| static IR drop, sum of both levels | 3% a rail | VDD 2.457%, VSS 2.463% | 2.43%, 2.43% | `make ir_sum` |
+| power at TT | | 69.7 mW, on the new workload | 67.2 mW | sign-off `power` |
+| standard-cell leakage, SS TT FF | | 0.403, 0.053, 0.033 mW | 0.404, 0.053, 0.033 mW | `make power_corners` |
+| throughput | 2,048 cycles a tile | 2,048 on 61-tile rows with 8% blanking and 500 cycles of fill latency | 2,048 on 3x2 frames | bench `workload` |
+| frame period | 18,333,333 cycles (60 Hz) | 18,215,519 for a 61 x 135 frame | not run | `make frame_full` |
+| latency | at most 24 cycles | 16 | 16 | bench |
+| frames at size | | 61x2, 127x2, 1x255 (CI), 61x135, 127x255, 61x1 on the routed netlist, all bit-exact | at most 4x3 | `make frames frame_full frame_max gate_row` |
+| coverage | 90% lines and branches | 99.1% lines, 92.7% branches | the same | sign-off `coverage` |
+| mutants | 85%, control 70% | 96.7% (29 of 30), control 100% | 93.3%, 95% | sign-off `mutants` |
+| scan capture | | as in 1.2: 49 of 58 enables stuck at 0 and 25 of 58 stuck at 1 seen | | `make scan_capture_faults` |
+
+The bench's new cases, the fault that they found and its ECO are recorded
+in `runs/2026-12-23-h-bench-at-size.rst`, `runs/2026-12-23-i-bench-cases.rst`
+and `runs/2026-12-23-j-eco-output-reset.rst`. The power rose because the
+workload changed (full-width blend rows instead of small frames that began
+in bypass), not the design: the `clk` flops see 50.3% of an ungated
+design's edges on it, against 44.3% before.
 
 Branch coverage fell because a gated register's hold branch now runs only
 when its gate is open while its enable is 0. In 1.1 the gates were open in
 every test-mode run, and now they never are, so those branches can no
 longer be reached (review case S1).
 
-Power and leakage on the locked bench's workload, in mW, from `make
+Power and leakage of release 1.2 on the 1.2 bench's workload, in mW, from `make
 power_corners` at SS and FF and the sign-off `power` check at TT
 (`runs/2026-12-23-f-leakage.rst`). The SRAM parts are the typical view's
 at every corner with the specification's allowance, so they are estimates.
@@ -61,14 +71,15 @@ at every corner with the specification's allowance, so they are estimates.
 | leakage, SRAMs included | 2.10 | 1.69 | 1.41 | 1.34 | 1.37 | 1.32 |
 | standard-cell leakage | 0.810 | 0.404 | 0.122 | 0.053 | 0.078 | 0.033 |
 
-| target | zblend_pair 1.2 | zblend_pair 1.1 | from |
+| target | zblend_pair 1.3 | zblend_pair 1.2 | from |
 |---|---|---|---|
-| sign-off | SIGNOFF OPEN: every check passes except `slack` (28 passed), open in `signoff/pending` as a fault of the check | SIGNOFF OPEN on `slack` | `signoff run signoff/zblend_pair.toml` |
-| flat timing across the seam | func setup +26.1 ps SS, hold +14.1 ps FF; shift setup +1,439.2 ps SS, hold +14.1 ps FF | func setup +7.8 ps SS, hold +12.4 ps FF | `make flat_timing` |
-| seam DRC | no new marker within 1 um of the seam | no new marker within 1 um of the seam | `make seam_drc` |
-| mutants | 93.3% (28 of 30), control 95% | 93.3% (28 of 30), control 95% | sign-off `mutants` |
+| sign-off | SIGNOFF OPEN: every check passes except `slack` (28 passed), open in `signoff/pending` as a fault of the check; built from the ECO's hand-off folder | SIGNOFF OPEN on `slack` | `signoff run signoff/zblend_pair.toml` |
+| flat timing across the seam | func setup +26.1 ps SS, hold +14.1 ps FF | the same | `make flat_timing` |
+| seam DRC | no new marker within 1 um of the seam | the same | `make seam_drc` |
+| mutants | 96.7% (29 of 30), control 100% | 93.3%, 95% | sign-off `mutants` |
+| branch coverage | 98.3% | 92.7% | sign-off `coverage` |
 
-The worst path of each check in release 1.2 (`make worst_paths`):
+The worst path of each check, the same in release 1.3 and 1.2 (`make worst_paths`):
 
 | check | slack | from | to | what dominates |
 |---|---|---|---|---|
@@ -91,6 +102,13 @@ The worst path of each check in release 1.2 (`make worst_paths`):
 
 Each release is named by its commit.
 
+- Release 1.3 is commit `e9715dd`, which adds the records of the run on
+  `938ef69` to it. Its design files, bench and sign-off configuration equal
+  those of `938ef69`, where the figures above come from, and the commits
+  between change only documents, tool notes and records. The released block
+  is the metal-only ECO of `make metal_eco` on the 1.2 base
+  (`build/zblend_eco/handoff`); the base's RTL in `rtl/` is that of 1.2,
+  and `eco/output_reset.patch` holds the change.
 - Release 1.2 is commit `3b40499`, which adds the records and documents
   of the run on `8c23b54` to it. Its design files (RTL, constraints, flow
   and sign-off configuration) equal those of `8c23b54`, where the figures
@@ -109,64 +127,55 @@ Each release is named by its commit.
 
 ## Closed and open
 
-`zblend` is signed off (SIGNOFF PASS). `zblend_pair` is not: its sign-off
-is SIGNOFF OPEN on one row, listed below with its best figure, and a
-`--release` run fails on it. CI (`.ci/run`) passed all 12 steps from a
-clean clone of `4b90793` with an empty HOME in 10.9 minutes.
+`zblend` is signed off: the 1.2 base and its 1.3 ECO each end on SIGNOFF
+PASS. `zblend_pair` is not: its sign-off is SIGNOFF OPEN on one row, listed
+below. CI (`.ci/run`) passed all 13 steps from a clean clone of `e6a4b3b`
+with an empty HOME in 11.9 minutes, while the release run shared the
+machine.
 
-Closed in 1.2:
+Closed in 1.3:
 
-- Scan capture through the clock gates (review case G6): every gate's test
-  pin is `s_scan_en`, and `make scan_capture` shows a flop behind a closed
-  gate keeping its bit and a gate's enable tied to 1 changing the unload
-  (`runs/2026-12-23-d-scan-capture.rst`). The layout's scan step had put
-  the gates behind `s_test_mode` again on the first layout, which that test
-  found.
-- Spare cells, planned in the specification's "Spare cells", reviewed
-  (cases S1 to S15 in `doc/design_review.rst`), placed by
-  `flow/spares.tcl`, and drilled once: an inverter pair from spares put
-  into one net by the ECO stage's spare mode passed the sign-off `frozen`
-  check with base layers, pins and outline kept, 0 cells added, removed,
-  resized or moved, and so did a spare register on the same net
-  (`runs/2026-12-23-e-spares-decap.rst`).
-- Decap cells of each threshold voltage ahead of the fillers.
-- Leakage recovery after routing: SLVT 5.8% to 2.7%, with setup kept at
-  +32.7 ps at SS and the port paths left alone so that the pair's flat
-  timing passes (`runs/2026-12-23-f-leakage.rst`).
-- The 1.1 record's cause of the pair's input setup loss is corrected: two
-  hold buffers on the `pix_in_tlast` port net cost 72.3 ps, not the gated
-  clocks (`runs/2026-12-23-c-release.rst`).
+- The bench runs at the operating point: three frames at size in CI, a whole
+  61 by 135 frame with 8% blanking and 500 cycles of fill latency
+  (`frame_cycles` 18,215,519 against 18,333,333), the largest frame of 127
+  by 255 tiles, and a full tile row on the routed netlist. No frame at size
+  showed a fault.
+- Review cases G1 (a pixel marker held over a core reset) and G8 (the
+  output between pixels) have cases of their own, the agent's false reset
+  error is fixed and resets at and beside both clock edges are run, and the
+  pair has a run in test mode.
+- Mutant survivors 28, 92 (block) and 106 (pair) are caught by the bench,
+  and block 19 and pair 6, two gates held open, by `make gate_open`.
+- Review case B1, found by the new output check: in a core reset the output
+  register took one more pixel and its marks. Fixed by a metal-only ECO from
+  two spare AO22 cells and one moved enable, with 0 router violations and
+  the `frozen` check passing (`runs/2026-12-23-j-eco-output-reset.rst`).
 
 Open:
 
 - `zblend_pair:slack` (`signoff/pending`): the pair's own timing check
   counts port budgets from a clock arrival of 0, since its mean arrival
   leaves hardened blocks out, and misses port hold by up to 198.6 ps and
-  output setup by up to 216.7 ps. Retried with `signoff` 1.6d, it reads the
-  same. Flat timing of both levels stands in and passes on the same paths,
-  with the pair's input paths at +26.1 ps at SS.
-- Review case S3: the SRAM read data is unknown in capture, so the logic
-  between the macros and the registers that take their data is not tested
-  by scan. A test-mode bypass in the SRAM wrappers would change their
-  paths, and this release leaves them as they are.
-- Scan capture does not test the resets' terms (resets held high), and the
-  eight patterns of `make scan_capture_faults` never open 9 gates or close
-  8 stage gates. An enable stuck at 1 behind a group with its own load
-  condition (25 gates) is redundant and cannot be seen.
-- No run patches a spare clock gate. The drills put an inverter pair into
-  one short net and a spare register on it, and got only the `frozen`
-  check.
-- The kit's decap cells have no timing or power view and the machine has
-  no dynamic drop analysis, so the decap fill's effect is not measured.
-- The clock tree's SLVT buffers keep their flavour, and hold 0.196 mW of
-  the 0.404 mW of standard-cell leakage left at SS.
-- Mutant survivors, none of them a function that the locked bench checks
-  (`runs/2026-12-23-g-release.rst`). The bench is locked, so none has a new
-  test.
-- The SRAM views are typical only, so paths through them, power and IR drop
-  are estimates.
-- The agent's reset check can report a false error when a core reset falls
-  exactly on a `clk` falling edge; the benches avoid that phase.
+  output setup by up to 216.7 ps. Flat timing of both levels stands in and
+  passes on the same paths.
+- The ECO's routed netlist is not proved equal to the patched RTL by the
+  project's equivalence tool: it gave no answer within 600 s, nor within
+  900 s with the resets named (`make eco_equiv`, left out of `make
+  signoff`). The sign-off `equiv` and `rtl` checks of the ECO pass; the `rtl`
+  check rests 58 of 24,216 compare points on 20,000 random cycles.
+- Sign-off still counts block 19 and pair 6 as survivors, since its mutant
+  simulation drops assertions; only `make gate_open` catches them. Pair
+  survivor 10 of the 1.2 draw (the `cr_hold` load enable) has no input that
+  shows it.
+- The marks' part of B1 (`pix_out_user` or `pix_out_last` high in a reset)
+  was not seen in any run, since no reset fell with a marked pixel in stage
+  15; the data part was.
+- The pair's function checks read the base RTL, and its layout the ECO's
+  views.
+- Review case S3 (SRAM read data unknown in capture), the capture limits
+  (resets held high, 9 gates never opened, 8 never closed), no run patching a
+  spare clock gate, the decap effect unmeasured, and typical-only SRAM views
+  stay as in 1.2.
 
 ## Use
 
@@ -175,7 +184,7 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs the function checks of both levels (lock, design, bench, coverage,
-mutants), the block through placement with its checks, equivalence of the
+mutants), the bench frames at size, the block through placement with its checks, equivalence of the
 placed netlist with the RTL, the early sign-off of both levels, the pair's
 synthesis, the scan shift and scan capture simulations and the reset
 simulation.
@@ -190,6 +199,9 @@ simulation.
 | `make scan_capture scan_capture_faults` | capture through the clock gates, and every gate enable stuck at 0 and at 1 |
 | `make power_corners worst_paths` | power and leakage at SS, TT and FF, and the worst path of each check, after `make signoff` |
 | `make eco_spare ECO_PATCH=FILE` | a spare-cell patch on the routed block, metal only |
+| `make frames`, `make frame_full`, `make frame_max`, `make gate_row` | bench frames at size on the RTL, and a tile row on the routed netlist |
+| `make gate_open` | every clock gate held to its open condition on the bench, and two gates held open caught |
+| `make metal_eco eco_fault` | the metal-only ECO on the routed base into `build/zblend_eco`, and its fault case on the base and on the patched RTL |
 | `make eco_drill` | the spare drill: an inverter pair from spares into one net, judged by the sign-off `frozen` check |
 
 `build/` may be a link to a folder elsewhere. Every stage reruns only when
