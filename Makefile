@@ -166,29 +166,27 @@ ci:
 
 -include flow/backend.mk
 -include flow/pair.mk
+-include flow/hold_dead.mk
+-include flow/lef_compare.mk
 
 # Sign-off of both levels from a clean checkout
-# The base is built to GDS and judged as it was released, then the metal-only
-# ECO on it, whose hand-off folder the pair integrates. Each level is judged
-# by the signoff command and measured by the project's own scripts, and the
-# first failure ends the run. SIGNOFF_FLAGS=--record records the runs.
+# The block is built to GDS and judged, measured by the project's own
+# scripts, drilled with spare cells on a copy, and its hand-off folder is
+# integrated twice in the pair. The first failure ends the run.
+# SIGNOFF_FLAGS=--record records the runs.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_BLOCK ?= $(SIGNOFF_OUT)/$(DESIGN)
 SIGNOFF_FLAGS ?=
--include flow/metal_eco.mk
-RELEASE_VIEWS = $(ECO_BUILD)/handoff
 .PHONY: signoff
 signoff:
 	$(SUBMAKE) final
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
-	$(SUBMAKE) scan_shift scan_capture scan_capture_faults reset_xcheck gate_row gate_open
-	$(SUBMAKE) -j 3 metal_eco frame_full frame_max
-	$(SUBMAKE) eco_fault
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
-	$(SUBMAKE) eco_checks
-	$(SUBMAKE) pair_synth pair_final flat_timing seam_drc BLOCK_VIEWS=$(RELEASE_VIEWS)
-	signoff run signoff/$(PAIR).toml -D block=$(RELEASE_VIEWS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PAIR)
-	$(SUBMAKE) ir_sum pair_picture SIGNOFF_BLOCK=$(ECO_SIGNOFF) BLOCK_VIEWS=$(RELEASE_VIEWS)
+	$(SUBMAKE) clock_report liberty_agree slvt_share utilization gate_activity power_corners worst_paths route_picture
+	$(SUBMAKE) scan_shift scan_capture scan_capture_faults reset_xcheck gate_row gate_open hold_dead
+	$(SUBMAKE) -j 3 eco_drill frame_full frame_max
+	$(SUBMAKE) pair_synth pair_final flat_timing seam_drc
+	signoff run signoff/$(PAIR).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PAIR)
+	$(SUBMAKE) ir_sum pair_picture
 
 # Share of edges that each clock gate passes on the sign-off workload
 .PHONY: gate_activity

@@ -1,7 +1,7 @@
 include = "signoff/zblend_pair.limits.toml"
 design = "design.json"
 
-# the block's hand-off folder; make signoff gives the released block's
+# the block's hand-off folder, as make signoff builds it
 [vars]
 block = "build/zblend/handoff"
 

@@ -1,91 +1,0 @@
-{
-  "top": "zblend",
-  "files": [
-    "build/zblend_eco/rtl/zblend_pkg.sv",
-    "build/zblend_eco/rtl/clock_gate.sv",
-    "build/zblend_eco/rtl/sync_2ff.sv",
-    "build/zblend_eco/rtl/apb_regs.sv",
-    "build/zblend_eco/rtl/carry_save_tree.sv",
-    "build/zblend_eco/rtl/prefix_add.sv",
-    "build/zblend_eco/rtl/chroma_resamp.sv",
-    "build/zblend_eco/rtl/coord_gen.sv",
-    "build/zblend_eco/rtl/frame_ctrl.sv",
-    "build/zblend_eco/rtl/gain_blend.sv",
-    "build/zblend_eco/rtl/luma_resamp.sv",
-    "build/zblend_eco/rtl/ram_64x28.sv",
-    "build/zblend_eco/rtl/motion_buf.sv",
-    "build/zblend_eco/rtl/param_interp.sv",
-    "build/zblend_eco/rtl/ram_64x256.sv",
-    "build/zblend_eco/rtl/ref_buf.sv",
-    "build/zblend_eco/rtl/ref_fill.sv",
-    "build/zblend_eco/rtl/win_xbar.sv",
-    "build/zblend_eco/rtl/ref_path.sv",
-    "build/zblend_eco/rtl/reset_sync.sv",
-    "build/zblend_eco/rtl/shadow_regs.sv",
-    "build/zblend_eco/rtl/zblend.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.909,
-      "target_ns": 0.909
-    },
-    {
-      "port": "pclk",
-      "period_ns": 10,
-      "target_ns": 10
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "presetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "zblend_tb",
-    "files": [
-      "tb/zblend_model.sv",
-      "tb/zblend_agent.sv",
-      "tb/zblend_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 12,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload +hold_in_reset",
-      "+test=stalls +seed=3 +hold_in_reset",
-      "+test=dr2 +hold_in_reset",
-      "+test=commit_reset +hold_in_reset",
-      "+test=dr3 +hold_in_reset",
-      "+test=dr4 +hold_in_reset",
-      "+test=dr5 +hold_in_reset",
-      "+test=dr6 +hold_in_reset",
-      "+test=sof +hold_in_reset",
-      "+test=recovery +hold_in_reset",
-      "+test=bypass +hold_in_reset",
-      "+test=edges +hold_in_reset"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "tb/zblend_model.sv",
-  "macros": [
-    "fakeram7_64x256",
-    "fakeram7_64x28"
-  ],
-  "platform": "asap7",
-  "flow": null,
-  "goal": null,
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
