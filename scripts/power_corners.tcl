@@ -60,6 +60,12 @@ if {![info exists env(POWER_CORNER)]} {
         count_LVT "standard cells" LVT
         count_RVT "" RVT
         count_SLVT "" SLVT
+        leakage_clock_LVT "clock network leakage" LVT
+        leakage_clock_RVT "" RVT
+        leakage_clock_SLVT "" SLVT
+        count_clock_LVT "clock network cells" LVT
+        count_clock_RVT "" RVT
+        count_clock_SLVT "" SLVT
         pins_annotated "activity" "pins set"
         pins_unannotated "" "pins unset"
         nets_unannotated "" "nets unset"
@@ -81,6 +87,7 @@ if {![info exists env(POWER_CORNER)]} {
     lappend table "The SRAM figures are those of the typical Liberty view at every corner, so they are estimates."
     lappend table "The SRAM allowance is the specification's power per SRAM instance (power.macro_mw), added as the sign-off power check adds it."
     lappend table "Leakage by threshold voltage is summed over the standard cells of each flavour, fill, decap and taps left out."
+    lappend table "The clock network's cells are those that drive a clock net: tree buffers, clock gates and clock port buffers."
     set output [open $build/power_corners.txt w]
     foreach line $table {
         puts $line
@@ -264,9 +271,20 @@ foreach part {internal switching leakage total} {
         + [dict get $figures clock_$part] + [dict get $figures pad_$part]}]
 }
 
-# Sum the standard cells by threshold voltage
+# Find the clock network's cells, those that drive a clock net
+# These are the tree's buffers, the clock gates and any buffer at a clock
+# port, the cells that the report's clock network line counts.
+set clock_cells {}
+foreach net [sta::find_all_clk_nets] {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set clock_cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+
+# Sum the standard cells by threshold voltage, and the clock network's apart
 set scene [lindex [sta::scenes] 0]
 set by_flavor {L {0 0.0} R {0 0.0} SL {0 0.0}}
+set clock_by_flavor {L {0 0.0} R {0 0.0} SL {0 0.0}}
 set sram_instances {}
 set other_leakage 0.0
 foreach cell [get_cells *] {
@@ -286,12 +304,29 @@ foreach cell [get_cells *] {
     }
     lassign [dict get $by_flavor $flavor] count sum
     dict set by_flavor $flavor [list [incr count] [expr {$sum + $leakage}]]
+    if {[dict exists $clock_cells [get_full_name $cell]]} {
+        lassign [dict get $clock_by_flavor $flavor] count sum
+        dict set clock_by_flavor $flavor [list [incr count] [expr {$sum + $leakage}]]
+    }
 }
 foreach {flavor name} {L LVT R RVT SL SLVT} {
     lassign [dict get $by_flavor $flavor] count sum
     dict set figures count_$name $count
     dict set figures leakage_$name $sum
     puts [format "power: %-4s %6d cells, leakage %.4f mW" $name $count $sum]
+    lassign [dict get $clock_by_flavor $flavor] count sum
+    dict set figures count_clock_$name $count
+    dict set figures leakage_clock_$name $sum
+    puts [format "power: %-4s %6d cells in the clock network, leakage %.4f mW" $name $count $sum]
+}
+
+# Fail where the clock network's cells do not add up to the report's line
+set clock_sum [expr {[dict get $figures leakage_clock_LVT] + [dict get $figures leakage_clock_RVT] \
+    + [dict get $figures leakage_clock_SLVT]}]
+if {abs($clock_sum - [dict get $figures clock_leakage]) > 1e-4 + 1e-3 * [dict get $figures clock_leakage]} {
+    puts [format "power: FAIL the clock network's cells leak %.4f mW, the report's clock network %.4f mW" \
+        $clock_sum [dict get $figures clock_leakage]]
+    exit 1
 }
 set flavor_leakage [expr {[dict get $figures leakage_LVT] + [dict get $figures leakage_RVT] + [dict get $figures leakage_SLVT]}]
 puts [format "power: fill and taps leak %.4f mW, the flavours %.4f mW of the standard cells' %.4f mW" \
