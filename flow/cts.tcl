@@ -33,10 +33,12 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off clk"
 
 # Build both trees
-# SLVT buffers keep the insertion delay under 350 ps at SS. They are a few
-# hundred cells against a share limit of 32%.
-set tree_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL \
+# The buffers are LVT, since the vt stage leaves tree cells alone. SLVT
+# buffers were about 40 ps faster at SS but held half of the standard-cell
+# leakage, and an SLVT trunk alone still leaked more after the swap than the
+# repairs that an LVT trunk costs.
+set tree_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L \
     -sink_clustering_size 24 -max_skew 30
 
 # Find the leaf nets of the clk tree
