@@ -39,24 +39,19 @@ if {[llength $rams] != 8 || [llength $motion_rams] != 2} {
 }
 puts [format "floorplan: cells %.1f um2 with scan flops, macros %.1f um2" $cell_area $macro_area]
 
-# Size a 2:1 core at the starting utilization
-# The macros sit with their pins on the M4 tracks. The row count is the one
-# nearest the target for which the north row, which ends at the core's top
-# edge, starts on a track.
+# Keep the released outline
+# The parent integrates the block by its abstract, so the core keeps the 492
+# rows of release 1.0 whatever the cell area. The macros sit with their pins
+# on the M4 tracks, which holds for this row count.
 set ram_master [[lindex $rams 0] getMaster]
 set ram_width [expr {double([$ram_master getWidth]) / $dbu}]
 set ram_height [expr {double([$ram_master getHeight]) / $dbu}]
 set m4_pitch [expr {double([[[$db getTech] findLayer M4] getPitch]) / $dbu}]
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
-set target_rows [expr {sqrt($core_area * $CORE_ASPECT_RATIO) / $row_height}]
-set rows 0
-for {set candidate [expr {int($target_rows) - 8}]} {$candidate <= int($target_rows) + 8} {incr candidate} {
-    set on_track [expr {abs(fmod($CORE_MARGIN + $candidate * $row_height - $ram_height + 1e-6, $m4_pitch)) < 2e-6}]
-    if {$on_track && abs($candidate - $target_rows) < abs($rows - $target_rows)} {
-        set rows $candidate
-    }
+set rows 492
+if {abs(fmod($CORE_MARGIN + $rows * $row_height - $ram_height + 1e-6, $m4_pitch)) >= 2e-6} {
+    error "floorplan: the north macros' pins are off the M4 tracks at $rows rows"
 }
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {ceil($core_height / $CORE_ASPECT_RATIO / $site_width) * $site_width}]

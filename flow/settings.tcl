@@ -1,6 +1,8 @@
 # zblend flow settings
 
 # Floorplan
+# The outline is that of release 1.0 (492 rows), and 53% is the most that the
+# cells may take of it at the floorplan.
 set CORE_UTILIZATION 53
 set CORE_ASPECT_RATIO 0.5
 set CORE_MARGIN 1.08

@@ -44,16 +44,17 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 set utilization [expr {100.0 * $used / $core_area}]
-judge utilization [expr {abs($utilization - $CORE_UTILIZATION) <= 1.0}] \
-    [format "%.1f%% at the floorplan, target %d%%" $utilization $CORE_UTILIZATION]
+judge utilization [expr {$utilization <= $CORE_UTILIZATION + 1.0}] \
+    [format "%.1f%% at the floorplan, at most %d%%" $utilization $CORE_UTILIZATION]
 
 # Outline
 set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 set ratio [expr {double([$core dx]) / [$core dy]}]
-judge outline [expr {abs($ratio - 1.0 / $CORE_ASPECT_RATIO) < 0.01}] \
-    [format "core %.2f x %.2f um, width over height %.3f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $ratio]
+judge outline [expr {abs($ratio - 1.0 / $CORE_ASPECT_RATIO) < 0.01 && [$die dx] == 267840 && [$die dy] == 135000}] \
+    [format "die %.2f x %.2f um (released 267.84 x 135.00), core %.2f x %.2f um, width over height %.3f" \
+        $die_width $die_height [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $ratio]
 
 # Macro orientation and rows
 set expected {A0 MY B0 R0 A1 R180 B1 MX A2 MY B2 R0 A3 R180 B3 MX}
