@@ -61,18 +61,18 @@
     "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=stalls +seed=3",
-      "+test=dr2",
-      "+test=commit_reset",
-      "+test=dr3",
-      "+test=dr4",
-      "+test=dr5",
-      "+test=dr6",
-      "+test=sof",
-      "+test=recovery",
-      "+test=bypass",
-      "+test=edges"
+      "+test=workload +hold_in_reset",
+      "+test=stalls +seed=3 +hold_in_reset",
+      "+test=dr2 +hold_in_reset",
+      "+test=commit_reset +hold_in_reset",
+      "+test=dr3 +hold_in_reset",
+      "+test=dr4 +hold_in_reset",
+      "+test=dr5 +hold_in_reset",
+      "+test=dr6 +hold_in_reset",
+      "+test=sof +hold_in_reset",
+      "+test=recovery +hold_in_reset",
+      "+test=bypass +hold_in_reset",
+      "+test=edges +hold_in_reset"
     ]
   },
   "spec": "doc/specification.rst",
