@@ -75,11 +75,9 @@ module gain_blend (
   );
 
   always_ff @(posedge stage_0_clk) begin
-    if (pix_take) begin
-      luma_0   <= pix_data[9:0];
-      chroma_0 <= pix_data[19:10];
-      flags_0  <= '{col_odd: pix_col_odd, row_odd: pix_row_odd, first: pix_first, last: pix_last};
-    end
+    luma_0   <= pix_data[9:0];
+    chroma_0 <= pix_data[19:10];
+    flags_0  <= '{col_odd: pix_col_odd, row_odd: pix_row_odd, first: pix_first, last: pix_last};
   end
 
   // Edge n+1: gain products
