@@ -140,31 +140,23 @@ module coord_gen (
 
   // Load the accepted pixel's position
   always_ff @(posedge position_clk) begin
-    if (pix_take) begin
-      pos_x <= next_x;
-      pos_y <= next_y;
-    end
+    pos_x <= next_x;
+    pos_y <= next_y;
   end
 
   always_ff @(posedge row_clk) begin
-    if (pix_take && pix_row_first) begin
-      row_x <= next_x;
-      row_y <= next_y;
-    end
+    row_x <= next_x;
+    row_y <= next_y;
   end
 
   always_ff @(posedge tile_clk) begin
-    if (pix_take && pix_tile_first) begin
-      tile_x <= next_x;
-      tile_y <= next_y;
-    end
+    tile_x <= next_x;
+    tile_y <= next_y;
   end
 
   always_ff @(posedge tile_row_clk) begin
-    if (pix_take && pix_tile_first && pix_tile_col_zero) begin
-      tile_row_x <= next_x;
-      tile_row_y <= next_y;
-    end
+    tile_row_x <= next_x;
+    tile_row_y <= next_y;
   end
 
   // Tile centre walker
@@ -243,17 +235,32 @@ module coord_gen (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Gate the window registers on the walker's steps and on a taken request
-  // A request can still be taken after a frame start has reset the walker,
-  // so win_taken opens the gate in any state.
+  // Gate the centre on the walker's steps and on a taken request
+  logic centre_load;
   logic window_clk;
+
+  assign centre_load = (centre_state == CENTRE_BASE) || (centre_state == CENTRE_FIRST)
+                    || ((centre_state == CENTRE_READY) && win_taken);
 
   clock_gate u_window_gate (
     .clk         (clk),
-    .enable      ((centre_state == CENTRE_BASE) || (centre_state == CENTRE_FIRST)
-               || (centre_state == CENTRE_WINDOW) || win_taken),
+    .enable      (centre_load),
     .test_enable (gates_open),
     .gated_clk   (window_clk)
+  );
+
+  // Gate the row's first centre on a row start
+  logic centre_row_load;
+  logic centre_row_clk;
+
+  assign centre_row_load = (centre_state == CENTRE_FIRST)
+                        || ((centre_state == CENTRE_READY) && win_taken && centre_row_end);
+
+  clock_gate u_centre_row_gate (
+    .clk         (clk),
+    .enable      (centre_row_load),
+    .test_enable (gates_open),
+    .gated_clk   (centre_row_clk)
   );
 
   // Step the centre
@@ -290,30 +297,27 @@ module coord_gen (
   end
 
   always_ff @(posedge window_clk) begin
-    if (centre_state == CENTRE_BASE) begin
-      centre_x <= centre_next_x;
-      centre_y <= centre_next_y;
-    end
+    centre_x <= centre_next_x;
+    centre_y <= centre_next_y;
+  end
 
+  // Keep the column's hold, since it skips the base step. Seven bits of mux
+  // cost less than a gate of their own.
+  always_ff @(posedge window_clk) begin
     if (centre_state == CENTRE_FIRST) begin
-      centre_x      <= centre_next_x;
-      centre_y      <= centre_next_y;
-      centre_row_x  <= centre_next_x;
-      centre_row_y  <= centre_next_y;
       centre_column <= '0;
-    end
-
-    if (centre_state == CENTRE_READY && win_taken) begin
-      centre_x <= centre_next_x;
-      centre_y <= centre_next_y;
+    end else if (centre_state == CENTRE_READY && win_taken) begin
       if (centre_row_end) begin
-        centre_row_x  <= centre_next_x;
-        centre_row_y  <= centre_next_y;
         centre_column <= '0;
       end else begin
         centre_column <= centre_column + 7'd1;
       end
     end
+  end
+
+  always_ff @(posedge centre_row_clk) begin
+    centre_row_x <= centre_next_x;
+    centre_row_y <= centre_next_y;
   end
 
   // Window corner
@@ -322,12 +326,18 @@ module coord_gen (
   // the centre's bits 13:2 alone, and the two low bits are always 0.
   logic [11:0] corner_x;
   logic [11:0] corner_y;
+  logic        corner_clk;
 
-  always_ff @(posedge window_clk) begin
-    if (centre_state == CENTRE_WINDOW) begin
-      corner_x <= centre_x[27:16] - 12'd10;
-      corner_y <= centre_y[27:16] - 12'd6;
-    end
+  clock_gate u_corner_gate (
+    .clk         (clk),
+    .enable      (centre_state == CENTRE_WINDOW),
+    .test_enable (gates_open),
+    .gated_clk   (corner_clk)
+  );
+
+  always_ff @(posedge corner_clk) begin
+    corner_x <= centre_x[27:16] - 12'd10;
+    corner_y <= centre_y[27:16] - 12'd6;
   end
 
   assign win_x = {corner_x, 2'b00};
@@ -346,10 +356,22 @@ module coord_gen (
     end
   end
 
-  always_ff @(posedge window_clk) begin
-    if (win_taken) begin
-      slot_x[slot_select] <= corner_x;
-      slot_y[slot_select] <= corner_y;
+  // Gate each slot on a request taken into it
+  // A request can still be taken after a frame start has reset the walker,
+  // so a taken request loads its slot in any state.
+  logic [1:0] slot_clk;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (win_taken && (slot_select == 1'(slot))),
+      .test_enable (gates_open),
+      .gated_clk   (slot_clk[slot])
+    );
+
+    always_ff @(posedge slot_clk[slot]) begin
+      slot_x[slot] <= corner_x;
+      slot_y[slot] <= corner_y;
     end
   end
 
@@ -366,9 +388,7 @@ module coord_gen (
   end
 
   always_ff @(posedge position_clk) begin
-    if (pix_take) begin
-      buf_0 <= pix_buf;
-    end
+    buf_0 <= pix_buf;
   end
 
   // Stage n+1: window-relative position in Q.6
