@@ -164,25 +164,60 @@ module frame_ctrl (
 
   always_ff @(posedge pixel_clk) begin
     if (!rst_n || frame_go) begin
-      pix_col    <= '0;
-      pix_row    <= '0;
-      pix_tile_x <= '0;
-      pix_tile_y <= '0;
-      pix_buf    <= 1'b0;
-    end else if (pix_take) begin
+      pix_col <= '0;
+    end else begin
       pix_col <= pix_col + 6'd1;
+    end
+  end
+
+  // Keep the row's hold, since five bits of mux cost less than a gate
+  always_ff @(posedge pixel_clk) begin
+    if (!rst_n || frame_go) begin
+      pix_row <= '0;
+    end else if (pix_take) begin
       if (pix_col == 6'd63) begin
         pix_row <= pix_row + 5'd1;
       end
-      if (pix_tile_last) begin
-        pix_buf <= !pix_buf;
-        if (pix_tile_x_end) begin
-          pix_tile_x <= '0;
-          pix_tile_y <= pix_tile_y + 8'd1;
-        end else begin
-          pix_tile_x <= pix_tile_x + 7'd1;
-        end
+    end
+  end
+
+  // Count the tiles on their own gates
+  logic tile_column_clk;
+  logic tile_row_clk;
+
+  clock_gate u_tile_column_gate (
+    .clk         (clk),
+    .enable      (!rst_n || frame_go || (pix_take && pix_tile_last)),
+    .test_enable (gates_open),
+    .gated_clk   (tile_column_clk)
+  );
+
+  clock_gate u_tile_row_gate (
+    .clk         (clk),
+    .enable      (!rst_n || frame_go || (pix_take && pix_tile_last && pix_tile_x_end)),
+    .test_enable (gates_open),
+    .gated_clk   (tile_row_clk)
+  );
+
+  always_ff @(posedge tile_column_clk) begin
+    if (!rst_n || frame_go) begin
+      pix_tile_x <= '0;
+      pix_buf    <= 1'b0;
+    end else begin
+      pix_buf <= !pix_buf;
+      if (pix_tile_x_end) begin
+        pix_tile_x <= '0;
+      end else begin
+        pix_tile_x <= pix_tile_x + 7'd1;
       end
+    end
+  end
+
+  always_ff @(posedge tile_row_clk) begin
+    if (!rst_n || frame_go) begin
+      pix_tile_y <= '0;
+    end else begin
+      pix_tile_y <= pix_tile_y + 8'd1;
     end
   end
 
@@ -307,7 +342,7 @@ module frame_ctrl (
   always_ff @(posedge motion_clk) begin
     if (!rst_n || frame_go) begin
       mv_beat <= '0;
-    end else if (mv_take) begin
+    end else begin
       mv_beat <= mv_beat + 5'd1;
     end
   end
@@ -318,10 +353,20 @@ module frame_ctrl (
   assign mv_field_end  = mv_take && (mv_beat == 5'd31);
   assign mv_buf_next  = rst_n && !frame_go && (mv_buf ^ mv_field_end);
 
-  always_ff @(posedge motion_clk) begin
+  // Count the fields on a gate of their own
+  logic field_clk;
+
+  clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (!rst_n || frame_go || mv_field_end),
+    .test_enable (gates_open),
+    .gated_clk   (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
     if (!rst_n || frame_go) begin
       mv_field <= '0;
-    end else if (mv_field_end) begin
+    end else begin
       mv_field <= mv_field + 15'd1;
     end
   end
@@ -454,13 +499,20 @@ module frame_ctrl (
   always_ff @(posedge reference_clk) begin
     if (!rst_n || frame_go || abort) begin
       ref_beat <= '0;
-      ref_buf  <= 1'b0;
+    end else if (ref_window_end) begin
+      ref_beat <= '0;
+    end else begin
+      ref_beat <= ref_beat + 9'd1;
+    end
+  end
+
+  // Keep the buffer bit's hold, which costs less than a gate
+  always_ff @(posedge reference_clk) begin
+    if (!rst_n || frame_go || abort) begin
+      ref_buf <= 1'b0;
     end else if (ref_take) begin
       if (ref_window_end) begin
-        ref_beat <= '0;
-        ref_buf  <= !ref_buf;
-      end else begin
-        ref_beat <= ref_beat + 9'd1;
+        ref_buf <= !ref_buf;
       end
     end
   end
@@ -585,7 +637,7 @@ module frame_ctrl (
   always_ff @(posedge request_clk) begin
     if (!rst_n || frame_go) begin
       request_count <= '0;
-    end else if (request_issue) begin
+    end else begin
       request_count <= request_count + 15'd1;
     end
   end
