@@ -45,11 +45,9 @@ module motion_buf (
   );
 
   always_ff @(posedge write_clk) begin
-    if (wr_take) begin
-      write_buf_q  <= wr_buf;
-      write_addr_q <= wr_beat;
-      write_data_q <= wr_data;
-    end
+    write_buf_q  <= wr_buf;
+    write_addr_q <= wr_beat;
+    write_data_q <= wr_data;
   end
 
   // Read one run ahead
@@ -72,7 +70,7 @@ module motion_buf (
   logic [4:0] read_addr_q [2];
   logic       read_clk;
 
-  // Gate the read addresses and the vector on a first read or a run start
+  // Gate the read addresses on a first read or a run start
   clock_gate u_read_gate (
     .clk         (clk),
     .enable      ((first_read != 2'b00) || (pix_take && run_start)),
@@ -91,6 +89,8 @@ module motion_buf (
     end
   end
 
+  // Keep each address's hold, since it loads only for its own macro. Five
+  // bits of mux cost less than a gate.
   always_ff @(posedge read_clk) begin
     for (int macro = 0; macro < 2; macro++) begin
       if (first_read[macro]) begin
@@ -122,12 +122,19 @@ module motion_buf (
   end
 
   // Load the vector at the first pixel of each run
-  always_ff @(posedge read_clk) begin
-    if (pix_take && run_start) begin
-      mv_x    <= read_data[pix_buf][9:0];
-      mv_y    <= read_data[pix_buf][19:10];
-      mv_conf <= read_data[pix_buf][27:20];
-    end
+  logic vector_clk;
+
+  clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (pix_take && run_start),
+    .test_enable (gates_open),
+    .gated_clk   (vector_clk)
+  );
+
+  always_ff @(posedge vector_clk) begin
+    mv_x    <= read_data[pix_buf][9:0];
+    mv_y    <= read_data[pix_buf][19:10];
+    mv_conf <= read_data[pix_buf][27:20];
   end
 
 `ifndef SYNTHESIS
