@@ -17,9 +17,11 @@ module ref_fill (
   output logic [255:0] wr_data
 );
 
-  // Gate the low half on its beat, and the position and write word on the high beat
+  // Gate the low half on its beat, the write word on the high beat, and the
+  // position on the high beat or a clear
   logic low_clk;
   logic write_clk;
+  logic block_clk;
 
   clock_gate u_low_gate (
     .clk         (clk),
@@ -30,26 +32,40 @@ module ref_fill (
 
   clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (!rst_n || clear || (take && high_half)),
+    .enable      (take && high_half),
     .test_enable (gates_open),
     .gated_clk   (write_clk)
+  );
+
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clear || (take && high_half)),
+    .test_enable (gates_open),
+    .gated_clk   (block_clk)
   );
 
   // Block raster position of the next word
   logic [4:0] block_x;
   logic [3:0] block_y;
 
-  always_ff @(posedge write_clk) begin
+  always_ff @(posedge block_clk) begin
     if (!rst_n || clear) begin
       block_x <= '0;
+    end else if (block_x == 5'd19) begin
+      block_x <= '0;
+    end else begin
+      block_x <= block_x + 5'd1;
+    end
+  end
+
+  // Keep the row's hold, since four bits of mux cost less than a gate
+  always_ff @(posedge block_clk) begin
+    if (!rst_n || clear) begin
       block_y <= '0;
     end else if (take) begin
       if (high_half) begin
         if (block_x == 5'd19) begin
-          block_x <= '0;
           block_y <= (block_y == 4'd11) ? 4'd0 : block_y + 4'd1;
-        end else begin
-          block_x <= block_x + 5'd1;
         end
       end
     end
@@ -59,9 +75,7 @@ module ref_fill (
   logic [127:0] low_half;
 
   always_ff @(posedge low_clk) begin
-    if (take && !high_half) begin
-      low_half <= beat;
-    end
+    low_half <= beat;
   end
 
   // Bank and word of block (bx, by)
@@ -79,12 +93,10 @@ module ref_fill (
   end
 
   always_ff @(posedge write_clk) begin
-    if (take && high_half) begin
-      wr_buf  <= fill_buf;
-      wr_bank <= {block_y[0], block_x[0]};
-      wr_addr <= word;
-      wr_data <= {beat, low_half};
-    end
+    wr_buf  <= fill_buf;
+    wr_bank <= {block_y[0], block_x[0]};
+    wr_addr <= word;
+    wr_data <= {beat, low_half};
   end
 
 endmodule
