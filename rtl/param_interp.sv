@@ -62,31 +62,47 @@ module param_interp
     .gated_clk   (issue_clk)
   );
 
-  // Step a one-hot select beside the index, to keep the term mux shallow
+  // Keep the holds of the issue bit and index, which stop at the last term.
+  // Five bits of mux cost less than a gate.
   always_ff @(posedge issue_clk) begin
     if (!rst_n) begin
-      issue_q  <= 1'b0;
-      index_q  <= '0;
-      select_q <= '0;
+      issue_q <= 1'b0;
+      index_q <= '0;
     end else if (start) begin
-      issue_q  <= 1'b1;
-      index_q  <= '0;
-      select_q <= TERMS'(1);
+      issue_q <= 1'b1;
+      index_q <= '0;
     end else if (issue_q) begin
       if (index_q == 4'(TERMS - 1)) begin
         issue_q <= 1'b0;
       end else begin
         index_q <= index_q + 4'd1;
       end
+    end
+  end
+
+  // Step a one-hot select beside the index, to keep the term mux shallow
+  always_ff @(posedge issue_clk) begin
+    if (!rst_n) begin
+      select_q <= '0;
+    end else if (start) begin
+      select_q <= TERMS'(1);
+    end else begin
       select_q <= select_q << 1;
     end
   end
 
   // Limit T to 256
-  always_ff @(posedge issue_clk) begin
-    if (start) begin
-      t_q <= t_in[8] ? 9'd256 : t_in;
-    end
+  logic factor_clk;
+
+  clock_gate u_factor_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (gates_open),
+    .gated_clk   (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk) begin
+    t_q <= t_in[8] ? 9'd256 : t_in;
   end
 
   // Track the terms in flight
