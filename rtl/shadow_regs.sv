@@ -86,7 +86,7 @@ module shadow_regs
 
   // Gated clocks
   logic                     active_clk;
-  logic                     term_clk;
+  logic [TERMS-1:0]         term_clk;
   logic                     target_clk;
   logic                     error_clk;
 
@@ -196,7 +196,7 @@ module shadow_regs
       for (int p = 0; p < COEF_PHASES; p++) begin
         coef_q[32 * p +: 32] <= coef_default(p, COEF_PHASES);
       end
-    end else if (load) begin
+    end else begin
       bypass_q  <= prog_set[SET_BYPASS];
       tiles_x_q <= (prog_tiles_x == 7'd0) ? 7'd1 : prog_tiles_x;
       tiles_y_q <= (prog_tiles_y == 8'd0) ? 8'd1 : prog_tiles_y;
@@ -206,39 +206,38 @@ module shadow_regs
   end
 
   // Copy the warps and gains, then take the interpolated terms
-  clock_gate u_term_gate (
-    .clk         (clk),
-    .enable      (~rst_n | load | interp_wr),
-    .test_enable (gates_open),
-    .gated_clk   (term_clk)
-  );
+  // Each term has a gate of its own, opened by a load or by the
+  // interpolator's write of that term.
+  for (genvar k = 0; k < TERMS; k++) begin : g_term
+    clock_gate u_term_gate (
+      .clk         (clk),
+      .enable      (~rst_n | load | (interp_wr & (interp_index == 4'(k)))),
+      .test_enable (gates_open),
+      .gated_clk   (term_clk[k])
+    );
+  end
 
-  always_ff @(posedge term_clk) begin
-    if (!rst_n) begin
-      for (int k = 0; k < WARP_TERMS; k++) begin
+  // Write each interpolated term over its set A term
+  for (genvar k = 0; k < WARP_TERMS; k++) begin : g_warp
+    always_ff @(posedge term_clk[k]) begin
+      if (!rst_n) begin
         warp_q[k] <= warp_default(k);
-      end
-      for (int k = 0; k < GAIN_TERMS; k++) begin
-        gain_q[k] <= GAIN_UNITY;
-      end
-    end else if (load) begin
-      for (int k = 0; k < WARP_TERMS; k++) begin
+      end else if (load) begin
         warp_q[k] <= prog_set[SET_A_WARP + WARP_BITS * k +: WARP_BITS];
+      end else begin
+        warp_q[k] <= interp_value;
       end
-      for (int k = 0; k < GAIN_TERMS; k++) begin
+    end
+  end
+
+  for (genvar k = 0; k < GAIN_TERMS; k++) begin : g_gain
+    always_ff @(posedge term_clk[WARP_TERMS + k]) begin
+      if (!rst_n) begin
+        gain_q[k] <= GAIN_UNITY;
+      end else if (load) begin
         gain_q[k] <= prog_set[SET_A_GAIN + GAIN_BITS * k +: GAIN_BITS];
-      end
-    end else if (interp_wr) begin
-      // Write each interpolated term over its set A term
-      for (int k = 0; k < WARP_TERMS; k++) begin
-        if (interp_index == 4'(k)) begin
-          warp_q[k] <= interp_value;
-        end
-      end
-      for (int k = 0; k < GAIN_TERMS; k++) begin
-        if (interp_index == 4'(WARP_TERMS + k)) begin
-          gain_q[k] <= interp_value[GAIN_BITS-1:0];
-        end
+      end else begin
+        gain_q[k] <= interp_value[GAIN_BITS-1:0];
       end
     end
   end
@@ -252,14 +251,12 @@ module shadow_regs
   );
 
   always_ff @(posedge target_clk) begin
-    if (load) begin
-      t_q <= prog_set[SET_T +: 9];
-      for (int k = 0; k < WARP_TERMS; k++) begin
-        b_warp_q[k] <= prog_set[SET_B_WARP + WARP_BITS * k +: WARP_BITS];
-      end
-      for (int k = 0; k < GAIN_TERMS; k++) begin
-        b_gain_q[k] <= prog_set[SET_B_GAIN + GAIN_BITS * k +: GAIN_BITS];
-      end
+    t_q <= prog_set[SET_T +: 9];
+    for (int k = 0; k < WARP_TERMS; k++) begin
+      b_warp_q[k] <= prog_set[SET_B_WARP + WARP_BITS * k +: WARP_BITS];
+    end
+    for (int k = 0; k < GAIN_TERMS; k++) begin
+      b_gain_q[k] <= prog_set[SET_B_GAIN + GAIN_BITS * k +: GAIN_BITS];
     end
   end
 
