@@ -108,11 +108,13 @@ module apb_regs
   logic        write_coef;
 
   // Gated clocks
-  logic        control_clk;
-  logic        warp_clk;
-  logic        gain_clk;
-  logic        coef_clk;
-  logic        response_clk;
+  logic                        control_clk;
+  logic                        frame_clk;
+  logic                        factor_clk;
+  logic [2*WARP_TERMS-1:0]     warp_clk;
+  logic [2*GAIN_TERMS+3:0]     gain_clk;
+  logic [COEF_PHASES-1:0]      coef_clk;
+  logic                        response_clk;
   logic        status_clk;
   logic        error_clk;
 
@@ -258,7 +260,7 @@ module apb_regs
     if (!presetn) begin
       pslverr_q <= 1'b0;
       prdata_q  <= '0;
-    end else if (decode) begin
+    end else begin
       pslverr_q <= refuse;
       prdata_q  <= pwrite ? '0 : read_value;
     end
@@ -284,113 +286,156 @@ module apb_regs
   assign write_gain    = write_set & (word >= ADDR_A_GAIN) & (word < ADDR_COMMIT);
   assign write_coef    = write_set & (word >= ADDR_COEF);
 
-  // Write CTRL, FRAME and T
+  // Write CTRL, FRAME and T, each word on its own gate
   clock_gate u_control_gate (
     .clk         (pclk),
-    .enable      (~set_rst_n | write_control),
+    .enable      (~set_rst_n | (write_control & (word == ADDR_CTRL))),
     .test_enable (gates_open),
     .gated_clk   (control_clk)
   );
 
+  clock_gate u_frame_gate (
+    .clk         (pclk),
+    .enable      (~set_rst_n | (write_control & (word == ADDR_FRAME))),
+    .test_enable (gates_open),
+    .gated_clk   (frame_clk)
+  );
+
+  clock_gate u_factor_gate (
+    .clk         (pclk),
+    .enable      (~set_rst_n | (write_control & (word == ADDR_T))),
+    .test_enable (gates_open),
+    .gated_clk   (factor_clk)
+  );
+
   always_ff @(posedge control_clk) begin
     if (!set_rst_n) begin
-      bypass_q  <= 1'b1;
+      bypass_q <= 1'b1;
+    end else begin
+      bypass_q <= merged[0];
+    end
+  end
+
+  always_ff @(posedge frame_clk) begin
+    if (!set_rst_n) begin
       tiles_x_q <= TILES_X_DEFAULT;
       tiles_y_q <= TILES_Y_DEFAULT;
-      t_q       <= '0;
-    end else if (write_set) begin
-      if (word == ADDR_CTRL) begin
-        bypass_q <= merged[0];
-      end
-      if (word == ADDR_FRAME) begin
-        tiles_x_q <= merged[6:0];
-        tiles_y_q <= merged[23:16];
-      end
-      if (word == ADDR_T) begin
-        t_q <= merged[8:0];
-      end
+    end else begin
+      tiles_x_q <= merged[6:0];
+      tiles_y_q <= merged[23:16];
     end
   end
 
-  // Write the warps
-  clock_gate u_warp_gate (
-    .clk         (pclk),
-    .enable      (~set_rst_n | write_warp),
-    .test_enable (gates_open),
-    .gated_clk   (warp_clk)
-  );
-
-  always_ff @(posedge warp_clk) begin
+  always_ff @(posedge factor_clk) begin
     if (!set_rst_n) begin
-      for (int k = 0; k < WARP_TERMS; k++) begin
+      t_q <= '0;
+    end else begin
+      t_q <= merged[8:0];
+    end
+  end
+
+  // Write the warps, each word on its own gate
+  for (genvar k = 0; k < WARP_TERMS; k++) begin : g_a_warp
+    clock_gate u_warp_gate (
+      .clk         (pclk),
+      .enable      (~set_rst_n | (write_warp & (word == ADDR_A_WARP + 10'(k)))),
+      .test_enable (gates_open),
+      .gated_clk   (warp_clk[k])
+    );
+
+    always_ff @(posedge warp_clk[k]) begin
+      if (!set_rst_n) begin
         a_warp_q[k] <= warp_default(k);
-        b_warp_q[k] <= warp_default(k);
-      end
-    end else if (write_set) begin
-      for (int k = 0; k < WARP_TERMS; k++) begin
-        if (word == ADDR_A_WARP + 10'(k)) begin
-          a_warp_q[k] <= merged[WARP_BITS-1:0];
-        end
-        if (word == ADDR_B_WARP + 10'(k)) begin
-          b_warp_q[k] <= merged[WARP_BITS-1:0];
-        end
+      end else begin
+        a_warp_q[k] <= merged[WARP_BITS-1:0];
       end
     end
   end
 
-  // Write the gains and weights
-  clock_gate u_gain_gate (
-    .clk         (pclk),
-    .enable      (~set_rst_n | write_gain),
-    .test_enable (gates_open),
-    .gated_clk   (gain_clk)
-  );
+  for (genvar k = 0; k < WARP_TERMS; k++) begin : g_b_warp
+    clock_gate u_warp_gate (
+      .clk         (pclk),
+      .enable      (~set_rst_n | (write_warp & (word == ADDR_B_WARP + 10'(k)))),
+      .test_enable (gates_open),
+      .gated_clk   (warp_clk[WARP_TERMS + k])
+    );
 
-  always_ff @(posedge gain_clk) begin
-    if (!set_rst_n) begin
-      for (int k = 0; k < GAIN_TERMS; k++) begin
-        a_gain_q[k] <= GAIN_UNITY;
-        b_gain_q[k] <= GAIN_UNITY;
+    always_ff @(posedge warp_clk[WARP_TERMS + k]) begin
+      if (!set_rst_n) begin
+        b_warp_q[k] <= warp_default(k);
+      end else begin
+        b_warp_q[k] <= merged[WARP_BITS-1:0];
       end
-      for (int k = 0; k < 4; k++) begin
+    end
+  end
+
+  // Write the gains and weights, each word on its own gate
+  for (genvar k = 0; k < GAIN_TERMS; k++) begin : g_a_gain
+    clock_gate u_gain_gate (
+      .clk         (pclk),
+      .enable      (~set_rst_n | (write_gain & (word == ADDR_A_GAIN + 10'(k)))),
+      .test_enable (gates_open),
+      .gated_clk   (gain_clk[k])
+    );
+
+    always_ff @(posedge gain_clk[k]) begin
+      if (!set_rst_n) begin
+        a_gain_q[k] <= GAIN_UNITY;
+      end else begin
+        a_gain_q[k] <= merged[GAIN_BITS-1:0];
+      end
+    end
+  end
+
+  for (genvar k = 0; k < GAIN_TERMS; k++) begin : g_b_gain
+    clock_gate u_gain_gate (
+      .clk         (pclk),
+      .enable      (~set_rst_n | (write_gain & (word == ADDR_B_GAIN + 10'(k)))),
+      .test_enable (gates_open),
+      .gated_clk   (gain_clk[GAIN_TERMS + k])
+    );
+
+    always_ff @(posedge gain_clk[GAIN_TERMS + k]) begin
+      if (!set_rst_n) begin
+        b_gain_q[k] <= GAIN_UNITY;
+      end else begin
+        b_gain_q[k] <= merged[GAIN_BITS-1:0];
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_weight
+    clock_gate u_gain_gate (
+      .clk         (pclk),
+      .enable      (~set_rst_n | (write_gain & (word == ADDR_WEIGHT + 10'(k)))),
+      .test_enable (gates_open),
+      .gated_clk   (gain_clk[2 * GAIN_TERMS + k])
+    );
+
+    always_ff @(posedge gain_clk[2 * GAIN_TERMS + k]) begin
+      if (!set_rst_n) begin
         weight_q[k] <= {weight_default(4 * k + 3), weight_default(4 * k + 2),
                         weight_default(4 * k + 1), weight_default(4 * k)};
-      end
-    end else if (write_set) begin
-      for (int k = 0; k < GAIN_TERMS; k++) begin
-        if (word == ADDR_A_GAIN + 10'(k)) begin
-          a_gain_q[k] <= merged[GAIN_BITS-1:0];
-        end
-        if (word == ADDR_B_GAIN + 10'(k)) begin
-          b_gain_q[k] <= merged[GAIN_BITS-1:0];
-        end
-      end
-      for (int k = 0; k < 4; k++) begin
-        if (word == ADDR_WEIGHT + 10'(k)) begin
-          weight_q[k] <= merged;
-        end
+      end else begin
+        weight_q[k] <= merged;
       end
     end
   end
 
-  // Write the coefficient table
-  clock_gate u_coef_gate (
-    .clk         (pclk),
-    .enable      (~set_rst_n | write_coef),
-    .test_enable (gates_open),
-    .gated_clk   (coef_clk)
-  );
+  // Write the coefficient table, each phase on its own gate
+  for (genvar p = 0; p < COEF_PHASES; p++) begin : g_coef
+    clock_gate u_coef_gate (
+      .clk         (pclk),
+      .enable      (~set_rst_n | (write_coef & (word == ADDR_COEF + 10'(p)))),
+      .test_enable (gates_open),
+      .gated_clk   (coef_clk[p])
+    );
 
-  always_ff @(posedge coef_clk) begin
-    if (!set_rst_n) begin
-      for (int p = 0; p < COEF_PHASES; p++) begin
+    always_ff @(posedge coef_clk[p]) begin
+      if (!set_rst_n) begin
         coef_q[p] <= coef_default(p, COEF_PHASES);
-      end
-    end else if (write_set) begin
-      for (int p = 0; p < COEF_PHASES; p++) begin
-        if (word == ADDR_COEF + 10'(p)) begin
-          coef_q[p] <= merged;
-        end
+      end else begin
+        coef_q[p] <= merged;
       end
     end
   end
@@ -411,6 +456,8 @@ module apb_regs
     .gated_clk   (status_clk)
   );
 
+  // Keep the holds of req_q, reload_q and imm_q, single bits that change
+  // on their own events within the gate's wider enable
   always_ff @(posedge status_clk) begin
     if (!presetn) begin
       req_q    <= 1'b0;
