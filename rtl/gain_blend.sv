@@ -159,7 +159,9 @@ module gain_blend (
   end
 
   // Hold Cr of the even pixel for its odd partner
-  // The hold loads at edge n+11, so it shares the gate of that stage.
+  // The hold loads with stage n+11 for every pixel. Only an odd pixel of an
+  // even row reads it, and the stage edge before that pixel's is always its
+  // even partner's, so no pixel needs to be left out.
   logic [9:0] cr_hold;
   logic       stage_11_clk;
 
@@ -171,9 +173,7 @@ module gain_blend (
   );
 
   always_ff @(posedge stage_11_clk) begin
-    if (valid[10] && !delay[10].flags.col_odd && !delay[10].flags.row_odd) begin
-      cr_hold <= ref_cr;
-    end
+    cr_hold <= ref_cr;
   end
 
   // Edge n+11: difference and weight table
