@@ -748,9 +748,10 @@ module frame_ctrl (
   end
 
   // Each registered tready matches the state it was predicted for, and each
-  // take matches the stream rules
+  // take matches the stream rules. Both hold only while the gates follow
+  // their enables, so the checks pause while gates_open forces them open.
   always @(posedge clk) begin
-    if (rst_n && checks_on) begin
+    if (rst_n && checks_on && !gates_open) begin
       assert (pix_take == (pix_beat && (pix_user || !pix_first)));
       assert (mv_take == (mv_stream_beat && (mv_user || !mv_first)));
       assert (ref_take == (ref_stream_beat && (ref_user || !ref_first)));

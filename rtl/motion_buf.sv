@@ -146,9 +146,10 @@ module motion_buf (
       checks_on <= 1'b1;
   end
 
-  // A write and a read never meet on one macro
+  // A write and a read never meet on one macro, while the gates follow their
+  // enables
   always @(posedge clk) begin
-    if (rst_n && checks_on) begin
+    if (rst_n && checks_on && !gates_open) begin
       assert (!(write_q && read_q[write_buf_q]));
     end
   end

@@ -137,14 +137,15 @@ module ref_buf (
   end
 
   // Check the caller's promises
-  // A write into the buffer being read would take its macro's port.
+  // A write into the buffer being read would take its macro's port. The
+  // promises hold only while the gates follow their enables.
   write_apart_from_read: assert property (
-    @(posedge clk) disable iff (!rst_n || !checks_on)
+    @(posedge clk) disable iff (!rst_n || !checks_on || gates_open)
     !(wr_en && rd_valid && (wr_buf == rd_buf))
   );
 
   read_inside_window: assert property (
-    @(posedge clk) disable iff (!rst_n || !checks_on)
+    @(posedge clk) disable iff (!rst_n || !checks_on || gates_open)
     rd_valid |-> (rd_xi >= 7'd1 && rd_xi <= 7'd77 && rd_yi >= 6'd1 && rd_yi <= 6'd45)
   );
 `endif
