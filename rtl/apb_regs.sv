@@ -109,7 +109,6 @@ module apb_regs
 
   // Gated clocks
   logic                        control_clk;
-  logic                        frame_clk;
   logic                        factor_clk;
   logic [2*WARP_TERMS-1:0]     warp_clk;
   logic [2*GAIN_TERMS+3:0]     gain_clk;
@@ -286,19 +285,21 @@ module apb_regs
   assign write_gain    = write_set & (word >= ADDR_A_GAIN) & (word < ADDR_COMMIT);
   assign write_coef    = write_set & (word >= ADDR_COEF);
 
-  // Write CTRL, FRAME and T, each word on its own gate
-  clock_gate u_control_gate (
-    .clk         (pclk),
-    .enable      (~set_rst_n | (write_control & (word == ADDR_CTRL))),
-    .test_enable (gates_open),
-    .gated_clk   (control_clk)
-  );
+  // Write CTRL on the free clock, since one bit of mux costs less than a gate
+  always_ff @(posedge pclk) begin
+    if (!set_rst_n) begin
+      bypass_q <= 1'b1;
+    end else if (write_control && (word == ADDR_CTRL)) begin
+      bypass_q <= merged[0];
+    end
+  end
 
-  clock_gate u_frame_gate (
+  // Write FRAME and T, each word on its own gate
+  clock_gate u_control_gate (
     .clk         (pclk),
     .enable      (~set_rst_n | (write_control & (word == ADDR_FRAME))),
     .test_enable (gates_open),
-    .gated_clk   (frame_clk)
+    .gated_clk   (control_clk)
   );
 
   clock_gate u_factor_gate (
@@ -309,14 +310,6 @@ module apb_regs
   );
 
   always_ff @(posedge control_clk) begin
-    if (!set_rst_n) begin
-      bypass_q <= 1'b1;
-    end else begin
-      bypass_q <= merged[0];
-    end
-  end
-
-  always_ff @(posedge frame_clk) begin
     if (!set_rst_n) begin
       tiles_x_q <= TILES_X_DEFAULT;
       tiles_y_q <= TILES_Y_DEFAULT;
