@@ -301,8 +301,8 @@ module coord_gen (
     centre_y <= centre_next_y;
   end
 
-  // Keep the column's hold, since it skips the base step. Seven bits of mux
-  // cost less than a gate of their own.
+  // Keep the column's hold, since it skips the base step. The hold is the
+  // carry into the increment, which costs less than a gate.
   always_ff @(posedge window_clk) begin
     if (centre_state == CENTRE_FIRST) begin
       centre_column <= '0;

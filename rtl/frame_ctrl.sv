@@ -170,7 +170,7 @@ module frame_ctrl (
     end
   end
 
-  // Keep the row's hold, since five bits of mux cost less than a gate
+  // Keep the row's hold, which is only the carry into its increment
   always_ff @(posedge pixel_clk) begin
     if (!rst_n || frame_go) begin
       pix_row <= '0;

@@ -89,8 +89,8 @@ module motion_buf (
     end
   end
 
-  // Keep each address's hold, since it loads only for its own macro. Five
-  // bits of mux cost less than a gate.
+  // Keep each address's hold, since it loads only for its own macro. Two
+  // gates would cost about as much as the ten muxes.
   always_ff @(posedge read_clk) begin
     for (int macro = 0; macro < 2; macro++) begin
       if (first_read[macro]) begin

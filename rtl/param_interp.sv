@@ -62,8 +62,8 @@ module param_interp
     .gated_clk   (issue_clk)
   );
 
-  // Keep the holds of the issue bit and index, which stop at the last term.
-  // Five bits of mux cost less than a gate.
+  // Keep the holds of the issue bit and the index, which stop at the last
+  // term. They cost less than a gate.
   always_ff @(posedge issue_clk) begin
     if (!rst_n) begin
       issue_q <= 1'b0;

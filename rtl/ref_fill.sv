@@ -58,7 +58,7 @@ module ref_fill (
     end
   end
 
-  // Keep the row's hold, since four bits of mux cost less than a gate
+  // Keep the row's hold, which is only the carry into its increment
   always_ff @(posedge block_clk) begin
     if (!rst_n || clear) begin
       block_y <= '0;
