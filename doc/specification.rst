@@ -542,6 +542,13 @@ phase holds four taps in both the programmed and the active copy, with two
 read ports. The first synthesis counts the cells, and ``COEF_PHASES`` is set
 to come nearest 48,000 placed cells. Throughput does not depend on it.
 
+Release 1.4 removes the hold muxes behind the clock gates (see
+"Clock gating"), and ``make synth`` on its RTL gives 35,676 cells and
+5,352.5 um2, against 41,331 cells and 5,839.0 um2 for release 1.3. The
+block therefore stands further below the estimate of 48,000 cells.
+``COEF_PHASES`` stays at 32, because the cells removed served no function
+and the block is not padded back towards the estimate.
+
 Units
 -----
 
@@ -955,16 +962,44 @@ and synthesis infers no further gates. In simulation the cell is a latch
 that is open while ``clk`` is low, followed by an AND with ``clk``: the
 sign-off benches build that model from the cell's Liberty function, and the
 project's netlist simulations take the kit's Verilog model, which is the
-same latch. A group with a load condition keeps
-that condition in its registers, and the gate's enable is the same condition
-with its reset term, so the gate never drops a load and an open gate changes
-nothing but power. A pipeline stage without a load condition is enabled by
-the valid bit of the stage that feeds it, because its contents are only read
-under its own valid bit. A delay line written as one array (the filters' tap
-and fraction lines, the crossbar's rotations, the pixel delay line) has one
-gate, open while any of its stages holds a pixel. While that gate is open,
-every stage of the line loads each cycle, so a stage can take a value between
-pixels that no valid bit marks.
+same latch.
+
+The gate holds its registers. A register behind a gate loads on every edge
+that the gate passes, and the gate's enable is the register's own load
+condition with its reset term, so the register needs no hold mux of its
+own. Where the registers of a group load on different conditions, each
+condition has its own gate: the programmed set has one gate per word, the
+interpolated terms one per term, and the window registers of ``coord_gen``
+one per kind. A register keeps a hold mux only where it loads on a narrower
+condition than its gate and a gate of its own would cost more than the mux.
+A gate of its own costs an ICG cell, with the area of three mux cells, a
+subtree, a gating check and a clock pin that switches on every edge. The
+registers that keep their mux are single bits, counters of four to seven
+bits, whose hold is the carry into their increment and costs little more
+than the increment itself, and the two five-bit read addresses of the
+motion buffer, for which two gates would cost about as much as the ten
+muxes. The table below gives the reason for each. Groups under four bits
+stay on the free-running clock.
+
+A pipeline stage without a load condition is enabled by the valid bit of
+the stage that feeds it, because its contents are only read under its own
+valid bit. A delay line written as one array (the filters' tap and fraction
+lines, the crossbar's rotations, the pixel delay line) has one gate, open
+while any of its stages holds a pixel. While that gate is open, every stage
+of the line loads each cycle, so a stage can take a value between pixels
+that no valid bit marks.
+
+Because the registers no longer keep their load condition, an open gate is
+a load. With the gates forced open (``s_scan_en`` 1) every register behind a
+gate loads on every edge: counters and accumulators step, and each word of
+the programmed set takes the APB write word. Traffic is not preserved in
+``shift``, and a frame that runs while ``s_scan_en`` is 1 has no defined
+output. After ``s_scan_en`` returns to 0, a core reset brings the core back
+to its reset state, and the next frame is bit-exact to the set that the
+registers read back. The programmed set keeps whatever shift left in it
+until software writes it or ``presetn`` restores the defaults. Up to release
+1.3 every group kept its load condition in its registers, so an open gate
+changed nothing but power.
 
 Test pins
     Every gate's test input is ``s_scan_en``, wired by the RTL as
@@ -972,14 +1007,23 @@ Test pins
     capture (``s_test_mode`` 1, ``s_scan_en`` 0) each gate follows its
     enable as in ``func``, and a scan pattern tests the enable logic. An
     enable stuck at 0 stops its registers loading, which a pattern that
-    loads them sees. An enable stuck at 1 is seen only behind the gates of
-    stages that have no load condition of their own (the stages of
-    ``param_interp``, ``ref_path`` and ``gain_blend`` and the pixel stages
-    of ``coord_gen``). A group that keeps its load condition in its
-    registers captures its own value again behind an open gate, so for such
-    a group that fault changes power only and no pattern can see it. The
-    registers behind a gate are scan flops on the chains of their clock
-    like any other. Up to release 1.1 the test input was
+    opens the gate sees wherever ``D`` differs from ``Q``. An enable stuck
+    at 1 is seen wherever a pattern closes the gate and a register behind it
+    would take a value other than its own. Since the hold muxes are gone,
+    that holds for every gate except these:
+
+    - stage gates whose enable no capture pattern drives to 0 (eight in the
+      release 1.3 run of ``make scan_capture_faults``);
+    - groups whose next state equals their value whenever the gate is
+      closed: the valid bits of ``param_interp``, ``ref_path`` and
+      ``gain_blend``, the error registers of ``apb_regs`` and
+      ``shadow_regs``, and the load handshake behind ``u_status_gate``;
+    - ``u_read_gate`` of ``motion_buf``, whose two read addresses keep
+      their hold muxes.
+
+    For these the fault changes power only, and no pattern can see it. The
+    registers behind a gate are scan flops on the chains of their clock like
+    any other. Up to release 1.1 the test input was
     ``s_scan_en | s_test_mode``, which kept the gates open in capture and hid
     every enable from scan (review case G6).
 
@@ -992,69 +1036,334 @@ Enables
     enables follow the pins. The stream takes
     (``pix_take``, ``mv_take``, ``ref_take``) are the accepts of a beat, from
     the port handshake or from the stream's holding register, and carry a
-    port's input delay. So do ``decode`` and ``write_set`` (``psel``,
+    port's input delay. So do ``decode`` and the set writes (``psel``,
     ``s_penable``, ``s_paddr``, ``s_pwrite``), ``win_taken`` (``win_ready``)
     and ``abort`` (every stream's ports). All other enables come from
     registers through a few gates. The gating checks (setup and hold at each
     gate's enable) are part of the sign-off slack in both modes.
 
-==================  =====  ========================================  =====  ================================================
-module              gates  group                                     bits   enable
-==================  =====  ========================================  =====  ================================================
-``apb_regs``        1      CTRL, FRAME and T                         25     ``~set_rst_n``, or a set write to these words
-``apb_regs``        1      warps A and B                             336    ``~set_rst_n``, or a set write to a warp word
-``apb_regs``        1      gains A and B, WEIGHT0 to 3               200    ``~set_rst_n``, or a set write to those words
-``apb_regs``        1      coefficient table                         1,024  ``~set_rst_n``, or a set write to the table
-``apb_regs``        1      read data and PSLVERR                     33     ``~presetn``, or ``decode``
-``apb_regs``        1      STATUS: ``req``, COMMIT, reload, imm      4      ``~presetn``, ``~set_rst_n``, a COMMIT write,
-                                                                            a started load, synchronized ``ack`` or ``need``
-``apb_regs``        1      ERROR and the error acknowledges          10     ``~presetn``, an ERROR write, or a synchronized
-                                                                            error request that differs from its acknowledge
-``shadow_regs``     1      active copy: bypass, tiles, weights,      1,168  ``~rst_n``, or ``load``
-                           coefficient table
-``shadow_regs``     1      active warps and gains                    204    ``~rst_n``, ``load``, or an interpolator write
-``shadow_regs``     1      set B and T for the interpolator          213    ``load``
-``shadow_regs``     1      error requests and owed events            10     ``~rst_n``, an error event, or a handshake step
-``param_interp``    2      issue state and T, valid bits             27     ``~rst_n``, ``start``, ``issue_q`` or a valid bit
-``param_interp``    4      stages 1 to 4                             260    the valid bit of the stage before
-``frame_ctrl``      1      tile count of the frame                   15     ``~rst_n``, or ``set_loaded`` (the edge after a
-                                                                            load)
-``frame_ctrl``      1      pixel counters                            27     ``~rst_n``, ``frame_go`` or ``pix_take``
-``frame_ctrl``      3      motion, reference and request counters    45     ``~rst_n``, ``frame_go``, and ``mv_take``,
-                                                                            ``abort`` or ``ref_take``, or a request
-``coord_gen``       4      position, row, tile and tile-row          225    ``pix_take``, with the first pixel of a row,
-                           accumulators, buffer select                      tile or tile row for the three copies
-``coord_gen``       1      window centres, corners and slots         175    the centre state, or ``win_taken``
-``coord_gen``       2      pixel stages at edges n+1 and n+2         71     ``valid_0``, then ``valid_1``
-``motion_buf``      2      field write, read addresses and vector    72     ``mv_take``, or a first read or a run start
-``ref_fill``        2      low half, block position and write word   402    ``ref_take`` with the half that it fills, or
-                                                                            ``~rst_n`` or a clear
-``ref_path``        1      valid bits of edges n+3 to n+9            7      ``~rst_n``, ``rd_valid`` or a valid bit
-``ref_path``        1      macro addresses and write data            288    ``wr_en`` or ``rd_valid``
-``ref_path``        13     crossbar and filter stages, n+3 to n+10   1,576  the valid bit of the stage before, or for a
-                                                                            delay line any valid bit along it
-``gain_blend``      1      valid bits of edges n to n+15             16     ``~rst_n``, ``pix_take`` or a valid bit
-``gain_blend``      8      stages n to n+15, delay line, Cr hold     601    ``pix_take`` for stage n, then the valid bit of
-                                                                            the stage before
-``gain_blend``      1      output data                               20     the valid bit of edge n+15 and ``rst_n``
-==================  =====  ========================================  =====  ================================================
+In the table a gate in a generate loop is named by its loop
+(``g_coef[p].u_coef_gate`` for phases 0 to 31), and "the enable" means that
+the register loads exactly when the gate passes an edge. The hold column
+reads "gate" where the gate alone holds the register, "stage" where the
+register has no load condition of its own, and "none" where the register's
+next state under a closed gate equals its value.
 
-The table counts 58 gates over 7,054 register bits of the RTL, 1,632 of
-them on ``pclk``. Synthesis drops a few unread or constant bits among them.
-The macro addresses and write data share one gate, because a macro must see
-the same pins whenever its chip enable is 1, and the fill can load a word
-without writing it.
+.. list-table::
+   :header-rows: 1
+   :widths: 11 17 22 34 16
 
-Because its stage holds its data, ``pix_out_data`` keeps the last pixel's
-value while ``pix_out_valid`` is low, in ``func`` and in capture.
-``pix_out_user`` and ``pix_out_last`` stay qualified by the valid bit and the
-synchronized reset, and are 0 then. A core reset drops ``pix_out_valid`` at
-once, so the pixel on the port when the reset falls is cut off, and the
-output then keeps that pixel's data through the reset. The reset terms of
-the output gate and of both marks come with release 1.3, as a metal-only ECO
-on the 1.2 base (review case B1). The RTL in ``rtl/`` is the base's, and
-``eco/output_reset.patch`` holds the change. In shift the output registers pass scan data, so ``pix_out_data``
-changes from cycle to cycle.
+   * - module
+     - gate
+     - enable
+     - registers (bits) and load condition
+     - hold
+   * - ``apb_regs``
+     - ``u_response_gate``
+     - ``~presetn``, or ``decode``
+     - ``prdata_q`` (32), ``pslverr_q`` (1): the enable
+     - gate
+   * - ``apb_regs``
+     - ``u_control_gate``
+     - ``~set_rst_n``, or a write to FRAME
+     - ``tiles_x_q`` (7), ``tiles_y_q`` (8): the enable
+     - gate
+   * - ``apb_regs``
+     - ``u_factor_gate``
+     - ``~set_rst_n``, or a write to T
+     - ``t_q`` (9): the enable
+     - gate
+   * - ``apb_regs``
+     - ``g_a_warp[k].u_warp_gate``, ``g_b_warp[k].u_warp_gate`` (12)
+     - ``~set_rst_n``, or a write to the gate's warp word
+     - ``a_warp_q[k]``, ``b_warp_q[k]`` (28 each): the enable
+     - gate
+   * - ``apb_regs``
+     - ``g_a_gain[k].u_gain_gate``, ``g_b_gain[k].u_gain_gate``,
+       ``g_weight[k].u_gain_gate`` (10)
+     - ``~set_rst_n``, or a write to the gate's word
+     - ``a_gain_q[k]``, ``b_gain_q[k]`` (12 each), ``weight_q[k]`` (32
+       each): the enable
+     - gate
+   * - ``apb_regs``
+     - ``g_coef[p].u_coef_gate`` (32)
+     - ``~set_rst_n``, or a write to phase p of the table
+     - ``coef_q[p]`` (32 each): the enable
+     - gate
+   * - ``apb_regs``
+     - ``u_status_gate``
+     - ``~presetn``, ``~set_rst_n``, ``commit_go``, ``start``, ``ack_sync``
+       or ``need_sync``
+     - ``commit_q`` (1): every edge. ``req_q`` (1): ``~presetn``, ``start``
+       or ``ack_sync``. ``reload_q`` (1): ``~presetn``, ``req_q`` with
+       ``ack_sync``, or ``idle`` with ``need_sync``. ``imm_q`` (1):
+       ``~set_rst_n`` or ``start``
+     - mux kept for ``req_q``, ``reload_q`` and ``imm_q``: single bits on
+       conditions of their own, cheaper than three gates. None for
+       ``commit_q``
+   * - ``apb_regs``
+     - ``u_error_gate``
+     - ``~presetn``, an ERROR write, or a synchronized error request that
+       differs from its acknowledge
+     - ``err_ack_q`` (5), ``error_q`` (5): every edge
+     - none
+   * - ``shadow_regs``
+     - ``u_active_gate``
+     - ``~rst_n``, or ``load``
+     - active bypass, tiles, weights and coefficient table (1,168): the
+       enable
+     - gate
+   * - ``shadow_regs``
+     - ``g_term[k].u_term_gate`` (9)
+     - ``~rst_n``, ``load``, or ``interp_wr`` with ``interp_index`` k
+     - ``warp_q[k]`` (28 each) for k from 0 to 5, ``gain_q[k-6]`` (12
+       each) for k from 6 to 8: the enable
+     - gate
+   * - ``shadow_regs``
+     - ``u_target_gate``
+     - ``load``
+     - set B and T for the interpolator (213): the enable
+     - gate
+   * - ``shadow_regs``
+     - ``u_error_gate``
+     - ``~rst_n``, an error event, a started request or a returned
+       acknowledge
+     - ``err_req_q`` (5), ``err_owed_q`` (5): every edge
+     - none
+   * - ``param_interp``
+     - ``u_issue_gate``
+     - ``~rst_n``, ``start``, or ``issue_q``
+     - ``select_q`` (9): the enable. ``issue_q`` (1) and ``index_q`` (4):
+       the enable, less the step that ends the issue
+     - gate for ``select_q``. Mux kept for ``issue_q`` and ``index_q``,
+       which stop at the last term: a single bit and a counter whose hold
+       is the carry into its increment
+   * - ``param_interp``
+     - ``u_factor_gate``
+     - ``start``
+     - ``t_q`` (9): the enable
+     - gate
+   * - ``param_interp``
+     - ``u_valid_gate``
+     - ``~rst_n``, or ``busy``
+     - ``valid1_q`` to ``valid4_q`` (4): every edge
+     - none
+   * - ``param_interp``
+     - ``u_stage1_gate`` to ``u_stage4_gate`` (4)
+     - ``issue_q``, then ``valid1_q`` to ``valid3_q``
+     - stages 1 to 4 (61, 99, 68, 32)
+     - stage
+   * - ``frame_ctrl``
+     - ``u_tile_count_gate``
+     - ``!rst_n``, or ``set_loaded``
+     - ``tile_count`` (15): every edge
+     - stage
+   * - ``frame_ctrl``
+     - ``u_pixel_gate``
+     - ``!rst_n``, ``frame_go`` or ``pix_take``
+     - ``pix_col`` (6): the enable. ``pix_row`` (5): ``!rst_n``,
+       ``frame_go``, or ``pix_take`` at column 63
+     - gate for ``pix_col``. Mux kept for ``pix_row``: a counter whose hold
+       is the carry into its increment
+   * - ``frame_ctrl``
+     - ``u_tile_column_gate``
+     - ``!rst_n``, ``frame_go``, or ``pix_take`` with ``pix_tile_last``
+     - ``pix_tile_x`` (7), ``pix_buf`` (1): the enable
+     - gate
+   * - ``frame_ctrl``
+     - ``u_tile_row_gate``
+     - ``!rst_n``, ``frame_go``, or ``pix_take`` with ``pix_tile_last`` and
+       ``pix_tile_x_end``
+     - ``pix_tile_y`` (8): the enable
+     - gate
+   * - ``frame_ctrl``
+     - ``u_motion_gate``
+     - ``!rst_n``, ``frame_go`` or ``mv_take``
+     - ``mv_beat`` (5): the enable
+     - gate
+   * - ``frame_ctrl``
+     - ``u_field_gate``
+     - ``!rst_n``, ``frame_go`` or ``mv_field_end``
+     - ``mv_field`` (15): the enable
+     - gate
+   * - ``frame_ctrl``
+     - ``u_reference_gate``
+     - ``!rst_n``, ``frame_go``, ``abort`` or ``ref_take``
+     - ``ref_beat`` (9): the enable. ``ref_buf`` (1): ``!rst_n``,
+       ``frame_go``, ``abort`` or ``ref_window_end``
+     - gate for ``ref_beat``. Mux kept for ``ref_buf``: one bit, cheaper
+       than a gate
+   * - ``frame_ctrl``
+     - ``u_request_gate``
+     - ``!rst_n``, ``frame_go`` or ``request_issue``
+     - ``request_count`` (15): the enable
+     - gate
+   * - ``coord_gen``
+     - ``u_position_gate``
+     - ``pix_take``
+     - ``pos_x``, ``pos_y`` (56), ``buf_0`` (1): the enable
+     - gate
+   * - ``coord_gen``
+     - ``u_row_gate``
+     - ``pix_take`` with ``pix_row_first``
+     - ``row_x``, ``row_y`` (56): the enable
+     - gate
+   * - ``coord_gen``
+     - ``u_tile_gate``
+     - ``pix_take`` with ``pix_tile_first``
+     - ``tile_x``, ``tile_y`` (56): the enable
+     - gate
+   * - ``coord_gen``
+     - ``u_tile_row_gate``
+     - ``pix_take`` with ``pix_tile_first`` and ``pix_tile_col_zero``
+     - ``tile_row_x``, ``tile_row_y`` (56): the enable
+     - gate
+   * - ``coord_gen``
+     - ``u_window_gate``
+     - ``centre_load``: state BASE or FIRST, or READY with ``win_taken``
+     - ``centre_x``, ``centre_y`` (48): the enable. ``centre_column`` (7):
+       the enable less the BASE step
+     - gate for the centre. Mux kept for ``centre_column``: a counter whose
+       hold is the carry into its increment
+   * - ``coord_gen``
+     - ``u_centre_row_gate``
+     - ``centre_row_load``: state FIRST, or READY with ``win_taken`` and
+       ``centre_row_end``
+     - ``centre_row_x``, ``centre_row_y`` (48): the enable
+     - gate
+   * - ``coord_gen``
+     - ``u_corner_gate``
+     - state WINDOW
+     - ``corner_x``, ``corner_y`` (24): the enable
+     - gate
+   * - ``coord_gen``
+     - ``g_slot[s].u_slot_gate`` (2)
+     - ``win_taken`` with ``slot_select`` s, in any state
+     - ``slot_x[s]``, ``slot_y[s]`` (24 each): the enable
+     - gate
+   * - ``coord_gen``
+     - ``u_relative_gate``, ``u_sample_gate`` (2)
+     - ``valid_0``, then ``valid_1``
+     - stages n+1 and n+2 (45, 26)
+     - stage
+   * - ``motion_buf``
+     - ``u_write_gate``
+     - ``wr_take``
+     - field write buffer, address and data (34): the enable
+     - gate
+   * - ``motion_buf``
+     - ``u_read_gate``
+     - a first read, or ``pix_take`` at a run start
+     - ``read_addr_q[m]`` (5 each): a first read of macro m, or a run start
+       of a tile on macro m
+     - mux kept: each address loads only for its own macro, and two gates
+       would cost about as much as the ten muxes
+   * - ``motion_buf``
+     - ``u_vector_gate``
+     - ``pix_take`` at a run start
+     - ``mv_x``, ``mv_y``, ``mv_conf`` (28): the enable
+     - gate
+   * - ``ref_fill``
+     - ``u_low_gate``
+     - ``take`` of a low half
+     - ``low_half`` (128): the enable
+     - gate
+   * - ``ref_fill``
+     - ``u_write_gate``
+     - ``take`` of a high half
+     - ``wr_buf``, ``wr_bank``, ``wr_addr``, ``wr_data`` (265): the enable
+     - gate
+   * - ``ref_fill``
+     - ``u_block_gate``
+     - ``!rst_n``, ``clear``, or ``take`` of a high half
+     - ``block_x`` (5): the enable. ``block_y`` (4): ``!rst_n``, ``clear``,
+       or a high half at the last block column
+     - gate for ``block_x``. Mux kept for ``block_y``: a counter whose hold
+       is the carry into its increment
+   * - ``ref_path``
+     - ``u_valid_gate``
+     - ``!rst_n``, ``rd_valid`` or a valid bit
+     - valid bits of edges n+3 to n+9 (7): every edge
+     - none
+   * - ``ref_buf``
+     - ``u_access_gate``
+     - ``wr_en`` or ``rd_valid``
+     - macro addresses and write data (288): every edge
+     - stage
+   * - ``win_xbar``
+     - ``u_rotation_gate``, ``u_column_gate``, ``u_row_gate`` (3)
+     - any of ``valid[4:2]``, then ``valid[4]``, ``valid[5]``
+     - rotation line (25), column select (480), row select (240)
+     - stage
+   * - ``luma_resamp``
+     - ``u_taps_gate``, ``u_vertical_gate``, ``u_column_gate``,
+       ``u_horizontal_gate``, ``u_output_gate`` (5)
+     - any of ``valid[7:2]``, then ``valid[6]`` to ``valid[9]``
+     - tap line (320), then 116, 56, 35 and 10
+     - stage
+   * - ``chroma_resamp``
+     - ``u_fraction_gate``, ``u_row_gate``, ``u_row_add_gate``,
+       ``u_column_gate``, ``u_output_gate`` (5)
+     - any of ``valid[7:2]``, then ``valid[6]`` to ``valid[9]``
+     - fraction line (60), then 108, 64, 42 and 20
+     - stage
+   * - ``gain_blend``
+     - ``u_valid_gate``
+     - ``!rst_n``, ``pix_take`` or a valid bit
+     - valid bits of edges n to n+15 (16): every edge
+     - none
+   * - ``gain_blend``
+     - ``u_stage_0_gate``
+     - ``pix_take``
+     - ``luma_0``, ``chroma_0``, ``flags_0`` (24): the enable
+     - gate
+   * - ``gain_blend``
+     - ``u_stage_1_gate``, ``u_delay_gate``
+     - ``valid[0]``, then any of ``valid[9:1]``
+     - stage n+1 (56), delay line of edges n+2 to n+10 (288)
+     - stage
+   * - ``gain_blend``
+     - ``u_stage_11_gate`` to ``u_stage_15_gate`` (5)
+     - ``valid[10]`` to ``valid[14]``
+     - stages n+11 to n+15 (69 with ``cr_hold``, 53, 61, 27, 23)
+     - stage
+   * - ``gain_blend``
+     - ``u_output_gate``
+     - ``valid[15]`` and ``rst_n``
+     - ``pix_out_data`` (20): every edge
+     - stage
+
+The table counts 128 gates, 59 of them on ``pclk``, over 7,053 register
+bits of the RTL, 1,631 of them on ``pclk``. Synthesis drops a few unread or
+constant bits among them. The macro addresses and write data share one
+gate, because a macro must see the same pins whenever its chip enable is 1,
+and the fill can load a word without writing it. ``doc/stripped_registers.txt``
+lists every register whose hold mux release 1.4 removed, with its gate in
+releases 1.3 and 1.4 and its load condition in 1.3.
+
+Cr hold
+    ``cr_hold`` keeps Cr of an even pixel for its odd partner, and it loads
+    with stage n+11 for every pixel. Only an odd pixel of an even row reads
+    it, at the edge of its own stage n+11. Pixels enter in raster order
+    within a tile row, so the stage n+11 edge before that one always belongs
+    to the even pixel of the same pair: stalls only delay the odd pixel, and
+    an abort or a core reset ends the frame before the next pixel, which is
+    then column 0. A condition on the even pixel would therefore change no
+    output. Up to release 1.3 it had one, and pair mutant 10, which held
+    that condition at 1, survived every bench for this reason.
+
+Output in a core reset
+    Because its stage holds its data, ``pix_out_data`` keeps the last
+    pixel's value while ``pix_out_valid`` is low, in ``func`` and in
+    capture. ``pix_out_user`` and ``pix_out_last`` stay qualified by the
+    valid bit and the synchronized reset, and are 0 then. A core reset
+    drops ``pix_out_valid`` at once, so the pixel on the port when the reset
+    falls is cut off, and the output then keeps that pixel's data through
+    the reset, because the output gate's enable takes ``rst_n`` as well
+    (review case B1). Release 1.3 carried these reset terms as a metal-only
+    ECO on the 1.2 base. From release 1.4 they are in the RTL. In shift the
+    output registers pass scan data, so ``pix_out_data`` changes from cycle
+    to cycle.
 
 Ungated
     These stay on the free-running clock:
@@ -1068,7 +1377,8 @@ Ungated
       flags, the frame sync pin register, ``pready`` and the write strobe,
       the macros' chip and write enables, the drain count and the error
       events, and the single valid bits of ``coord_gen``;
-    - every group under four bits;
+    - every group under four bits, among them CTRL's bypass bit, which
+      keeps its write condition in a hold mux;
     - the streams' holding registers (``pix_hold_data``, ``mv_hold_data``
       and ``ref_hold_data``, 176 bits), which load whenever their
       ``tready`` is high, in nearly every cycle;
@@ -1080,10 +1390,27 @@ Place in the tree
     subtree of its own. The tree builder places the gate among its group's
     registers and buffers the gated net below it, so the gate drives a few
     tree buffers rather than the registers themselves, and its clock pin
-    arrives earlier than theirs by that subtree's delay. The insertion delay
-    and skew limits above hold for every register, gated or not, and
-    ``make clock_report`` counts every register and reports how many of each
-    clock sit behind gates.
+    arrives earlier than theirs by that subtree's delay. No gate is behind
+    another gate. The insertion delay and skew limits above hold for every
+    register, gated or not, and ``make clock_report`` counts every register
+    and reports how many of each clock sit behind gates.
+
+Power
+    A gate saves the clock power of its registers on every edge that it
+    does not pass. Since release 1.4 it also replaces their hold muxes, so
+    the block no longer spends the area and leakage of those cells. The
+    gates added in release 1.4 also stay closed on edges where the group's
+    old gate opened for another register, so each word of the programmed
+    set sees an edge only for a write to it, the tile and field counters
+    once a tile or field, and the window registers once a window.
+
+    A stage register is read only under its valid bit, so a stage gate held
+    open changes power alone. Mutants that do so are expected to survive the
+    benches: block mutant 19 (``valid[6]`` of ``ref_path`` held at 1, which
+    holds open the gates that it enables) and pair mutant 6 (the test pin of
+    ``u_taps_gate`` tied to 1). ``make gate_open`` catches both. A mutant
+    that holds open the gate of a register that lost its hold mux changes
+    that register's value, which the benches see where a port reads it.
 
 Threshold voltages
 ------------------
@@ -1172,13 +1499,17 @@ Scan has these limits in capture:
   not change the wrappers.
 - The resets are held high, so the reset terms of the enables and the
   registers' reset legs are not tested.
-- An enable stuck at 1 behind a group with its own load condition is
-  redundant, as "Clock gating" says.
+- An enable stuck at 1 is unseen behind the gates that "Clock gating"
+  lists: stage gates that no pattern closes, groups whose next state under
+  a closed gate equals their value, and the motion buffer's read-address
+  gate.
 
 Whenever ``s_test_mode`` is 1 both reset synchronizers are bypassed, so
 ``rst_n`` and ``presetn`` act directly (see "Resets" for the cycle counts).
-Every clock gate keeps the register enables behind it, so apart from the
-resets, frames and APB transfers behave in test mode as in ``func``.
+With ``s_scan_en`` at 0 every clock gate follows its enable, so apart from
+the resets, frames and APB transfers behave in test mode as in ``func``.
+With ``s_scan_en`` at 1 the registers behind the gates load on every edge,
+so a core reset must follow before the next frame (see "Clock gating").
 
 The spare flops (see "Spare cells") are not on the chains.
 
