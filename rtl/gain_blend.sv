@@ -75,11 +75,9 @@ module gain_blend (
   );
 
   always_ff @(posedge stage_0_clk) begin
-    if (pix_take) begin
-      luma_0   <= pix_data[9:0];
-      chroma_0 <= pix_data[19:10];
-      flags_0  <= '{col_odd: pix_col_odd, row_odd: pix_row_odd, first: pix_first, last: pix_last};
-    end
+    luma_0   <= pix_data[9:0];
+    chroma_0 <= pix_data[19:10];
+    flags_0  <= '{col_odd: pix_col_odd, row_odd: pix_row_odd, first: pix_first, last: pix_last};
   end
 
   // Edge n+1: gain products
@@ -161,7 +159,9 @@ module gain_blend (
   end
 
   // Hold Cr of the even pixel for its odd partner
-  // The hold loads at edge n+11, so it shares the gate of that stage.
+  // The hold loads with stage n+11 for every pixel. Only an odd pixel of an
+  // even row reads it, and the stage edge before that pixel's is always its
+  // even partner's, so no pixel needs to be left out.
   logic [9:0] cr_hold;
   logic       stage_11_clk;
 
@@ -173,9 +173,7 @@ module gain_blend (
   );
 
   always_ff @(posedge stage_11_clk) begin
-    if (valid[10] && !delay[10].flags.col_odd && !delay[10].flags.row_odd) begin
-      cr_hold <= ref_cr;
-    end
+    cr_hold <= ref_cr;
   end
 
   // Edge n+11: difference and weight table
@@ -320,7 +318,7 @@ module gain_blend (
 
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (valid[15]),
+    .enable      (valid[15] && rst_n),
     .test_enable (gates_open),
     .gated_clk   (output_clk)
   );
@@ -329,9 +327,10 @@ module gain_blend (
     pix_out_data <= {flags_15.row_odd ? 10'd0 : chroma_15, luma_15};
   end
 
+  // Clear the marks in a core reset, where pix_out_valid is dropped at once
   always_ff @(posedge clk) begin
-    pix_out_user <= valid[15] && flags_15.first;
-    pix_out_last <= valid[15] && flags_15.last;
+    pix_out_user <= valid[15] && flags_15.first && rst_n;
+    pix_out_last <= valid[15] && flags_15.last && rst_n;
   end
 
 endmodule
