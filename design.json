@@ -62,18 +62,18 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=apb",
-      "+test=frames",
-      "+test=stalls",
-      "+test=resets,test_mode,open_gates",
-      "+test=commit_reset",
-      "+test=dr3",
-      "+test=errors",
-      "+test=sof,held_marker",
-      "+test=recovery",
-      "+test=datapath",
-      "+test=bypass",
-      "+test=edges"
+      "+test=apb +hold_in_reset",
+      "+test=frames +hold_in_reset",
+      "+test=stalls +hold_in_reset",
+      "+test=resets,test_mode,open_gates +hold_in_reset",
+      "+test=commit_reset +hold_in_reset",
+      "+test=dr3 +hold_in_reset",
+      "+test=errors +hold_in_reset",
+      "+test=sof,held_marker +hold_in_reset",
+      "+test=recovery +hold_in_reset",
+      "+test=datapath +hold_in_reset",
+      "+test=bypass +hold_in_reset",
+      "+test=edges +hold_in_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -231,6 +231,13 @@ module zblend_pair_tb;
     .pix_out_last  (hi_pix_out_last)
   );
 
+  // Turn the agents' output check through a core reset off while s_scan_en is 1, because the
+  // output registers then pass scan data. It comes back on when s_scan_en falls.
+  always @(scan_en) begin
+    agent_lo.hold_in_reset = $test$plusargs("hold_in_reset") && scan_en !== 1'b1;
+    agent_hi.hold_in_reset = $test$plusargs("hold_in_reset") && scan_en !== 1'b1;
+  end
+
   localparam int STYLE_RANDOM  = 0;
   localparam int STYLE_WHITE   = 1;
   localparam int STYLE_BLACK   = 2;
