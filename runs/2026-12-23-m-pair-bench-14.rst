@@ -53,23 +53,24 @@ Every sign-off run below is
 ``signoff run signoff/zblend_pair.toml --only lock,design,bench -j 3`` on the
 twelve pair runs (``lock`` left out on the scratch copies, where it has no
 lock to compare with). The RTL copies were made from the 1.4 work: commit
-2c62f1a folds ``eco/output_reset.patch`` into ``rtl/``, and e091fa3 is the
-last commit of the gated groups at the time of the run. The four-state runs
-use the simulator on the same files, from power-up.
+2c62f1a folds ``eco/output_reset.patch`` into ``rtl/``, e091fa3 is a
+midway commit of the gated groups, and 6b0b931 is the last commit of that
+work when these runs were made, with the specification's gate table. The four-state runs use the
+simulator on the same files, from power-up.
 
-=====================================  ============  ============  ===========
-run                                    1.3 base      2c62f1a (B1)  e091fa3
-=====================================  ============  ============  ===========
-sign-off ``bench``, 12 runs            10 pass       12 pass       12 pass
-``resets`` in its run                  38 errors     pass          pass
-``test_mode`` in its run               10 errors     pass          pass
-``open_gates`` in its run              pass          pass          pass
-``errors``                             20 errors     pass          pass
-``open_gates`` alone, four states      pass          pass          pass
-``resets,test_mode,open_gates``,       B1 errors     pass          pass
-four states                            only
-old ``open_gates``                     pass          not run       fails
-=====================================  ============  ============  ===========
+=================================  =========  ============  =======  =======
+run                                1.3 base   2c62f1a (B1)  e091fa3  6b0b931
+=================================  =========  ============  =======  =======
+sign-off ``bench``, 12 runs        10 pass    12 pass       12 pass  12 pass
+``resets`` in its run              38 errors  pass          pass     pass
+``test_mode`` in its run           10 errors  pass          pass     pass
+``open_gates`` in its run          pass       pass          pass     pass
+``errors``                         20 errors  pass          pass     pass
+``open_gates`` alone, four states  pass       pass          pass     pass
+``resets,test_mode,open_gates``,   B1 errors  pass          pass     pass
+four states                        only
+old ``open_gates``                 pass       not run       fails    not run
+=================================  =========  ============  =======  =======
 
 On the 1.3 base every error in the two failing runs is B1, at the core
 resets of ``resets`` and ``test_mode`` and in ``errors``::
@@ -94,32 +95,35 @@ A first version of the new case kept the readback of step 1 and failed on
 e091fa3 the same way (96 errors), which is why step 1 now makes no APB
 transfer.
 
-On e091fa3 the twelve runs took 46 s of simulation in all, against 22 to
-30 s on the other two RTLs, and sign-off noted that over 40 s slows gate
-simulation and mutants. The machine's load average was about 12 on 15
-cores during that run, so the figure was not taken as a change of the RTL.
+The 1.4 RTL makes the bench slower. Run back to back twice at a load
+average of 6 to 8 on 15 cores, the twelve runs took 30.6 and 29.1 s of
+simulation in all on the 1.3 base, and 35.7 and 39.3 s on 6b0b931. Sign-off
+warns above 40 s, because gate simulation and mutants repeat the runs (it
+did so once on e091fa3, with 46 s at a load average of 12). In the second
+pair of runs every run was slower on 6b0b931 except ``dr3``, most of all
+``commit_reset`` (1.5 s to 3.9 s).
 
 Failing inputs
 --------------
 
-Two faults were planted in copies of the 1.3 base RTL, with ``rtl/`` left
-as it is.
+Two faults were planted in copies of the RTL, with ``rtl/`` left as it is.
 
 Scan data kept through a reset
     In ``frame_ctrl.sv`` the pixel stream's skip count ``pix_skip`` loads
     ``{pix_in_tlast, mv_tlast, ref_tlast}`` while ``gates_open`` is 1, and
-    its reset term is removed. The new case fails in both runs of the copy,
-    because the pixel stream then drops the next frames::
+    its reset term is removed. On copies of both the 1.3 base and 6b0b931
+    the new case fails, alone and in its run, because the pixel stream then
+    drops the next frames::
 
         ERROR @65892000: u_lo frame 0: 0 of 4096 pixels came out
         ERROR @65892000: u_hi frame 0: 0 of 4096 pixels came out
 
     In the ``resets,test_mode,open_gates`` run, ``resets`` and
-    ``test_mode`` show only their B1 errors, so the lost reset is seen by
-    ``open_gates`` alone.
+    ``test_mode`` pass on the 6b0b931 copy and show only their B1 errors on
+    the base copy, so the lost reset is seen by ``open_gates`` alone.
 
 Unknown control output in shift
-    In ``gain_blend.sv`` ``pix_out_last`` takes ``1'bx`` while
+    In the base's ``gain_blend.sv`` ``pix_out_last`` takes ``1'bx`` while
     ``gates_open`` is 1. In four states the case fails at the first ``clk``
     edge with the gates open (3,084 errors)::
 
@@ -153,6 +157,5 @@ What the pair bench checks less
 Not run
 -------
 
-The full 1.4 RTL was not yet committed at the time of these runs, so the
-pair bench has not been run on it. Gate simulation, coverage and mutants of
-the pair were not run with the new case.
+Gate simulation, coverage and mutants of the pair were not run with the new
+case. The X fault was planted in the base only.
