@@ -63,12 +63,12 @@ module apb_regs
   logic [6:0]           tiles_x_q;
   logic [7:0]           tiles_y_q;
   logic [8:0]           t_q;
-  logic [WARP_BITS-1:0] a_warp_q [WARP_TERMS];
-  logic [WARP_BITS-1:0] b_warp_q [WARP_TERMS];
-  logic [GAIN_BITS-1:0] a_gain_q [GAIN_TERMS];
-  logic [GAIN_BITS-1:0] b_gain_q [GAIN_TERMS];
-  logic [31:0]          weight_q [4];
-  logic [31:0]          coef_q   [COEF_PHASES];
+  logic [WARP_TERMS-1:0][WARP_BITS-1:0] a_warp_q;
+  logic [WARP_TERMS-1:0][WARP_BITS-1:0] b_warp_q;
+  logic [GAIN_TERMS-1:0][GAIN_BITS-1:0] a_gain_q;
+  logic [GAIN_TERMS-1:0][GAIN_BITS-1:0] b_gain_q;
+  logic [3:0][31:0]     weight_q;
+  logic [COEF_PHASES-1:0][31:0] coef_q;
 
   logic        set_rst_n;
   logic        sel_q;

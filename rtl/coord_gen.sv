@@ -344,8 +344,8 @@ module coord_gen (
   assign win_y = {corner_y, 2'b00};
 
   // Keep each buffer's window corner
-  logic [11:0] slot_x [2];
-  logic [11:0] slot_y [2];
+  logic [1:0][11:0] slot_x;
+  logic [1:0][11:0] slot_y;
   logic        slot_select;
 
   always_ff @(posedge clk) begin

@@ -42,14 +42,14 @@ module shadow_regs
   logic                     bypass_q;
   logic [6:0]               tiles_x_q;
   logic [7:0]               tiles_y_q;
-  logic [WARP_BITS-1:0]     warp_q [WARP_TERMS];
-  logic [GAIN_BITS-1:0]     gain_q [GAIN_TERMS];
+  logic [WARP_TERMS-1:0][WARP_BITS-1:0] warp_q;
+  logic [GAIN_TERMS-1:0][GAIN_BITS-1:0] gain_q;
   logic [127:0]             weight_q;
   logic [COEF_PHASES*32-1:0] coef_q;
 
   // Set B and T, kept for the interpolator
-  logic [WARP_BITS-1:0]     b_warp_q [WARP_TERMS];
-  logic [GAIN_BITS-1:0]     b_gain_q [GAIN_TERMS];
+  logic [WARP_TERMS-1:0][WARP_BITS-1:0] b_warp_q;
+  logic [GAIN_TERMS-1:0][GAIN_BITS-1:0] b_gain_q;
   logic [8:0]               t_q;
 
   logic                     req_sync;
