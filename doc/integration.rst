@@ -155,13 +155,15 @@ the block should see their clock about the block's insertion delay after
 the block's clock pin, or the path must carry the difference. The pair's
 flat timing checks the seam with the pair's own clock wiring.
 
-The block gates its own clocks with 58 integrated clock gates inside its
+The block gates its own clocks with 128 integrated clock gates inside its
 trees (the specification's "Clock gating"). The insertion delay above runs
 through them, and the Liberty arcs of the ports that meet gated registers
 include them, so you time the block as before and add no clock gating check
 of your own. Hold ``s_scan_en`` and ``s_test_mode`` at 0 in functional
-mode. ``s_scan_en`` at 1 opens every gate, and ``s_test_mode`` at 1
-bypasses the reset synchronizers. ``pix_out_data`` keeps the last pixel's
+mode. ``s_scan_en`` at 1 opens every gate, so every register loads on every
+edge and the block keeps no state, its programmed set included: leave shift
+under both resets and program the set again. ``s_test_mode`` at 1 bypasses
+the reset synchronizers. ``pix_out_data`` keeps the last pixel's
 value while ``pix_out_valid`` is low.
 
 Port budgets

@@ -76,7 +76,10 @@ because its register is behind a clock gate, and ``pix_out_user`` and
 pixel on the port when the reset falls is cut off, and from the next edge the
 outputs keep its data, with both marks 0, until the next pixel. Release 1.2
 loaded one more pixel's data and marks at the first edge of the reset (review
-case B1), and release 1.3 holds them. In scan shift (``s_scan_en`` 1) the
+case B1). Release 1.3 holds them by a metal-only ECO, and release 1.4 in its
+RTL. A core reset asserted within the output gate's setup time before a
+``clk`` edge may leave the held data undefined, since the reset reaches the
+gate's enable asynchronously. In scan shift (``s_scan_en`` 1) the
 clock gates are open and the output registers pass scan data.
 
 Each stream's ``tready`` is driven by a register, gated only by the

@@ -934,6 +934,12 @@ insertion delay, every corner    at most 350 ps
 skew, every corner               at most 80 ps
 ===============================  ==================
 
+Both trees are built from LVT buffers (``BUFx12f`` and ``BUFx16f``), and
+the tree builder sizes the clock gates themselves. Up to release 1.3 the
+buffers were SLVT, which held about half of the standard cells' leakage at
+SS. The LVT tree is about 40 ps slower at SS, within the limits above, and
+the setup that it costs through OCV is recovered by repair after the tree.
+
 The insertion delay has a floor of about 300 ps at SS. The farthest
 registers, at the east corners, are 260 + 65 = 325 um of Manhattan wire from
 a pin at mid-height, and every um that the pin sits off mid-height adds one
@@ -1343,8 +1349,10 @@ releases 1.3 and 1.4 and its load condition in 1.3.
 
 Cr hold
     ``cr_hold`` keeps Cr of an even pixel for its odd partner, and it loads
-    with stage n+11 for every pixel. Only an odd pixel of an even row reads
-    it, at the edge of its own stage n+11. Pixels enter in raster order
+    with stage n+11 for every pixel. An odd pixel reads it, at the edge of
+    its own stage n+11. On an odd row the chroma that it feeds is cleared at
+    the output (``row_odd``), so only an even row's odd pixel carries it to
+    a port. Pixels enter in raster order
     within a tile row, so the stage n+11 edge before that one always belongs
     to the even pixel of the same pair: stalls only delay the odd pixel, and
     an abort or a core reset ends the frame before the next pixel, which is
