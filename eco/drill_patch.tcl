@@ -1,17 +1,19 @@
-# Spare drill: an inverter pair into u_coord_gen._1493_
+# Spare drill: an inverter pair into u_coord_gen._0416_
+# The net and its load are generated names of the 1.4 base, which a new
+# synthesis renames: pick them again on each base (review case H12).
 
 # Make the nets of the pair
 patch_net eco_drill_net0
 patch_net eco_drill_net1
 
 # Take the load and both inverter inputs off their nets
-patch_disconnect u_coord_gen._3447_ A
+patch_disconnect u_coord_gen._3269_ A
 patch_disconnect spare_13_inv0 A
 patch_disconnect spare_13_inv1 A
 
 # Chain driver, inverters and load
-patch_connect spare_13_inv0 A u_coord_gen._1493_
+patch_connect spare_13_inv0 A u_coord_gen._0416_
 patch_connect spare_13_inv0 Y eco_drill_net0
 patch_connect spare_13_inv1 A eco_drill_net0
 patch_connect spare_13_inv1 Y eco_drill_net1
-patch_connect u_coord_gen._3447_ A eco_drill_net1
+patch_connect u_coord_gen._3269_ A eco_drill_net1
