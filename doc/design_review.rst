@@ -510,7 +510,169 @@ release 1.2 base by a metal-only ECO from spare cells (``make metal_eco``).
        synchronized reset as well (``eco/output_reset.patch``). On the
        routed base the gate's enable moves onto the existing AND of
        ``valid[15]`` and the reset, and two spare AO22 cells AND the marks
-       with the reset (``eco/output_reset.tcl``).
-     - ``make eco_fault``, and the ECO's sign-off with ``+hold_in_reset``
-       in every run
-     - fixed by ECO
+       with the reset (``eco/output_reset.tcl``). Release 1.4 has the
+       change in its RTL.
+     - ``make eco_fault`` at release 1.3. From release 1.4 every block and
+       pair run takes ``+hold_in_reset``.
+     - fixed by ECO in 1.3, in the RTL from 1.4
+
+Registers held by their gates
+-----------------------------
+
+Release 1.4 drops the hold mux of every register behind a clock gate that
+loads whenever its gate is open, so that the gate alone holds it. Before the
+RTL was written, the change was reviewed against the requirements, the plan
+and the specification's sections on clock gating, scan and resets, with the
+release 1.3 RTL read for concrete cases. Nothing was simulated in that
+review. Its cases are below, with the outcome on release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - H1
+     - The window gate of ``coord_gen`` clocks the centre, centre row,
+       column, corner and both window slots, and each loads on less than
+       the gate's enable. Without their muxes the centre takes an extra
+       step at every WINDOW edge, so the request for tile 1 carries the
+       wrong corner, and slot 0 is overwritten before tile 0's first pixel.
+     - serious
+     - Gates of their own for the centre row, the corner and each slot
+       (``u_centre_row_gate``, ``u_corner_gate``, ``g_slot[s].u_slot_gate``),
+       the window gate narrowed to the centre's loads, and the column's mux
+       kept.
+     - every blend frame of the block bench, ``make hold_dead``
+     - fixed
+   * - H2
+     - The motion vector loads only at a run start but shares the read gate
+       with the first reads. A field that completes in the middle of a run
+       loads the next run's vector for the rest of that run.
+     - serious
+     - The vector on a gate of its own (``u_vector_gate``). The read
+       addresses keep their muxes.
+     - ``+test=workload``, ``dr6``, ``make hold_dead``
+     - fixed
+   * - H3
+     - One gate clocks the nine interpolated terms of the active set, and an
+       interpolator write loads only the term that it addresses. Without
+       the index muxes every write lands in every term.
+     - serious
+     - One gate per term (``g_term[k].u_term_gate``).
+     - every bench frame with A and B apart and 0 < T < 256
+     - fixed
+   * - H4
+     - Four gates clock the 57 words of the programmed set, and each word
+       loads only on a write to its own address. Without the per-word muxes
+       one write fills a whole group.
+     - serious
+     - One gate per word of the warps, gains, weights and coefficient table.
+       CTRL's bypass bit moves to the free clock with its mux.
+     - ``check_set_readback`` in ``dr2`` and the pair's ``apb``
+     - fixed
+   * - H5
+     - With ``s_scan_en`` at 1 every ``pclk`` register loads every edge, so
+       the programmed set holds no written value afterwards, and a core
+       reset alone then copies that set into the active set. A promise that
+       the next frame is bit-exact after a core reset alone cannot hold.
+     - serious
+     - The pair's ``open_gates`` case leaves shift under both resets,
+       programs the set again, then resets the core alone and requires the
+       next frame bit-exact. The integration notes tell the parent to leave
+       shift under both resets and program the set again.
+     - the pair's ``open_gates`` case
+     - fixed
+   * - H6
+     - ``cr_hold``, ``t_q`` and ``index_q`` load on less than their gates
+       and are read only where their extra loads change nothing, so an
+       assertion that their branch is dead fails on them, and an
+       equivalence check that matches registers finds a difference.
+     - serious
+     - ``t_q`` gets a gate of its own (``u_factor_gate``). ``index_q``
+       keeps its mux. ``cr_hold`` loads with stage 11 for every pixel, with
+       the reasoning in the specification, which names the odd-row mask at
+       the output. ``cr_hold`` is left out of the list of stripped
+       registers and of the dead-branch assertions.
+     - every blend frame; pair mutant 10 (the old condition held at 1)
+       survived every bench
+     - fixed
+   * - H7
+     - A register's load condition must include the nested branches of its
+       block (``pix_row``, ``pix_tile_x`` and ``pix_tile_y``, ``pix_buf``,
+       ``mv_field``, ``ref_buf``). An assertion taken from the block's outer
+       condition says nothing about them.
+     - serious
+     - Each register's condition is the one under which its own assignment
+       runs. The tile and field counts get gates of their own
+       (``u_tile_column_gate``, ``u_tile_row_gate``, ``u_field_gate``), and
+       ``pix_row`` and ``ref_buf`` keep their muxes.
+     - ``make hold_dead``, one checker a register
+     - fixed
+   * - H8
+     - The fill's write word loads only with the high half of a beat, but
+       its gate also opens on a reset and a clear. Without the mux the
+       macros' write-data pins change on the next read.
+     - serious
+     - The write word on a gate of ``take && high_half``, and the block
+       position on a gate of its own (``u_block_gate``).
+     - the equivalence run of ``make hold_equiv``
+     - fixed
+   * - H9
+     - ``imm_q`` is reset from the programmed set's reset, unlike its gate's
+       reset term, and without its mux it changes while ``req`` is high.
+     - minor
+     - ``imm_q`` keeps its mux.
+     - ``dr2``, ``commit_reset``
+     - fixed
+   * - H10
+     - In capture the ports are held still, so a gate that only a port can
+       open (a slot, a word of the set) never opens, and its enable stuck at
+       0 is unseen.
+     - minor
+     - Listed with the faults that ``make scan_capture_faults`` leaves
+       unseen.
+     - ``make scan_capture_faults``
+     - listed
+   * - H11
+     - ``make gate_open`` counts 58 printed checks, not the RTL's gates, so
+       the gates added in 1.4 could go unchecked while the count passes.
+     - minor
+     - The expected count is taken from the RTL, and a gate without a check
+       fails the script.
+     - ``make gate_open``
+     - fixed
+   * - H12
+     - The spare drills name generated nets of the 1.3 netlist.
+     - minor
+     - Both drills name a net and load of the 1.4 base beside spare group
+       13, and the patch refuses a name that is missing.
+     - ``make eco_drill``
+     - fixed
+   * - H13
+     - A core reset asserted within the output gate's setup time before an
+       edge can clip the gated clock and change the held output data.
+     - minor
+     - The interface states that the held data is then undefined.
+     - not shown by a run at register level
+     - listed
+   * - H14
+     - The programmed set reaches the active set through a qualified
+       crossing whose qualifier becomes a clock gate with a reset term.
+     - minor
+     - None needed: the sign-off ``crossings`` check passes on the 1.4 RTL.
+     - sign-off ``crossings``
+     - passes
+
+Two points of release 1.3's behaviour were noted in the same review, outside
+the change, and are left open. ``go`` in ``shadow_regs`` does not wait for
+``need_q``, so an ``s_fsync`` within about 25 to 40 ns after a short core
+reset starts a frame on the default set before the reload (N1). In test
+mode a core reset of one edge leaves the tile count from before the reset
+(N2). Neither is covered by a bench run, because both benches wait for
+PENDING to clear before a frame sync, and the bench is locked for this
+release.
