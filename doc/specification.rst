@@ -749,6 +749,11 @@ total                                       17,904
 core at 53%            17,904 / 0.53        33,781
 =====================  ===================  ==========
 
+From release 1.4 the outline is held at release 1.0's 267.84 x 135.00 um
+(492 rows), whatever the cell area, so that the parent integrates every
+release without edits, and 53% becomes the most that the floorplan may
+start at.
+
 Utilization counts cells and macros over the core. With a 2:1 outline,
 2h x h = 33,800 um2 gives h = 130 um, so the core is about 260 um wide and
 130 um tall. The cells then take about 25% of the 21,200 um2 left beside the
