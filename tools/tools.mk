@@ -16,3 +16,6 @@ VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 8
 
 include tools/sim.mk
 include tools/equiv.mk
+
+# Equivalence of the release 1.3 RTL and this one, the gates as enables
+HOLD_EQUIV = tools/hold_equiv.sh
