@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 out=${GATE_OPEN_OUT:-build/tests/gate_open}
 jobs=${GATE_OPEN_JOBS:-4}
 checks=${GATE_OPEN_CHECKS:-tests/gate_open.sv}
-variants=${GATE_OPEN_VARIANTS-valid6 taps_se}
+variants=${GATE_OPEN_VARIANTS-valid6 taps_se write_coef}
 rm -rf "$out"
 mkdir -p "$out"
 failures=()
@@ -165,6 +165,21 @@ open(path, "w").write(text)
 EDIT
 fi
 
+# Hold the coefficient table's write decode at 1, so that every phase's gate
+# opens whenever the address selects it
+if [[ " $variants " == *" write_coef "* ]]; then
+python3 - "$out/write_coef/rtl/apb_regs.sv" <<'EDIT' || failures+=("write_coef edit")
+import re
+import sys
+path = sys.argv[1]
+text = open(path).read()
+text, count = re.subn(r"assign write_coef\s*=[^;]*;", "assign write_coef = 1'b1;", text)
+if count != 1:
+    sys.exit(f"gate_open: {path}: no single assignment of write_coef")
+open(path, "w").write(text)
+EDIT
+fi
+
 # Build the bench with the checks on one variant
 # The bench's test process compiles to one very long function, which takes
 # several minutes with optimization, so the bench is built at -O0. Its runs
@@ -210,10 +225,10 @@ export out
 # Run every run on the RTL, where no gate may miss, and match every clock
 # gate of the elaborated design to one check
 good_ok=1
+gate_count=
 if build good; then
     echo "gate_open: built good after $((SECONDS - start_time)) s"
     printf '%s\n' "${runs[@]}" | xargs -P "$jobs" -I{} bash -c 'run good "{}" ""'
-    gate_count=
     for plusargs in "${runs[@]}"; do
         log=$out/good/$(log_name "$plusargs").log
         if [[ ! -f $log ]]; then
@@ -272,15 +287,25 @@ fi
 [[ $good_ok -eq 1 ]] || failures+=("RTL")
 
 # Run the workload on each changed copy, where the checks must fire
-# A raised error limit lets the run go on, so that every gate that misses is
-# listed once.
+# The copies are built one after the other and run side by side. A raised
+# error limit lets each run go on, so that every gate that misses is listed
+# once.
+built=()
 for variant in $variants; do
-    if ! build "$variant"; then
+    if build "$variant"; then
+        built+=("$variant")
+    else
         echo "gate_open: FAIL the $variant bench did not build ($out/$variant/build.log)"
         failures+=("$variant")
-        continue
     fi
-    run "$variant" "${workload[0]}" "+verilator+error+limit+1000"
+done
+if [[ ${#built[@]} -gt 0 ]]; then
+    echo "gate_open: built the changed copies after $((SECONDS - start_time)) s"
+    export workload_run=${workload[0]}
+    printf '%s\n' "${built[@]}" | xargs -P "$jobs" -I{} bash -c 'run {} "$workload_run" "+verilator+error+limit+1000"'
+fi
+
+for variant in "${built[@]}"; do
     log=$out/$variant/$(log_name "${workload[0]}").log
     if ! missed=$(python3 "$out/gates.py" missed "$log") || [[ -z $missed ]]; then
         echo "gate_open: FAIL no check fired on $variant"
@@ -292,13 +317,14 @@ for variant in $variants; do
 
     # Check that the changed gates themselves are among them
     case $variant in
-        valid6) expected=(u_luma_resamp.u_vertical_gate u_chroma_resamp.u_row_gate) ;;
-        taps_se) expected=(u_luma_resamp.u_taps_gate) ;;
+        valid6) expected=('\.u_luma_resamp\.u_vertical_gate$' '\.u_chroma_resamp\.u_row_gate$') ;;
+        taps_se) expected=('\.u_luma_resamp\.u_taps_gate$') ;;
+        write_coef) expected=('\.u_apb_regs\.g_coef\[[0-9]*\]\.u_coef_gate$') ;;
         *) expected=() ;;
     esac
     for gate in "${expected[@]}"; do
-        if ! grep -q "\.$gate\$" <<< "$missed"; then
-            echo "gate_open: FAIL $gate did not miss on $variant"
+        if ! grep -q "$gate" <<< "$missed"; then
+            echo "gate_open: FAIL no gate matching $gate missed on $variant"
             failures+=("$variant")
         fi
     done
