@@ -134,7 +134,8 @@ gate_row:
 	bash scripts/bench_frames.sh $@
 
 # Hold every clock gate to its open condition on the block bench, and catch
-# two gates held open: valid[6] of the reference path and the tap line's test pin
+# three planted faults: valid[6] of the reference path held at 1, the tap
+# line's test pin tied, and the coefficient write decode held at 1
 gate_open:
 	bash scripts/gate_open.sh
 

@@ -26,6 +26,13 @@ repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 10
 read_mode shift
 repair_timing -hold -hold_margin 10
+
+# Repair hold from s_scan_en to the test pins
+# Both modes hold s_scan_en by case analysis, which hides its own paths. It
+# switches in shift as an input with a minimum delay of 0, and the test pins
+# beside the port missed hold by up to 27 ps at SS.
+unset_case_analysis [get_ports s_scan_en]
+repair_timing -hold -hold_margin 10
 read_mode func
 repair_design
 repair_test_nets
