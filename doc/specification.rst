@@ -1422,8 +1422,14 @@ Power
     benches: block mutant 19 (``valid[6]`` of ``ref_path`` held at 1, which
     holds open the gates that it enables) and pair mutant 6 (the test pin of
     ``u_taps_gate`` tied to 1). ``make gate_open`` catches both. A mutant
-    that holds open the gate of a register that lost its hold mux changes
-    that register's value, which the benches see where a port reads it.
+    that holds open the gate of a register that lost its hold mux loads
+    that register on extra edges. Where the extra load takes another value,
+    the benches see it at the port that reads the register. A word of the
+    programmed set held open by its write decode (``write_coef`` and the
+    like at 1) takes its own value back on a read, and changes only on a
+    refused write or an idle bus resting on its address with strobes set,
+    which the locked bench does not drive. ``make gate_open`` and ``make
+    mutant_tests`` catch those.
 
 Threshold voltages
 ------------------
