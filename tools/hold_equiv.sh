@@ -5,17 +5,17 @@ set -euo pipefail
 # Take the work folder, then the reference RTL, then after -- the new RTL
 work=$(realpath -m "$1")
 shift
-golden=()
+golden_sources=()
 while [[ $# -gt 0 && $1 != -- ]]; do
-    golden+=("$(realpath "$1")")
+    golden_sources+=("$(realpath "$1")")
     shift
 done
 shift
-candidate=()
+candidate_sources=()
 for file in "$@"; do
-    candidate+=("$(realpath "$file")")
+    candidate_sources+=("$(realpath "$file")")
 done
-if [[ ${#golden[@]} -eq 0 || ${#candidate[@]} -eq 0 ]]; then
+if [[ ${#golden_sources[@]} -eq 0 || ${#candidate_sources[@]} -eq 0 ]]; then
     echo "hold_equiv: FAIL, give the reference RTL, --, and the new RTL"
     exit 1
 fi
@@ -31,12 +31,84 @@ rm -rf "$work"
 mkdir -p "$work/in"
 cd "$work"
 echo "hold_equiv: work folder $work"
-sha256sum "${golden[@]}" > golden.sha256
-sha256sum "${candidate[@]}" > candidate.sha256
+sha256sum "${golden_sources[@]}" > golden.sha256
+sha256sum "${candidate_sources[@]}" > candidate.sha256
+
+# Read every clock gate as an enable, the same way on both sides
+# Each clock_gate instance becomes an assignment of enable | test_enable to
+# its gated clock net, and each register on that net is clocked by the
+# gate's own clock under that enable. A register whose 1.3 load condition
+# was narrower than its gate then compares as the same next state, and the
+# gates' new or split instances need no partner. The gate cells themselves
+# are not compared.
+enables() {
+    python3 - "$@" <<'ENABLES'
+import pathlib
+import re
+import sys
+
+folder = pathlib.Path(sys.argv[1])
+folder.mkdir()
+total = 0
+for source in map(pathlib.Path, sys.argv[2:]):
+    text = source.read_text()
+    gates = {}
+
+    def port(body, name):
+        start = re.search(r"\.%s\s*\(" % name, body)
+        if not start:
+            sys.exit(f"hold_equiv: {source}: a clock gate without .{name}")
+        depth = 1
+        index = start.end()
+        while depth:
+            depth += {"(": 1, ")": -1}.get(body[index], 0)
+            index += 1
+        return body[start.end():index - 1].strip()
+
+    def gate(match):
+        body = match.group(1)
+        gated = port(body, "gated_clk")
+        gates[re.sub(r"\[.*\]$", "", gated)] = port(body, "clk")
+        return f"assign {gated} = ({port(body, 'enable')}) | ({port(body, 'test_enable')});"
+
+    def register(match):
+        name = match.group(1)
+        clock = gates.get(re.sub(r"\[.*\]$", "", name))
+        return f"always_ff @(posedge {clock}) if ({name})" if clock else match.group(0)
+
+    text, count = re.subn(r"clock_gate\s+\w+\s*\((.*?)\);", gate, text, flags=re.S)
+    text = re.sub(r"always_ff\s*@\(posedge\s+([\w\[\]\s+*-]+?)\)", register, text)
+    for name in gates:
+        if re.search(r"posedge\s+%s\b" % name, text):
+            sys.exit(f"hold_equiv: {source}: {name} still clocks a register")
+    (folder / source.name).write_text(text)
+    total += count
+print(total)
+ENABLES
+}
+golden_gates=$(enables golden_rtl "${golden_sources[@]}") || exit 1
+candidate_gates=$(enables candidate_rtl "${candidate_sources[@]}") || exit 1
+if [[ $golden_gates -eq 0 || $candidate_gates -eq 0 ]]; then
+    echo "hold_equiv: FAIL, no clock gate found to read as an enable"
+    exit 1
+fi
+golden=()
+for file in "${golden_sources[@]}"; do
+    golden+=("$work/golden_rtl/$(basename "$file")")
+done
+candidate=()
+for file in "${candidate_sources[@]}"; do
+    candidate+=("$work/candidate_rtl/$(basename "$file")")
+done
+echo "hold_equiv: $golden_gates gates of the reference and $candidate_gates of the new RTL read as enables"
 
 # Compare the ports of both tops
-gatesyn ports --top zblend -o golden_ports.json "${golden[@]}" > ports.log 2>&1
-gatesyn ports --top zblend -o candidate_ports.json "${candidate[@]}" >> ports.log 2>&1
+if ! gatesyn ports --top zblend -o golden_ports.json "${golden[@]}" > ports.log 2>&1 ||
+    ! gatesyn ports --top zblend -o candidate_ports.json "${candidate[@]}" >> ports.log 2>&1; then
+    cat ports.log
+    echo "hold_equiv: FAIL, the ports could not be read"
+    exit 1
+fi
 python3 - golden_ports.json candidate_ports.json <<'PORTS'
 import json
 import sys
@@ -103,7 +175,6 @@ quote() {
     echo "mode: replace"
     echo "golden_x: $golden_x"
     echo "coarse_cells: true"
-    echo "clock_gates: as_enables"
     echo "clock: ['clk', 'pclk']"
     echo "control_rule: off"
     echo "constants: {s_scan_en: 0, s_test_mode: 0}"
