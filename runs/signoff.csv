@@ -2,19 +2,19 @@ name,figure,value
 zblend,bench_frame_gap_cycles,1023
 zblend,bench_latency_cycles,16
 zblend,bench_tile_cycles,2048
-zblend,cell_area_um2,7164.71
+zblend,cell_area_um2,6833.03
 zblend,core_area_um2,35292.9
 zblend,die_area_um2,36158.4
-zblend,excepted_endpoints,14714
+zblend,excepted_endpoints,10338
 zblend,exceptions,21
-zblend,hold_slack_ns,0.014017
+zblend,hold_slack_ns,0.012446
 zblend,max_delays_ns,10.909
 zblend,period_ns,0.909
-zblend,power_mw,69.7223
-zblend,setup_slack_ns,0.032653
-zblend,synth_cells,41331
-zblend,timed_endpoints,33682
-zblend,wire_length_um,494149
+zblend,power_mw,69.459
+zblend,setup_slack_ns,0.033075
+zblend,synth_cells,35651
+zblend,timed_endpoints,33830
+zblend,wire_length_um,454269
 zblend_eco,bench_frame_gap_cycles,1023
 zblend_eco,bench_latency_cycles,16
 zblend_eco,bench_tile_cycles,2048
