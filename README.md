@@ -14,110 +14,98 @@ voltages after routing to recover leakage. Release 1.3 runs the testbench
 at the operating point (whole frames of 61 by 135 tiles and the largest
 frame, 127 by 255) and fixes the one fault that its new cases found, the
 output stage in a core reset, by a metal-only ECO from spare cells on the
-1.2 base.
+1.2 base. The 1.4 base, on `main` and not yet released, drops the hold
+muxes that the clock gates made redundant, gives the narrower registers
+gates of their own (128 in all), folds the output-reset fix into the RTL
+and builds the clock trees from LVT buffers: 44,500 placed cells against
+49,256, and 0.242 mW of standard-cell leakage at SS against 0.403.
 
 ![zblend after routing](runs/zblend_route.png)
 
 ## Targets against results
 
-Every figure of release 1.3 comes from `make signoff SIGNOFF_FLAGS=--record`
-run from a clean checkout of commit `938ef69` (`runs/2026-12-23-k-release.rst`,
-`runs/signoff.csv`). The 1.3 block is the 1.2 base with one metal-only ECO
-(review case B1), judged by `signoff/zblend_eco.toml`. The 1.2 column comes
-from the same run on commit `8c23b54` (`runs/2026-12-23-g-release.rst`).
+The 1.4 column comes from `make signoff SIGNOFF_FLAGS=--record` run from a
+clean clone of commit `2c241fe` (`runs/2026-12-23-p-release-run-14.rst`).
+That run passed the block and stopped at the pair's flat timing, so it made
+no release, and the pair's sign-off and IR sum were then run by hand on the
+same build. The 1.3 column is release 1.3, the ECO block, from the run on
+`938ef69` (`runs/2026-12-23-k-release.rst`).
 
-| target | limit | zblend 1.3 (ECO) | zblend 1.2 | from |
+| target | limit | zblend 1.4 base (`2c241fe`) | zblend 1.3 (ECO) | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed with `frozen` (0 changes to base layers, pins and outline); the base's own sign-off in the same run: SIGNOFF PASS, 28 passed | SIGNOFF PASS | `signoff run signoff/zblend_eco.toml`, `signoff/zblend.toml` |
-| clock | 909 ps | setup +32.7 ps at SS, hold +14.0 ps at FF | the same | sign-off `slack` |
-| placed cells | about 48,000 | 49,256 with 906 spares, of which 2 now in use | 49,256 | sign-off `size` |
-| die area | at most 36,160 um2 | 36,158 um2 (267.84 x 135.00 um) | the same | sign-off `goals` |
-| utilization | at most 60% | 53.8% floorplan, 56.1% final | the same | `make utilization` |
-| clock insertion delay, SS TT FF | at most 350 ps | `clk` 245.0, 192.6, 168.5 ps; `pclk` 219.4, 171.9, 147.8 ps | the same | `make clock_report` |
-| clock skew, SS TT FF | at most 80 ps | `clk` 35.6, 28.4, 27.2 ps; `pclk` 13.0, 8.6, 8.9 ps | the same | `make clock_report` |
-| Liberty agreement, both modes | 10 ps | 0 of 862 figures over, at SS, TT and FF | the same | `make liberty_agree` |
-| SLVT share | at most 32% | 2.7% | 2.7% | `make slvt_share` |
-| static IR drop, sum of both levels | 3% a rail | VDD 2.457%, VSS 2.463% | 2.43%, 2.43% | `make ir_sum` |
-| power at TT | | 69.7 mW, on the new workload | 67.2 mW | sign-off `power` |
-| standard-cell leakage, SS TT FF | | 0.403, 0.053, 0.033 mW | 0.404, 0.053, 0.033 mW | `make power_corners` |
-| throughput | 2,048 cycles a tile | 2,048 on 61-tile rows with 8% blanking and 500 cycles of fill latency | 2,048 on 3x2 frames | bench `workload` |
-| frame period | 18,333,333 cycles (60 Hz) | 18,215,519 for a 61 x 135 frame | not run | `make frame_full` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`record` not applicable in a run that records) | SIGNOFF PASS, 29 passed with `frozen` | `signoff run signoff/zblend.toml` |
+| clock | 909 ps | setup +33.1 ps at SS, hold +12.4 ps at FF | +32.7 ps, +14.0 ps | sign-off `slack` |
+| synthesized cells | | 35,651, 5,349.9 um2 | 41,331, 5,839.0 um2 | sign-off `size`, `make synth` |
+| placed cells | about 48,000 | 44,500 with 902 spares, 43,598 without | 49,256 with 906 spares | `vt` stage metrics |
+| cell area | | 6,833.0 um2 | 7,164.7 um2 | sign-off figures |
+| die area | at most 36,160 um2 | 36,158 um2 (267.84 x 135.00 um), the 1.3 LEF's outline and pins kept | the same | sign-off `goals`, `make lef_compare` |
+| utilization | at most 60% | 52.4% floorplan, 55.1% final | 53.8%, 56.1% | `make utilization` |
+| clock insertion delay, SS TT FF | at most 350 ps | `clk` 271.4, 205.8, 171.1 ps; `pclk` 246.0, 186.3, 153.9 ps | `clk` 245.0, 192.6, 168.5 ps; `pclk` 219.4, 171.9, 147.8 ps | `make clock_report` |
+| clock skew, SS TT FF | at most 80 ps | `clk` 44.2, 33.0, 28.1 ps; `pclk` 14.7, 10.4, 9.6 ps | `clk` 35.6, 28.4, 27.2 ps; `pclk` 13.0, 8.6, 8.9 ps | `make clock_report` |
+| Liberty agreement, both modes | 10 ps | 0 of 862 figures over 10 ps at SS, TT and FF | the same | `make liberty_agree` |
+| SLVT share | at most 32% | 1.6%; clock network 95 of 658 cells, all clock gates | 2.7%; 494 of 514 | `make slvt_share power_corners` |
+| static IR drop, sum of both levels | 3% a rail | VDD 2.454%, VSS 2.460% (run by hand on the same build) | VDD 2.457%, VSS 2.463% | `make ir_sum` |
+| power at TT | | 69.46 mW | 69.72 mW | sign-off `power` |
+| standard-cell leakage, SS TT FF | | 0.242, 0.028, 0.018 mW | 0.403, 0.053, 0.033 mW | `make power_corners` |
+| throughput | 2,048 cycles a tile | 2,048 | 2,048 | bench `workload` |
+| frame period | 18,333,333 cycles (60 Hz) | 18,215,519 for a 61 x 135 frame | the same | `make frame_full` |
 | latency | at most 24 cycles | 16 | 16 | bench |
-| frames at size | | 61x2, 127x2, 1x255 (CI), 61x135, 127x255, 61x1 on the routed netlist, all bit-exact | at most 4x3 | `make frames frame_full frame_max gate_row` |
-| coverage | 90% lines and branches | 99.1% lines, 92.7% branches | the same | sign-off `coverage` |
-| mutants | 85%, control 70% | 96.7% (29 of 30), control 100% | 93.3%, 95% | sign-off `mutants` |
-| scan capture | | as in 1.2: 49 of 58 enables stuck at 0 and 25 of 58 stuck at 1 seen | | `make scan_capture_faults` |
+| coverage | 90% lines and branches | 99.1% lines, 96.8% branches | 99.1%, 92.7% | sign-off `coverage` |
+| mutants | 85%, control 70% | 96.7% (29 of 30), control 95% (19 of 20); both survivors caught by `make gate_open`, one also by `make mutant_tests` | 96.7%, 100% | sign-off `mutants` |
+| scan capture | | 104 and 118 of 128 enables stuck at 0 and at 1 seen | 49 and 25 of 58 | `make scan_capture_faults` |
 
-The bench's new cases, the fault that they found and its ECO are recorded
-in `runs/2026-12-23-h-bench-at-size.rst`, `runs/2026-12-23-i-bench-cases.rst`
-and `runs/2026-12-23-j-eco-output-reset.rst`. The power rose because the
-workload changed (full-width blend rows instead of small frames that began
-in bypass), not the design: the `clk` flops see 50.3% of an ungated
-design's edges on it, against 44.3% before.
+The hold branches dropped in 1.4 were shown dead on the 1.3 RTL before they
+went (`make hold_dead`, 0 misses in every block and pair run), and the 1.4
+RTL is proved equal to 1.3's with the gates read as enables, except for
+`cr_hold`'s dropped load condition, on which the equivalence checker gives
+no answer (`runs/2026-12-23-l-hold-dead.rst`). The two steps of the change,
+the RTL on 1.3's clock tree and then the LVT tree, are measured apart in the
+run record. The block stands further below the estimate of 48,000 cells,
+because the removed cells served no function, and it is not padded back.
 
-Branch coverage fell because a gated register's hold branch now runs only
-when its gate is open while its enable is 0. In 1.1 the gates were open in
-every test-mode run, and now they never are, so those branches can no
-longer be reached (review case S1).
-
-Power and leakage of release 1.2 on the 1.2 bench's workload, in mW, from `make
-power_corners` at SS and FF and the sign-off `power` check at TT
-(`runs/2026-12-23-f-leakage.rst`). The SRAM parts are the typical view's
-at every corner with the specification's allowance, so they are estimates.
-
-| | SS 1.1 | SS 1.2 | TT 1.1 | TT 1.2 | FF 1.1 | FF 1.2 |
-|---|---|---|---|---|---|---|
-| whole block | 65.32 | 64.79 | 67.13 | 67.23 | 72.00 | 72.19 |
-| leakage, SRAMs included | 2.10 | 1.69 | 1.41 | 1.34 | 1.37 | 1.32 |
-| standard-cell leakage | 0.810 | 0.404 | 0.122 | 0.053 | 0.078 | 0.033 |
-
-| target | zblend_pair 1.3 | zblend_pair 1.2 | from |
+| target | zblend_pair on the 1.4 base (`2c241fe`) | zblend_pair 1.3 | from |
 |---|---|---|---|
-| sign-off | SIGNOFF OPEN: every check passes except `slack` (28 passed), open in `signoff/pending` as a fault of the check; built from the ECO's hand-off folder | SIGNOFF OPEN on `slack` | `signoff run signoff/zblend_pair.toml` |
-| flat timing across the seam | func setup +26.1 ps SS, hold +14.1 ps FF | the same | `make flat_timing` |
-| seam DRC | no new marker within 1 um of the seam | the same | `make seam_drc` |
-| mutants | 96.7% (29 of 30), control 100% | 93.3%, 95% | sign-off `mutants` |
-| branch coverage | 98.3% | 92.7% | sign-off `coverage` |
+| sign-off | not reached by `make signoff`; run by hand on the same build: 28 passed, `slack` open (output setup down to -235.7 ps, port hold down to -221.4 ps), `record` failed, since that run did not record | SIGNOFF OPEN on `slack` (28 passed) | `signoff run signoff/zblend_pair.toml` |
+| flat timing across the seam | FAIL: `func` setup -32.8 ps at SS on the `rst_n` bound into each instance's reset bypass; hold +12.6 ps at FF | func setup +26.1 ps SS, hold +14.1 ps FF | `make flat_timing` |
+| seam DRC | no new marker within 1 um of the seam (by hand) | no new marker within 1 um of the seam | `make seam_drc` |
+| mutants | 93.3% (28 of 30), control 95% (19 of 20); survivors 8, 14 and 100 have no test yet | 96.7% (29 of 30), control 100% | sign-off `mutants` |
+| coverage | 99.1% lines, 97.9% branches | 99.1% lines, 98.3% branches | sign-off `coverage` |
 
-The worst path of each check, the same in release 1.3 and 1.2 (`make worst_paths`):
+The worst path of each check on the 1.4 base (`make worst_paths`):
 
 | check | slack | from | to | what dominates |
 |---|---|---|---|---|
-| `func` setup, SS | +32.7 ps | `u_luma_resamp.taps_y_q[3][12]` | `u_luma_resamp.vertical_sum_q[0][10]` | 800.7 ps in 16 stages of the vertical filter's adders, and 35.3 ps of launch-late skew from the tap line's gated branch |
-| hold, FF, both modes | +14.0 ps | `u_interp.low2_q[8]` | `u_interp.low2_q[9]` (scan input) | a one-stage scan path of 27.8 ps against 23.6 ps of capture-late skew |
-| `shift` setup, SS | +740.9 ps | `s_paddr[6]` | `n_paddr[6]` | the APB feedthrough, 232.1 ps in 5 stages between its 6 ns input and 3 ns output budgets |
-| gating setup, SS | +62.7 ps | `u_frame_ctrl.tile_count[7]` | `u_ref_fill.u_write_gate` enable | 681.5 ps in 15 stages from the tile count, with the gate's clock pin 95.5 ps earlier than the launch register's |
-| gating hold, FF | +63.4 ps | `u_gain_blend.valid[14]` | `u_gain_blend.u_stage_15_gate` enable | a two-stage path of 58.0 ps, the gate's clock pin 10.1 ps after the launch register's |
+| `func` setup, SS | +33.1 ps | `u_gain_blend.flags_0[3]` | `u_gain_blend.chroma_product_1[18]` | 782.8 ps in 18 stages of the chroma product, and 45.3 ps of launch-late skew |
+| hold, FF, both modes | +12.4 ps | `u_frame_ctrl.pix_col[1]` | `u_frame_ctrl.pix_col[2]` (scan input) | a one-stage scan path of 28.1 ps against 24.7 ps of capture-late skew |
+| `shift` setup, SS | +752.5 ps | `s_pstrb[3]` | `n_pstrb[3]` | the APB feedthrough, 220.5 ps in 4 stages |
+| gating setup, SS | +90.8 ps | `u_frame_ctrl.tile_count[14]` | `u_frame_ctrl.u_request_gate` enable | 698.1 ps in 10 stages, with the gate's clock pin 72.0 ps earlier than the launch register's |
+| gating hold, FF | +48.6 ps | `ref_tvalid` | `u_frame_ctrl.u_reference_gate` enable | a four-stage path of 54.9 ps from the port |
+| `s_scan_en` hold at the test pins, FF | +28.3 ps | `s_scan_en` | `fsync_q` | repaired by the timing ECO since `2c241fe` |
 
 ## Exit criteria
 
 | criterion | result | shown by |
 |---|---|---|
-| sign-off at SS and FF in both modes, skew and insertion delay met and measured | block: pass at SS, TT and FF in `func` and `shift`, gating checks included, skew at most 35.6 ps and insertion delay at most 245.0 ps (SS), over every register, gated or not; pair: open on port slack only, which flat timing passes | `make signoff`, `make clock_report` |
+| sign-off at SS and FF in both modes, skew and insertion delay met and measured | block: pass at SS, TT and FF in `func` and `shift`, gating checks included, skew at most 44.2 ps and insertion delay at most 271.4 ps (SS), over every register, gated or not; pair: open on port slack, and flat timing, which stands in for it, fails on the `rst_n` bound | `make signoff`, `make clock_report` |
 | the Liberty models pass the agreement check at all three corners | pass in both modes at SS, TT and FF | `make liberty_agree` |
-| two abutted instances pass DRC and feedthrough timing across the seam | pass: pair DRC, seam DRC and flat timing in both modes | `make signoff` |
+| two abutted instances pass DRC and feedthrough timing across the seam | open on `main`: pair DRC passes, seam DRC no new marker within 1 um of the seam (by hand), flat timing fails in `func` at SS on the `rst_n` bound (passes in 1.3) | `make signoff` |
 | handed over: GDS, LEF, three models, pin order and constraints, integrated by the pair without edits | pass: `make handoff`, and the pair takes every view from that folder | `flow/pair.mk`, `doc/integration.rst` |
 
 ## Releases
 
 Each release is named by its commit.
 
+- Release 1.4 is not made yet. Its run on `2c241fe` passed the block and
+  failed the pair's flat timing (see "Closed and open").
 - Release 1.3 is commit `e9715dd`, which adds the records of the run on
   `938ef69` to it. Its design files, bench and sign-off configuration equal
-  those of `938ef69`, where the figures above come from, and the commits
-  between change only documents, tool notes and records. The released block
-  is the metal-only ECO of `make metal_eco` on the 1.2 base
-  (`build/zblend_eco/handoff`); the base's RTL in `rtl/` is that of 1.2,
-  and `eco/output_reset.patch` holds the change.
-- Release 1.2 is commit `3b40499`, which adds the records and documents
-  of the run on `8c23b54` to it. Its design files (RTL, constraints, flow
-  and sign-off configuration) equal those of `8c23b54`, where the figures
-  above come from. The commits between them change only
-  `scripts/power_corners.tcl` (the decap cells counted with the fill),
-  documents and records, and the commits after it only the drill target,
-  a second drill patch, documents and records. On a checkout of `3b40499` with that run's
-  layout, `signoff run signoff/zblend.toml --release` gave SIGNOFF PASS
-  (29 passed, `record` included).
+  those of `938ef69`. The released block is the metal-only ECO on the 1.2
+  base, which that commit builds with `make metal_eco`; `main` no longer
+  has that target.
+- Release 1.2 is commit `3b40499`, whose design files equal those of
+  `8c23b54`: setup +32.7 ps, hold +14.0 ps, 49,256 placed cells, SLVT 2.7%,
+  67.2 mW. On a checkout of `3b40499` with that run's layout,
+  `signoff run signoff/zblend.toml --release` gave SIGNOFF PASS.
 - Release 1.1 is commit `f92b931`, whose design files equal those of
   `6b6ee11`: setup +48.6 ps, hold +12.1 ps, 48,720 placed cells, SLVT
   13.5%, 67.1 mW, 58 clock gates open in capture.
@@ -127,55 +115,49 @@ Each release is named by its commit.
 
 ## Closed and open
 
-`zblend` is signed off: the 1.2 base and its 1.3 ECO each end on SIGNOFF
-PASS. `zblend_pair` is not: its sign-off is SIGNOFF OPEN on one row, listed
-below. CI (`.ci/run`) passed all 13 steps from a clean clone of `e6a4b3b`
-with an empty HOME in 11.9 minutes, while the release run shared the
-machine.
+On `main`, `zblend` is signed off (SIGNOFF PASS on `2c241fe`) and
+`zblend_pair` is not: its flat timing, which stands in for its open `slack`
+row, fails. CI (`.ci/run`) passed all 13 steps from a clean clone of
+`2c241fe` with an empty HOME in 15.2 minutes, while the release run shared
+the machine.
 
-Closed in 1.3:
+Closed on `main` since 1.3:
 
-- The bench runs at the operating point: three frames at size in CI, a whole
-  61 by 135 frame with 8% blanking and 500 cycles of fill latency
-  (`frame_cycles` 18,215,519 against 18,333,333), the largest frame of 127
-  by 255 tiles, and a full tile row on the routed netlist. No frame at size
-  showed a fault.
-- Review cases G1 (a pixel marker held over a core reset) and G8 (the
-  output between pixels) have cases of their own, the agent's false reset
-  error is fixed and resets at and beside both clock edges are run, and the
-  pair has a run in test mode.
-- Mutant survivors 28, 92 (block) and 106 (pair) are caught by the bench,
-  and block 19 and pair 6, two gates held open, by `make gate_open`.
-- Review case B1, found by the new output check: in a core reset the output
-  register took one more pixel and its marks. Fixed by a metal-only ECO from
-  two spare AO22 cells and one moved enable, with 0 router violations and
-  the `frozen` check passing (`runs/2026-12-23-j-eco-output-reset.rst`).
+- Registers behind a clock gate no longer keep a hold mux where the gate
+  holds them, narrower registers have gates of their own, and every kept mux
+  has a written reason (the specification's "Clock gating"). The review of
+  the change (cases H1 to H14) is in `doc/design_review.rst`.
+- Review case B1 is in the RTL, and every block and pair run takes
+  `+hold_in_reset`. `make signoff` builds one base again.
+- The clock trees are LVT: the clock network's leakage at SS fell from 0.194
+  to 0.078 mW.
+- `make gate_open` checks all 128 gates, `make hold_dead` and `make
+  hold_equiv_rest` cover the dropped branches, and `make mutant_tests`
+  covers the block's control survivor.
+- The outline, pins and macro placement are those of 1.3 (`make
+  lef_compare` against 1.3's LEF passes), and the floorplan now holds the
+  outline whatever the cell area.
 
 Open:
 
-- `zblend_pair:slack` (`signoff/pending`): the pair's own timing check
-  counts port budgets from a clock arrival of 0, since its mean arrival
-  leaves hardened blocks out, and misses port hold by up to 198.6 ps and
-  output setup by up to 216.7 ps. Flat timing of both levels stands in and
-  passes on the same paths.
-- The ECO's routed netlist is not proved equal to the patched RTL by the
-  project's equivalence tool: it gave no answer within 600 s, nor within
-  900 s with the resets named (`make eco_equiv`, left out of `make
-  signoff`). The sign-off `equiv` and `rtl` checks of the ECO pass; the `rtl`
-  check rests 58 of 24,216 compare points on 20,000 random cycles.
-- Sign-off still counts block 19 and pair 6 as survivors, since its mutant
-  simulation drops assertions; only `make gate_open` catches them. Pair
-  survivor 10 of the 1.2 draw (the `cr_hold` load enable) has no input that
-  shows it.
-- The marks' part of B1 (`pix_out_user` or `pix_out_last` high in a reset)
-  was not seen in any run, since no reset fell with a marked pixel in stage
-  15; the data part was.
-- The pair's function checks read the base RTL, and its layout the ECO's
-  views.
-- Review case S3 (SRAM read data unknown in capture), the capture limits
-  (resets held high, 9 gates never opened, 8 never closed), no run patching a
-  spare clock gate, the decap effect unmeasured, and typical-only SRAM views
-  stay as in 1.2.
+- The pair's flat timing misses the one-period bound from `rst_n` by 32.8
+  ps at SS. The pair counts the pin from its own mean clock arrival, 121 ps
+  after the block's, which the block's own bound does not allow for. A
+  tighter bound in the block's constraints is the fix; one trial stopped at
+  the route stage's hold gate (-6.7 ps at an SRAM's write data) and is not
+  committed. Release 1.4 waits on it.
+- `zblend_pair:slack` (`signoff/pending`, a `tool:` row): the pair's own
+  timing check counts port budgets from a clock arrival of 0.
+- `make hold_equiv` gives no answer on the whole change (exit 2), because of
+  `cr_hold`, whose dropped load condition rests on the reasoning in the
+  specification.
+- The marks' part of B1 was never seen in a run.
+- Review cases N1 (a frame sync right after a short core reset starts on the
+  default set) and N2 (a one-edge core reset in test mode), found in the
+  review of 1.4 and not covered by any run; S3 (SRAM read data unknown in
+  capture); the capture limits (34 of 256 enable faults unseen, as the
+  specification lists); no run patching a spare clock gate; the decap effect
+  unmeasured; typical-only SRAM views.
 
 ## Use
 
@@ -200,8 +182,10 @@ simulation.
 | `make power_corners worst_paths` | power and leakage at SS, TT and FF, and the worst path of each check, after `make signoff` |
 | `make eco_spare ECO_PATCH=FILE` | a spare-cell patch on the routed block, metal only |
 | `make frames`, `make frame_full`, `make frame_max`, `make gate_row` | bench frames at size on the RTL, and a tile row on the routed netlist |
-| `make gate_open` | every clock gate held to its open condition on the bench, and two gates held open caught |
-| `make metal_eco eco_fault` | the metal-only ECO on the routed base into `build/zblend_eco`, and its fault case on the base and on the patched RTL |
+| `make gate_open` | every clock gate held to its open condition on the bench, and three planted faults caught |
+| `make hold_dead hold_equiv hold_equiv_rest` | the dropped hold branches shown dead on the 1.3 RTL, and the 1.3 and 1.4 RTL compared |
+| `make mutant_tests` | tests outside the locked bench for its surviving mutants |
+| `make lef_compare LEF_BEFORE=FILE` | the abstract's outline and pins against a released LEF |
 | `make eco_drill` | the spare drill: an inverter pair from spares into one net, judged by the sign-off `frozen` check |
 
 `build/` may be a link to a folder elsewhere. Every stage reruns only when
