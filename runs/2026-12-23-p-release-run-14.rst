@@ -284,3 +284,11 @@ stage's own gate, with hold -6.7 ps at FF on the global routes, on the
 write data of ``u_ref_buf.g_ram[5]``, whose clock arrives 48 ps after its
 registers'. Neither the trial's layout nor the fix was taken further in
 this run, so the fix is not committed, and the release of 1.4 is open.
+
+The abstract
+------------
+
+``make lef_compare`` on this run's hand-off LEF against release 1.3's
+(built from ``938ef69``) passed: the same SIZE (267.84 by 135.00 um),
+CLASS and origin, and all 449 pins with the same layers, shapes, direction
+and use.
