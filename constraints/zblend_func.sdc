@@ -101,9 +101,13 @@ set_output_delay {*}$pclk_mean -min 0 [get_ports {n_scan_out[6] n_scan_out[7]}]
 # Both resets are asserted asynchronously and released through synchronizers.
 # Each is bounded from its pin to one period of the clock it resets, with no
 # hold check. The bound counts from the pin, so the input delays are 0.
+# The input delay is taken at the registers' mean clock arrival, which a parent
+# moves later by its own insertion delay ahead of clk (121.4 ps at SS in the
+# pair, run p: 353.8 against 232.4 ps). So rst_n's bound here is the period
+# less 130 ps, which leaves that room for the parent and 8.6 ps over the pair's.
 set_input_delay {*}$clk_mean 0 [get_ports rst_n]
 set_input_delay {*}$pclk_mean 0 [get_ports presetn]
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 779 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]

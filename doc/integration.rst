@@ -204,6 +204,12 @@ bypasses the synchronizer and acts directly. Hold each reset low for at
 least two cycles of its clock, with the clock running. Change
 ``s_test_mode`` only while both resets are asserted.
 
+The block bounds ``rst_n`` from its pin to the synchronizer to 779 ps at SS
+in ``func``, counted from its own mean clock arrival. That leaves 130 ps for
+your clock insertion ahead of ``clk`` if you bound the reset to one period
+from your own mean arrival, as the pair does (121.4 ps there). ``presetn`` is
+bounded to one ``pclk`` period.
+
 The logic behind a synchronizer is out of reset from the third edge of its
 clock that sees the pin high, and in test mode from the first. An APB
 transfer may start at any time: one whose setup phase ends at the first

@@ -730,6 +730,16 @@ Test pins
     ``make worst_paths`` times it into every scan and test pin in
     ``shift`` with its case taken off.
 
+Resets
+    ``rst_n`` and ``presetn`` are bounded from the pin to their
+    synchronizers with no hold check, ``presetn`` to one ``pclk`` period and
+    ``rst_n`` to 779 ps in ``func``. The input delay of 0 is taken at the
+    mean clock arrival, and a parent moves that arrival later by its own
+    insertion delay ahead of ``clk`` (121.4 ps at SS in the pair's flat
+    timing, 353.8 against the block's 232.4 ps). The block's bound is
+    therefore the period less 130 ps, so that the parent's one-period
+    bound holds on the same path.
+
 These sums assume that ``clk`` reaches both instances together. The flat
 timing of ``zblend_pair`` across the seam, at SS and FF in both modes, checks
 them with the pair's real clock wiring.

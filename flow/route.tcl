@@ -51,6 +51,14 @@ repair_timing -hold -hold_margin 12
 read_mode func
 repair_design
 repair_test_nets
+
+# Repair hold again in both modes
+# repair_design rebuffers nets that sit near their slew limits, and on the
+# SRAMs' long write-data nets that undid the hold buffers (-6.6 ps at FF).
+repair_timing -hold -hold_margin 12
+read_mode shift
+repair_timing -hold -hold_margin 12
+read_mode func
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
