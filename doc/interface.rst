@@ -92,7 +92,13 @@ The details are in the specification under errors and recovery.
 A motion beat holds ``mvx`` in bits 9:0 and ``mvy`` in 19:10 (signed
 quarter-pel) and the confidence in 27:20. Bits 31:28 are ignored. The window
 request is a valid/ready handshake: ``win_x``, ``win_y`` and ``win_sof`` are
-stable while ``win_valid`` is high and ``win_ready`` low.
+stable while ``win_valid`` is high and ``win_ready`` low. Between requests,
+``win_x`` and ``win_y`` hold the corner of the next window in the walk over
+the frame's tiles. At the start of every frame, a bypass frame included, the
+block forms tile 0's corner from the active set, and after each request is
+taken it forms the next tile's corner, so after the frame's last request the
+pins show the corner of the tile that would follow it. Before the first frame
+they are undefined.
 
 Registers
 ---------
