@@ -675,4 +675,6 @@ reset starts a frame on the default set before the reload (N1). In test
 mode a core reset of one edge leaves the tile count from before the reset
 (N2). Neither is covered by a bench run, because both benches wait for
 PENDING to clear before a frame sync, and the bench is locked for this
-release.
+release. The pair test of ``make mutant_tests`` sends a frame sync about
+5 ns after a core reset of three cycles and sees both instances start on the
+default set. It accepts either set, so N1 stays open.

@@ -68,7 +68,7 @@ because the removed cells served no function, and it is not padded back.
 | sign-off | not reached by `make signoff`; run by hand on the same build: 28 passed, `slack` open (output setup down to -235.7 ps, port hold down to -221.4 ps), `record` failed, since that run did not record | SIGNOFF OPEN on `slack` (28 passed) | `signoff run signoff/zblend_pair.toml` |
 | flat timing across the seam | FAIL: `func` setup -32.8 ps at SS on the `rst_n` bound into each instance's reset bypass; hold +12.6 ps at FF | func setup +26.1 ps SS, hold +14.1 ps FF | `make flat_timing` |
 | seam DRC | no new marker within 1 um of the seam (by hand) | no new marker within 1 um of the seam | `make seam_drc` |
-| mutants | 93.3% (28 of 30), control 95% (19 of 20); survivors 8, 14 and 100 have no test yet | 96.7% (29 of 30), control 100% | sign-off `mutants` |
+| mutants | 93.3% (28 of 30), control 95% (19 of 20); survivors 8, 14 and 100 each caught by `make mutant_tests` (`runs/2026-12-23-q-pair-survivors.rst`) | 96.7% (29 of 30), control 100% | sign-off `mutants` |
 | coverage | 99.1% lines, 97.9% branches | 99.1% lines, 98.3% branches | sign-off `coverage` |
 
 The worst path of each check on the 1.4 base (`make worst_paths`):
@@ -133,7 +133,7 @@ Closed on `main` since 1.3:
   to 0.078 mW.
 - `make gate_open` checks all 128 gates, `make hold_dead` and `make
   hold_equiv_rest` cover the dropped branches, and `make mutant_tests`
-  covers the block's control survivor.
+  covers the block's control survivor and the pair's three survivors.
 - The outline, pins and macro placement are those of 1.3 (`make
   lef_compare` against 1.3's LEF passes), and the floorplan now holds the
   outline whatever the cell area.
@@ -153,11 +153,12 @@ Open:
   specification.
 - The marks' part of B1 was never seen in a run.
 - Review cases N1 (a frame sync right after a short core reset starts on the
-  default set) and N2 (a one-edge core reset in test mode), found in the
-  review of 1.4 and not covered by any run; S3 (SRAM read data unknown in
-  capture); the capture limits (34 of 256 enable faults unseen, as the
-  specification lists); no run patching a spare clock gate; the decap effect
-  unmeasured; typical-only SRAM views.
+  default set, seen but not judged by `make mutant_tests`) and N2 (a
+  one-edge core reset in test mode, not covered by any run), found in the
+  review of 1.4; S3 (SRAM read data unknown in capture); the capture limits
+  (34 of 256 enable faults unseen, as the specification lists); no run
+  patching a spare clock gate; the decap effect unmeasured; typical-only
+  SRAM views.
 
 ## Use
 
@@ -184,7 +185,7 @@ simulation.
 | `make frames`, `make frame_full`, `make frame_max`, `make gate_row` | bench frames at size on the RTL, and a tile row on the routed netlist |
 | `make gate_open` | every clock gate held to its open condition on the bench, and three planted faults caught |
 | `make hold_dead hold_equiv hold_equiv_rest` | the dropped hold branches shown dead on the 1.3 RTL, and the 1.3 and 1.4 RTL compared |
-| `make mutant_tests` | tests outside the locked bench for its surviving mutants |
+| `make mutant_tests` | tests outside the locked benches for their surviving mutants |
 | `make lef_compare LEF_BEFORE=FILE` | the abstract's outline and pins against a released LEF |
 | `make eco_drill` | the spare drill: an inverter pair from spares into one net, judged by the sign-off `frozen` check |
 
