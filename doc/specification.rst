@@ -543,8 +543,8 @@ read ports. The first synthesis counts the cells, and ``COEF_PHASES`` is set
 to come nearest 48,000 placed cells. Throughput does not depend on it.
 
 Release 1.4 removes the hold muxes behind the clock gates (see
-"Clock gating"). Its run on commit ``2c241fe`` synthesized 35,651 cells
-(5,349.9 um2) and placed 44,500 with the spares (43,598 without), against
+"Clock gating"). Its release run on commit ``923f5d5`` synthesized 35,651 cells
+(5,349.9 um2) and placed 43,819 with the spares (42,917 without), against
 41,331 and 49,256 for release 1.3. The block therefore stands further below
 the estimate of 48,000 cells.
 ``COEF_PHASES`` stays at 32, because the cells removed served no function

@@ -41,3 +41,4 @@ run,stage,synth_cells,placed_cells,wns_ss_func_ps,tns_ss_func_ps,hold_ff_ps,over
 2026-12-23-release-1.2,final,41331,49256,32.7,0.0,14.0,0,0,19910,8c23b54,clean make signoff --record in 48 min; block SIGNOFF PASS; pair OPEN on its tool: slack row only; flat func SS +26.1 ps
 2026-12-23-rtl-step-14,final,35651,44139,36.4,0.0,13.1,0,0,19559,9bcb2b3 with cts.tcl of 125ee00,1.4 RTL on 1.3's SLVT tree; block sign-off all passed but record; s_scan_en hold at its test pins -27.1 ps at SS (project gating report)
 2026-12-23-run-1.4,final,35651,44500,33.1,0.0,12.4,0,0,19578,2c241fe,clean make signoff --record in 61 min; block SIGNOFF PASS; stopped at pair flat timing: rst_n bound -32.8 ps at SS
+2026-12-23-release-1.4,final,35651,43819,31.0,0.0,12.3,0,0,19484,923f5d5,clean make signoff --record in 87 min; block SIGNOFF PASS and --release PASS; pair OPEN on its tool: slack row only; flat func SS +23.7 ps; rst_n bound 779 ps

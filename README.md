@@ -14,39 +14,37 @@ voltages after routing to recover leakage. Release 1.3 runs the testbench
 at the operating point (whole frames of 61 by 135 tiles and the largest
 frame, 127 by 255) and fixes the one fault that its new cases found, the
 output stage in a core reset, by a metal-only ECO from spare cells on the
-1.2 base. The 1.4 base, on `main` and not yet released, drops the hold
+1.2 base. Release 1.4 is a new base. It drops the hold
 muxes that the clock gates made redundant, gives the narrower registers
 gates of their own (128 in all), folds the output-reset fix into the RTL
-and builds the clock trees from LVT buffers: 44,500 placed cells against
-49,256, and 0.242 mW of standard-cell leakage at SS against 0.403.
+and builds the clock trees from LVT buffers: 43,819 placed cells against
+49,256, and 0.235 mW of standard-cell leakage at SS against 0.403.
 
 ![zblend after routing](runs/zblend_route.png)
 
 ## Targets against results
 
 The 1.4 column comes from `make signoff SIGNOFF_FLAGS=--record` run from a
-clean clone of commit `2c241fe` (`runs/2026-12-23-p-release-run-14.rst`).
-That run passed the block and stopped at the pair's flat timing, so it made
-no release, and the pair's sign-off and IR sum were then run by hand on the
-same build. The 1.3 column is release 1.3, the ECO block, from the run on
+clean clone of commit `923f5d5` (`runs/2026-12-23-r-release-14.rst`), and
+`signoff run signoff/zblend.toml --release` on that layout. The 1.3 column is release 1.3, the ECO block, from the run on
 `938ef69` (`runs/2026-12-23-k-release.rst`).
 
-| target | limit | zblend 1.4 base (`2c241fe`) | zblend 1.3 (ECO) | from |
+| target | limit | zblend 1.4 (`923f5d5`) | zblend 1.3 (ECO) | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`record` not applicable in a run that records) | SIGNOFF PASS, 29 passed with `frozen` | `signoff run signoff/zblend.toml` |
-| clock | 909 ps | setup +33.1 ps at SS, hold +12.4 ps at FF | +32.7 ps, +14.0 ps | sign-off `slack` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`record` not applicable in a run that records); with `--release`, SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed with `frozen` | `signoff run signoff/zblend.toml` |
+| clock | 909 ps | setup +31.0 ps at SS, hold +12.3 ps at FF | +32.7 ps, +14.0 ps | sign-off `slack` |
 | synthesized cells | | 35,651, 5,349.9 um2 | 41,331, 5,839.0 um2 | sign-off `size`, `make synth` |
-| placed cells | about 48,000 | 44,500 with 902 spares, 43,598 without | 49,256 with 906 spares | `vt` stage metrics |
-| cell area | | 6,833.0 um2 | 7,164.7 um2 | sign-off figures |
+| placed cells | about 48,000 | 43,819 with 902 spares, 42,917 without | 49,256 with 906 spares | `vt` stage metrics |
+| cell area | | 6,739.1 um2 | 7,164.7 um2 | sign-off figures |
 | die area | at most 36,160 um2 | 36,158 um2 (267.84 x 135.00 um), the 1.3 LEF's outline and pins kept | the same | sign-off `goals`, `make lef_compare` |
-| utilization | at most 60% | 52.4% floorplan, 55.1% final | 53.8%, 56.1% | `make utilization` |
-| clock insertion delay, SS TT FF | at most 350 ps | `clk` 271.4, 205.8, 171.1 ps; `pclk` 246.0, 186.3, 153.9 ps | `clk` 245.0, 192.6, 168.5 ps; `pclk` 219.4, 171.9, 147.8 ps | `make clock_report` |
-| clock skew, SS TT FF | at most 80 ps | `clk` 44.2, 33.0, 28.1 ps; `pclk` 14.7, 10.4, 9.6 ps | `clk` 35.6, 28.4, 27.2 ps; `pclk` 13.0, 8.6, 8.9 ps | `make clock_report` |
+| utilization | at most 60% | 52.4% floorplan, 54.9% final | 53.8%, 56.1% | `make utilization` |
+| clock insertion delay, SS TT FF | at most 350 ps | `clk` 285.8, 219.6, 183.2 ps; `pclk` 251.2, 190.5, 157.2 ps | `clk` 245.0, 192.6, 168.5 ps; `pclk` 219.4, 171.9, 147.8 ps | `make clock_report` |
+| clock skew, SS TT FF | at most 80 ps | `clk` 40.6, 34.2, 30.7 ps; `pclk` 21.0, 14.6, 11.2 ps | `clk` 35.6, 28.4, 27.2 ps; `pclk` 13.0, 8.6, 8.9 ps | `make clock_report` |
 | Liberty agreement, both modes | 10 ps | 0 of 862 figures over 10 ps at SS, TT and FF | the same | `make liberty_agree` |
-| SLVT share | at most 32% | 1.6%; clock network 95 of 658 cells, all clock gates | 2.7%; 494 of 514 | `make slvt_share power_corners` |
-| static IR drop, sum of both levels | 3% a rail | VDD 2.454%, VSS 2.460% (run by hand on the same build) | VDD 2.457%, VSS 2.463% | `make ir_sum` |
-| power at TT | | 69.46 mW | 69.72 mW | sign-off `power` |
-| standard-cell leakage, SS TT FF | | 0.242, 0.028, 0.018 mW | 0.403, 0.053, 0.033 mW | `make power_corners` |
+| SLVT share | at most 32% | 1.5%; clock network 96 of 655 cells, all clock gates | 2.7%; 494 of 514 | `make slvt_share power_corners` |
+| static IR drop, sum of both levels | 3% a rail | VDD 2.451%, VSS 2.457% | VDD 2.457%, VSS 2.463% | `make ir_sum` |
+| power at TT | | 69.20 mW | 69.72 mW | sign-off `power` |
+| standard-cell leakage, SS TT FF | | 0.235, 0.027, 0.017 mW | 0.403, 0.053, 0.033 mW | `make power_corners` |
 | throughput | 2,048 cycles a tile | 2,048 | 2,048 | bench `workload` |
 | frame period | 18,333,333 cycles (60 Hz) | 18,215,519 for a 61 x 135 frame | the same | `make frame_full` |
 | latency | at most 24 cycles | 16 | 16 | bench |
@@ -63,40 +61,42 @@ the RTL on 1.3's clock tree and then the LVT tree, are measured apart in the
 run record. The block stands further below the estimate of 48,000 cells,
 because the removed cells served no function, and it is not padded back.
 
-| target | zblend_pair on the 1.4 base (`2c241fe`) | zblend_pair 1.3 | from |
+| target | zblend_pair 1.4 (`923f5d5`) | zblend_pair 1.3 | from |
 |---|---|---|---|
-| sign-off | not reached by `make signoff`; run by hand on the same build: 28 passed, `slack` open (output setup down to -235.7 ps, port hold down to -221.4 ps), `record` failed, since that run did not record | SIGNOFF OPEN on `slack` (28 passed) | `signoff run signoff/zblend_pair.toml` |
-| flat timing across the seam | FAIL: `func` setup -32.8 ps at SS on the `rst_n` bound into each instance's reset bypass; hold +12.6 ps at FF | func setup +26.1 ps SS, hold +14.1 ps FF | `make flat_timing` |
-| seam DRC | no new marker within 1 um of the seam (by hand) | no new marker within 1 um of the seam | `make seam_drc` |
+| sign-off | SIGNOFF OPEN on `slack` alone (28 passed), its `tool:` row: output setup down to -290.9 ps, port hold down to -237.4 ps | SIGNOFF OPEN on `slack` (28 passed) | `signoff run signoff/zblend_pair.toml` |
+| flat timing across the seam | pass: `func` setup +23.7 ps at SS (the `rst_n` bound +196.7 ps), hold +12.4 ps at FF; `shift` passes | func setup +26.1 ps SS, hold +14.1 ps FF | `make flat_timing` |
+| seam DRC | no new marker within 1 um of the seam | no new marker within 1 um of the seam | `make seam_drc` |
 | mutants | 93.3% (28 of 30), control 95% (19 of 20); survivors 8, 14 and 100 each caught by `make mutant_tests` (`runs/2026-12-23-q-pair-survivors.rst`) | 96.7% (29 of 30), control 100% | sign-off `mutants` |
 | coverage | 99.1% lines, 97.9% branches | 99.1% lines, 98.3% branches | sign-off `coverage` |
 
-The worst path of each check on the 1.4 base (`make worst_paths`):
+The worst path of each check on release 1.4 (`make worst_paths`):
 
 | check | slack | from | to | what dominates |
 |---|---|---|---|---|
-| `func` setup, SS | +33.1 ps | `u_gain_blend.flags_0[3]` | `u_gain_blend.chroma_product_1[18]` | 782.8 ps in 18 stages of the chroma product, and 45.3 ps of launch-late skew |
-| hold, FF, both modes | +12.4 ps | `u_frame_ctrl.pix_col[1]` | `u_frame_ctrl.pix_col[2]` (scan input) | a one-stage scan path of 28.1 ps against 24.7 ps of capture-late skew |
-| `shift` setup, SS | +752.5 ps | `s_pstrb[3]` | `n_pstrb[3]` | the APB feedthrough, 220.5 ps in 4 stages |
-| gating setup, SS | +90.8 ps | `u_frame_ctrl.tile_count[14]` | `u_frame_ctrl.u_request_gate` enable | 698.1 ps in 10 stages, with the gate's clock pin 72.0 ps earlier than the launch register's |
-| gating hold, FF | +48.6 ps | `ref_tvalid` | `u_frame_ctrl.u_reference_gate` enable | a four-stage path of 54.9 ps from the port |
-| `s_scan_en` hold at the test pins, FF | +28.3 ps | `s_scan_en` | `fsync_q` | repaired by the timing ECO since `2c241fe` |
+| `func` setup, SS | +31.0 ps | `u_gain_blend.flags_0[3]` | `u_gain_blend.chroma_product_1[19]` | 802.1 ps in 18 stages of the chroma product, and 44.0 ps of launch-late skew |
+| hold, FF, both modes | +12.3 ps | `u_frame_ctrl.pix_col[1]` | `u_frame_ctrl.pix_col[2]` (scan input) | a one-stage scan path of 27.7 ps against 25.1 ps of capture-late skew |
+| `shift` setup, SS | +767.6 ps | `s_pstrb[3]` | `n_pstrb[3]` | the APB feedthrough, 205.3 ps in 4 stages |
+| gating setup, SS | +107.0 ps | `u_frame_ctrl.tile_count[1]` | `u_frame_ctrl.u_reference_gate` enable | 689.6 ps in 17 stages, with the gate's clock pin 70.5 ps earlier than the launch register's |
+| gating hold, FF | +48.1 ps | `ref_tvalid` | `u_frame_ctrl.u_reference_gate` enable | a four-stage path of 56.6 ps from the port |
+| `s_scan_en` hold at the test pins, FF | +27.2 ps | `s_scan_en` | `fsync_q` | repaired by the timing ECO |
 
 ## Exit criteria
 
 | criterion | result | shown by |
 |---|---|---|
-| sign-off at SS and FF in both modes, skew and insertion delay met and measured | block: pass at SS, TT and FF in `func` and `shift`, gating checks included, skew at most 44.2 ps and insertion delay at most 271.4 ps (SS), over every register, gated or not; pair: open on port slack, and flat timing, which stands in for it, fails on the `rst_n` bound | `make signoff`, `make clock_report` |
+| sign-off at SS and FF in both modes, skew and insertion delay met and measured | block: pass at SS, TT and FF in `func` and `shift`, gating checks included, skew at most 40.6 ps and insertion delay at most 285.8 ps (SS), over every register, gated or not; pair: open on port slack (a `tool:` row), and flat timing, which stands in for it, passes | `make signoff`, `make clock_report` |
 | the Liberty models pass the agreement check at all three corners | pass in both modes at SS, TT and FF | `make liberty_agree` |
-| two abutted instances pass DRC and feedthrough timing across the seam | open on `main`: pair DRC passes, seam DRC no new marker within 1 um of the seam (by hand), flat timing fails in `func` at SS on the `rst_n` bound (passes in 1.3) | `make signoff` |
+| two abutted instances pass DRC and feedthrough timing across the seam | pass: pair DRC passes, seam DRC finds no new marker within 1 um of the seam, flat timing passes in both modes at SS and FF | `make signoff` |
 | handed over: GDS, LEF, three models, pin order and constraints, integrated by the pair without edits | pass: `make handoff`, and the pair takes every view from that folder | `flow/pair.mk`, `doc/integration.rst` |
 
 ## Releases
 
 Each release is named by its commit.
 
-- Release 1.4 is not made yet. Its run on `2c241fe` passed the block and
-  failed the pair's flat timing (see "Closed and open").
+- Release 1.4's design files, bench and sign-off configuration are those
+  of `923f5d5`, apart from the reason text of the pair's pending row. Its
+  run record is `runs/2026-12-23-r-release-14.rst`. The pair tests of `make
+  mutant_tests` came after `923f5d5` and were run by hand.
 - Release 1.3 is commit `e9715dd`, which adds the records of the run on
   `938ef69` to it. Its design files, bench and sign-off configuration equal
   those of `938ef69`. The released block is the metal-only ECO on the 1.2
@@ -115,11 +115,11 @@ Each release is named by its commit.
 
 ## Closed and open
 
-On `main`, `zblend` is signed off (SIGNOFF PASS on `2c241fe`) and
-`zblend_pair` is not: its flat timing, which stands in for its open `slack`
-row, fails. CI (`.ci/run`) passed all 13 steps from a clean clone of
-`2c241fe` with an empty HOME in 15.2 minutes, while the release run shared
-the machine.
+Release 1.4 is closed: `zblend` is signed off (SIGNOFF PASS, and SIGNOFF
+PASS with `--release`, on `923f5d5`), and `zblend_pair` is open only on its
+`tool:` slack row, with the flat timing that stands in for it passing. CI
+(`.ci/run`) passed all 13 steps from a clean clone of `923f5d5` with an
+empty HOME in 15.1 minutes, while the release run shared the machine.
 
 Closed on `main` since 1.3:
 
@@ -130,7 +130,10 @@ Closed on `main` since 1.3:
 - Review case B1 is in the RTL, and every block and pair run takes
   `+hold_in_reset`. `make signoff` builds one base again.
 - The clock trees are LVT: the clock network's leakage at SS fell from 0.194
-  to 0.078 mW.
+  to 0.073 mW.
+- The block bounds `rst_n` to 779 ps, which leaves a parent 130 ps of clock
+  insertion ahead of `clk` (the pair's is 121.4 ps), and the pair's flat
+  timing passes on that bound again.
 - `make gate_open` checks all 128 gates, `make hold_dead` and `make
   hold_equiv_rest` cover the dropped branches, and `make mutant_tests`
   covers the block's control survivor and the pair's three survivors.
@@ -140,14 +143,12 @@ Closed on `main` since 1.3:
 
 Open:
 
-- The pair's flat timing misses the one-period bound from `rst_n` by 32.8
-  ps at SS. The pair counts the pin from its own mean clock arrival, 121 ps
-  after the block's, which the block's own bound does not allow for. A
-  tighter bound in the block's constraints is the fix; one trial stopped at
-  the route stage's hold gate (-6.7 ps at an SRAM's write data) and is not
-  committed. Release 1.4 waits on it.
 - `zblend_pair:slack` (`signoff/pending`, a `tool:` row): the pair's own
-  timing check counts port budgets from a clock arrival of 0.
+  timing check counts port budgets from a clock arrival of 0. Tried again
+  with signoff 1.6d on `923f5d5`, the same.
+- The sign-off mutant draw of the pair still counts survivors 8, 14 and
+  100, which only `make mutant_tests` catches. Survivor 100's test sees it
+  only through review case N1, so once N1 is fixed no port shows it.
 - `make hold_equiv` gives no answer on the whole change (exit 2), because of
   `cr_hold`, whose dropped load condition rests on the reasoning in the
   specification.
