@@ -172,6 +172,251 @@ of ``make mutant_tests`` (``runs/2026-12-23-q-pair-survivors.rst``), which
 landed after ``923f5d5``. The draw still counts them, since the command
 simulates mutants on the pair's own bench alone.
 
+The bench against release 1.3
+-----------------------------
+
+The locked files (``tb/zblend_tb.sv``, ``tb/zblend_model.sv``,
+``tb/zblend_agent.sv`` and ``tb/models/``) equal release 1.3's, and
+``signoff lock`` passes. Only the pair bench changed, in two commits:
+``6722f8f`` turns on ``+hold_in_reset`` in every pair run and turns the
+agents' check off while ``s_scan_en`` is 1, and ``98f8d21`` rewrites the
+``open_gates`` case to what shift still promises (review case H5). The
+design files of ``923f5d5`` hold the same bench. ``git diff e9715dd -- tb/``,
+run on ``3564a46``::
+
+     tb/zblend_pair_tb.sv | 151 +++++++++++++++++++++++++++++++++++++++++++--------
+     1 file changed, 128 insertions(+), 23 deletions(-)
+
+    diff --git a/tb/zblend_pair_tb.sv b/tb/zblend_pair_tb.sv
+    index 142967c..d841190 100644
+    --- a/tb/zblend_pair_tb.sv
+    +++ b/tb/zblend_pair_tb.sv
+    @@ -29,6 +29,7 @@ module zblend_pair_tb;
+       wire         s_pslverr;
+       logic        s_fsync;
+       logic        scan_en;
+    +  logic [7:0]  scan_in;
+       logic        test_mode;
+       wire  [11:0] n_paddr;
+       wire  [2:0]  n_pprot;
+    @@ -160,7 +161,7 @@ module zblend_pair_tb;
+         .s_fsync             (s_fsync),
+         .s_scan_en           (scan_en),
+         .s_test_mode         (test_mode),
+    -    .s_scan_in           (8'd0),
+    +    .s_scan_in           (scan_in),
+         .n_paddr             (n_paddr),
+         .n_pprot             (n_pprot),
+         .n_penable           (n_penable),
+    @@ -231,6 +232,13 @@ module zblend_pair_tb;
+         .pix_out_last  (hi_pix_out_last)
+       );
+     
+    +  // Turn the agents' output check through a core reset off while s_scan_en is 1, because the
+    +  // output registers then pass scan data. It comes back on when s_scan_en falls.
+    +  always @(scan_en) begin
+    +    agent_lo.hold_in_reset = $test$plusargs("hold_in_reset") && scan_en !== 1'b1;
+    +    agent_hi.hold_in_reset = $test$plusargs("hold_in_reset") && scan_en !== 1'b1;
+    +  end
+    +
+       localparam int STYLE_RANDOM  = 0;
+       localparam int STYLE_WHITE   = 1;
+       localparam int STYLE_BLACK   = 2;
+    @@ -424,6 +432,41 @@ module zblend_pair_tb;
+         hi_out_before = hi_pix_out_data;
+       end
+     
+    +  // Check that no control output is unknown at a clock edge while watch_controls is set
+    +  bit watch_controls = 0;
+    +  int watched_clk_edges = 0;
+    +  int watched_pclk_edges = 0;
+    +
+    +  function automatic logic [7:0] stream_controls(int unit);
+    +    if (unit == LO)
+    +      return {lo_pix_in_tready, lo_ref_tready, lo_mv_tready, lo_win_valid, lo_win_sof,
+    +              lo_pix_out_valid, lo_pix_out_user, lo_pix_out_last};
+    +    return {hi_pix_in_tready, hi_ref_tready, hi_mv_tready, hi_win_valid, hi_win_sof,
+    +            hi_pix_out_valid, hi_pix_out_user, hi_pix_out_last};
+    +  endfunction
+    +
+    +  always @(posedge clk) begin
+    +    if (watch_controls) begin
+    +      watched_clk_edges++;
+    +      for (int unit = 0; unit < 2; unit++)
+    +        if ($isunknown(stream_controls(unit)))
+    +          fail($sformatf("%s control output unknown: tready (pix, ref, mv), win valid and sof, pix_out valid, user and last %b",
+    +                         names[unit], stream_controls(unit)));
+    +      if ($isunknown({n_fsync, n_scan_en, n_test_mode}))
+    +        fail($sformatf("north control output unknown: n_fsync, n_scan_en, n_test_mode %b",
+    +                       {n_fsync, n_scan_en, n_test_mode}));
+    +    end
+    +  end
+    +
+    +  always @(posedge pclk) begin
+    +    if (watch_controls) begin
+    +      watched_pclk_edges++;
+    +      if ($isunknown({s_pready, s_pslverr, n_penable, n_pwrite}))
+    +        fail($sformatf("APB control output unknown: s_pready, s_pslverr, n_penable, n_pwrite %b",
+    +                       {s_pready, s_pslverr, n_penable, n_pwrite}));
+    +    end
+    +  end
+    +
+       // Agents, one for each instance
+     
+       function automatic void push_pixels(int unit, zb_stream job);
+    @@ -769,6 +812,7 @@ module zblend_pair_tb;
+         s_pstrb = 0;
+         s_fsync = 0;
+         scan_en = 0;
+    +    scan_in = 0;
+         test_mode = 0;
+         regs[LO] = new();
+         regs[HI] = new();
+    @@ -2522,7 +2566,8 @@ module zblend_pair_tb;
+       endtask
+     
+       // Assert both resets, set the test pins while they are low, and release them: presetn with a
+    -  // read of one instance waiting through it, then rst_n before the falling clk edge
+    +  // read of one instance waiting through it, then rst_n before the falling clk edge. With the
+    +  // gates open no APB transfer is made, because the registers behind them load on every edge.
+       task automatic both_resets(bit mode, bit gates_open, int unit);
+         bit [31:0] data;
+         bit err;
+    @@ -2538,14 +2583,16 @@ module zblend_pair_tb;
+         scan_en = gates_open;
+         agent_lo.direct_reset = mode;
+         agent_hi.direct_reset = mode;
+    -    $display("[%0t] s_test_mode %0b, s_scan_en %0b under both resets, %s read waits", $time,
+    -             mode, gates_open, names[unit]);
+    +    $display("[%0t] s_test_mode %0b, s_scan_en %0b under both resets%s", $time, mode, gates_open,
+    +             gates_open ? "" : $sformatf(", %s read waits", names[unit]));
+         fork
+           begin
+    -        reg_read(unit, ADDR_T, data, err);
+    -        if (data !== regs[unit].read(ADDR_T) || err)
+    -          fail($sformatf("%s read of T through both resets: 0x%08h err %0d", names[unit], data,
+    -                         err));
+    +        if (!gates_open) begin
+    +          reg_read(unit, ADDR_T, data, err);
+    +          if (data !== regs[unit].read(ADDR_T) || err)
+    +            fail($sformatf("%s read of T through both resets: 0x%08h err %0d", names[unit],
+    +                           data, err));
+    +        end
+           end
+           begin
+             repeat (3) @(posedge pclk);
+    @@ -2556,9 +2603,11 @@ module zblend_pair_tb;
+             rst_n = 1;
+           end
+         join
+    -    wait_both_not_pending(4);
+    -    check_set_readback(LO);
+    -    check_set_readback(HI);
+    +    if (!gates_open) begin
+    +      wait_both_not_pending(4);
+    +      check_set_readback(LO);
+    +      check_set_readback(HI);
+    +    end
+       endtask
+     
+       // Program both instances and run one frame each, checked against the model
+    @@ -2635,27 +2684,83 @@ module zblend_pair_tb;
+         checked_frames(set[LO], set[HI]);
+       endtask
+     
+    -  // Open every clock gate with s_scan_en and let the upstream pause between pixels. The RTL has
+    -  // no scan path, so each group with a load condition of its own must hold behind its open
+    -  // gate, and the frames must match the model as in func.
+    +  // Drive random data on the scan inputs, the APB pins and every stream for a number of clk
+    +  // cycles. No beat carries a start marker and s_fsync stays low, so that each instance drops
+    +  // the beats and starts no frame.
+    +  task automatic shift_random(int cycles);
+    +    for (int unit = 0; unit < 2; unit++) begin
+    +      zb_stream junk;
+    +      junk = new($sformatf("%s pixels in shift", names[unit]));
+    +      for (int i = 0; i < cycles / 2; i++)
+    +        junk.add(0, $urandom_range(1), 128'($urandom));
+    +      push_pixels(unit, junk);
+    +      junk = new($sformatf("%s fields in shift", names[unit]));
+    +      for (int i = 0; i < cycles / 3; i++)
+    +        junk.add(0, $urandom_range(1), 128'($urandom));
+    +      push_fields(unit, junk);
+    +      junk = new($sformatf("%s window beats in shift", names[unit]));
+    +      for (int i = 0; i < cycles / 3; i++)
+    +        junk.add(0, $urandom_range(1), {$urandom, $urandom, $urandom, $urandom});
+    +      push_window_beats(unit, junk);
+    +    end
+    +    $display("[%0t] shift: %0d clk cycles of random scan, APB and stream inputs", $time, cycles);
+    +    fork
+    +      repeat (cycles) begin
+    +        @(posedge clk);
+    +        scan_in <= 8'($urandom);
+    +      end
+    +      repeat (int'(cycles * clk_period_ns / pclk_period_ns)) begin
+    +        @(posedge pclk);
+    +        lo_psel <= 1'($urandom);
+    +        hi_psel <= 1'($urandom);
+    +        s_penable <= 1'($urandom);
+    +        s_pwrite <= 1'($urandom);
+    +        s_paddr <= 12'($urandom);
+    +        s_pwdata <= $urandom;
+    +        s_pstrb <= 4'($urandom);
+    +        s_pprot <= 3'($urandom);
+    +      end
+    +    join
+    +
+    +    // Return the pins to idle
+    +    @(posedge pclk);
+    +    lo_psel <= 0;
+    +    hi_psel <= 0;
+    +    s_penable <= 0;
+    +    s_pwrite <= 0;
+    +    @(posedge clk);
+    +    scan_in <= 0;
+    +  endtask
+    +
+    +  // Shift with every clock gate open. The registers behind the gates then load on every edge,
+    +  // so the traffic is lost, but no control output may be unknown at any clock edge, the block
+    +  // must leave the mode, and the first frame after a core reset must match the model.
+       task automatic test_open_gates();
+         zb_regs set[2];
+    +    watch_controls = 1;
+         both_resets(1, 1, HI);
+    -    conf_fixed = 255;
+    +    shift_random(1500);
+    +
+    +    // Close the gates in capture, then leave test mode under both resets
+    +    @(posedge clk);
+    +    #(clk_period_ns * 0.1);
+    +    scan_en = 0;
+    +    repeat (20) @(posedge clk);
+    +    both_resets(0, 0, LO);
+    +
+    +    // Reset the core alone and run a checked frame with the upstream pausing between pixels
+    +    core_reset(4, 0.66);
+    +    wait_both_not_pending(4);
+         set_stalls(LO, 30, 0, 0, 0);
+         set_stalls(HI, 30, 0, 0, 0);
+    -    for (int unit = 0; unit < 2; unit++) begin
+    +    for (int unit = 0; unit < 2; unit++)
+           set[unit] = random_set(2 - unit, 1 + unit, 0);
+    -      for (int i = 0; i < 16; i++)
+    -        set[unit].set_weight(i, 224);
+    -    end
+         checked_frames(set[LO], set[HI]);
+    -    conf_fixed = -1;
+         set_stalls(LO, 0, 0, 0, 0);
+         set_stalls(HI, 0, 0, 0, 0);
+    -
+    -    // Close the gates and leave test mode
+    -    both_resets(0, 0, LO);
+    +    watch_controls = 0;
+    +    $display("[%0t] control outputs checked for unknown values at %0d clk and %0d pclk edges",
+    +             $time, watched_clk_edges, watched_pclk_edges);
+       endtask
+     
+       // The DMA sends the first beat of the next frame's first window, with tlast 0, in place of
+
 The abstract
 ------------
 
