@@ -93,9 +93,10 @@ The worst path of each check on release 1.4 (`make worst_paths`):
 
 Each release is named by its commit.
 
-- Release 1.4's design files, bench and sign-off configuration are those
-  of `923f5d5`, apart from the reason text of the pair's pending row. Its
-  run record is `runs/2026-12-23-r-release-14.rst`. The pair tests of `make
+- Release 1.4 is commit `c7e1249`, which adds the records of the run on
+  `923f5d5` to it. Its design files, bench and sign-off configuration equal
+  those of `923f5d5`, apart from the reason text of the pair's pending row
+  (`runs/2026-12-23-r-release-14.rst`). The pair tests of `make
   mutant_tests` came after `923f5d5` and were run by hand.
 - Release 1.3 is commit `e9715dd`, which adds the records of the run on
   `938ef69` to it. Its design files, bench and sign-off configuration equal
@@ -118,8 +119,10 @@ Each release is named by its commit.
 Release 1.4 is closed: `zblend` is signed off (SIGNOFF PASS, and SIGNOFF
 PASS with `--release`, on `923f5d5`), and `zblend_pair` is open only on its
 `tool:` slack row, with the flat timing that stands in for it passing. CI
-(`.ci/run`) passed all 13 steps from a clean clone of `923f5d5` with an
-empty HOME in 15.1 minutes, while the release run shared the machine.
+(`.ci/run`) passed all 13 steps with an empty HOME from clean clones of
+`923f5d5` (15.1 minutes, while the release run shared the machine) and of
+`3564a46` (13.8 minutes), which differs from release 1.4 only in a run
+record.
 
 Closed on `main` since 1.3:
 
