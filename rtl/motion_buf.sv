@@ -15,6 +15,7 @@ module motion_buf (
   input  logic        pix_buf,
   input  logic [5:0]  pix_col,
   input  logic [4:0]  pix_row,
+  input  logic        macro_test,
 
   output logic [9:0]  mv_x,
   output logic [9:0]  mv_y,
@@ -111,13 +112,14 @@ module motion_buf (
     assign write_here = write_q && (write_buf_q == 1'(macro));
     assign address    = {1'b0, write_here ? write_addr_q : read_addr_q[macro]};
 
-    ram_64x28 u_ram (
-      .clk   (clk),
-      .ce    (write_here || read_q[macro]),
-      .we    (write_here),
-      .addr  (address),
-      .wdata (write_data_q),
-      .rdata (read_data[macro])
+    ram_64x28 #(.KEY(28'(zblend_pkg::macro_key(8 + macro)))) u_ram (
+      .clk    (clk),
+      .ce     (write_here || read_q[macro]),
+      .we     (write_here),
+      .addr   (address),
+      .wdata  (write_data_q),
+      .bypass (macro_test),
+      .rdata  (read_data[macro])
     );
   end
 

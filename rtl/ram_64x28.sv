@@ -1,12 +1,17 @@
 // Motion field macro wrapper
-module ram_64x28 (
+module ram_64x28 #(
+  parameter logic [27:0] KEY = '0
+) (
   input  logic        clk,
   input  logic        ce,
   input  logic        we,
   input  logic [5:0]  addr,
   input  logic [27:0] wdata,
+  input  logic        bypass,
   output logic [27:0] rdata
 );
+
+  logic [27:0] macro_data;
 
   fakeram7_64x28 u_macro (
     .clk     (clk),
@@ -14,7 +19,24 @@ module ram_64x28 (
     .we_in   (we),
     .addr_in (addr),
     .wd_in   (wdata),
-    .rd_out  (rdata)
+    .rd_out  (macro_data)
   );
+
+  // Build the test word from the macro's own pins
+  // The address mux and the enable and write terms in front of the macro
+  // reach no register, so the word takes them in for scan to observe.
+  logic [7:0]  pins;
+  logic [27:0] test_word;
+
+  assign pins = {we, ce, addr};
+
+  always_comb begin
+    for (int i = 0; i < 28; i++) begin
+      test_word[i] = wdata[i] ^ pins[i % 8] ^ KEY[i];
+    end
+  end
+
+  // Read the test word in place of the macro in scan capture
+  assign rdata = bypass ? test_word : macro_data;
 
 endmodule

@@ -15,6 +15,7 @@ module ref_buf (
   input  logic              rd_buf,
   input  logic [6:0]        rd_xi,
   input  logic [5:0]        rd_yi,
+  input  logic              macro_test,
   output logic [3:0][239:0] bank_word
 );
 
@@ -107,13 +108,14 @@ module ref_buf (
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar macro = 0; macro < 8; macro++) begin : g_ram
-    ram_64x256 u_ram (
-      .clk   (clk),
-      .ce    (enable_q[macro]),
-      .we    (write_q[macro]),
-      .addr  (address_q[macro]),
-      .wdata ({16'h0000, write_data_q}),
-      .rdata (read_data[macro])
+    ram_64x256 #(.KEY(zblend_pkg::macro_key(macro))) u_ram (
+      .clk    (clk),
+      .ce     (enable_q[macro]),
+      .we     (write_q[macro]),
+      .addr   (address_q[macro]),
+      .wdata  ({16'h0000, write_data_q}),
+      .bypass (macro_test),
+      .rdata  (read_data[macro])
     );
   end
 

@@ -17,6 +17,7 @@ module ref_path #(
   input  logic [5:0]                rd_yi,
   input  logic [5:0]                rd_fy,
   input  logic [COEF_PHASES*32-1:0] coef,
+  input  logic                      macro_test,
   output logic [9:0]                ref_y,
   output logic [9:0]                ref_cb,
   output logic [9:0]                ref_cr
@@ -61,6 +62,7 @@ module ref_path #(
     .rd_buf     (rd_buf),
     .rd_xi      (rd_xi),
     .rd_yi      (rd_yi),
+    .macro_test (macro_test),
     .bank_word  (bank_word)
   );
 

@@ -121,6 +121,21 @@ module zblend
     .rst_n     (apb_rst_n)
   );
 
+  // Test register of the macro bypass
+  // Only a scan load sets it, and the core reset clears it, so test-mode
+  // frames, which follow a core reset, read the macros. The attribute keeps
+  // synthesis from reading a register that no function loads as a constant.
+  (* keep *) logic macro_test_q;
+  logic            macro_test;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      macro_test_q <= 1'b0;
+    end
+  end
+
+  assign macro_test = s_test_mode & macro_test_q;
+
   // Register file and active set
   logic [SET_BITS-1:0]      prog_set;
   logic                     load_req;
@@ -335,6 +350,7 @@ module zblend
     .pix_buf    (pix_buf),
     .pix_col    (pix_col),
     .pix_row    (pix_row),
+    .macro_test (macro_test),
     .mv_x       (mv_x),
     .mv_y       (mv_y),
     .mv_conf    (mv_conf)
@@ -425,6 +441,7 @@ module zblend
     .rd_yi    (rd_yi),
     .rd_fy    (rd_fy),
     .coef     (act_coef),
+    .macro_test (macro_test),
     .ref_y    (ref_y),
     .ref_cb   (ref_cb),
     .ref_cr   (ref_cr)

@@ -46,4 +46,19 @@ package zblend_pkg;
     return {8'd0, frac, 8'd64 - frac, 8'd0};
   endfunction
 
+  // Test word key of macro k
+  // A xorshift sequence gives each of the ten macros its own pattern.
+  function automatic logic [255:0] macro_key(input int index);
+    logic [31:0]  state;
+    logic [255:0] key;
+    state = 32'h9E37_79B9 ^ (32'(index + 1) * 32'h85EB_CA6B);
+    for (int i = 0; i < 256; i++) begin
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      key[i] = state[0];
+    end
+    return key;
+  endfunction
+
 endpackage
