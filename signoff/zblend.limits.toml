@@ -30,28 +30,36 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
+# scan capture at the shift clock, where the macros' test bypass is on
+[[timing.clock]]
+name = ["clk"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+optional = true
+
 [[timing.clock]]
 name = ["pclk"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
 name = ["*"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 uncertainty_ns = [0.008, 0.027]
 
 # APB toward the parent's bridge
 [[timing.port]]
 name = ["psel", "s_p*"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # APB toward the abutted instance
 [[timing.port]]
 name = ["n_p*"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_ns = [0.0, 0.32]
 output_ns = [0.0, 0.32]
 
@@ -64,7 +72,7 @@ output_ns = [0.0, 0.32]
 
 [[timing.port]]
 name = ["s_*", "n_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 35.0]
 output_pct = [0.0, 35.0]
 
@@ -77,14 +85,14 @@ output_ns = [0.0, 0.36]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
 # drivers and loads
 [[timing.port]]
 name = ["*"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
