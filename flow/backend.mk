@@ -189,3 +189,9 @@ eco_drill:
 		-r flow/gds_merge.py
 	signoff run signoff/$(DESIGN)_drill.toml -D drill=$(DRILL_BUILD) --only frozen -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/$(notdir $(DRILL_BUILD))
+
+# Worst setup path from each macro's read pins in func at SS
+.PHONY: macro_read_paths
+macro_read_paths:
+	CORNER=ss READ_MODE=func READ_DEF=$(SIGNOFF_BLOCK)/layout/final.def READ_SPEF=$(SIGNOFF_BLOCK)/parasitics/SS.spef \
+		READ_REPORT=$(BUILD)/macro_read_ss.rpt $(PNR) scripts/macro_read_paths.tcl | tee $(BUILD)/macro_read_paths.txt
