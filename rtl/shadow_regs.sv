@@ -117,11 +117,15 @@ module shadow_regs
   // A frame counts as busy from frame_go until the core has left idle
   assign frame_busy  = ~core_idle | go_wait_q;
   assign busy        = start_q | interp_busy;
-  assign fsync_error = fsync_rise & (frame_busy | frame_pend_q);
+  // A frame sync that finds one waiting for the reload after a core reset
+  // replaces it. Neither has started a frame, so nothing is lost.
+  assign fsync_error = fsync_rise & (frame_busy | (frame_pend_q & ~need_q));
 
   // Load on a frame sync, at once for a reload, or at once after a core reset
+  // A frame waits for the reload after a core reset, and with it for presetn,
+  // so that it never starts on the default set.
   assign load = req_sync & ~ack_q & ~frame_busy & ~busy & (imm | need_q | frame_pend_q);
-  assign go   = frame_pend_q & ~frame_busy & ~busy & ~load;
+  assign go   = frame_pend_q & ~frame_busy & ~busy & ~load & ~need_q;
 
   // Acknowledge loads and start frames
   always_ff @(posedge clk) begin
