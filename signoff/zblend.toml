@@ -17,6 +17,10 @@ sdc = ["constraints/zblend_func.sdc"]
 name = "shift"
 sdc = ["constraints/zblend_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/zblend_capture.sdc"]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
@@ -70,5 +74,5 @@ reason = "asserted asynchronously, released through a two-stage synchronizer in 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 reason = "in test mode the synchronizers are bypassed, so the reset pins act directly"
