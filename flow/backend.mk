@@ -16,7 +16,7 @@ VIEWS := $(BUILD)/views
 HANDOFF := $(BUILD)/handoff
 CORNER_NAMES := ss tt ff
 BACKEND_COMMON := flow/settings.tcl flow/setup.tcl flow/reports.tcl \
-	constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+	constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_capture.sdc
 
 .PHONY: cts route eco vt final clock_report liberty_agree slvt_share power_corners worst_paths utilization FORCE
 cts: $(BUILD)/cts.odb
@@ -89,10 +89,10 @@ $(BUILD)/final.stamp: FORCE | $(BUILD)/vt.odb
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/final.stamp
 	$(PNR) $(PNR_LOG) $(BUILD)/final.log flow/final.tcl
 	for corner in $(CORNER_NAMES); do \
-		for set in func shift free; do \
+		for set in func shift capture free; do \
 			CORNER=$$corner MODEL_SET=$$set $(PNR) $(PNR_LOG) $(BUILD)/model_$${corner}_$$set.log flow/timing_model.tcl || exit 1; \
 		done; \
-		python3 flow/merge_models.py $(foreach set,func shift free,$(VIEWS)/models/$(DESIGN)_$${corner}_$(set).lib) \
+		python3 flow/merge_models.py $(foreach set,func shift capture free,$(VIEWS)/models/$(DESIGN)_$${corner}_$(set).lib) \
 			$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_$$corner.lib || exit 1; \
 	done
 	@test -s $@
@@ -109,7 +109,7 @@ $(HANDOFF)/$(DESIGN).gds: $(VIEWS)/$(DESIGN).gds
 	for corner in $(CORNER_NAMES); do \
 		cp $(VIEWS)/$(DESIGN)_$$corner.lib $(HANDOFF)/ && cp $(VIEWS)/$(DESIGN).spef $(HANDOFF)/$(DESIGN)_$$corner.spef || exit 1; \
 	done
-	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc flow/$(DESIGN).pins $(HANDOFF)/
+	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_capture.sdc flow/$(DESIGN).pins $(HANDOFF)/
 	@echo "hand-off in $(HANDOFF)"
 
 $(HANDOFF)/MANIFEST: $(HANDOFF)/$(DESIGN).gds
@@ -119,16 +119,16 @@ $(HANDOFF)/MANIFEST: $(HANDOFF)/$(DESIGN).gds
 		done ) > $@.new && mv $@.new $@
 	@cat $@
 
-# Insertion delay and skew at every corner in both modes, from the final layout
+# Insertion delay and skew at every corner in every mode, from the final layout
 clock_report: $(VIEWS)/$(DESIGN).gds
-	@status=0; for mode in func shift; do for corner in $(CORNER_NAMES); do \
+	@status=0; for mode in func shift capture; do for corner in $(CORNER_NAMES); do \
 		CORNER=$$corner CLOCK_MODE=$$mode CLOCK_DEF=$(VIEWS)/$(DESIGN).def CLOCK_SPEF=$(VIEWS)/$(DESIGN).spef \
 			$(PNR) scripts/clock_report.tcl || status=1; \
 	done; done; exit $$status
 
-# Each hand-off model against the block's own timing at its corner, in both modes
+# Each hand-off model against the block's own timing at its corner, in every mode
 liberty_agree: $(HANDOFF)/MANIFEST
-	@status=0; for corner in $(CORNER_NAMES); do for mode in func shift; do \
+	@status=0; for corner in $(CORNER_NAMES); do for mode in func shift capture; do \
 		CORNER=$$corner AGREE_MODE=$$mode VIEWS=$(VIEWS) AGREE_SIDE=block $(PNR) scripts/liberty_agree.tcl || exit 1; \
 		CORNER=$$corner AGREE_MODE=$$mode VIEWS=$(VIEWS) AGREE_LIB=$(HANDOFF)/$(DESIGN)_$$corner.lib \
 			AGREE_SIDE=model $(PNR) scripts/liberty_agree.tcl || status=1; \
@@ -153,7 +153,7 @@ power_corners:
 # The sign-off reports hold no gating path, so the gating report times the
 # gates' enables on the sign-off layout and extraction.
 worst_paths:
-	for mode in func shift; do for corner in SS FF; do \
+	for mode in func shift capture; do for corner in SS FF; do \
 		CORNER=$$(echo $$corner | tr A-Z a-z) GATING_MODE=$$mode GATING_OUT=$(BUILD)/gating/$$mode/$$corner \
 			GATING_DEF=$(SIGNOFF_BLOCK)/layout/final.def \
 			GATING_SPEF=$(SIGNOFF_BLOCK)/parasitics/$$corner.spef \
@@ -195,3 +195,10 @@ eco_drill:
 macro_read_paths:
 	CORNER=ss READ_MODE=func READ_DEF=$(SIGNOFF_BLOCK)/layout/final.def READ_SPEF=$(SIGNOFF_BLOCK)/parasitics/SS.spef \
 		READ_REPORT=$(BUILD)/macro_read_ss.rpt $(PNR) scripts/macro_read_paths.tcl | tee $(BUILD)/macro_read_paths.txt
+
+# Cell density in the macro channels and the centre strip, on the global
+# routes unless DENSITY_DEF names another layout
+DENSITY_DEF ?= $(BUILD)/groute.def
+.PHONY: channel_density
+channel_density:
+	CHECK_DEF=$(DENSITY_DEF) $(PNR) scripts/channel_density.tcl | tee $(BUILD)/channel_density.txt

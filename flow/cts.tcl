@@ -140,9 +140,12 @@ repair_design
 repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 12
 
-# Repair hold in shift
-# func holds scan_en at 0, which hides the scan paths from QN to SI.
+# Repair hold in shift and capture
+# func holds scan_en at 0, which hides the scan paths from QN to SI, and
+# s_test_mode at 0, which hides the macros' test words.
 read_mode shift
+repair_timing -hold -hold_margin 12
+read_mode capture
 repair_timing -hold -hold_margin 12
 read_mode func
 repair_timing -setup -setup_margin 40

@@ -26,6 +26,9 @@ repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 10
 read_mode shift
 repair_timing -hold -hold_margin 10
+read_mode capture
+repair_timing -hold -hold_margin 10
+read_mode shift
 
 # Repair hold from s_scan_en to the test pins
 # Both modes hold s_scan_en by case analysis, which hides its own paths. It

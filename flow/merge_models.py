@@ -1,13 +1,15 @@
-# Merge the timing models of both modes into one view
-"""Usage: merge_models.py FUNC.lib SHIFT.lib FREE.lib BLOCK.lef OUT.lib
+# Merge the timing models of the three modes into one view
+"""Usage: merge_models.py FUNC.lib SHIFT.lib CAPTURE.lib FREE.lib BLOCK.lef OUT.lib
 
-FUNC and SHIFT are written with each mode's case analysis on s_scan_en and
-s_test_mode, FREE with both test pins free. An arc that both modes time alike
-is written once. An arc that differs is written twice, under
-when "!s_test_mode" and when "s_test_mode", so that a parent's case analysis
-picks the mode's own figure. Arcs that neither mode times (those of the test
-pins themselves) come from FREE. The cell's area is the outline's, from the
-block's LEF, where the tool writes the sum of its cells.
+FUNC, SHIFT and CAPTURE are written with each mode's case analysis on
+s_scan_en and s_test_mode, FREE with both test pins free. An arc that every
+mode times alike is written once. An arc that differs is written under the
+condition of each mode ("!s_test_mode", "s_test_mode & s_scan_en",
+"s_test_mode & !s_scan_en"), or once under "s_test_mode" where shift and
+capture agree, so that a parent's case analysis picks the mode's own figure.
+Arcs that no mode times (those of the test pins themselves) come from FREE.
+The cell's area is the outline's, from the block's LEF, where the tool writes
+the sum of its cells.
 """
 
 import re
@@ -116,43 +118,46 @@ def conditioned(group, condition):
     raise SystemExit(f"merge: timing group without timing_type: {group[:3]}")
 
 
+MODES = (("func", "!s_test_mode"), ("shift", "s_test_mode & s_scan_en"), ("capture", "s_test_mode & !s_scan_en"))
+
+
 def main():
-    if len(sys.argv) != 6:
+    if len(sys.argv) != 7:
         raise SystemExit(__doc__)
-    func = read_model(sys.argv[1], "func")
-    shift = read_model(sys.argv[2], "shift")
-    free = read_model(sys.argv[3], "free")
-    for name, model in (("func", func), ("shift", shift)):
+    models = {name: read_model(path, name) for (name, _), path in zip(MODES, sys.argv[1:4])}
+    free = read_model(sys.argv[4], "free")
+    for name, model in models.items():
         if set(model["pins"]) != set(free["pins"]):
             raise SystemExit(f"merge: the {name} model has other pins than the free one")
 
     # Build each pin's arcs
     merged = {}
-    counts = {"both": 0, "by_mode": 0, "func_only": 0, "shift_only": 0, "free_only": 0}
+    counts = {"all": 0, "by_mode": 0, "some_modes": 0, "free_only": 0}
     for name, (_, _, free_groups) in free["pins"].items():
-        func_groups = keyed(func["pins"][name][2])
-        shift_groups = keyed(shift["pins"][name][2])
+        by_mode = {mode: keyed(models[mode]["pins"][name][2]) for mode, _ in MODES}
         free_keyed = keyed(free_groups)
         groups = []
-        for key in list(dict.fromkeys(list(func_groups) + list(shift_groups) + list(free_keyed))):
-            in_func, in_shift = key in func_groups, key in shift_groups
-            if in_func and in_shift:
-                if same(func_groups[key], func["templates"], shift_groups[key], shift["templates"]):
-                    groups.extend(func_groups[key])
-                    counts["both"] += 1
-                else:
-                    groups.extend(conditioned(group, "!s_test_mode") for group in func_groups[key])
-                    groups.extend(conditioned(group, "s_test_mode") for group in shift_groups[key])
-                    counts["by_mode"] += 1
-            elif in_func:
-                groups.extend(conditioned(group, "!s_test_mode") for group in func_groups[key])
-                counts["func_only"] += 1
-            elif in_shift:
-                groups.extend(conditioned(group, "s_test_mode") for group in shift_groups[key])
-                counts["shift_only"] += 1
-            else:
+        keys = [key for mode, _ in MODES for key in by_mode[mode]] + list(free_keyed)
+        for key in dict.fromkeys(keys):
+            present = [(mode, condition) for mode, condition in MODES if key in by_mode[mode]]
+            if not present:
                 groups.extend(free_keyed[key])
                 counts["free_only"] += 1
+                continue
+
+            def alike(mode_a, mode_b):
+                return same(by_mode[mode_a][key], models[mode_a]["templates"],
+                            by_mode[mode_b][key], models[mode_b]["templates"])
+
+            if len(present) == 3 and alike("func", "shift") and alike("func", "capture"):
+                groups.extend(by_mode["func"][key])
+                counts["all"] += 1
+                continue
+            counts["by_mode" if len(present) == 3 else "some_modes"] += 1
+            if key in by_mode["shift"] and key in by_mode["capture"] and alike("shift", "capture"):
+                present = [entry for entry in present if entry[0] == "func"] + [("shift", "s_test_mode")]
+            for mode, condition in present:
+                groups.extend(conditioned(group, condition) for group in by_mode[mode][key])
         merged[name] = groups
 
     # Write the free model's frame with the merged arcs and every template
@@ -164,7 +169,8 @@ def main():
     while index < len(lines):
         line = lines[index]
         if line.startswith("  lu_table_template(") and not templates_written:
-            output.extend(func["template_lines"] + shift["template_lines"] + free["template_lines"])
+            for model in list(models.values()) + [free]:
+                output.extend(model["template_lines"])
             templates_written = True
             while index < len(lines) and (lines[index].startswith("  lu_table_template(") or
                                           lines[index].startswith("    ") or lines[index] == "  }"):
@@ -199,18 +205,18 @@ def main():
         raise SystemExit(f"merge: no pin {missing}")
 
     text = "\n".join(output)
-    text = text.replace("/* generated-by:", "/* Merged by flow/merge_models.py from the func, shift and free models.\n   generated-by:", 1)
-    with open(sys.argv[4]) as handle:
+    text = text.replace("/* generated-by:", "/* Merged by flow/merge_models.py from the func, shift, capture and free models.\n   generated-by:", 1)
+    with open(sys.argv[5]) as handle:
         size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", handle.read(), re.M)
     if not size:
-        raise SystemExit(f"merge: no SIZE in {sys.argv[4]}")
+        raise SystemExit(f"merge: no SIZE in {sys.argv[5]}")
     area = float(size.group(1)) * float(size.group(2))
     text, count = re.subn(r"^    area : [\d.]+;$", f"    area : {area:.3f};", text, count=1, flags=re.M)
     if count != 1:
         raise SystemExit("merge: no cell area in the free model")
-    with open(sys.argv[5], "w") as handle:
+    with open(sys.argv[6], "w") as handle:
         handle.write(text)
-    print("merge: " + ", ".join(f"{key} {value}" for key, value in counts.items()) + f" arcs, area {area:.3f} um2, {sys.argv[5]}")
+    print("merge: " + ", ".join(f"{key} {value}" for key, value in counts.items()) + f" arcs, area {area:.3f} um2, {sys.argv[6]}")
 
 
 if __name__ == "__main__":

@@ -74,7 +74,7 @@ proc report_stage {name {spef ""}} {
     if {[regexp {area ([\d.]+) um} $text -> design_area]} {
         puts $metrics "design_area_um2 $design_area"
     }
-    foreach mode {shift func} {
+    foreach mode {shift capture func} {
         read_mode $mode $spef
         report_checks -corner ss -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
             > $build/${name}_${mode}_paths_ss.rpt

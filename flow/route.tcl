@@ -41,22 +41,26 @@ proc count_congestion {path} {
 set congested_edges [count_congestion $build/groute_congestion.rpt]
 puts "route: $congested_edges gcell edges over the adjusted capacity"
 
-# Repair on the global routes in both modes
+# Repair on the global routes in every mode
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 12
 read_mode shift
 repair_timing -hold -hold_margin 12
+read_mode capture
+repair_timing -hold -hold_margin 12
 read_mode func
 repair_design
 repair_test_nets
 
-# Repair hold again in both modes
+# Repair hold again in every mode
 # repair_design rebuffers nets that sit near their slew limits, and on the
 # SRAMs' long write-data nets that undid the hold buffers (-6.6 ps at FF).
 repair_timing -hold -hold_margin 12
 read_mode shift
+repair_timing -hold -hold_margin 12
+read_mode capture
 repair_timing -hold -hold_margin 12
 read_mode func
 detailed_placement

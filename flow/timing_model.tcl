@@ -50,8 +50,9 @@ file mkdir $views/models
 switch $model_set {
     func {write_model_sdc func $views/zblend_func_model.sdc 1; set model_sdc $views/zblend_func_model.sdc}
     shift {write_model_sdc shift $views/zblend_shift_model.sdc 1; set model_sdc $views/zblend_shift_model.sdc}
+    capture {write_model_sdc capture $views/zblend_capture_model.sdc 1; set model_sdc $views/zblend_capture_model.sdc}
     free {write_model_sdc func $views/zblend_free_model.sdc 0; set model_sdc $views/zblend_free_model.sdc}
-    default {error "model: MODEL_SET is func, shift or free, not $model_set"}
+    default {error "model: MODEL_SET is func, shift, capture or free, not $model_set"}
 }
 set ::clock_tree_built 1
 read_sdc $model_sdc

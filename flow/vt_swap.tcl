@@ -30,9 +30,9 @@ proc report_leakage {label} {
     }
 }
 
-# Report the worst slacks of both modes, leaving func loaded
+# Report the worst slacks of every mode, leaving func loaded
 proc report_slacks {label} {
-    foreach mode {shift func} {
+    foreach mode {shift capture func} {
         load_mode $mode
         puts [format "vt_swap: %s %s setup %.1f ps at SS, hold %.1f ps at FF" $label $mode \
             [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
@@ -226,13 +226,13 @@ proc electrical_failures {} {
     return $failures
 }
 
-# Undo the swaps of a batch until both modes meet their bounds
+# Undo the swaps of a batch until every mode meets its bounds
 # The cells on failing paths go back first, then the cells around them, and
 # the whole batch only where neither holds a swapped cell. After any undo the
 # check starts again from func.
 proc undo_failures {batch flavour} {
     set undone 0
-    set modes {func shift}
+    set modes {func shift capture}
     set index 0
     while {$index < [llength $modes]} {
         set mode [lindex $modes $index]
@@ -285,7 +285,7 @@ set setup_bound 32.0
 set hold_bound 10.0
 set bounds {}
 set electrical_before {}
-foreach mode {shift func} {
+foreach mode {shift capture func} {
     load_mode $mode
     dict set bounds $mode setup [expr {min($setup_bound, [worst_slack -max -corner ss])}]
     dict set bounds $mode hold [expr {min($hold_bound, [worst_slack -min -corner ff])}]
@@ -323,5 +323,5 @@ puts "vt_swap: [dict get $swapped SL] cells from SLVT to LVT, [dict get $swapped
 report_leakage after
 report_slacks after
 puts "vt_swap: [llength [electrical_pins]] slew, capacitance and fanout misses in func,\
-    [llength $electrical_before] in both modes before"
+    [llength $electrical_before] in every mode before"
 puts "vt_swap: done in [expr {[clock seconds] - $swap_start}] s"

@@ -248,7 +248,8 @@ def main():
     # Take the worst path of each view and hold it to the timer's worst slack
     # The reports give four digits in ns and the table six, so they agree to 0.06 ps.
     views = (("func setup SS", "func", "SS", "setup", "max"), ("func hold FF", "func", "FF", "hold", "min"),
-             ("shift setup SS", "shift", "SS", "setup", "max"), ("shift hold FF", "shift", "FF", "hold", "min"))
+             ("shift setup SS", "shift", "SS", "setup", "max"), ("shift hold FF", "shift", "FF", "hold", "min"),
+             ("capture setup SS", "capture", "SS", "setup", "max"), ("capture hold FF", "capture", "FF", "hold", "min"))
     gate_slacks = {"setup": [], "hold": []}
     for title, mode, corner, kind, side in views:
         folder = timing / mode / corner
