@@ -190,11 +190,17 @@ eco_drill:
 	signoff run signoff/$(DESIGN)_drill.toml -D drill=$(DRILL_BUILD) --only frozen -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/$(notdir $(DRILL_BUILD))
 
-# Worst setup path from each macro's read pins in func at SS
+# Worst setup path from each macro's read pins in func at SS, and the bypass
+# paths: timed in capture at SS and FF, and absent from func
 .PHONY: macro_read_paths
 macro_read_paths:
 	CORNER=ss READ_MODE=func READ_DEF=$(SIGNOFF_BLOCK)/layout/final.def READ_SPEF=$(SIGNOFF_BLOCK)/parasitics/SS.spef \
 		READ_REPORT=$(BUILD)/macro_read_ss.rpt $(PNR) scripts/macro_read_paths.tcl | tee $(BUILD)/macro_read_paths.txt
+	for run in "capture ss SS" "capture ff FF" "func ss SS" "func ff FF"; do set -- $$run; \
+		BYPASS_PATHS=1 CORNER=$$2 READ_MODE=$$1 READ_DEF=$(SIGNOFF_BLOCK)/layout/final.def \
+			READ_SPEF=$(SIGNOFF_BLOCK)/parasitics/$$3.spef READ_REPORT=$(BUILD)/bypass_$$1_$$2.rpt \
+			$(PNR) scripts/macro_read_paths.tcl | tee -a $(BUILD)/macro_read_paths.txt || exit 1; \
+	done
 
 # Cell density in the macro channels and the centre strip, on the global
 # routes unless DENSITY_DEF names another layout

@@ -29,8 +29,47 @@ set_operating_conditions -analysis_type on_chip_variation
 read_spef $env(READ_SPEF)
 puts "read_paths: corner $corner, mode $mode, $env(READ_DEF), $env(READ_SPEF)"
 
-# Report the worst setup path from each macro's read data
 set_cmd_units -time ns -capacitance fF
+
+# Time the bypass paths from the macros' input registers
+# They run through the test words into the crossbar's column registers and
+# the motion vector, and only capture has them.
+if {[info exists env(BYPASS_PATHS)]} {
+    set sources [get_cells {u_ref_path.u_ref_buf.write_data_q* u_ref_path.u_ref_buf.address_q*
+        u_ref_path.u_ref_buf.enable_q* u_ref_path.u_ref_buf.write_q* u_motion_buf.write_*
+        u_motion_buf.read_addr_q* u_motion_buf.read_q* macro_test_q*}]
+    set sink_cells [get_cells {u_ref_path.u_win_xbar.column_* u_motion_buf.mv_*}]
+    set sinks {}
+    foreach cell $sink_cells {
+        lappend sinks {*}[get_pins [get_full_name $cell]/D]
+    }
+    puts "bypass_paths: [llength $sources] macro input registers, [llength $sinks] data pins of the registers behind the macros"
+    if {![llength $sources] || ![llength $sinks]} {
+        puts "FAIL bypass_paths: no register found on one side"
+        exit 1
+    }
+    set delay [expr {$corner eq "ff" ? "min" : "max"}]
+    set ends [find_timing_paths -from $sources -to $sinks -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        puts "bypass_paths: no $delay path in $mode at $corner"
+        exit [expr {$mode eq "capture"}]
+    }
+    set end [lindex $ends 0]
+    puts [format "bypass_paths: worst %s slack %.4f ns in %s at %s, from %s to %s" $delay [get_property $end slack] \
+        $mode $corner [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    if {$mode ne "capture"} {
+        puts "FAIL bypass_paths: $mode times a bypass path"
+        exit 1
+    }
+    if {[info exists env(READ_REPORT)]} {
+        report_checks -from $sources -to $sinks -path_delay $delay -format full_clock_expanded \
+            -fields {slew cap fanout input_pins} -digits 4 > $env(READ_REPORT)
+        puts "bypass_paths: wrote $env(READ_REPORT)"
+    }
+    exit 0
+}
+
+# Report the worst setup path from each macro's read data
 set macros [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
 if {[llength $macros] != 10} {
     puts "FAIL read_paths: [llength $macros] macros, not 10"
