@@ -366,12 +366,13 @@ below, with their outcome on release 1.2.
        tested by scan.
      - serious
      - None in 1.2: a test-mode bypass changes the SRAM wrappers and
-       their paths, which this release leaves as they are. The plan
-       states it as a limit of scan.
-     - ``make scan_capture_faults`` shows the case: 400 bits of the good
-       run's unload, in the crossbar's column flops, are unknown and left
-       out of every comparison
-     - open
+       their paths, which that release left as they were. Release 1.5
+       adds the bypass in each wrapper, selected by ``s_test_mode`` and
+       the test register ``macro_test_q`` (R5.1 to R5.5).
+     - ``make scan_capture`` with the test register at 1, no unknown bit
+       in the unload and none left out; the bypass faults of
+       ``make scan_capture_faults``
+     - fixed in 1.5
    * - S4
      - The plan called ``s_scan_en`` a constant that changes only with the
        mode, but it falls before each capture edge and rises after it, and
@@ -677,4 +678,98 @@ mode a core reset of one edge leaves the tile count from before the reset
 PENDING to clear before a frame sync, and the bench is locked for this
 release. The pair test of ``make mutant_tests`` sends a frame sync about
 5 ns after a core reset of three cycles and sees both instances start on the
-default set. It accepts either set, so N1 stays open.
+default set. It accepts either set, so N1 stays open in release 1.4.
+Release 1.5 closes both (R5.2 and R5.4 below).
+
+Macro bypass and frame start
+----------------------------
+
+Release 1.5 adds a test bypass to each macro wrapper (S3) and makes the
+frame start wait for the reload after a core reset (N1, and with it N2).
+Before the RTL was written, the change plan was reviewed against the
+requirements, the plan, the specification, the interface and this table,
+with the RTL of the buffers, the crossbar, the shadow registers and the
+frame control, both constraint sets and the records of scan capture and of
+release 1.4. Each case was checked against the RTL and the bench, and the
+plan was fixed before work began. The cases are below, with the outcome on
+release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R5.1
+     - The benches run checked blend frames in test mode with ``s_scan_en``
+       at 0 (the block's ``dr2`` and reset-at-clock-edge cases, the pair's
+       ``test_mode`` run). A bypass selected by ``s_test_mode`` alone
+       returns the test word on every read in those frames, so every
+       blended pixel is wrong, and an equivalence run with ``s_test_mode``
+       at 0 cannot see it.
+     - serious
+     - The select is ``s_test_mode`` and the test register
+       ``macro_test_q``, which the core reset clears and which otherwise
+       holds. Capture patterns load it with 1, and test-mode frames follow a
+       core reset.
+     - the 1.4 benches, unchanged, passing on the bypass commit
+       (``22a578f``); the block case that loads the register, resets the
+       core and checks a test-mode frame; ``make scan_capture`` with the
+       register at 1
+     - fixed
+   * - R5.2
+     - Both resets asserted, ``rst_n`` released and ``presetn`` held low
+       across two frame syncs. With ``go`` held by ``need_q`` alone, the
+       first sync waits, and the second finds it waiting and sets
+       ``held_q``. After ``presetn`` rises the first frame starts and the
+       second follows at once, and from then on every sync sets
+       ``ERROR.FSYNC`` and every frame runs back to back until the next
+       core reset.
+     - serious
+     - While ``need_q`` holds ``go``, a later frame sync replaces the
+       waiting one and sets neither ``ERROR.FSYNC`` nor ``held_q``.
+     - the block case of a core reset with ``presetn`` held low across two
+       frame syncs, then frames with ERROR reading 0
+     - fixed
+   * - R5.3
+     - The bypass was counted at about 2,100 two-input cells. Each of the
+       1,976 read bits needs a select against the macro's output and a term
+       that makes the ten words differ, or faults on the A/B select and the
+       first crossbar stage stay unseen behind equal words.
+     - minor
+     - The plan counts about 4,000 cells, and the cell density in the macro
+       channels is read at global route.
+     - the release record's cell counts and ``make channel_density``
+     - fixed
+   * - R5.4
+     - Once ``go`` waits for the reload, the tile count is loaded one edge
+       after the load, before any frame can start, so an N2 case cannot
+       fail on the 1.4 RTL with the N1 fix, and a change of its own to the
+       tile count shows nothing.
+     - minor
+     - N2 is closed by the N1 fix, with no change to the tile count, and a
+       bench case covers it.
+     - the block case of a one-edge core reset in test mode, then a frame
+       of another tile count
+     - fixed
+   * - R5.5
+     - The logic in front of the motion macros (the address mux and the
+       enable and write terms) lies between the registers and the macro
+       pins and is observed by no flop, unlike the reference buffer, whose
+       macro pins come straight from scan flops.
+     - minor
+     - The motion macros' test word is built from the wrapper's own
+       address, enable, write and data inputs, so scan observes that logic
+       through it.
+     - the faults planted in the motion buffer's address by
+       ``make scan_capture_faults``
+     - fixed
+
+One point was noted without a failing case. The ASAP7 scan flop's data-pin
+checks are partly conditioned on the scan enable, so ``shift`` might not
+time the bypass paths into the capture registers. The block therefore has a
+third sign-off mode, ``capture``.

@@ -33,24 +33,29 @@ file                  contents
 ``zblend_ff.spef``
 ``zblend_func.sdc``   the block's own constraints in ``func``
 ``zblend_shift.sdc``  the block's own constraints in ``shift``
+``zblend_capture.sdc``  the block's own constraints in ``capture``
 ``zblend.pins``       side, layer, offset and order of every pin
 ====================  ========================================================
 
 The kit's extraction rules have one RC corner, so the three SPEF files hold
 the same extraction. Each Liberty model was written in a session with its
-corner alone, in three parts (``func`` and ``shift`` with their case analysis,
-and one with the test pins free) that are merged into one cell:
+corner alone, in four parts (``func``, ``shift`` and ``capture`` with their
+case analysis, and one with the test pins free) that are merged into one
+cell:
 
-- An arc that differs between the modes carries ``when : "!s_test_mode"`` or
-  ``when : "s_test_mode"``, so your case analysis on ``s_test_mode`` selects
-  the mode's figure. Without it, both apply.
+- An arc that differs between the modes carries ``when : "!s_test_mode"``
+  (``func``), ``when : "s_test_mode & s_scan_en"`` (``shift``),
+  ``when : "s_test_mode & !s_scan_en"`` (``capture``), or
+  ``when : "s_test_mode"`` where shift and capture agree, so your case
+  analysis on both test pins selects the mode's figure. Without it, every
+  figure applies.
 - ``n_scan_en`` and ``n_test_mode`` carry the functions ``s_scan_en`` and
   ``s_test_mode``, and ``win_x[1:0]`` and ``win_y[1:0]`` the function ``0``,
   so that constants reach through the block.
 - The cell's area is the outline's.
 
 ``make liberty_agree`` compares each model with the routed block at its
-corner in both modes: 862 figures a corner and mode (setup and hold of every
+corner in each of the three modes: 862 figures a corner and mode (setup and hold of every
 input, early and late clock-to-output of every output), none more than 10 ps
 apart. The resets are left out, since they are bounded by ``set_max_delay``,
 which a model cannot carry.
@@ -317,9 +322,21 @@ netlists and sees it return after each chain's length.
 
 In capture, with ``s_test_mode`` at 1 and ``s_scan_en`` at 0, every clock
 gate follows its enable, so your patterns test the enable logic as any other
-logic. Give capture the shift clock's period: the block times capture paths
-only as ``func`` paths. ``make scan_capture`` loads the chains, gives one
-capture edge and checks what each gated flop unloads.
+logic. Load the test register ``macro_test_q`` with 1 in every capture
+pattern, so that the ten macro wrappers return their test words and the
+logic behind the macros is tested. Its position on the chains is in the
+scan-chain listing of ``make scan_shift``. A core reset clears it, so give
+one before any test-mode frame.
+
+Time capture as a mode of its own, at the shift clock's period, with
+``s_scan_en`` at 0 and ``s_test_mode`` at 1 as constants. The block is
+signed off in ``capture`` with ``zblend_capture.sdc`` at SS and FF, and the
+Liberty views carry its arcs under ``s_test_mode & !s_scan_en``, so your
+capture mode needs nothing else from the block. Every path of the pair in
+capture is also timed in ``func`` (at 909 ps) or in ``shift`` (the reset
+pins acting directly), so ``zblend_pair`` has no capture mode. ``make
+scan_capture`` loads the chains, gives one capture edge and checks what
+each flop unloads.
 
 The block carries spare cells for metal-only fixes (names ``spare_*``, the
 specification's "Spare cells"). They are dont_touch in the layout, except

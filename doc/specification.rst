@@ -20,12 +20,12 @@ colliding requests are listed in ``interface.rst``.
 Clocks, resets and modes
 ------------------------
 
-=========  ==========  ===============  =====================================
-clock      pin         ``func``         ``shift``
-=========  ==========  ===============  =====================================
-``clk``    west edge   909 ps           10 ns
-``pclk``   west edge   10 ns, async     10 ns
-=========  ==========  ===============  =====================================
+=========  ==========  ===============  ==========  ===========
+clock      pin         ``func``         ``shift``   ``capture``
+=========  ==========  ===============  ==========  ===========
+``clk``    west edge   909 ps           10 ns       10 ns
+``pclk``   west edge   10 ns, async     10 ns       10 ns
+=========  ==========  ===============  ==========  ===========
 
 ``rst_n`` resets the core (``clk``) and ``presetn`` the APB side (``pclk``).
 Both are active low, asserted asynchronously and released through a two-stage
@@ -338,6 +338,14 @@ with ``imm`` = 1. A request that is already pending is served at once while
 this reload, because the reload is carried by its own level and only a load
 clears it.
 
+No frame starts while ``need`` is 1. An ``s_fsync`` that comes during the
+reload is kept, and its frame starts on the reloaded set once the load and
+the interpolation are done. A later ``s_fsync`` during the same reload
+replaces the waiting one and sets neither ``ERROR.FSYNC`` nor a held frame,
+so the frame starts once. While ``presetn`` is low no request can be sent,
+so the reload and the frame wait for ``presetn`` to rise. ``interface.rst``
+gives the cycles that the wait takes.
+
 After ``presetn`` alone, ``req`` falls at once (an asynchronous reset), which
 withdraws a pending request. The programmed set is restored to its defaults
 at the second ``pclk`` edge after ``presetn`` falls, so a copy that the core
@@ -550,6 +558,14 @@ the estimate of 48,000 cells.
 ``COEF_PHASES`` stays at 32, because the cells removed served no function
 and the block is not padded back towards the estimate.
 
+Release 1.5 adds the macro bypass, which serves test alone (see "Modes and
+test"). Synthesis maps most of its selects into the A/B select and the
+crossbar's first stage, so it costs 1,650 synthesized cells (37,301 against
+35,651) rather than the 4,000 planned for two cells a read bit, and the
+hold buffers on the macros' input nets, which now also feed the test words,
+add more after placement. Nothing is padded or cut to meet the estimate of
+48,000.
+
 Units
 -----
 
@@ -665,14 +681,14 @@ Port budgets
 External delays are counted from the mean clock arrival at the registers,
 with ``min`` at 0. These are the limits:
 
-===========================================  ==========  ============
-ports                                        ``func``    ``shift``
-===========================================  ==========  ============
+===========================================  ==========  =========================
+ports                                        ``func``    ``shift`` and ``capture``
+===========================================  ==========  =========================
 ``psel``, ``s_p*`` (APB toward the bridge)   5 ns        5 ns
 ``n_p*`` (APB toward the other instance)     320 ps      320 ps
 other ``s_*`` and ``n_*``                    320 ps      3.5 ns (35%)
 west and east ports                          360 ps      4 ns (40%)
-===========================================  ==========  ============
+===========================================  ==========  =========================
 
 Each instance is signed off alone, so its constraints tighten the limits at
 the seam until two abutted instances add up to exactly one period. In the
@@ -721,8 +737,9 @@ APB response
     6 ns output delay, which is 1 ns tighter than the bridge needs.
 
 Test pins
-    ``s_scan_en`` and ``s_test_mode`` are 0 in ``func`` and 1 in ``shift``
-    and are set as constants in both modes, so their feedthroughs to
+    ``s_scan_en`` and ``s_test_mode`` are 0 in ``func`` and 1 in ``shift``,
+    ``capture`` holds ``s_scan_en`` at 0 and ``s_test_mode`` at 1, and they
+    are set as constants in every mode, so their feedthroughs to
     ``n_scan_en`` and ``n_test_mode`` are timed only in the views' free set.
     ``s_test_mode`` changes only when the tester changes mode.
     ``s_scan_en`` falls before each capture edge and rises after it, with
@@ -1492,12 +1509,13 @@ cells' power comes from the workload's activity on the final netlist.
 Modes and test
 --------------
 
-==========  ==========  ==========  ===============  =================
-mode        ``clk``     ``pclk``    ``s_scan_en``    ``s_test_mode``
-==========  ==========  ==========  ===============  =================
-``func``    909 ps      10 ns       0                0
-``shift``   10 ns       10 ns       1                1
-==========  ==========  ==========  ===============  =================
+===========  ==========  ==========  ===============  =================
+mode         ``clk``     ``pclk``    ``s_scan_en``    ``s_test_mode``
+===========  ==========  ==========  ===============  =================
+``func``     909 ps      10 ns       0                0
+``shift``    10 ns       10 ns       1                1
+``capture``  10 ns       10 ns       0                1
+===========  ==========  ==========  ===============  =================
 
 The design has full scan. There are eight chains, from ``s_scan_in[7:0]`` to
 ``n_scan_out[7:0]``, and every chain stays inside one clock. Chains 0 to 5
@@ -1505,7 +1523,8 @@ hold the ``clk`` registers and chains 6 and 7 the ``pclk`` registers, 940
 and 825 flops each in release 1.2 (``make scan_shift`` prints the lengths).
 The reset
 synchronizers' own flops have an asynchronous reset and stay off the chains,
-because ASAP7's scan flops have none. The macros are not scanned.
+because ASAP7's scan flops have none. The macros are not scanned, and each
+macro wrapper has a test bypass in their place (see "Macro bypass").
 
 Every clock gate is open while ``s_scan_en`` is 1, so every flop shifts in
 ``shift``. In capture the tester holds ``s_test_mode`` at 1, ``s_scan_en``
@@ -1516,17 +1535,43 @@ its enable, so a flop behind a closed gate keeps its loaded bit and every
 other flop takes its next state. ``make scan_capture`` checks this in a
 netlist simulation and sees a gate's enable stuck at 1 as a difference at
 the scan outputs, and ``make scan_capture_faults`` puts each enable stuck at
-0 and at 1 in turn and lists which faults the patterns see. Capture is not a
-sign-off mode of its own: its paths within a clock are those of ``func``,
-and the tester clocks it at the shift period.
+0 and at 1 in turn and lists which faults the patterns see.
+
+Capture is a sign-off mode of its own, ``capture``
+(``constraints/zblend_capture.sdc``), with both clocks at the shift period
+and the port budgets of ``shift``. Its paths within a clock are those of
+``func`` at the longer period, the reset pins acting directly as in
+``shift``, and the bypass paths from the macros' pins to the registers
+behind the macros, which only this mode times.
+
+Macro bypass
+    Each of the ten macro wrappers (``ram_64x256``, ``ram_64x28``) returns a
+    test word in place of the macro's read data while ``s_test_mode`` and
+    the test register ``macro_test_q`` are both 1. ``macro_test_q`` is a
+    scan flop on a ``clk`` chain. The core reset clears it and it otherwise
+    holds, so only a scan load sets it. Capture patterns load it with 1.
+    Test-mode frames follow a core reset, so they read the macros as in
+    ``func``. Bit i of the test word is the wrapper's write data bit i,
+    XORed with bit i mod 8 of ``{we, ce, addr}`` and with bit i of a key
+    that differs for each wrapper. The ten words therefore differ even when
+    their pins are equal, and a scan load can set every input of the A/B
+    select, of both crossbar stages and of the motion vector logic. In the
+    reference buffer the macro pins come straight from scan flops. In the
+    motion buffer the address mux and the enable and write terms lie between
+    the registers and the pins, and scan observes them through the word.
+    In ``func`` ``s_test_mode`` is 0, so the read path is the macro's own,
+    with one select behind it. The read path kept 115.9 ps of setup at SS on
+    the first layout of the bypass, against 213.6 ps on release 1.4
+    (``make macro_read_paths``), so the bypass was not merged into the A/B
+    select.
 
 Scan has these limits in capture:
 
-- The macros are not scanned and their read data is not set by any load,
-  so the registers that take it capture an unknown word, and the logic
-  between the macros' outputs and those registers is not tested by scan. A
-  test-mode bypass in the SRAM wrappers would remove that. Release 1.2 does
-  not change the wrappers.
+- The macros themselves are not tested by scan. Their read pins, and the
+  select input that takes them, are not observed, because the select takes
+  the test word whenever the patterns run. A fault on a branch of a macro
+  input net that feeds the macro pin alone is unseen too, since the test
+  word is built from the net ahead of that branch.
 - The resets are held high, so the reset terms of the enables and the
   registers' reset legs are not tested.
 - An enable stuck at 1 is unseen behind the gates that "Clock gating"
