@@ -63,8 +63,9 @@ module frame_ctrl (
 
   // Tiles in the frame
   // The product changes only at a reset or a set load, so the count takes it
-  // at the edge after either. Outside test mode the core reset lasts at least
-  // two edges, the first of which sets the default tiles.
+  // at the edge after either. No frame starts before the reload that follows
+  // a core reset, so a reset too short to load the default product leaves no
+  // stale count in a frame.
   clock_gate u_tile_count_gate (
     .clk         (clk),
     .enable      (!rst_n || set_loaded),

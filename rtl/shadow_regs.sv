@@ -104,9 +104,11 @@ module shadow_regs
   );
 
   // Detect the frame sync edge
+  // The edge register resets to 1, so that a level still high when a core
+  // reset ends is not taken as a new frame sync.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fsync_q <= 1'b0;
+      fsync_q <= 1'b1;
     end else begin
       fsync_q <= fsync;
     end
