@@ -769,6 +769,96 @@ release 1.5.
        ``make scan_capture_faults``
      - fixed
 
+Once the RTL was written, it went to one more reviewer who had no part in
+it, with the specification's sections on scan, resets and the reference
+buffer. The reviewer worked concrete cases: shift to capture to ``func``, a
+core reset with the test register at 1, each reset alone around a frame
+sync, and ``presetn`` held low. Three of them were run on both the 1.4 and
+the 1.5 RTL in a small pair harness that drives the ports and the APB bus
+and reads each instance's frame start and active set, without pixel
+streams. Their cases are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R5.6
+     - ``s_fsync`` held high across a core reset of three cycles. The edge
+       register in ``shadow_regs`` is reset to 0, so the first edge after
+       the release sees a rising edge that did not happen, and a frame
+       starts after the reload. The upstream stage shares the core reset
+       and sends its frame after the next real frame sync, which finds this
+       frame running, sets ERROR.FSYNC and is held, and from then on frames
+       run back to back. Seen in a run on both 1.4 and 1.5.
+     - serious
+     - The edge register resets to 1, so a level still high when the reset
+       ends is not a frame sync. The specification says so.
+     - the bench case of ``s_fsync`` held high across a core reset
+     - fixed
+   * - R5.7
+     - APB reset alone with a programmed set active. A frame sync while
+       ``presetn`` is low, or up to 29 ``clk`` cycles after it rises,
+       starts both instances on the old set while FRAME reads the defaults,
+       and one 30 cycles after the rise starts ``u_lo`` on the old set and
+       ``u_hi`` on the defaults. Seen in a run, the same on 1.4 and 1.5,
+       against the promise that after either reset alone the core runs the
+       set that the registers read back.
+     - serious
+     - In 1.5, whose ``func`` may change only at the frame start after a
+       core reset, the specification and the interface give the case, and
+       the parent asserts ``rst_n`` with every ``presetn`` or sends no frame
+       sync until PENDING reads 0. A later release can carry a level that
+       a reset reload is owed into the ``clk`` domain and hold ``go`` on it.
+     - the specification's COMMIT handshake and the interface's "Requests
+       that meet"
+     - open
+   * - R5.8
+     - After a core reset the frame waits for the APB side without a bound:
+       while ``presetn`` is low, plus about 50 cycles after it rises (seen
+       in a run), with the upstream stage stalled. If ``presetn`` rises more
+       than about 117,700 cycles after the last frame sync, the frame is
+       still running at the next one, which sets ERROR.FSYNC, and frames run
+       back to back until the delay is made up. R5.2's outcome holds only if
+       ``presetn`` rises within that time.
+     - serious
+     - No RTL change. The interface gives the wait and the overrun, and the
+       integration notes tell the parent to release ``presetn`` no later than
+       ``rst_n`` and to keep ``pclk`` running.
+     - the interface's "Requests that meet"; the R5.2 bench case releases
+       ``presetn`` within that time
+     - listed
+   * - R5.9
+     - Every capture pattern loads the test register with 1, so a stuck-at-1
+       on ``macro_test`` or on one wrapper's select gives the good unload,
+       while in ``func`` that macro's reads return the test word.
+     - minor
+     - The specification lists it among the faults that scan leaves
+       unseen. A test-mode frame after a core reset sees it.
+     - the specification's scan limits
+     - listed
+   * - R5.10
+     - An APB reset alone leaves the test register at 1, and a core reset
+       while ``s_scan_en`` is 1 does not clear it, because the scan flop
+       takes its scan input. The specification did not say what clears it.
+     - minor
+     - The specification states that only a core reset with ``s_scan_en``
+       at 0 clears it, given before any test-mode frame and before
+       ``s_test_mode`` falls.
+     - the block case that loads the register and resets the core
+     - fixed
+
+The same review noted, without a failing case, that the keys of buffers A
+and B differ in 115 to 135 of the 240 bits read and those of the two motion
+macros in 18 of 28, that after a core reset both instances of the pair now
+start their frames on the same edge instead of one cycle apart, and that a
+bench case for N1 must start with PENDING at 0 or it passes on 1.4 too.
+
 One point was noted without a failing case. The ASAP7 scan flop's data-pin
 checks are partly conditioned on the scan enable, so ``shift`` might not
 time the bypass paths into the capture registers. The block therefore has a

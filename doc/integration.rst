@@ -229,6 +229,17 @@ reset ``rst_n`` with the block. After a core reset the block drops the beats
 of each stream up to that stream's start-of-frame marker, and all sources
 must start again at a frame boundary with it.
 
+After a core reset no frame starts until the APB side has reloaded the
+programmed set, so release ``presetn`` no later than ``rst_n`` and keep
+``pclk`` running. A frame sync that comes meanwhile waits, and the upstream
+stage stalls on its first pixel. If ``presetn`` stays low for longer than
+about 117,700 ``clk`` cycles after the last frame sync, the delayed frame is
+still running at the next frame sync, which sets ERROR.FSYNC. Assert
+``rst_n`` together with every ``presetn``, or send no frame sync from the
+fall of ``presetn`` until PENDING reads 0: a frame sync in that time after
+an APB reset alone can start a frame on the set from before the reset
+(``interface.rst``, "Requests that meet").
+
 APB
 ---
 

@@ -176,6 +176,43 @@ COMMIT in the same ``pclk`` cycle as the   the reload and the COMMIT are one loa
 APB side starts a reset reload             of the same, stable set
 ``s_fsync`` inside a frame                 ERROR.FSYNC set; the next frame starts
                                            when this one ends; further ones merge
+``s_fsync`` during the reload after a      kept, no error; the frame starts on the
+core reset (``need`` still 1)              reloaded set once the load and the
+                                           interpolation are done, 38 to 48
+                                           cycles after ``rst_n`` rises (a
+                                           three-cycle reset in ``func``, over 20
+                                           ``pclk`` phases in a run), at most 47
+                                           cycles after the frame sync; the
+                                           upstream stage sees the three
+                                           ``tready`` low and no window request
+                                           meanwhile, and the wait comes out of
+                                           the 118,831 cycles left over a frame
+a second ``s_fsync`` during the same       replaces the first, no error, and the
+reload                                     frame starts once, as above; from the
+                                           edge that loads the set, a frame sync
+                                           during the interpolation sets
+                                           ERROR.FSYNC and is held
+``s_fsync`` while ``presetn`` is held low  kept and replaced as above; no frame
+after a core reset                         starts while ``presetn`` is low, and the
+                                           frame starts about 50 cycles after it
+                                           rises (in a run), on the set that the
+                                           registers then read; the upstream stage
+                                           is stalled on its first pixel the whole
+                                           time. Release ``presetn`` within about
+                                           117,700 cycles of the last frame sync:
+                                           later, the next frame sync finds the
+                                           frame running, sets ERROR.FSYNC, and
+                                           frames run back to back until the
+                                           delay is made up
+``s_fsync`` still high when a core reset   not a frame sync; the next rising edge
+ends                                       is one
+``s_fsync`` while ``presetn`` alone is     the frame runs on the set loaded before
+low, or within about 30 cycles after it    the APB reset while FRAME reads the
+rises                                      defaults, and the two instances can run
+                                           different sets for that frame; assert
+                                           ``rst_n`` with ``presetn``, or send no
+                                           frame sync from the fall of
+                                           ``presetn`` until PENDING reads 0
 two error events in one cycle              both bits set
 error event and a W1C of the same bit      the bit stays set (the event wins)
 fill beat and pixel read on the            never on one macro: a tile's buffer is

@@ -283,7 +283,8 @@ lower one. On an ``s_fsync`` that finds the core between frames, the core:
    input streams.
 
 A frame sync is a rising edge of ``s_fsync`` as registered at the pin, so a
-level held high counts once. Between frames means that no frame is active and
+level held high counts once. A level still high when a core reset ends is
+not a frame sync, and the next rising edge is. Between frames means that no frame is active and
 the last pixel of the previous frame has left the output register. An
 ``s_fsync`` that comes at any other time, the drain of the last 16 pixels
 included, sets ``ERROR.FSYNC`` and is held. A frame counts as asked for from
@@ -354,10 +355,16 @@ stable data. The APB side then sends a request with ``imm`` = 1, after the
 core's ``ack`` from any earlier request has fallen, and the core loads the
 defaults without waiting for ``s_fsync``.
 
-Hence after either reset alone the core runs exactly the set that the
-registers read back, from the next ``s_fsync`` on, and after power-up software
-can program the block and COMMIT before the first frame: that COMMIT is loaded
-by the first ``s_fsync``.
+Hence after ``rst_n`` the core runs exactly the set that the registers read
+back, from the next ``s_fsync`` on, and after power-up software can program
+the block and COMMIT before the first frame: that COMMIT is loaded by the
+first ``s_fsync``. After ``presetn`` alone this holds only from the first
+``s_fsync`` after the reload of the defaults. A frame sync while ``presetn``
+is low, or within about 30 ``clk`` cycles after it rises, starts its frame
+on the set loaded before the APB reset, and the two instances of a pair can
+then run different sets for that frame (review case R5.7, open). Assert
+``rst_n`` with every ``presetn``, or send no frame sync from the fall of
+``presetn`` until PENDING reads 0.
 
 Resets
 ------
@@ -1550,8 +1557,10 @@ Macro bypass
     the test register ``macro_test_q`` are both 1. ``macro_test_q`` is a
     scan flop on a ``clk`` chain. The core reset clears it and it otherwise
     holds, so only a scan load sets it. Capture patterns load it with 1.
-    Test-mode frames follow a core reset, so they read the macros as in
-    ``func``. Bit i of the test word is the wrapper's write data bit i,
+    Only a core reset with ``s_scan_en`` at 0 clears it, since in shift the
+    flop takes its scan input, and an APB reset leaves it. The tester gives
+    such a core reset before any test-mode frame and before ``s_test_mode``
+    falls. Test-mode frames then read the macros as in ``func``. Bit i of the test word is the wrapper's write data bit i,
     XORed with bit i mod 8 of ``{we, ce, addr}`` and with bit i of a key
     that differs for each wrapper. The ten words therefore differ even when
     their pins are equal, and a scan load can set every input of the A/B
@@ -1572,6 +1581,11 @@ Scan has these limits in capture:
   the test word whenever the patterns run. A fault on a branch of a macro
   input net that feeds the macro pin alone is unseen too, since the test
   word is built from the net ahead of that branch.
+- The bypass select itself stuck at 1 (``macro_test`` or one wrapper's
+  select) gives the same unload as a good part, because every pattern loads
+  the test register with 1. In ``func`` such a part reads the test word. A
+  test-mode frame after a core reset, as the block bench runs, sees it
+  (review case R5.9).
 - The resets are held high, so the reset terms of the enables and the
   registers' reset legs are not tested.
 - An enable stuck at 1 is unseen behind the gates that "Clock gating"
