@@ -566,9 +566,9 @@ the estimate of 48,000 cells.
 and the block is not padded back towards the estimate.
 
 Release 1.5 adds the macro bypass, which serves test alone (see "Modes and
-test"). Synthesis maps most of its selects into the A/B select and the
-crossbar's first stage, so it costs 1,650 synthesized cells (37,301 against
-35,651) rather than the 4,000 planned for two cells a read bit, and the
+test"). Synthesis merges most of it into the cells of the A/B select, so it
+costs 1,650 synthesized cells (37,301 against 35,651, ``make synth`` on
+``22a578f``) rather than the 4,000 planned for two cells a read bit, and the
 hold buffers on the macros' input nets, which now also feed the test words,
 add more after placement. Nothing is padded or cut to meet the estimate of
 48,000.
@@ -1568,11 +1568,12 @@ Macro bypass
     reference buffer the macro pins come straight from scan flops. In the
     motion buffer the address mux and the enable and write terms lie between
     the registers and the pins, and scan observes them through the word.
-    In ``func`` ``s_test_mode`` is 0, so the read path is the macro's own,
-    with one select behind it. The read path kept 115.9 ps of setup at SS on
-    the first layout of the bypass, against 213.6 ps on release 1.4
-    (``make macro_read_paths``), so the bypass was not merged into the A/B
-    select.
+    In ``func`` ``s_test_mode`` is 0, so the read path is the macro's own
+    through the select. Synthesis folds the select into the A/B select and
+    puts the key's XOR behind it, and the worst read path kept 121.6 ps of
+    setup at SS on the first layout, against 213.6 ps on release 1.4
+    (``make macro_read_paths``, ``runs/2026-12-24-a-bypass-layout.rst``).
+    That is not tight, so the RTL keeps the bypass in the wrappers.
 
 Scan has these limits in capture:
 
