@@ -17,5 +17,8 @@ VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 8
 include tools/sim.mk
 include tools/equiv.mk
 
-# Equivalence of the release 1.3 RTL and this one, the gates as enables
+# Equivalence of the release 1.3 and 1.4 RTL, the gates as enables
 HOLD_EQUIV = tools/hold_equiv.sh
+
+# Equivalence of the release 1.4 RTL and the macro bypass in func
+BYPASS_EQUIV = tools/bypass_equiv.sh
