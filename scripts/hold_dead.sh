@@ -32,7 +32,20 @@ if ! patch -p1 --forward --no-backup-if-mismatch -d "$out/base" < "$out/base/eco
     exit 1
 fi
 
-# Read the RTL lists of 1.3 and the benches and runs of this checkout
+# Take the benches, models, checkers and run lists of release 1.4
+# The check was written for the 1.4 benches, which passed on the 1.3 RTL.
+# Later benches add cases that fail on older RTL by design, so the check
+# reads them from the release commit, as it reads the RTL.
+bench_base=${HOLD_DEAD_BENCH:-c7e1249}
+echo "hold_dead: benches and run lists from $bench_base"
+mkdir -p "$out/bench"
+if ! git archive "$bench_base" tb tests/hold_dead.sv designs/zblend.json design.json | tar -x -C "$out/bench"; then
+    echo "hold_dead: FAIL, no commit $bench_base to take the benches from"
+    exit 1
+fi
+bench_dir=$out/bench
+
+# Read the RTL lists of 1.3 and the bench lists of 1.4
 files() {
     python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' "$1" "$2"
 }
@@ -41,13 +54,14 @@ bench() {
 }
 mapfile -t block_rtl < <(files "$out/base/designs/zblend.json" files)
 mapfile -t pair_rtl < <(files "$out/base/design.json" files)
-mapfile -t block_bench < <(bench designs/zblend.json files)
-mapfile -t pair_bench < <(bench design.json files)
-mapfile -t block_runs < <(bench designs/zblend.json plusargs)
-mapfile -t pair_runs < <(bench design.json plusargs)
-block_top=$(python3 -c 'import json; print(json.load(open("designs/zblend.json"))["bench"]["top"])')
-pair_top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-if [[ ${#block_rtl[@]} -eq 0 || ${#pair_rtl[@]} -eq 0 || ${#block_runs[@]} -eq 0 || ${#pair_runs[@]} -eq 0 ]]; then
+mapfile -t block_bench < <(bench "$bench_dir/designs/zblend.json" files | sed "s|^|$bench_dir/|")
+mapfile -t pair_bench < <(bench "$bench_dir/design.json" files | sed "s|^|$bench_dir/|")
+mapfile -t block_runs < <(bench "$bench_dir/designs/zblend.json" plusargs)
+mapfile -t pair_runs < <(bench "$bench_dir/design.json" plusargs)
+block_top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$bench_dir/designs/zblend.json")
+pair_top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$bench_dir/design.json")
+if [[ ${#block_rtl[@]} -eq 0 || ${#pair_rtl[@]} -eq 0 || ${#block_bench[@]} -eq 0 || ${#pair_bench[@]} -eq 0 ||
+    ${#block_runs[@]} -eq 0 || ${#pair_runs[@]} -eq 0 ]]; then
     echo "hold_dead: FAIL, a design description lists no files or runs"
     exit 1
 fi
@@ -100,8 +114,9 @@ build() {
     verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
         -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY --cc --main --exe --top-module "$top" \
         --x-initial unique --x-assign unique -Mdir "$obj" -o bench \
-        tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_64x28.sv \
-        "${files[@]}" "${bench_list[@]}" tests/hold_dead.sv > "$obj.build.log" 2>&1 &&
+        "$bench_dir"/tb/models/ICGx1_ASAP7_75t_R.sv "$bench_dir"/tb/models/fakeram7_64x256.sv \
+        "$bench_dir"/tb/models/fakeram7_64x28.sv "${files[@]}" "${bench_list[@]}" "$bench_dir"/tests/hold_dead.sv \
+        > "$obj.build.log" 2>&1 &&
     make -C "$obj" -f "V$top.mk" -j "$jobs" OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0 >> "$obj.build.log" 2>&1
 }
 
