@@ -27,6 +27,7 @@ module scan_shift_tb #(
   logic [7:0] scan_out;
   logic       scan_en = 1;
   logic       test_mode = 1;
+  logic       test_state [INSTANCES];
 
   // Shift at 100 MHz on both clocks, in phase
   always #5 clk = ~clk;
@@ -54,6 +55,8 @@ module scan_shift_tb #(
       .n_paddr(), .n_pprot(), .n_penable(), .n_pwrite(), .n_pwdata(), .n_pstrb(),
       .n_fsync(), .n_scan_en(), .n_test_mode(), .n_scan_out(scan_out)
     );
+    assign test_state[0] = `SCAN_TEST_STATE(dut.u_lo);
+    assign test_state[1] = `SCAN_TEST_STATE(dut.u_hi);
   end else begin : g_block
     zblend dut (
       .clk(clk), .rst_n(1'b1), .pclk(pclk), .presetn(1'b1), .psel(1'b0),
@@ -69,10 +72,36 @@ module scan_shift_tb #(
       .n_prdata('0), .n_pready(1'b1), .n_pslverr(1'b0), .n_fsync(), .n_scan_en(),
       .n_test_mode(), .n_scan_out(scan_out)
     );
+    assign test_state[0] = `SCAN_TEST_STATE(dut);
   end
 
   bit   pattern [CYCLES];
   logic seen [SCAN_CHAINS][CYCLES];
+  int   test_followed [INSTANCES];
+  int   test_wrong [INSTANCES];
+
+  // Follow the test register of each instance through the shift
+  // After edge k a flop at position p from the chain input holds the bit
+  // driven before edge k - p. In the pair the upper instance's register sits
+  // a whole block chain further on, behind that chain's inversions.
+  task automatic follow_test_register(int k);
+    for (int copy = 0; copy < INSTANCES; copy++) begin
+      int position;
+      bit inverts;
+      position = copy * SCAN_LENGTH[TEST_CHAIN] + TEST_POSITION;
+      inverts = TEST_LOAD_INVERTS ^ (copy == 1 && SCAN_INVERTS[TEST_CHAIN]);
+      if (k < position)
+        continue;
+      if (test_state[copy] === (pattern[k - position] ^ inverts)) begin
+        test_followed[copy]++;
+      end else begin
+        if (test_wrong[copy] < 5)
+          $display("scan_shift: test register of instance %0d holds %b after edge %0d, expected %b",
+                   copy, test_state[copy], k, pattern[k - position] ^ inverts);
+        test_wrong[copy]++;
+      end
+    end
+  endtask
 
   // Compare a chain's output after edge k with the bit driven before edge
   // k - length + 1, complemented if the chain inverts
@@ -86,6 +115,7 @@ module scan_shift_tb #(
 
   initial begin
     int errors;
+    int test_errors;
     logic [14:0] lfsr;
 
     // Build a PRBS-15 half and its complement
@@ -109,6 +139,7 @@ module scan_shift_tb #(
         if (k + 1 < CYCLES)
           scan_in[i] = pattern[k + 1];
       end
+      follow_test_register(k);
       if (k % 1000 == 999)
         $display("scan_shift: %0d cycles shifted", k + 1);
     end
@@ -146,10 +177,25 @@ module scan_shift_tb #(
       end
     end
 
-    if (errors == 0)
+    // Require the test register to have followed the shift in each instance
+    test_errors = 0;
+    for (int copy = 0; copy < INSTANCES; copy++) begin
+      if (test_wrong[copy] == 0 && test_followed[copy] > 0) begin
+        $display("scan_shift: test register of instance %0d on chain %0d at position %0d: held the shifted bit on all %0d cycles",
+                 copy, TEST_CHAIN, copy * SCAN_LENGTH[TEST_CHAIN] + TEST_POSITION, test_followed[copy]);
+      end else begin
+        $error("scan_shift: test register of instance %0d on chain %0d at position %0d: wrong on %0d of %0d cycles",
+               copy, TEST_CHAIN, copy * SCAN_LENGTH[TEST_CHAIN] + TEST_POSITION, test_wrong[copy],
+               test_wrong[copy] + test_followed[copy]);
+        test_errors++;
+      end
+    end
+
+    if (errors == 0 && test_errors == 0)
       $display("scan_shift: PASS, %0d chains", SCAN_CHAINS);
     else
-      $display("scan_shift: FAIL, %0d of %0d chains", errors, SCAN_CHAINS);
+      $display("scan_shift: FAIL, %0d of %0d chains, %0d of %0d test registers", errors, SCAN_CHAINS,
+               test_errors, INSTANCES);
     $finish;
   end
 
