@@ -77,7 +77,7 @@ LIST
     echo "scan_capture: simulating the $name netlist"
     "$simulate" scan_capture_tb "$out/$name.f" > "$out/$name.log" 2>&1
     local status=$?
-    grep -E "^scan_capture: (gates|flops checked|wrong after|witness|no closed|PASS|FAIL)" "$out/$name.log"
+    grep -E "^scan_capture: (gates|flops checked|wrong after|unknown bits|test register|the test register|the core reset|witness|no closed|PASS|FAIL)" "$out/$name.log"
     [[ $status -eq 0 ]] && grep -q "^scan_capture: PASS" "$out/$name.log"
 }
 

@@ -20,6 +20,9 @@ module scan_capture_tb #(
 
   localparam int LONGEST = longest();
 
+  // The last capture is taken with the core reset asserted
+  localparam int CAPTURES = PATTERNS + 1;
+
   typedef enum int {FREE, OPEN, CLOSED, UNKNOWN} kind_t;
 
   logic       clk = 0;
@@ -28,21 +31,53 @@ module scan_capture_tb #(
   logic [7:0] scan_out;
   logic       scan_en = 1;
   logic       test_mode = 1;
+  logic       rst_n = 1;
 
-  // Hold every functional input at a fixed value, resets released
+  // Functional inputs, drawn afresh for each pattern
+  typedef struct packed {
+    logic         psel;
+    logic         pix_valid;
+    logic [19:0]  pix_data;
+    logic         pix_user;
+    logic         pix_last;
+    logic         ref_valid;
+    logic [127:0] ref_data;
+    logic         ref_user;
+    logic         ref_last;
+    logic         mv_valid;
+    logic [31:0]  mv_data;
+    logic         mv_user;
+    logic         mv_last;
+    logic         win_ready;
+    logic [11:0]  paddr;
+    logic [2:0]   pprot;
+    logic         penable;
+    logic         pwrite;
+    logic [31:0]  pwdata;
+    logic [3:0]   pstrb;
+    logic         fsync;
+    logic [31:0]  north_rdata;
+    logic         north_ready;
+    logic         north_error;
+  } inputs_t;
+
+  inputs_t in = '0;
+
+  // Keep the APB reset released
   zblend dut (
-    .clk(clk), .rst_n(1'b1), .pclk(pclk), .presetn(1'b1), .psel(1'b0),
-    .pix_in_tvalid(1'b0), .pix_in_tready(), .pix_in_tdata('0), .pix_in_tuser(1'b0),
-    .pix_in_tlast(1'b0), .ref_tvalid(1'b0), .ref_tready(), .ref_tdata('0),
-    .ref_tuser(1'b0), .ref_tlast(1'b0), .mv_tvalid(1'b0), .mv_tready(), .mv_tdata('0),
-    .mv_tuser(1'b0), .mv_tlast(1'b0), .win_valid(), .win_ready(1'b0), .win_x(),
-    .win_y(), .win_sof(), .pix_out_valid(), .pix_out_data(), .pix_out_user(),
-    .pix_out_last(), .s_paddr('0), .s_pprot('0), .s_penable(1'b0), .s_pwrite(1'b0),
-    .s_pwdata('0), .s_pstrb('0), .s_prdata(), .s_pready(), .s_pslverr(),
-    .s_fsync(1'b0), .s_scan_en(scan_en), .s_test_mode(test_mode), .s_scan_in(scan_in),
+    .clk(clk), .rst_n(rst_n), .pclk(pclk), .presetn(1'b1), .psel(in.psel),
+    .pix_in_tvalid(in.pix_valid), .pix_in_tready(), .pix_in_tdata(in.pix_data),
+    .pix_in_tuser(in.pix_user), .pix_in_tlast(in.pix_last), .ref_tvalid(in.ref_valid),
+    .ref_tready(), .ref_tdata(in.ref_data), .ref_tuser(in.ref_user), .ref_tlast(in.ref_last),
+    .mv_tvalid(in.mv_valid), .mv_tready(), .mv_tdata(in.mv_data), .mv_tuser(in.mv_user),
+    .mv_tlast(in.mv_last), .win_valid(), .win_ready(in.win_ready), .win_x(), .win_y(),
+    .win_sof(), .pix_out_valid(), .pix_out_data(), .pix_out_user(), .pix_out_last(),
+    .s_paddr(in.paddr), .s_pprot(in.pprot), .s_penable(in.penable), .s_pwrite(in.pwrite),
+    .s_pwdata(in.pwdata), .s_pstrb(in.pstrb), .s_prdata(), .s_pready(), .s_pslverr(),
+    .s_fsync(in.fsync), .s_scan_en(scan_en), .s_test_mode(test_mode), .s_scan_in(scan_in),
     .n_paddr(), .n_pprot(), .n_penable(), .n_pwrite(), .n_pwdata(), .n_pstrb(),
-    .n_prdata('0), .n_pready(1'b1), .n_pslverr(1'b0), .n_fsync(), .n_scan_en(),
-    .n_test_mode(), .n_scan_out(scan_out)
+    .n_prdata(in.north_rdata), .n_pready(in.north_ready), .n_pslverr(in.north_error),
+    .n_fsync(), .n_scan_en(), .n_test_mode(), .n_scan_out(scan_out)
   );
 
   bit    load_bits [SCAN_CHAINS][LONGEST];
@@ -58,6 +93,10 @@ module scan_capture_tb #(
   int    open_changing [GATES];
   int    checked [4];
   int    failed [4];
+  int    unknown_unloaded;
+  int    unknown_expected;
+  logic  test_unloaded [CAPTURES];
+  logic  test_loaded [CAPTURES];
   int    gates_closed;
   int    gates_open;
   int    gates_unknown;
@@ -125,6 +164,8 @@ module scan_capture_tb #(
         continue;
       chain = FLOP_CHAIN[flop];
       loaded = load_bits[chain][LONGEST - 1 - FLOP_POSITION[flop]] ^ FLOP_LOAD_INVERTS[flop];
+      if (flop == TEST_FLOP)
+        test_loaded[pattern] = flop_state[flop];
       if (flop_state[flop] !== loaded) begin
         if (load_errors < 10)
           $display("scan_capture: pattern %0d: %s loaded %b, shifted in %b", pattern,
@@ -165,6 +206,7 @@ module scan_capture_tb #(
   task automatic compare(input int pattern);
     int counts [4] = '{0, 0, 0, 0};
     int misses [4] = '{0, 0, 0, 0};
+    int unknown_here = 0;
 
     for (int flop = 0; flop < FLOPS; flop++) begin
       int   chain;
@@ -176,6 +218,19 @@ module scan_capture_tb #(
       counts[kind[flop]]++;
       if (unload_file != 0)
         $fwrite(unload_file, "%b", unloaded);
+      if (flop == TEST_FLOP)
+        test_unloaded[pattern] = unloaded;
+
+      // Count every unknown bit, since a match of two unknowns proves nothing
+      if ($isunknown(unloaded) || (kind[flop] != UNKNOWN && $isunknown(expected[flop]))) begin
+        unknown_here++;
+        unknown_unloaded += $isunknown(unloaded);
+        unknown_expected += kind[flop] != UNKNOWN && $isunknown(expected[flop]);
+        if (shown < 20)
+          $display("scan_capture: pattern %0d: %s unloaded %b, expected %b", pattern,
+                   FLOP_NAME[flop], unloaded, expected[flop]);
+        shown++;
+      end
       if (kind[flop] == UNKNOWN || unloaded === expected[flop])
         continue;
       misses[kind[flop]]++;
@@ -195,9 +250,9 @@ module scan_capture_tb #(
       checked[i] += counts[i];
       failed[i] += misses[i];
     end
-    $display("scan_capture: pattern %0d: flops free %0d, open %0d, closed %0d, unknown %0d; wrong %0d, %0d, %0d",
+    $display("scan_capture: pattern %0d: flops free %0d, open %0d, closed %0d, unknown %0d; wrong %0d, %0d, %0d; unknown bits %0d",
              pattern, counts[FREE], counts[OPEN], counts[CLOSED], counts[UNKNOWN],
-             misses[FREE], misses[OPEN], misses[CLOSED]);
+             misses[FREE], misses[OPEN], misses[CLOSED], unknown_here);
   endtask
 
   initial begin
@@ -206,11 +261,14 @@ module scan_capture_tb #(
     int          leaking;
     int          holding;
     int          never_closed;
+    int          test_held;
     bit          passed;
     string       unload_path;
 
-    $display("scan_capture: %0d chains, longest %0d, %0d flops, %0d clock gates, %0d patterns",
+    $display("scan_capture: %0d chains, longest %0d, %0d flops, %0d clock gates, %0d patterns and one under core reset",
              SCAN_CHAINS, LONGEST, FLOPS, GATES, PATTERNS);
+    $display("scan_capture: test register %s on chain %0d at position %0d", FLOP_NAME[TEST_FLOP],
+             FLOP_CHAIN[TEST_FLOP], FLOP_POSITION[TEST_FLOP]);
     random = SEED;
 
     // Write every unloaded bit when asked, a line per pattern in flop order
@@ -221,19 +279,28 @@ module scan_capture_tb #(
     end
 
     // Load each pattern while the one before unloads
-    for (int pattern = 0; pattern <= PATTERNS; pattern++) begin
-      if (pattern < PATTERNS) begin
+    // Every load sets the test register, so that each macro wrapper returns
+    // its test word in place of the macro's unknown read data.
+    for (int pattern = 0; pattern <= CAPTURES; pattern++) begin
+      if (pattern < CAPTURES) begin
         foreach (load_bits[chain, cycle]) begin
           random = next_random(random);
           load_bits[chain][cycle] = random[31];
         end
+        load_bits[FLOP_CHAIN[TEST_FLOP]][LONGEST - 1 - FLOP_POSITION[TEST_FLOP]] = 1'b1 ^ FLOP_LOAD_INVERTS[TEST_FLOP];
       end
       for (int cycle = 0; cycle < LONGEST; cycle++)
-        shift_cycle(cycle, pattern > 0, pattern < PATTERNS);
+        shift_cycle(cycle, pattern > 0, pattern < CAPTURES);
       if (pattern > 0)
         compare(pattern - 1);
-      if (pattern == PATTERNS)
+      if (pattern == CAPTURES)
         break;
+
+      // Draw the inputs for this capture
+      for (int bit_index = 0; bit_index < $bits(inputs_t); bit_index++) begin
+        random = next_random(random);
+        in[bit_index] = random[31];
+      end
 
       // Capture with each clock alone, clk first, then pclk
       // Each clock's D pins and enables are read 3 ns before its edge, and the
@@ -241,7 +308,10 @@ module scan_capture_tb #(
       // samples a value that the other clock's edge is changing. Within one
       // clock the tree's levels differ by at most one cell, which the chain
       // tracer prints, so no flop sees a neighbour's new value in zero delay.
+      // The last pattern holds rst_n low across both edges. In test mode the
+      // core reset acts directly, so the test register must unload 0.
       #2 scan_en = 0;
+      rst_n = pattern < PATTERNS;
       #3 predict(pattern, 0);
       clk = 1;
       #5 clk = 0;
@@ -249,6 +319,7 @@ module scan_capture_tb #(
       pclk = 1;
       #5 pclk = 0;
       #2 scan_en = 1;
+      rst_n = 1;
     end
 
     // Name the gates that a closed enable kept from loading a new value
@@ -289,8 +360,8 @@ module scan_capture_tb #(
       end
     end
 
-    $display("scan_capture: gates over %0d patterns: closed %0d, open %0d, unknown enable %0d",
-             PATTERNS, gates_closed, gates_open, gates_unknown);
+    $display("scan_capture: gates over %0d captures: closed %0d, open %0d, unknown enable %0d",
+             CAPTURES, gates_closed, gates_open, gates_unknown);
     $display("scan_capture: flops checked: free-running %0d, open gate %0d, closed gate %0d (D differs from Q in %0d), unknown enable %0d",
              checked[FREE], checked[OPEN], checked[CLOSED], changing_closed, checked[UNKNOWN]);
     $display("scan_capture: wrong after capture: free-running %0d, open gate %0d, closed gate %0d; wrong after load %0d",
@@ -300,10 +371,34 @@ module scan_capture_tb #(
     $display("scan_capture: gates closed only with D equal to Q: %0d, never closed: %0d",
              GATES - holding - never_closed, never_closed);
     $display("scan_capture: gates with flops wrong after capture: %0d of %0d", leaking, GATES);
+    $display("scan_capture: unknown bits: unloaded %0d, predicted %0d, flops behind an unknown enable %0d",
+             unknown_unloaded, unknown_expected, checked[UNKNOWN]);
+
+    // Check the test register: loaded with 1, held through every capture
+    // with rst_n high, and cleared by the capture under core reset
+    test_held = 0;
+    for (int pattern = 0; pattern < PATTERNS; pattern++)
+      test_held += test_loaded[pattern] === 1'b1 && test_unloaded[pattern] === 1'b1;
+    $display("scan_capture: test register loaded with 1 and unloaded 1 in %0d of %0d patterns with rst_n high",
+             test_held, PATTERNS);
+    $display("scan_capture: test register loaded with %b and unloaded %b after the capture under core reset",
+             test_loaded[PATTERNS], test_unloaded[PATTERNS]);
 
     passed = 1;
     if (load_errors > 0 || failed[FREE] + failed[OPEN] + failed[CLOSED] > 0)
       passed = 0;
+    if (unknown_unloaded + unknown_expected + checked[UNKNOWN] > 0) begin
+      $display("scan_capture: unknown bits in the capture, so some flops are not checked");
+      passed = 0;
+    end
+    if (test_held != PATTERNS) begin
+      $display("scan_capture: the test register did not hold 1 through every capture with rst_n high");
+      passed = 0;
+    end
+    if (test_loaded[PATTERNS] !== 1'b1 || test_unloaded[PATTERNS] !== 1'b0) begin
+      $display("scan_capture: the core reset did not clear the test register (review case R5.1)");
+      passed = 0;
+    end
     if (changing_closed == 0) begin
       $display("scan_capture: no closed gate held a flop whose D differed from Q, so no pattern tests an enable");
       passed = 0;
@@ -311,7 +406,7 @@ module scan_capture_tb #(
     if (unload_file != 0)
       $fclose(unload_file);
     if (passed) begin
-      $display("scan_capture: PASS, %0d patterns", PATTERNS);
+      $display("scan_capture: PASS, %0d patterns and one under core reset", PATTERNS);
     end else begin
       $display("scan_capture: FAIL");
       $error("scan_capture: capture check failed");
