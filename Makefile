@@ -114,7 +114,7 @@ scan_shift: $(BUILD)/place.odb
 scan_capture: $(BUILD)/place.odb
 	bash scripts/scan_capture.sh
 
-# Stuck-at 0 and 1 on every gate enable, outside CI
+# Stuck-at 0 and 1 on every gate enable and at the macro bypass, outside CI
 scan_capture_faults: $(BUILD)/place.odb
 	bash scripts/scan_capture_faults.sh
 

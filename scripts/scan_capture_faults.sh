@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Stuck-at faults on the clock gate enables in scan capture
+# Stuck-at faults in scan capture, on the clock gate enables and at the macro bypass
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -10,6 +10,7 @@ def=${CAPTURE_DEF:-$build/place.def}
 netlist=${CAPTURE_NETLIST:-}
 simulator=${SIM_NETLIST:-tools/sim_netlist.sh}
 jobs=${FAULT_JOBS:-4}
+macro_patterns=${MACRO_PATTERNS:-128}
 platform=${FLOW_HOME:?}/platforms/asap7
 export TECH_LEF=${TECH_LEF:-$platform/lef/asap7_tech_1x_201209.lef}
 export SC_LEFS=${SC_LEFS:-$(echo $platform/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef)}
@@ -68,9 +69,9 @@ fi
 
 # Simulate one netlist, writing its unloaded bits beside its log
 # A run counts as complete when the bench reached its verdict and wrote a
-# line for each of the 8 patterns, whatever the verdict.
+# line for each capture, one more than the patterns, whatever the verdict.
 simulate() {
-    local name=$1 design=$2
+    local name=$1 design=$2 patterns=${3:-8}
     cat > "$name.f" <<LIST
 build/tests/cells/cells_R.v
 build/tests/cells/cells_L.v
@@ -81,10 +82,10 @@ $design
 +incdir+$out
 tests/scan_capture.sv
 LIST
-    "$simulator" scan_capture_tb "$name.f" "+unload=$name.unload" > "$name.log" 2>&1
+    "$simulator" scan_capture_tb "$name.f" -G PATTERNS="$patterns" "+unload=$name.unload" > "$name.log" 2>&1
     local status=$?
     if ! grep -qE "^scan_capture: (PASS|FAIL)" "$name.log" || [[ ! -s $name.unload ]] ||
-        [[ $(wc -l < "$name.unload") -ne 8 ]]; then
+        [[ $(wc -l < "$name.unload") -ne $((patterns + 1)) ]]; then
         echo ERROR > "$name.status"
     elif [[ $status -eq 0 ]] && grep -q "^scan_capture: PASS" "$name.log"; then
         echo PASS > "$name.status"
@@ -96,7 +97,7 @@ LIST
 # Simulate the netlist as built
 echo "scan_capture_faults: simulating the good netlist"
 simulate "$out/good" "$netlist"
-grep -E "^scan_capture: (flops checked|wrong after|PASS|FAIL)" "$out/good.log"
+grep -E "^scan_capture: (flops checked|wrong after|unknown bits|PASS|FAIL)" "$out/good.log"
 good=$(cat "$out/good.status")
 echo "scan_capture_faults: good netlist: $good"
 if [[ $good != PASS ]]; then
@@ -139,15 +140,73 @@ while read -r gate; do
 done < "$out/gates.txt"
 wait
 
+# Print the test word keys from the package, for the macro faults
+printf '%s\n' rtl/zblend_pkg.sv tests/macro_keys.sv > "$out/keys.f"
+"$simulator" macro_keys "$out/keys.f" > "$out/keys.txt" 2>&1
+if [[ $(grep -c "^macro_keys: " "$out/keys.txt") -ne 10 ]]; then
+    echo "scan_capture_faults: FAIL (no test word keys, see $out/keys.txt)"
+    exit 1
+fi
+
+# Plant one macro fault, simulate the copy and drop it
+plant() {
+    local index=$1 fault=$2 value=$3
+    shift 3
+    local name=$out/macro_faults/$index.sa$value
+    if ! python3 tests/plant_fault.py "$netlist" "$name.v" --value "$value" "$@" --keys "$out/keys.txt" \
+            > "$name.plant.log" 2>&1; then
+        echo ERROR > "$name.status"
+    else
+        simulate "$name" "$name.v" "$macro_patterns"
+        rm -f "$name.v"
+    fi
+    case $(cat "$name.status") in
+        ERROR) echo "scan_capture_faults: $fault stuck-at $value: did not run (see $name.plant.log, $name.log)" ;;
+        *) echo "scan_capture_faults: $fault stuck-at $value: simulated, bench check $(cat "$name.status")" ;;
+    esac
+}
+
+# Simulate the good netlist again with more patterns for the macro faults
+# A read bit reaches a flop only where the crossbar or the vector register
+# takes that bit's sample from the selected macro, which few patterns do.
+rm -rf "$out/macro_faults"
+mkdir -p "$out/macro_faults"
+echo "scan_capture_faults: simulating the good netlist with $macro_patterns patterns"
+simulate "$out/macro_faults/good" "$netlist" "$macro_patterns"
+grep -E "^scan_capture: (flops checked|wrong after|unknown bits|PASS|FAIL)" "$out/macro_faults/good.log"
+if [[ $(cat "$out/macro_faults/good.status") != PASS ]]; then
+    echo "scan_capture_faults: FAIL (good netlist with $macro_patterns patterns, see $out/macro_faults/good.log)"
+    exit 1
+fi
+
+grep -vE "^(#|$)" tests/macro_faults.txt > "$out/macro_faults.txt"
+count=$(wc -l < "$out/macro_faults.txt")
+echo "scan_capture_faults: $count macro sites, $((2 * count)) faults, $jobs simulations at a time"
+running=0
+index=0
+while read -r fault options; do
+    for value in 0 1; do
+        plant "$index" "$fault" "$value" $options &
+        running=$((running + 1))
+        if [[ $running -ge $jobs ]]; then
+            wait -n
+            running=$((running - 1))
+        fi
+    done
+    index=$((index + 1))
+done < "$out/macro_faults.txt"
+wait
+
 # Compare each fault's unload with the good one and write the table
-python3 - "$out" "$netlist" <<'PY'
+python3 - "$out" "$netlist" "$macro_patterns" <<'PY'
 import re
 import sys
 
 sys.path.insert(0, "tests")
 from scan_chains import OUTPUT_PINS, clock_path, read_netlist, through
+from plant_fault import Netlist
 
-out, netlist = sys.argv[1:3]
+out, netlist, macro_patterns = sys.argv[1:4]
 ACTIVITY = re.compile(r"^scan_capture: enable of ([^:]+): (\d+) flops, open (\d+), open and moving (\d+) "
                       r"\((\d+) flops\), closed (\d+), closed and moving (\d+) \((\d+) flops\)")
 
@@ -162,17 +221,18 @@ def table(header, name):
 
 
 def differing(good, faulty):
+    """Flops whose unloaded bit differs from the good run, and bits unknown in the fault run alone"""
     flops = set()
+    patterns = set()
     unknown = 0
-    for good_line, faulty_line in zip(good, faulty):
+    for pattern, (good_line, faulty_line) in enumerate(zip(good, faulty)):
         for flop, (expected, seen) in enumerate(zip(good_line, faulty_line)):
-            if expected not in "01":
-                continue
             if seen not in "01":
                 unknown += 1
             elif seen != expected:
                 flops.add(flop)
-    return flops, unknown
+                patterns.add(pattern)
+    return flops, unknown, patterns
 
 
 def holds_own_state(instances, drivers, flop, levels=4):
@@ -249,7 +309,7 @@ for index, gate in enumerate(gates):
             errors.append(f"{gate} stuck-at {value} (see {name}.log)")
             row[value] = "error"
             continue
-        flops, unknown = differing(good, faulty)
+        flops, unknown, _patterns = differing(good, faulty)
         members = sum(1 for flop in flops if flop_gates[flop] == gate)
         row[value] = f"yes ({len(flops)}, group {members})" if flops else "no"
         if unknown:
@@ -289,7 +349,7 @@ lines = [(row["gate"], row["flops"], row["hold"], row["open"], row["open_moving"
           row["closed_moving"], row[0], row[1]) for row in rows]
 widths = [max(len(str(item)) for item in column) for column in zip(columns, *lines)]
 text = []
-text.append("Stuck-at faults on the clock gate enables, 8 capture patterns")
+text.append("Stuck-at faults on the clock gate enables, 8 capture patterns and one under core reset")
 text.append(f"netlist {netlist}")
 text.append("")
 text.append("hold: flops whose D depends on their own Q through at most 4 logic cells")
@@ -301,8 +361,8 @@ text.append("")
 for line in [columns, *lines]:
     text.append("  ".join(str(item).ljust(width) for item, width in zip(line, widths)).rstrip())
 text.append("")
-text.append(f"bits unknown in the good run's unload, left out of every comparison: "
-            f"{sum(len(line) - line.count('0') - line.count('1') for line in good)}")
+unknown_good = sum(len(line) - line.count('0') - line.count('1') for line in good)
+text.append(f"bits unknown in the good run's unload: {unknown_good}")
 text.append(f"stuck-at 0 detected: {detected[0]} of {len(gates)}")
 text.append(f"stuck-at 1 detected: {detected[1]} of {len(gates)}")
 text.append(f"detected in all: {detected[0] + detected[1]} of {2 * len(gates)}")
@@ -310,21 +370,129 @@ text.append(f"detected only by flops behind other gates: {len(outside)}")
 text += [f"  {fault}" for fault in outside]
 text.append(f"undetected: {len(undetected)}")
 text += [f"  {fault}" for fault in undetected]
-if errors:
-    text.append(f"simulations that did not run: {len(errors)}")
-    text += [f"  {fault}" for fault in errors]
 if test_faults:
     text.append(f"stuck-at 0 faults missed on a gate that opened with D different from Q: {len(test_faults)}")
     text += [f"  {fault}" for fault in test_faults]
+def read_activity(path):
+    found = {}
+    for line in open(path):
+        match = ACTIVITY.match(line)
+        if match:
+            name, *numbers = match.groups()
+            found[name] = dict(zip(("flops", "open"), map(int, numbers[:2])))
+    return found
+
+
+def reached_flops(cells, start):
+    """Flops whose D lies in the logic after a net, up to the next flops or macros"""
+    flops = set()
+    pending = [start]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for name, pin, _index in cells.loads.get(net, []):
+            cell, pins = cells.instances[name]
+            if re.match(r"(SDF|DFF)", cell):
+                if pin == "D":
+                    flops.add(name)
+            elif not re.match(r"(ICG|fakeram|ASYNC)", cell):
+                pending += [value for output, value in pins.items() if output in OUTPUT_PINS]
+    return flops
+
+
+def site_net(cells, options):
+    """The net where a planted macro fault starts"""
+    words = options.split()
+    if words[0] == "--read-bit":
+        return cells.bus(words[1], "rd_out", int(words[2]))
+    if words[0] == "--macro-pin":
+        return cells.root(cells.bus(words[1], words[2], int(words[3])))[0]
+    flop = [name for name in cells.instances if name == words[1] or name.startswith(words[1] + "$")][0]
+    return cells.instances[flop][1]["QN"]
+
+
+# Judge each macro fault
+# An unseen fault is given the gates of the flops that its site reaches, and
+# how often the good run opened them.
+cells = Netlist(netlist)
+macro_activity = read_activity(f"{out}/macro_faults/good.log")
+text.append("")
+text.append(f"Stuck-at faults at the macro bypass, planted by tests/plant_fault.py, "
+            f"{macro_patterns} capture patterns and one under core reset")
+text.append("")
+macro_good = unload(f"{out}/macro_faults/good.unload")
+unknown_macro_good = sum(len(line) - line.count('0') - line.count('1') for line in macro_good)
+text.append(f"bits unknown in the good run's unload: {unknown_macro_good}")
+text.append("")
+macro_rows = []
+macro_seen = {0: 0, 1: 0}
+macro_unseen = []
+sites = [line.split(None, 1) for line in open(f"{out}/macro_faults.txt") if line.strip()]
+for index, (fault, options) in enumerate(sites):
+    row = [fault, options.split()[0].lstrip("-")]
+    for value in (0, 1):
+        name = f"{out}/macro_faults/{index}.sa{value}"
+        try:
+            status = open(f"{name}.status").read().strip()
+            faulty = unload(f"{name}.unload")
+        except OSError:
+            status = "ERROR"
+        if status != "ERROR" and [len(line) for line in faulty] != [len(line) for line in macro_good]:
+            status = "ERROR"
+        if status == "ERROR":
+            errors.append(f"{fault} stuck-at {value} (see {name}.plant.log, {name}.log)")
+            row.append("error")
+            continue
+        flops, unknown, patterns = differing(macro_good, faulty)
+        cell = f"yes ({len(flops)} flops, {len(patterns)} patterns)" if flops else "no"
+        if unknown:
+            cell += f", {unknown} x"
+        row.append(cell)
+        if flops:
+            macro_seen[value] += 1
+        else:
+            reached = reached_flops(cells, site_net(cells, options))
+            groups = {}
+            for flop in reached:
+                gate = clock_path(cells.instances, cells.drivers, flop)[1] or "no gate"
+                groups[gate] = groups.get(gate, 0) + 1
+            behind = ", ".join(
+                f"{count} {'flop' if count == 1 else 'flops'} behind {gate}"
+                + (f" (open in {macro_activity[gate]['open']} of {int(macro_patterns) + 1} captures)"
+                   if gate in macro_activity else "")
+                for gate, count in sorted(groups.items()))
+            macro_unseen.append(f"{fault} stuck-at {value}: no capture carried a difference to a flop; "
+                                f"its site feeds {behind or 'no flop'}")
+    macro_rows.append(row)
+columns = ("fault", "site", "stuck-at 0", "stuck-at 1")
+widths = [max(len(str(item)) for item in column) for column in zip(columns, *macro_rows)]
+for line in [columns, *macro_rows]:
+    text.append("  ".join(str(item).ljust(width) for item, width in zip(line, widths)).rstrip())
+text.append("")
+text.append(f"macro faults seen: stuck-at 0 {macro_seen[0]} of {len(sites)}, "
+            f"stuck-at 1 {macro_seen[1]} of {len(sites)}")
+text.append(f"macro faults not seen: {len(macro_unseen)}")
+text += [f"  {fault}" for fault in macro_unseen]
+if unknown_good or unknown_macro_good:
+    text.append(f"the good runs' unloads have {unknown_good + unknown_macro_good} unknown bits, "
+                f"which no comparison can judge")
+if errors:
+    text.append(f"simulations that did not run: {len(errors)}")
+    text += [f"  {fault}" for fault in errors]
+
 with open(f"{out}/summary.txt", "w") as summary:
     summary.write("\n".join(text) + "\n")
 print("\n".join(text))
-sys.exit(1 if errors or test_faults else 0)
+sys.exit(1 if errors or test_faults or unknown_good or unknown_macro_good else 0)
 PY
 status=$?
 echo "scan_capture_faults: $(($(date +%s) - start)) s, table in $out/summary.txt"
 
-# Fail when a fault could not be judged or the test missed a stuck-at 0 that it exercised
+# Fail when a fault could not be judged, the good unload has an unknown bit,
+# or the test missed a gate's stuck-at 0 that it exercised
 if [[ $status -ne 0 ]]; then
     echo "scan_capture_faults: FAIL"
     exit 1
