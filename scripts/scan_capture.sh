@@ -68,8 +68,7 @@ run() {
 build/tests/cells/cells_R.v
 build/tests/cells/cells_L.v
 build/tests/cells/cells_SL.v
-tb/models/fakeram7_64x256.sv
-tb/models/fakeram7_64x28.sv
+tests/scan_macros.sv
 $design
 +incdir+$out
 tests/scan_capture.sv

@@ -76,8 +76,7 @@ simulate() {
 build/tests/cells/cells_R.v
 build/tests/cells/cells_L.v
 build/tests/cells/cells_SL.v
-tb/models/fakeram7_64x256.sv
-tb/models/fakeram7_64x28.sv
+tests/scan_macros.sv
 $design
 +incdir+$out
 tests/scan_capture.sv
