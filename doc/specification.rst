@@ -1526,9 +1526,11 @@ mode         ``clk``     ``pclk``    ``s_scan_en``    ``s_test_mode``
 
 The design has full scan. There are eight chains, from ``s_scan_in[7:0]`` to
 ``n_scan_out[7:0]``, and every chain stays inside one clock. Chains 0 to 5
-hold the ``clk`` registers and chains 6 and 7 the ``pclk`` registers, 940
-and 825 flops each in release 1.2 (``make scan_shift`` prints the lengths).
-The reset
+hold the ``clk`` registers and chains 6 and 7 the ``pclk`` registers, 939
+or 940 and 825 flops each on the layout of
+``runs/2026-12-24-c-scan-bypass.rst``. ``make scan_shift`` prints the
+lengths and the chain and position of the test register ``macro_test_q``,
+and checks that the register holds each bit shifted past it. The reset
 synchronizers' own flops have an asynchronous reset and stay off the chains,
 because ASAP7's scan flops have none. The macros are not scanned, and each
 macro wrapper has a test bypass in their place (see "Macro bypass").
@@ -1540,9 +1542,14 @@ at 0 and both resets high, and gives one edge of ``clk`` and then one of
 between the two clocks are crossings that no mode times. Each gate follows
 its enable, so a flop behind a closed gate keeps its loaded bit and every
 other flop takes its next state. ``make scan_capture`` checks this in a
-netlist simulation and sees a gate's enable stuck at 1 as a difference at
-the scan outputs, and ``make scan_capture_faults`` puts each enable stuck at
-0 and at 1 in turn and lists which faults the patterns see.
+netlist simulation of eight patterns, each with the test register loaded
+with 1 and the inputs drawn at random, and a ninth capture with ``rst_n``
+low, after which the test register must unload 0. The macros read unknown
+data in this simulation, and every unloaded bit is compared, so an unknown
+bit fails the check. It sees a gate's enable stuck at 1 as a difference at
+the scan outputs. ``make scan_capture_faults`` puts each enable stuck at 0
+and at 1 in turn, then 24 faults at the macro bypass over 128 patterns, and
+lists which faults the patterns see.
 
 Capture is a sign-off mode of its own, ``capture``
 (``constraints/zblend_capture.sdc``), with both clocks at the shift period
@@ -1587,8 +1594,13 @@ Scan has these limits in capture:
   the test register with 1. In ``func`` such a part reads the test word. A
   test-mode frame after a core reset, as the block bench runs, sees it
   (review case R5.9).
-- The resets are held high, so the reset terms of the enables and the
-  registers' reset legs are not tested.
+- ``presetn`` is held high, and ``rst_n`` is low in one capture alone, so
+  the reset terms of the enables and the registers' reset legs are tested
+  by that capture only.
+- The motion vector register loads only when a pixel is taken at the start
+  of a run, which random patterns seldom reach (2 of 129 captures in
+  ``runs/2026-12-24-c-scan-bypass.rst``), so the motion macros' read bits
+  are seldom observed.
 - An enable stuck at 1 is unseen behind the gates that "Clock gating"
   lists: stage gates that no pattern closes, groups whose next state under
   a closed gate equals their value, and the motion buffer's read-address
