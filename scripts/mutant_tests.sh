@@ -8,6 +8,7 @@ jobs=${MUTANT_TESTS_JOBS:-4}
 rm -rf "$out"
 mkdir -p "$out"
 failures=()
+misses=()
 start_time=$SECONDS
 
 # Model the kit's clock gate: a latch on ENA | SE while CLK is low
@@ -53,6 +54,13 @@ mutants=(
     "lo_taps_se|luma_resamp.sv|(clock_gate u_taps_gate \([^;]*?\.test_enable \()gates_open|\1(MUTANT ? 1'b1 : gates_open)|mutant_pair|u_lo.u_ref_path.u_luma_resamp"
     "lo_centre_row_y22|coord_gen.sv|centre_base_y = centre_row_y;|centre_base_y = MUTANT ? {centre_row_y[27:23], 1'b0, centre_row_y[21:4]} : centre_row_y;|mutant_pair|u_lo.u_coord_gen"
     "hi_term2_reset|shadow_regs.sv|(clock_gate u_term_gate \([^;]*?\.enable\s*\()~rst_n|\1(MUTANT && k == 2 ? 1'b0 : ~rst_n)|mutant_pair|u_hi.u_shadow_regs"
+)
+
+# Mutants that no port can show since release 1.5, each with its reason
+# They still run, and each stays a listed miss. One that is caught again
+# fails the script, so that the list is corrected.
+declare -A equivalent=(
+    [hi_term2_reset]="every frame after a core reset now follows the reload, which writes X0 again, so the missed reset of u_hi's g_term[2] reaches no port (review case N1)"
 )
 
 # Sources that a test needs besides the RTL and its own file
@@ -196,7 +204,15 @@ for entry in "${mutants[@]}"; do
     echo "mutant_tests: $name: rtl/$file in $where, '$pattern' replaced by '$replacement'"
     run_test "$name" "$test"
     status=$?
-    if [[ $status -eq 1 ]]; then
+    if [[ -n ${equivalent[$name]:-} ]]; then
+        if [[ $status -eq 1 ]]; then
+            echo "mutant_tests: FAIL $name caught by $test, but listed as equivalent"
+            failures+=("$name listed")
+        else
+            echo "mutant_tests: MISS $name not caught by $test (status $status), listed: ${equivalent[$name]}"
+            misses+=("$name")
+        fi
+    elif [[ $status -eq 1 ]]; then
         echo "mutant_tests: $name caught by $test"
     else
         echo "mutant_tests: FAIL $name not caught by $test (status $status)"
@@ -209,4 +225,8 @@ if [[ ${#failures[@]} -gt 0 ]]; then
     echo "mutant_tests: FAIL (${failures[*]})"
     exit 1
 fi
-echo "mutant_tests: PASS, logs in $out"
+if [[ ${#misses[@]} -gt 0 ]]; then
+    echo "mutant_tests: PASS with ${#misses[@]} listed miss (${misses[*]}), logs in $out"
+else
+    echo "mutant_tests: PASS, logs in $out"
+fi
