@@ -62,16 +62,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +hold_in_reset",
-      "+test=stalls +seed=3 +hold_in_reset",
+      "+test=stalls,b1_marks +seed=3 +hold_in_reset",
       "+test=dr2 +hold_in_reset",
       "+test=commit_reset +hold_in_reset",
       "+test=dr3 +hold_in_reset",
       "+test=dr4 +hold_in_reset",
-      "+test=dr5 +hold_in_reset",
-      "+test=dr6 +hold_in_reset",
+      "+test=dr5,r52 +hold_in_reset",
+      "+test=dr6,n2 +hold_in_reset",
       "+test=sof +hold_in_reset",
       "+test=recovery +hold_in_reset",
-      "+test=bypass +hold_in_reset",
+      "+test=bypass,n1 +hold_in_reset",
       "+test=edges +hold_in_reset"
     ]
   },

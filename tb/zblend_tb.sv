@@ -286,14 +286,20 @@ module zblend_tb;
 
   // Check that every reset pulse lasts two cycles of its clock
   // The constraints leave a reset's assertion untimed to the data pins, which
-  // holds only while each reset stays low for several cycles.
+  // holds only while each reset stays low for several cycles. The one case
+  // that asks for a core reset of one edge, in test mode, sets one_edge_reset
+  // and is held to exactly one edge instead.
   int rst_low_cycles = 0;
   int preset_low_cycles = 0;
+  bit one_edge_reset = 0;
   always @(posedge clk) begin
     if (!rst_n)
       rst_low_cycles++;
     else if (rst_low_cycles != 0) begin
-      if (rst_low_cycles < 2)
+      if (one_edge_reset && (rst_low_cycles != 1 || !test_mode))
+        fail($sformatf("rst_n was low for %0d clk edges with s_test_mode %0b, expected one edge in test mode",
+                       rst_low_cycles, test_mode));
+      if (!one_edge_reset && rst_low_cycles < 2)
         fail($sformatf("rst_n was low for %0d clk cycles only", rst_low_cycles));
       rst_low_cycles = 0;
     end
@@ -2406,6 +2412,293 @@ module zblend_tb;
     check_errors(0);
   endtask
 
+  // Cases of the frame start after a core reset
+
+  // Send a frame sync delay_ns after rst_n rose, at the first clk edge from then
+  task automatic fsync_at(realtime release_time, real delay_ns);
+    while ($realtime < release_time + delay_ns - clk_period_ns)
+      @(posedge clk);
+    @(negedge clk);
+    s_fsync = 1;
+    $display("[%0t] s_fsync %0.1f ns after rst_n rose", $time, $realtime - release_time);
+    @(negedge clk);
+    s_fsync = 0;
+  endtask
+
+  // Review case N1: a frame sync about 5 ns, 25 ns and 30 ns after a core reset of three
+  // cycles, while the reload of the programmed set may not yet have been served. The reset falls
+  // just after a pclk edge, where the reload comes latest. The frame must wait for the reload and
+  // run the programmed set, which differs from the defaults in every field, so it is checked
+  // against that set alone.
+  task automatic fsync_after_reset();
+    zb_regs   set;
+    zb_expect frame;
+    real      delays[3] = '{5.0, 25.0, 30.0};
+    case_begin("n1_fsync_after_core_reset");
+    set = random_set(2, 1, 0);
+    wait_not_pending();
+    load_set(set);
+    commit();
+    frame = frame_for(set);
+    begin_frame(frame);
+    await_frame(frame);
+
+    foreach (delays[k]) begin
+      realtime release_time;
+      wait_not_pending();
+      @(posedge pclk);
+      core_reset(3);
+      release_time = $realtime;
+      frame = frame_for(set);
+      begin_frame(frame, 0);
+      fsync_at(release_time, delays[k]);
+      await_frame(frame);
+
+      // End a frame that ran another set, and serve the reload, so that the next delay starts
+      // from the same state
+      if (frame.failed) begin
+        core_reset(4);
+        frame.closed = 1;
+      end
+      wait_not_pending();
+    end
+    check_errors(0);
+    case_end();
+  endtask
+
+  // Review case R5.2: both resets, then rst_n released while presetn stays low across two
+  // frame syncs. The frame waits for the reload, which waits for presetn, and the second sync
+  // replaces the first. The frame then runs the defaults, a bypass frame of 61 by 135 tiles,
+  // so two tiles are checked and the upstream ends it early with SOF. No frame may follow it
+  // without a frame sync, and the frames after it start one per sync with ERROR at 0.
+  task automatic fsyncs_in_apb_reset();
+    zb_regs   set;
+    zb_expect frame;
+    zb_expect next_frame;
+    zb_active candidates[$];
+    zb_active defaults;
+    case_begin("r52_fsyncs_in_apb_reset");
+    set = random_set(2, 1, 0);
+    wait_not_pending();
+
+    // Assert both resets and release the core alone
+    @(posedge pclk);
+    #2.3;
+    presetn = 0;
+    rst_n = 0;
+    agent.flush();
+    regs.set_defaults();
+    error_expected = 0;
+    $display("[%0t] both resets, then rst_n alone released", $time);
+    repeat (4) @(posedge clk);
+    #(clk_period_ns * 0.41);
+    rst_n = 1;
+
+    // Model two tiles of the default frame, since bypass output does not depend on the tile
+    // position, and queue the next frame right behind them
+    defaults = zb_active::load(regs, "defaults");
+    defaults.tiles_x = 2;
+    defaults.tiles_y = 1;
+    candidates.push_back(defaults);
+    frame = make_frame(candidates);
+    frame.may_cut = 1;
+    for (int i = 0; i < 3 * FIELD_BEATS; i++)
+      frame.mv.add(0, i % FIELD_BEATS == FIELD_BEATS - 1, 128'($urandom));
+    next_frame = frame_for(set);
+    agent.push_pixels(frame.pix);
+    agent.push_fields(frame.mv);
+    agent.push_pixels(next_frame.pix);
+    agent.push_fields(next_frame.mv);
+    agent.add_expect(frame);
+
+    // Send two frame syncs while presetn is low
+    repeat (10) @(posedge clk);
+    fsync();
+    repeat (40) @(posedge clk);
+    fsync();
+    repeat (20) @(posedge pclk);
+    if (frame.pix.sent > 1 || frame.n_out != 0 || frame.n_win != 0)
+      fail($sformatf("frame %0d started while presetn was low (%0d pixels taken, %0d out)",
+                     frame.id, frame.pix.sent, frame.n_out));
+    #2.2;
+    presetn = 1;
+    $display("[%0t] presetn released after two frame syncs", $time);
+
+    // Let the defaults run two tiles, then the next frame's first pixel ends the frame
+    await_cut(frame, 2 * TILE_PIXELS);
+    error_expected[ERR_SOF] = 1;
+    check_errors(error_expected);
+    clear_errors(error_expected);
+
+    // Check that no frame starts without a frame sync
+    for (int i = 0; i < 3000; i++) begin
+      @(negedge clk);
+      if (win_valid || pix_out_valid || next_frame.pix.sent > 1) begin
+        fail($sformatf("a frame started with no frame sync after frame %0d (win_valid %0b, pix_out_valid %0b, %0d pixels taken)",
+                       frame.id, win_valid, pix_out_valid, next_frame.pix.sent));
+        break;
+      end
+    end
+
+    // Run two frames of the programmed set, one per frame sync
+    load_set(set);
+    commit();
+    agent.add_expect(next_frame);
+    fsync();
+    await_frame(next_frame);
+    frame = frame_for(set);
+    begin_frame(frame);
+    await_frame(frame);
+    check_errors(0);
+    case_end();
+  endtask
+
+  // Review case N2: a core reset of one clk edge in test mode, then a frame sync about 5 ns
+  // later and a frame whose tile count differs from the one before the reset. The registers
+  // read back the new set, written without a COMMIT, so the reload loads it.
+  task automatic test_mode_edge_reset();
+    zb_regs   old_set;
+    zb_regs   new_set;
+    zb_expect frame;
+    realtime  release_time;
+    case_begin("n2_one_edge_reset");
+    wait_not_pending();
+    both_resets(1);
+    wait_not_pending(4);
+    old_set = random_set(3, 1, 0);
+    new_set = random_set(1, 2, 0);
+    load_set(old_set);
+    commit();
+    frame = frame_for(old_set);
+    begin_frame(frame);
+    await_frame(frame);
+    wait_not_pending();
+    load_set(new_set);
+
+    // Hold rst_n low across one rising clk edge
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    one_edge_reset = 1;
+    rst_n = 0;
+    agent.flush();
+    $display("[%0t] core reset of one clk edge in test mode", $time);
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 1;
+    release_time = $realtime;
+    frame = frame_for(new_set);
+    begin_frame(frame, 0);
+    fsync_at(release_time, 5.0);
+    await_frame(frame);
+    one_edge_reset = 0;
+
+    both_resets(0);
+    wait_not_pending(4);
+    check_errors(0);
+    case_end();
+  endtask
+
+  // Review case B1, its marks: a core reset in the cycle when pixel 0 of tile 0 is on the port
+  // and in the cycle before, when it is the next pixel, and the same for pixel 2,047. From the
+  // first edge of the reset both marks must read 0.
+  task automatic reset_at_marks();
+    zb_regs   set;
+    zb_expect frame;
+    string    where[2] = '{"on the port", "next"};
+    case_begin("b1_reset_at_marks");
+    set = random_set(1, 1, 0);
+    wait_not_pending();
+    load_set(set);
+    commit();
+    frame = frame_for(set);
+    begin_frame(frame);
+    await_frame(frame);
+
+    for (int k = 0; k < 4; k++) begin
+      int     pixel;
+      int     ahead;
+      longint target;
+      pixel = (k < 2) ? 0 : TILE_PIXELS - 1;
+      ahead = k % 2;
+      frame = frame_for(set);
+      frame.may_cut = 1;
+      begin_frame(frame);
+
+      // A pixel is on the port in the cycle after the edge numbered 16 after its acceptance
+      while (frame.pix.accept_cycle.size() <= ((pixel > 0) ? pixel : 1))
+        @(posedge clk);
+      target = frame.pix.taken(pixel) + 16 - ahead;
+      @(negedge clk);
+      while (agent.cycle < target)
+        @(negedge clk);
+      if (agent.cycle != target)
+        fail($sformatf("pixel %0d: the reset cycle %0d was missed", pixel, target));
+      if (!ahead && !(pix_out_valid && (pixel == 0 ? pix_out_user : pix_out_last)))
+        fail($sformatf("pixel %0d is not on the port with its mark (valid %0b user %0b last %0b)",
+                       pixel, pix_out_valid, pix_out_user, pix_out_last));
+
+      // Reset the core in this cycle, after the sample and well before the next edge
+      #(clk_period_ns * 0.1);
+      rst_n = 0;
+      agent.flush();
+      $display("[%0t] core reset with pixel %0d %s", $time, pixel, where[ahead]);
+      repeat (4) begin
+        @(negedge clk);
+        if (pix_out_user !== 1'b0 || pix_out_last !== 1'b0)
+          fail($sformatf("pixel %0d %s: pix_out_user %0b pix_out_last %0b in the reset", pixel,
+                         where[ahead], pix_out_user, pix_out_last));
+      end
+      #(clk_period_ns * 0.2);
+      rst_n = 1;
+      await_cut(frame, -1, 1);
+      wait_not_pending();
+    end
+    frame = frame_for(set);
+    begin_frame(frame);
+    await_frame(frame);
+    check_errors(0);
+    case_end();
+  endtask
+
+  // Review case R5.1: in test mode the test register macro_test_q is set, then a core reset
+  // clears it and the next frame reads the macros. The RTL has no scan chains, so the register
+  // cannot be shifted here: tests/macro_test_load.sv instantiates this bench, answers
+  // macro_test_load by depositing 1 in the register, and sets macro_test_loaded. Without it the
+  // case fails.
+  event macro_test_load;
+  bit   macro_test_loaded = 0;
+
+  task automatic test_register_reset();
+    zb_regs   set;
+    zb_expect frame;
+    case_begin("r51_test_register_reset");
+    wait_not_pending();
+    both_resets(1);
+    wait_not_pending(4);
+    set = random_set(2, 1, 0);
+    load_set(set);
+    commit();
+    frame = frame_for(set);
+    begin_frame(frame);
+    await_frame(frame);
+
+    // Load the test register, as a scan load would
+    -> macro_test_load;
+    repeat (4) @(posedge clk);
+    if (!macro_test_loaded)
+      fail("the test register was not loaded: run this case under tests/macro_test_load.sv");
+    core_reset(4, 0.5);
+    wait_not_pending(4);
+    frame = frame_for(set);
+    begin_frame(frame);
+    await_frame(frame);
+
+    both_resets(0);
+    wait_not_pending(4);
+    check_errors(0);
+    case_end();
+  endtask
+
   // Run these cases in processes of their own, started by their tests. Called from the test's
   // own process, every task that they call is inlined again into the one function of that
   // process, and the compiler then takes several minutes over it.
@@ -2426,8 +2719,51 @@ module zblend_tb;
     -> reset_at_clock_edges_end;
   end
 
+  event fsync_after_reset_start;
+  event fsync_after_reset_end;
+  event fsyncs_in_apb_reset_start;
+  event fsyncs_in_apb_reset_end;
+  event test_mode_edge_reset_start;
+  event test_mode_edge_reset_end;
+  event reset_at_marks_start;
+  event reset_at_marks_end;
+  event test_register_reset_start;
+  event test_register_reset_end;
+
+  initial forever begin
+    @(fsync_after_reset_start);
+    fsync_after_reset();
+    -> fsync_after_reset_end;
+  end
+
+  initial forever begin
+    @(fsyncs_in_apb_reset_start);
+    fsyncs_in_apb_reset();
+    -> fsyncs_in_apb_reset_end;
+  end
+
+  initial forever begin
+    @(test_mode_edge_reset_start);
+    test_mode_edge_reset();
+    -> test_mode_edge_reset_end;
+  end
+
+  initial forever begin
+    @(reset_at_marks_start);
+    reset_at_marks();
+    -> reset_at_marks_end;
+  end
+
+  initial forever begin
+    @(test_register_reset_start);
+    test_register_reset();
+    -> test_register_reset_end;
+  end
+
   initial begin
     int seed;
+    int from;
+    string test_list[$];
     errors = 0;
     commits = 0;
     error_expected = 0;
@@ -2445,24 +2781,56 @@ module zblend_tb;
     $display("test %s, seed %0d, clk %0.3f ns, pclk %0.1f ns", test_name, seed, clk_period_ns,
              pclk_period_ns);
 
+    // Split the list, which runs its tests one after the other
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_list.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+
     power_up();
-    case (test_name)
-      "workload": test_workload();
-      "stalls":   test_stalls();
-      "dr2":      test_dr2();
-      "commit_reset": test_commit_reset();
-      "dr3":      test_dr3();
-      "dr4":      test_dr4();
-      "dr5":      test_dr5();
-      "dr6":      test_dr6();
-      "sof":      test_sof();
-      "recovery": test_recovery();
-      "bypass":   test_bypass();
-      "edges":    test_edges();
-      "frame":    test_frame();
-      "frame_full": test_frame_full();
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_list[i]) begin
+      if (test_list.size() > 1)
+        $display("[%0t] test %s begins", $time, test_list[i]);
+      case (test_list[i])
+        "workload": test_workload();
+        "stalls":   test_stalls();
+        "dr2":      test_dr2();
+        "commit_reset": test_commit_reset();
+        "dr3":      test_dr3();
+        "dr4":      test_dr4();
+        "dr5":      test_dr5();
+        "dr6":      test_dr6();
+        "sof":      test_sof();
+        "recovery": test_recovery();
+        "bypass":   test_bypass();
+        "edges":    test_edges();
+        "frame":    test_frame();
+        "frame_full": test_frame_full();
+        "n1": begin
+          -> fsync_after_reset_start;
+          @(fsync_after_reset_end);
+        end
+        "r52": begin
+          -> fsyncs_in_apb_reset_start;
+          @(fsyncs_in_apb_reset_end);
+        end
+        "n2": begin
+          -> test_mode_edge_reset_start;
+          @(test_mode_edge_reset_end);
+        end
+        "b1_marks": begin
+          -> reset_at_marks_start;
+          @(reset_at_marks_end);
+        end
+        "r51": begin
+          -> test_register_reset_start;
+          @(test_register_reset_end);
+        end
+        default:    fail($sformatf("unknown test %s", test_list[i]));
+      endcase
+    end
     repeat (50) @(posedge clk);
 
     if (test_name == "workload") begin
