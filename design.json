@@ -62,7 +62,7 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=apb +hold_in_reset",
+      "+test=apb,n1 +hold_in_reset",
       "+test=frames +hold_in_reset",
       "+test=stalls +hold_in_reset",
       "+test=resets,test_mode,open_gates +hold_in_reset",
@@ -72,7 +72,7 @@
       "+test=sof,held_marker +hold_in_reset",
       "+test=recovery +hold_in_reset",
       "+test=datapath +hold_in_reset",
-      "+test=bypass +hold_in_reset",
+      "+test=bypass,centre_rows +hold_in_reset",
       "+test=edges +hold_in_reset"
     ]
   },

@@ -2827,6 +2827,67 @@ module zblend_pair_tb;
     end
   endfunction
 
+  // Review case N1 in both instances: a frame sync about 5 ns, 25 ns and 30 ns after a core
+  // reset of three cycles, which falls just after a pclk edge. Each instance must wait for the
+  // reload of its own programmed set and run that set, checked against it alone.
+  task automatic test_fsync_after_reset();
+    zb_regs   set[2];
+    zb_expect frame[2];
+    real      delays[3] = '{5.0, 25.0, 30.0};
+    set[LO] = random_set(2, 1, 0);
+    set[HI] = random_set(1, 2, 0);
+    checked_frames(set[LO], set[HI]);
+
+    foreach (delays[k]) begin
+      realtime release_time;
+      wait_both_not_pending();
+      @(posedge pclk);
+      core_reset(3);
+      release_time = $realtime;
+      frame[LO] = frame_for(LO, set[LO]);
+      frame[HI] = frame_for(HI, set[HI]);
+      begin_frames(frame[LO], frame[HI], 0);
+      while ($realtime < release_time + delays[k] - clk_period_ns)
+        @(posedge clk);
+      @(negedge clk);
+      s_fsync = 1;
+      $display("[%0t] s_fsync %0.1f ns after rst_n rose", $time, $realtime - release_time);
+      @(negedge clk);
+      s_fsync = 0;
+      await_frames(frame[LO], frame[HI]);
+
+      // End frames that ran another set, and serve the reloads, so that the next delay starts
+      // from the same state
+      if (frame[LO].failed || frame[HI].failed) begin
+        core_reset(4);
+        frame[LO].closed = 1;
+        frame[HI].closed = 1;
+      end
+    end
+    wait_both_not_pending();
+    check_both_errors();
+  endtask
+
+  // Two tile rows of one tile in each instance, whose first centres lie at y = 316 (u_lo) and
+  // y = -84 (u_hi). Bit 8 of the row's first centre (256 lines), which the walker starts the
+  // next row from, is then 1 in both instances, and the second request shows it.
+  task automatic test_centre_rows();
+    zb_regs set[2];
+    int     first_y[2] = '{300, -100};
+    for (int unit = 0; unit < 2; unit++) begin
+      set[unit] = random_set(1, 2, 0);
+      for (int b = 0; b < 2; b++) begin
+        set[unit].set_warp(b, XX, 16384);
+        set[unit].set_warp(b, XY, 0);
+        set[unit].set_warp(b, X0, 200 * 16384);
+        set[unit].set_warp(b, YX, 0);
+        set[unit].set_warp(b, YY, 16384);
+        set[unit].set_warp(b, Y0, first_y[unit] * 16384);
+      end
+    end
+    checked_frames(set[LO], set[HI]);
+  endtask
+
   // Run the tests named in +test, separated by commas, in order once both instances are out of
   // reset. Each test runs in a process of its own, so that the simulator builds it as a
   // function of its own, and prints its own result. Each process waits for an event, since a
@@ -2835,7 +2896,7 @@ module zblend_pair_tb;
   typedef enum int {
     RUN_NONE, RUN_APB, RUN_FRAMES, RUN_STALLS, RUN_RESETS, RUN_COMMIT_RESET, RUN_DR3,
     RUN_ERRORS, RUN_SOF, RUN_RECOVERY, RUN_DATAPATH, RUN_BYPASS, RUN_EDGES, RUN_TEST_MODE,
-    RUN_OPEN_GATES, RUN_HELD_MARKER
+    RUN_OPEN_GATES, RUN_HELD_MARKER, RUN_N1, RUN_CENTRE_ROWS
   } run_t;
 
   string test_list[$];
@@ -2861,6 +2922,8 @@ module zblend_pair_tb;
       "test_mode": return RUN_TEST_MODE;
       "open_gates": return RUN_OPEN_GATES;
       "held_marker": return RUN_HELD_MARKER;
+      "n1": return RUN_N1;
+      "centre_rows": return RUN_CENTRE_ROWS;
       default: return RUN_NONE;
     endcase
   endfunction
@@ -3034,6 +3097,22 @@ module zblend_pair_tb;
     @(test_start);
     if (current_test == RUN_HELD_MARKER) begin
       test_held_marker();
+      test_done = 1;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == RUN_N1) begin
+      test_fsync_after_reset();
+      test_done = 1;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == RUN_CENTRE_ROWS) begin
+      test_centre_rows();
       test_done = 1;
     end
   end
