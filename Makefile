@@ -170,6 +170,7 @@ ci:
 -include flow/hold_dead.mk
 -include flow/lef_compare.mk
 -include flow/mutant_tests.mk
+-include flow/bench_cases.mk
 
 # Sign-off of both levels from a clean checkout
 # The block is built to GDS and judged, measured by the project's own
@@ -184,7 +185,7 @@ signoff:
 	$(SUBMAKE) final
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 	$(SUBMAKE) clock_report liberty_agree slvt_share utilization gate_activity power_corners worst_paths route_picture
-	$(SUBMAKE) scan_shift scan_capture scan_capture_faults reset_xcheck gate_row gate_open hold_dead mutant_tests
+	$(SUBMAKE) scan_shift scan_capture scan_capture_faults reset_xcheck gate_row gate_open hold_dead mutant_tests bench_cases
 	$(SUBMAKE) -j 3 eco_drill frame_full frame_max
 	$(SUBMAKE) pair_synth pair_final flat_timing seam_drc
 	signoff run signoff/$(PAIR).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PAIR)
