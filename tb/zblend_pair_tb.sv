@@ -2836,6 +2836,10 @@ module zblend_pair_tb;
     real      delays[3] = '{5.0, 25.0, 30.0};
     set[LO] = random_set(2, 1, 0);
     set[HI] = random_set(1, 2, 0);
+
+    // End any frame that the test before left running, such as those of apb's frame syncs
+    core_reset(4);
+    wait_both_not_pending();
     checked_frames(set[LO], set[HI]);
 
     foreach (delays[k]) begin
