@@ -63,7 +63,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=apb,n1 +hold_in_reset",
-      "+test=frames +hold_in_reset",
+      "+test=frames,r56 +hold_in_reset",
       "+test=stalls +hold_in_reset",
       "+test=resets,test_mode,open_gates +hold_in_reset",
       "+test=commit_reset +hold_in_reset",

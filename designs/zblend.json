@@ -65,7 +65,7 @@
       "+test=stalls,b1_marks +seed=3 +hold_in_reset",
       "+test=dr2 +hold_in_reset",
       "+test=commit_reset +hold_in_reset",
-      "+test=dr3 +hold_in_reset",
+      "+test=dr3,r56 +hold_in_reset",
       "+test=dr4 +hold_in_reset",
       "+test=dr5,r52 +hold_in_reset",
       "+test=dr6,n2 +hold_in_reset",

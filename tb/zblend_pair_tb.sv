@@ -2872,6 +2872,67 @@ module zblend_pair_tb;
     check_both_errors();
   endtask
 
+  // Review case R5.6 in both instances: s_fsync rises a few cycles before a core reset of three
+  // cycles, starting frames that the reset ends, and stays high through the reset and the
+  // reloads. No frame may start until s_fsync falls and rises again, and the frames after that
+  // edge run the programmed sets with ERROR at 0.
+  task automatic test_fsync_level();
+    zb_regs   set[2];
+    zb_expect frame[2];
+    bit       quiet_done;
+    set[LO] = random_set(1, 2, 0);
+    set[HI] = random_set(2, 1, 0);
+    wait_both_not_pending();
+    checked_frames(set[LO], set[HI]);
+    wait_both_not_pending();
+
+    // Raise s_fsync, which starts both frames, and reset the core under it
+    frame[LO] = frame_for(LO, set[LO]);
+    frame[HI] = frame_for(HI, set[HI]);
+    frame[LO].may_cut = 1;
+    frame[HI].may_cut = 1;
+    begin_frames(frame[LO], frame[HI], 0);
+    @(negedge clk);
+    s_fsync = 1;
+    repeat (8) @(posedge clk);
+    $display("[%0t] s_fsync high across the core reset", $time);
+    core_reset(3);
+    frame[LO].closed = 1;
+    frame[HI].closed = 1;
+
+    // Check that no frame starts in either instance while the level stays high
+    frame[LO] = frame_for(LO, set[LO]);
+    frame[HI] = frame_for(HI, set[HI]);
+    begin_frames(frame[LO], frame[HI], 0);
+    quiet_done = 0;
+    fork
+      begin
+        wait_both_not_pending(4);
+        repeat (300) @(posedge clk);
+        quiet_done = 1;
+      end
+      while (!quiet_done) begin
+        @(negedge clk);
+        for (int unit = 0; unit < 2; unit++)
+          if (request_waiting(unit) || out_valid(unit) || frame[unit].pix.sent > 1) begin
+            fail($sformatf("%s: a frame started from the s_fsync level after the core reset (win_valid %0b, pix_out_valid %0b, %0d pixels taken)",
+                           names[unit], request_waiting(unit), out_valid(unit),
+                           frame[unit].pix.sent));
+            quiet_done = 1;
+          end
+      end
+    join
+
+    // Drop s_fsync and send one rising edge
+    @(negedge clk);
+    s_fsync = 0;
+    $display("[%0t] s_fsync falls", $time);
+    repeat (20) @(posedge clk);
+    fsync();
+    await_frames(frame[LO], frame[HI]);
+    check_both_errors();
+  endtask
+
   // Two tile rows of one tile in each instance, whose first centres lie at y = 316 (u_lo) and
   // y = -84 (u_hi). Bit 8 of the row's first centre (256 lines), which the walker starts the
   // next row from, is then 1 in both instances, and the second request shows it.
@@ -2900,7 +2961,7 @@ module zblend_pair_tb;
   typedef enum int {
     RUN_NONE, RUN_APB, RUN_FRAMES, RUN_STALLS, RUN_RESETS, RUN_COMMIT_RESET, RUN_DR3,
     RUN_ERRORS, RUN_SOF, RUN_RECOVERY, RUN_DATAPATH, RUN_BYPASS, RUN_EDGES, RUN_TEST_MODE,
-    RUN_OPEN_GATES, RUN_HELD_MARKER, RUN_N1, RUN_CENTRE_ROWS
+    RUN_OPEN_GATES, RUN_HELD_MARKER, RUN_N1, RUN_CENTRE_ROWS, RUN_R56
   } run_t;
 
   string test_list[$];
@@ -2928,6 +2989,7 @@ module zblend_pair_tb;
       "held_marker": return RUN_HELD_MARKER;
       "n1": return RUN_N1;
       "centre_rows": return RUN_CENTRE_ROWS;
+      "r56": return RUN_R56;
       default: return RUN_NONE;
     endcase
   endfunction
@@ -3117,6 +3179,14 @@ module zblend_pair_tb;
     @(test_start);
     if (current_test == RUN_CENTRE_ROWS) begin
       test_centre_rows();
+      test_done = 1;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == RUN_R56) begin
+      test_fsync_level();
       test_done = 1;
     end
   end

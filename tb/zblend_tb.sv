@@ -2699,6 +2699,89 @@ module zblend_tb;
     case_end();
   endtask
 
+  // Review case R5.6: s_fsync rises a few cycles before a core reset, starting a frame that the
+  // reset ends, and stays high through the reset and for a while after the reload. A level
+  // still high when the reset ends is not a frame sync, so no frame may start until s_fsync
+  // falls and rises again. That frame runs the programmed set, and ERROR stays 0. In test mode
+  // the reset lasts one clk edge.
+  task automatic fsync_level_across_reset(bit mode);
+    zb_regs   set;
+    zb_expect frame;
+    bit       quiet_done;
+    case_begin(mode ? "r56_fsync_level_test_mode" : "r56_fsync_level");
+    wait_not_pending();
+    if (mode) begin
+      both_resets(1);
+      wait_not_pending(4);
+    end
+    set = random_set(2, 1, 0);
+    load_set(set);
+    commit();
+    frame = frame_for(set);
+    begin_frame(frame);
+    await_frame(frame);
+    wait_not_pending();
+
+    // Raise s_fsync, which starts a frame, and reset the core under it
+    frame = frame_for(set);
+    frame.may_cut = 1;
+    begin_frame(frame, 0);
+    @(negedge clk);
+    s_fsync = 1;
+    repeat (8) @(posedge clk);
+    if (mode) begin
+      @(posedge clk);
+      #(clk_period_ns * 0.3);
+      one_edge_reset = 1;
+      rst_n = 0;
+      agent.flush();
+      $display("[%0t] core reset of one clk edge in test mode, s_fsync high", $time);
+      @(posedge clk);
+      #(clk_period_ns * 0.3);
+      rst_n = 1;
+    end else begin
+      $display("[%0t] s_fsync high across the core reset", $time);
+      core_reset(3);
+    end
+    frame.closed = 1;
+
+    // Check that no frame starts while the level stays high
+    frame = frame_for(set);
+    begin_frame(frame, 0);
+    quiet_done = 0;
+    fork
+      begin
+        wait_not_pending(4);
+        repeat (300) @(posedge clk);
+        quiet_done = 1;
+      end
+      while (!quiet_done) begin
+        @(negedge clk);
+        if (win_valid || pix_out_valid || frame.pix.sent > 1) begin
+          fail($sformatf("a frame started from the s_fsync level after the core reset (win_valid %0b, pix_out_valid %0b, %0d pixels taken)",
+                         win_valid, pix_out_valid, frame.pix.sent));
+          break;
+        end
+      end
+    join
+    one_edge_reset = 0;
+
+    // Drop s_fsync and send one rising edge
+    @(negedge clk);
+    s_fsync = 0;
+    $display("[%0t] s_fsync falls", $time);
+    repeat (20) @(posedge clk);
+    fsync();
+    await_frame(frame);
+    check_errors(0);
+
+    if (mode) begin
+      both_resets(0);
+      wait_not_pending(4);
+    end
+    case_end();
+  endtask
+
   // Run these cases in processes of their own, started by their tests. Called from the test's
   // own process, every task that they call is inlined again into the one function of that
   // process, and the compiler then takes several minutes over it.
@@ -2758,6 +2841,16 @@ module zblend_tb;
     @(test_register_reset_start);
     test_register_reset();
     -> test_register_reset_end;
+  end
+
+  event fsync_level_start;
+  event fsync_level_end;
+  bit   fsync_level_mode;
+
+  initial forever begin
+    @(fsync_level_start);
+    fsync_level_across_reset(fsync_level_mode);
+    -> fsync_level_end;
   end
 
   initial begin
@@ -2827,6 +2920,14 @@ module zblend_tb;
         "r51": begin
           -> test_register_reset_start;
           @(test_register_reset_end);
+        end
+        "r56": begin
+          fsync_level_mode = 0;
+          -> fsync_level_start;
+          @(fsync_level_end);
+          fsync_level_mode = 1;
+          -> fsync_level_start;
+          @(fsync_level_end);
         end
         default:    fail($sformatf("unknown test %s", test_list[i]));
       endcase
