@@ -6,6 +6,8 @@ cd "$(dirname "$0")/.."
 out=${BENCH_CASES_OUT:-build/tests/bench_cases}
 jobs=${BENCH_CASES_JOBS:-4}
 release14=c7e1249
+fsync_edge=7bb2b48~1
+only=${BENCH_CASES_ONLY:-}
 rm -rf "$out"
 mkdir -p "$out"
 failures=()
@@ -23,8 +25,9 @@ if [[ ${#block_rtl[@]} -eq 0 || ${#pair_rtl[@]} -eq 0 ]]; then
 fi
 
 # Make the copies
-# release14 is the RTL of release 1.4 from its own commit. The others are the
-# RTL with one edit: the output stage of release 1.2 (eco/output_reset.patch
+# release14 is the RTL of release 1.4 and fsync_edge the RTL before the frame
+# sync edge register was reset to 1, each from its own commit. The others are
+# the RTL with one edit: the output stage of release 1.2 (eco/output_reset.patch
 # taken back out), a second frame sync during the reload after a core reset
 # held as an error, the test register kept through the core reset, the bypass
 # selected by s_test_mode alone, and bit 22 of the row's first centre at 0
@@ -46,6 +49,9 @@ make_copy() {
     case $name in
         release14)
             git archive "$release14" rtl | tar -x -C "$out/$name" || return 1
+            ;;
+        fsync_edge)
+            git archive "$fsync_edge" rtl | tar -x -C "$out/$name" || return 1
             ;;
         *)
             cp "${pair_rtl[@]}" "$out/$name/rtl/" || return 1
@@ -129,6 +135,8 @@ cases=(
     "rtl|block|b1_marks|pass"
     "rtl|pair|n1|pass"
     "rtl|pair|centre_rows|pass"
+    "rtl|block|r56|pass"
+    "rtl|pair|r56|pass"
     "release14|block|n1|fail"
     "release14|block|r52|fail"
     "release14|block|n2|fail"
@@ -138,7 +146,25 @@ cases=(
     "register_kept|block|r51|fail"
     "select_test_mode|block|r51|fail"
     "centre_row_y22|pair|centre_rows|fail"
+    "fsync_edge|block|r56|fail"
+    "fsync_edge|pair|r56|fail"
 )
+
+# Keep the cases named in BENCH_CASES_ONLY, separated by commas
+if [[ -n $only ]]; then
+    kept=()
+    for entry in "${cases[@]}"; do
+        IFS='|' read -r name level test expect <<< "$entry"
+        if [[ ,$only, == *",$test,"* ]]; then
+            kept+=("$entry")
+        fi
+    done
+    if [[ ${#kept[@]} -eq 0 ]]; then
+        echo "bench_cases: FAIL no case is named $only"
+        exit 1
+    fi
+    cases=("${kept[@]}")
+fi
 
 # Make every copy and build every bench that the cases need
 declare -A copied
