@@ -799,7 +799,11 @@ streams. Their cases are below.
      - serious
      - The edge register resets to 1, so a level still high when the reset
        ends is not a frame sync. The specification says so.
-     - the bench case of ``s_fsync`` held high across a core reset
+     - the case ``r56`` of both benches, which holds ``s_fsync`` high
+       across a core reset of three cycles (and of one edge in test mode,
+       in the block) and checks that only the next rising edge starts a
+       frame; ``make bench_cases`` shows it failing on the RTL of the
+       commit before ``7bb2b48``
      - fixed
    * - R5.7
      - APB reset alone with a programmed set active. A frame sync while

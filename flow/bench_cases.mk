@@ -2,7 +2,8 @@
 
 # Each case of the frame start after a core reset, the output marks in a
 # reset, the test register and the walker's row start passes on the RTL and
-# fails on the release 1.4 RTL or on a copy with one edit. The test register
+# fails on the release 1.4 RTL, on the RTL before the frame sync edge
+# register reset to 1, or on a copy with one edit. The test register
 # case runs only here, with tests/macro_test_load.sv standing in for its
 # scan load.
 .PHONY: bench_cases

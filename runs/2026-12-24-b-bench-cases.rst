@@ -144,6 +144,62 @@ show either:
   fault, and so does the pair test of ``make mutant_tests``, which now
   reports ``hi_term2_reset`` not caught and fails.
 
+R5.6, a frame sync level across a core reset
+--------------------------------------------
+
+Before ``7bb2b48`` the frame sync edge register in ``shadow_regs`` reset to
+0, so an ``s_fsync`` level still high when a core reset ended was taken as
+a frame sync. The case ``r56`` was written for it from the specification's
+frame operation section and the review text. It programs a 2x1 set that
+differs from the defaults and runs one checked frame. It then raises
+``s_fsync``, which starts a frame, and eight cycles later resets the core
+for three ``clk`` cycles with ``s_fsync`` still high. Until the reload is
+served and for 300 ``clk`` cycles after it, a window request, an output
+pixel or a second input pixel taken fails the case. ``s_fsync`` then falls
+and rises once, the frame after that edge is checked bit-exactly on the
+programmed set, and ERROR must read 0. The block runs it again in test
+mode with a core reset of one edge. The pair runs it in both instances
+(sets 1x2 and 2x1) with the three-cycle reset only. It rides on the
+shortest run of each list, ``dr3,r56`` in the block and ``frames,r56`` in
+the pair.
+
+``make bench_cases`` runs it on ``rtl/`` of ``7bb2b48~1`` (``5e387d6``),
+the copy ``fsync_edge``. With ``BENCH_CASES_ONLY=r56`` the four builds and
+runs took 256 s on four threads::
+
+    r56 on fsync_edge (block)
+      ERROR @6194000: a frame started from the s_fsync level after the core reset (win_valid 1, pix_out_valid 0, 1 pixels taken)
+    r56 on fsync_edge (pair)
+      ERROR @8116000: u_lo: a frame started from the s_fsync level after the core reset (win_valid 1, pix_out_valid 0, 1 pixels taken)
+      ERROR @8116000: u_hi: a frame started from the s_fsync level after the core reset (win_valid 1, pix_out_valid 0, 1 pixels taken)
+
+On that RTL the false frame asks for its first window about 40 ns after
+the release, in func and in test mode. The real edge later meets it, and
+ERROR then reads ``0x10`` (FSYNC) in the block and in both pair
+instances. On the current RTL both cases pass. The full ``make
+bench_cases`` list was not run again after ``r56`` was added.
+
+The sign-off checks were run again on ``90dfe66`` with the same options:
+
+==============================  =========================  =========================
+figure                          ``zblend``                 ``zblend_pair``
+==============================  =========================  =========================
+all five checks                 PASS                       PASS
+runs in all (noted at 40 s)     60 s                       70 s
+run carrying ``r56``            ``dr3,r56``: 105 us,       ``frames,r56``: 54 us,
+                                2.9 s (``dr3`` alone: 84   3.1 s (``frames`` alone:
+                                us, 2.7 s)                 40 us, 1.7 s)
+coverage, lines and branches    99.1%, 96.6%               99.1%, 97.6%
+mutants, all                    96.7% (29 of 30)           96.7% (29 of 30)
+mutants, control                95% (19 of 20)             95% (19 of 20)
+survivors                       20, 98 (as above)          9, 100 (as above)
+wall time of the run            720 s (11 min 59 s)        711 s (11 min 51 s)
+==============================  =========================  =========================
+
+The figures match the runs above apart from the time of the runs. The
+pair's 70 s is within the spread of that total on this machine, and the
+``frames,r56`` run took 1.3 s more than ``frames`` alone.
+
 Bench diff against release 1.4
 ------------------------------
 
@@ -156,11 +212,11 @@ Hunks of ``git diff c7e1249 -- tb/`` that change an existing line:
   each name runs in turn, so that the new cases fit in the twelve runs. The
   items are the same, indented one level, and the unknown-test message names
   the list item.
-- ``tb/zblend_pair_tb.sv``, ``run_t``: two new names, ``RUN_N1`` and
-  ``RUN_CENTRE_ROWS``.
+- ``tb/zblend_pair_tb.sv``, ``run_t``: three new names, ``RUN_N1``,
+  ``RUN_CENTRE_ROWS`` and ``RUN_R56``.
 
-Every other hunk adds lines. Outside ``tb/``, four entries of
-``designs/zblend.json`` and two of ``design.json`` gain a test name.
+Every other hunk adds lines. Outside ``tb/``, five entries of
+``designs/zblend.json`` and three of ``design.json`` gain a test name.
 
 Not checked
 -----------
@@ -174,3 +230,7 @@ Not checked
 - ``make mutant_tests`` fails on ``hi_term2_reset``, as its record foresaw.
   Its entry was left in place.
 - Gate-level runs of the new cases were not made here.
+- ``r56`` holds the level for 300 cycles after the reload, not for a
+  frame time, and the pair has no test-mode variant of it. A level that
+  rises during the reset, and a level held across an APB reset alone, are
+  not covered.
