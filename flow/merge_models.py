@@ -8,6 +8,9 @@ condition of each mode ("!s_test_mode", "s_test_mode & s_scan_en",
 "s_test_mode & !s_scan_en"), or once under "s_test_mode" where shift and
 capture agree, so that a parent's case analysis picks the mode's own figure.
 Arcs that no mode times (those of the test pins themselves) come from FREE.
+A clock's minimum period is func's alone, without a condition, because
+timers check minimum_period whatever its condition, and shift and capture
+run at 10 ns, far above their own minimum (the bypass paths' 1.6 ns at SS).
 The cell's area is the outline's, from the block's LEF, where the tool writes
 the sum of its cells.
 """
@@ -132,7 +135,7 @@ def main():
 
     # Build each pin's arcs
     merged = {}
-    counts = {"all": 0, "by_mode": 0, "some_modes": 0, "free_only": 0}
+    counts = {"all": 0, "by_mode": 0, "some_modes": 0, "func_period": 0, "free_only": 0}
     for name, (_, _, free_groups) in free["pins"].items():
         by_mode = {mode: keyed(models[mode]["pins"][name][2]) for mode, _ in MODES}
         free_keyed = keyed(free_groups)
@@ -152,6 +155,10 @@ def main():
             if len(present) == 3 and alike("func", "shift") and alike("func", "capture"):
                 groups.extend(by_mode["func"][key])
                 counts["all"] += 1
+                continue
+            if key[1] == "minimum_period" and key in by_mode["func"]:
+                groups.extend(by_mode["func"][key])
+                counts["func_period"] += 1
                 continue
             counts["by_mode" if len(present) == 3 else "some_modes"] += 1
             if key in by_mode["shift"] and key in by_mode["capture"] and alike("shift", "capture"):
