@@ -52,6 +52,11 @@ cell:
 - ``n_scan_en`` and ``n_test_mode`` carry the functions ``s_scan_en`` and
   ``s_test_mode``, and ``win_x[1:0]`` and ``win_y[1:0]`` the function ``0``,
   so that constants reach through the block.
+- Each clock's minimum period is ``func``'s, without a condition (876.9 ps
+  for ``clk`` at SS in the release 1.5 run), because timers check a
+  minimum period whatever its condition. ``shift`` and ``capture`` run at
+  10 ns, far above their own minimum of about 1.6 ns at SS, which the
+  bypass paths set.
 - The cell's area is the outline's.
 
 ``make liberty_agree`` compares each model with the routed block at its
