@@ -717,9 +717,10 @@ release 1.5.
        holds. Capture patterns load it with 1, and test-mode frames follow a
        core reset.
      - the 1.4 benches, unchanged, passing on the bypass commit
-       (``22a578f``); the block case that loads the register, resets the
-       core and checks a test-mode frame; ``make scan_capture`` with the
-       register at 1
+       (``22a578f``); the block case of ``make bench_cases`` that loads the
+       register, resets the core and checks a test-mode frame; ``make
+       scan_capture`` with the register at 1 and a capture under core reset
+       that must clear it
      - fixed
    * - R5.2
      - Both resets asserted, ``rst_n`` released and ``presetn`` held low
@@ -765,8 +766,8 @@ release 1.5.
      - The motion macros' test word is built from the wrapper's own
        address, enable, write and data inputs, so scan observes that logic
        through it.
-     - the faults planted in the motion buffer's address by
-       ``make scan_capture_faults``
+     - the motion macro's address bit planted stuck at 0 and at 1 by
+       ``make scan_capture_faults``, each seen
      - fixed
 
 Once the RTL was written, it went to one more reviewer who had no part in
@@ -854,7 +855,9 @@ streams. Their cases are below.
      - The specification states that only a core reset with ``s_scan_en``
        at 0 clears it, given before any test-mode frame and before
        ``s_test_mode`` falls.
-     - the block case that loads the register and resets the core
+     - the block case of ``make bench_cases`` that loads the register and
+       resets the core, and the capture under core reset in ``make
+       scan_capture``
      - fixed
 
 The same review noted, without a failing case, that the keys of buffers A

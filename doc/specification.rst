@@ -570,8 +570,10 @@ test"). Synthesis merges most of it into the cells of the A/B select, so it
 costs 1,650 synthesized cells (37,301 against 35,651, ``make synth`` on
 ``22a578f``) rather than the 4,000 planned for two cells a read bit, and the
 hold buffers on the macros' input nets, which now also feed the test words,
-add more after placement. Nothing is padded or cut to meet the estimate of
-48,000.
+add more after placement. The release 1.5 run on ``8cda933`` synthesized
+37,384 cells (5,614.1 um2) and placed 46,720 with the spares (45,818
+without), against 43,819 for release 1.4 and the estimate of 48,000.
+Nothing is padded or cut to meet the estimate.
 
 Units
 -----
@@ -1567,8 +1569,9 @@ Macro bypass
     Only a core reset with ``s_scan_en`` at 0 clears it, since in shift the
     flop takes its scan input, and an APB reset leaves it. The tester gives
     such a core reset before any test-mode frame and before ``s_test_mode``
-    falls. Test-mode frames then read the macros as in ``func``. Bit i of the test word is the wrapper's write data bit i,
-    XORed with bit i mod 8 of ``{we, ce, addr}`` and with bit i of a key
+    falls. Test-mode frames then read the macros as in ``func``. Bit i of
+    the test word is the wrapper's write data bit i, XORed with bit i mod 8
+    of ``{we, ce, addr}`` and with bit i of a key
     that differs for each wrapper. The ten words therefore differ even when
     their pins are equal, and a scan load can set every input of the A/B
     select, of both crossbar stages and of the motion vector logic. In the
@@ -1577,9 +1580,9 @@ Macro bypass
     the registers and the pins, and scan observes them through the word.
     In ``func`` ``s_test_mode`` is 0, so the read path is the macro's own
     through the select. Synthesis folds the select into the A/B select and
-    puts the key's XOR behind it, and the worst read path kept 121.6 ps of
-    setup at SS on the first layout, against 213.6 ps on release 1.4
-    (``make macro_read_paths``, ``runs/2026-12-24-a-bypass-layout.rst``).
+    puts the key's XOR behind it, and the worst read path kept 144.3 ps of
+    setup at SS in the release 1.5 run, against 213.6 ps on release 1.4
+    (``make macro_read_paths``, ``runs/2026-12-24-f-release-15.rst``).
     That is not tight, so the RTL keeps the bypass in the wrappers.
 
 Scan has these limits in capture:
@@ -1600,7 +1603,7 @@ Scan has these limits in capture:
 - The motion vector register loads only when a pixel is taken at the start
   of a run, which random patterns seldom reach (2 of 129 captures in
   ``runs/2026-12-24-c-scan-bypass.rst``), so the motion macros' read bits
-  are seldom observed.
+  are seldom observed, and the four faults planted on them stay unseen.
 - An enable stuck at 1 is unseen behind the gates that "Clock gating"
   lists: stage gates that no pattern closes, groups whose next state under
   a closed gate equals their value, and the motion buffer's read-address

@@ -2,19 +2,19 @@ name,figure,value
 zblend,bench_frame_gap_cycles,1023
 zblend,bench_latency_cycles,16
 zblend,bench_tile_cycles,2048
-zblend,cell_area_um2,6739.09
+zblend,cell_area_um2,7126.38
 zblend,core_area_um2,35292.9
 zblend,die_area_um2,36158.4
-zblend,excepted_endpoints,10338
-zblend,exceptions,21
-zblend,hold_slack_ns,0.012262
+zblend,excepted_endpoints,17434
+zblend,exceptions,31
+zblend,hold_slack_ns,0.012608
 zblend,max_delays_ns,11.688
 zblend,period_ns,0.909
-zblend,power_mw,69.195
-zblend,setup_slack_ns,0.03097
-zblend,synth_cells,35651
-zblend,timed_endpoints,33830
-zblend,wire_length_um,455081
+zblend,power_mw,70.0633
+zblend,setup_slack_ns,0.031441
+zblend,synth_cells,37384
+zblend,timed_endpoints,50740
+zblend,wire_length_um,510569
 zblend_eco,bench_frame_gap_cycles,1023
 zblend_eco,bench_latency_cycles,16
 zblend_eco,bench_tile_cycles,2048
@@ -38,11 +38,11 @@ zblend_pair,core_area_um2,77699.5
 zblend_pair,die_area_um2,78000.6
 zblend_pair,excepted_endpoints,38
 zblend_pair,exceptions,12
-zblend_pair,hold_slack_ns,-0.237434
+zblend_pair,hold_slack_ns,-0.221409
 zblend_pair,max_delays_ns,10.909
 zblend_pair,period_ns,0.909
-zblend_pair,power_mw,138.412
-zblend_pair,setup_slack_ns,-0.290939
+zblend_pair,power_mw,140.189
+zblend_pair,setup_slack_ns,-0.23794
 zblend_pair,synth_cells,2
-zblend_pair,timed_endpoints,1380
-zblend_pair,wire_length_um,3961.07
+zblend_pair,timed_endpoints,1384
+zblend_pair,wire_length_um,3960.86
