@@ -19,73 +19,83 @@ muxes that the clock gates made redundant, gives the narrower registers
 gates of their own (128 in all), folds the output-reset fix into the RTL
 and builds the clock trees from LVT buffers: 43,819 placed cells against
 49,256, and 0.235 mW of standard-cell leakage at SS against 0.403.
+Release 1.5 is a new base on the same outline, pins and macro placement. A
+test bypass in each SRAM wrapper, selected by `s_test_mode` and a test
+register that only a scan load sets, lets scan test the logic behind the
+macros, and the block is signed off in a third mode, `capture`. A frame
+sync after a core reset now waits for the reload of the programmed set.
 
 ![zblend after routing](runs/zblend_route.png)
 
 ## Targets against results
 
-The 1.4 column comes from `make signoff SIGNOFF_FLAGS=--record` run from a
-clean clone of commit `923f5d5` (`runs/2026-12-23-r-release-14.rst`), and
-`signoff run signoff/zblend.toml --release` on that layout. The 1.3 column is release 1.3, the ECO block, from the run on
-`938ef69` (`runs/2026-12-23-k-release.rst`).
+The 1.5 column comes from `make signoff SIGNOFF_FLAGS=--record` run from a
+clean clone of commit `8cda933` (`runs/2026-12-24-f-release-15.rst`), and
+`signoff run signoff/zblend.toml --release` on that layout. The 1.4 column
+is release 1.4, from the run on `923f5d5`
+(`runs/2026-12-23-r-release-14.rst`).
 
-| target | limit | zblend 1.4 (`923f5d5`) | zblend 1.3 (ECO) | from |
+| target | limit | zblend 1.5 (`8cda933`) | zblend 1.4 (`923f5d5`) | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`record` not applicable in a run that records); with `--release`, SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed with `frozen` | `signoff run signoff/zblend.toml` |
-| clock | 909 ps | setup +31.0 ps at SS, hold +12.3 ps at FF | +32.7 ps, +14.0 ps | sign-off `slack` |
-| synthesized cells | | 35,651, 5,349.9 um2 | 41,331, 5,839.0 um2 | sign-off `size`, `make synth` |
-| placed cells | about 48,000 | 43,819 with 902 spares, 42,917 without | 49,256 with 906 spares | `vt` stage metrics |
-| cell area | | 6,739.1 um2 | 7,164.7 um2 | sign-off figures |
-| die area | at most 36,160 um2 | 36,158 um2 (267.84 x 135.00 um), the 1.3 LEF's outline and pins kept | the same | sign-off `goals`, `make lef_compare` |
-| utilization | at most 60% | 52.4% floorplan, 54.9% final | 53.8%, 56.1% | `make utilization` |
-| clock insertion delay, SS TT FF | at most 350 ps | `clk` 285.8, 219.6, 183.2 ps; `pclk` 251.2, 190.5, 157.2 ps | `clk` 245.0, 192.6, 168.5 ps; `pclk` 219.4, 171.9, 147.8 ps | `make clock_report` |
-| clock skew, SS TT FF | at most 80 ps | `clk` 40.6, 34.2, 30.7 ps; `pclk` 21.0, 14.6, 11.2 ps | `clk` 35.6, 28.4, 27.2 ps; `pclk` 13.0, 8.6, 8.9 ps | `make clock_report` |
-| Liberty agreement, both modes | 10 ps | 0 of 862 figures over 10 ps at SS, TT and FF | the same | `make liberty_agree` |
-| SLVT share | at most 32% | 1.5%; clock network 96 of 655 cells, all clock gates | 2.7%; 494 of 514 | `make slvt_share power_corners` |
-| static IR drop, sum of both levels | 3% a rail | VDD 2.451%, VSS 2.457% | VDD 2.457%, VSS 2.463% | `make ir_sum` |
-| power at TT | | 69.20 mW | 69.72 mW | sign-off `power` |
-| standard-cell leakage, SS TT FF | | 0.235, 0.027, 0.017 mW | 0.403, 0.053, 0.033 mW | `make power_corners` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in `func`, `shift` and `capture`, 28 passed (`record` not applicable in a run that records); with `--release`, SIGNOFF PASS, 29 passed | SIGNOFF PASS, 28 passed; with `--release`, 29 passed | `signoff run signoff/zblend.toml` |
+| clock | 909 ps | `func` setup +31.4 ps at SS, hold +12.6 ps at FF | +31.0 ps, +12.3 ps | sign-off `slack` |
+| `capture` | passing at SS and FF | setup +768.3 ps at SS, hold +12.6 ps at FF; bypass paths +8,458.6 ps and +58.9 ps | not a mode | sign-off `slack`, `make macro_read_paths` |
+| read path from a macro, SS | | worst +144.3 ps (`g_ram[2]`) | +213.6 ps (`g_ram[5]`) | `make macro_read_paths` |
+| synthesized cells | | 37,384, 5,614.1 um2 | 35,651, 5,349.9 um2 | sign-off `size`, `make synth` |
+| placed cells | about 48,000 | 46,720 with 902 spares, 45,818 without | 43,819 with 902 spares, 42,917 without | `vt` stage metrics |
+| cell area | | 7,126.4 um2 | 6,739.1 um2 | sign-off figures |
+| die area | at most 36,160 um2 | 36,158 um2 (267.84 x 135.00 um), the 1.4 LEF's outline and pins kept | the same | sign-off `goals`, `make lef_compare` |
+| utilization | at most 60% | 53.2% floorplan, 56.0% final | 52.4%, 54.9% | `make utilization` |
+| clock insertion delay, SS TT FF, every mode | at most 350 ps | `clk` 276.9, 213.2, 178.7 ps; `pclk` 249.1, 189.8, 157.4 ps | `clk` 285.8, 219.6, 183.2 ps; `pclk` 251.2, 190.5, 157.2 ps | `make clock_report` |
+| clock skew, SS TT FF, every mode | at most 80 ps | `clk` 44.5, 34.1, 29.0 ps; `pclk` 12.5, 8.5, 7.8 ps | `clk` 40.6, 34.2, 30.7 ps; `pclk` 21.0, 14.6, 11.2 ps | `make clock_report` |
+| Liberty agreement, every mode | 10 ps | 0 of 862 figures over 10 ps at SS, TT and FF in `func`, `shift` and `capture` | the same in `func` and `shift` | `make liberty_agree` |
+| SLVT share | at most 32% | 1.5%; clock network 86 of 671 cells | 1.5%; 96 of 655 | `make slvt_share power_corners` |
+| static IR drop, sum of both levels | 3% a rail | VDD 2.461%, VSS 2.467% | VDD 2.451%, VSS 2.457% | `make ir_sum` |
+| power at TT | | 70.06 mW | 69.20 mW | sign-off `power` |
+| standard-cell leakage, SS TT FF | | 0.253, 0.029, 0.018 mW | 0.235, 0.027, 0.017 mW | `make power_corners` |
 | throughput | 2,048 cycles a tile | 2,048 | 2,048 | bench `workload` |
-| frame period | 18,333,333 cycles (60 Hz) | 18,215,519 for a 61 x 135 frame | the same | `make frame_full` |
+| frame period | 18,333,333 cycles (60 Hz) | 18,215,519 for a 61 x 135 frame | 18,215,519 | `make frame_full` |
 | latency | at most 24 cycles | 16 | 16 | bench |
-| coverage | 90% lines and branches | 99.1% lines, 96.8% branches | 99.1%, 92.7% | sign-off `coverage` |
-| mutants | 85%, control 70% | 96.7% (29 of 30), control 95% (19 of 20); both survivors caught by `make gate_open`, one also by `make mutant_tests` | 96.7%, 100% | sign-off `mutants` |
-| scan capture | | 104 and 118 of 128 enables stuck at 0 and at 1 seen | 49 and 25 of 58 | `make scan_capture_faults` |
+| coverage | 90% lines and branches | 99.1% lines, 96.6% branches | 99.1%, 96.8% | sign-off `coverage` |
+| mutants | 85%, control 70% | 96.7% (29 of 30), control 95% (19 of 20); both survivors caught by `make gate_open`, one also by `make mutant_tests` | the same | sign-off `mutants` |
+| scan capture | | 0 unknown bits in the unload; 120 and 118 of 128 enables stuck at 0 and at 1 seen; 20 of 24 bypass faults seen | 400 unknown bits left out; 104 and 118 of 128 | `make scan_capture scan_capture_faults` |
 
-The hold branches dropped in 1.4 were shown dead on the 1.3 RTL before they
-went (`make hold_dead`, 0 misses in every block and pair run), and the 1.4
-RTL is proved equal to 1.3's with the gates read as enables, except for
-`cr_hold`'s dropped load condition, on which the equivalence checker gives
-no answer (`runs/2026-12-23-l-hold-dead.rst`). The two steps of the change,
-the RTL on 1.3's clock tree and then the LVT tree, are measured apart in the
-run record. The block stands further below the estimate of 48,000 cells,
-because the removed cells served no function, and it is not padded back.
+Power at TT rose 0.86 mW, mostly in logic: synthesis put the key's XOR
+behind the A/B select, so an XNOR on each read bit toggles with every read.
+The placed count rose by 2,901 with the bypass and the hold buffers on the
+macros' input nets, which now also feed the test words. Both are explained
+in the run record. The 1.4 RTL and the bypass commit are proved equal with
+both test pins at 0 (`make bypass_equiv`), and every new bench case fails
+on the RTL that it was written for (`make bench_cases`).
 
-| target | zblend_pair 1.4 (`923f5d5`) | zblend_pair 1.3 | from |
+| target | zblend_pair 1.5 (`8cda933`) | zblend_pair 1.4 (`923f5d5`) | from |
 |---|---|---|---|
-| sign-off | SIGNOFF OPEN on `slack` alone (28 passed), its `tool:` row: output setup down to -290.9 ps, port hold down to -237.4 ps | SIGNOFF OPEN on `slack` (28 passed) | `signoff run signoff/zblend_pair.toml` |
-| flat timing across the seam | pass: `func` setup +23.7 ps at SS (the `rst_n` bound +196.7 ps), hold +12.4 ps at FF; `shift` passes | func setup +26.1 ps SS, hold +14.1 ps FF | `make flat_timing` |
+| sign-off | SIGNOFF OPEN on `slack` alone (28 passed), its `tool:` row: output setup down to -237.9 ps, port hold down to -221.4 ps (on `c288e00`; on `8cda933` the check also failed `min_period` through the views, fixed in `1219f05`) | SIGNOFF OPEN on `slack` alone (28 passed) | `signoff run signoff/zblend_pair.toml` |
+| flat timing across the seam | pass: `func` setup +32.1 ps at SS, hold +12.9 ps at FF; `shift` passes | pass: `func` setup +23.7 ps at SS, hold +12.4 ps at FF; `shift` passes | `make flat_timing` |
 | seam DRC | no new marker within 1 um of the seam | no new marker within 1 um of the seam | `make seam_drc` |
-| mutants | 93.3% (28 of 30), control 95% (19 of 20); survivors 8, 14 and 100 each caught by `make mutant_tests` (`runs/2026-12-23-q-pair-survivors.rst`) | 96.7% (29 of 30), control 100% | sign-off `mutants` |
-| coverage | 99.1% lines, 97.9% branches | 99.1% lines, 98.3% branches | sign-off `coverage` |
+| mutants | 96.7% (29 of 30), control 95% (19 of 20); survivor 9 changes power alone (caught by `make gate_open` and `make mutant_tests`), survivor 100 is equivalent at the ports since N1 is fixed | 93.3% (28 of 30), control 95% (19 of 20) | sign-off `mutants` |
+| coverage | 99.1% lines, 97.6% branches | 99.1% lines, 97.9% branches | sign-off `coverage` |
 
-The worst path of each check on release 1.4 (`make worst_paths`):
+The pair has no `capture` mode, because every path between its instances
+in capture is also timed in `func` or in `shift` (`doc/integration.rst`).
+
+The worst path of each check on release 1.5 (`make worst_paths`):
 
 | check | slack | from | to | what dominates |
 |---|---|---|---|---|
-| `func` setup, SS | +31.0 ps | `u_gain_blend.flags_0[3]` | `u_gain_blend.chroma_product_1[19]` | 802.1 ps in 18 stages of the chroma product, and 44.0 ps of launch-late skew |
-| hold, FF, both modes | +12.3 ps | `u_frame_ctrl.pix_col[1]` | `u_frame_ctrl.pix_col[2]` (scan input) | a one-stage scan path of 27.7 ps against 25.1 ps of capture-late skew |
-| `shift` setup, SS | +767.6 ps | `s_pstrb[3]` | `n_pstrb[3]` | the APB feedthrough, 205.3 ps in 4 stages |
-| gating setup, SS | +107.0 ps | `u_frame_ctrl.tile_count[1]` | `u_frame_ctrl.u_reference_gate` enable | 689.6 ps in 17 stages, with the gate's clock pin 70.5 ps earlier than the launch register's |
-| gating hold, FF | +48.1 ps | `ref_tvalid` | `u_frame_ctrl.u_reference_gate` enable | a four-stage path of 56.6 ps from the port |
-| `s_scan_en` hold at the test pins, FF | +27.2 ps | `s_scan_en` | `fsync_q` | repaired by the timing ECO |
+| `func` setup, SS | +31.4 ps | `u_ref_path.u_luma_resamp.column_value_q[0][11]` | `u_ref_path.u_luma_resamp.horizontal_carry_q[11]` | 786.3 ps in 17 stages, and 45.1 ps of launch-late skew |
+| hold, FF, every mode | +12.6 ps | `u_frame_ctrl.pix_row[0]` | `u_frame_ctrl.pix_col[0]` | a one-stage path of 28.7 ps against 25.7 ps of capture-late skew |
+| `shift` and `capture` setup, SS | +768.3 ps | `s_pwdata[1]` | `n_pwdata[1]` | the APB feedthrough, 204.7 ps in 5 stages |
+| gating setup, SS | +98.5 ps | `u_frame_ctrl.tile_count[7]` | `u_ref_fill.u_block_gate` enable | 690.9 ps in 15 stages, with the gate's clock pin 70.5 ps earlier than the launch register's |
+| gating hold, FF | +43.4 ps | `ref_tvalid` | `u_frame_ctrl.u_reference_gate` enable | a four-stage path of 50.8 ps from the port |
+| `s_scan_en` hold at the test pins, FF | +35.1 ps | `s_scan_en` | `u_shadow_regs.coef_q[695]` | repaired by the timing ECO |
 
 ## Exit criteria
 
 | criterion | result | shown by |
 |---|---|---|
-| sign-off at SS and FF in both modes, skew and insertion delay met and measured | block: pass at SS, TT and FF in `func` and `shift`, gating checks included, skew at most 40.6 ps and insertion delay at most 285.8 ps (SS), over every register, gated or not; pair: open on port slack (a `tool:` row), and flat timing, which stands in for it, passes | `make signoff`, `make clock_report` |
-| the Liberty models pass the agreement check at all three corners | pass in both modes at SS, TT and FF | `make liberty_agree` |
+| sign-off at SS and FF in every mode, skew and insertion delay met and measured | block: pass at SS, TT and FF in `func`, `shift` and `capture`, gating checks included, skew at most 44.5 ps and insertion delay at most 276.9 ps (SS), over every register, gated or not; pair: open on port slack (a `tool:` row), and flat timing, which stands in for it, passes | `make signoff`, `make clock_report` |
+| the Liberty models pass the agreement check at all three corners | pass in all three modes at SS, TT and FF | `make liberty_agree` |
 | two abutted instances pass DRC and feedthrough timing across the seam | pass: pair DRC passes, seam DRC finds no new marker within 1 um of the seam, flat timing passes in both modes at SS and FF | `make signoff` |
 | handed over: GDS, LEF, three models, pin order and constraints, integrated by the pair without edits | pass: `make handoff`, and the pair takes every view from that folder | `flow/pair.mk`, `doc/integration.rst` |
 
@@ -93,11 +103,18 @@ The worst path of each check on release 1.4 (`make worst_paths`):
 
 Each release is named by its commit.
 
+- Release 1.5 is commit `eb9bdcb`, which adds the records of its runs on
+  top of `c288e00`. Its one
+  full `make signoff SIGNOFF_FLAGS=--record` ran from a clean clone of
+  `8cda933` (`runs/2026-12-24-f-release-15.rst`). `1219f05` then fixed the
+  Liberty views' minimum period, whose test-mode value made the pair's
+  `min_period` fail. A clean clone of `c288e00` rebuilt the same layout,
+  and both levels' sign-off and the pair's flow and flat timing ran on it.
+  No full `make signoff` has run on the release commit itself.
 - Release 1.4 is commit `c7e1249`, which adds the records of the run on
   `923f5d5` to it. Its design files, bench and sign-off configuration equal
   those of `923f5d5`, apart from the reason text of the pair's pending row
-  (`runs/2026-12-23-r-release-14.rst`). The pair tests of `make
-  mutant_tests` came after `923f5d5` and were run by hand.
+  (`runs/2026-12-23-r-release-14.rst`).
 - Release 1.3 is commit `e9715dd`, which adds the records of the run on
   `938ef69` to it. Its design files, bench and sign-off configuration equal
   those of `938ef69`. The released block is the metal-only ECO on the 1.2
@@ -116,53 +133,66 @@ Each release is named by its commit.
 
 ## Closed and open
 
-Release 1.4 is closed: `zblend` is signed off (SIGNOFF PASS, and SIGNOFF
-PASS with `--release`, on `923f5d5`), and `zblend_pair` is open only on its
-`tool:` slack row, with the flat timing that stands in for it passing. CI
-(`.ci/run`) passed all 13 steps with an empty HOME from clean clones of
-`923f5d5` (15.1 minutes, while the release run shared the machine) and of
-`3564a46` (13.8 minutes), which differs from release 1.4 only in a run
-record.
+Release 1.5 is made but issue 24 stays open for one full `make signoff`
+on the release commit. `zblend` is signed off in `func`, `shift` and
+`capture` (SIGNOFF PASS, and SIGNOFF PASS with `--release`, on `8cda933`;
+SIGNOFF PASS again on `c288e00`), and `zblend_pair` is open only on its
+`tool:` slack row on `c288e00`, with the flat timing that stands in for it
+passing. CI (`.ci/run`) passed all 13 steps with
+an empty HOME from a clean clone of `8cda933` in 20.6 minutes, while the
+release run shared the machine.
 
-Closed on `main` since 1.3:
+Closed on `main` since 1.4:
 
-- Registers behind a clock gate no longer keep a hold mux where the gate
-  holds them, narrower registers have gates of their own, and every kept mux
-  has a written reason (the specification's "Clock gating"). The review of
-  the change (cases H1 to H14) is in `doc/design_review.rst`.
-- Review case B1 is in the RTL, and every block and pair run takes
-  `+hold_in_reset`. `make signoff` builds one base again.
-- The clock trees are LVT: the clock network's leakage at SS fell from 0.194
-  to 0.073 mW.
-- The block bounds `rst_n` to 779 ps, which leaves a parent 130 ps of clock
-  insertion ahead of `clk` (the pair's is 121.4 ps), and the pair's flat
-  timing passes on that bound again.
-- `make gate_open` checks all 128 gates, `make hold_dead` and `make
-  hold_equiv_rest` cover the dropped branches, and `make mutant_tests`
-  covers the block's control survivor and the pair's three survivors.
-- The outline, pins and macro placement are those of 1.3 (`make
-  lef_compare` against 1.3's LEF passes), and the floorplan now holds the
-  outline whatever the cell area.
+- Review case S3: each SRAM wrapper has a test bypass, selected by
+  `s_test_mode` and the test register `macro_test_q`, so the scan capture
+  unload has no unknown bit and the A/B select, both crossbar stages and
+  the motion vector logic are tested by scan. `capture` is a sign-off mode
+  with its own constraints and Liberty arcs.
+- Review cases N1 and N2: a frame sync after a core reset waits for the
+  reload of the programmed set, and a second one during the reload replaces
+  it without an error.
+- Review case R5.6: a frame sync level still high when a core reset ends is
+  no longer a frame sync.
+- The marks' part of B1 is seen failing on the 1.2 output stage and passing
+  on 1.5 (`make bench_cases`).
+- Pair survivor 14 is killed by the pair bench.
+- The release 1.4 checks (`make hold_dead`, `make hold_equiv`, `make
+  hold_equiv_rest`) take the RTL and benches from their release commits.
 
 Open:
 
 - `zblend_pair:slack` (`signoff/pending`, a `tool:` row): the pair's own
   timing check counts port budgets from a clock arrival of 0. Tried again
-  with signoff 1.6d on `923f5d5`, the same.
-- The sign-off mutant draw of the pair still counts survivors 8, 14 and
-  100, which only `make mutant_tests` catches. Survivor 100's test sees it
-  only through review case N1, so once N1 is fixed no port shows it.
-- `make hold_equiv` gives no answer on the whole change (exit 2), because of
-  `cr_hold`, whose dropped load condition rests on the reasoning in the
-  specification.
-- The marks' part of B1 was never seen in a run.
-- Review cases N1 (a frame sync right after a short core reset starts on the
-  default set, seen but not judged by `make mutant_tests`) and N2 (a
-  one-edge core reset in test mode, not covered by any run), found in the
-  review of 1.4; S3 (SRAM read data unknown in capture); the capture limits
-  (34 of 256 enable faults unseen, as the specification lists); no run
+  with signoff 1.6d on `8cda933`, the same. Flat timing stands in for it.
+- Review case R5.7: a frame sync while `presetn` alone is low, or within
+  about 30 cycles after it rises, runs the set from before the APB reset,
+  as in 1.4. The specification, the interface and the integration notes
+  state it and what the parent must do.
+- Review case R5.8: after a core reset the frame waits while `presetn` is
+  low, and the upstream stage stalls. Listed, with the parent's rule.
+- Review case R5.9: a bypass select stuck at 1 is unseen by scan, and seen
+  by a test-mode frame after a core reset.
+- The read bits of the two motion wrappers, planted stuck at 0 and 1, are
+  unseen by the capture patterns (4 of 24 bypass faults), and the way the
+  read-bit faults are planted in the netlist is not proved exact.
+- `make bypass_equiv` fails as it must on one planted fault, but gives no
+  answer (a fail) on two read-path faults, and it says nothing about test
+  mode, which the 1.4 bench covers on the bypass commit.
+- `make hold_equiv` gives no answer on the 1.4 change (exit 2), because of
+  `cr_hold`.
+- Pair survivors 9 (a clock gate held open, power alone, caught by `make
+  gate_open` and `make mutant_tests`) and 100 (equivalent at the ports since
+  N1 is fixed, a listed miss of `make mutant_tests`) stay in the draw.
+- The test register case (R5.1) runs only in `make bench_cases`, with a
+  deposit in place of a scan load; the shift load is tested on the netlist.
+- The capture limits (enables unseen, as the specification lists); no run
   patching a spare clock gate; the decap effect unmeasured; typical-only
   SRAM views.
+
+Noticed and left alone: both benches' runs take 60 to 70 s together against
+the sign-off note of 40 s; `runs/signoff.csv` still holds 1.3's
+`zblend_eco` rows.
 
 ## Use
 
@@ -183,13 +213,17 @@ simulation.
 | `make pair_final flat_timing seam_drc` | the pair from the hand-off set, flat timing and seam DRC |
 | `make clock_report liberty_agree slvt_share utilization ir_sum` | the project's own measures |
 | `make gate_activity` | each clock gate's open share on the sign-off workload, after `make signoff` |
-| `make scan_capture scan_capture_faults` | capture through the clock gates, and every gate enable stuck at 0 and at 1 |
+| `make scan_capture scan_capture_faults` | capture with the macro bypass on, and every gate enable and 24 bypass faults stuck at 0 and at 1 |
 | `make power_corners worst_paths` | power and leakage at SS, TT and FF, and the worst path of each check, after `make signoff` |
 | `make eco_spare ECO_PATCH=FILE` | a spare-cell patch on the routed block, metal only |
 | `make frames`, `make frame_full`, `make frame_max`, `make gate_row` | bench frames at size on the RTL, and a tile row on the routed netlist |
 | `make gate_open` | every clock gate held to its open condition on the bench, and three planted faults caught |
-| `make hold_dead hold_equiv hold_equiv_rest` | the dropped hold branches shown dead on the 1.3 RTL, and the 1.3 and 1.4 RTL compared |
-| `make mutant_tests` | tests outside the locked benches for their surviving mutants |
+| `make hold_dead hold_equiv hold_equiv_rest` | the dropped hold branches shown dead on the 1.3 RTL, and the 1.3 and 1.4 RTL compared, each taken from its release commit |
+| `make bypass_equiv` | the 1.4 RTL and the bypass commit proved equal with both test pins at 0 |
+| `make bench_cases` | each bench case of 1.5 passing on the RTL and failing on the RTL it was written for |
+| `make macro_read_paths` | the worst `func` path from each macro's read pins, and the bypass paths in `capture`, after `make signoff` |
+| `make channel_density` | the logic cells' density in the macro channels and the centre strip |
+| `make mutant_tests` | tests outside the benches for mutants that they leave alive, with listed misses |
 | `make lef_compare LEF_BEFORE=FILE` | the abstract's outline and pins against a released LEF |
 | `make eco_drill` | the spare drill: an inverter pair from spares into one net, judged by the sign-off `frozen` check |
 
