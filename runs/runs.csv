@@ -44,3 +44,4 @@ run,stage,synth_cells,placed_cells,wns_ss_func_ps,tns_ss_func_ps,hold_ff_ps,over
 2026-12-23-release-1.4,final,35651,43819,31.0,0.0,12.3,0,0,19484,923f5d5,clean make signoff --record in 87 min; block SIGNOFF PASS and --release PASS; pair OPEN on its tool: slack row only; flat func SS +23.7 ps; rst_n bound 779 ps
 2026-12-24-a,final,37213,47112,32.8,0.0,14.9,0,0,19882,d9105cd with flow of 6e0e0ac,first layout of the bypass RTL; block sign-off all passed but record; capture setup +2972.2 hold +14.9; read path +121.6 ps against +213.6; pair flat func SS +29.8
 2026-12-24-release-1.5,final,37384,46720,31.4,0.0,12.6,0,0,19872,8cda933 and c288e00,clean make signoff --record in 129 min on 8cda933; block SIGNOFF PASS in func shift capture and --release PASS; pair OPEN on slack (tool: row plus a min_period miss of the views fixed in 1219f05); views and sign-off of both levels again on c288e00
+2026-12-24-release-1.5-commit,final,37384,46720,31.4,0.0,12.6,0,0,19872,eb9bdcb,clean make signoff --record in 111 min on the release commit; block SIGNOFF PASS in func shift capture and --release PASS (33 min); pair OPEN on its tool: slack row only with min_period +32.1; same DEF netlist SPEF LEF as 8cda933
