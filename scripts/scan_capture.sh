@@ -43,6 +43,15 @@ if [[ $status -ne 0 || ! -s $out/scan_capture.svh ]]; then
 fi
 scripts/cell_models.sh build/tests/cells > /dev/null
 
+# Write the patterns that load the motion vector register
+if ! python3 tests/capture_bias.py "$netlist" "$out/scan_bias.svh" > "$out/bias.log" 2>&1; then
+    cat "$out/bias.log"
+    echo "scan_capture: FAIL (biased patterns, see $out/bias.log)"
+    exit 1
+fi
+grep -E "reach|captured in|at 0 and at 1|patterns," "$out/bias.log"
+biased=$(sed -n 's/^localparam int BIAS_PATTERNS = \([0-9]*\);/\1/p' "$out/scan_bias.svh")
+
 # Refuse a netlist in which a functional gate's enable is a constant
 # The bench takes each enable from the netlist under test, so a tied enable
 # would pass its own check.
@@ -74,9 +83,9 @@ $design
 tests/scan_capture.sv
 LIST
     echo "scan_capture: simulating the $name netlist"
-    "$simulate" scan_capture_tb "$out/$name.f" > "$out/$name.log" 2>&1
+    "$simulate" scan_capture_tb "$out/$name.f" -G BIASED="$biased" > "$out/$name.log" 2>&1
     local status=$?
-    grep -E "^scan_capture: (gates|flops checked|wrong after|unknown bits|test register|the test register|the core reset|witness|no closed|PASS|FAIL)" "$out/$name.log"
+    grep -E "^scan_capture: (gates|flops checked|wrong after|unknown bits|test register|the test register|the core reset|witness|no closed|biased patterns with|a biased|PASS|FAIL)" "$out/$name.log"
     [[ $status -eq 0 ]] && grep -q "^scan_capture: PASS" "$out/$name.log"
 }
 

@@ -4,6 +4,7 @@
 
 module scan_capture_tb #(
   parameter int          PATTERNS = 8,
+  parameter int          BIASED = 0,
   parameter logic [31:0] SEED = 32'h2f6b_91c3
 );
 
@@ -20,8 +21,10 @@ module scan_capture_tb #(
 
   localparam int LONGEST = longest();
 
-  // The last capture is taken with the core reset asserted
-  localparam int CAPTURES = PATTERNS + 1;
+  // The biased patterns follow the random ones, and the last capture is
+  // taken with the core reset asserted
+  localparam int LOADED = PATTERNS + BIASED;
+  localparam int CAPTURES = LOADED + 1;
 
   typedef enum int {FREE, OPEN, CLOSED, UNKNOWN} kind_t;
 
@@ -62,6 +65,9 @@ module scan_capture_tb #(
   } inputs_t;
 
   inputs_t in = '0;
+
+  // Biased patterns, which set the input struct
+  `include "scan_bias.svh"
 
   // Keep the APB reset released
   zblend dut (
@@ -104,6 +110,9 @@ module scan_capture_tb #(
   int    load_errors;
   int    shown;
   int    unload_file;
+  int    bias_flop [BIAS_FLOPS];
+  int    bias_gate;
+  int    bias_open;
 
   function automatic logic [31:0] next_random(logic [31:0] state);
     state ^= state << 13;
@@ -265,11 +274,33 @@ module scan_capture_tb #(
     bit          passed;
     string       unload_path;
 
-    $display("scan_capture: %0d chains, longest %0d, %0d flops, %0d clock gates, %0d patterns and one under core reset",
-             SCAN_CHAINS, LONGEST, FLOPS, GATES, PATTERNS);
+    $display("scan_capture: %0d chains, longest %0d, %0d flops, %0d clock gates, %0d patterns, %0d biased and one under core reset",
+             SCAN_CHAINS, LONGEST, FLOPS, GATES, PATTERNS, BIASED);
     $display("scan_capture: test register %s on chain %0d at position %0d", FLOP_NAME[TEST_FLOP],
              FLOP_CHAIN[TEST_FLOP], FLOP_POSITION[TEST_FLOP]);
     random = SEED;
+
+    // Find the biased flops and the vector register's gate in the tables
+    if (BIASED > BIAS_PATTERNS) begin
+      $display("scan_capture: FAIL, %0d biased patterns asked for and %0d written", BIASED, BIAS_PATTERNS);
+      $fatal(1, "scan_capture: too many biased patterns");
+    end
+    for (int index = 0; index < BIAS_USED_FLOPS; index++) begin
+      bias_flop[index] = -1;
+      for (int flop = 0; flop < FLOPS; flop++)
+        if (FLOP_NAME[flop] == BIAS_FLOP_NAME[index])
+          bias_flop[index] = flop;
+      if (bias_flop[index] < 0)
+        $fatal(1, "scan_capture: biased flop %s is on no chain", BIAS_FLOP_NAME[index]);
+    end
+    bias_gate = -1;
+    foreach (GATE_NAME[gate])
+      if (GATE_NAME[gate] == BIAS_GATE)
+        bias_gate = gate;
+    if (BIASED > 0 && bias_gate < 0)
+      $fatal(1, "scan_capture: no clock gate %s", BIAS_GATE);
+    if (BIASED > 0 && BIAS_USED_FLOPS == 0)
+      $display("scan_capture: the biased patterns leave the cone of %s random", BIAS_GATE);
 
     // Write every unloaded bit when asked, a line per pattern in flop order
     if ($value$plusargs("unload=%s", unload_path)) begin
@@ -287,6 +318,16 @@ module scan_capture_tb #(
           random = next_random(random);
           load_bits[chain][cycle] = random[31];
         end
+
+        // Overwrite the random fill on the cone of the vector register's load
+        if (pattern >= PATTERNS && pattern < LOADED) begin
+          for (int index = 0; index < BIAS_USED_FLOPS; index++) begin
+            int flop;
+            flop = bias_flop[index];
+            load_bits[FLOP_CHAIN[flop]][LONGEST - 1 - FLOP_POSITION[flop]] =
+                BIAS_STATE[pattern - PATTERNS][index] ^ FLOP_LOAD_INVERTS[flop];
+          end
+        end
         load_bits[FLOP_CHAIN[TEST_FLOP]][LONGEST - 1 - FLOP_POSITION[TEST_FLOP]] = 1'b1 ^ FLOP_LOAD_INVERTS[TEST_FLOP];
       end
       for (int cycle = 0; cycle < LONGEST; cycle++)
@@ -301,6 +342,8 @@ module scan_capture_tb #(
         random = next_random(random);
         in[bit_index] = random[31];
       end
+      if (pattern >= PATTERNS && pattern < LOADED)
+        bias_inputs(pattern - PATTERNS);
 
       // Capture with each clock alone, clk first, then pclk
       // Each clock's D pins and enables are read 3 ns before its edge, and the
@@ -311,8 +354,13 @@ module scan_capture_tb #(
       // The last pattern holds rst_n low across both edges. In test mode the
       // core reset acts directly, so the test register must unload 0.
       #2 scan_en = 0;
-      rst_n = pattern < PATTERNS;
+      rst_n = pattern < LOADED;
       #3 predict(pattern, 0);
+      if (pattern >= PATTERNS && pattern < LOADED) begin
+        bias_open += gate_enable[bias_gate] === 1'b1;
+        $display("scan_capture: biased pattern %0d for %s: %s enable %b", pattern - PATTERNS,
+                 BIAS_MACRO[pattern - PATTERNS], BIAS_GATE, gate_enable[bias_gate]);
+      end
       clk = 1;
       #5 clk = 0;
       #3 predict(pattern, 1);
@@ -377,12 +425,14 @@ module scan_capture_tb #(
     // Check the test register: loaded with 1, held through every capture
     // with rst_n high, and cleared by the capture under core reset
     test_held = 0;
-    for (int pattern = 0; pattern < PATTERNS; pattern++)
+    for (int pattern = 0; pattern < LOADED; pattern++)
       test_held += test_loaded[pattern] === 1'b1 && test_unloaded[pattern] === 1'b1;
     $display("scan_capture: test register loaded with 1 and unloaded 1 in %0d of %0d patterns with rst_n high",
-             test_held, PATTERNS);
+             test_held, LOADED);
     $display("scan_capture: test register loaded with %b and unloaded %b after the capture under core reset",
-             test_loaded[PATTERNS], test_unloaded[PATTERNS]);
+             test_loaded[LOADED], test_unloaded[LOADED]);
+    if (BIASED > 0)
+      $display("scan_capture: biased patterns with %s open: %0d of %0d", BIAS_GATE, bias_open, BIASED);
 
     passed = 1;
     if (load_errors > 0 || failed[FREE] + failed[OPEN] + failed[CLOSED] > 0)
@@ -391,12 +441,16 @@ module scan_capture_tb #(
       $display("scan_capture: unknown bits in the capture, so some flops are not checked");
       passed = 0;
     end
-    if (test_held != PATTERNS) begin
+    if (test_held != LOADED) begin
       $display("scan_capture: the test register did not hold 1 through every capture with rst_n high");
       passed = 0;
     end
-    if (test_loaded[PATTERNS] !== 1'b1 || test_unloaded[PATTERNS] !== 1'b0) begin
+    if (test_loaded[LOADED] !== 1'b1 || test_unloaded[LOADED] !== 1'b0) begin
       $display("scan_capture: the core reset did not clear the test register (review case R5.1)");
+      passed = 0;
+    end
+    if (BIAS_USED_FLOPS > 0 && bias_open != BIASED) begin
+      $display("scan_capture: a biased pattern left %s closed, so it loads no motion vector", BIAS_GATE);
       passed = 0;
     end
     if (changing_closed == 0) begin
@@ -406,7 +460,7 @@ module scan_capture_tb #(
     if (unload_file != 0)
       $fclose(unload_file);
     if (passed) begin
-      $display("scan_capture: PASS, %0d patterns and one under core reset", PATTERNS);
+      $display("scan_capture: PASS, %0d patterns, %0d biased and one under core reset", PATTERNS, BIASED);
     end else begin
       $display("scan_capture: FAIL");
       $error("scan_capture: capture check failed");
