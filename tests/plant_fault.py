@@ -4,7 +4,6 @@
 import argparse
 import re
 import sys
-from collections import deque
 
 from scan_chains import INSTANCE, OUTPUT_PINS, PIN, clean, port_vectors, through
 
@@ -157,12 +156,14 @@ def plant_read_bit(planter, macro, bit, value, key):
     """Hold one read bit of a macro wrapper, after its bypass, at a value
 
     The netlist has no net for the wrapper's read data where synthesis merged
-    the bypass into the select behind it. The macro's own read bit is tied,
-    which covers the select's macro leg. In the bypass leg the test word bit
-    is the write data bit XOR the macro pin bit % 8 XOR the key bit, so every
-    read of that pin within this bit's select is replaced by a net that makes
-    the word bit equal the value. Cells between those reads and the select
-    are copied, since other bits may share them.
+    the bypass into the select behind it, and the test word can join the
+    observers' logic at more than one cell. The observers are the flops that
+    the macro's read bit reaches. Every cell between that read bit, or a read
+    of the pin that builds the test word bit, and an observer is copied. In
+    the copies the read bit is tied to the value, and each read of the pin
+    is replaced by a net that makes the word bit equal the value (bit i is
+    write data bit i XOR pin i % 8 XOR key bit i). The observers' D pins move
+    to the copies, and the original cells keep every other load.
     """
     netlist = planter.netlist
     pins = netlist.instances[macro][1]
@@ -172,111 +173,124 @@ def plant_read_bit(planter, macro, bit, value, key):
     pin = {6: ("ce_in", None), 7: ("we_in", None)}.get(position, ("addr_in", position))
     pin_net = pins[pin[0]] if pin[1] is None else netlist.bus(macro, pin[0], pin[1])
     pin_name = pin[0] if pin[1] is None else f"{pin[0]}[{pin[1]}]"
+    read_nets = netlist.copies(read)
+    literal_nets = netlist.copies(pin_net)
 
-    # Find the select cells that take the macro's read bit
-    selects = set()
-    pending = [read]
+    # Refuse a pin that another macro's test word shares
+    for other, (other_cell, other_pins) in netlist.instances.items():
+        if other_cell.startswith("fakeram") and other != macro:
+            other_pin = other_pins[pin[0]] if pin[1] is None else netlist.bus(other, pin[0], pin[1])
+            if other_pin in literal_nets:
+                return f"{macro} and {other} share the source of {pin_name}"
+
+    # Find the observers: pins of flops, gates and macros that the read bit reaches
+    observers = []
+    pending = list(read_nets)
+    seen = set()
     while pending:
         net = pending.pop()
-        for name, load_pin, _index in netlist.loads.get(net, []):
-            load_cell, load_pins = netlist.instances[name]
-            if through(load_cell) is not None:
-                pending.append(load_pins["Y"])
-            elif load_pin != "SI":
-                selects.add(name)
-    if not selects:
-        return f"{macro} read bit {bit} has no load"
-
-    # Refuse a pin that another macro's select leg shares
-    literal_nets = netlist.copies(pin_net)
-    read_nets = set()
-    for other, (other_cell, other_pins) in netlist.instances.items():
-        if other_cell.startswith("fakeram"):
-            read_nets.update(other_pins["rd_out"])
-            if other != macro:
-                other_pin = other_pins[pin[0]] if pin[1] is None else netlist.bus(other, pin[0], pin[1])
-                if netlist.root(other_pin)[0] == netlist.root(pin_net)[0]:
-                    return f"{macro} and {other} share the source of {pin_name}"
-
-    # Walk back from the select cells to the reads of the pin
-    # Buffers and inverters count as no level.
-    parents = {}
-    literals = []
-    pending = deque((name, 0) for name in sorted(selects))
-    visited = set()
-    while pending:
-        name, level = pending.popleft()
-        if name in visited:
+        if net in seen:
             continue
-        visited.add(name)
-        for input_pin, net in netlist.instances[name][1].items():
-            if input_pin in OUTPUT_PINS or isinstance(net, list) or net in read_nets:
-                continue
-            if net in literal_nets:
-                literals.append((name, input_pin, net))
-                continue
-            if net not in netlist.drivers:
-                continue
-            source = netlist.drivers[net][0]
-            source_cell = netlist.instances[source][0]
-            if STOPS.match(source_cell):
-                continue
-            step = 0 if through(source_cell) is not None else 1
-            if level + step > 4:
-                continue
-            parents.setdefault(source, set()).add(name)
-            pending.append((source, level + step))
-    if not literals:
-        return f"no read of {pin_name} near the select of {macro} read bit {bit}"
+        seen.add(net)
+        for name, load_pin, index in netlist.loads.get(net, []):
+            load_cell, load_pins = netlist.instances[name]
+            if STOPS.match(load_cell):
+                if load_pin != "SI":
+                    observers.append((name, load_pin, index))
+            else:
+                pending += [net for output, net in load_pins.items() if output in OUTPUT_PINS]
+    if not observers:
+        return f"{macro} read bit {bit} reaches no flop"
 
-    # Keep the cells on a path from a read of the pin to a select cell
-    on_path = set()
-    pending = [name for name, _pin, _net in literals if name not in selects]
+    # Walk back from the observers to the read bit and the reads of the pin
+    # A cell is copied when it lies on a path from either to an observer.
+    parents = {}
+    starts = set()
+    visited = set()
+    cone = []
+    for name, load_pin, index in observers:
+        net = netlist.instances[name][1][load_pin]
+        net = net[index] if isinstance(net, list) else net
+        if net in read_nets or net in literal_nets:
+            return f"{name}.{load_pin} reads the macro or the pin with no logic between"
+        cone.append(net)
+    while cone:
+        net = cone.pop()
+        if net in visited or net not in netlist.drivers:
+            continue
+        visited.add(net)
+        source = netlist.drivers[net][0]
+        source_cell, source_pins = netlist.instances[source]
+        if STOPS.match(source_cell):
+            continue
+        for input_pin, input_net in source_pins.items():
+            if input_pin in OUTPUT_PINS or isinstance(input_net, list):
+                continue
+            if input_net in read_nets or input_net in literal_nets:
+                starts.add(source)
+                continue
+            if input_net in netlist.drivers:
+                parent = netlist.drivers[input_net][0]
+                parents.setdefault(parent, set()).add(source)
+            cone.append(input_net)
+    literals = [(name, input_pin, net) for name in starts
+                for input_pin, net in netlist.instances[name][1].items()
+                if input_pin not in OUTPUT_PINS and not isinstance(net, list) and net in literal_nets]
+    if not literals:
+        return f"no read of {pin_name} behind the observers of {macro} read bit {bit}"
+
+    # Keep the cells on a path from a start to an observer
+    region = set()
+    pending = sorted(starts)
     while pending:
         name = pending.pop()
-        if name in on_path or name in selects:
+        if name in region:
             continue
-        on_path.add(name)
-        pending += parents.get(name, ())
+        region.add(name)
+        pending += sorted(parents.get(name, ()))
 
-    # Replace each read of the pin by its faulty copy
-    words = f"{reference(netlist, write)} ^ {reference(netlist, pin_net)} ^ 1'b{key} ^ 1'b{value}"
+    # Give each read net of the pin its faulty copy
     replaced = {}
-    for index, (name, input_pin, net) in enumerate(literals):
+    for index, net in enumerate(sorted({net for _name, _pin, net in literals})):
         faulty = f"planted_literal_{index}"
-        planter.assigns.append((faulty, f"{reference(netlist, net)} ^ {words}"))
-        replaced[(name, input_pin)] = faulty
+        planter.assigns.append((faulty, f"{reference(netlist, net)} ^ {reference(netlist, write)} ^ "
+                                        f"{reference(netlist, pin_net)} ^ 1'b{key} ^ 1'b{value}"))
+        replaced[net] = faulty
 
-    # Copy the cells on the path, then point the selects at the copies
-    copies = {name: f"planted_copy_{index}" for index, name in enumerate(sorted(on_path))}
+    # Copy the region with the read bit tied and the pin replaced
+    copies = {name: f"planted_copy_{index}" for index, name in enumerate(sorted(region))}
     outputs = {}
     for name, copy in copies.items():
         for output_pin, net in netlist.instances[name][1].items():
             if output_pin in OUTPUT_PINS:
                 outputs[net] = f"{copy}_{output_pin}"
-    for name in sorted(on_path | selects):
+    for name in sorted(region):
         cell, cell_pins = netlist.instances[name]
         changed = {}
         for input_pin, net in cell_pins.items():
             if isinstance(net, list):
                 continue
-            if (name, input_pin) in replaced:
-                changed[input_pin] = replaced[(name, input_pin)]
-            elif input_pin not in OUTPUT_PINS and net in outputs:
+            if input_pin in OUTPUT_PINS or net in outputs:
                 changed[input_pin] = outputs[net]
-            elif name in copies and input_pin in OUTPUT_PINS:
-                changed[input_pin] = outputs[net]
-        if name in copies:
-            planter.added.append((cell, copies[name], {**cell_pins, **changed}))
-        else:
-            for input_pin, net in changed.items():
-                planter.move(name, input_pin, 0, net)
+            elif net in read_nets:
+                changed[input_pin] = f"1'b{value ^ read_nets[net] ^ read_nets[read]}"
+                planter.tied += 1
+            elif net in replaced:
+                changed[input_pin] = replaced[net]
+        planter.added.append((cell, copies[name], {**cell_pins, **changed}))
 
-    # Tie the macro leg as well, so the bit is held in every mode
-    planter.stem(read, value)
-    return (f"{macro} read bit {bit}: macro leg tied at {planter.tied} pins, test word through "
-            f"{pin_name} replaced at {len(literals)} reads, "
-            f"{len(copies)} cells copied, {len(selects)} select cells")
+    # Point the observers at the copies
+    moved = 0
+    for name, load_pin, index in observers:
+        net = netlist.instances[name][1][load_pin]
+        net = net[index] if isinstance(net, list) else net
+        if net in outputs:
+            planter.move(name, load_pin, index, outputs[net])
+            moved += 1
+    if moved != len(observers):
+        return f"{len(observers) - moved} observers of {macro} read bit {bit} are outside the copied logic"
+    return (f"{macro} read bit {bit}: {len(observers)} observers moved to {len(copies)} copied cells, "
+            f"read bit tied at {planter.tied} pins, {pin_name} replaced at {len(literals)} reads")
 
 
 def read_keys(path):
