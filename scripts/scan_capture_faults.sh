@@ -49,6 +49,22 @@ if [[ $status -ne 0 || ! -s $out/scan_capture.svh ]]; then
 fi
 scripts/cell_models.sh build/tests/cells > /dev/null
 
+# Write the patterns that load the motion vector register
+# BIAS_CONE=random leaves their cone as the random fill drew it, which shows
+# what the overwrite gains.
+bias_options=()
+if [[ ${BIAS_CONE:-} == random ]]; then
+    bias_options=(--random-cone)
+    echo "scan_capture_faults: BIAS_CONE=random, the biased patterns keep their random fill"
+fi
+if ! python3 tests/capture_bias.py "$netlist" "$out/scan_bias.svh" "${bias_options[@]}" > "$out/bias.log" 2>&1; then
+    cat "$out/bias.log"
+    echo "scan_capture_faults: FAIL (biased patterns, see $out/bias.log)"
+    exit 1
+fi
+grep -E "reach|captured in|the same in|at 0 and at 1|patterns," "$out/bias.log"
+biased=$(sed -n 's/^localparam int BIAS_PATTERNS = \([0-9]*\);/\1/p' "$out/scan_bias.svh")
+
 # Refuse a netlist in which a functional gate's enable is a constant
 # The bench takes each enable from the netlist under test, so a tied enable
 # would pass its own check and hide that gate from every fault.
@@ -71,7 +87,7 @@ fi
 # A run counts as complete when the bench reached its verdict and wrote a
 # line for each capture, one more than the patterns, whatever the verdict.
 simulate() {
-    local name=$1 design=$2 patterns=${3:-8}
+    local name=$1 design=$2 patterns=${3:-8} extra=${4:-0}
     cat > "$name.f" <<LIST
 build/tests/cells/cells_R.v
 build/tests/cells/cells_L.v
@@ -81,10 +97,11 @@ $design
 +incdir+$out
 tests/scan_capture.sv
 LIST
-    "$simulator" scan_capture_tb "$name.f" -G PATTERNS="$patterns" "+unload=$name.unload" > "$name.log" 2>&1
+    "$simulator" scan_capture_tb "$name.f" -G PATTERNS="$patterns" -G BIASED="$extra" "+unload=$name.unload" \
+        > "$name.log" 2>&1
     local status=$?
     if ! grep -qE "^scan_capture: (PASS|FAIL)" "$name.log" || [[ ! -s $name.unload ]] ||
-        [[ $(wc -l < "$name.unload") -ne $((patterns + 1)) ]]; then
+        [[ $(wc -l < "$name.unload") -ne $((patterns + extra + 1)) ]]; then
         echo ERROR > "$name.status"
     elif [[ $status -eq 0 ]] && grep -q "^scan_capture: PASS" "$name.log"; then
         echo PASS > "$name.status"
@@ -94,8 +111,8 @@ LIST
 }
 
 # Simulate the netlist as built
-echo "scan_capture_faults: simulating the good netlist"
-simulate "$out/good" "$netlist"
+echo "scan_capture_faults: simulating the good netlist with 8 patterns and $biased biased"
+simulate "$out/good" "$netlist" 8 "$biased"
 grep -E "^scan_capture: (flops checked|wrong after|unknown bits|PASS|FAIL)" "$out/good.log"
 good=$(cat "$out/good.status")
 echo "scan_capture_faults: good netlist: $good"
@@ -111,7 +128,7 @@ inject() {
     if ! python3 tests/tie_enable.py "$netlist" "$gate" "$name.v" --value "$value" > "$name.tie.log"; then
         echo ERROR > "$name.status"
     else
-        simulate "$name" "$name.v"
+        simulate "$name" "$name.v" 8 "$biased"
         rm -f "$name.v"
     fi
     case $(cat "$name.status") in
@@ -147,7 +164,8 @@ if [[ $(grep -c "^macro_keys: " "$out/keys.txt") -ne 10 ]]; then
     exit 1
 fi
 
-# Plant one macro fault, simulate the copy and drop it
+# Plant one macro fault, check the copy against the good netlist,
+# simulate it and drop it
 plant() {
     local index=$1 fault=$2 value=$3
     shift 3
@@ -155,26 +173,54 @@ plant() {
     if ! python3 tests/plant_fault.py "$netlist" "$name.v" --value "$value" "$@" --keys "$out/keys.txt" \
             > "$name.plant.log" 2>&1; then
         echo ERROR > "$name.status"
+    elif ! python3 tests/check_planting.py "$netlist" "$name.v" --value "$value" "$@" --keys "$out/keys.txt" \
+            > "$name.check.log" 2>&1; then
+        echo INEXACT > "$name.status"
     else
-        simulate "$name" "$name.v" "$macro_patterns"
-        rm -f "$name.v"
+        simulate "$name" "$name.v" "$macro_patterns" "$biased"
     fi
+    rm -f "$name.v"
     case $(cat "$name.status") in
         ERROR) echo "scan_capture_faults: $fault stuck-at $value: did not run (see $name.plant.log, $name.log)" ;;
-        *) echo "scan_capture_faults: $fault stuck-at $value: simulated, bench check $(cat "$name.status")" ;;
+        INEXACT) echo "scan_capture_faults: $fault stuck-at $value: planted copy not exact (see $name.check.log)" ;;
+        *) echo "scan_capture_faults: $fault stuck-at $value: planted copy exact, simulated, bench check $(cat "$name.status")" ;;
     esac
 }
 
 # Simulate the good netlist again with more patterns for the macro faults
 # A read bit reaches a flop only where the crossbar or the vector register
-# takes that bit's sample from the selected macro, which few patterns do.
+# takes that bit's sample from the selected macro. Few random patterns do so
+# for the vector register, so the biased patterns follow.
 rm -rf "$out/macro_faults"
 mkdir -p "$out/macro_faults"
-echo "scan_capture_faults: simulating the good netlist with $macro_patterns patterns"
-simulate "$out/macro_faults/good" "$netlist" "$macro_patterns"
-grep -E "^scan_capture: (flops checked|wrong after|unknown bits|PASS|FAIL)" "$out/macro_faults/good.log"
+echo "scan_capture_faults: simulating the good netlist with $macro_patterns patterns and $biased biased"
+simulate "$out/macro_faults/good" "$netlist" "$macro_patterns" "$biased"
+grep -E "^scan_capture: (flops checked|wrong after|unknown bits|biased patterns with|PASS|FAIL)" \
+    "$out/macro_faults/good.log"
 if [[ $(cat "$out/macro_faults/good.status") != PASS ]]; then
     echo "scan_capture_faults: FAIL (good netlist with $macro_patterns patterns, see $out/macro_faults/good.log)"
+    exit 1
+fi
+
+# Check a copy planted at the wrong bit against the first read-bit site
+# The check must refuse it, or it would pass any planting.
+read -r wrong_fault _option wrong_macro wrong_bit <<< "$(grep -vE "^(#|$)" tests/macro_faults.txt | grep -m 1 -- "--read-bit")"
+wrong=$out/macro_faults/wrong_bit
+planting_check=NOT_RUN
+if python3 tests/plant_fault.py "$netlist" "$wrong.v" --value 0 --read-bit "$wrong_macro" $((wrong_bit + 1)) \
+        --keys "$out/keys.txt" > "$wrong.plant.log" 2>&1; then
+    if python3 tests/check_planting.py "$netlist" "$wrong.v" --value 0 --read-bit "$wrong_macro" "$wrong_bit" \
+            --keys "$out/keys.txt" > "$wrong.check.log" 2>&1; then
+        planting_check=PASS
+    else
+        planting_check=FAIL
+    fi
+fi
+rm -f "$wrong.v"
+echo "scan_capture_faults: $wrong_fault planted at bit $((wrong_bit + 1)) and checked as bit $wrong_bit:" \
+    "$planting_check (must be FAIL, see $wrong.check.log)"
+if [[ $planting_check != FAIL ]]; then
+    echo "scan_capture_faults: FAIL (the planting check did not refuse a copy planted at the wrong bit)"
     exit 1
 fi
 
@@ -197,7 +243,7 @@ done < "$out/macro_faults.txt"
 wait
 
 # Compare each fault's unload with the good one and write the table
-python3 - "$out" "$netlist" "$macro_patterns" <<'PY'
+python3 - "$out" "$netlist" "$macro_patterns" "$biased" <<'PY'
 import re
 import sys
 
@@ -205,7 +251,7 @@ sys.path.insert(0, "tests")
 from scan_chains import OUTPUT_PINS, clock_path, read_netlist, through
 from plant_fault import Netlist
 
-out, netlist, macro_patterns = sys.argv[1:4]
+out, netlist, macro_patterns, biased = sys.argv[1:5]
 ACTIVITY = re.compile(r"^scan_capture: enable of ([^:]+): (\d+) flops, open (\d+), open and moving (\d+) "
                       r"\((\d+) flops\), closed (\d+), closed and moving (\d+) \((\d+) flops\)")
 
@@ -348,7 +394,8 @@ lines = [(row["gate"], row["flops"], row["hold"], row["open"], row["open_moving"
           row["closed_moving"], row[0], row[1]) for row in rows]
 widths = [max(len(str(item)) for item in column) for column in zip(columns, *lines)]
 text = []
-text.append("Stuck-at faults on the clock gate enables, 8 capture patterns and one under core reset")
+text.append(f"Stuck-at faults on the clock gate enables, 8 random and {biased} biased capture patterns "
+            f"and one under core reset")
 text.append(f"netlist {netlist}")
 text.append("")
 text.append("hold: flops whose D depends on their own Q through at most 4 logic cells")
@@ -419,8 +466,9 @@ def site_net(cells, options):
 cells = Netlist(netlist)
 macro_activity = read_activity(f"{out}/macro_faults/good.log")
 text.append("")
-text.append(f"Stuck-at faults at the macro bypass, planted by tests/plant_fault.py, "
-            f"{macro_patterns} capture patterns and one under core reset")
+text.append(f"Stuck-at faults at the macro bypass, planted by tests/plant_fault.py and checked by "
+            f"tests/check_planting.py, {macro_patterns} random and {biased} biased capture patterns "
+            f"and one under core reset")
 text.append("")
 macro_good = unload(f"{out}/macro_faults/good.unload")
 unknown_macro_good = sum(len(line) - line.count('0') - line.count('1') for line in macro_good)
@@ -436,9 +484,13 @@ for index, (fault, options) in enumerate(sites):
         name = f"{out}/macro_faults/{index}.sa{value}"
         try:
             status = open(f"{name}.status").read().strip()
-            faulty = unload(f"{name}.unload")
+            faulty = unload(f"{name}.unload") if status != "INEXACT" else []
         except OSError:
             status = "ERROR"
+        if status == "INEXACT":
+            errors.append(f"{fault} stuck-at {value}: planted copy not exact (see {name}.check.log)")
+            row.append("not exact")
+            continue
         if status != "ERROR" and [len(line) for line in faulty] != [len(line) for line in macro_good]:
             status = "ERROR"
         if status == "ERROR":
@@ -446,7 +498,11 @@ for index, (fault, options) in enumerate(sites):
             row.append("error")
             continue
         flops, unknown, patterns = differing(macro_good, faulty)
-        cell = f"yes ({len(flops)} flops, {len(patterns)} patterns)" if flops else "no"
+        random_count = sum(1 for pattern in patterns if pattern < int(macro_patterns))
+        biased_count = sum(1 for pattern in patterns
+                           if int(macro_patterns) <= pattern < int(macro_patterns) + int(biased))
+        cell = (f"yes ({len(flops)} {'flop' if len(flops) == 1 else 'flops'}, patterns {random_count} random, "
+                f"{biased_count} biased)" if flops else "no")
         if unknown:
             cell += f", {unknown} x"
         row.append(cell)
@@ -460,7 +516,7 @@ for index, (fault, options) in enumerate(sites):
                 groups[gate] = groups.get(gate, 0) + 1
             behind = ", ".join(
                 f"{count} {'flop' if count == 1 else 'flops'} behind {gate}"
-                + (f" (open in {macro_activity[gate]['open']} of {int(macro_patterns) + 1} captures)"
+                + (f" (open in {macro_activity[gate]['open']} of {int(macro_patterns) + int(biased) + 1} captures)"
                    if gate in macro_activity else "")
                 for gate, count in sorted(groups.items()))
             macro_unseen.append(f"{fault} stuck-at {value}: no capture carried a difference to a flop; "
@@ -485,13 +541,14 @@ if errors:
 with open(f"{out}/summary.txt", "w") as summary:
     summary.write("\n".join(text) + "\n")
 print("\n".join(text))
-sys.exit(1 if errors or test_faults or unknown_good or unknown_macro_good else 0)
+sys.exit(1 if errors or test_faults or macro_unseen or unknown_good or unknown_macro_good else 0)
 PY
 status=$?
 echo "scan_capture_faults: $(($(date +%s) - start)) s, table in $out/summary.txt"
 
-# Fail when a fault could not be judged, the good unload has an unknown bit,
-# or the test missed a gate's stuck-at 0 that it exercised
+# Fail when a fault could not be judged or was planted inexactly, the good
+# unload has an unknown bit, the test missed a gate's stuck-at 0 that it
+# exercised, or a macro fault stayed unseen
 if [[ $status -ne 0 ]]; then
     echo "scan_capture_faults: FAIL"
     exit 1
