@@ -1545,13 +1545,25 @@ between the two clocks are crossings that no mode times. Each gate follows
 its enable, so a flop behind a closed gate keeps its loaded bit and every
 other flop takes its next state. ``make scan_capture`` checks this in a
 netlist simulation of eight patterns, each with the test register loaded
-with 1 and the inputs drawn at random, and a ninth capture with ``rst_n``
-low, after which the test register must unload 0. The macros read unknown
-data in this simulation, and every unloaded bit is compared, so an unknown
-bit fails the check. It sees a gate's enable stuck at 1 as a difference at
-the scan outputs. ``make scan_capture_faults`` puts each enable stuck at 0
-and at 1 in turn, then 24 faults at the macro bypass over 128 patterns, and
-lists which faults the patterns see.
+with 1 and the inputs drawn at random, then the biased patterns described
+below, and a last capture with ``rst_n`` low, after which the test
+register must unload 0. The macros read unknown data in this simulation,
+and every unloaded bit is compared, so an unknown bit fails the check. It
+sees a gate's enable stuck at 1 as a difference at the scan outputs.
+``make scan_capture_faults`` puts each enable stuck at 0 and at 1 in turn,
+then 24 faults at the macro bypass over 128 random patterns and the biased
+ones, and lists which faults the patterns see. It fails when a bypass
+fault stays unseen.
+
+A biased pattern is a random one whose fill is overwritten on the flops
+and inputs in front of the motion vector register's gate and select, with
+values that ``tests/capture_bias.py`` finds in the placed netlist so that
+the register takes one motion macro's whole word. It adds such patterns
+until every word bit of both macros is captured at 0 and at 1, and the
+bench fails if the register's gate stays closed in any of them.
+``tests/check_planting.py`` compares each copy that ``tests/plant_fault.py``
+plants with the good netlist, and the target fails if the copy differs
+anywhere but at its site.
 
 Capture is a sign-off mode of its own, ``capture``
 (``constraints/zblend_capture.sdc``), with both clocks at the shift period
@@ -1601,9 +1613,11 @@ Scan has these limits in capture:
   the reset terms of the enables and the registers' reset legs are tested
   by that capture only.
 - The motion vector register loads only when a pixel is taken at the start
-  of a run, which random patterns seldom reach (2 of 129 captures in
+  of a run (``pix_col[2:0]`` at 0), from the macro that ``pix_buf``
+  selects. Random patterns seldom reach that (2 of 129 captures in
   ``runs/2026-12-24-c-scan-bypass.rst``), so the motion macros' read bits
-  are seldom observed, and the four faults planted on them stay unseen.
+  are observed only in the biased patterns, seven on the layout of
+  ``runs/2026-12-24-g-motion-faults.rst``.
 - An enable stuck at 1 is unseen behind the gates that "Clock gating"
   lists: stage gates that no pattern closes, groups whose next state under
   a closed gate equals their value, and the motion buffer's read-address

@@ -157,6 +157,9 @@ Closed on `main` since 1.4:
 - The marks' part of B1 is seen failing on the 1.2 output stage and passing
   on 1.5 (`make bench_cases`).
 - Pair survivor 14 is killed by the pair bench.
+- The motion wrappers' read bits are seen by biased capture patterns, so
+  all 24 bypass faults are seen, and every planted copy is checked against
+  the good netlist (`runs/2026-12-24-g-motion-faults.rst`).
 - The release 1.4 checks (`make hold_dead`, `make hold_equiv`, `make
   hold_equiv_rest`) take the RTL and benches from their release commits.
 
@@ -173,9 +176,8 @@ Open:
   low, and the upstream stage stalls. Listed, with the parent's rule.
 - Review case R5.9: a bypass select stuck at 1 is unseen by scan, and seen
   by a test-mode frame after a core reset.
-- The read bits of the two motion wrappers, planted stuck at 0 and 1, are
-  unseen by the capture patterns (4 of 24 bypass faults), and the way the
-  read-bit faults are planted in the netlist is not proved exact.
+- The planting check of `make scan_capture_faults` takes the test word's
+  formula from the RTL, and does not cover the enable ties.
 - `make bypass_equiv` fails as it must on one planted fault, but gives no
   answer (a fail) on two read-path faults, and it says nothing about test
   mode, which the 1.4 bench covers on the bypass commit.
