@@ -30,12 +30,15 @@ sync after a core reset now waits for the reload of the programmed set.
 ## Targets against results
 
 The 1.5 column comes from `make signoff SIGNOFF_FLAGS=--record` run from a
-clean clone of commit `8cda933` (`runs/2026-12-24-f-release-15.rst`), and
-`signoff run signoff/zblend.toml --release` on that layout. The 1.4 column
+clean clone of the release commit `eb9bdcb`
+(`runs/2026-12-24-h-release-15-commit.rst`), and `signoff run
+signoff/zblend.toml --release` on that layout. That run rebuilt the layout
+of the earlier run on `8cda933` (`runs/2026-12-24-f-release-15.rst`), with
+the same DEF, netlist, SPEF and LEF, and gave the same figures. The 1.4 column
 is release 1.4, from the run on `923f5d5`
 (`runs/2026-12-23-r-release-14.rst`).
 
-| target | limit | zblend 1.5 (`8cda933`) | zblend 1.4 (`923f5d5`) | from |
+| target | limit | zblend 1.5 (`eb9bdcb`) | zblend 1.4 (`923f5d5`) | from |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS in `func`, `shift` and `capture`, 28 passed (`record` not applicable in a run that records); with `--release`, SIGNOFF PASS, 29 passed | SIGNOFF PASS, 28 passed; with `--release`, 29 passed | `signoff run signoff/zblend.toml` |
 | clock | 909 ps | `func` setup +31.4 ps at SS, hold +12.6 ps at FF | +31.0 ps, +12.3 ps | sign-off `slack` |
@@ -58,7 +61,7 @@ is release 1.4, from the run on `923f5d5`
 | latency | at most 24 cycles | 16 | 16 | bench |
 | coverage | 90% lines and branches | 99.1% lines, 96.6% branches | 99.1%, 96.8% | sign-off `coverage` |
 | mutants | 85%, control 70% | 96.7% (29 of 30), control 95% (19 of 20); both survivors caught by `make gate_open`, one also by `make mutant_tests` | the same | sign-off `mutants` |
-| scan capture | | 0 unknown bits in the unload; 120 and 118 of 128 enables stuck at 0 and at 1 seen; 20 of 24 bypass faults seen | 400 unknown bits left out; 104 and 118 of 128 | `make scan_capture scan_capture_faults` |
+| scan capture | | 0 unknown bits in the unload; 120 and 118 of 128 enables stuck at 0 and at 1 seen; 20 of 24 bypass faults seen as planted, two of the twelve sites not planted exactly (found after the release, `runs/2026-12-24-h-release-15-commit.rst`) | 400 unknown bits left out; 104 and 118 of 128 | `make scan_capture scan_capture_faults` |
 
 Power at TT rose 0.86 mW, mostly in logic: synthesis put the key's XOR
 behind the A/B select, so an XNOR on each read bit toggles with every read.
@@ -68,9 +71,9 @@ in the run record. The 1.4 RTL and the bypass commit are proved equal with
 both test pins at 0 (`make bypass_equiv`), and every new bench case fails
 on the RTL that it was written for (`make bench_cases`).
 
-| target | zblend_pair 1.5 (`8cda933`) | zblend_pair 1.4 (`923f5d5`) | from |
+| target | zblend_pair 1.5 (`eb9bdcb`) | zblend_pair 1.4 (`923f5d5`) | from |
 |---|---|---|---|
-| sign-off | SIGNOFF OPEN on `slack` alone (28 passed), its `tool:` row: output setup down to -237.9 ps, port hold down to -221.4 ps (on `c288e00`; on `8cda933` the check also failed `min_period` through the views, fixed in `1219f05`) | SIGNOFF OPEN on `slack` alone (28 passed) | `signoff run signoff/zblend_pair.toml` |
+| sign-off | SIGNOFF OPEN on `slack` alone (28 passed), its `tool:` row: output setup down to -237.9 ps, port hold down to -221.4 ps; `min_period` +32.1 ps (on `8cda933` it failed through the views, fixed in `1219f05`) | SIGNOFF OPEN on `slack` alone (28 passed) | `signoff run signoff/zblend_pair.toml` |
 | flat timing across the seam | pass: `func` setup +32.1 ps at SS, hold +12.9 ps at FF; `shift` passes | pass: `func` setup +23.7 ps at SS, hold +12.4 ps at FF; `shift` passes | `make flat_timing` |
 | seam DRC | no new marker within 1 um of the seam | no new marker within 1 um of the seam | `make seam_drc` |
 | mutants | 96.7% (29 of 30), control 95% (19 of 20); survivor 9 changes power alone (caught by `make gate_open` and `make mutant_tests`), survivor 100 is equivalent at the ports since N1 is fixed | 93.3% (28 of 30), control 95% (19 of 20) | sign-off `mutants` |
@@ -103,14 +106,13 @@ The worst path of each check on release 1.5 (`make worst_paths`):
 
 Each release is named by its commit.
 
-- Release 1.5 is commit `eb9bdcb`, which adds the records of its runs on
-  top of `c288e00`. Its one
-  full `make signoff SIGNOFF_FLAGS=--record` ran from a clean clone of
-  `8cda933` (`runs/2026-12-24-f-release-15.rst`). `1219f05` then fixed the
-  Liberty views' minimum period, whose test-mode value made the pair's
-  `min_period` fail. A clean clone of `c288e00` rebuilt the same layout,
-  and both levels' sign-off and the pair's flow and flat timing ran on it.
-  No full `make signoff` has run on the release commit itself.
+- Release 1.5 is commit `eb9bdcb`. A full `make signoff
+  SIGNOFF_FLAGS=--record` from a clean clone of that commit gave SIGNOFF
+  PASS for `zblend` in all three modes, SIGNOFF PASS with `--release`, and
+  SIGNOFF OPEN for `zblend_pair` on its `tool:` slack row alone, with flat
+  timing passing (`runs/2026-12-24-h-release-15-commit.rst`). An earlier
+  full run on `8cda933` (`runs/2026-12-24-f-release-15.rst`) built the same
+  layout, before `1219f05` fixed the Liberty views' minimum period.
 - Release 1.4 is commit `c7e1249`, which adds the records of the run on
   `923f5d5` to it. Its design files, bench and sign-off configuration equal
   those of `923f5d5`, apart from the reason text of the pair's pending row
@@ -133,16 +135,14 @@ Each release is named by its commit.
 
 ## Closed and open
 
-Release 1.5 is made but issue 24 stays open for one full `make signoff`
-on the release commit. `zblend` is signed off in `func`, `shift` and
-`capture` (SIGNOFF PASS, and SIGNOFF PASS with `--release`, on `8cda933`;
-SIGNOFF PASS again on `c288e00`), and `zblend_pair` is open only on its
-`tool:` slack row on `c288e00`, with the flat timing that stands in for it
-passing. CI (`.ci/run`) passed all 13 steps with
-an empty HOME from a clean clone of `8cda933` in 20.6 minutes, while the
-release run shared the machine.
+Release 1.5 (`eb9bdcb`) is closed. On a clean clone of that commit,
+`zblend` is signed off in `func`, `shift` and `capture` (SIGNOFF PASS, and
+SIGNOFF PASS with `--release`), and `zblend_pair` is open only on its
+`tool:` slack row, with the flat timing that stands in for it passing.
+CI (`.ci/run`) passed all 13 steps with an empty HOME from a clean clone
+of `b8279c8` in 17.8 minutes.
 
-Closed on `main` since 1.4:
+Closed in release 1.5:
 
 - Review case S3: each SRAM wrapper has a test bypass, selected by
   `s_test_mode` and the test register `macro_test_q`, so the scan capture
@@ -157,17 +157,26 @@ Closed on `main` since 1.4:
 - The marks' part of B1 is seen failing on the 1.2 output stage and passing
   on 1.5 (`make bench_cases`).
 - Pair survivor 14 is killed by the pair bench.
-- The motion wrappers' read bits are seen by biased capture patterns, so
-  all 24 bypass faults are seen, and every planted copy is checked against
-  the good netlist (`runs/2026-12-24-g-motion-faults.rst`).
 - The release 1.4 checks (`make hold_dead`, `make hold_equiv`, `make
   hold_equiv_rest`) take the RTL and benches from their release commits.
+
+Closed on `main` after release 1.5, in the tests alone (the design files
+equal those of `eb9bdcb`):
+
+- The motion wrappers' read bits are seen by biased capture patterns, and
+  every planted copy is checked against the good netlist before it runs.
+  The check found that the release's planter did not compute the fault at
+  two sites (`motion_0_bit_11` and `reference_7_bit_209`). On the release
+  layout, `make scan_capture_faults` now sees all 24 bypass faults, and 125
+  and 118 of 128 enables stuck at 0 and at 1
+  (`runs/2026-12-24-g-motion-faults.rst`, scripts of `1280470`).
 
 Open:
 
 - `zblend_pair:slack` (`signoff/pending`, a `tool:` row): the pair's own
   timing check counts port budgets from a clock arrival of 0. Tried again
-  with signoff 1.6d on `8cda933`, the same. Flat timing stands in for it.
+  with signoff 1.6d on `8cda933` and on `eb9bdcb`, the same. Flat timing
+  stands in for it.
 - Review case R5.7: a frame sync while `presetn` alone is low, or within
   about 30 cycles after it rises, runs the set from before the APB reset,
   as in 1.4. The specification, the interface and the integration notes
