@@ -88,5 +88,6 @@ The release's "20 of 24 bypass faults seen" therefore counts the
 same layout with exact planting and seven biased patterns, 24 of 24 are
 seen.
 
-Not run here: CI on this commit (it ran on ``8cda933`` and, for the landing,
-on ``3a6d9f4``).
+CI did not run on this commit. It ran from clean clones of ``8cda933``
+and of ``b8279c8``, whose design files equal this commit's (13 of 13 steps
+with an empty HOME, 17.8 minutes on ``b8279c8``).
