@@ -431,22 +431,8 @@ def read_activity(path):
 
 def reached_flops(cells, start):
     """Flops whose D lies in the logic after a net, up to the next flops or macros"""
-    flops = set()
-    pending = [start]
-    seen = set()
-    while pending:
-        net = pending.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        for name, pin, _index in cells.loads.get(net, []):
-            cell, pins = cells.instances[name]
-            if re.match(r"(SDF|DFF)", cell):
-                if pin == "D":
-                    flops.add(name)
-            elif not re.match(r"(ICG|fakeram|ASYNC)", cell):
-                pending += [value for output, value in pins.items() if output in OUTPUT_PINS]
-    return flops
+    _reached, ends = cells.forward([start], re.compile(r"(SDF|DFF|ICG|fakeram|ASYNC)"))
+    return {name for name, pin, _index in ends if pin == "D" and re.match(r"(SDF|DFF)", cells.instances[name][0])}
 
 
 def site_net(cells, options):

@@ -13,6 +13,7 @@ from plant_fault import Netlist
 from scan_chains import OUTPUT_PINS, clock_path
 
 LEAVES = re.compile(r"(SDF|DFF|ASYNC|fakeram)")
+WALK_ENDS = re.compile(r"(SDF|DFF|ASYNC|fakeram|ICG)")
 
 # Ports as the capture bench holds them at the clk edge of a pattern
 HELD = {"s_test_mode": 1, "s_scan_en": 0, "rst_n": 1, "presetn": 1}
@@ -162,20 +163,10 @@ def main():
     observers = {}
     for macro in macros:
         for bit in range(len(netlist.instances[macro][1]["rd_out"])):
-            pending = [netlist.bus(macro, "rd_out", bit)]
-            seen = set()
-            while pending:
-                net = pending.pop()
-                if net in seen:
-                    continue
-                seen.add(net)
-                for name, pin, _index in netlist.loads.get(net, []):
-                    cell, pins = netlist.instances[name]
-                    if LEAVES.match(cell):
-                        if pin == "D":
-                            observers.setdefault((macro, bit), set()).add(name)
-                    elif not cell.startswith("ICG"):
-                        pending += [value for output, value in pins.items() if output in OUTPUT_PINS]
+            _reached, ends = netlist.forward([netlist.bus(macro, "rd_out", bit)], WALK_ENDS)
+            for name, pin, _index in ends:
+                if pin == "D" and LEAVES.match(netlist.instances[name][0]):
+                    observers.setdefault((macro, bit), set()).add(name)
     flops = sorted({flop for names in observers.values() for flop in names})
     gates = {flop: clock_path(netlist.instances, netlist.drivers, flop)[1] for flop in flops}
     print(f"capture_bias: motion macro read bits reach {len(flops)} flops behind "

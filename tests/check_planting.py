@@ -76,44 +76,23 @@ def stem_loads(netlist, net, value):
     return found
 
 
+def walk_endpoints(netlist, nets):
+    """Input pins of flops, gates and macros, and output ports, behind some nets"""
+    reached, ends = netlist.forward(nets, STOPS)
+    endpoints = {("port", net, 0) for net in reached if net in netlist.outputs}
+    return endpoints | {end for end in ends if end[1] not in SKIPPED_PINS}
+
+
 def reached_endpoints(netlist, starts):
     """Input pins of flops, gates and macros, and output ports, behind some instances"""
-    endpoints = set()
-    pending = list(starts)
-    seen = set()
-    while pending:
-        name = pending.pop()
-        if name in seen:
-            continue
-        seen.add(name)
-        for pin, net in netlist.instances[name][1].items():
-            if pin not in OUTPUT_PINS or isinstance(net, list):
-                continue
-            if net in netlist.outputs:
-                endpoints.add(("port", net, 0))
-            for load, load_pin, index in netlist.loads.get(net, []):
-                cell = netlist.instances[load][0]
-                if STOPS.match(cell):
-                    if load_pin not in SKIPPED_PINS:
-                        endpoints.add((load, load_pin, index))
-                else:
-                    pending.append(load)
-    return endpoints
+    nets = [net for name in starts for pin, net in netlist.instances[name][1].items()
+            if pin in OUTPUT_PINS and not isinstance(net, list)]
+    return walk_endpoints(netlist, nets)
 
 
 def net_endpoints(netlist, net):
     """Input pins of flops, gates and macros, and output ports, that a net reaches"""
-    endpoints = set()
-    starts = []
-    if net in netlist.outputs:
-        endpoints.add(("port", net, 0))
-    for load, load_pin, index in netlist.loads.get(net, []):
-        if STOPS.match(netlist.instances[load][0]):
-            if load_pin not in SKIPPED_PINS:
-                endpoints.add((load, load_pin, index))
-        else:
-            starts.append(load)
-    return endpoints | reached_endpoints(netlist, starts)
+    return walk_endpoints(netlist, [net])
 
 
 def cone_leaves(netlist, nets, stops):

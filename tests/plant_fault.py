@@ -73,6 +73,29 @@ class Netlist:
                     pending.append(pins["Y"])
         return found
 
+    def forward(self, nets, stops):
+        """Nets reached from some nets through the logic, and the loads where the walk ends
+
+        The walk passes every cell that `stops` does not match and ends at the
+        input pins of those it does, which it returns in the order reached.
+        """
+        reached = set()
+        ends = []
+        pending = list(nets)
+        while pending:
+            net = pending.pop()
+            if net in reached:
+                continue
+            reached.add(net)
+            for name, pin, index in self.loads.get(net, []):
+                cell, pins = self.instances[name]
+                if stops.match(cell):
+                    ends.append((name, pin, index))
+                else:
+                    pending += [value for output, value in pins.items()
+                                if output in OUTPUT_PINS and not isinstance(value, list)]
+        return reached, ends
+
 
 def reference(netlist, net):
     if re.fullmatch(r"1'b[01x]", net) or re.fullmatch(r"[A-Za-z_][\w$]*", net):
@@ -184,21 +207,8 @@ def plant_read_bit(planter, macro, bit, value, key):
                 return f"{macro} and {other} share the source of {pin_name}"
 
     # Find the observers: pins of flops, gates and macros that the read bit reaches
-    observers = []
-    pending = list(read_nets)
-    seen = set()
-    while pending:
-        net = pending.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        for name, load_pin, index in netlist.loads.get(net, []):
-            load_cell, load_pins = netlist.instances[name]
-            if STOPS.match(load_cell):
-                if load_pin != "SI":
-                    observers.append((name, load_pin, index))
-            else:
-                pending += [net for output, net in load_pins.items() if output in OUTPUT_PINS]
+    _reached, ends = netlist.forward(read_nets, STOPS)
+    observers = [(name, load_pin, index) for name, load_pin, index in ends if load_pin != "SI"]
     if not observers:
         return f"{macro} read bit {bit} reaches no flop"
 
