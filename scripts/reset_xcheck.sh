@@ -9,20 +9,14 @@ synth=${RESET_SYNTH:-$build/synth.v}
 placed=${RESET_PLACED:-}
 def=${RESET_DEF:-$build/place.def}
 simulate=${SIM_NETLIST:-tools/sim_netlist.sh}
-platform=${FLOW_HOME:?}/platforms/asap7
-export TECH_LEF=${TECH_LEF:-$platform/lef/asap7_tech_1x_201209.lef}
-export SC_LEFS=${SC_LEFS:-$(echo $platform/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef)}
-export MACRO_LEFS=${MACRO_LEFS:-$(echo $platform/lef/fakeram7_{64x256,64x28}.lef)}
+source scripts/netlist_setup.sh
 mkdir -p "$out"
 failures=()
 
 # Write the placed netlist from its DEF unless one is given
 if [[ -z $placed ]]; then
     placed=$out/place.v
-    echo "reset_xcheck: writing $placed from $def"
-    echo "reset_xcheck: $(sha256sum "$def")"
-    NETLIST_DEF=$def NETLIST_V=$placed openroad -exit -no_splash -threads 4 \
-        scripts/def_to_verilog.tcl > "$out/netlist.log" 2>&1 || failures+=("placed netlist")
+    write_netlist reset_xcheck "$def" "$placed" "$out/netlist.log" || failures+=("placed netlist")
 fi
 scripts/cell_models.sh build/tests/cells
 
@@ -34,22 +28,11 @@ for stage in synth place; do
         failures+=("$stage")
         continue
     fi
-    cat > "$out/$stage.f" <<LIST
-build/tests/cells/cells_R.v
-build/tests/cells/cells_L.v
-build/tests/cells/cells_SL.v
-tb/models/fakeram7_64x256.sv
-tb/models/fakeram7_64x28.sv
-$netlist
-tests/reset_xcheck.sv
-LIST
+    file_list "$out/$stage.f" tb/models/fakeram7_64x256.sv tb/models/fakeram7_64x28.sv "$netlist" \
+        tests/reset_xcheck.sv
     echo "reset_xcheck: simulating $netlist"
     echo "reset_xcheck: $(sha256sum "$netlist")"
-    "$simulate" reset_xcheck_tb "$out/$stage.f" 2>&1 | tee "$out/$stage.log"
-    status=${PIPESTATUS[0]}
-    if [[ $status -ne 0 ]] || ! grep -q "^reset_xcheck: PASS" "$out/$stage.log"; then
-        failures+=("$stage")
-    fi
+    run_bench reset_xcheck reset_xcheck_tb "$out/$stage.f" "$out/$stage.log" || failures+=("$stage")
 done
 
 if [[ ${#failures[@]} -gt 0 ]]; then

@@ -11,10 +11,7 @@ netlist=${CAPTURE_NETLIST:-}
 simulator=${SIM_NETLIST:-tools/sim_netlist.sh}
 jobs=${FAULT_JOBS:-4}
 macro_patterns=${MACRO_PATTERNS:-128}
-platform=${FLOW_HOME:?}/platforms/asap7
-export TECH_LEF=${TECH_LEF:-$platform/lef/asap7_tech_1x_201209.lef}
-export SC_LEFS=${SC_LEFS:-$(echo $platform/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef)}
-export MACRO_LEFS=${MACRO_LEFS:-$(echo $platform/lef/fakeram7_{64x256,64x28}.lef)}
+source scripts/netlist_setup.sh
 
 # Run each simulation on one thread, since several run side by side
 export SIM_THREADS=${SIM_THREADS:-1}
@@ -22,31 +19,10 @@ rm -rf "$out/faults"
 mkdir -p "$out/faults"
 
 # Write the netlist from the DEF unless one is given
-if [[ -z $netlist ]]; then
-    netlist=$out/netlist.v
-    echo "scan_capture_faults: writing $netlist from $def"
-    echo "scan_capture_faults: $(sha256sum "$def")"
-    if ! NETLIST_DEF=$def NETLIST_V=$netlist openroad -exit -no_splash -threads 4 \
-        scripts/def_to_verilog.tcl > "$out/netlist.log" 2>&1; then
-        echo "scan_capture_faults: FAIL (netlist, see $out/netlist.log)"
-        exit 1
-    fi
-fi
-if [[ ! -s $netlist ]]; then
-    echo "scan_capture_faults: FAIL (no netlist at $netlist)"
-    exit 1
-fi
+capture_netlist scan_capture_faults "$def" "$out" || exit 1
 
 # Trace the chains and the clock gates, and write the capture tables
-echo "scan_capture_faults: tracing the chains and clock gates of $netlist"
-python3 tests/scan_chains.py "$netlist" --header "$out/scan_chains.svh" \
-    --capture "$out/scan_capture.svh" > "$out/chains.log"
-status=$?
-grep -E "clock gates|capture tables|FAIL" "$out/chains.log"
-if [[ $status -ne 0 || ! -s $out/scan_capture.svh ]]; then
-    echo "scan_capture_faults: FAIL (chain trace, see $out/chains.log)"
-    exit 1
-fi
+trace_capture scan_capture_faults "$netlist" "$out" "clock gates|capture tables|FAIL" || exit 1
 scripts/cell_models.sh build/tests/cells > /dev/null
 
 # Write the patterns that load the motion vector register
@@ -57,46 +33,18 @@ if [[ ${BIAS_CONE:-} == random ]]; then
     bias_options=(--random-cone)
     echo "scan_capture_faults: BIAS_CONE=random, the biased patterns keep their random fill"
 fi
-if ! python3 tests/capture_bias.py "$netlist" "$out/scan_bias.svh" "${bias_options[@]}" > "$out/bias.log" 2>&1; then
-    cat "$out/bias.log"
-    echo "scan_capture_faults: FAIL (biased patterns, see $out/bias.log)"
-    exit 1
-fi
-grep -E "reach|captured in|the same in|at 0 and at 1|patterns," "$out/bias.log"
-biased=$(sed -n 's/^localparam int BIAS_PATTERNS = \([0-9]*\);/\1/p' "$out/scan_bias.svh")
+write_bias scan_capture_faults "$netlist" "$out" "reach|captured in|the same in|at 0 and at 1|patterns," \
+    "${bias_options[@]}" || exit 1
 
 # Refuse a netlist in which a functional gate's enable is a constant
-# The bench takes each enable from the netlist under test, so a tied enable
-# would pass its own check and hide that gate from every fault.
-tied=$(python3 - "$out/scan_capture.svh" <<'PY'
-import re
-import sys
-header = open(sys.argv[1]).read()
-names = re.search(r"GATE_NAME \[GATES\] = '\{(.*?)\};", header, re.S).group(1).replace('"', "").split(",")
-for index, value in re.findall(r"gate_enable\[(\d+)\] = (1'b[01x]);", header):
-    print(f"{names[int(index)].strip()} ENA {value}")
-PY
-)
-if [[ -n $tied ]]; then
-    echo "$tied" | sed 's/^/scan_capture_faults: enable tied in the netlist: /'
-    echo "scan_capture_faults: FAIL (enables tied in the good netlist: $(echo "$tied" | wc -l))"
-    exit 1
-fi
+refuse_tied scan_capture_faults "$out/scan_capture.svh" "the good netlist" || exit 1
 
 # Simulate one netlist, writing its unloaded bits beside its log
 # A run counts as complete when the bench reached its verdict and wrote a
 # line for each capture, one more than the patterns, whatever the verdict.
 simulate() {
     local name=$1 design=$2 patterns=${3:-8} extra=${4:-0}
-    cat > "$name.f" <<LIST
-build/tests/cells/cells_R.v
-build/tests/cells/cells_L.v
-build/tests/cells/cells_SL.v
-tests/scan_macros.sv
-$design
-+incdir+$out
-tests/scan_capture.sv
-LIST
+    file_list "$name.f" tests/scan_macros.sv "$design" "+incdir+$out" tests/scan_capture.sv
     "$simulator" scan_capture_tb "$name.f" -G PATTERNS="$patterns" -G BIASED="$extra" "+unload=$name.unload" \
         > "$name.log" 2>&1
     local status=$?
@@ -137,6 +85,15 @@ inject() {
     esac
 }
 
+# Count a started job, and wait for one to end once jobs are running
+throttle() {
+    running=$((running + 1))
+    if [[ $running -ge $jobs ]]; then
+        wait -n
+        running=$((running - 1))
+    fi
+}
+
 # Simulate both faults of every functional gate, a few at a time
 sed -n 's/^scan_capture: enable of \([^:]*\):.*/\1/p' "$out/good.log" > "$out/gates.txt"
 count=$(wc -l < "$out/gates.txt")
@@ -146,11 +103,7 @@ index=0
 while read -r gate; do
     for value in 0 1; do
         inject "$index" "$gate" "$value" &
-        running=$((running + 1))
-        if [[ $running -ge $jobs ]]; then
-            wait -n
-            running=$((running - 1))
-        fi
+        throttle
     done
     index=$((index + 1))
 done < "$out/gates.txt"
@@ -232,11 +185,7 @@ index=0
 while read -r fault options; do
     for value in 0 1; do
         plant "$index" "$fault" "$value" $options &
-        running=$((running + 1))
-        if [[ $running -ge $jobs ]]; then
-            wait -n
-            running=$((running - 1))
-        fi
+        throttle
     done
     index=$((index + 1))
 done < "$out/macro_faults.txt"
