@@ -12,24 +12,6 @@ mkdir -p "$out"
 failures=()
 start_time=$SECONDS
 
-# Model the kit's clock gate: a latch on ENA | SE while CLK is low
-cat > "$out/cells.sv" <<'CELL'
-module ICGx1_ASAP7_75t_R (
-  output logic GCLK,
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE
-);
-  logic enabled;
-  always_latch begin
-    if (!CLK) begin
-      enabled = ENA | SE;
-    end
-  end
-  assign GCLK = CLK & enabled;
-endmodule
-CELL
-
 # Read the lines that the probes and checks print
 # Every clock_gate instance of the elaborated design prints one probe line,
 # and every check names the gate that it watches by its path inside the
@@ -194,7 +176,7 @@ build() {
     verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
         -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --top-module zblend_tb \
         --x-initial unique --x-assign unique -Mdir "$out/$variant/obj" -o bench \
-        "$out/cells.sv" tb/models/fakeram7_64x256.sv tb/models/fakeram7_64x28.sv \
+        tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_64x28.sv \
         "${files[@]}" "${bench[@]}" "$checks" > "$out/$variant/build.log" 2>&1 &&
     make -C "$out/$variant/obj" -f Vzblend_tb.mk -j "$jobs" OPT_FAST=-O0 OPT_GLOBAL=-O0 \
         OPT_SLOW=-O0 >> "$out/$variant/build.log" 2>&1

@@ -11,24 +11,6 @@ failures=()
 misses=()
 start_time=$SECONDS
 
-# Model the kit's clock gate: a latch on ENA | SE while CLK is low
-cat > "$out/cells.sv" <<'CELL'
-module ICGx1_ASAP7_75t_R (
-  output logic GCLK,
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE
-);
-  logic enabled;
-  always_latch begin
-    if (!CLK) begin
-      enabled = ENA | SE;
-    end
-  end
-  assign GCLK = CLK & enabled;
-endmodule
-CELL
-
 # Read the RTL from the pair's description, which holds the block's files too
 design=design.json
 mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $design)
@@ -144,8 +126,9 @@ run_test() {
     echo "mutant_tests: building $test on $variant"
     if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
             -Wno-UNOPTFLAT -Wno-MULTIDRIVEN --top-module "${test}_tb" -j "$jobs" \
-            -Mdir "$out/$variant/$test.obj" -o bench "$out/cells.sv" tb/models/fakeram7_64x256.sv \
-            tb/models/fakeram7_64x28.sv "${files[@]}" ${test_sources[$test]:-} "tests/$test.sv" \
+            -Mdir "$out/$variant/$test.obj" -o bench tb/models/ICGx1_ASAP7_75t_R.sv \
+            tb/models/fakeram7_64x256.sv tb/models/fakeram7_64x28.sv "${files[@]}" \
+            ${test_sources[$test]:-} "tests/$test.sv" \
             > "$out/$variant/$test.build.log" 2>&1; then
         echo "mutant_tests: $test did not build on $variant ($out/$variant/$test.build.log)"
         return 2
