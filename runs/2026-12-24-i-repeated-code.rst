@@ -217,3 +217,18 @@ What was left
 - The walks of ``tests/check_planting.py`` that go backward
   (``cone_leaves`` and the observer check), and the planter's region walk,
   are other walks and stay as they are.
+
+Tied-enable check
+-----------------
+
+The weakness above is fixed after this record's runs. ``refuse_tied`` in
+``scripts/netlist_setup.sh`` now fails when its Python step exits non-zero,
+instead of reading an empty list as no tie. Run on a header without the gate
+table, it fails as it must::
+
+    AttributeError: 'NoneType' object has no attribute 'group'
+    scan_capture: FAIL (tied-enable check could not read /tmp/bad_header.svh, exit 1)
+
+On the header of ``make scan_capture`` it returns 0, and ``make
+scan_capture`` passes (8 patterns, 7 biased and one under core reset).
+``make scan_capture_faults`` was not run again after this change.

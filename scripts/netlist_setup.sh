@@ -88,7 +88,7 @@ write_bias() {
 # would pass its own check and hide that gate from every fault.
 # Usage: refuse_tied test header netlist, where netlist names it in the message
 refuse_tied() {
-    local test=$1 header=$2 netlist=$3 tied
+    local test=$1 header=$2 netlist=$3 tied status
     tied=$(python3 - "$header" <<'PY'
 import re
 import sys
@@ -98,6 +98,13 @@ for index, value in re.findall(r"gate_enable\[(\d+)\] = (1'b[01x]);", header):
     print(f"{names[int(index)].strip()} ENA {value}")
 PY
 )
+    status=$?
+
+    # Fail when the header could not be read, rather than find no tie
+    if [[ $status -ne 0 ]]; then
+        echo "$test: FAIL (tied-enable check could not read $header, exit $status)"
+        return 1
+    fi
     if [[ -n $tied ]]; then
         echo "$tied" | sed "s/^/$test: enable tied in the netlist: /"
         echo "$test: FAIL (enables tied in $netlist: $(echo "$tied" | wc -l))"
