@@ -139,8 +139,8 @@ Release 1.5 (`eb9bdcb`) is closed. On a clean clone of that commit,
 `zblend` is signed off in `func`, `shift` and `capture` (SIGNOFF PASS, and
 SIGNOFF PASS with `--release`), and `zblend_pair` is open only on its
 `tool:` slack row, with the flat timing that stands in for it passing.
-CI (`.ci/run`) passed all 13 steps with an empty HOME from a clean clone
-of `b8279c8` in 17.8 minutes.
+CI (`.ci/run`) passed all 13 steps with an empty HOME from clean clones
+of `b8279c8` (17.8 minutes) and `0e26b5e` (20.3 minutes).
 
 Closed in release 1.5:
 
@@ -170,6 +170,12 @@ equal those of `eb9bdcb`):
   layout, `make scan_capture_faults` now sees all 24 bypass faults, and 125
   and 118 of 128 enables stuck at 0 and at 1
   (`runs/2026-12-24-g-motion-faults.rst`, scripts of `1280470`).
+- The netlist simulations share one set-up file
+  (`scripts/netlist_setup.sh`), the netlist scripts one forward walk
+  (`Netlist.forward` in `tests/plant_fault.py`), and the RTL proofs one
+  library in `tools/`. Nine targets gave the same results and outputs
+  before and after (`runs/2026-12-24-i-repeated-code.rst`). The tied-enable
+  refusal now fails when it cannot read its header (`0e26b5e`).
 
 Open:
 
