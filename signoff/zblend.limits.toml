@@ -13,15 +13,17 @@ ir_drop_pct = 2.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# the requirements' figures at 1.1 GHz, scaled by 909/800 for the 1.25 GHz grade
 [power.macro_mw]
-fakeram7_64x256 = 2.5
-fakeram7_64x28 = 0.4
+fakeram7_64x256 = 2.85
+fakeram7_64x28 = 0.46
 
 # clocks
+# the 1.25 GHz speed grade; the 1.1 GHz part (909 ps) takes the same views
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.909
+period_ns = 0.800
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]

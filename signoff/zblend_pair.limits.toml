@@ -14,10 +14,11 @@ top_layer = "M6"
 top_supply_layer = "M7"
 
 # clocks
+# the 1.25 GHz speed grade; the 1.1 GHz part (909 ps) takes the same views
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.909
+period_ns = 0.800
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
