@@ -1,7 +1,9 @@
 # zblend functional mode
+# The 1.25 GHz speed grade: clk at 800 ps. Every figure below that derives
+# from the clk period says so, with its value at 909 ps for a 1.1 GHz parent.
 
 # Clocks
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -50,13 +52,13 @@ set_output_delay {*}$clk_mean -min 0 $east_outputs
 
 # clk: frame sync and scan across the seam
 # The instance above assumes 320 ps from its south pins, so the north outputs
-# leave registers within 320 ps (909 - 320 - 27 = 562 ps of output delay), and
-# the south inputs keep the same 562 ps to their first register.
+# leave registers within 320 ps (800 - 320 - 27 = 453 ps of output delay; 562
+# ps at 909), and the south inputs keep the same 453 ps to their first register.
 set south_inputs [get_ports {s_fsync s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5]}]
 set north_outputs [get_ports {n_fsync n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5]}]
 set_input_delay {*}$clk_mean -max 320 $south_inputs
 set_input_delay {*}$clk_mean -min 0 $south_inputs
-set_output_delay {*}$clk_mean -max 562 $north_outputs
+set_output_delay {*}$clk_mean -max 453 $north_outputs
 set_output_delay {*}$clk_mean -min 0 $north_outputs
 
 # Static test pins and their feedthroughs
@@ -104,10 +106,11 @@ set_output_delay {*}$pclk_mean -min 0 [get_ports {n_scan_out[6] n_scan_out[7]}]
 # The input delay is taken at the registers' mean clock arrival, which a parent
 # moves later by its own insertion delay ahead of clk (121.4 ps at SS in the
 # pair, run p: 353.8 against 232.4 ps). So rst_n's bound here is the period
-# less 130 ps, which leaves that room for the parent and 8.6 ps over the pair's.
+# less 130 ps, which leaves that room for the parent and 8.6 ps over the pair's:
+# 800 - 130 = 670 ps (909 - 130 = 779 ps at 1.1 GHz).
 set_input_delay {*}$clk_mean 0 [get_ports rst_n]
 set_input_delay {*}$pclk_mean 0 [get_ports presetn]
-set_max_delay 779 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 670 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
@@ -122,9 +125,10 @@ set_false_path -from [get_ports {rst_n presetn}] -to [all_registers -data_pins]
 # Clock domain crossings
 # clk and pclk are asynchronous. The load handshake and the status pulses
 # pass through synchronizers, and the programmed set is held stable while the
-# core copies it. Each crossing is bounded to one clk period so that the bits
-# of a word arrive together, and carries no hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# core copies it. Each crossing is bounded to one clk period, 800 ps (909 ps
+# at 1.1 GHz), so that the bits of a word arrive together, and carries no
+# hold check.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,7 +1,9 @@
 # zblend_pair functional mode
+# The 1.25 GHz speed grade: clk at 800 ps. Every figure below that derives
+# from the clk period says so, with its value at 909 ps for a 1.1 GHz parent.
 
 # Clocks
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -47,12 +49,12 @@ foreach side {lo hi} {
 
 # clk: frame sync and scan across the seam
 # The stack keeps the budgets of one instance at its own south and north
-# edges: 320 ps in and 562 ps of output delay.
+# edges: 320 ps in and 800 - 320 - 27 = 453 ps of output delay (562 ps at 909).
 set south_inputs [get_ports {s_fsync s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5]}]
 set north_outputs [get_ports {n_fsync n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5]}]
 set_input_delay {*}$clk_mean -max 320 $south_inputs
 set_input_delay {*}$clk_mean -min 0 $south_inputs
-set_output_delay {*}$clk_mean -max 562 $north_outputs
+set_output_delay {*}$clk_mean -max 453 $north_outputs
 set_output_delay {*}$clk_mean -min 0 $north_outputs
 
 # Static test pins and their feedthroughs
@@ -91,9 +93,10 @@ set_output_delay {*}$pclk_mean -min 0 [get_ports {n_scan_out[6] n_scan_out[7]}]
 # Both resets are asserted asynchronously and released through synchronizers.
 # Each is bounded from its pin to one period of the clock it resets, with no
 # hold check. The bound counts from the pin, so the input delays are 0.
+# rst_n's bound is one clk period: 800 ps (909 ps at 1.1 GHz).
 set_input_delay {*}$clk_mean 0 [get_ports rst_n]
 set_input_delay {*}$pclk_mean 0 [get_ports presetn]
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]

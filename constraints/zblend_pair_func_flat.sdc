@@ -6,9 +6,10 @@
 # Clock domain crossings
 # clk and pclk are asynchronous. The load handshake and the status pulses
 # pass through synchronizers, and the programmed set is held stable while the
-# core copies it. Each crossing is bounded to one clk period so that the bits
-# of a word arrive together, and carries no hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# core copies it. Each crossing is bounded to one clk period, 800 ps (909 ps
+# at 1.1 GHz), so that the bits of a word arrive together, and carries no
+# hold check.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 start=$(date +%s)
 set_name=${1:-frames}
 out=${FRAMES_OUT:-build/tests/$set_name}
-period_ns=0.909
+period_ns=0.800
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.status
 

@@ -192,7 +192,7 @@ run() {
     local missed
     log=$out/$variant/$(log_name "$plusargs").log
     # shellcheck disable=SC2086
-    "$out/$variant/obj/bench" +verilator+seed+1 $extra $plusargs +period_ns=0.909 > "$log" 2>&1
+    "$out/$variant/obj/bench" +verilator+seed+1 $extra $plusargs +period_ns=0.800 > "$log" 2>&1
     status=$?
     missed=$(grep -c 'gate_open: .* rose with' "$log")
     if [[ $status -ne 0 || $missed -ne 0 ]] || ! grep -q '^BENCH PASS$' "$log"; then

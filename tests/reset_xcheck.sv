@@ -37,8 +37,8 @@ module reset_xcheck_tb;
   logic         n_test_mode;
   logic [7:0]   n_scan_out;
 
-  // Core clock at 909 ps, APB clock at 10 ns
-  always #0.4545 clk = ~clk;
+  // Core clock at 800 ps (the 1.25 GHz grade), APB clock at 10 ns
+  always #0.4 clk = ~clk;
   always #5 pclk = ~pclk;
 
   // Hold every input at its idle value, with known APB and test inputs
