@@ -870,3 +870,136 @@ One point was noted without a failing case. The ASAP7 scan flop's data-pin
 checks are partly conditioned on the scan enable, so ``shift`` might not
 time the bypass paths into the capture registers. The block therefore has a
 third sign-off mode, ``capture``.
+
+The 1.25 GHz speed grade
+------------------------
+
+Release 1.6 signs off the release 1.5 block at a ``clk`` period of 800 ps
+(1.25 GHz) on the locked 1.5 benches, as a faster grade of the same part.
+Before work began, the change plan was reviewed against both levels' limits
+at the grade, the ``func`` constraints of the block and the pair, the
+README, the integration notes, the block bench's clock set-up and its
+time-dependent checks, the release 1.5 record, the specification's
+"Threshold voltages", the clock tree, route and swap scripts, the pending
+list, the design descriptions and the bench scripts. The RTL and the power
+grid script were not read for it. Each case was checked against the files
+that it names, and the plan was fixed before the job began. The status gives
+the state before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R6.1
+     - Four figures in the constraints derive from the 909 ps period: the
+       ``func`` output delay of ``n_fsync`` and ``n_scan_out[5:0]``
+       (909 - 320 - 27 = 562 ps), the block's ``rst_n`` bound
+       (909 - 130 = 779 ps), the pair's ``rst_n`` bound (909 ps) and the
+       bounds on the ``clk`` and ``pclk`` crossings (909 ps). Kept as they
+       are at 800 ps, a north output leaves its register within
+       800 - 27 - 562 = 211 ps instead of the 320 ps that the neighbour
+       assumes, and the parent's room on the reset falls from 130 ps to
+       21 ps, below what the integration notes promise.
+     - serious
+     - The four figures are derived again at 800 ps (453, 670, 800 and
+       800 ps) in ``zblend_func.sdc``, ``zblend_pair_func.sdc`` and
+       ``zblend_pair_func_flat.sdc``, each with its arithmetic and its value
+       at 909 ps. The integration notes' port table and reset paragraph
+       follow.
+     - sign-off ``slack`` of both levels at 800 ps, ``make flat_timing``
+     - constraints changed in ``b35c9d7``, not yet signed off
+   * - R6.2
+     - The plan let the 1.1 GHz product take the 1.6 hand-off set as it is.
+       That set holds each mode's constraints, which at 800 ps carry 453
+       and 670 ps, and the extra 109 ps of setup slack at 909 ps holds only
+       for ``clk`` paths in ``func``, not for ``pclk``, ``shift`` or
+       ``capture``.
+     - minor
+     - The GDS, LEF, Liberty views, netlist and SPEF carry over to a
+       1.1 GHz parent unchanged. The constraints in the hand-off set are the
+       grade's, and the integration notes give every figure that derives
+       from the period at 800 ps and at 909 ps.
+     - the integration notes' clock, port budget and reset figures
+     - fixed
+   * - R6.3
+     - The plan said that the clock tree stays LVT, but 86 of the clock
+       network's 671 cells are SLVT in release 1.5.
+     - minor
+     - The tree keeps 1.5's cell mix, or the release record shows what a
+       change does to insertion delay, skew and leakage.
+     - ``make clock_report slvt_share``
+     - open
+   * - R6.4
+     - Both benches default to 909 ps, the design descriptions gave
+       sign-off a first clock of 0.909 ns, and the frame and gate-open
+       scripts passed ``+period_ns=0.909`` themselves. A grade run that
+       changed nothing else would never simulate the 12.5 to 1 ratio of
+       ``pclk`` to ``clk``. The benches' limits in cycles are the 1.1 GHz
+       figures.
+     - minor
+     - ``design.json``, ``designs/zblend.json``, ``scripts/bench_frames.sh``,
+       ``scripts/gate_open.sh`` and ``tests/reset_xcheck.sv`` move to
+       0.800 ns. ``make hold_dead``, which replays release 1.4, keeps
+       0.909 ns. The limits in cycles stay, since they are stricter at
+       1.25 GHz.
+     - every run list of both benches at 0.800 ns, the pair's included, as
+       a make target
+     - scripts changed in ``b35c9d7``, runs open
+   * - R6.5
+     - The starting figures of the plan left out the pair. Its flat timing
+       falls from +32.1 ps to about -76.9 ps at 800 ps, and its ``tool:``
+       slack row from -237.9 ps to about -346.9 ps.
+     - minor
+     - The starting figures list both, and the release record shows the
+       pair's flat timing passing at 800 ps.
+     - ``make flat_timing``
+     - open
+   * - R6.6
+     - The pair's flat timing reads the paths between a block's ports and
+       its first or last registers about 58 ps tighter than the block's own
+       budgets (specification, "Threshold voltages"), and the flow repairs
+       setup to +40 ps. Those paths stand at +34.2 ps (inputs) and
+       +79.2 ps (outputs) at 909 ps, so at 800 ps the inputs start near
+       -74.8 ps, and a block closed to +40 ps on its own constraints leaves
+       the pair near -18 ps. Flat timing then fails, and with it the stand-in
+       for the pair's ``tool:`` row and the timing of the seam.
+     - serious
+     - The block's ``func`` port constraints carry the difference, since
+       budgets tighter than the limits are allowed, or its cause is found
+       and removed. Flat timing runs from the first placed layout.
+     - ``make flat_timing`` on every placed layout of the release and in
+       the release run
+     - open
+   * - R6.7
+     - The plan counted 1.5's +31.4 ps of setup slack as headroom and set
+       the target at zero. The specification and the flow keep +30 ps of
+       setup at SS for crosstalk, which sign-off does not analyse (repair
+       to +40 ps, swap bound +32 ps). Against +30 ps the worst path at
+       800 ps is about 108 ps short and the gating checks about 41 ps, and
+       a release at +10 ps would give away the margin that every earlier
+       release kept.
+     - serious
+     - The target is +30 ps of ``func`` setup at SS, gating checks
+       included. A miss after three different, well-founded attempts is
+       listed in ``signoff/pending`` with its best figure and what limits
+       it.
+     - the release run's setup figure and ``make worst_paths``
+     - open
+
+The same review noted five points without a failing case. The register set
+in ``w1c_meets_event`` and the frame syncs of the N1 cases of ``make
+bench_cases``, written at 909 ps, may fall on other edges at a 12.5 to 1
+ratio of ``pclk`` to ``clk``, which would lose coverage rather than fail, so
+the release record states whether each still reaches its case. The views'
+minimum period will be the period less the worst slack, not exactly 800 ps.
+The block's IR margin at 800 ps is about 0.1 point, so its current can rise
+only about 5% above the estimate scaled with the clock. Hold at FF may fall
+below +10 ps once the faster cells go in, before hold repair. Useful skew has
+about 35 ps of room under the 80 ps skew limit, against a path about 78 ps
+short.
