@@ -19,23 +19,38 @@ Hand-off views
 ``build/zblend/handoff`` and writes a manifest of their sizes and SHA-256
 sums. Nothing of it is committed.
 
-====================  ========================================================
-file                  contents
-====================  ========================================================
-``zblend.gds``        the routed block, signals on M1 to M6, supplies on M6
-``zblend.lef``        outline, pins, obstructions on M1 to M6, M6 supply pins
-``zblend_ss.lib``     timing model at SS (0.63 V, 100 C)
-``zblend_tt.lib``     timing model at TT (0.70 V, 25 C)
-``zblend_ff.lib``     timing model at FF (0.77 V, 0 C)
-``zblend.v``          final netlist, scan chains stitched
-``zblend_ss.spef``    parasitics of the routed block, one file a corner
+======================  ========================================================
+file                    contents
+======================  ========================================================
+``zblend.gds``          the routed block, signals on M1 to M6, supplies on M6
+``zblend.lef``          outline, pins, obstructions on M1 to M6, M6 supply pins
+``zblend_ss.lib``       timing model at SS (0.63 V, 100 C)
+``zblend_tt.lib``       timing model at TT (0.70 V, 25 C)
+``zblend_ff.lib``       timing model at FF (0.77 V, 0 C)
+``zblend.v``            final netlist, scan chains stitched
+``zblend_ss.spef``      parasitics of the routed block, one file a corner
 ``zblend_tt.spef``
 ``zblend_ff.spef``
-``zblend_func.sdc``   the block's own constraints in ``func``
-``zblend_shift.sdc``  the block's own constraints in ``shift``
+``zblend_func.sdc``     the block's own constraints in ``func``
+``zblend_shift.sdc``    the block's own constraints in ``shift``
 ``zblend_capture.sdc``  the block's own constraints in ``capture``
-``zblend.pins``       side, layer, offset and order of every pin
-====================  ========================================================
+``zblend.pins``         side, layer, offset and order of every pin
+======================  ========================================================
+
+Release 1.6 is signed off as the 1.25 GHz grade, with ``clk`` at 800 ps.
+A 1.1 GHz parent (909 ps) can take its GDS, LEF, Liberty views, netlist and
+SPEF as they are. The port budgets are absolute and hold does not depend on
+the period, so a block that passes at 800 ps also passes at 909 ps. Every
+``clk`` path in ``func`` then has 109 ps more setup slack, except the
+outputs ``n_fsync`` and ``n_scan_out[5:0]``, which keep the same slack
+against their 562 ps output delay at 909 ps. ``pclk`` paths and the
+``shift`` and ``capture`` modes keep the same slack. The constraint files in the set
+are the grade's, and where a figure in these notes derives from the ``clk``
+period, it is given at both periods. If you time the block at 909 ps from
+its own constraints, set the ``clk`` period, the output delay of
+``n_fsync`` and ``n_scan_out[5:0]``, the ``rst_n`` bound and the bounds on
+the ``clk`` and ``pclk`` crossings to their 1.1 GHz figures (909, 562, 779
+and 909 ps).
 
 The kit's extraction rules have one RC corner, so the three SPEF files hold
 the same extraction. Each Liberty model was written in a session with its
@@ -53,10 +68,11 @@ cell:
   ``s_test_mode``, and ``win_x[1:0]`` and ``win_y[1:0]`` the function ``0``,
   so that constants reach through the block.
 - Each clock's minimum period is ``func``'s, without a condition (876.9 ps
-  for ``clk`` at SS in the release 1.5 run), because timers check a
-  minimum period whatever its condition. ``shift`` and ``capture`` run at
-  10 ns, far above their own minimum of about 1.6 ns at SS, which the
-  bypass paths set.
+  for ``clk`` at SS in the release 1.5 run, at 909 ps), because timers
+  check a minimum period whatever its condition. The views of the 1.25 GHz
+  grade must carry at most 800 ps, which a 1.1 GHz parent also meets.
+  ``shift`` and ``capture`` run at 10 ns, far above their own minimum of
+  about 1.6 ns at SS, which the bypass paths set.
 - The cell's area is the outline's.
 
 ``make liberty_agree`` compares each model with the routed block at its
@@ -141,9 +157,11 @@ Clocks
 ============  ==========================  ============  ===========================
 port          ``func``                    ``shift``     notes
 ============  ==========================  ============  ===========================
-``clk``       1.1 GHz (909 ps)            100 MHz       west edge, core
+``clk``       1.25 GHz (800 ps)           100 MHz       west edge, core
 ``pclk``      100 MHz, asynchronous       100 MHz       west edge, APB
 ============  ==========================  ============  ===========================
+
+A 1.1 GHz parent runs ``clk`` at 909 ps in ``func`` with the same views.
 
 Insertion delay and skew of the block's own trees, over every register,
 gated or not, from ``make clock_report`` in the release 1.1 run (the same in
@@ -181,24 +199,28 @@ Port budgets
 
 Each figure is the external delay that the block's constraints set on the
 port, counted from the mean clock arrival at its registers. Minimum delays
-are 0. The pair's constraints use the same figures.
+are 0. The pair's constraints use the same figures. Only the output delay of
+``n_fsync`` and ``n_scan_out[5:0]`` in ``func`` derives from the ``clk``
+period. It is the period less the neighbour's 320 ps input delay and the
+27 ps uncertainty (800 - 320 - 27 = 453 ps, and 909 - 320 - 27 = 562 ps),
+so the instance above is given the 320 ps that it is signed off with.
 
-=======================================  =========  ========  =========  ==========
-ports                                    clock      ``func``  ``shift``  direction
-=======================================  =========  ========  =========  ==========
-west streams and window request          ``clk``    360 ps    4 ns       in and out
-east pixel output                        ``clk``    360 ps    4 ns       out
-``s_fsync``, ``s_scan_in[5:0]``          ``clk``    320 ps    3.5 ns     in
-``n_fsync``, ``n_scan_out[5:0]``         ``clk``    562 ps    6.473 ns   out
-test pins and their feedthroughs         ``clk``    320 ps    3.5 ns     in and out
-``psel``                                 ``pclk``   5 ns      5 ns       in
-APB request (``s_p*`` in)                ``pclk``   6 ns      6 ns       in
-APB request (``n_p*`` out)               ``pclk``   3 ns      3 ns       out
-APB response (``s_prdata``, ... out)     ``pclk``   6 ns      6 ns       out
-APB response (``n_prdata``, ... in)      ``pclk``   3 ns      3 ns       in
-``s_scan_in[7:6]``                       ``pclk``   320 ps    3.5 ns     in
-``n_scan_out[7:6]``                      ``pclk``   9.653 ns  6.473 ns   out
-=======================================  =========  ========  =========  ==========
+=======================================  =========  ================  ================  =========  ==========
+ports                                    clock      ``func``, 800 ps  ``func``, 909 ps  ``shift``  direction
+=======================================  =========  ================  ================  =========  ==========
+west streams and window request          ``clk``    360 ps            360 ps            4 ns       in and out
+east pixel output                        ``clk``    360 ps            360 ps            4 ns       out
+``s_fsync``, ``s_scan_in[5:0]``          ``clk``    320 ps            320 ps            3.5 ns     in
+``n_fsync``, ``n_scan_out[5:0]``         ``clk``    453 ps            562 ps            6.473 ns   out
+test pins and their feedthroughs         ``clk``    320 ps            320 ps            3.5 ns     in and out
+``psel``                                 ``pclk``   5 ns              5 ns              5 ns       in
+APB request (``s_p*`` in)                ``pclk``   6 ns              6 ns              6 ns       in
+APB request (``n_p*`` out)               ``pclk``   3 ns              3 ns              3 ns       out
+APB response (``s_prdata``, ... out)     ``pclk``   6 ns              6 ns              6 ns       out
+APB response (``n_prdata``, ... in)      ``pclk``   3 ns              3 ns              3 ns       in
+``s_scan_in[7:6]``                       ``pclk``   320 ps            320 ps            3.5 ns     in
+``n_scan_out[7:6]``                      ``pclk``   9.653 ns          9.653 ns          6.473 ns   out
+=======================================  =========  ================  ================  =========  ==========
 
 The request reaches the lower instance at 5 ns and the upper one at 6 ns,
 and the response leaves the lower instance for the bridge within 5 ns of
@@ -214,11 +236,12 @@ bypasses the synchronizer and acts directly. Hold each reset low for at
 least two cycles of its clock, with the clock running. Change
 ``s_test_mode`` only while both resets are asserted.
 
-The block bounds ``rst_n`` from its pin to the synchronizer to 779 ps at SS
-in ``func``, counted from its own mean clock arrival. That leaves 130 ps for
-your clock insertion ahead of ``clk`` if you bound the reset to one period
-from your own mean arrival, as the pair does (121.4 ps there). ``presetn`` is
-bounded to one ``pclk`` period.
+The block bounds ``rst_n`` from its pin to the synchronizer at SS in
+``func``, counted from its own mean clock arrival, to one ``clk`` period less
+130 ps, which is 670 ps at 800 ps and 779 ps at 909 ps. That leaves 130 ps
+for your clock insertion ahead of ``clk`` if you bound the reset to one
+period (800 or 909 ps) from your own mean arrival, as the pair does
+(121.4 ps there). ``presetn`` is bounded to one ``pclk`` period.
 
 The logic behind a synchronizer is out of reset from the third edge of its
 clock that sees the pin high, and in test mode from the first. An APB
@@ -239,11 +262,12 @@ programmed set, so release ``presetn`` no later than ``rst_n`` and keep
 ``pclk`` running. A frame sync that comes meanwhile waits, and the upstream
 stage stalls on its first pixel. If ``presetn`` stays low for longer than
 about 117,700 ``clk`` cycles after the last frame sync, the delayed frame is
-still running at the next frame sync, which sets ERROR.FSYNC. Assert
-``rst_n`` together with every ``presetn``, or send no frame sync from the
-fall of ``presetn`` until PENDING reads 0: a frame sync in that time after
-an APB reset alone can start a frame on the set from before the reset
-(``interface.rst``, "Requests that meet").
+still running at the next frame sync, which sets ERROR.FSYNC. That count is
+the 1.1 GHz figure. A 60 Hz frame holds more cycles at 1.25 GHz, so the same
+count is safe at 800 ps. Assert ``rst_n`` together with every ``presetn``, or
+send no frame sync from the fall of ``presetn`` until PENDING reads 0: a
+frame sync in that time after an APB reset alone can start a frame on the
+set from before the reset (``interface.rst``, "Requests that meet").
 
 APB
 ---
@@ -349,7 +373,7 @@ Time capture as a mode of its own, at the shift clock's period, with
 signed off in ``capture`` with ``zblend_capture.sdc`` at SS and FF, and the
 Liberty views carry its arcs under ``s_test_mode & !s_scan_en``, so your
 capture mode needs nothing else from the block. Every path of the pair in
-capture is also timed in ``func`` (at 909 ps) or in ``shift`` (the reset
+capture is also timed in ``func`` (at 800 ps) or in ``shift`` (the reset
 pins acting directly), so ``zblend_pair`` has no capture mode. ``make
 scan_capture`` loads the chains, gives one capture edge and checks what
 each flop unloads.
