@@ -23,9 +23,13 @@ Clocks, resets and modes
 =========  ==========  ===============  ==========  ===========
 clock      pin         ``func``         ``shift``   ``capture``
 =========  ==========  ===============  ==========  ===========
-``clk``    west edge   909 ps           10 ns       10 ns
+``clk``    west edge   800 ps           10 ns       10 ns
 ``pclk``   west edge   10 ns, async     10 ns       10 ns
 =========  ==========  ===============  ==========  ===========
+
+The ``func`` period is that of the 1.25 GHz grade. A 1.1 GHz parent runs
+``clk`` at 909 ps with the same layout and views (see "Throughput and
+clock").
 
 ``rst_n`` resets the core (``clk``) and ``presetn`` the APB side (``pclk``).
 Both are active low, asserted asynchronously and released through a two-stage
@@ -629,7 +633,11 @@ instance carries::
 
 The block takes one luma pixel a clock. Line blanking of 8% comes on top, so
 the clock must be at least 1.012 x 1.08 = 1.093 GHz. The core clock is
-1.1 GHz (909 ps).
+1.1 GHz (909 ps) in the base part, and release 1.6 closes the same block at
+1.25 GHz (800 ps) as a faster grade. The port budgets are absolute and hold
+does not depend on the period, so a 1.6 part also passes at 909 ps. Each
+figure below that derives from the ``clk`` period is given at 800 ps, with
+its 909 ps value where a 1.1 GHz parent needs it.
 
 A half frame is 61 by 135 tiles (8,235), and a tile is 64 x 32 = 2,048
 cycles at one pixel a clock. What 1.1 GHz leaves over one frame:
@@ -659,7 +667,9 @@ latency that is about 1,100 cycles.
 ``make frames`` checks blend frames of 61 by 2, 127 by 2 and 1 by 255 tiles.
 ``make frame_full`` checks a whole frame of 61 by 135 tiles with the
 workload's stalls, and its period, from its first accepted pixel to the next
-frame's, must stay within the frame period in the table above. ``make
+frame's, must stay within the frame period in the table above. At
+1.25 GHz a 60 Hz frame is 20,833,333 cycles, so the 1.1 GHz figures are the
+stricter, and the testbench keeps them at both periods. ``make
 frame_max`` checks the largest frame, 127 by 255 tiles, whose 32,385 tiles
 take every count of the frame controller to its end.
 
@@ -706,7 +716,7 @@ figures below the 27 ps setup uncertainty is taken once per path.
 ==============================================  ==========  ==========
 constraint at the seam                          ``func``    ``shift``
 ==============================================  ==========  ==========
-``n_fsync``, ``n_scan_out`` output delay        562 ps      6.473 ns
+``n_fsync``, ``n_scan_out`` output delay        453 ps      6.473 ns
 ``s_fsync``, ``s_scan_in`` input delay          320 ps      3.5 ns
 ``s_p*`` request input delay                    6 ns        6 ns
 ``n_p*`` request output delay                   3 ns        3 ns
@@ -719,12 +729,12 @@ Frame sync and scan chains
     ``n_fsync`` and ``n_scan_out`` must leave their registers within the
     input delay that the neighbour is signed off with (320 ps in ``func``,
     3.5 ns in ``shift``). Their output delay is the rest of the period less
-    the uncertainty, 909 - 320 - 27 = 562 ps and 10,000 - 3,500 - 27 =
-    6,473 ps. ``s_fsync`` and ``s_scan_in`` keep the limit as input delay,
-    which leaves that same rest to the first register. At the seam the lower
-    instance's 320 ps and the upper instance's 562 ps add up to
-    320 + 562 + 27 = 909 ps, and in ``shift`` to 3,500 + 6,473 + 27 =
-    10,000 ps.
+    the uncertainty, 800 - 320 - 27 = 453 ps and 10,000 - 3,500 - 27 =
+    6,473 ps. A 1.1 GHz parent takes 909 - 320 - 27 = 562 ps. ``s_fsync``
+    and ``s_scan_in`` keep the limit as input delay, which leaves that same
+    rest to the first register. At the seam the lower instance's 320 ps and
+    the upper instance's 453 ps add up to 320 + 453 + 27 = 800 ps, and in
+    ``shift`` to 3,500 + 6,473 + 27 = 10,000 ps.
 
 APB request
     The bridge delivers the request to the lower instance by 5 ns. The
@@ -759,12 +769,12 @@ Test pins
 Resets
     ``rst_n`` and ``presetn`` are bounded from the pin to their
     synchronizers with no hold check, ``presetn`` to one ``pclk`` period and
-    ``rst_n`` to 779 ps in ``func``. The input delay of 0 is taken at the
-    mean clock arrival, and a parent moves that arrival later by its own
-    insertion delay ahead of ``clk`` (121.4 ps at SS in the pair's flat
-    timing, 353.8 against the block's 232.4 ps). The block's bound is
-    therefore the period less 130 ps, so that the parent's one-period
-    bound holds on the same path.
+    ``rst_n`` to 670 ps in ``func`` (779 ps for a 1.1 GHz parent). The
+    input delay of 0 is taken at the mean clock arrival, and a parent moves
+    that arrival later by its own insertion delay ahead of ``clk``
+    (121.4 ps at SS in the pair's flat timing, 353.8 against the block's
+    232.4 ps). The block's bound is therefore the period less 130 ps, so
+    that the parent's one-period bound holds on the same path.
 
 These sums assume that ``clk`` reaches both instances together. The flat
 timing of ``zblend_pair`` across the seam, at SS and FF in both modes, checks
@@ -990,8 +1000,8 @@ stage. That leaves about 50 ps of margin, which the first clock tree run
 measures.
 
 The SRAM read takes 218 ps in the macro's typical-only model and 240 ps with
-the 10% derate that sign-off applies to it. Of the 909 - 27 = 882 ps of that
-cycle, about 640 ps remain for the wire to the read-data registers, their
+the 10% derate that sign-off applies to it. Of the 800 - 27 = 773 ps of that
+cycle, about 530 ps remain for the wire to the read-data registers, their
 setup and the skew between macro and register (estimate).
 
 Clock gating
@@ -1510,10 +1520,12 @@ The static drop limit of 3% per rail is split between the levels, because
 their drops add. The block takes 2% (14 mV at the typical 0.70 V) and the
 pair's M7 layer 1%.
 
-For the IR analysis each ``fakeram7_64x256`` is taken at 2.5 mW and each
-``fakeram7_64x28`` at 0.4 mW, 20.8 mW for the ten macros. These are
-estimates that stand in for a power model, which the macros do not have. The
-cells' power comes from the workload's activity on the final netlist.
+For the IR analysis each ``fakeram7_64x256`` is taken at 2.85 mW and each
+``fakeram7_64x28`` at 0.46 mW, 23.72 mW for the ten macros. These are
+estimates that stand in for a power model, which the macros do not have.
+They are the 1.1 GHz figures of 2.5 and 0.4 mW scaled by 909/800 for the
+1.25 GHz grade and rounded up. The cells' power comes from the workload's
+activity on the final netlist.
 
 Modes and test
 --------------
@@ -1521,7 +1533,7 @@ Modes and test
 ===========  ==========  ==========  ===============  =================
 mode         ``clk``     ``pclk``    ``s_scan_en``    ``s_test_mode``
 ===========  ==========  ==========  ===============  =================
-``func``     909 ps      10 ns       0                0
+``func``     800 ps      10 ns       0                0
 ``shift``    10 ns       10 ns       1                1
 ``capture``  10 ns       10 ns       0                1
 ===========  ==========  ==========  ===============  =================
