@@ -82,6 +82,16 @@ picture: $(BUILD)/place.odb
 check_placed: $(BUILD)/place.odb
 	CHECK_DEF=$(BUILD)/place.def CHECK_MODES="func $(FUNC_SDC) shift $(SHIFT_SDC)" $(PNR) scripts/check_placed.tcl
 
+# Count a stage's endpoints below 0 and 30 ps by unit and path group, and
+# write its ten worst paths (STAGE=place, cts, groute, route, eco or vt)
+STAGE ?= place
+.PHONY: stage_paths
+stage_paths:
+	STAGE_DEF=$(BUILD)/$(STAGE).def STAGE_OUT=$(BUILD)/$(STAGE)_paths \
+		$(if $(filter-out place,$(STAGE)),STAGE_CTS=1) \
+		$(if $(wildcard $(BUILD)/$(STAGE).spef),STAGE_SPEF=$(BUILD)/$(STAGE).spef) \
+		$(PNR) scripts/stage_paths.tcl
+
 # Write the placed netlist
 $(BUILD)/place.v: $(BUILD)/place.odb
 	NETLIST_DEF=$(BUILD)/place.def NETLIST_V=$@ $(VIEWER) scripts/def_to_verilog.tcl
