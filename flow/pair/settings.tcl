@@ -14,7 +14,9 @@ set MACRO_HALO_X 2.16
 set MACRO_HALO_Y 0.54
 
 # Port buffers and taps
-set PORT_BUFFER BUFx4_ASAP7_75t_R
+# The port buffers are SLVT, since each lies on a port path that flat timing
+# reads against the block's budget. RVT ones took 50 ps of it at SS.
+set PORT_BUFFER BUFx4_ASAP7_75t_SL
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set TAPCELL_DISTANCE 25
 
