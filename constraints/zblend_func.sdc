@@ -34,20 +34,31 @@ source /opt/signoff/sdc.tcl
 set clk_mean [at_mean_arrival clk]
 set pclk_mean [at_mean_arrival pclk]
 
+# clk: allowance for the pair
+# The pair's flat timing reads each clk port path longer than the budgets
+# below, by its own SLVT port buffer and wire ahead of this pin (about 25 ps)
+# and by the offset of its tree between the two instances (about 8 ps): 30 ps
+# on the worst input path of the first 800 ps layout. The clk data ports are
+# therefore budgeted 40 ps tighter in this mode, so that the block's own
+# closure also closes the pair. Synthesis sets the allowance to 0 first.
+if {![info exists pair_allowance]} {
+    set pair_allowance 40
+}
+
 # clk: west streams and window request
 set west_inputs [get_ports {pix_in_tvalid pix_in_tdata[*] pix_in_tuser pix_in_tlast
                             ref_tvalid ref_tdata[*] ref_tuser ref_tlast
                             mv_tvalid mv_tdata[*] mv_tuser mv_tlast win_ready}]
 set west_outputs [get_ports {pix_in_tready ref_tready mv_tready
                              win_valid win_x[*] win_y[*] win_sof}]
-set_input_delay {*}$clk_mean -max 360 $west_inputs
+set_input_delay {*}$clk_mean -max [expr {360 + $pair_allowance}] $west_inputs
 set_input_delay {*}$clk_mean -min 0 $west_inputs
-set_output_delay {*}$clk_mean -max 360 $west_outputs
+set_output_delay {*}$clk_mean -max [expr {360 + $pair_allowance}] $west_outputs
 set_output_delay {*}$clk_mean -min 0 $west_outputs
 
 # clk: east pixel output
 set east_outputs [get_ports {pix_out_valid pix_out_data[*] pix_out_user pix_out_last}]
-set_output_delay {*}$clk_mean -max 360 $east_outputs
+set_output_delay {*}$clk_mean -max [expr {360 + $pair_allowance}] $east_outputs
 set_output_delay {*}$clk_mean -min 0 $east_outputs
 
 # clk: frame sync and scan across the seam
@@ -56,9 +67,9 @@ set_output_delay {*}$clk_mean -min 0 $east_outputs
 # ps at 909), and the south inputs keep the same 453 ps to their first register.
 set south_inputs [get_ports {s_fsync s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5]}]
 set north_outputs [get_ports {n_fsync n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5]}]
-set_input_delay {*}$clk_mean -max 320 $south_inputs
+set_input_delay {*}$clk_mean -max [expr {320 + $pair_allowance}] $south_inputs
 set_input_delay {*}$clk_mean -min 0 $south_inputs
-set_output_delay {*}$clk_mean -max 453 $north_outputs
+set_output_delay {*}$clk_mean -max [expr {453 + $pair_allowance}] $north_outputs
 set_output_delay {*}$clk_mean -min 0 $north_outputs
 
 # Static test pins and their feedthroughs
