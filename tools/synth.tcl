@@ -50,6 +50,12 @@ set_clock_gating -off
 
 # Read the design
 read_rtl -top zblend -parameter COEF_PHASES=$env(COEF_PHASES) $rtl_files
+# Map against the block's own port budgets
+# With a pair allowance of 60 ps on the clk ports, synthesis traded the
+# core's paths for the ports': after the tree the worst gate enable was
+# 259 ps short against 83 ps without it, and global routing stayed 48 ps
+# short. Layout repairs the ports to the allowance.
+set pair_allowance 0
 read_sdc -read_dir /opt/signoff $sdc
 
 # Build with a late derate 5% above that of layout to leave room for what
