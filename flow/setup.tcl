@@ -21,8 +21,11 @@ foreach lib $env(MACRO_LIBS) {
     read_liberty -corner ff $lib
 }
 
-# Bar the cells that synthesis bars
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1* DFFHQx4* DFFLQx4*}
+# Bar the cells that synthesis bars, and the DC clock gates
+# A DC gate's enable setup is about 75 ps at SS in LVT, against 41 to 46 ps
+# for ICGx1 to ICGx5. Repair upsized gates to DC cells for their load, and
+# the enables from the ports then missed their gating checks.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1* DFFHQx4* DFFLQx4* ICG*DC_ASAP7*}
 
 set build $env(BUILD)
 set func_sdc constraints/zblend_func.sdc
