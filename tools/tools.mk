@@ -22,3 +22,6 @@ HOLD_EQUIV = tools/hold_equiv.sh
 
 # Equivalence of the release 1.4 RTL and the macro bypass in func
 BYPASS_EQUIV = tools/bypass_equiv.sh
+
+# Equivalence of the release 1.5 RTL and the RTL in rtl/ in func
+RTL_EQUIV = tools/rtl_equiv.sh
