@@ -179,6 +179,7 @@ ci:
 -include flow/pair.mk
 -include flow/hold_dead.mk
 -include flow/bypass_equiv.mk
+-include flow/rtl_equiv.mk
 -include flow/lef_compare.mk
 -include flow/mutant_tests.mk
 -include flow/bench_cases.mk

@@ -237,6 +237,7 @@ simulation.
 | `make gate_open` | every clock gate held to its open condition on the bench, and three planted faults caught |
 | `make hold_dead hold_equiv hold_equiv_rest` | the dropped hold branches shown dead on the 1.3 RTL, and the 1.3 and 1.4 RTL compared, each taken from its release commit |
 | `make bypass_equiv` | the 1.4 RTL and the bypass commit proved equal with both test pins at 0 |
+| `make rtl_equiv rtl_equiv_fault` | the 1.5 RTL and the RTL in `rtl/` proved equal with both test pins at 0, and a copy with one inverted term refused |
 | `make bench_cases` | each bench case of 1.5 passing on the RTL and failing on the RTL it was written for |
 | `make macro_read_paths` | the worst `func` path from each macro's read pins, and the bypass paths in `capture`, after `make signoff` |
 | `make channel_density` | the logic cells' density in the macro channels and the centre strip |
