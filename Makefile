@@ -92,6 +92,15 @@ stage_paths:
 		$(if $(wildcard $(BUILD)/$(STAGE).spef),STAGE_SPEF=$(BUILD)/$(STAGE).spef) \
 		$(PNR) scripts/stage_paths.tcl
 
+# Time the paths from the stream ports at SS, on the synthesized netlist
+# (PORT_STAGE=synth) or with the wires of a stage's DEF (place, cts)
+PORT_STAGE ?= synth
+.PHONY: port_paths
+port_paths:
+	$(if $(filter synth,$(PORT_STAGE)),PORT_NETLIST=$(BUILD)/synth.v,PORT_DEF=$(BUILD)/$(PORT_STAGE).def) \
+		$(if $(filter-out synth place,$(PORT_STAGE)),PORT_CTS=1) \
+		PORT_OUT=$(BUILD)/$(PORT_STAGE)_ports $(PNR) scripts/port_paths.tcl
+
 # Write the placed netlist
 $(BUILD)/place.v: $(BUILD)/place.odb
 	NETLIST_DEF=$(BUILD)/place.def NETLIST_V=$@ $(VIEWER) scripts/def_to_verilog.tcl
