@@ -55,8 +55,100 @@ module frame_ctrl (
   output logic        win_taken
 );
 
+  // Step one stream for one value of tvalid and tuser
+  // The ports arrive late in the cycle, so each stream's outcome is worked
+  // out for all four values of tvalid and tuser from the registered state,
+  // and the ports only select among them. The cases are kept as nets,
+  // because synthesis otherwise folds them back into the port logic.
+  typedef struct packed {
+    logic       take;
+    logic       beat;
+    logic       held_next;
+    logic       marker_error;
+    logic [1:0] length_error;
+    logic [1:0] error;
+    logic       run_normal;
+    logic [2:0] skip_normal;
+    logic       run_aborted;
+    logic [2:0] skip_aborted;
+  } stream_step_t;
+
+  function automatic stream_step_t stream_step(
+    input logic       tvalid,
+    input logic       tuser,
+    input logic       reset_n,
+    input logic       tready,
+    input logic       held,
+    input logic       hold_last,
+    input logic       run,
+    input logic [2:0] skip,
+    input logic       begun,
+    input logic       open,
+    input logic       requested,
+    input logic       last_due
+  );
+    stream_step_t step;
+    logic first;
+    logic valid;
+    logic user;
+    logic wake;
+    logic live;
+    logic drop;
+
+    first = !begun;
+    valid = held || (tvalid && tready);
+    user  = held || tuser;
+    wake  = (skip == 3'd0) && open && first;
+    live  = run || (valid && (skip == 3'd0) && user);
+    drop  = valid && !run && ((skip != 3'd0) || !user);
+
+    step.beat         = valid && live && open && (first || !user);
+    step.take         = (tvalid && tready && (run ? (first == tuser) : (wake && tuser)))
+                     || (held && open && first && (run || (skip == 3'd0)));
+    step.held_next    = reset_n && valid && !step.beat && !drop;
+    step.marker_error = run && open && valid && (first ? !user : user);
+    for (int tlast = 0; tlast < 2; tlast++) begin
+      step.length_error[tlast] = step.take && ((held ? hold_last : 1'(tlast)) != last_due);
+      step.error[tlast]        = step.marker_error || step.length_error[tlast];
+    end
+
+    // Track the frame boundary without an abort
+    step.run_normal  = run;
+    step.skip_normal = skip;
+    if (!run && valid && user) begin
+      if (skip == 3'd0) begin
+        step.run_normal = 1'b1;
+      end else begin
+        step.skip_normal = skip - 3'd1;
+      end
+    end
+
+    // Track it on an abort
+    step.run_aborted  = run;
+    step.skip_aborted = skip;
+    if (live && (begun || step.beat)) begin
+      step.run_aborted  = 1'b0;
+      step.skip_aborted = 3'd0;
+    end else if (live && requested) begin
+      step.run_aborted  = 1'b0;
+      step.skip_aborted = 3'd1;
+    end else if (!live && requested && !(valid && user) && (skip != 3'd7)) begin
+      step.skip_aborted = skip + 3'd1;
+    end
+
+    // Clear both on a reset
+    if (!reset_n) begin
+      step.run_normal   = 1'b0;
+      step.skip_normal  = 3'd0;
+      step.run_aborted  = 1'b0;
+      step.skip_aborted = 3'd0;
+    end
+    return step;
+  endfunction
+
   logic        frame_active;
   logic        frame_active_next;
+  (* keep *)
   logic        abort;
   logic [14:0] tile_count;
   logic        tile_count_clk;
@@ -82,9 +174,6 @@ module frame_ctrl (
   logic [1:0] field_resident;
   logic [1:0] field_asked;
   logic [1:0] field_ready;
-  logic [1:0] window_resident_next;
-  logic [1:0] field_resident_next;
-  logic [1:0] field_ready_next;
 
   // Pixel stream
   logic       pix_run;
@@ -103,15 +192,9 @@ module frame_ctrl (
   logic pix_first;
   logic pix_tile_ok;
   logic pix_open;
-  logic pix_valid;
   logic pix_user;
-  logic pix_last;
-  logic pix_live;
-  logic pix_drop;
-  logic pix_wake;
   logic pix_beat;
   logic pix_last_tile;
-  logic pix_frame_end;
   logic pix_length_error;
   logic pix_marker_error;
 
@@ -134,24 +217,28 @@ module frame_ctrl (
   assign pix_open    = frame_active && (!pix_tile_first || pix_tile_ok);
 
   // Present the held beat ahead of the port. Only a marker is ever held.
-  assign pix_valid = pix_held || (pix_in_tvalid && pix_in_tready);
-  assign pix_user  = pix_held || pix_in_tuser;
-  assign pix_last  = pix_held ? pix_hold_last : pix_in_tlast;
+  assign pix_user = pix_held || pix_in_tuser;
 
+  // Step the stream for each value of the port bits
   // A marker is only taken on the first beat of a frame. Any other marker
   // stays in the holding register until its frame opens or it is dropped.
-  // The take is written apart for the port and the register, because a high
-  // tready already implies an open stream, so the port inputs pass through
-  // few gates before their wide fanout.
-  assign pix_wake         = (pix_skip == 3'd0) && pix_open && pix_first;
-  assign pix_live         = pix_run || (pix_valid && (pix_skip == 3'd0) && pix_user);
-  assign pix_beat         = pix_valid && pix_live && pix_open && (pix_first || !pix_user);
-  assign pix_drop         = pix_valid && !pix_run && ((pix_skip != 3'd0) || !pix_user);
-  assign pix_take         = (pix_in_tvalid && pix_in_tready && (pix_run ? (pix_first == pix_in_tuser) : (pix_wake && pix_in_tuser)))
-                         || (pix_held && pix_open && pix_first && (pix_run || (pix_skip == 3'd0)));
-  assign pix_marker_error = pix_run && pix_open && pix_valid && (pix_first ? !pix_user : pix_user);
-  assign pix_length_error = pix_take && (pix_last != pix_tile_last);
-  assign pix_frame_end    = pix_take && pix_tile_last && pix_last_tile;
+  (* keep *) stream_step_t pix_steps [4];
+  (* keep *) stream_step_t pix_step;
+  (* keep *) logic         pix_error;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      pix_steps[port] = stream_step(1'(port >> 1), 1'(port), rst_n, pix_in_tready, pix_held, pix_hold_last,
+                                    pix_run, pix_skip, pix_begun, pix_open, 1'b1, pix_tile_last);
+    end
+  end
+
+  assign pix_step         = pix_steps[{pix_in_tvalid, pix_in_tuser}];
+  assign pix_beat         = pix_step.beat;
+  assign pix_take         = pix_step.take;
+  assign pix_marker_error = pix_step.marker_error;
+  assign pix_length_error = pix_step.length_error[pix_in_tlast];
+  assign pix_error        = pix_step.error[pix_in_tlast];
 
   // Count the pixels
   logic pixel_clk;
@@ -232,32 +319,9 @@ module frame_ctrl (
 
   // Track the pixel stream's frame boundary. A marker dropped in the cycle of
   // an abort cancels that abort's extra marker to drop.
-  always_comb begin
-    pix_run_next  = pix_run;
-    pix_skip_next = pix_skip;
-    if (!rst_n) begin
-      pix_run_next  = 1'b0;
-      pix_skip_next = 3'd0;
-    end else if (abort) begin
-      if (pix_live && (pix_begun || pix_beat)) begin
-        pix_run_next  = 1'b0;
-        pix_skip_next = 3'd0;
-      end else if (pix_live) begin
-        pix_run_next  = 1'b0;
-        pix_skip_next = 3'd1;
-      end else if (!(pix_valid && pix_user) && (pix_skip != 3'd7)) begin
-        pix_skip_next = pix_skip + 3'd1;
-      end
-    end else if (!pix_run && pix_valid && pix_user) begin
-      if (pix_skip == 3'd0) begin
-        pix_run_next = 1'b1;
-      end else begin
-        pix_skip_next = pix_skip - 3'd1;
-      end
-    end
-  end
-
-  assign pix_held_next = rst_n && pix_valid && !pix_beat && !pix_drop;
+  assign pix_run_next  = abort ? pix_step.run_aborted : pix_step.run_normal;
+  assign pix_skip_next = abort ? pix_step.skip_aborted : pix_step.skip_normal;
+  assign pix_held_next = pix_step.held_next;
 
   always_ff @(posedge clk) begin
     pix_run  <= pix_run_next;
@@ -269,22 +333,6 @@ module frame_ctrl (
     if (pix_in_tready) begin
       pix_hold_last <= pix_in_tlast;
     end
-  end
-
-  // Register tready from the next cycle's state, so that no input reaches
-  // the port within a cycle. The active set only changes between frames.
-  logic pix_tile_first_next;
-  logic pix_buf_next;
-  logic pix_open_next;
-
-  assign pix_tile_first_next = !rst_n || frame_go || (pix_take ? pix_tile_last : pix_tile_first);
-  assign pix_buf_next        = rst_n && !frame_go && (pix_buf ^ (pix_take && pix_tile_last));
-  assign pix_open_next       = frame_active_next
-                            && (!pix_tile_first_next
-                             || ((act_bypass || window_resident_next[pix_buf_next]) && field_ready_next[pix_buf_next]));
-
-  always_ff @(posedge clk) begin
-    pix_ready <= !pix_held_next && (!pix_run_next || pix_open_next);
   end
 
   assign pix_in_tready = pix_ready && rst_n;
@@ -299,16 +347,10 @@ module frame_ctrl (
   logic        mv_ready;
   logic        mv_begun;
   logic [14:0] mv_field;
-  logic        mv_buf_next;
 
   logic mv_first;
   logic mv_open;
-  logic mv_valid;
   logic mv_user;
-  logic mv_last;
-  logic mv_live;
-  logic mv_drop;
-  logic mv_wake;
   logic mv_stream_beat;
   logic mv_length_error;
   logic mv_marker_error;
@@ -317,18 +359,26 @@ module frame_ctrl (
   assign mv_buf   = mv_field[0];
   assign mv_open  = frame_active && (mv_field != tile_count) && !field_resident[mv_buf];
 
-  assign mv_valid = mv_held || (mv_tvalid && mv_tready);
-  assign mv_user  = mv_held || mv_tuser;
-  assign mv_last  = mv_held ? mv_hold_last : mv_tlast;
+  assign mv_user = mv_held || mv_tuser;
 
-  assign mv_wake         = (mv_skip == 3'd0) && mv_open && mv_first;
-  assign mv_live         = mv_run || (mv_valid && (mv_skip == 3'd0) && mv_user);
-  assign mv_stream_beat  = mv_valid && mv_live && mv_open && (mv_first || !mv_user);
-  assign mv_drop         = mv_valid && !mv_run && ((mv_skip != 3'd0) || !mv_user);
-  assign mv_take         = (mv_tvalid && mv_tready && (mv_run ? (mv_first == mv_tuser) : (mv_wake && mv_tuser)))
-                        || (mv_held && mv_open && mv_first && (mv_run || (mv_skip == 3'd0)));
-  assign mv_marker_error = mv_run && mv_open && mv_valid && (mv_first ? !mv_user : mv_user);
-  assign mv_length_error = mv_take && (mv_last != (mv_beat == 5'd31));
+  // Step the stream for each value of the port bits
+  (* keep *) stream_step_t mv_steps [4];
+  (* keep *) stream_step_t mv_step;
+  (* keep *) logic         mv_error;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      mv_steps[port] = stream_step(1'(port >> 1), 1'(port), rst_n, mv_tready, mv_held, mv_hold_last,
+                                   mv_run, mv_skip, mv_begun, mv_open, 1'b1, mv_beat == 5'd31);
+    end
+  end
+
+  assign mv_step         = mv_steps[{mv_tvalid, mv_tuser}];
+  assign mv_stream_beat  = mv_step.beat;
+  assign mv_take         = mv_step.take;
+  assign mv_marker_error = mv_step.marker_error;
+  assign mv_length_error = mv_step.length_error[mv_tlast];
+  assign mv_error        = mv_step.error[mv_tlast];
 
   // Count the beats and fields
   logic motion_clk;
@@ -349,10 +399,8 @@ module frame_ctrl (
   end
 
   logic mv_field_end;
-  logic mv_fields_left_next;
 
-  assign mv_field_end  = mv_take && (mv_beat == 5'd31);
-  assign mv_buf_next  = rst_n && !frame_go && (mv_buf ^ mv_field_end);
+  assign mv_field_end = mv_take && (mv_beat == 5'd31);
 
   // Count the fields on a gate of their own
   logic field_clk;
@@ -380,32 +428,9 @@ module frame_ctrl (
     end
   end
 
-  always_comb begin
-    mv_run_next  = mv_run;
-    mv_skip_next = mv_skip;
-    if (!rst_n) begin
-      mv_run_next  = 1'b0;
-      mv_skip_next = 3'd0;
-    end else if (abort) begin
-      if (mv_live && (mv_begun || mv_stream_beat)) begin
-        mv_run_next  = 1'b0;
-        mv_skip_next = 3'd0;
-      end else if (mv_live) begin
-        mv_run_next  = 1'b0;
-        mv_skip_next = 3'd1;
-      end else if (!(mv_valid && mv_user) && (mv_skip != 3'd7)) begin
-        mv_skip_next = mv_skip + 3'd1;
-      end
-    end else if (!mv_run && mv_valid && mv_user) begin
-      if (mv_skip == 3'd0) begin
-        mv_run_next = 1'b1;
-      end else begin
-        mv_skip_next = mv_skip - 3'd1;
-      end
-    end
-  end
-
-  assign mv_held_next = rst_n && mv_valid && !mv_stream_beat && !mv_drop;
+  assign mv_run_next  = abort ? mv_step.run_aborted : mv_step.run_normal;
+  assign mv_skip_next = abort ? mv_step.skip_aborted : mv_step.skip_normal;
+  assign mv_held_next = mv_step.held_next;
 
   always_ff @(posedge clk) begin
     mv_run  <= mv_run_next;
@@ -417,27 +442,6 @@ module frame_ctrl (
     if (mv_tready) begin
       mv_hold_last <= mv_tlast;
     end
-  end
-
-  // Register tready from the next cycle's state. The tile count is steady
-  // from the set load until the frame ends.
-  logic mv_open_next;
-
-  // Compare both candidates of the field count before the take selects one
-  always_comb begin
-    if (frame_go) begin
-      mv_fields_left_next = (tile_count != 15'd0);
-    end else if (mv_field_end) begin
-      mv_fields_left_next = (mv_field + 15'd1 != tile_count);
-    end else begin
-      mv_fields_left_next = (mv_field != tile_count);
-    end
-  end
-
-  assign mv_open_next = frame_active_next && mv_fields_left_next && !field_resident_next[mv_buf_next];
-
-  always_ff @(posedge clk) begin
-    mv_ready <= !mv_held_next && (!mv_run_next || mv_open_next);
   end
 
   assign mv_tready = mv_ready && rst_n;
@@ -453,17 +457,11 @@ module frame_ctrl (
   logic       ref_begun;
   logic [8:0] ref_beat;
   logic [1:0] windows_pending;
-  logic [1:0] windows_pending_next;
   logic       window_requested;
 
   logic ref_first;
   logic ref_open;
-  logic ref_valid;
   logic ref_user;
-  logic ref_last;
-  logic ref_live;
-  logic ref_drop;
-  logic ref_wake;
   logic ref_stream_beat;
   logic ref_window_end;
   logic ref_length_error;
@@ -472,18 +470,28 @@ module frame_ctrl (
   assign ref_first = !ref_begun;
   assign ref_open  = frame_active && (windows_pending != 2'd0);
 
-  assign ref_valid = ref_held || (ref_tvalid && ref_tready);
-  assign ref_user  = ref_held || ref_tuser;
-  assign ref_last  = ref_held ? ref_hold_last : ref_tlast;
+  assign ref_user = ref_held || ref_tuser;
 
-  assign ref_wake         = (ref_skip == 3'd0) && ref_open && ref_first;
-  assign ref_live         = ref_run || (ref_valid && (ref_skip == 3'd0) && ref_user);
-  assign ref_stream_beat  = ref_valid && ref_live && ref_open && (ref_first || !ref_user);
-  assign ref_drop         = ref_valid && !ref_run && ((ref_skip != 3'd0) || !ref_user);
-  assign ref_take         = (ref_tvalid && ref_tready && (ref_run ? (ref_first == ref_tuser) : (ref_wake && ref_tuser)))
-                         || (ref_held && ref_open && ref_first && (ref_run || (ref_skip == 3'd0)));
-  assign ref_marker_error = ref_run && ref_open && ref_valid && (ref_first ? !ref_user : ref_user);
-  assign ref_length_error = ref_take && (ref_last != (ref_beat == 9'd479));
+  // Step the stream for each value of the port bits
+  // A window that was requested but not yet begun brings the ended frame's
+  // marker, which must be dropped. With no request out, nothing is in flight.
+  (* keep *) stream_step_t ref_steps [4];
+  (* keep *) stream_step_t ref_step;
+  (* keep *) logic         ref_error;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      ref_steps[port] = stream_step(1'(port >> 1), 1'(port), rst_n, ref_tready, ref_held, ref_hold_last,
+                                    ref_run, ref_skip, ref_begun, ref_open, window_requested, ref_beat == 9'd479);
+    end
+  end
+
+  assign ref_step         = ref_steps[{ref_tvalid, ref_tuser}];
+  assign ref_stream_beat  = ref_step.beat;
+  assign ref_take         = ref_step.take;
+  assign ref_marker_error = ref_step.marker_error;
+  assign ref_length_error = ref_step.length_error[ref_tlast];
+  assign ref_error        = ref_step.error[ref_tlast];
   assign ref_window_end   = ref_take && (ref_beat == 9'd479);
   assign ref_high         = ref_beat[0];
 
@@ -526,34 +534,9 @@ module frame_ctrl (
     end
   end
 
-  // A window that was requested but not yet begun brings the ended frame's
-  // marker, which must be dropped. With no request out, nothing is in flight.
-  always_comb begin
-    ref_run_next  = ref_run;
-    ref_skip_next = ref_skip;
-    if (!rst_n) begin
-      ref_run_next  = 1'b0;
-      ref_skip_next = 3'd0;
-    end else if (abort) begin
-      if (ref_live && (ref_begun || ref_stream_beat)) begin
-        ref_run_next  = 1'b0;
-        ref_skip_next = 3'd0;
-      end else if (ref_live && window_requested) begin
-        ref_run_next  = 1'b0;
-        ref_skip_next = 3'd1;
-      end else if (!ref_live && window_requested && !(ref_valid && ref_user) && (ref_skip != 3'd7)) begin
-        ref_skip_next = ref_skip + 3'd1;
-      end
-    end else if (!ref_run && ref_valid && ref_user) begin
-      if (ref_skip == 3'd0) begin
-        ref_run_next = 1'b1;
-      end else begin
-        ref_skip_next = ref_skip - 3'd1;
-      end
-    end
-  end
-
-  assign ref_held_next = rst_n && ref_valid && !ref_stream_beat && !ref_drop;
+  assign ref_run_next  = abort ? ref_step.run_aborted : ref_step.run_normal;
+  assign ref_skip_next = abort ? ref_step.skip_aborted : ref_step.skip_normal;
+  assign ref_held_next = ref_step.held_next;
 
   always_ff @(posedge clk) begin
     ref_run  <= ref_run_next;
@@ -565,11 +548,6 @@ module frame_ctrl (
     if (ref_tready) begin
       ref_hold_last <= ref_tlast;
     end
-  end
-
-  // Register tready from the next cycle's state
-  always_ff @(posedge clk) begin
-    ref_ready <= !ref_held_next && (!ref_run_next || (frame_active_next && (windows_pending_next != 2'd0)));
   end
 
   assign ref_tready = ref_ready && rst_n;
@@ -643,13 +621,6 @@ module frame_ctrl (
     end
   end
 
-  assign windows_pending_next = (!rst_n || frame_go || abort) ? 2'd0
-                              : windows_pending + {1'b0, win_taken && frame_active} - {1'b0, ref_window_end};
-
-  always_ff @(posedge clk) begin
-    windows_pending <= windows_pending_next;
-  end
-
   // Residency
   logic field_release;
 
@@ -657,36 +628,6 @@ module frame_ctrl (
   // free once pixel (56, 31) has taken that vector.
   assign field_release = pix_take && (pix_col == 6'd56) && (pix_row == 5'd31);
   assign mv_first_read = field_resident & ~field_asked;
-
-  always_comb begin
-    for (int parity = 0; parity < 2; parity++) begin
-      if (!rst_n || frame_go || abort) begin
-        window_resident_next[parity] = 1'b0;
-      end else if (ref_window_end && (ref_buf == 1'(parity))) begin
-        window_resident_next[parity] = 1'b1;
-      end else if (pix_take && pix_tile_last && (pix_buf == 1'(parity))) begin
-        window_resident_next[parity] = 1'b0;
-      end else begin
-        window_resident_next[parity] = window_resident[parity];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    window_resident <= window_resident_next;
-  end
-
-  always_comb begin
-    for (int parity = 0; parity < 2; parity++) begin
-      if (!rst_n || frame_go || abort || (field_release && (pix_buf == 1'(parity)))) begin
-        field_resident_next[parity] = 1'b0;
-        field_ready_next[parity]    = 1'b0;
-      end else begin
-        field_resident_next[parity] = field_resident[parity] || (mv_take && (mv_beat == 5'd31) && (mv_buf == 1'(parity)));
-        field_ready_next[parity]    = field_ready[parity] || field_asked[parity];
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     for (int parity = 0; parity < 2; parity++) begin
@@ -698,20 +639,195 @@ module frame_ctrl (
     end
   end
 
+  // Work out the shared state for each value of the late events
+  // abort and the takes settle several gates after the stream ports. The
+  // state that they change is worked out for each of their values from the
+  // registered state alone, and they select it last. Indices: a abort,
+  // p pix_take, m mv_take, r ref_take, w win_ready.
+  logic       frame_active_after    [2][2];
+  logic       pix_tile_first_after  [2];
+  logic       pix_buf_after         [2];
+  logic       mv_buf_after          [2];
+  logic       mv_fields_left_after  [2];
+  logic [1:0] window_resident_after [2][2];
+  logic [1:0] field_resident_after  [2][2];
+  logic [1:0] field_ready_after     [2];
+  logic [1:0] windows_pending_after [2][2];
+  logic       pix_open_after        [2][2][2];
+  logic       mv_open_after         [2][2][2];
+  logic       ref_open_after        [2][2][2][2];
+
+  // Step the tile and field position
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      pix_tile_first_after[p] = !rst_n || frame_go || (1'(p) ? pix_tile_last : pix_tile_first);
+      pix_buf_after[p]        = rst_n && !frame_go && (pix_buf ^ (1'(p) && pix_tile_last));
+    end
+    for (int m = 0; m < 2; m++) begin
+      mv_buf_after[m] = rst_n && !frame_go && (mv_buf ^ (1'(m) && (mv_beat == 5'd31)));
+      if (frame_go) begin
+        mv_fields_left_after[m] = (tile_count != 15'd0);
+      end else if (1'(m) && (mv_beat == 5'd31)) begin
+        mv_fields_left_after[m] = (mv_field + 15'd1 != tile_count);
+      end else begin
+        mv_fields_left_after[m] = (mv_field != tile_count);
+      end
+    end
+  end
+
+  // Step the frame, the residency and the window count without an abort,
+  // which clears all but the frame
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int a = 0; a < 2; a++) begin
+        frame_active_after[a][p] = rst_n && (frame_go || (frame_active && !1'(a) && !(1'(p) && pix_tile_last && pix_last_tile)));
+      end
+      for (int parity = 0; parity < 2; parity++) begin
+        if (!rst_n || frame_go || (1'(p) && (pix_col == 6'd56) && (pix_row == 5'd31) && (pix_buf == 1'(parity)))) begin
+          field_ready_after[p][parity] = 1'b0;
+          for (int m = 0; m < 2; m++) begin
+            field_resident_after[p][m][parity] = 1'b0;
+          end
+        end else begin
+          field_ready_after[p][parity] = field_ready[parity] || field_asked[parity];
+          for (int m = 0; m < 2; m++) begin
+            field_resident_after[p][m][parity] = field_resident[parity] || (1'(m) && (mv_beat == 5'd31) && (mv_buf == 1'(parity)));
+          end
+        end
+        for (int r = 0; r < 2; r++) begin
+          if (!rst_n || frame_go) begin
+            window_resident_after[p][r][parity] = 1'b0;
+          end else if (1'(r) && (ref_beat == 9'd479) && (ref_buf == 1'(parity))) begin
+            window_resident_after[p][r][parity] = 1'b1;
+          end else if (1'(p) && pix_tile_last && (pix_buf == 1'(parity))) begin
+            window_resident_after[p][r][parity] = 1'b0;
+          end else begin
+            window_resident_after[p][r][parity] = window_resident[parity];
+          end
+        end
+      end
+    end
+    for (int w = 0; w < 2; w++) begin
+      for (int r = 0; r < 2; r++) begin
+        windows_pending_after[w][r] = (!rst_n || frame_go) ? 2'd0
+                                    : windows_pending + {1'b0, 1'(w) && win_valid && frame_active}
+                                                      - {1'b0, 1'(r) && (ref_beat == 9'd479)};
+      end
+    end
+  end
+
+  // Open each stream in the next cycle
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      for (int p = 0; p < 2; p++) begin
+        for (int r = 0; r < 2; r++) begin
+          pix_open_after[a][p][r] = frame_active_after[a][p]
+                                 && (!pix_tile_first_after[p]
+                                  || ((act_bypass || (!1'(a) && window_resident_after[p][r][pix_buf_after[p]]))
+                                   && !1'(a) && field_ready_after[p][pix_buf_after[p]]));
+        end
+        for (int m = 0; m < 2; m++) begin
+          mv_open_after[a][p][m] = frame_active_after[a][p] && mv_fields_left_after[m]
+                                && !(!1'(a) && field_resident_after[p][m][mv_buf_after[m]]);
+        end
+        for (int w = 0; w < 2; w++) begin
+          for (int r = 0; r < 2; r++) begin
+            ref_open_after[a][p][w][r] = frame_active_after[a][p] && !1'(a) && (windows_pending_after[w][r] != 2'd0);
+          end
+        end
+      end
+    end
+  end
+
+  // Select by the takes, and by abort last
+  // The values before the abort select are kept as nets, so that synthesis
+  // leaves abort at the end and does not merge it into the take logic.
+  (* keep *) logic       frame_active_case      [2];
+  (* keep *) logic [1:0] window_resident_normal;
+  (* keep *) logic [1:0] field_resident_normal;
+  (* keep *) logic [1:0] field_ready_normal;
+  (* keep *) logic [1:0] windows_pending_normal;
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      frame_active_case[a] = frame_active_after[a][pix_take];
+    end
+  end
+
+  assign window_resident_normal = window_resident_after[pix_take][ref_take];
+  assign field_resident_normal  = field_resident_after[pix_take][mv_take];
+  assign field_ready_normal     = field_ready_after[pix_take];
+  assign windows_pending_normal = windows_pending_after[win_ready][ref_take];
+
   always_ff @(posedge clk) begin
-    field_resident <= field_resident_next;
-    field_ready    <= field_ready_next;
+    window_resident <= abort ? 2'b00 : window_resident_normal;
+    field_resident  <= abort ? 2'b00 : field_resident_normal;
+    field_ready     <= abort ? 2'b00 : field_ready_normal;
+    windows_pending <= abort ? 2'd0 : windows_pending_normal;
+  end
+
+  // Register tready from the next cycle's state, so that no input reaches
+  // the port within a cycle. The active set only changes between frames,
+  // and the tile count is steady from the set load until the frame ends.
+  (* keep *) logic pix_ready_after [2][2][4];
+  (* keep *) logic mv_ready_after  [2][2][4];
+  (* keep *) logic ref_ready_after [2][2][2][4];
+  (* keep *) logic pix_ready_port  [2][2];
+  (* keep *) logic mv_ready_port   [2][2];
+  (* keep *) logic ref_ready_port  [2][2];
+  (* keep *) logic pix_ready_case  [2];
+  (* keep *) logic mv_ready_case   [2];
+  (* keep *) logic ref_ready_case  [2];
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      for (int port = 0; port < 4; port++) begin
+        for (int r = 0; r < 2; r++) begin
+          pix_ready_after[a][r][port] = !pix_steps[port].held_next
+                                     && (!(1'(a) ? pix_steps[port].run_aborted : pix_steps[port].run_normal)
+                                      || pix_open_after[a][pix_steps[port].take][r]);
+        end
+        for (int p = 0; p < 2; p++) begin
+          mv_ready_after[a][p][port] = !mv_steps[port].held_next
+                                    && (!(1'(a) ? mv_steps[port].run_aborted : mv_steps[port].run_normal)
+                                     || mv_open_after[a][p][mv_steps[port].take]);
+          for (int w = 0; w < 2; w++) begin
+            ref_ready_after[a][p][w][port] = !ref_steps[port].held_next
+                                          && (!(1'(a) ? ref_steps[port].run_aborted : ref_steps[port].run_normal)
+                                           || ref_open_after[a][p][w][ref_steps[port].take]);
+          end
+        end
+      end
+    end
+  end
+
+  // Select by the own ports, then by the other stream's take
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      for (int take = 0; take < 2; take++) begin
+        pix_ready_port[a][take] = pix_ready_after[a][take][{pix_in_tvalid, pix_in_tuser}];
+        mv_ready_port[a][take]  = mv_ready_after[a][take][{mv_tvalid, mv_tuser}];
+        ref_ready_port[a][take] = ref_ready_after[a][take][win_ready][{ref_tvalid, ref_tuser}];
+      end
+      pix_ready_case[a] = pix_ready_port[a][ref_take];
+      mv_ready_case[a]  = mv_ready_port[a][pix_take];
+      ref_ready_case[a] = ref_ready_port[a][pix_take];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pix_ready <= pix_ready_case[abort];
+    mv_ready  <= mv_ready_case[abort];
+    ref_ready <= ref_ready_case[abort];
   end
 
   // Frame state
   logic [4:0] drain;
 
-  assign abort      = pix_length_error || pix_marker_error
-                   || mv_length_error || mv_marker_error
-                   || ref_length_error || ref_marker_error;
+  assign abort      = pix_error || mv_error || ref_error;
   assign fill_clear = frame_go || abort;
 
-  assign frame_active_next = rst_n && (frame_go || (frame_active && !abort && !pix_frame_end));
+  assign frame_active_next = frame_active_case[abort];
 
   always_ff @(posedge clk) begin
     frame_active <= frame_active_next;
