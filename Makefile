@@ -172,6 +172,7 @@ ci:
 -include flow/lef_compare.mk
 -include flow/mutant_tests.mk
 -include flow/bench_cases.mk
+-include flow/bench_grade.mk
 
 # Sign-off of both levels from a clean checkout
 # The block is built to GDS and judged, measured by the project's own
