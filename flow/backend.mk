@@ -161,6 +161,16 @@ worst_paths:
 	done; done
 	python3 scripts/worst_paths.py $(SIGNOFF_BLOCK) --gating $(BUILD)/gating | tee $(BUILD)/worst_paths.txt
 
+# Worst reset bound, crossing bound and recovery or removal path, after
+# make signoff
+.PHONY: bound_paths
+bound_paths:
+	for corner in SS FF; do \
+		BOUND_CORNER=$$(echo $$corner | tr A-Z a-z) BOUND_DEF=$(SIGNOFF_BLOCK)/layout/final.def \
+			BOUND_SPEF=$(SIGNOFF_BLOCK)/parasitics/$$corner.spef \
+			$(PNR) scripts/bound_paths.tcl | grep "bound paths" || exit 1; \
+	done
+
 utilization: $(VIEWS)/$(DESIGN).gds
 	FLOORPLAN_DEF=$(BUILD)/floorplan.def CHECK_DEF=$(VIEWS)/$(DESIGN).def $(PNR) scripts/utilization.tcl
 
