@@ -24,10 +24,14 @@ fi
 # for a pair mutant the instance path in zblend_pair that it is confined to
 # The first is the survivor of the block's 1.4 draw (rtl/apb_regs.sv:287). The
 # next three hold the decode of the other word groups at 1 in the same way.
-# The last three are the survivors of the pair's 1.4 draw: u_lo's tap-line
+# The next three are the survivors of the pair's 1.4 draw: u_lo's tap-line
 # gate with its test pin at 1 (rtl/clock_gate.sv:11), bit 22 of u_lo's
 # centre_row_y at 0 (rtl/coord_gen.sv:318), and rst_n at 1 in the reset term
-# of u_hi's g_term[2] gate (rtl/shadow_regs.sv:214).
+# of u_hi's g_term[2] gate (rtl/shadow_regs.sv:214). The last three are
+# survivors 21, 30 and 31 of the block's 1.6 draw in rtl/frame_ctrl.sv:
+# skip_normal[0] inverted in the motion step that mv_tvalid 0 and mv_tuser 1
+# select (line 376), mv_buf_after[1] at 1 (line 667), and the run term of
+# mv_ready_after[0][1][0] at 0 (line 792).
 mutants=(
     "write_coef|apb_regs.sv|assign write_coef\s*=[^;]*;|assign write_coef = 1'b1;|mutant_set_write|"
     "write_control|apb_regs.sv|assign write_control\s*=[^;]*;|assign write_control = 1'b1;|mutant_set_write|"
@@ -36,6 +40,9 @@ mutants=(
     "lo_taps_se|luma_resamp.sv|(clock_gate u_taps_gate \([^;]*?\.test_enable \()gates_open|\1(MUTANT ? 1'b1 : gates_open)|mutant_pair|u_lo.u_ref_path.u_luma_resamp"
     "lo_centre_row_y22|coord_gen.sv|centre_base_y = centre_row_y;|centre_base_y = MUTANT ? {centre_row_y[27:23], 1'b0, centre_row_y[21:4]} : centre_row_y;|mutant_pair|u_lo.u_coord_gen"
     "hi_term2_reset|shadow_regs.sv|(clock_gate u_term_gate \([^;]*?\.enable\s*\()~rst_n|\1(MUTANT && k == 2 ? 1'b0 : ~rst_n)|mutant_pair|u_hi.u_shadow_regs"
+    "mv_idle_marker|frame_ctrl.sv|(assign mv_step\s*= )mv_steps\[\{mv_tvalid, mv_tuser\}\];|\1mv_steps[{mv_tvalid, mv_tuser}] ^ ({mv_tvalid, mv_tuser} == 2'b01 ? 16'h0010 : 16'h0000);|mutant_motion_stream|"
+    "mv_buf_field_end|frame_ctrl.sv|(mv_buf_after\[m\] = rst_n && !frame_go && )\(mv_buf \^ \(1'\(m\) && \(mv_beat == 5'd31\)\)\);|\1(1'(m) ? 1'b1 : mv_buf);|mutant_motion_stream|"
+    "mv_ready_take_run|frame_ctrl.sv|!\(1'\(a\) \? mv_steps\[port\]\.run_aborted : mv_steps\[port\]\.run_normal\)|(a == 0 && p == 1 && port == 0 ? 1'b0 : !(1'(a) ? mv_steps[port].run_aborted : mv_steps[port].run_normal))|mutant_motion_stream|"
 )
 
 # Mutants that no port can show since release 1.5, each with its reason
