@@ -1,6 +1,8 @@
-# Spare drill: an inverter pair into u_coord_gen._0416_
-# The net and its load are generated names of the 1.4 base, which a new
-# synthesis renames: pick them again on each base (review case H12).
+# Spare drill: an inverter pair into u_coord_gen._1507_
+# The net and its load are generated names of the 1.6 base, which a new
+# synthesis renames: pick them again on each base (review case H12). Here
+# the pair goes between the net's driver and its one load, 16 um from the
+# spares of group 13.
 
 # Make the nets of the pair
 patch_net eco_drill_net0
@@ -12,7 +14,7 @@ patch_disconnect spare_13_inv0 A
 patch_disconnect spare_13_inv1 A
 
 # Chain driver, inverters and load
-patch_connect spare_13_inv0 A u_coord_gen._0416_
+patch_connect spare_13_inv0 A u_coord_gen._1507_
 patch_connect spare_13_inv0 Y eco_drill_net0
 patch_connect spare_13_inv1 A eco_drill_net0
 patch_connect spare_13_inv1 Y eco_drill_net1
