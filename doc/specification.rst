@@ -1573,6 +1573,17 @@ values that ``tests/capture_bias.py`` finds in the placed netlist so that
 the register takes one motion macro's whole word. It adds such patterns
 until every word bit of both macros is captured at 0 and at 1, and the
 bench fails if the register's gate stays closed in any of them.
+
+The same script also evaluates the enable of every ``clk`` gate over 4,096
+random fills, and takes each gate that opens in fewer than 15% of them as
+rarely opened. For these it adds patterns, at most 12, whose fill opens the
+gate while a register behind it has ``D`` different from ``Q``, so that the
+enable stuck at 0 changes the unload. Each added pattern is chosen to open
+as many of the remaining gates as it can. The bench fails if a gate that
+the script expects open in a biased pattern is closed there, and the script
+fails if the patterns leave a rarely opened gate closed. The ``pclk`` gates
+are left to the random patterns, because their enables are sampled after
+the ``clk`` edge, which the script does not model.
 ``tests/check_planting.py`` compares each copy that ``tests/plant_fault.py``
 plants with the good netlist, and the target fails if the copy differs
 anywhere but at its site.

@@ -68,8 +68,8 @@ trace_capture() {
     fi
 }
 
-# Write the patterns that load the motion vector register, and set biased
-# to their count
+# Write the patterns that load the motion vector register and open the rare
+# gates, and set biased to their count
 # Usage: write_bias test netlist out pattern [option...]
 write_bias() {
     local test=$1 netlist=$2 out=$3 pattern=$4

@@ -19,8 +19,8 @@ capture_netlist scan_capture "$def" "$out" || exit 1
 trace_capture scan_capture "$netlist" "$out" "clock gates|reaches|capture tables|FAIL" || exit 1
 scripts/cell_models.sh build/tests/cells > /dev/null
 
-# Write the patterns that load the motion vector register
-write_bias scan_capture "$netlist" "$out" "reach|captured in|at 0 and at 1|patterns," || exit 1
+# Write the patterns that load the motion vector register and open the rare gates
+write_bias scan_capture "$netlist" "$out" "reach|captured in|at 0 and at 1|gate pattern|no lane|patterns," || exit 1
 
 # Refuse a netlist in which a functional gate's enable is a constant
 refuse_tied scan_capture "$out/scan_capture.svh" "the netlist" || exit 1
@@ -32,7 +32,7 @@ run() {
     echo "scan_capture: simulating the $name netlist"
     "$simulate" scan_capture_tb "$out/$name.f" -G BIASED="$biased" > "$out/$name.log" 2>&1
     local status=$?
-    grep -E "^scan_capture: (gates|flops checked|wrong after|unknown bits|test register|the test register|the core reset|witness|no closed|biased patterns with|a biased|PASS|FAIL)" "$out/$name.log"
+    grep -E "^scan_capture: (gates|flops checked|wrong after|unknown bits|test register|the test register|the core reset|witness|no closed|biased patterns with|rarely opened|a biased|PASS|FAIL)" "$out/$name.log"
     [[ $status -eq 0 ]] && grep -q "^scan_capture: PASS" "$out/$name.log"
 }
 

@@ -25,7 +25,8 @@ capture_netlist scan_capture_faults "$def" "$out" || exit 1
 trace_capture scan_capture_faults "$netlist" "$out" "clock gates|capture tables|FAIL" || exit 1
 scripts/cell_models.sh build/tests/cells > /dev/null
 
-# Write the patterns that load the motion vector register
+# Write the patterns that load the motion vector register and open the
+# clk gates that random fills seldom open
 # BIAS_CONE=random leaves their cone as the random fill drew it, which shows
 # what the overwrite gains.
 bias_options=()
@@ -33,7 +34,7 @@ if [[ ${BIAS_CONE:-} == random ]]; then
     bias_options=(--random-cone)
     echo "scan_capture_faults: BIAS_CONE=random, the biased patterns keep their random fill"
 fi
-write_bias scan_capture_faults "$netlist" "$out" "reach|captured in|the same in|at 0 and at 1|patterns," \
+write_bias scan_capture_faults "$netlist" "$out" "reach|captured in|the same in|at 0 and at 1|rarely open|open in no|gate pattern|no lane|patterns," \
     "${bias_options[@]}" || exit 1
 
 # Refuse a netlist in which a functional gate's enable is a constant
@@ -61,7 +62,7 @@ simulate() {
 # Simulate the netlist as built
 echo "scan_capture_faults: simulating the good netlist with 8 patterns and $biased biased"
 simulate "$out/good" "$netlist" 8 "$biased"
-grep -E "^scan_capture: (flops checked|wrong after|unknown bits|PASS|FAIL)" "$out/good.log"
+grep -E "^scan_capture: (flops checked|wrong after|unknown bits|biased patterns with|rarely opened|PASS|FAIL)" "$out/good.log"
 good=$(cat "$out/good.status")
 echo "scan_capture_faults: good netlist: $good"
 if [[ $good != PASS ]]; then

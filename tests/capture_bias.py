@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Capture patterns that load the motion vector register"""
+"""Capture patterns that load the motion vector register and open rarely opened clock gates"""
 
 import argparse
 import glob
@@ -123,6 +123,49 @@ class Cone:
         return values
 
 
+def held_leaves(netlist, cone, mask):
+    """Values of the cone's ports that the bench holds"""
+    found = {}
+    for net in cone.leaves:
+        port = re.fullmatch(r"(\w+)(?:\[\d+\])?", net)
+        if port and port.group(1) in HELD and net not in netlist.drivers:
+            found[net] = mask if HELD[port.group(1)] else 0
+    return found
+
+
+def rare_gates(netlist, functions, gates, test_flop, lanes, fraction, seed):
+    """clk gates whose enable opens in fewer than a fraction of random fills
+
+    Each enable's cone is drawn alone here, only to choose the gates. A gate
+    that opens in no fill is returned apart.
+    """
+    mask = (1 << lanes) - 1
+    rare = {}
+    never = []
+    skipped = []
+    for gate in gates:
+        enable = netlist.instances[gate][1]["ENA"]
+        try:
+            cone = Cone(netlist, functions, [enable])
+        except ValueError as error:
+            skipped.append(f"{gate} ({error})")
+            continue
+        draw = random.Random(seed)
+        leaves = held_leaves(netlist, cone, mask)
+        for net in sorted(cone.leaves - set(leaves)):
+            if re.fullmatch(r"1'b[01]", net):
+                continue
+            leaves[net] = draw.getrandbits(lanes)
+            if net in netlist.drivers and netlist.drivers[net][0] == test_flop:
+                leaves[net] = 0 if netlist.drivers[net][1] == "QN" else mask
+        share = bin(cone.evaluate(leaves, mask)[enable]).count("1") / lanes
+        if share == 0:
+            never.append(gate)
+        elif share < fraction:
+            rare[gate] = share
+    return rare, never, skipped
+
+
 def bench_ports(bench):
     """Ports that the capture bench drives from its input struct, as port bit to field bit"""
     text = open(bench).read()
@@ -144,6 +187,9 @@ def main():
     parser.add_argument("--patterns", type=int, default=8, help="patterns for each motion macro")
     parser.add_argument("--lanes", type=int, default=16384)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rare", type=float, default=0.15,
+                        help="open every clk gate whose enable opens in fewer than this share of random fills")
+    parser.add_argument("--gate-patterns", type=int, default=12, help="patterns for the rarely opened gates")
     parser.add_argument("--random-cone", action="store_true",
                         help="write the patterns without overwriting the cone, to show what the overwrite gains")
     arguments = parser.parse_args()
@@ -177,22 +223,59 @@ def main():
             print(f"capture_bias: FAIL {macro} read bits {unseen} reach no flop")
             return 1
 
-    # Build the cone of the gate enables and the observers' D pins
-    enables = {gate: netlist.instances[gate][1]["ENA"] for gate in set(gates.values()) if gate}
-    targets = sorted(set(enables.values()) | {netlist.instances[flop][1]["D"] for flop in flops})
-    try:
-        cone = Cone(netlist, functions, targets)
-    except ValueError as error:
-        print(f"capture_bias: FAIL {error}")
-        return 1
-
-    # Sort the cone's leaves into loadable flops, ports and the rest
     test_flops = [name for name in netlist.instances
                   if name == arguments.test_register or name.startswith(arguments.test_register + "$")]
     if len(test_flops) != 1:
         print(f"capture_bias: FAIL {len(test_flops)} flops named {arguments.test_register}")
         return 1
     test_flop = test_flops[0]
+
+    # Find the clk gates that random fills seldom open
+    # The bench samples the pclk enables after the clk edge, so a fill drawn
+    # here would not predict them, and they are left out.
+    members = {}
+    for name, (cell, _pins) in netlist.instances.items():
+        if cell.startswith("SDF") and not name.startswith("spare_"):
+            members.setdefault(clock_path(netlist.instances, netlist.drivers, name)[1], []).append(name)
+    clk_gates = sorted(gate for gate in members if gate and not gate.startswith("spare_")
+                       and clock_path(netlist.instances, netlist.drivers, gate)[0] == "clk")
+    rare, never, skipped = rare_gates(netlist, functions, clk_gates, test_flop, 4096, arguments.rare,
+                                      arguments.seed)
+    print(f"capture_bias: {len(rare)} of {len(clk_gates)} clk gates open in under {arguments.rare:.0%} "
+          f"of random fills")
+    for gate in sorted(rare):
+        print(f"capture_bias: rarely open: {gate} in {rare[gate]:.1%} of fills")
+    for gate in never:
+        print(f"capture_bias: open in no random fill: {gate}")
+    for gate in skipped:
+        print(f"capture_bias: not evaluated: {gate}")
+
+    # Build the cone of the gate enables, the observers' D pins, and the D
+    # and Q of every flop behind a rarely opened gate
+    enables = {gate: netlist.instances[gate][1]["ENA"] for gate in set(gates.values()) | set(rare) if gate}
+    targets = sorted({enables[gate] for gate in set(gates.values()) if gate}
+                     | {netlist.instances[flop][1]["D"] for flop in flops})
+    group_pins = {}
+    for gate in sorted(rare):
+        pins = []
+        for flop in members[gate]:
+            flop_pins = netlist.instances[flop][1]
+            pins.append((flop_pins["D"], flop_pins.get("QN") or flop_pins["Q"]))
+        try:
+            Cone(netlist, functions, [enables[gate]] + [net for pair in pins for net in pair])
+        except ValueError as error:
+            print(f"capture_bias: not evaluated: {gate} ({error})")
+            continue
+        group_pins[gate] = pins
+    rare_targets = sorted({enables[gate] for gate in group_pins}
+                          | {net for pins in group_pins.values() for pair in pins for net in pair})
+    try:
+        cone = Cone(netlist, functions, targets + rare_targets)
+    except ValueError as error:
+        print(f"capture_bias: FAIL {error}")
+        return 1
+
+    # Sort the cone's leaves into loadable flops, ports and the rest
     ports = bench_ports(arguments.bench)
     states = {}
     inputs = {}
@@ -233,10 +316,7 @@ def main():
         leaves[net] = stored[name] ^ (mask if inverts else 0)
     for net in inputs:
         leaves[net] = draw.getrandbits(lanes)
-    for net in cone.leaves:
-        port = re.fullmatch(r"(\w+)(?:\[\d+\])?", net)
-        if port and port.group(1) in HELD and net not in netlist.drivers:
-            leaves[net] = mask if HELD[port.group(1)] else 0
+    leaves.update(held_leaves(netlist, cone, mask))
 
     # Evaluate twice with fresh values on the leaves that no load sets
     # The macros read unknown data in the bench and the synchronizers hold
@@ -249,6 +329,22 @@ def main():
     for net in targets:
         steady &= ~(values[net] ^ again[net])
     leaves.update(first)
+
+    # Find where each rarely opened gate opens with a flop of its own whose
+    # D differs from Q, so that the enable stuck at 0 changes the unload
+    opening = {}
+    for gate, pins in sorted(group_pins.items()):
+        moving = 0
+        moving_again = 0
+        for data, output in pins:
+            flop, pin = netlist.drivers[output]
+            if flop not in stored:
+                continue
+            moving |= values[data] ^ stored[flop]
+            moving_again |= again[data] ^ stored[flop]
+        lanes_open = values[enables[gate]] & again[enables[gate]] & moving & moving_again
+        opening[gate] = lanes_open
+        print(f"capture_bias: {gate}: open with a flop moving in {bin(lanes_open).count('1')} of {lanes} lanes")
 
     # Find where each macro's word reaches its observers
     # A bit is taken from a macro where the observer's gate is open and its D
@@ -318,6 +414,36 @@ def main():
             if index < len(picked):
                 order.append((macro, picked[index]))
 
+    # Add lanes until every rarely opened gate opens in some pattern
+    # Each pick takes the lane that opens most of the gates still needed.
+    needed = {gate for gate, lanes_open in opening.items() if lanes_open}
+    for _macro, lane in order:
+        needed -= {gate for gate in needed if opening[gate] >> lane & 1}
+    added = 0
+    while needed and added < arguments.gate_patterns:
+        counts = {}
+        for gate in needed:
+            lanes_open = opening[gate]
+            while lanes_open:
+                low = lanes_open & -lanes_open
+                lane = low.bit_length() - 1
+                counts[lane] = counts.get(lane, 0) + 1
+                lanes_open ^= low
+        best = max(counts, key=lambda lane: (counts[lane], -lane))
+        opened = sorted(gate for gate in needed if opening[gate] >> best & 1)
+        print(f"capture_bias: gate pattern {added} opens {len(opened)}: {', '.join(opened)}")
+        needed -= set(opened)
+        order.append(("", best))
+        added += 1
+    if needed:
+        print(f"capture_bias: FAIL {added} gate patterns leave {len(needed)} rarely opened gates closed: "
+              f"{', '.join(sorted(needed))}")
+        return 1
+    for gate in sorted(gate for gate, lanes_open in opening.items() if not lanes_open):
+        print(f"capture_bias: no lane opens {gate} with a flop moving")
+    openings = [(index, gate) for index, (_macro, lane) in enumerate(order)
+                for gate in sorted(opening) if opening[gate] >> lane & 1]
+
     # Write the header
     names = sorted(stored)
     bits = sorted(inputs)
@@ -335,6 +461,12 @@ def main():
         header.write(f"localparam string BIAS_GATE = \"{gate_names[0] if gate_names else ''}\";\n")
         header.write("localparam string BIAS_MACRO [BIAS_PATTERNS] = '{"
                      + ", ".join(f'"{macro}"' for macro, _lane in order) + "};\n")
+        header.write(f"localparam int BIAS_OPENINGS = {len(openings)};\n")
+        header.write("localparam int BIAS_OPEN_PATTERN [BIAS_OPENINGS > 0 ? BIAS_OPENINGS : 1] = '{"
+                     + (", ".join(str(index) for index, _gate in openings) or "0") + "};\n")
+        gate_list = ",\n    ".join(f'"{gate}"' for _index, gate in openings) or '""'
+        header.write("localparam string BIAS_OPEN_GATE [BIAS_OPENINGS > 0 ? BIAS_OPENINGS : 1] = "
+                     f"'{{\n    {gate_list}\n}};\n")
         flop_list = ",\n    ".join(f'"{name}"' for name in names) or '""'
         header.write(f"localparam string BIAS_FLOP_NAME [BIAS_FLOPS] = '{{\n    {flop_list}\n}};\n")
         rows = []
@@ -354,7 +486,8 @@ def main():
         header.write("    default: ;\n")
         header.write("  endcase\n")
         header.write("endtask\n")
-    print(f"capture_bias: {len(order)} patterns, {len(names)} flops and {len(bits)} input bits set, "
+    print(f"capture_bias: {len(order)} patterns, {added} of them for the rarely opened gates, "
+          f"{len(openings)} openings of those gates, {len(names)} flops and {len(bits)} input bits set, "
           f"in {arguments.output}")
     return 0
 

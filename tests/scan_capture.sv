@@ -113,6 +113,10 @@ module scan_capture_tb #(
   int    bias_flop [BIAS_FLOPS];
   int    bias_gate;
   int    bias_open;
+  int    bias_motion;
+  int    open_gate [BIAS_OPENINGS > 0 ? BIAS_OPENINGS : 1];
+  int    open_seen;
+  int    open_expected;
 
   function automatic logic [31:0] next_random(logic [31:0] state);
     state ^= state << 13;
@@ -299,6 +303,14 @@ module scan_capture_tb #(
         bias_gate = gate;
     if (BIASED > 0 && bias_gate < 0)
       $fatal(1, "scan_capture: no clock gate %s", BIAS_GATE);
+    for (int index = 0; index < BIAS_OPENINGS; index++) begin
+      open_gate[index] = -1;
+      foreach (GATE_NAME[gate])
+        if (GATE_NAME[gate] == BIAS_OPEN_GATE[index])
+          open_gate[index] = gate;
+      if (open_gate[index] < 0)
+        $fatal(1, "scan_capture: no clock gate %s", BIAS_OPEN_GATE[index]);
+    end
     if (BIASED > 0 && BIAS_USED_FLOPS == 0)
       $display("scan_capture: the biased patterns leave the cone of %s random", BIAS_GATE);
 
@@ -356,10 +368,22 @@ module scan_capture_tb #(
       #2 scan_en = 0;
       rst_n = pattern < LOADED;
       #3 predict(pattern, 0);
-      if (pattern >= PATTERNS && pattern < LOADED) begin
+      if (pattern >= PATTERNS && pattern < LOADED && BIAS_MACRO[pattern - PATTERNS] != "") begin
+        bias_motion++;
         bias_open += gate_enable[bias_gate] === 1'b1;
         $display("scan_capture: biased pattern %0d for %s: %s enable %b", pattern - PATTERNS,
                  BIAS_MACRO[pattern - PATTERNS], BIAS_GATE, gate_enable[bias_gate]);
+      end
+
+      // Check the gates that the bias writer expects open in this pattern
+      for (int index = 0; index < BIAS_OPENINGS; index++) begin
+        if (BIAS_OPEN_PATTERN[index] != pattern - PATTERNS || pattern < PATTERNS || pattern >= LOADED)
+          continue;
+        open_expected++;
+        open_seen += gate_enable[open_gate[index]] === 1'b1;
+        if (gate_enable[open_gate[index]] !== 1'b1)
+          $display("scan_capture: biased pattern %0d: %s enable %b, expected 1", pattern - PATTERNS,
+                   BIAS_OPEN_GATE[index], gate_enable[open_gate[index]]);
       end
       clk = 1;
       #5 clk = 0;
@@ -431,8 +455,11 @@ module scan_capture_tb #(
              test_held, LOADED);
     $display("scan_capture: test register loaded with %b and unloaded %b after the capture under core reset",
              test_loaded[LOADED], test_unloaded[LOADED]);
-    if (BIASED > 0)
-      $display("scan_capture: biased patterns with %s open: %0d of %0d", BIAS_GATE, bias_open, BIASED);
+    if (BIASED > 0) begin
+      $display("scan_capture: biased patterns with %s open: %0d of %0d", BIAS_GATE, bias_open, bias_motion);
+      $display("scan_capture: rarely opened gates seen open where the bias writer expects them: %0d of %0d",
+               open_seen, open_expected);
+    end
 
     passed = 1;
     if (load_errors > 0 || failed[FREE] + failed[OPEN] + failed[CLOSED] > 0)
@@ -449,8 +476,12 @@ module scan_capture_tb #(
       $display("scan_capture: the core reset did not clear the test register (review case R5.1)");
       passed = 0;
     end
-    if (BIAS_USED_FLOPS > 0 && bias_open != BIASED) begin
+    if (BIAS_USED_FLOPS > 0 && bias_open != bias_motion) begin
       $display("scan_capture: a biased pattern left %s closed, so it loads no motion vector", BIAS_GATE);
+      passed = 0;
+    end
+    if (BIAS_USED_FLOPS > 0 && open_seen != open_expected) begin
+      $display("scan_capture: a biased pattern left a rarely opened gate closed");
       passed = 0;
     end
     if (changing_closed == 0) begin
