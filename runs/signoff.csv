@@ -2,19 +2,19 @@ name,figure,value
 zblend,bench_frame_gap_cycles,1023
 zblend,bench_latency_cycles,16
 zblend,bench_tile_cycles,2048
-zblend,cell_area_um2,7126.38
+zblend,cell_area_um2,7278.64
 zblend,core_area_um2,35292.9
 zblend,die_area_um2,36158.4
 zblend,excepted_endpoints,17434
 zblend,exceptions,31
-zblend,hold_slack_ns,0.012608
-zblend,max_delays_ns,11.688
-zblend,period_ns,0.909
-zblend,power_mw,70.0633
-zblend,setup_slack_ns,0.031441
-zblend,synth_cells,37384
-zblend,timed_endpoints,50740
-zblend,wire_length_um,510569
+zblend,hold_slack_ns,0.013675
+zblend,max_delays_ns,11.47
+zblend,period_ns,0.8
+zblend,power_mw,79.5566
+zblend,setup_slack_ns,0.030812
+zblend,synth_cells,39501
+zblend,timed_endpoints,50752
+zblend,wire_length_um,527234
 zblend_eco,bench_frame_gap_cycles,1023
 zblend_eco,bench_latency_cycles,16
 zblend_eco,bench_tile_cycles,2048
