@@ -884,7 +884,8 @@ time-dependent checks, the release 1.5 record, the specification's
 list, the design descriptions and the bench scripts. The RTL and the power
 grid script were not read for it. Each case was checked against the files
 that it names, and the plan was fixed before the job began. The status gives
-the state before the release run.
+the state after the release 1.6 run on ``a6c69ee``
+(``runs/2026-12-24-m-release-16.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -913,7 +914,8 @@ the state before the release run.
        at 909 ps. The integration notes' port table and reset paragraph
        follow.
      - sign-off ``slack`` of both levels at 800 ps, ``make flat_timing``
-     - constraints changed in ``b35c9d7``, not yet signed off
+     - closed: changed in ``b35c9d7``, signed off in both levels' ``slack``
+       and flat timing at 800 ps
    * - R6.2
      - The plan let the 1.1 GHz product take the 1.6 hand-off set as it is.
        That set holds each mode's constraints, which at 800 ps carry 453
@@ -934,7 +936,9 @@ the state before the release run.
      - The tree keeps 1.5's cell mix, or the release record shows what a
        change does to insertion delay, skew and leakage.
      - ``make clock_report slvt_share``
-     - open
+     - closed: the DC clock gates are left out (``7907503``); the clock
+       network has 749 cells, 91 SLVT, insertion delay 314.7 ps and skew
+       48.6 ps at SS, leakage 0.065 mW at SS
    * - R6.4
      - Both benches default to 909 ps, the design descriptions gave
        sign-off a first clock of 0.909 ns, and the frame and gate-open
@@ -950,7 +954,7 @@ the state before the release run.
        1.25 GHz.
      - every run list of both benches at 0.800 ns, the pair's included, as
        a make target
-     - scripts changed in ``b35c9d7``, runs open
+     - closed: every run list passes at 0.800 ns (``make bench_grade``)
    * - R6.5
      - The starting figures of the plan left out the pair. Its flat timing
        falls from +32.1 ps to about -76.9 ps at 800 ps, and its ``tool:``
@@ -990,7 +994,7 @@ the state before the release run.
        listed in ``signoff/pending`` with its best figure and what limits
        it.
      - the release run's setup figure and ``make worst_paths``
-     - open
+     - closed: +30.8 ps at SS, gating +60.5 ps
 
 The same review noted five points without a failing case. The register set
 in ``w1c_meets_event`` and the frame syncs of the N1 cases of ``make

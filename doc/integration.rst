@@ -67,10 +67,11 @@ cell:
 - ``n_scan_en`` and ``n_test_mode`` carry the functions ``s_scan_en`` and
   ``s_test_mode``, and ``win_x[1:0]`` and ``win_y[1:0]`` the function ``0``,
   so that constants reach through the block.
-- Each clock's minimum period is ``func``'s, without a condition (876.9 ps
-  for ``clk`` at SS in the release 1.5 run, at 909 ps), because timers
-  check a minimum period whatever its condition. The views of the 1.25 GHz
-  grade must carry at most 800 ps, which a 1.1 GHz parent also meets.
+- Each clock's minimum period is ``func``'s, without a condition, because
+  timers check a minimum period whatever its condition. For ``clk`` it is
+  768.0 ps at SS, 579.7 ps at TT and 497.6 ps at FF in the release 1.6 run
+  on ``a6c69ee`` (876.9 ps at SS in release 1.5), so a 1.25 GHz and a
+  1.1 GHz parent both meet it.
   ``shift`` and ``capture`` run at 10 ns, far above their own minimum of
   about 1.6 ns at SS, which the bypass paths set.
 - The cell's area is the outline's.
@@ -136,19 +137,22 @@ Feed them from M7 as the pair does:
 - The feed points are the M7 straps themselves, along their whole length.
   Your M8 must reach every M7 strap of the pair.
 
-Each block draws 67.1 mW in the signed-off workload, 96 mA a rail at
-0.7 V, and the pair 134.3 mW (192 mA a rail). The specification allows 3%
-of the supply a rail over both levels:
+Each block draws 79.6 mW in the signed-off workload at 800 ps, 114 mA a
+rail at 0.7 V, and the pair 159.2 mW (227 mA a rail), in the release 1.6 run
+on ``a6c69ee`` and ``fe1dc06``. At 909 ps the block's dynamic power and the
+SRAM figures scale down with the clock rate. The specification allows 3% of
+the supply a rail over both levels:
 
 =====  ==========  ==========  ======
 rail   block       pair        sum
 =====  ==========  ==========  ======
-VDD    1.62%       0.80%       2.43%
-VSS    1.63%       0.80%       2.43%
+VDD    1.84%       0.95%       2.79%
+VSS    1.85%       0.95%       2.80%
 =====  ==========  ==========  ======
 
 ``make ir_sum`` adds the two levels' figures from their sign-off reports and
-fails above 3%. The SRAMs have no power model, so their share of the 67.1 mW,
+fails above 3%. The SRAMs have no power model, so their share of the 79.6 mW
+(58.8 mW, with the macro figures of 2.85 and 0.46 mW scaled to 800 ps),
 and with it both drops, are estimates.
 
 Clocks
@@ -164,15 +168,15 @@ port          ``func``                    ``shift``     notes
 A 1.1 GHz parent runs ``clk`` at 909 ps in ``func`` with the same views.
 
 Insertion delay and skew of the block's own trees, over every register,
-gated or not, from ``make clock_report`` in the release 1.1 run (the same in
-both modes):
+gated or not, from ``make clock_report`` in the release 1.6 run on
+``a6c69ee`` (the same in all three modes):
 
 =======  ==================  ==========  ===================  ==========
 corner   ``clk`` insertion   skew        ``pclk`` insertion   skew
 =======  ==================  ==========  ===================  ==========
-SS       267.4 ps            48.0 ps     219.0 ps             15.6 ps
-TT       215.6 ps            46.6 ps     170.7 ps             9.5 ps
-FF       189.5 ps            48.1 ps     145.9 ps             7.7 ps
+SS       314.7 ps            48.6 ps     261.3 ps             14.0 ps
+TT       239.5 ps            40.5 ps     199.3 ps             11.4 ps
+FF       198.7 ps            36.8 ps     165.2 ps             11.3 ps
 =======  ==================  ==========  ===================  ==========
 
 The Liberty models carry this latency inside their arcs, so your tree
