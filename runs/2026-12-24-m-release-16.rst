@@ -143,9 +143,9 @@ Liberty agreement                              0 figures over 10 ps at SS,     p
                                                TT and FF in all three modes    three modes
 views' minimum period of ``clk``, SS           876.9 ps                        768.0 ps (TT 579.7, FF 497.6)
 block lines, branches                          99.1, 96.6%                     99.3, 97.3%
-pair lines, branches                           99.1, 97.6%                     pass
+pair lines, branches                           99.1, 97.6%                     99.3, 98.4%
 block mutants, all and control                 29 of 30, 19 of 20              26 of 30, 19 of 20
-pair mutants, all and control                  29 of 30, 19 of 20              pass, 5 survivors
+pair mutants, all and control                  29 of 30, 19 of 20              27 of 30, 18 of 20
 unknown bits in the capture unload             0                               0
 gate enables stuck at 0, 1 seen                125, 118 of 128 (today's        124, 118 of 128
                                                scripts, ``1280470``)
@@ -225,7 +225,9 @@ Its own static drop is 0.952% on both rails, and ``make ir_sum`` gives::
 The first pair run was made without ``--record`` and failed ``record``
 alone, against the figures recorded at 909 ps (period, power and the two
 slack figures of the ``tool:`` row). It was run again with ``--record``,
-which writes the 800 ps figures to ``runs/signoff.csv``: its result follows in the next commit.
+which writes the 800 ps figures to ``runs/signoff.csv``: SIGNOFF OPEN, 28 passed, open on ``slack`` alone, ``record``
+not applicable (``zblend_pair`` rows of ``runs/signoff.csv``: period 0.8 ns,
+159.208 mW, -0.216 and -0.253 ns).
 
 The pair's draw left three survivors that 1.5's did not, each in logic that
 the restructured ``frame_ctrl`` added or in the request counter:
@@ -234,8 +236,12 @@ the restructured ``frame_ctrl`` added or in the request counter:
   in ``pix_ready_after``,
 - 28: ``rtl/frame_ctrl.sv:795``, ``u_hi``'s ``ref_ready_after`` run term
   stuck at 0, the reference-stream form of block survivor 31,
-- 111 (control): ``rtl/frame_ctrl.sv:616``, ``u_hi``'s
-  ``request_count[11]`` stuck at 0.
+- 104 (control): ``rtl/ref_fill.sv:63``, ``u_lo``'s ``!rst_n`` stuck at 0
+  in ``block_y``'s reset term.
+
+The run without ``--record`` drew 111 (``rtl/frame_ctrl.sv:616``, ``u_hi``'s
+``request_count[11]`` stuck at 0) in place of 104, which it had set aside
+and redrawn, so the control draw differs between runs of the same layout.
 
 No test was written for them in this job, so they stay open. Survivors 9
 and 99 are the known 9 and 100 of 1.5 under new numbers.
@@ -334,7 +340,8 @@ Failed or not checked
 - The second clean run, on ``fe1dc06``, was stopped before its frames and
   the pair, so the pair's figures, the frames and the drill come from the
   first run's build with the drill's fix checked out.
-- Pair survivors 25, 28 and 111 have no test yet.
+- Pair survivors 25, 28, 104 and 111 have no test yet.
+- CI passed in 37.6 minutes on the shared machine, against the aim of 20.
 - ``make mutant_tests`` and ``make bench_cases`` run at the benches'
   default period of 909 ps. The new motion stream test was run at 800 ps by
   hand.

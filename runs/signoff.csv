@@ -38,11 +38,11 @@ zblend_pair,core_area_um2,77699.5
 zblend_pair,die_area_um2,78000.6
 zblend_pair,excepted_endpoints,38
 zblend_pair,exceptions,12
-zblend_pair,hold_slack_ns,-0.221409
-zblend_pair,max_delays_ns,10.909
-zblend_pair,period_ns,0.909
-zblend_pair,power_mw,140.189
-zblend_pair,setup_slack_ns,-0.23794
+zblend_pair,hold_slack_ns,-0.252812
+zblend_pair,max_delays_ns,10.8
+zblend_pair,period_ns,0.8
+zblend_pair,power_mw,159.208
+zblend_pair,setup_slack_ns,-0.216345
 zblend_pair,synth_cells,2
 zblend_pair,timed_endpoints,1384
-zblend_pair,wire_length_um,3960.86
+zblend_pair,wire_length_um,3960.56

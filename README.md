@@ -103,8 +103,8 @@ each figure that derives from the period at 800 and at 909 ps.
 | sign-off | SIGNOFF OPEN on `slack` alone (28 passed), its `tool:` row: output setup down to -216.4 ps, port hold down to -252.8 ps at SS | SIGNOFF OPEN on `slack` alone (28 passed), its `tool:` row | `signoff run signoff/zblend_pair.toml` |
 | flat timing across the seam | pass: `func` setup +32.0 ps at SS (inputs +58.9 ps, outputs +97.0 ps), hold +13.9 ps at FF; `shift` passes | pass: `func` setup +32.1 ps at SS, hold +12.9 ps at FF; `shift` passes | `make flat_timing` |
 | seam DRC | no new marker within 1 um of the seam | no new marker within 1 um of the seam | `make seam_drc` |
-| mutants | survivors 9, 25, 28, 99 and 111 (figures of the `--record` run to follow) | 96.7% (29 of 30), control 95% (19 of 20) | sign-off `mutants` |
-| coverage | pass (figures of the `--record` run to follow) | 99.1% lines, 97.6% branches | sign-off `coverage` |
+| mutants | 90% (27 of 30), control 90% (18 of 20); survivors 9 and 99 as in 1.5, 25, 28 and 104 new and without a test | 96.7% (29 of 30), control 95% (19 of 20) | sign-off `mutants` |
+| coverage | 99.3% lines, 98.4% branches | 99.1% lines, 97.6% branches | sign-off `coverage` |
 
 The pair has no `capture` mode, because every path between its instances
 in capture is also timed in `func` or in `shift` (`doc/integration.rst`).
@@ -190,7 +190,7 @@ Release 1.6 (`fe1dc06`) is closed. On clean clones of `a6c69ee` and
 that stands in for it passing at 800 ps (`func` setup +32.0 ps at SS). Every
 target of the grade is met, the scan target with the patterns of `f082866`,
 which came after the release commit. The pair's draw left three new
-survivors without a test (see Open). CI on the commits after the release is reported in the issue.
+survivors without a test (see Open). CI (`.ci/run`) passed all 13 steps with an empty HOME from a clean clone of `9100d80` in 37.6 minutes, on a machine shared with an eight-thread sign-off run of the pair; the two function steps took 758 and 957 s of it, and the sign-off bench runs alone take 116 s (block) and 164 s (pair). The earlier clone of `bda74a3` passed in 38.2 minutes beside the second release build.
 
 Closed in release 1.6:
 
@@ -230,8 +230,12 @@ Open:
   whole block.
 - Pair survivors 25 (`u_lo`'s `pix_open_after[4]` inverted), 28 (`u_hi`'s
   `ref_ready_after` run term at 0, the reference-stream form of block
-  survivor 31) and 111 (`u_hi`'s `request_count[11]` at 0, control) of the
-  1.6 draw have no test yet.
+  survivor 31) and 104 (`u_lo`'s `block_y` reset term `!rst_n` at 0,
+  control) of the 1.6 draw have no test yet. The run without `--record`
+  drew 111 (`u_hi`'s `request_count[11]` at 0) in place of 104, so the
+  pair's control draw is not the same from run to run.
+- CI took 37.6 minutes against the aim of 20, on a shared machine, with the
+  benches slower at 800 ps. A run on an idle machine was not made.
 - Survivors 21, 30 and 31 stay in the sign-off draw, which counts 26 of 30,
   since the tests that catch them are outside the benches. Survivor 31 is
   caught in test mode only. That it cannot reach a port in `func` rests on
