@@ -485,8 +485,10 @@ on the next edge, so the pipeline has no gap. A held marker that turns out to
 belong to a frame that a stream must drop is dropped from the register.
 
 The windows still in flight when a frame ends count as beats of the ended
-frame on the reference stream, so the DMA sends them as usual. The one
-exception is an unexpected marker on the reference stream itself, below.
+frame on the reference stream, so the DMA sends them as usual. A request
+that ``win_valid`` presents from the edge at which an error ends the frame
+is in flight too, and its window is dropped. The one exception is an
+unexpected marker on the reference stream itself, below.
 
 The read DMA may present a window's first beat before the request for it.
 That beat waits on the port, because between windows and between frames

@@ -558,7 +558,9 @@ module frame_ctrl (
   logic [2:0]  read_done;
   logic        request_issue;
 
-  assign window_requested = (request_count != 15'd0);
+  // Count a request issued in the edge of an abort as in flight, since its
+  // window then belongs to the ended frame and must be dropped.
+  assign window_requested = (request_count != 15'd0) || request_issue;
   assign win_taken        = win_valid && win_ready;
   assign request_issue    = frame_active && !act_bypass && !win_valid && win_pos_ready
                          && (request_credit != 2'd0) && (request_count != tile_count);
