@@ -60,7 +60,9 @@ reason = "the load request and acknowledge and the error events are levels of fo
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.*"]
+from = ["u_apb_regs.bypass_q*", "u_apb_regs.tiles_x_q*", "u_apb_regs.tiles_y_q*", "u_apb_regs.t_q*",
+        "u_apb_regs.a_warp_q*", "u_apb_regs.b_warp_q*", "u_apb_regs.a_gain_q*", "u_apb_regs.b_gain_q*",
+        "u_apb_regs.weight_q*", "u_apb_regs.coef_q*", "u_apb_regs.imm_q"]
 reason = "the programmed set and imm are stable while req is high, and the core copies them only after its synchronizer sees req"
 
 # resets
