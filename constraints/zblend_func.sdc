@@ -112,8 +112,9 @@ set_output_delay {*}$pclk_mean -min 0 [get_ports {n_scan_out[6] n_scan_out[7]}]
 
 # Resets
 # Both resets are asserted asynchronously and released through synchronizers.
-# Each is bounded from its pin to one period of the clock it resets, with no
-# hold check. The bound counts from the pin, so the input delays are 0.
+# The release is bounded from each pin to the synchronizers' reset pins, one
+# period of the clock it resets, with no hold check. The bound counts from the
+# pin, so the input delays are 0.
 # The input delay is taken at the registers' mean clock arrival, which a parent
 # moves later by its own insertion delay ahead of clk (121.4 ps at SS in the
 # pair, run p: 353.8 against 232.4 ps). So rst_n's bound here is the period
@@ -121,17 +122,26 @@ set_output_delay {*}$pclk_mean -min 0 [get_ports {n_scan_out[6] n_scan_out[7]}]
 # 800 - 130 = 670 ps (909 - 130 = 779 ps at 1.1 GHz).
 set_input_delay {*}$clk_mean 0 [get_ports rst_n]
 set_input_delay {*}$pclk_mean 0 [get_ports presetn]
-set_max_delay 670 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+set_max_delay 670 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
-set_false_path -hold -from [get_ports presetn]
+set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# A reset is held low for at least two cycles, so its assertion, which reaches data
-# pins through the synchronizers, need not settle within one period. Its
-# release leaves the synchronizers' flops and is timed on the clock. The bound
-# above stays on the paths to the synchronizers' own reset pins. No output
-# depends on a reset pin in this mode: every tready is registered.
-set_false_path -from [get_ports {rst_n presetn}] -to [all_registers -data_pins]
+# Trace the synchronizers' clear arcs
+# The assertion of a reset clears its synchronizer at once, and the cleared
+# output reaches the core's data pins, the clock gates' enables and six
+# outputs within the same cycle. The timer leaves clear arcs out by default,
+# which would leave these paths untimed.
+set ::sta_preset_clear_arcs_enabled 1
+
+# Bound rst_n's assertion to two periods
+# A reset is held low for at least two cycles of its clock, so what its
+# assertion reaches through the synchronizer must settle within two periods,
+# output delays included: 1600 ps (1818 ps at 1.1 GHz). presetn's bound above
+# already covers its own. Among these paths are the falls of pix_in_tready,
+# mv_tready, ref_tready, win_valid and pix_out_valid, which the synchronized
+# core reset gates, and of s_pready, which the synchronized APB reset gates.
+# These six outputs fall asynchronously when their reset pin is asserted.
+set_max_delay 1600 -ignore_clock_latency -from [get_ports rst_n]
 
 # Clock domain crossings
 # clk and pclk are asynchronous. The load handshake and the status pulses

@@ -101,9 +101,16 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
-# The reset pins reach no output of the pair in this mode, since every
-# tready of the blocks is registered. Their release is timed inside each
-# block. The pair has no registers of its own.
+# Bound rst_n's assertion to the outputs to two periods
+# Each block's view carries the falls of pix_in_tready, mv_tready, ref_tready,
+# win_valid and pix_out_valid from rst_n, and of s_pready from presetn, since
+# the synchronized resets gate them. A reset is held low for at least two
+# cycles, so these falls are bounded to two periods, output delays included:
+# 1600 ps (1818 ps at 1.1 GHz). presetn's bound above covers s_pready. The
+# release is timed inside each block, and the pair has no registers of its own.
+set reset_gated [get_ports {lo_pix_in_tready lo_mv_tready lo_ref_tready lo_win_valid lo_pix_out_valid
+                            hi_pix_in_tready hi_mv_tready hi_ref_tready hi_win_valid hi_pix_out_valid}]
+set_max_delay 1600 -ignore_clock_latency -from [get_ports rst_n] -to $reset_gated
 
 # Clock domain crossings
 # The pair has no register of its own, so no path crosses between clk and

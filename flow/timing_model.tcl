@@ -59,15 +59,12 @@ read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 read_spef $views/zblend.spef
 
-# Leave out the synchronizers' clear and preset arcs
-# The block's own timing does not trace a reset's assertion through them, so
-# the model does not either. The reset's release is timed on the clock.
-set async_cells [get_lib_cells */DFFASRHQNx1_ASAP7_75t_*]
-if {![llength $async_cells]} {
-    error "model: no asynchronous flop in the libraries"
+# Check that func traces the synchronizers' clear arcs
+# Its SDC turns them on, so that the views carry the falls of the outputs
+# that the synchronized resets gate. The test modes bypass the synchronizers.
+if {$model_set in {func free} && !$::sta_preset_clear_arcs_enabled} {
+    error "model: the $model_set constraints leave the clear arcs untraced"
 }
-set_disable_timing -from RESETN -to QN $async_cells
-set_disable_timing -from SETN -to QN $async_cells
 
 set model_lib $views/models/zblend_${corner}_$model_set.lib
 write_timing_model -library_name zblend_$corner -cell_name zblend $model_lib
