@@ -56,7 +56,22 @@ if {abs(fmod($CORE_MARGIN + $rows * $row_height - $ram_height + 1e-6, $m4_pitch)
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {ceil($core_height / $CORE_ASPECT_RATIO / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $CORE_MARGIN}]
-set die_height [expr {$core_height + 2 * $CORE_MARGIN}]
+
+# Round the height down to whole M4 and M6 pitches
+# Instances are stacked north over south, so the upper one's west and east
+# pins stay on the parent's tracks only if the height is a whole number of
+# both pitches (0.192 um). The top margin gives up the difference.
+set m4_units [[[$db getTech] findLayer M4] getPitch]
+set m6_units [[[$db getTech] findLayer M6] getPitch]
+set stack_units $m4_units
+while {$stack_units % $m6_units} {
+    incr stack_units $m4_units
+}
+set height_units [expr {round(($core_height + 2 * $CORE_MARGIN) * $dbu)}]
+set die_height [expr {double($height_units / $stack_units * $stack_units) / $dbu}]
+if {$die_height - $core_height - $CORE_MARGIN < 1.0} {
+    error "floorplan: the top margin is only [expr {$die_height - $core_height - $CORE_MARGIN}] um"
+}
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $PLACE_SITE \

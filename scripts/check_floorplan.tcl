@@ -52,9 +52,18 @@ set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 set ratio [expr {double([$core dx]) / [$core dy]}]
-judge outline [expr {abs($ratio - 1.0 / $CORE_ASPECT_RATIO) < 0.01 && [$die dx] == 267840 && [$die dy] == 135000}] \
-    [format "die %.2f x %.2f um (released 267.84 x 135.00), core %.2f x %.2f um, width over height %.3f" \
+judge outline [expr {abs($ratio - 1.0 / $CORE_ASPECT_RATIO) < 0.01 && [$die dx] == 267840 && [$die dy] == 134976}] \
+    [format "die %.3f x %.3f um (released 267.840 x 134.976), core %.2f x %.2f um, width over height %.3f" \
         $die_width $die_height [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $ratio]
+
+# Stack height
+# An instance abutted on top of another keeps its west and east pins on the
+# parent's M4 and M6 tracks only if the height is whole pitches of both.
+set m4_units [[[$db getTech] findLayer M4] getPitch]
+set m6_units [[[$db getTech] findLayer M6] getPitch]
+judge stack_height [expr {[$die dy] % $m4_units == 0 && [$die dy] % $m6_units == 0}] \
+    [format "height %.3f um, %.3f M4 and %.3f M6 pitches" $die_height \
+        [expr {double([$die dy]) / $m4_units}] [expr {double([$die dy]) / $m6_units}]]
 
 # Macro orientation and rows
 set expected {A0 MY B0 R0 A1 R180 B1 MX A2 MY B2 R0 A3 R180 B3 MX}

@@ -23,15 +23,12 @@ initialize_floorplan -site $PLACE_SITE \
     -core_area [list $CORE_INSET_X $CORE_INSET_Y [expr {$die_width - $CORE_INSET_X}] [expr {$die_height - $CORE_INSET_Y}]]
 source $env(TRACKS_TCL)
 
-# Add M4 and M6 tracks through u_hi's west and east pins
-# The block's height is no whole number of M4 or M6 pitches, so u_hi's pins
-# sit between the pair's tracks and the router finds no access to them.
-set hi_y [expr {$RING_WIDTH + $block_height}]
-foreach {layer x_offset x_pitch y_offset y_pitch} {M4 0.009 0.036 0.012 0.048 M6 0.012 0.048 0.016 0.064} {
-    set shift [expr {fmod($hi_y, $y_pitch)}]
-    if {$shift > 0.0005 && $y_pitch - $shift > 0.0005} {
-        make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch \
-            -y_offset [format %.3f [expr {fmod($y_offset + $shift, $y_pitch)}]] -y_pitch $y_pitch
+# Check that u_hi's west and east pins fall on the pair's tracks
+# They do when the block's height is whole M4 and M6 pitches.
+foreach layer {M4 M6} {
+    set pitch [[[$db getTech] findLayer $layer] getPitch]
+    if {[$master getHeight] % $pitch} {
+        error "floorplan: the block's height $block_height um is no whole number of $layer pitches"
     }
 }
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
