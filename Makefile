@@ -207,6 +207,7 @@ signoff:
 	$(SUBMAKE) final
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 	$(SUBMAKE) clock_report liberty_agree slvt_share utilization gate_activity power_corners worst_paths route_picture
+	$(SUBMAKE) bound_paths bound_paths_unbounded reset_arcs reset_arcs_missing
 	$(SUBMAKE) scan_shift scan_capture scan_capture_faults reset_xcheck gate_row gate_open hold_dead bypass_equiv rtl_equiv mutant_tests bench_cases
 	$(SUBMAKE) -j 3 eco_drill frame_full frame_max
 	$(SUBMAKE) pair_synth pair_final flat_timing seam_drc

@@ -171,6 +171,42 @@ bound_paths:
 			$(PNR) scripts/bound_paths.tcl | grep "bound paths" || exit 1; \
 	done
 
+# Run the SS bound check on a copy of the func constraints without rst_n's
+# bound on its assertion, and expect it to find the five core outputs unbounded
+.PHONY: bound_paths_unbounded
+bound_paths_unbounded:
+	@mkdir -p $(BUILD)/bound_paths
+	grep -v '^set_max_delay 1600 -ignore_clock_latency -from \[get_ports rst_n\]$$' constraints/$(DESIGN)_func.sdc \
+		> $(BUILD)/bound_paths/unbounded.sdc
+	@status=0; BOUND_CORNER=ss BOUND_DEF=$(SIGNOFF_BLOCK)/layout/final.def BOUND_SPEF=$(SIGNOFF_BLOCK)/parasitics/SS.spef \
+		BOUND_SDC=$(BUILD)/bound_paths/unbounded.sdc $(PNR) scripts/bound_paths.tcl > $(BUILD)/bound_paths/unbounded.log || status=$$?; \
+	grep "bound paths" $(BUILD)/bound_paths/unbounded.log; \
+	found=$$(grep -c '^FAIL bound paths: rst_n to .* is unbounded' $(BUILD)/bound_paths/unbounded.log); \
+	if [ $$status -eq 0 ] || [ "$$found" -ne 5 ]; then \
+		echo "FAIL bound_paths_unbounded: exit $$status, $$found of 5 outputs found unbounded"; exit 1; \
+	fi; \
+	echo "PASS bound_paths_unbounded: the check fails on the unbounded copy, 5 of 5 outputs"
+
+# Reset arcs in the merged views, and a copy of the SS view without its
+# rst_n arcs, on which the check must fail
+.PHONY: reset_arcs reset_arcs_missing
+reset_arcs: $(VIEWS)/$(DESIGN).gds
+	python3 scripts/reset_arcs.py $(foreach corner,$(CORNER_NAMES),$(VIEWS)/$(DESIGN)_$(corner).lib)
+
+reset_arcs_missing: $(VIEWS)/$(DESIGN).gds
+	@mkdir -p $(BUILD)/reset_arcs
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    text, count = re.subn(r"related_pin : \"rst_n\";", "related_pin : \"presetn\";", text); \
+	    assert count, "no rst_n arc to take out"; open(sys.argv[2], "w").write(text)' \
+	    $(VIEWS)/$(DESIGN)_ss.lib $(BUILD)/reset_arcs/missing.lib
+	@status=0; python3 scripts/reset_arcs.py $(BUILD)/reset_arcs/missing.lib > $(BUILD)/reset_arcs/missing.log || status=$$?; \
+	cat $(BUILD)/reset_arcs/missing.log; \
+	found=$$(grep -c '^FAIL reset arcs: no func fall arc from rst_n' $(BUILD)/reset_arcs/missing.log); \
+	if [ $$status -ne 1 ] || [ "$$found" -ne 5 ]; then \
+		echo "FAIL reset_arcs_missing: exit $$status, $$found of 5 missing arcs found"; exit 1; \
+	fi; \
+	echo "PASS reset_arcs_missing: the check fails on the copy without rst_n arcs, 5 of 5"
+
 utilization: $(VIEWS)/$(DESIGN).gds
 	FLOORPLAN_DEF=$(BUILD)/floorplan.def CHECK_DEF=$(VIEWS)/$(DESIGN).def $(PNR) scripts/utilization.tcl
 

@@ -22,11 +22,15 @@ foreach lib [concat $env($libraries) $env(MACRO_LIBS)] {
 }
 read_def $env(BOUND_DEF)
 set ::clock_tree_built 1
-read_sdc constraints/zblend_func.sdc
+set sdc constraints/zblend_func.sdc
+if {[info exists env(BOUND_SDC)]} {
+    set sdc $env(BOUND_SDC)
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $env(BOUND_SPEF)
 set_cmd_units -time ps -capacitance fF
-puts "bound paths: $env(BOUND_DEF) at [string toupper $corner] in func"
+puts "bound paths: $env(BOUND_DEF) at [string toupper $corner] in func, $sdc"
 
 # Report the worst path of each kind
 # Setup and recovery are read at SS, hold and removal at FF.
@@ -56,6 +60,41 @@ foreach {name options} $kinds {
         set failed 1
     }
 }
+# Check the falls of the outputs that a synchronized reset gates
+# A reset pin's assertion reaches these through its synchronizer's clear arc
+# within the cycle, so the constraints must trace that arc and bound the path.
+# Setup is read at SS; the paths carry no hold check.
+if {$delay eq "max"} {
+    if {!$::sta_preset_clear_arcs_enabled} {
+        puts "FAIL bound paths: the constraints leave the synchronizers' clear arcs untraced"
+        set failed 1
+    }
+    set gated {rst_n {pix_in_tready mv_tready ref_tready win_valid pix_out_valid} presetn {s_pready}}
+    foreach {reset outputs} $gated {
+        foreach output $outputs {
+            set ends [find_timing_paths -from [get_ports $reset] -to [get_ports $output] -path_delay max -unconstrained]
+            if {![llength $ends]} {
+                puts "FAIL bound paths: no path from $reset to $output"
+                set failed 1
+                continue
+            }
+            set end [lindex $ends 0]
+            set slack [get_property $end slack]
+            set arrival [get_property [lindex [get_property $end points] end] arrival]
+            if {$slack > 1e6} {
+                puts [format "FAIL bound paths: %s to %s is unbounded, %.1f ps" $reset $output $arrival]
+                set failed 1
+                continue
+            }
+            puts [format "bound paths: %-22s setup slack %+.1f ps, %s to %s in %.1f ps" "reset fall" $slack \
+                $reset $output $arrival]
+            if {$slack < 0} {
+                set failed 1
+            }
+        }
+    }
+}
+
 # Check that only the reset ports reach the asynchronous pins
 # The synchronizers' flops are the only ones with asynchronous pins, and the
 # ports reach them under the bounds above, so no recovery or removal check
