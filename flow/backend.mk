@@ -171,21 +171,27 @@ bound_paths:
 			$(PNR) scripts/bound_paths.tcl | grep "bound paths" || exit 1; \
 	done
 
-# Run the SS bound check on a copy of the func constraints without rst_n's
-# bound on its assertion, and expect it to find the five core outputs unbounded
+# Run the SS bound check on two copies of the func constraints and expect it
+# to fail on each of the six reset-gated outputs: one leaves the clear arcs
+# untraced, as release 1.6 did, and one adds a false path from both resets
 .PHONY: bound_paths_unbounded
 bound_paths_unbounded:
 	@mkdir -p $(BUILD)/bound_paths
-	grep -v '^set_max_delay 1600 -ignore_clock_latency -from \[get_ports rst_n\]$$' constraints/$(DESIGN)_func.sdc \
+	grep -v '^set ::sta_preset_clear_arcs_enabled 1$$' constraints/$(DESIGN)_func.sdc > $(BUILD)/bound_paths/untraced.sdc
+	{ cat constraints/$(DESIGN)_func.sdc; echo 'set_false_path -from [get_ports {rst_n presetn}]'; } \
 		> $(BUILD)/bound_paths/unbounded.sdc
-	@status=0; BOUND_CORNER=ss BOUND_DEF=$(SIGNOFF_BLOCK)/layout/final.def BOUND_SPEF=$(SIGNOFF_BLOCK)/parasitics/SS.spef \
-		BOUND_SDC=$(BUILD)/bound_paths/unbounded.sdc $(PNR) scripts/bound_paths.tcl > $(BUILD)/bound_paths/unbounded.log || status=$$?; \
-	grep "bound paths" $(BUILD)/bound_paths/unbounded.log; \
-	found=$$(grep -c '^FAIL bound paths: rst_n to .* is unbounded' $(BUILD)/bound_paths/unbounded.log); \
-	if [ $$status -eq 0 ] || [ "$$found" -ne 5 ]; then \
-		echo "FAIL bound_paths_unbounded: exit $$status, $$found of 5 outputs found unbounded"; exit 1; \
-	fi; \
-	echo "PASS bound_paths_unbounded: the check fails on the unbounded copy, 5 of 5 outputs"
+	@for copy in untraced unbounded; do \
+		name=$$copy; status=0; \
+		BOUND_CORNER=ss BOUND_DEF=$(SIGNOFF_BLOCK)/layout/final.def BOUND_SPEF=$(SIGNOFF_BLOCK)/parasitics/SS.spef \
+			BOUND_SDC=$(BUILD)/bound_paths/$$name.sdc $(PNR) scripts/bound_paths.tcl > $(BUILD)/bound_paths/$$name.log || status=$$?; \
+		grep "bound paths" $(BUILD)/bound_paths/$$name.log; \
+		found=$$(grep -c '^FAIL bound paths: no bounded path from' $(BUILD)/bound_paths/$$name.log); \
+		if [ $$status -eq 0 ] || [ "$$found" -ne 6 ]; then \
+			echo "FAIL bound_paths_unbounded: $$name copy, exit $$status, $$found of 6 outputs found"; exit 1; \
+		fi; \
+		echo "bound_paths_unbounded: the $$name copy fails on 6 of 6 outputs"; \
+	done; \
+	echo "PASS bound_paths_unbounded"
 
 # Reset arcs in the merged views, and a copy of the SS view without its
 # rst_n arcs, on which the check must fail

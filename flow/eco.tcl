@@ -82,6 +82,38 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Buffer the APB inputs at their pins
+# Repair leaves one buffer on a port net, often far from the pin, and the
+# timing model takes the wire ahead of it as a lumped pin load. On the s_pprot
+# feedthroughs the models then read the path 10 ps longer than the block. The
+# pclk inputs have slack to spare, so each whose nearest load lies more than
+# 20 um from the pin gets a buffer there.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set apb_buffered 0
+foreach port [get_ports {psel s_paddr[*] s_pprot[*] s_penable s_pwrite s_pwdata[*] s_pstrb[*] n_prdata[*] n_pready n_pslverr}] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set nearest 1e9
+    foreach iterm [$net getITerms] {
+        set cell [[$iterm getInst] getBBox]
+        set distance [expr {abs(([$cell xMin] + [$cell xMax]) / 2.0 / $dbu - $x) + abs(([$cell yMin] + [$cell yMax]) / 2.0 / $dbu - $y)}]
+        set nearest [expr {min($nearest, $distance)}]
+    }
+    if {$nearest <= 20.0} {
+        continue
+    }
+    set x [expr {min(max($x, [$die xMin] / double($dbu) + 2.0), [$die xMax] / double($dbu) - 2.0)}]
+    set y [expr {min(max($y, [$die yMin] / double($dbu) + 2.0), [$die yMax] / double($dbu) - 2.0)}]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R -location [list $x $y] \
+        -buffer_name eco_apb_$apb_buffered -net_name eco_apb_net_$apb_buffered
+    incr apb_buffered
+}
+puts "eco: $apb_buffered APB inputs buffered at their pins"
+
 # Legalize with the unchanged cells locked
 # Only new and resized cells then move, and the wires around the rest hold.
 set locked {}

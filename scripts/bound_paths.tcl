@@ -74,19 +74,20 @@ if {$delay eq "max"} {
         foreach output $outputs {
             set ends [find_timing_paths -from [get_ports $reset] -to [get_ports $output] -path_delay max -unconstrained]
             if {![llength $ends]} {
-                puts "FAIL bound paths: no path from $reset to $output"
+                puts "FAIL bound paths: no bounded path from $reset to $output, untraced or false"
                 set failed 1
                 continue
             }
             set end [lindex $ends 0]
             set slack [get_property $end slack]
-            set arrival [get_property [lindex [get_property $end points] end] arrival]
+            set points [get_property $end points]
+            set arrival [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
             if {$slack > 1e6} {
                 puts [format "FAIL bound paths: %s to %s is unbounded, %.1f ps" $reset $output $arrival]
                 set failed 1
                 continue
             }
-            puts [format "bound paths: %-22s setup slack %+.1f ps, %s to %s in %.1f ps" "reset fall" $slack \
+            puts [format "bound paths: %-22s setup slack %+.1f ps, %s to %s, %.1f ps from the pin" "reset fall" $slack \
                 $reset $output $arrival]
             if {$slack < 0} {
                 set failed 1

@@ -62,9 +62,9 @@ proc worst_slack_of {args} {
     }
     return $worst
 }
-# The resets are asynchronous and bounded by set_max_delay alone, which a
-# Liberty model cannot carry, so the parent constrains them itself and they
-# are not compared.
+# The resets' own bounds are set_max_delay, which a Liberty model cannot
+# carry, so the parent constrains them itself and they are not compared.
+# Their falls at the outputs that they gate are arcs of the model, and are.
 set skipped {clk pclk rst_n presetn}
 set figures {}
 foreach port [get_ports *] {
@@ -79,6 +79,11 @@ foreach port [get_ports *] {
     } else {
         dict set figures "$name clock_to_output_late" [worst_slack_of -to $port -path_delay max]
         dict set figures "$name clock_to_output_early" [worst_slack_of -to $port -path_delay min]
+    }
+}
+foreach {reset outputs} {rst_n {pix_in_tready mv_tready ref_tready win_valid pix_out_valid} presetn {s_pready}} {
+    foreach output $outputs {
+        dict set figures "$reset to $output" [worst_slack_of -from [get_ports $reset] -to [get_ports $output] -path_delay max]
     }
 }
 
