@@ -225,9 +225,10 @@ Open:
   left to the random patterns. The scan capture patterns of `f082866` were
   run by `make scan_capture_faults` on both layouts, and by `make
   scan_capture` only in CI.
-- `make rtl_equiv` proves the 1.6 RTL equal to 1.5 at the outputs, with the
-  registers free. The proof that pairs the registers gave no answer on the
-  whole block.
+- `make rtl_equiv` proves the RTL in `rtl/` equal at the outputs to release
+  1.6 with the `window_requested` mend of `896d3c0`, with the registers
+  free. The proof that pairs the registers gave no answer on the whole
+  block.
 - Pair survivors 25 (`u_lo`'s `pix_open_after[4]` inverted), 28 (`u_hi`'s
   `ref_ready_after` run term at 0, the reference-stream form of block
   survivor 31) and 104 (`u_lo`'s `block_y` reset term `!rst_n` at 0,
@@ -299,7 +300,7 @@ simulation.
 | `make gate_open` | every clock gate held to its open condition on the bench, and three planted faults caught |
 | `make hold_dead hold_equiv hold_equiv_rest` | the dropped hold branches shown dead on the 1.3 RTL, and the 1.3 and 1.4 RTL compared, each taken from its release commit |
 | `make bypass_equiv` | the 1.4 RTL and the bypass commit proved equal with both test pins at 0 |
-| `make rtl_equiv rtl_equiv_fault` | the 1.5 RTL and the RTL in `rtl/` proved equal with both test pins at 0, and a copy with one inverted term refused |
+| `make rtl_equiv rtl_equiv_unmended rtl_equiv_fault` | the RTL in `rtl/` proved equal to the 1.6 RTL with the `window_requested` mend, with both test pins at 0, and refused against 1.6 without the mend and on a copy with one inverted term |
 | `make bench_cases` | each bench case of 1.5 passing on the RTL and failing on the RTL it was written for |
 | `make stage_paths STAGE=place` | a stage's endpoints below 0 and +30 ps at SS in `func`, by unit and path group, and its ten worst paths |
 | `make port_paths PORT_STAGE=place` | every endpoint of the stream ports and `win_ready` at SS in `func`, the worst per port |
