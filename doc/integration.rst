@@ -1,8 +1,8 @@
 Integration
 ===========
 
-``zblend`` is delivered as an ASAP7 hard macro of 267.84 by 135.00 um
-(36,158 um2). You place it twice, one instance above the other, and each
+``zblend`` is delivered as an ASAP7 hard macro of 267.84 by 134.976 um
+(36,151.97 um2). You place it twice, one instance above the other, and each
 takes one half of the frame. ``zblend_pair`` is that placement as the
 project builds and signs it off, and it is built from the hand-off folder
 alone, so you can copy its arrangement directly. Ports and registers are
@@ -77,10 +77,11 @@ cell:
 - The cell's area is the outline's.
 
 ``make liberty_agree`` compares each model with the routed block at its
-corner in each of the three modes: 862 figures a corner and mode (setup and hold of every
-input, early and late clock-to-output of every output), none more than 10 ps
-apart. The resets are left out, since they are bounded by ``set_max_delay``,
-which a model cannot carry.
+corner in each of the three modes: 868 figures a corner and mode (setup and
+hold of every input, early and late clock-to-output of every output, and the
+falls of the six outputs that the resets gate), none more than 10 ps apart.
+The resets' own bounds are left out, since a model cannot carry
+``set_max_delay``.
 
 Placement and abutment
 ----------------------
@@ -88,24 +89,27 @@ Placement and abutment
 Place the lower instance (``u_lo``) and the upper instance (``u_hi``) both
 at R0, at the same x, with ``u_hi``'s south edge on ``u_lo``'s north edge.
 The pair's placement grid puts ``u_lo`` at (5.184, 5.184) um and ``u_hi`` at
-(5.184, 140.184) um. Every south pin has its north twin at the same x offset
-and on M5, so the lower instance's north pins land on the upper instance's
-south pins. The pair draws each of these 98 connections as an M5 wire on the
+(5.184, 140.160) um. The block's height, 134.976 um, is a whole number of
+M4 and M6 pitches. So when ``u_lo`` sits on your M4 and M6 track grid, as it
+does in the pair, the west and east pins of both instances lie on your
+tracks, and buses run straight into either. Every south pin has its north
+twin at the same x offset and on M5, so the lower instance's north pins land
+on the upper instance's south pins. The pair draws each of these 98 connections as an M5 wire on the
 two pin shapes, so that extraction sees them. It adds no metal outside the
 pins.
 
-Pins, from ``zblend.pins`` (offsets from the middle of the west and east
+Pins, from ``zblend.pins`` (offsets from the south end of the west and east
 edges, or from the east end of the south and north edges):
 
 ============  ======  ==========  ======  =====================================
 edge          layers  first pin   pitch   ports
 ============  ======  ==========  ======  =====================================
-west          M4, M6  -27.0 um    0.192   ``clk rst_n pclk presetn psel``
-west          M4, M6  -25.0 um    0.192   window request
-west          M4, M6  -18.5 um    0.192   motion stream
-west          M4, M6  -11.0 um    0.192   reference stream
-west          M4, M6  +15.5 um    0.192   pixel input
-east          M4, M6  +15.5 um    0.192   pixel output, twins of the input
+west          M4, M6  40.5 um     0.192   ``clk rst_n pclk presetn psel``
+west          M4, M6  42.5 um     0.192   window request
+west          M4, M6  49.0 um     0.192   motion stream
+west          M4, M6  56.5 um     0.192   reference stream
+west          M4, M6  83.0 um     0.192   pixel input
+east          M4, M6  83.0 um     0.192   pixel output, twins of the input
 south, north  M5      -38.0 um    0.288   APB request
 south, north  M5      -22.0 um    0.288   APB response
 south, north  M5      -11.0 um    0.288   frame sync, test pins, scan
@@ -252,9 +256,27 @@ clock that sees the pin high, and in test mode from the first. An APB
 transfer may start at any time: one whose setup phase ends at the first
 ``pclk`` edge that sees ``presetn`` high ends at the fourth edge with one
 wait state, and at the third edge with none in test mode. The specification
-("Resets") gives every case. The five outputs that are gated by the core
-reset (the three ``tready`` outputs, ``win_valid`` and ``pix_out_valid``) are
-low from the assertion of ``rst_n``.
+("Resets") gives every case.
+
+Six outputs fall asynchronously when their reset is asserted: the three
+``tready`` outputs, ``win_valid`` and ``pix_out_valid`` with ``rst_n``, and
+``s_pready`` with ``presetn``. The pin clears its synchronizer at once, and
+the synchronized reset gates these outputs, so they go low from the
+assertion on, whatever the clock does. In ``func`` at SS they fall 322.5 to
+343.1 ps after ``rst_n`` falls at the pin, and ``s_pready`` 842.3 ps after
+``presetn`` (``make bound_paths``). The Liberty views carry these arcs,
+under ``!s_test_mode`` for ``func``, so your timer sees them. The block
+bounds everything that the assertion of ``rst_n`` reaches to two ``clk``
+periods with the output delays counted (1,600 ps at 800 ps, 1,818 ps at
+909 ps), since the reset is held low for at least two cycles.
+
+A receiver that is reset with the block needs nothing more. A receiver that
+is not, such as the stripe merger on ``pix_out_valid``, would see the fall
+at any point of its cycle. Give it the same reset, or assert ``rst_n`` from
+a register on ``clk`` and time the path from that register through the
+view's arc into the receiver within one ``clk`` period, of which the block
+takes up to 343.1 ps at SS from its pin. The same holds for ``s_pready``,
+``presetn`` and the APB bridge on ``pclk``.
 
 The read DMA, the motion source and the upstream stage must share the core
 reset ``rst_n`` with the block. After a core reset the block drops the beats

@@ -798,10 +798,15 @@ total                                       17,904
 core at 53%            17,904 / 0.53        33,781
 =====================  ===================  ==========
 
-From release 1.4 the outline is held at release 1.0's 267.84 x 135.00 um
-(492 rows), whatever the cell area, so that the parent integrates every
-release without edits, and 53% becomes the most that the floorplan may
-start at.
+From release 1.4 the core is held at release 1.0's 492 rows, whatever the
+cell area, so that the parent integrates every release without edits, and
+53% becomes the most that the floorplan may start at. From release 1.7 the
+outline is 267.84 x 134.976 um (36,151.97 um2). Instances are stacked north
+over south, so the height must be a whole number of M4 pitches (0.048 um)
+and M6 pitches (0.064 um), or the upper instance's west and east pins fall
+between the parent's tracks. 134.976 um is 703 times 0.192 um, the common
+multiple of both. It is release 1.0's 135.00 um less 0.024 um of the top
+margin, so the rows, macros, supply straps and pins stay where they were.
 
 Utilization counts cells and macros over the core. With a 2:1 outline,
 2h x h = 33,800 um2 gives h = 130 um, so the core is about 260 um wide and
