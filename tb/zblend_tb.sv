@@ -1911,6 +1911,162 @@ module zblend_tb;
     await_frame(frame);
   endtask
 
+  // Window request in the edge of an abort
+  // Note the edges at which win_valid and ref_tvalid rise while the watch is on
+  bit     request_watch = 0;
+  longint request_rise = -1;
+  longint last_rise = -1;
+  longint beat_rise = -1;
+  bit     win_valid_before = 0;
+  bit     ref_tvalid_before = 0;
+
+  always @(negedge clk) begin
+    if (request_watch) begin
+      if (win_valid && !win_valid_before) begin
+        last_rise = agent.cycle;
+        if (request_rise < 0)
+          request_rise = agent.cycle;
+      end
+      if (ref_tvalid && !ref_tvalid_before && beat_rise < 0)
+        beat_rise = agent.cycle;
+    end
+    win_valid_before = win_valid;
+    ref_tvalid_before = ref_tvalid;
+  end
+
+  // End a 3 by 1 blend frame with a motion length error on beat k of tile 0's field, for k from
+  // 1 to 6, and check the next frame bit-exact. The DMA takes every request at once and offers
+  // beat 0 in the cycle after, and the motion source keeps mv_tvalid high, so that tile 0's
+  // request is issued in the edge of the error for one k. A request issued in that edge is in
+  // flight, and its window must be dropped up to the next frame's marker. The case fails if no
+  // k reaches that edge, so that a change of timing cannot pass it unseen.
+  task automatic abort_request();
+    zb_regs   set;
+    zb_expect frame;
+    zb_expect next_frame;
+    int       coincidences;
+    int       saved[5];
+    case_begin("abort_request");
+    saved = '{agent.pix_stall, agent.mv_stall, agent.ref_stall, agent.win_stall, agent.fill_latency};
+    agent.pix_stall = 0;
+    agent.mv_stall = 0;
+    agent.ref_stall = 0;
+    agent.win_stall = 0;
+    agent.fill_latency = 0;
+    coincidences = 0;
+
+    // Start from a clean blend frame
+    set = random_set(3, 1, 0);
+    wait_not_pending();
+    load_set(set);
+    commit();
+    frame = frame_for(set);
+    begin_frame(frame);
+    await_frame(frame);
+
+    for (int k = 1; k <= 6; k++) begin
+      int     round_errors;
+      longint error_edge;
+      longint limit;
+      round_errors = errors + agent.errors;
+
+      // Commit a new set and cut tile 0's field after beat k
+      set = random_set(3, 1, 0);
+      wait_not_pending();
+      load_set(set);
+      commit();
+      frame = frame_for(set);
+      frame.may_cut = 1;
+      frame.mv.beats = frame.mv.beats[0 : k];
+      frame.mv.gate = frame.mv.gate[0 : k];
+      frame.mv.beats[k][128] = 1;
+      request_rise = -1;
+      last_rise = -1;
+      beat_rise = -1;
+      request_watch = 1;
+      $display("[%0t] frame %0d: mv_tlast on beat %0d of tile 0's field", $time,
+               agent.frames.size(), k);
+      begin_frame(frame);
+
+      // Wait for the streams to drop the ended frame's beats and windows
+      limit = agent.cycle + frame.pixels() + 4 * WINDOW_BEATS + 4000;
+      while (agent.cycle < limit &&
+             !(frame.pix.done() && frame.mv.done() && agent.ref_jobs.size() == 0))
+        @(posedge clk);
+      repeat (300) @(posedge clk);
+      request_watch = 0;
+      if (!frame.mv.done())
+        fail($sformatf("frame %0d: %0d of %0d field beats taken", frame.id, frame.mv.sent,
+                       k + 1));
+      if (!frame.pix.done())
+        fail($sformatf("frame %0d: %0d of %0d pixels taken after the error", frame.id,
+                       frame.pix.sent, frame.pixels()));
+      if (agent.ref_jobs.size() != 0)
+        fail($sformatf("frame %0d: %0d windows of the ended frame not taken, %0d beats sent (ref_tvalid %0b ref_tready %0b ref_tuser %0b)",
+                       frame.id, agent.ref_jobs.size(), agent.ref_jobs[0].sent, ref_tvalid,
+                       ref_tready, ref_tuser));
+      if (frame.n_out != 0)
+        fail($sformatf("frame %0d: %0d pixels came out, expected none", frame.id, frame.n_out));
+      frame.closed = 1;
+
+      // Place tile 0's request against the edge of the error
+      error_edge = (frame.mv.accept_cycle.size() > k) ? frame.mv.accept_cycle[k] : -1;
+      if (request_rise < 0)
+        $display("[%0t] beat %0d: error at edge %0d, no window requested", $time, k,
+                 error_edge);
+      else begin
+        $display("[%0t] beat %0d: error at edge %0d, tile 0's request at edge %0d, %0d requested in the frame",
+                 $time, k, error_edge, request_rise, frame.n_win);
+        if (request_rise == error_edge) begin
+          coincidences++;
+          $display("[%0t] beat %0d: tile 0's request rose in the edge of the error", $time, k);
+        end
+        if (last_rise > error_edge)
+          fail($sformatf("frame %0d: a window was requested at edge %0d, after the error at edge %0d",
+                         frame.id, last_rise, error_edge));
+        if (beat_rise != request_rise + 1)
+          fail($sformatf("frame %0d: the DMA offered beat 0 at edge %0d, expected %0d", frame.id,
+                         beat_rise, request_rise + 1));
+      end
+
+      error_expected[ERR_MV_LEN] = 1;
+      check_errors(error_expected);
+      clear_errors(error_expected);
+
+      // Check the next frame, on a set of its own
+      set = random_set(3, 1, 0);
+      wait_not_pending();
+      load_set(set);
+      commit();
+      next_frame = frame_for(set);
+      begin_frame(next_frame);
+      await_frame(next_frame);
+
+      // Bring the sources and the block back in step after a miss
+      if (errors + agent.errors != round_errors) begin
+        $display("[%0t] beat %0d: errors in this round, resetting the core", $time, k);
+        core_reset(4);
+        next_frame.closed = 1;
+        error_expected = 0;
+        wait_not_pending();
+        clear_errors(5'b11111);
+        frame = frame_for(set);
+        begin_frame(frame);
+        await_frame(frame);
+      end
+    end
+
+    if (coincidences == 0)
+      fail("no error ended its frame in the edge of tile 0's request");
+    $display("[%0t] %0d of 6 errors met tile 0's request in their edge", $time, coincidences);
+    agent.pix_stall = saved[0];
+    agent.mv_stall = saved[1];
+    agent.ref_stall = saved[2];
+    agent.win_stall = saved[3];
+    agent.fill_latency = saved[4];
+    case_end();
+  endtask
+
   // Recovery when one stream has passed the marker and the others have not, and s_fsync
   // inside a frame
   task automatic test_recovery();
@@ -2843,6 +2999,15 @@ module zblend_tb;
     -> test_register_reset_end;
   end
 
+  event abort_request_start;
+  event abort_request_end;
+
+  initial forever begin
+    @(abort_request_start);
+    abort_request();
+    -> abort_request_end;
+  end
+
   event fsync_level_start;
   event fsync_level_end;
   bit   fsync_level_mode;
@@ -2920,6 +3085,10 @@ module zblend_tb;
         "r51": begin
           -> test_register_reset_start;
           @(test_register_reset_end);
+        end
+        "abort_request": begin
+          -> abort_request_start;
+          @(abort_request_end);
         end
         "r56": begin
           fsync_level_mode = 0;
