@@ -7,6 +7,7 @@ out=${BENCH_CASES_OUT:-build/tests/bench_cases}
 jobs=${BENCH_CASES_JOBS:-4}
 release14=c7e1249
 fsync_edge=7bb2b48~1
+release16=fe1dc06
 only=${BENCH_CASES_ONLY:-}
 rm -rf "$out"
 mkdir -p "$out"
@@ -25,8 +26,10 @@ if [[ ${#block_rtl[@]} -eq 0 || ${#pair_rtl[@]} -eq 0 ]]; then
 fi
 
 # Make the copies
-# release14 is the RTL of release 1.4 and fsync_edge the RTL before the frame
-# sync edge register was reset to 1, each from its own commit. The others are
+# release14 is the RTL of release 1.4, fsync_edge the RTL before the frame
+# sync edge register was reset to 1 and release16 the RTL of release 1.6,
+# whose reference stream keeps a window requested in the edge of an abort,
+# each from its own commit. The others are
 # the RTL with one edit: the output stage of release 1.2 (eco/output_reset.patch
 # taken back out), a second frame sync during the reload after a core reset
 # held as an error, the test register kept through the core reset, the bypass
@@ -52,6 +55,9 @@ make_copy() {
             ;;
         fsync_edge)
             git archive "$fsync_edge" rtl | tar -x -C "$out/$name" || return 1
+            ;;
+        release16)
+            git archive "$release16" rtl | tar -x -C "$out/$name" || return 1
             ;;
         *)
             cp "${pair_rtl[@]}" "$out/$name/rtl/" || return 1
@@ -137,6 +143,7 @@ cases=(
     "rtl|pair|centre_rows|pass"
     "rtl|block|r56|pass"
     "rtl|pair|r56|pass"
+    "rtl|block|abort_request|pass"
     "release14|block|n1|fail"
     "release14|block|r52|fail"
     "release14|block|n2|fail"
@@ -148,6 +155,7 @@ cases=(
     "centre_row_y22|pair|centre_rows|fail"
     "fsync_edge|block|r56|fail"
     "fsync_edge|pair|r56|fail"
+    "release16|block|abort_request|fail"
 )
 
 # Keep the cases named in BENCH_CASES_ONLY, separated by commas
