@@ -70,7 +70,7 @@
       "+test=dr5,r52 +hold_in_reset",
       "+test=dr6,n2 +hold_in_reset",
       "+test=sof +hold_in_reset",
-      "+test=recovery +hold_in_reset",
+      "+test=recovery,abort_request +hold_in_reset",
       "+test=bypass,n1 +hold_in_reset",
       "+test=edges +hold_in_reset"
     ]
