@@ -276,12 +276,13 @@ proc undo_failures {batch flavour} {
 }
 
 # Set the bounds of each check
-# Setup keeps 2 ps above the 30 ps bound, because sign-off extracts afresh
-# and timed a swapped block 0.8 ps worse than the flow's SPEF. A bound never
+# Setup keeps 7 ps above the 30 ps target, because sign-off extracts and
+# times afresh, and read the swapped 1.7 block 3.7 ps worse than the flow
+# did (a crossbar path with a 58-load net, 6.5 ps worse). A bound never
 # exceeds the slack found before the swap, so a miss that the swap did not
 # cause is neither chased nor made worse. The electrical misses already
 # present are left alone for the same reason.
-set setup_bound 32.0
+set setup_bound 37.0
 set hold_bound 10.0
 set bounds {}
 set electrical_before {}
