@@ -1496,9 +1496,10 @@ stage swaps cells to the next higher threshold voltage (SLVT to LVT, LVT to
 RVT) in batches by setup slack. A swap changes only the master, since the
 three flavours of an ASAP7 cell share footprint and pins, so no wire moves.
 After each batch the stage times both modes and undoes the swaps around any
-path below +32 ps of setup at SS or +10 ps of hold at FF. The 2 ps above the
+path below +37 ps of setup at SS or +10 ps of hold at FF. The 7 ps above the
 30 ps that this flow keeps for crosstalk cover the difference between its
-extraction and sign-off's.
+own extraction and timing and sign-off's, which reached 6.5 ps on one path
+of release 1.7.
 
 The clock tree's cells, the clock gates, the tie cells and the spares keep
 their flavour. So do the cells on the paths between the ports and their
