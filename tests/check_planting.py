@@ -132,6 +132,35 @@ def endpoint_net(netlist, endpoint):
     return bit_nets(netlist.instances[name][1])[(pin, index)]
 
 
+def feeds_like(good, planted, original, copy, changes, added):
+    """Whether a good cell's outputs feed what the copy's outputs feed
+
+    A moved observer must have read the good output, and an added cell that
+    reads the copy must have a good cell of its type on the same pin, with
+    the same nets on every input that the planting left alone.
+    """
+    good_outputs = bit_nets(good.instances[original][1])
+    for slot, net in bit_nets(planted.instances[copy][1]).items():
+        if slot[0] not in OUTPUT_PINS:
+            continue
+        good_net = good_outputs[slot]
+        for reader, pin, index in planted.loads.get(net, []):
+            if (reader, pin, index) in changes:
+                if changes[(reader, pin, index)][0] != good_net:
+                    return False
+            elif reader in added:
+                cell, pins = planted.instances[reader]
+                kept = {input_slot: input_net for input_slot, input_net in bit_nets(pins).items()
+                        if input_slot[0] not in OUTPUT_PINS and not re.fullmatch(r"1'b[01]", input_net)
+                        and (input_net in good.drivers or input_net in good.loads)}
+                if not any((load_pin, load_index) == (pin, index) and good.instances[load][0] == cell
+                           and all(bit_nets(good.instances[load][1]).get(input_slot) == input_net
+                                   for input_slot, input_net in kept.items())
+                           for load, load_pin, load_index in good.loads.get(good_net, [])):
+                    return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("good")
@@ -267,6 +296,16 @@ def main():
                 if not candidates:
                     faults.append(f"added cell {name} copies no cell of the good netlist")
                     continue
+
+                # Pick among twins by what the copy drives
+                # Repair clones (rebuffer*) share the input nets of the cell
+                # they were split from, so inputs alone do not say which one
+                # was copied. Take the twin whose output feeds the observers
+                # and the cell types that read the copy, and keep the first
+                # when none does.
+                if len(candidates) > 1:
+                    fitting = [load for load in candidates if feeds_like(good, planted, load, name, changes, added)]
+                    candidates = fitting or candidates
                 original = candidates[0]
                 if all(net == bit_nets(good.instances[original][1])[slot] for slot, net in inputs.items()):
                     faults.append(f"added cell {name} copies {original} with no input changed")
