@@ -37,7 +37,8 @@ file                    contents
 ``zblend.pins``         side, layer, offset and order of every pin
 ======================  ========================================================
 
-Release 1.6 is signed off as the 1.25 GHz grade, with ``clk`` at 800 ps.
+Release 1.7, like 1.6, is signed off as the 1.25 GHz grade, with ``clk`` at
+800 ps.
 A 1.1 GHz parent (909 ps) can take its GDS, LEF, Liberty views, netlist and
 SPEF as they are. The port budgets are absolute and hold does not depend on
 the period, so a block that passes at 800 ps also passes at 909 ps. Every
@@ -48,9 +49,9 @@ against their 562 ps output delay at 909 ps. ``pclk`` paths and the
 are the grade's, and where a figure in these notes derives from the ``clk``
 period, it is given at both periods. If you time the block at 909 ps from
 its own constraints, set the ``clk`` period, the output delay of
-``n_fsync`` and ``n_scan_out[5:0]``, the ``rst_n`` bound and the bounds on
-the ``clk`` and ``pclk`` crossings to their 1.1 GHz figures (909, 562, 779
-and 909 ps).
+``n_fsync`` and ``n_scan_out[5:0]``, the two ``rst_n`` bounds and the bounds
+on the ``clk`` and ``pclk`` crossings to their 1.1 GHz figures (909, 562,
+779 and 1,818, and 909 ps).
 
 The kit's extraction rules have one RC corner, so the three SPEF files hold
 the same extraction. Each Liberty model was written in a session with its
@@ -69,9 +70,9 @@ cell:
   so that constants reach through the block.
 - Each clock's minimum period is ``func``'s, without a condition, because
   timers check a minimum period whatever its condition. For ``clk`` it is
-  768.0 ps at SS, 579.7 ps at TT and 497.6 ps at FF in the release 1.6 run
-  on ``a6c69ee`` (876.9 ps at SS in release 1.5), so a 1.25 GHz and a
-  1.1 GHz parent both meet it.
+  763.0 ps at SS, 588.3 ps at TT and 509.6 ps at FF in the release 1.7
+  run (768.0 ps at SS in release 1.6), so a 1.25 GHz and a 1.1 GHz parent
+  both meet it.
   ``shift`` and ``capture`` run at 10 ns, far above their own minimum of
   about 1.6 ns at SS, which the bypass paths set.
 - The cell's area is the outline's.
@@ -141,9 +142,9 @@ Feed them from M7 as the pair does:
 - The feed points are the M7 straps themselves, along their whole length.
   Your M8 must reach every M7 strap of the pair.
 
-Each block draws 79.6 mW in the signed-off workload at 800 ps, 114 mA a
-rail at 0.7 V, and the pair 159.2 mW (227 mA a rail), in the release 1.6 run
-on ``a6c69ee`` and ``fe1dc06``. At 909 ps the block's dynamic power and the
+Each block draws 79.7 mW in the signed-off workload at 800 ps, 114 mA a
+rail at 0.7 V, and the pair 159.6 mW (228 mA a rail), in the release 1.7
+run. At 909 ps the block's dynamic power and the
 SRAM figures scale down with the clock rate. The specification allows 3% of
 the supply a rail over both levels:
 
@@ -155,7 +156,7 @@ VSS    1.85%       0.95%       2.80%
 =====  ==========  ==========  ======
 
 ``make ir_sum`` adds the two levels' figures from their sign-off reports and
-fails above 3%. The SRAMs have no power model, so their share of the 79.6 mW
+fails above 3%. The SRAMs have no power model, so their share of the 79.7 mW
 (58.8 mW, with the macro figures of 2.85 and 0.46 mW scaled to 800 ps),
 and with it both drops, are estimates.
 
@@ -172,15 +173,15 @@ port          ``func``                    ``shift``     notes
 A 1.1 GHz parent runs ``clk`` at 909 ps in ``func`` with the same views.
 
 Insertion delay and skew of the block's own trees, over every register,
-gated or not, from ``make clock_report`` in the release 1.6 run on
-``a6c69ee`` (the same in all three modes):
+gated or not, from ``make clock_report`` in the release 1.7 run (the same
+in all three modes):
 
 =======  ==================  ==========  ===================  ==========
 corner   ``clk`` insertion   skew        ``pclk`` insertion   skew
 =======  ==================  ==========  ===================  ==========
-SS       314.7 ps            48.6 ps     261.3 ps             14.0 ps
-TT       239.5 ps            40.5 ps     199.3 ps             11.4 ps
-FF       198.7 ps            36.8 ps     165.2 ps             11.3 ps
+SS       306.1 ps            46.5 ps     258.0 ps             22.5 ps
+TT       233.9 ps            37.1 ps     196.3 ps             14.8 ps
+FF       194.4 ps            32.1 ps     162.3 ps             11.0 ps
 =======  ==================  ==========  ===================  ==========
 
 The Liberty models carry this latency inside their arcs, so your tree
@@ -262,9 +263,9 @@ Six outputs fall asynchronously when their reset is asserted: the three
 ``tready`` outputs, ``win_valid`` and ``pix_out_valid`` with ``rst_n``, and
 ``s_pready`` with ``presetn``. The pin clears its synchronizer at once, and
 the synchronized reset gates these outputs, so they go low from the
-assertion on, whatever the clock does. In ``func`` at SS they fall 322.5 to
-343.1 ps after ``rst_n`` falls at the pin, and ``s_pready`` 842.3 ps after
-``presetn`` (``make bound_paths``). The Liberty views carry these arcs,
+assertion on, whatever the clock does. In ``func`` at SS they fall 319.3 to
+345.7 ps after ``rst_n`` falls at the pin, and ``s_pready`` 831.8 ps after
+``presetn`` (``make bound_paths`` in the release 1.7 run). The Liberty views carry these arcs,
 under ``!s_test_mode`` for ``func``, so your timer sees them. The block
 bounds everything that the assertion of ``rst_n`` reaches to two ``clk``
 periods with the output delays counted (1,600 ps at 800 ps, 1,818 ps at
@@ -275,7 +276,7 @@ is not, such as the stripe merger on ``pix_out_valid``, would see the fall
 at any point of its cycle. Give it the same reset, or assert ``rst_n`` from
 a register on ``clk`` and time the path from that register through the
 view's arc into the receiver within one ``clk`` period, of which the block
-takes up to 343.1 ps at SS from its pin. The same holds for ``s_pready``,
+takes up to 345.7 ps at SS from its pin. The same holds for ``s_pready``,
 ``presetn`` and the APB bridge on ``pclk``.
 
 The read DMA, the motion source and the upstream stage must share the core

@@ -2,19 +2,19 @@ name,figure,value
 zblend,bench_frame_gap_cycles,1023
 zblend,bench_latency_cycles,16
 zblend,bench_tile_cycles,2048
-zblend,cell_area_um2,7278.64
+zblend,cell_area_um2,7230.27
 zblend,core_area_um2,35292.9
-zblend,die_area_um2,36158.4
-zblend,excepted_endpoints,17434
-zblend,exceptions,31
-zblend,hold_slack_ns,0.013675
-zblend,max_delays_ns,11.47
+zblend,die_area_um2,36152
+zblend,excepted_endpoints,21292
+zblend,exceptions,30
+zblend,hold_slack_ns,0.014728
+zblend,max_delays_ns,13.07
 zblend,period_ns,0.8
-zblend,power_mw,79.5566
-zblend,setup_slack_ns,0.030812
-zblend,synth_cells,39501
-zblend,timed_endpoints,50752
-zblend,wire_length_um,527234
+zblend,power_mw,79.7311
+zblend,setup_slack_ns,0.034213
+zblend,synth_cells,37742
+zblend,timed_endpoints,50744
+zblend,wire_length_um,507213
 zblend_eco,bench_frame_gap_cycles,1023
 zblend_eco,bench_latency_cycles,16
 zblend_eco,bench_tile_cycles,2048
@@ -35,14 +35,14 @@ zblend_pair,bench_latency_cycles,16
 zblend_pair,bench_tile_cycles,2048
 zblend_pair,cell_area_um2,67.4471
 zblend_pair,core_area_um2,77699.5
-zblend_pair,die_area_um2,78000.6
-zblend_pair,excepted_endpoints,38
-zblend_pair,exceptions,12
-zblend_pair,hold_slack_ns,-0.252812
-zblend_pair,max_delays_ns,10.8
+zblend_pair,die_area_um2,77987.3
+zblend_pair,excepted_endpoints,70
+zblend_pair,exceptions,13
+zblend_pair,hold_slack_ns,-0.225727
+zblend_pair,max_delays_ns,12.4
 zblend_pair,period_ns,0.8
-zblend_pair,power_mw,159.208
-zblend_pair,setup_slack_ns,-0.216345
+zblend_pair,power_mw,159.556
+zblend_pair,setup_slack_ns,-0.198185
 zblend_pair,synth_cells,2
 zblend_pair,timed_endpoints,1384
-zblend_pair,wire_length_um,3960.56
+zblend_pair,wire_length_um,3965.74
