@@ -86,8 +86,9 @@ scans, reset, gates                    ``scan_shift``, ``scan_capture`` (0
                                        ``gate_row``, ``gate_open``,
                                        ``hold_dead``, ``bypass_equiv`` pass
 ``make macro_read_paths`` (after)      FAIL, a listed miss (below)
-CI, ``.ci/run``, clean clone of        13 of 13 steps passed in 1,202 s, on a
-``ac50a96``, empty HOME                machine shared with run 2
+CI, ``.ci/run``, clean clones,        13 of 13 steps passed: ``d7a2c63`` in
+empty HOME                             1,028 s on an otherwise idle machine,
+                                       ``ac50a96`` in 1,202 s beside run 2
 =====================================  ==========================================
 
 Reset falls
@@ -185,4 +186,5 @@ the failure. The release 1.6 netlist had no such path. It is listed open.
 
 Not run: the pair's ``--release`` sign-off (it is open on its ``tool:``
 row), ``make lef_compare`` as a make target (the script was run by hand on
-the two LEFs), and CI on the release commit itself.
+the two LEFs), and CI on ``8185a4c`` itself (it ran on ``d7a2c63``, whose
+later commits change documents alone).

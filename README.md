@@ -211,10 +211,9 @@ at 800 ps in `func`, `shift` and `capture` (SIGNOFF PASS, and SIGNOFF PASS
 with `--release`), and `zblend_pair` is open only on its `tool:` slack row,
 with the flat timing that stands in for it passing at 800 ps (`func` setup
 +37.0 ps at SS). Every target of the grade is met. CI (`.ci/run`) passed all
-13 steps with an empty HOME from a clean clone of `ac50a96` in 20.0 minutes,
-on a machine shared with the first 1.7 release run. The commits after
-`ac50a96` change the Vt swap's bound, the planting check and documents,
-which CI does not exercise apart from the planting check.
+13 steps with an empty HOME from a clean clone of `d7a2c63` in 17.1 minutes
+on an otherwise idle machine, and from a clean clone of `ac50a96` in 20.0
+minutes beside a release run.
 
 Closed in release 1.7:
 
