@@ -152,6 +152,11 @@ frames frame_full frame_max: bench_rtl
 gate_row:
 	bash scripts/bench_frames.sh $@
 
+# Timing figures of the documents, measured on the RTL at 800 and 909 ps
+.PHONY: doc_timing
+doc_timing:
+	bash scripts/doc_timing.sh
+
 # Hold every clock gate to its open condition on the block bench, and catch
 # three planted faults: valid[6] of the reference path held at 1, the tap
 # line's test pin tied, and the coefficient write decode held at 1
