@@ -254,10 +254,10 @@ period (800 or 909 ps) from your own mean arrival, as the pair does
 
 The logic behind a synchronizer is out of reset from the third edge of its
 clock that sees the pin high, and in test mode from the first. An APB
-transfer may start at any time: one whose setup phase ends at the first
-``pclk`` edge that sees ``presetn`` high ends at the fourth edge with one
-wait state, and at the third edge with none in test mode. The specification
-("Resets") gives every case.
+transfer may start at any time: one whose setup phase is the cycle after the
+first ``pclk`` edge that sees ``presetn`` high ends at the fourth edge with
+one wait state, and at the third edge with none in test mode. The
+specification ("Resets") gives every case.
 
 Six outputs fall asynchronously when their reset is asserted: the three
 ``tready`` outputs, ``win_valid`` and ``pix_out_valid`` with ``rst_n``, and
@@ -333,7 +333,11 @@ window of 80 by 48 luma pixels per tile. Its obligations are these:
 - It sets ``ref_tuser`` on the first beat of the window that was requested
   with ``win_sof``, and on no other beat.
 - It may present a window's first beat before the request, and the beat
-  waits on the port. If it sends the next frame's first window while the
+  waits on the port. If an error ends the frame before that request, the
+  block drops the beat while its stream drops beats, and otherwise takes it
+  as beat 0 of the next window that it requests, whatever position that
+  request names. A DMA that presents beats early is reset with the block
+  after an error. If it sends the next frame's first window while the
   block still expects beats of a requested window (a skipped request), the
   block ends the frame and keeps that first beat as beat 0 of the next
   frame's first window. The DMA must then send nothing more for the ended
@@ -341,10 +345,12 @@ window of 80 by 48 luma pixels per tile. Its obligations are these:
   alone. Anything else leaves the stream out of step until a core reset of
   the block and the DMA together.
 
-To sustain one pixel a clock, a window must be complete about 2,048 cycles
-after its request, so the DMA may take up to 1,568 cycles before its first
-beat. Each instance reads 7,680 bytes a tile, 3.8 GB/s at 8K60. A bypass
-frame requests no window.
+To sustain one pixel a clock, the DMA may take up to 1,564 cycles from the
+edge that takes a request to the edge that takes its beat 0, with the other
+beats on the edges that follow: the block then keeps 2,048 cycles a tile,
+and at 1,568 it takes 2,050 (``make doc_timing``, run 2026-12-25-f). Each
+instance reads 7,680 bytes a tile, 3.8 GB/s at 8K60. A bypass frame requests
+no window.
 
 Motion source
 -------------

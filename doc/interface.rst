@@ -60,7 +60,7 @@ north  ``n_paddr`` ...         out    --    pclk    the APB request, buffered
 north  ``n_prdata``            in     32    pclk    response of the instance above
 north  ``n_pready``            in     1     pclk    response of the instance above
 north  ``n_pslverr``           in     1     pclk    response of the instance above
-north  ``n_fsync``             out    1     clk     ``s_fsync`` registered
+north  ``n_fsync``             out    1     clk     ``s_fsync`` registered, also in a core reset
 north  ``n_scan_en``           out    1     --      ``s_scan_en`` buffered
 north  ``n_test_mode``         out    1     --      ``s_test_mode`` buffered
 north  ``n_scan_out``          out    8     both    scan chain outputs (6, 7 on pclk)
@@ -97,8 +97,8 @@ stable while ``win_valid`` is high and ``win_ready`` low. Between requests,
 the frame's tiles. At the start of every frame, a bypass frame included, the
 block forms tile 0's corner from the active set, and after each request is
 taken it forms the next tile's corner, so after the frame's last request the
-pins show the corner of the tile that would follow it. Before the first frame
-they are undefined.
+pins show the corner of tile (0, TILES_Y), the next one in the raster walk.
+Before the first frame they are undefined.
 
 Registers
 ---------
@@ -178,20 +178,27 @@ APB side starts a reset reload             of the same, stable set
                                            when this one ends; further ones merge
 ``s_fsync`` during the reload after a      kept, no error; the frame starts on the
 core reset (``need`` still 1)              reloaded set once the load and the
-                                           interpolation are done, 38 to 48
-                                           cycles after ``rst_n`` rises (a
-                                           three-cycle reset in ``func``, over 20
-                                           ``pclk`` phases in a run), at most 47
-                                           cycles after the frame sync; the
-                                           upstream stage sees the three
+                                           interpolation are done. With a three-cycle
+                                           reset in ``func`` and the frame sync two
+                                           to four cycles after ``rst_n`` rises, over
+                                           ``pclk`` phases, the set is loaded at the
+                                           26th to 38th ``clk`` edge that sees
+                                           ``rst_n`` high (23rd to 33rd at 909 ps),
+                                           and the frame starts, at the first edge
+                                           that puts tile 0's request on
+                                           ``win_valid``, at the 46th to 58th (43rd
+                                           to 53rd), at most 55 edges after the edge
+                                           that takes the frame sync (50 at 909 ps;
+                                           ``make doc_timing``, run 2026-12-25-f);
+                                           the upstream stage sees the three
                                            ``tready`` low and no window request
-                                           meanwhile, and the wait comes out of
-                                           the 118,831 cycles left over a frame
+                                           meanwhile, and the wait comes out of the
+                                           118,831 cycles left over a frame
 a second ``s_fsync`` during the same       replaces the first, no error, and the
 reload                                     frame starts once, as above; from the
-                                           edge that loads the set, a frame sync
-                                           during the interpolation sets
-                                           ERROR.FSYNC and is held
+                                           load edge above, a frame sync during
+                                           the interpolation sets ERROR.FSYNC and
+                                           is held
 ``s_fsync`` while ``presetn`` is held low  kept and replaced as above; no frame
 after a core reset                         starts while ``presetn`` is low, and the
                                            frame starts about 50 cycles after it

@@ -286,6 +286,12 @@ lower one. On an ``s_fsync`` that finds the core between frames, the core:
    a frame of one tile, none with ``CTRL.BYPASS`` set) and opens the three
    input streams.
 
+A frame that requests windows starts at the first edge that puts tile 0's
+request on ``win_valid``. A frame sync that finds the core between frames,
+outside the reload after a core reset, starts its frame by the 22nd ``clk``
+edge after the edge that takes it, load and interpolation included, and at
+the 7th when no load or interpolation is under way (run 2026-12-25-f).
+
 A frame sync is a rising edge of ``s_fsync`` as registered at the pin, so a
 level held high counts once. A level still high when a core reset ends is
 not a frame sync, and the next rising edge is. Between frames means that no frame is active and
@@ -297,13 +303,14 @@ follow also sets ``ERROR.FSYNC`` and is held, and the frame that it asks for
 starts when the current one ends. A second such ``s_fsync`` is merged with
 the first.
 
-The two reference buffers, A and B, alternate by tile: tile n uses buffer
-n mod 2. The window for tile n + 2 is requested once tile n's last read has
-been issued (the read at edge n + 3 of its last pixel), so the DMA has most of
-a tile time, 2,048 cycles less the 480 fill beats, to answer. Requests are
-sent in tile order and the DMA answers them in order. ``win_sof`` is set on
-the request for tile 0, and the DMA marks the first beat of that window with
-``ref_tuser``.
+The two reference buffers, A and B, alternate by tile: tile n uses buffer n
+mod 2. The window for tile n + 2 is requested once tile n's last read has been
+issued (the read at edge n + 3 of its last pixel): the request is on
+``win_valid`` from the next edge, once the request before it has been taken,
+so the DMA has most of a tile time to answer ("Throughput and clock").
+Requests are sent in tile order and the DMA answers them in order. ``win_sof``
+is set on the request for tile 0, and the DMA marks the first beat of that
+window with ``ref_tuser``.
 
 The motion source sends a complete field of 32 beats for every tile of every
 frame, bypass frames included. The two motion macros alternate by tile the
@@ -326,13 +333,20 @@ The programmed set lives in the ``pclk`` domain and the active set in the
 ``req`` (``pclk``) rises, the core copies the whole set in one ``clk`` edge
 and raises ``ack``, ``req`` falls, and ``ack`` falls. ``STATUS.PENDING`` is
 set from the COMMIT write until ``ack`` has fallen again as seen in the
-``pclk`` domain. While it is set, a write to the programmed set or to COMMIT
-is ignored and answered with PSLVERR, so the set is stable while the core
-copies it. The request carries one more bit, ``imm``, which is stable while
-``req`` is high:
+``pclk`` domain, within six ``pclk`` cycles of the load (run 2026-12-25-f).
+While it is set, a write to the programmed set or to COMMIT is ignored and
+answered with PSLVERR, so the set is stable while the core copies it. The
+request carries one more bit, ``imm``, which is stable while ``req`` is
+high:
 
 - A request from COMMIT has ``imm`` = 0 and is served by the next ``s_fsync``
-  that finds the core between frames.
+  that finds the core between frames. A COMMIT whose write completes at
+  least two ``pclk`` and five ``clk`` cycles before the ``clk`` edge that
+  takes a frame sync is loaded by it. One written nearer is loaded whole by
+  that frame sync or by the next. A frame sync that is held (ERROR.FSYNC)
+  acts at the edge at which the frame in progress drains (``pix_out_valid``
+  falls after its last pixel), and loads a COMMIT written by the same margin
+  before that edge.
 - A request made because of a reset has ``imm`` = 1 and is served as soon as
   the core is between frames, without waiting for ``s_fsync``.
 
@@ -357,7 +371,11 @@ at the second ``pclk`` edge after ``presetn`` falls, so a copy that the core
 had already begun, at most three ``clk`` cycles after ``req`` fell, reads
 stable data. The APB side then sends a request with ``imm`` = 1, after the
 core's ``ack`` from any earlier request has fallen, and the core loads the
-defaults without waiting for ``s_fsync``.
+defaults without waiting for ``s_fsync``. A frame sync held when an APB
+reset comes starts after the reload of the defaults, on the defaults, if
+``presetn`` rises at least three ``pclk`` cycles and one ``clk`` cycle before
+the frame in progress drains; if it rises later, the held frame runs the set
+loaded before the reset (run 2026-12-25-f).
 
 Hence after ``rst_n`` the core runs exactly the set that the registers read
 back, from the next ``s_fsync`` on, and after power-up software can program
@@ -389,8 +407,9 @@ APB transfer to an instance in reset waits. ``sel_q``, the registered
 response of its own instance. A transfer whose setup phase is in the first
 ``pclk`` cycle after the release completes normally.
 
-Neither reset affects the other domain's state except through the handshake
-above.
+Neither reset affects the other domain's state except through the handshakes
+above. A core reset may drop an error event that has not yet reached ERROR
+(see "Errors and recovery" for how long that takes).
 
 The synchronizer loads its second stage at the second edge of its clock that
 sees the reset pin high, so the logic behind it is out of reset from the third
@@ -423,8 +442,8 @@ transfer                                              ``s_test_mode`` = 0       
 APB side out of reset when the setup phase ends       setup and one access      setup and one access
                                                       cycle, no wait state      cycle, no wait state
 waiting in the access phase for ``presetn``           ends at the fourth edge   ends at the second edge
-setup at the first edge that sees ``presetn`` high    ends at the fourth edge,  ends at the third edge,
-                                                      one wait state            no wait state
+setup in the cycle after the first edge that sees     ends at the fourth edge,  ends at the third edge,
+``presetn`` high                                      one wait state            no wait state
 ====================================================  ========================  ========================
 
 Errors and recovery
@@ -447,6 +466,12 @@ start of frame  a marker on a beat that is not the first of its      SOF
 fsync in frame  ``s_fsync`` not between frames                      FSYNC
 ==============  ==================================================  =========
 
+An error event sets its bit in ERROR within three ``pclk`` cycles and one
+``clk`` cycle of the edge that finds it, which takes the faulty beat or the
+frame sync. An event that meets the handshake of an earlier event of the same
+bit sets the bit again once that handshake ends, within ten ``pclk`` cycles,
+so a W1C in between does not lose it (run 2026-12-25-f).
+
 A length error is found on the faulty beat, which is taken as an ordinary
 beat at its position. A first beat without its marker is dropped. A beat with
 an unexpected marker is the next frame's first beat. Its handshake completes,
@@ -454,8 +479,9 @@ it is placed in the stream's one-beat holding register with its data and
 ``tlast``, and the stream's ``tready`` is low from the next cycle.
 
 Any error except FSYNC ends the frame. Pixels already accepted leave the
-pipeline as usual, and no more pixels of the frame are produced. No more
-windows are requested, both buffers and both motion macros are emptied, and
+pipeline as usual, a pixel accepted in the edge of another stream's error
+among them, and no more pixels of the frame are produced. No more windows
+are requested, both buffers and both motion macros are emptied, and
 each stream is brought back to a frame boundary:
 
 - A stream that had begun the ended frame (taken or dropped at least one beat
@@ -463,6 +489,12 @@ each stream is brought back to a frame boundary:
 - A stream that had not begun it drops the ended frame's marker and every
   beat after it, up to the following marker, which it keeps.
 - A stream whose error was an unexpected marker keeps that beat.
+
+The reference stream's beats of a frame are the windows requested for it,
+from the edge that raises ``win_valid``. If the ended frame requested none (a
+bypass frame, or an error before the first request), the stream stays at the
+frame boundary: ``ref_tready`` stays low until the next request, and that
+window's first beat must carry ``ref_tuser``.
 
 A stream counts the ended frames that it still has to drop in this way up to
 seven. Seven frames ended in a row before a stream has begun any of them is
@@ -676,9 +708,10 @@ frame_max`` checks the largest frame, 127 by 255 tiles, whose 32,385 tiles
 take every count of the frame controller to its end.
 
 The fill port takes 480 beats a tile. A window is requested two tiles ahead,
-once the last read of the tile that held its buffer has issued, so the DMA
-has 2,048 - 480 = 1,568 cycles of latency before the tile needs it. The
-motion field is 32 beats a tile.
+once the last read of the tile that held its buffer has issued. Counted from
+the edge that takes the request to the edge that takes beat 0, the block
+keeps 2,048 cycles a tile with up to 1,564 cycles of DMA latency, and takes
+2,050 at 1,568 (run 2026-12-25-f). The motion field is 32 beats a tile.
 
 Latency
 -------
@@ -1054,17 +1087,17 @@ while any of its stages holds a pixel. While that gate is open, every stage
 of the line loads each cycle, so a stage can take a value between pixels
 that no valid bit marks.
 
-Because the registers no longer keep their load condition, an open gate is
-a load. With the gates forced open (``s_scan_en`` 1) every register behind a
-gate loads on every edge: counters and accumulators step, and each word of
-the programmed set takes the APB write word. Traffic is not preserved in
-``shift``, and a frame that runs while ``s_scan_en`` is 1 has no defined
-output. After ``s_scan_en`` returns to 0, a core reset brings the core back
-to its reset state, and the next frame is bit-exact to the set that the
-registers read back. The programmed set keeps whatever shift left in it
-until software writes it or ``presetn`` restores the defaults. Up to release
-1.3 every group kept its load condition in its registers, so an open gate
-changed nothing but power.
+Because the registers no longer keep their load condition, an open gate is a
+load. With the gates forced open (``s_scan_en`` 1) every register behind a
+gate loads on every edge: counters and accumulators step, and each word of the
+programmed set loads from the APB write bus, so its value after shift is not
+defined. Traffic is not preserved in ``shift``, and a frame that runs while
+``s_scan_en`` is 1 has no defined output. After ``s_scan_en`` returns to 0, a
+core reset brings the core back to its reset state, and the next frame is
+bit-exact to the set that the registers read back. The programmed set keeps
+whatever shift left in it until software writes it or ``presetn`` restores the
+defaults. Up to release 1.3 every group kept its load condition in its
+registers, so an open gate changed nothing but power.
 
 Test pins
     Every gate's test input is ``s_scan_en``, wired by the RTL as
@@ -1422,8 +1455,8 @@ Cr hold
 Output in a core reset
     Because its stage holds its data, ``pix_out_data`` keeps the last
     pixel's value while ``pix_out_valid`` is low, in ``func`` and in
-    capture. ``pix_out_user`` and ``pix_out_last`` stay qualified by the
-    valid bit and the synchronized reset, and are 0 then. A core reset
+    capture. ``pix_out_user`` and ``pix_out_last`` are registered, and are 0
+    from the first ``clk`` edge after ``rst_n`` falls. A core reset
     drops ``pix_out_valid`` at once, so the pixel on the port when the reset
     falls is cut off, and the output then keeps that pixel's data through
     the reset, because the output gate's enable takes ``rst_n`` as well
