@@ -247,6 +247,22 @@ Closed in release 1.7:
 - The Liberty agreement holds after the APB inputs are buffered at their
   pins, and it now compares the six reset falls too.
 
+Closed after release 1.7, in the documents alone (`6c04b80`, the RTL and
+layout of 1.7 unchanged): `make doc_timing` measures on the RTL at 800 and
+909 ps the figures that the specification, the interface and the
+integration notes give for the frame start after a core reset (tile 0's
+request from the 46th to 58th edge after `rst_n` rises at 800 ps, 43rd to
+53rd at 909 ps), the DMA latency (1,564 cycles, edge to edge), the APB
+transfer after `presetn`, ERROR, PENDING and the frame start, and the
+COMMIT and APB reset rules against a frame sync and a held one (run record
+`runs/2026-12-25-f-doc-timing.rst`). Three bounds were set by what the block
+does rather than the figures first proposed: an error event that meets the
+handshake of an earlier one of its bit takes up to 8.8 `pclk` cycles
+measured (10 in the specification), a COMMIT is loaded by a held frame sync
+only if written before the frame in progress drains, and a held frame sync
+runs the defaults after an APB reset only if `presetn` rose three `pclk`
+and one `clk` cycles before that.
+
 Open:
 
 - `zblend_pair:slack` (`signoff/pending`, a `tool:` row): the pair's own
@@ -328,6 +344,7 @@ simulation.
 | `make hold_dead hold_equiv hold_equiv_rest` | the dropped hold branches shown dead on the 1.3 RTL, and the 1.3 and 1.4 RTL compared, each taken from its release commit |
 | `make bypass_equiv` | the 1.4 RTL and the bypass commit proved equal with both test pins at 0 |
 | `make rtl_equiv rtl_equiv_unmended rtl_equiv_fault` | the RTL in `rtl/` proved equal to the 1.6 RTL with the `window_requested` mend, with both test pins at 0, and refused against 1.6 without the mend and on a copy with one inverted term |
+| `make doc_timing` | the documents' timing figures measured on the RTL at 800 and 909 ps (a measurement that fails only when a case cannot run or finds an error) |
 | `make bench_cases` | each bench case passing on the RTL and failing on the RTL it was written for, `abort_request` on the 1.6 RTL among them |
 | `make stage_paths STAGE=place` | a stage's endpoints below 0 and +30 ps at SS in `func`, by unit and path group, and its ten worst paths |
 | `make port_paths PORT_STAGE=place` | every endpoint of the stream ports and `win_ready` at SS in `func`, the worst per port |
