@@ -306,11 +306,11 @@ the first.
 The two reference buffers, A and B, alternate by tile: tile n uses buffer n
 mod 2. The window for tile n + 2 is requested once tile n's last read has been
 issued (the read at edge n + 3 of its last pixel): the request is on
-``win_valid`` from the next edge, once the request before it has been taken,
-so the DMA has most of a tile time to answer ("Throughput and clock").
-Requests are sent in tile order and the DMA answers them in order. ``win_sof``
-is set on the request for tile 0, and the DMA marks the first beat of that
-window with ``ref_tuser``.
+``win_valid`` from the next edge, or from the second edge after the request
+before it was taken if that is later, so the DMA has most of a tile time to
+answer ("Throughput and clock"). Requests are sent in tile order and the DMA
+answers them in order. ``win_sof`` is set on the request for tile 0, and the
+DMA marks the first beat of that window with ``ref_tuser``.
 
 The motion source sends a complete field of 32 beats for every tile of every
 frame, bypass frames included. The two motion macros alternate by tile the

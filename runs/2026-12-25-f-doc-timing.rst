@@ -132,6 +132,11 @@ Read, not run
   reset in ``rtl/gain_blend.sv``, so 0 from the first edge after ``rst_n``
   falls.
 - ``n_fsync``: ``fsync_q`` in ``rtl/zblend.sv`` has no reset.
+- The request for tile n + 2 after a late ``win_ready``: ``coord_gen`` steps
+  its walker in the edge that takes a request and raises ``win_pos_ready``
+  at the next, so a new request leaves ``frame_ctrl`` no earlier than the
+  second edge after the one that took the request before it. The runs hold
+  ``win_ready`` at 1.
 - The programmed set in shift: with the gates open every word loads the APB
   write data merged by ``pstrb`` with the addressed register's value.
 - A core reset clears ``err_req_q`` and ``err_owed_q``; an event whose
