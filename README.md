@@ -267,8 +267,10 @@ Open:
 
 - `zblend_pair:slack` (`signoff/pending`, a `tool:` row): the pair's own
   timing check counts port budgets from a clock arrival of 0. Retried at
-  800 ps with signoff 1.6d on the 1.7 layout: output setup -198.2 ps and
-  port hold -225.7 ps at SS. Flat timing stands in for it.
+  800 ps with signoff 1.6d on the 1.7 layout, and again on the views of
+  `7715639` (each corner's view written in a run of its own): output setup
+  -198.2 ps and port hold -225.7 ps at SS both times. Flat timing stands in
+  for it.
 - `make macro_read_paths` fails (a listed miss): in `func` the timer traces
   22 bypass paths from `u_motion_buf.write_data_q` to the motion vector
   registers, the worst +341.7 ps at SS, through an `OA332` gate that holds
