@@ -27,8 +27,11 @@
 //             the faulty beat to ERROR, and pixels taken against pixels out;
 //             then an FSYNC event that meets the handshake of an earlier one,
 //             with a W1C between: pclk cycles until it sets the bit again
+//
+// The time precision is 1 fs, so that half of a 909 ps period is not
+// rounded to a whole picosecond.
 
-`timescale 1ns / 1ps
+`timescale 1ns / 1fs
 
 module doc_timing_tb;
 
