@@ -23,6 +23,8 @@ one that takes the request takes it.
 Figures
 -------
 
+The 909 ps column ran with a 910 ps clock, since the bench's 1 ps time
+precision rounded the half period; run 2026-12-25-g gives it at 909 ps.
 Each line gives the 800 ps figure, then the 909 ps one::
 
     figure                                                   800 ps          909 ps
