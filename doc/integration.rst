@@ -348,7 +348,7 @@ window of 80 by 48 luma pixels per tile. Its obligations are these:
 To sustain one pixel a clock, the DMA may take up to 1,564 cycles from the
 edge that takes a request to the edge that takes its beat 0, with the other
 beats on the edges that follow: the block then keeps 2,048 cycles a tile,
-and at 1,568 it takes 2,050 (``make doc_timing``, run 2026-12-25-f). Each
+and at 1,568 it takes 2,050 (``make doc_timing``, run 2026-12-25-g). Each
 instance reads 7,680 bytes a tile, 3.8 GB/s at 8K60. A bypass frame requests
 no window.
 

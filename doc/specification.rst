@@ -290,12 +290,13 @@ A frame that requests windows starts at the first edge that puts tile 0's
 request on ``win_valid``. A frame sync that finds the core between frames,
 outside the reload after a core reset, starts its frame by the 22nd ``clk``
 edge after the edge that takes it, load and interpolation included, and at
-the 7th when no load or interpolation is under way (run 2026-12-25-f).
+the 7th when no load or interpolation is under way (run 2026-12-25-g).
 
 A frame sync is a rising edge of ``s_fsync`` as registered at the pin, so a
 level held high counts once. A level still high when a core reset ends is
-not a frame sync, and the next rising edge is. Between frames means that no frame is active and
-the last pixel of the previous frame has left the output register. An
+not a frame sync, and the next rising edge is. Between frames means that no
+frame is active, no window request of an ended frame waits for ``win_ready``,
+and the last pixel of the previous frame has left the output register. An
 ``s_fsync`` that comes at any other time, the drain of the last 16 pixels
 included, sets ``ERROR.FSYNC`` and is held. A frame counts as asked for from
 its own frame sync, so a second one during the load and interpolation that
@@ -333,7 +334,7 @@ The programmed set lives in the ``pclk`` domain and the active set in the
 ``req`` (``pclk``) rises, the core copies the whole set in one ``clk`` edge
 and raises ``ack``, ``req`` falls, and ``ack`` falls. ``STATUS.PENDING`` is
 set from the COMMIT write until ``ack`` has fallen again as seen in the
-``pclk`` domain, within six ``pclk`` cycles of the load (run 2026-12-25-f).
+``pclk`` domain, within six ``pclk`` cycles of the load (run 2026-12-25-g).
 While it is set, a write to the programmed set or to COMMIT is ignored and
 answered with PSLVERR, so the set is stable while the core copies it. The
 request carries one more bit, ``imm``, which is stable while ``req`` is
@@ -344,9 +345,10 @@ high:
   least two ``pclk`` and five ``clk`` cycles before the ``clk`` edge that
   takes a frame sync is loaded by it. One written nearer is loaded whole by
   that frame sync or by the next. A frame sync that is held (ERROR.FSYNC)
-  acts at the edge at which the frame in progress drains (``pix_out_valid``
-  falls after its last pixel), and loads a COMMIT written by the same margin
-  before that edge.
+  acts at the later of the edge at which the frame in progress drains
+  (``pix_out_valid`` falls after its last pixel) and the edge at which the
+  DMA takes a window request of that frame still waiting for ``win_ready``,
+  and loads a COMMIT written by the same margin before that edge.
 - A request made because of a reset has ``imm`` = 1 and is served as soon as
   the core is between frames, without waiting for ``s_fsync``.
 
@@ -375,7 +377,7 @@ defaults without waiting for ``s_fsync``. A frame sync held when an APB
 reset comes starts after the reload of the defaults, on the defaults, if
 ``presetn`` rises at least three ``pclk`` cycles and one ``clk`` cycle before
 the frame in progress drains; if it rises later, the held frame runs the set
-loaded before the reset (run 2026-12-25-f).
+loaded before the reset (run 2026-12-25-g).
 
 Hence after ``rst_n`` the core runs exactly the set that the registers read
 back, from the next ``s_fsync`` on, and after power-up software can program
@@ -470,7 +472,7 @@ An error event sets its bit in ERROR within three ``pclk`` cycles and one
 ``clk`` cycle of the edge that finds it, which takes the faulty beat or the
 frame sync. An event that meets the handshake of an earlier event of the same
 bit sets the bit again once that handshake ends, within ten ``pclk`` cycles,
-so a W1C in between does not lose it (run 2026-12-25-f).
+so a W1C in between does not lose it (run 2026-12-25-g).
 
 A length error is found on the faulty beat, which is taken as an ordinary
 beat at its position. A first beat without its marker is dropped. A beat with
@@ -711,7 +713,7 @@ The fill port takes 480 beats a tile. A window is requested two tiles ahead,
 once the last read of the tile that held its buffer has issued. Counted from
 the edge that takes the request to the edge that takes beat 0, the block
 keeps 2,048 cycles a tile with up to 1,564 cycles of DMA latency, and takes
-2,050 at 1,568 (run 2026-12-25-f). The motion field is 32 beats a tile.
+2,050 at 1,568 (run 2026-12-25-g). The motion field is 32 beats a tile.
 
 Latency
 -------
