@@ -174,26 +174,53 @@ write to the set or COMMIT while PENDING   ignored, PSLVERR; the pending load is
                                            the set as it was at COMMIT
 COMMIT in the same ``pclk`` cycle as the   the reload and the COMMIT are one load
 APB side starts a reset reload             of the same, stable set
-``s_fsync`` inside a frame                 ERROR.FSYNC set; the next frame starts
-                                           when this one ends; further ones merge
+``s_fsync`` when the core is not between   ERROR.FSYNC set; held until the core is
+frames (specification, "Frame              between frames, and then starts the next
+operation")                                frame; further ones merge
 ``s_fsync`` during the reload after a      kept, no error; the frame starts on the
 core reset (``need`` still 1)              reloaded set once the load and the
-                                           interpolation are done. With a three-cycle
-                                           reset in ``func`` and the frame sync two
-                                           to four cycles after ``rst_n`` rises, over
-                                           ``pclk`` phases, the set is loaded at the
-                                           26th to 38th ``clk`` edge that sees
-                                           ``rst_n`` high (23rd to 33rd at 909 ps),
-                                           and the frame starts, at the first edge
-                                           that puts tile 0's request on
-                                           ``win_valid``, at the 46th to 58th (43rd
-                                           to 53rd), at most 55 edges after the edge
-                                           that takes the frame sync (50 at 909 ps;
-                                           ``make doc_timing``, run 2026-12-25-f);
-                                           the upstream stage sees the three
-                                           ``tready`` low and no window request
-                                           meanwhile, and the wait comes out of the
-                                           118,831 cycles left over a frame
+                                           interpolation are done. With a
+                                           three-cycle reset in ``func``, ``pclk``
+                                           at 10 ns, ``presetn`` high, no COMMIT
+                                           pending, no reload under way, and no
+                                           APB write to the set or COMMIT in the
+                                           ``pclk`` cycle that would send the
+                                           reload (such a write puts it back one
+                                           ``pclk`` cycle), the set is loaded at
+                                           the 26th to 38th ``clk`` edge that sees
+                                           ``rst_n`` high (23rd to 34th at 909 ps)
+                                           at every ``pclk`` phase. With the frame
+                                           sync two to four cycles after ``rst_n``
+                                           rises, the frame starts, at the first
+                                           edge that puts tile 0's request on
+                                           ``win_valid``, 20 edges after the load:
+                                           at the 46th to 58th (43rd to 54th), at
+                                           most 55 edges after the edge that takes
+                                           the frame sync (51 at 909 ps). These
+                                           hold when the first edge that sees
+                                           ``rst_n`` high comes more than three
+                                           ``pclk`` cycles after the previous load
+                                           edge (COMMIT or reload), at least 38
+                                           edges after it (34 at 909 ps), since
+                                           the APB side drops that load's request
+                                           at the third ``pclk`` edge after it.
+                                           Nearer, if the request is still up at
+                                           that first edge, the core loads the
+                                           same set at the third edge that sees
+                                           ``rst_n`` high and the frame starts at
+                                           the 23rd, at both periods. If, besides,
+                                           ``pclk`` edges fall both between the
+                                           previous load edge and the first edge
+                                           that sees ``rst_n`` low and between that
+                                           edge and the load, the APB side sends
+                                           one more reload, which loads the same
+                                           set once that frame has ended, with
+                                           PENDING set until then. Read from the
+                                           RTL (run 2026-12-25-g). The upstream
+                                           stage sees the three ``tready`` low and
+                                           no window request meanwhile, and the
+                                           wait comes out of the 118,831 cycles
+                                           left over a frame
 a second ``s_fsync`` during the same       replaces the first, no error, and the
 reload                                     frame starts once, as above; from the
                                            load edge above, a frame sync during
