@@ -251,10 +251,9 @@ Closed in release 1.7:
 Closed after release 1.7, in the documents alone (`6c04b80`, the RTL and
 layout of 1.7 unchanged): `make doc_timing` measures on the RTL at 800 and
 909 ps the figures that the specification, the interface and the
-integration notes give for the frame start after a core reset (tile 0's
-request from the 46th to 58th edge after `rst_n` rises at 800 ps, 43rd to
-53rd at 909 ps), the DMA latency (1,564 cycles, edge to edge), the APB
-transfer after `presetn`, ERROR, PENDING and the frame start, and the
+integration notes give for the frame start after a core reset, the DMA
+latency (1,564 cycles, edge to edge), the APB transfer after `presetn`,
+ERROR, PENDING and the frame start, and the
 COMMIT and APB reset rules against a frame sync and a held one (run record
 `runs/2026-12-25-f-doc-timing.rst`). Three bounds were set by what the block
 does rather than the figures first proposed: an error event that meets the
@@ -263,6 +262,24 @@ measured (10 in the specification), a COMMIT is loaded by a held frame sync
 only if written before the frame in progress drains, and a held frame sync
 runs the defaults after an APB reset only if `presetn` rose three `pclk`
 and one `clk` cycles before that.
+
+Closed after that, in the documents and the measurement bench (`3a62275` to
+`d15476f`, the RTL and layout of 1.7 unchanged; run record
+`runs/2026-12-25-g-reload-bounds.rst`):
+
+- The reload after a core reset is bounded from the stages that it crosses,
+  so the figures hold at every `pclk` phase: the set is loaded at the 26th
+  to 38th edge that sees `rst_n` high at 800 ps and the 23rd to 34th at
+  909 ps, and tile 0's request follows 20 edges later. The interface states
+  the condition, a first high edge more than three `pclk` cycles after the
+  previous load, and the edges when the reset comes sooner (load at the
+  3rd, start at the 23rd, and one more reload under a stated phase).
+- Between frames also needs no window request of an ended frame waiting for
+  `win_ready`, and a held frame sync acts at the later of the drain and that
+  request's handshake (read from the RTL, not run).
+- `make doc_timing` ran its 909 ps cases with a 910 ps clock (1 ps time
+  precision); at 1 fs the 909 ps figures were measured again, all within
+  the documents' bounds.
 
 Open:
 
@@ -297,7 +314,8 @@ Open:
 - `abort_request` runs only motion length errors, on one seed, with
   `win_ready` held at 1, and only in the block's bench. A request still
   waiting for `win_ready` at the error counts as in flight by reading the
-  RTL, and was not simulated.
+  RTL, and was not simulated; nor was a frame sync that meets such a
+  request, which the specification describes from the RTL.
 - `make bench_cases` and `make mutant_tests` run at the benches' default
   period of 909 ps; `abort_request` was also run at 800 ps, in the sign-off
   bench and by hand. `make bench_cases` took 851 s in one run.
