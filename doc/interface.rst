@@ -207,8 +207,10 @@ core reset (``need`` still 1)              reloaded set once the load and the
                                            Nearer, if the request is still up at
                                            that first edge, the core loads the
                                            same set at the third edge that sees
-                                           ``rst_n`` high and the frame starts at
-                                           the 23rd, at both periods. If, besides,
+                                           ``rst_n`` high, a second frame sync
+                                           after that edge sets ERROR.FSYNC and is
+                                           held, and the frame starts at the 23rd
+                                           edge, at both periods. If, besides,
                                            ``pclk`` edges fall both between the
                                            previous load edge and the first edge
                                            that sees ``rst_n`` low and between that
