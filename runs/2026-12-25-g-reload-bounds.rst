@@ -133,6 +133,11 @@ the first edge that sees ``rst_n`` high (H1), with ``ack_q`` = 0 and
   has set ``go_wait_q``. The request waits until that frame has ended and
   then loads the same set, with PENDING set until then.
 
+The condition of the last item does not hold: when p + P comes after the
+load at the third edge, ``u_ack_sync`` takes that load's acknowledge at
+p + P and the APB side drops the request at p + 3P without a load. Run
+2026-12-25-h gives the condition that holds.
+
 A local copy of the bench, not committed, ran two sweeps once on the 1.7
 RTL at 800 and true 909 ps, as a cross-check of the derivation, not as the
 source of any figure: the reload above with the ``pclk`` phase in 1 ps steps
@@ -142,8 +147,10 @@ taken, at 25 phases, with frame syncs at the third and sixth edge, 775
 trials at each period. 228 trials at 800 ps and 112 at 909 ps loaded at the
 third edge, started at the 23rd and set ERROR.FSYNC; 31 and 36 of them sent
 the extra reload, in each case exactly where the two ``pclk`` edges fell as
-stated. The others loaded at the 26th to 38th edge (23rd to 33rd), started
-20 edges later and set no error.
+stated, and no trial met that condition without the extra reload, the only
+case in which it and the condition of run 2026-12-25-h differ. The others
+loaded at the 26th to 38th edge (23rd to 33rd), started 20 edges later and
+set no error.
 
 A frame sync while an ended frame's request waits
 -------------------------------------------------
