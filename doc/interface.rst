@@ -211,18 +211,18 @@ core reset (``need`` still 1)              reloaded set once the load and the
                                            after that edge sets ERROR.FSYNC and is
                                            held, and the frame starts at the 23rd
                                            edge, at both periods. If, besides,
-                                           ``pclk`` edges fall both between the
-                                           previous load edge and the first edge
-                                           that sees ``rst_n`` low and between that
-                                           edge and the load, the APB side sends
-                                           one more reload, which loads the same
-                                           set once that frame has ended, with
-                                           PENDING set until then. Read from the
-                                           RTL (run 2026-12-25-g). The upstream
-                                           stage sees the three ``tready`` low and
-                                           no window request meanwhile, and the
-                                           wait comes out of the 118,831 cycles
-                                           left over a frame
+                                           the third ``pclk`` edge after the
+                                           previous load edge comes no later than
+                                           the third edge that sees ``rst_n``
+                                           high, the APB side sends one more
+                                           reload, which loads the same set once
+                                           that frame has ended, with PENDING set
+                                           until then. Read from the RTL (runs
+                                           2026-12-25-g and 2026-12-25-h). The
+                                           upstream stage sees the three
+                                           ``tready`` low and no window request
+                                           meanwhile, and the wait comes out of
+                                           the 118,831 cycles left over a frame
 a second ``s_fsync`` during the same       replaces the first, no error, and the
 reload                                     frame starts once, as above; from the
                                            load edge above, a frame sync during
