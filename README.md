@@ -275,13 +275,27 @@ Closed after that, in the documents and the measurement bench (`3a62275` to
   909 ps, and tile 0's request follows 20 edges later. The interface states
   the condition, a first high edge more than three `pclk` cycles after the
   previous load, and the edges when the reset comes sooner (load at the
-  3rd, start at the 23rd, and one more reload under a stated phase).
+  3rd, start at the 23rd, and one more reload when the third `pclk` edge
+  after the previous load comes no later than that 3rd edge).
 - Between frames also needs no window request of an ended frame waiting for
   `win_ready`, and a held frame sync acts at the later of the drain and that
   request's handshake (read from the RTL, not run).
 - `make doc_timing` ran its 909 ps cases with a 910 ps clock (1 ps time
   precision); at 1 fs the 909 ps figures were measured again, all within
   the documents' bounds.
+
+Closed after that, in the documents alone (`2f7449d`, `bd7384b`, the RTL
+and layout of 1.7 unchanged; run record `runs/2026-12-25-h-owed-reload.rst`):
+the condition under which a core reset that meets the previous load's
+request leaves one more reload owed. The interface gave it as two `pclk`
+edges around the first edge that sees `rst_n` low, which an input at
+800 ps with `pclk` at 10.006 ns meets without a reload: the APB side sends
+a request and drops it on the acknowledge of the load at the third edge.
+Read from the RTL, the reload is owed exactly when the third `pclk` edge
+after the previous load comes no later than the third edge that sees
+`rst_n` high; a local, uncommitted copy of the bench agreed in every trial
+that loaded at the third edge, at 800 and 909 ps with `pclk` at 10.000 and
+10.006 ns.
 
 Open:
 
