@@ -214,9 +214,10 @@ with the flat timing that stands in for it passing at 800 ps (`func` setup
 13 steps with an empty HOME from a clean clone of `d7a2c63` in 17.1 minutes
 on an otherwise idle machine, from a clean clone of `ac50a96` in 20.0
 minutes beside a release run, from a clean clone of `c81839c` in 20.8
-minutes, and from a clean clone of `112a9e6` in 26.8 minutes (the two
-function steps, with their mutant draws, took 590 and 576 s of it), above
-the 20-minute aim.
+minutes, from a clean clone of `112a9e6` in 26.8 minutes (the two
+function steps, with their mutant draws, took 590 and 576 s of it), and
+from a clean clone of `103b6e6` in 22.8 minutes (523 and 482 s), above the
+20-minute aim.
 
 Closed in release 1.7:
 
